@@ -1,0 +1,231 @@
+Hichiriki-SXU integration notes
+===============================
+
+You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
+inside. The block is 544.752 um wide and 283.50 um tall, uses M1 to M7 for signals and M8 and
+M9 for power, and leaves every third M7 track free for the chip's buses. The fabric port is on
+the west edge, the mesh port on the east edge, and the ring, clock, reset and scan pins on the
+north edge over the centre channel. These sizes are derived from the estimated slice outline in
+*Hichiriki-SXU specification*, section Floorplan, and are fixed at RTL freeze. The behaviour
+at each port is given in *Hichiriki-SXU interface*.
+
+Figures that the flow has not yet produced are given as "not yet measured".
+
+
+Ports and timing budgets
+------------------------
+
+Every budget is the specification's and is given at SS, 0.63 V and 100 C. Each input is
+driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
+
+.. list-table:: Port groups
+   :header-rows: 1
+   :widths: 24 10 10 12 44
+
+   * - Ports
+     - Edge
+     - Layers
+     - Clock
+     - Budget outside the block, ``func`` mode
+   * - ``fab_tvalid``, ``fab_tdata``, ``fab_tlast``, ``fab_tready``
+     - west
+     - M4, M6
+     - ``core_clk``
+     - 420 ps input delay, 420 ps output delay
+   * - ``mesh_tvalid``, ``mesh_tdata``, ``mesh_tkeep``, ``mesh_tuser``, ``mesh_tready``
+     - east
+     - M4, M6
+     - ``core_clk``
+     - 470 ps input delay, 470 ps output delay
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - north
+     - M5, M7
+     - ``ring_clk``
+     - 2.0 ns input delay, 2.0 ns output delay
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5, M7
+     - both
+     - 40% of the period
+   * - ``core_clk``, ``ring_clk``
+     - north
+     - M7
+     -
+     - see Clocks
+   * - ``core_rst_n``, ``ring_rst_n``
+     - north
+     - M5, M7
+     -
+     - asynchronous, see Resets
+
+In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
+and the mesh outputs leave registers, and ``mesh_tready`` only enables registers, so the
+chip's fabric and mesh logic can be timed against the budgets alone.
+
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 938 ps
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps
+     - 8 ps
+
+The two clocks are asynchronous and need no phase relation. Route each clock from the chip's
+root to the block's pin on M6 and M7 only, as inside the block. Inside, both clocks run down
+the centre channel on M7 and along the spine on M6, and the skew across the hierarchy stays
+within 100 ps.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``ring_clk``
+   * - Insertion delay from the pin, SS
+     - not yet measured
+     - not yet measured
+   * - Insertion delay from the pin, FF
+     - not yet measured
+     - not yet measured
+   * - Skew across the hierarchy
+     - not yet measured
+     - not yet measured
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. The block synchronizes each one
+itself, so you can drive them from any source. Assertion takes effect at once and release is
+synchronized to the reset's own clock.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles, with both clocks running
+     - Clears the data path, the dispatcher and the merger. Blocks in flight are lost and the
+       fabric source must restart with a header. The ring and the configuration are kept.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles, with both clocks running
+     - Clears the ring and the unit registers, which disables dispatch until the enable mask
+       is written again. Blocks already taken complete.
+
+*Hichiriki-SXU interface*, section Resets, gives the full behaviour. The case tables are not
+reset, so after power-up you must load them over the ring before you enable any slice.
+
+
+Reserved M7 tracks
+------------------
+
+The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
+block's origin, for j from 0 to 2837. No shape of the block lies on these tracks, M7 to M8
+power vias included, and the abstract leaves them free. Place the block with its origin on
+the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
+
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its grid ends in M9 straps, which you feed from
+the chip's M9 at the bump pitch. The static drop limit of 2.5% a rail is measured from those
+straps, and the block shares it out as 1.0% inside the slices and 1.5% at the top level.
+
+.. list-table:: Power figures
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
+     - 76.8 mW
+   * - Total power, workload activity
+     - not yet measured
+   * - Static IR drop, slice and top
+     - not yet measured
+
+
+Scan
+----
+
+Scan shift runs in ``shift`` mode with ``scan_en`` at 1 and both clocks at 10 ns. Clock gates
+are transparent while ``scan_en`` is 1. The reset synchronizers are not on the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Chain
+     - Clock
+     - Contents
+   * - 4s + c, for s from 0 to 7 and c from 0 to 3
+     - ``core_clk``
+     - Core chain c of slice s, then top core flops
+   * - 32
+     - ``ring_clk``
+     - Ring chains of slices 0 to 3, then top ring flops
+   * - 33
+     - ``ring_clk``
+     - Ring chains of slices 4 to 7, then top ring flops
+
+The chains are planned at about 1,600 flops or fewer each. Their measured lengths are not yet
+measured, because the chains are stitched after placement.
+
+
+Views handed over
+-----------------
+
+``make`` builds every view from the block's own checkout.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - The routed block, slices merged
+   * - LEF
+     - The abstract, with pins, obstructions and the reserved M7 tracks left free
+   * - Liberty
+     - Timing views of the block at the slow and fast corners
+   * - Netlist
+     - The routed netlist with its scan chains
+   * - SPEF
+     - Parasitics of the routed block
+   * - SDC
+     - Constraints for ``func`` and ``shift``
+   * - Rule report
+     - The routed database checked against the three product rules
+
+.. list-table:: Block figures
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Standard cells, unit
+     - not yet measured
+   * - Worst setup slack, ``core_clk``
+     - not yet measured
+   * - Product rule violations
+     - not yet measured
