@@ -1,0 +1,187 @@
+# Hichiriki-SXU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build
+
+# Where the layout scripts read and write
+export SLICE_BUILD_DIR := $(BUILD)/sxu_slice
+export TOP_BUILD_DIR := $(BUILD)/sxu_top
+export SLICE_LEF ?= $(BUILD)/sxu_slice/sxu_slice.lef
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# Read a list from a design description
+json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+
+SLICE_RTL := $(call json_list,designs/sxu_slice.json,["files"])
+TOP_RTL := $(call json_list,design.json,["files"])
+BENCH_TOP := $(call json_list,design.json,["bench"]["top"].split())
+BENCH_FILES := $(call json_list,design.json,["bench"]["files"])
+
+SLICE_SDC := constraints/sxu_slice.func.sdc
+TOP_SDC := constraints/sxu_top.func.sdc
+
+.PHONY: all help synth synth-slice synth-top sim place place-slice place-top place-slice-global \
+	equiv-slice signoff-design-slice signoff-design-top early-slice early-top check-floorplan \
+	check-floorplan-top ci FORCE
+FORCE:
+
+all: synth
+
+help:
+	@echo "synth-slice synth-top   synthesis of each level into $(BUILD)/"
+	@echo "place-slice place-top   floorplan to placement"
+	@echo "equiv-slice             the placed slice against its RTL"
+	@echo "model sim               reference model and testbench"
+	@echo "ci                      the checks of every landing"
+
+# Stamps hold a hash of a stage's inputs and settings, and change only with their content
+define stamp_rule
+$(BUILD)/stamps/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call stamp_rule,synth-slice,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_INPUTS),$(SYNTH_VT)))
+$(eval $(call stamp_rule,synth-top,$(TOP_RTL) $(TOP_SDC) $(SYNTH_INPUTS),$(SYNTH_VT)))
+
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/sxu_slice/synth.v
+synth-top: $(BUILD)/sxu_top/synth.v
+
+$(BUILD)/sxu_slice/synth.v: $(BUILD)/stamps/synth-slice.sum
+	$(call synthesize,sxu_slice,$(@D),$(SLICE_SDC),$(SLICE_RTL),)
+
+$(BUILD)/sxu_top/synth.v: $(BUILD)/stamps/synth-top.sum
+	$(call synthesize,sxu_top,$(@D),$(TOP_SDC),$(TOP_RTL),sxu_slice)
+
+# Reference model
+include model/model.mk
+
+# Testbench, once for each run of the design description
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_SIM_FILES := sim/macros/fakeregfile_64x64.sv sim/macros/fakeram_256x64.sv $(TOP_RTL) $(BENCH_FILES)
+PERIOD_NS := 0.938
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(BENCH_SIM_FILES) > $(BUILD)/sim/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  words=$${run//\~/ }; \
+	  name=$$(echo $$words | sed 's/^+//; s/[^A-Za-z0-9=_]/_/g'); \
+	  echo "bench run $$words"; \
+	  if $(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP),1,$$words +period_ns=$(PERIOD_NS)) > $(BUILD)/sim/$$name.log 2>&1 \
+	    && tail -1 $(BUILD)/sim/$$name.log | grep -q '^BENCH PASS'; then \
+	    echo "  pass ($(BUILD)/sim/$$name.log)"; \
+	  else \
+	    echo "  FAIL ($(BUILD)/sim/$$name.log)"; tail -5 $(BUILD)/sim/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Layout stages: level, stage, the file that the stage before leaves, the level's shared scripts
+define layout_stage
+$(BUILD)/stamps/$(1)-$(2).sum: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(3) flow/$(1)/$(2).tcl $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/sxu_$(1)/$(2).def: $(BUILD)/stamps/$(1)-$(2).sum
+	@mkdir -p $$(@D)
+	$(PNR) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/sxu_$(1)/$(2).log
+endef
+
+# Numbered stage scripts, in order
+stage_list = $(basename $(notdir $(shell ls flow/$(1)/[0-9]*_*.tcl 2>/dev/null | sort -t/ -k3 -n)))
+SLICE_STAGES := $(call stage_list,slice)
+TOP_STAGES := $(call stage_list,top)
+SLICE_SHARED := $(filter-out $(addprefix flow/slice/,$(addsuffix .tcl,$(SLICE_STAGES) picture)),$(wildcard flow/slice/*.tcl)) \
+	$(wildcard constraints/sxu_slice.*.sdc tools/hooks/*) $(TOOLS_DIR)/tools.mk
+TOP_SHARED := $(filter-out $(addprefix flow/top/,$(addsuffix .tcl,$(TOP_STAGES) picture)),$(wildcard flow/top/*.tcl)) \
+	$(wildcard constraints/sxu_top.*.sdc tools/hooks/* $(SLICE_LEF) $(BUILD)/sxu_slice/sxu_slice_ss.lib) $(TOOLS_DIR)/tools.mk
+
+# Chain each stage to the one before, the first to the synthesized netlist
+chain_stages = $(foreach index,$(shell seq 1 $(words $(2))),$(eval $(call layout_stage,$(1),$(word $(index),$(2)),$(if $(filter 1,$(index)),$(BUILD)/sxu_$(1)/synth.v,$(BUILD)/sxu_$(1)/$(word $(shell expr $(index) - 1),$(2)).def),$(3))))
+$(call chain_stages,slice,$(SLICE_STAGES),$(SLICE_SHARED))
+$(call chain_stages,top,$(TOP_STAGES),$(TOP_SHARED))
+
+# The unit needs the slice's abstract, which the slice's views stage writes
+$(BUILD)/stamps/top-$(firstword $(TOP_STAGES)).sum: | $(SLICE_LEF)
+$(SLICE_LEF):
+	@echo "$@ is missing: the slice's views stage writes it, and has no script yet"
+	@false
+
+# The slice's placement ends at detailed placement, its CI run at global placement
+SLICE_PLACED := $(lastword $(SLICE_STAGES))
+SLICE_CI_STAGE ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(if $(findstring global,$(stage)),$(stage))) $(SLICE_PLACED))
+TOP_PLACED := $(lastword $(TOP_STAGES))
+
+place: place-slice place-top
+place-slice: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
+place-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
+place-slice-global: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
+
+# Equivalence of the slice after global placement
+$(eval $(call stamp_rule,equiv-slice,$(SLICE_RTL) $(EQUIV_INPUTS),))
+
+equiv-slice: $(BUILD)/sxu_slice/equiv/passed
+
+$(BUILD)/sxu_slice/equiv/passed: $(BUILD)/stamps/equiv-slice.sum $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
+	@rm -f $@
+	$(call prove_equivalence,sxu_slice,$(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def,$(@D),$(SLICE_RTL))
+	@touch $@
+
+# Sign-off of the sources and the early constraint checks
+signoff-design-slice:
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/sxu_slice.design
+
+signoff-design-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only lock,design,bench --out $(BUILD)/signoff/sxu_top.design
+
+early-slice: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --early $< --out $(BUILD)/signoff/sxu_slice.early
+
+early-top: $(BUILD)/sxu_top/synth.v
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --early $< --out $(BUILD)/signoff/sxu_top.early
+
+check-floorplan: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
+	$(PYTHON) flow/check_floorplan.py $<
+
+check-floorplan-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
+	$(PYTHON) flow/check_floorplan_top.py --def $< --slice-lef $(SLICE_LEF)
+
+# Later stages
+LATER_STAGES := cts-slice route-slice finish-slice views-slice cts-top route-top finish-top handoff signoff
+.PHONY: $(LATER_STAGES)
+$(LATER_STAGES):
+	@echo "$@: no script yet"
+	@false
+
+# Checks of every landing
+CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top check-floorplan
+
+ci:
+	@rm -f $(BUILD)/ci.result; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	mkdir -p $(BUILD); \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.result; \
+	test $$failed -eq 0
