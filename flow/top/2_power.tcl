@@ -1,0 +1,154 @@
+# Unit taps and power grid
+
+source flow/top/setup.tcl
+stage_begin power
+stage_load 1_floorplan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Find the tap cell by its LEF class, in the regular threshold voltage
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_WELLTAP" && [string match *_R [$master getName]]} {
+      set tap_master [$master getName]
+    }
+  }
+}
+
+# Tap the spine rows, the only rows in the unit
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 0 -halo_width_y 0
+
+# Join every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the spine between the slice rows
+set spine_bottom [expr {1e9}]
+set spine_top 0
+foreach row [$block getRows] {
+  set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin])}]
+  set spine_top [expr {max($spine_top, [[$row getBBox] yMax])}]
+}
+set spine_bottom [expr {$spine_bottom / double($dbu)}]
+set spine_top [expr {$spine_top / double($dbu)}]
+
+define_pdn_grid -name unit -voltage_domains CORE
+
+# Lay rails and local straps in the spine only. The M6 straps stop at its
+# edges, so the M5 straps beyond them have nothing to join and are trimmed.
+add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m6_pitch 10.8
+set m6_sets [expr {int(($spine_top - $spine_bottom - 2.0) / $m6_pitch)}]
+add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] \
+  -pitch $m6_pitch -offset [expr {$spine_bottom + 2.0}] -number_of_straps $m6_sets
+
+# Keep M7 straps to single free tracks between the reserved ones. M7 takes
+# only the widths of its width table, and of those only the narrowest fits
+# between two reserved tracks with its spacing.
+set m7 [$tech findLayer M7]
+set m7_first [expr {[lindex [[$block findTrackGrid $m7] getGridX] 0] / double($dbu)}]
+set m7_track [expr {[$m7 getPitch] / double($dbu)}]
+set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+set m7_pitch [expr {24 * $m7_track}]
+add_pdn_stripe -grid unit -layer M7 -width $m7_width \
+  -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -offset [expr {$m7_first + $m7_track}] -extend_to_boundary
+
+# Lay the upper mesh that the bumps feed
+add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.7 \
+  -extend_to_boundary
+add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.7 \
+  -extend_to_boundary
+
+# Space the V6 and V8 cuts as the kit's rule deck needs
+add_pdn_connect -grid unit -layers {M1 M2}
+add_pdn_connect -grid unit -layers {M2 M5}
+add_pdn_connect -grid unit -layers {M5 M6}
+add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid unit -layers {M7 M8}
+add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices at their M6 straps
+set slice_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend slice_cells [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name slices -macro -cells [lsort -unique $slice_cells] -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen -dont_add_pins
+
+# Make the M9 straps the unit's supply pins. pdngen itself would also pin
+# every rail and lower strap that reaches the die edge.
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set bterm [odb::dbBTerm_create $net [$net getName]]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+  puts "supply pins: [llength [$bterm getBPins]] M9 straps of [$net getName]"
+}
+
+# Check that no M7 strap or V6/V7 cut sits on a reserved track
+set reserved_pitch [expr {3 * [$m7 getPitch]}]
+set first_track [lindex [[$block findTrackGrid $m7] getGridX] 0]
+set half_width [expr {[$m7 getWidth] / 2}]
+set shapes 0
+set violations 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+      foreach part $parts {
+        if {[[$part getTechLayer] getName] ni {M7 V6 V7}} {
+          continue
+        }
+        incr shapes
+        set left [$part xMin]
+        set right [$part xMax]
+        set track [expr {$first_track + (($left - $first_track + $half_width) / $reserved_pitch) * $reserved_pitch}]
+        foreach centre [list $track [expr {$track + $reserved_pitch}]] {
+          if {$right > $centre - $half_width && $left < $centre + $half_width} {
+            incr violations
+          }
+        }
+      }
+    }
+  }
+}
+puts "reserved tracks: $shapes M7, V6 and V7 grid shapes checked, $violations on a reserved track"
+if {$violations > 0} {
+  error "the power grid puts $violations shapes on reserved M7 tracks"
+}
+
+# Block every third M7 track for the chip's buses across the unit. The
+# blockages come after pdngen, which keeps wide-metal spacing from them
+# and would drop the single-track straps beside them.
+set die [$block getDieArea]
+set reserved 0
+for {set x $first_track} {$x <= [$die xMax]} {incr x $reserved_pitch} {
+  odb::dbObstruction_create $block $m7 [expr {max([$die xMin], $x - $half_width)}] [$die yMin] \
+    [expr {min([$die xMax], $x + $half_width)}] [$die yMax]
+  incr reserved
+}
+puts "reserved M7 tracks blocked: $reserved, from x = [expr {$first_track / double($dbu)}] um"
+
+stage_save 2_power
