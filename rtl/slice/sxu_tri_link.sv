@@ -1,0 +1,94 @@
+// Triangle link
+
+module sxu_tri_link
+  import sxu_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  input  logic        send_valid,
+  input  logic [31:0] send_record,
+  input  logic [7:0]  send_chunks,
+  output logic        credit_available,
+
+  output logic        tri_valid,
+  output logic [31:0] tri_data,
+  input  logic        tri_credit,
+
+  // chunks named by a credited triangle
+  output logic [7:0]  release_chunks,
+
+  output logic        idle
+);
+
+  // credits
+  logic [3:0] credits;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credits <= 4'(LINK_CREDITS);
+    end else begin
+      credits <= credits - {3'd0, send_valid} + {3'd0, tri_credit};
+    end
+  end
+
+  assign credit_available = (credits != '0);
+
+  // output register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tri_valid <= 1'b0;
+    end else begin
+      tri_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send_valid) begin
+      tri_data <= send_record;
+    end
+  end
+
+  // remember the chunks of each record until its credit returns
+  logic [2:0] sent_write;
+  logic [2:0] sent_read;
+  logic [7:0] sent_chunks [LINK_CREDITS];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sent_write <= '0;
+      sent_read <= '0;
+    end else begin
+      sent_write <= sent_write + {2'd0, send_valid};
+      sent_read <= sent_read + {2'd0, tri_credit};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send_valid) begin
+      sent_chunks[sent_write] <= send_chunks;
+    end
+  end
+
+  assign release_chunks = tri_credit ? sent_chunks[sent_read] : 8'd0;
+
+  assign idle = (credits == 4'(LINK_CREDITS)) && !tri_valid;
+
+  // checks
+  property send_with_credit;
+    @(posedge core_clk) disable iff (!core_rst_n)
+      send_valid |-> credits != '0;
+  endproperty
+
+  assert property (send_with_credit)
+    else $error("triangle record sent without a credit");
+
+  property credit_in_range;
+    @(posedge core_clk) disable iff (!core_rst_n)
+      credits <= 4'(LINK_CREDITS);
+  endproperty
+
+  assert property (credit_in_range)
+    else $error("triangle link credit above the limit");
+
+endmodule

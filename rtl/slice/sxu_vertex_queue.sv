@@ -1,0 +1,149 @@
+// Vertex job queue
+
+module sxu_vertex_queue
+  import sxu_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  // space reserved by an admitted cube in each bank, returned by its hits
+  input  logic        reserve,
+  input  logic [1:0]  reserve_count [4],
+  input  logic [3:0]  result_valid,
+  output logic [2:0]  bank_credit [4],
+
+  // jobs from the decision stage, one a bank
+  input  logic [3:0]  push_valid,
+  input  logic [77:0] push_job [4],
+
+  // oldest job to the lanes in turn
+  input  logic [8:0]       alloc_pointer,
+  output logic [LANES-1:0] lane_valid,
+  input  logic [LANES-1:0] lane_ready,
+  output logic [77:0]      lane_job,
+
+  output logic        empty
+);
+
+  // Each hash bank feeds a queue of its own, so a cycle's four jobs need no crossbar.
+  localparam int BANK_DEPTH = VERTEX_QUEUE_DEPTH / 4;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  logic [1:0]  write_pointer [4];
+  logic [1:0]  read_pointer [4];
+  logic [2:0]  occupancy [4];
+  logic [77:0] head_job [4];
+  logic [3:0]  head_valid;
+  logic [3:0]  pop_bank;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [77:0] entry [BANK_DEPTH];
+
+    // write entries on gated clocks
+    for (genvar i = 0; i < BANK_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      logic [77:0] stored;
+
+      sxu_clock_gate u_gate (
+        .clk(core_clk),
+        .enable(push_valid[b] && (write_pointer[b] == 2'(i))),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= push_job[b];
+      end
+
+      assign entry[i] = stored;
+    end
+
+    assign head_job[b] = entry[read_pointer[b]];
+    assign head_valid[b] = (occupancy[b] != '0);
+
+    // pointers
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        write_pointer[b] <= '0;
+        read_pointer[b] <= '0;
+        occupancy[b] <= '0;
+      end else begin
+        write_pointer[b] <= write_pointer[b] + {1'b0, push_valid[b]};
+        read_pointer[b] <= read_pointer[b] + {1'b0, pop_bank[b]};
+        occupancy[b] <= occupancy[b] + {2'd0, push_valid[b]} - {2'd0, pop_bank[b]};
+      end
+    end
+
+    // reserve at admission, release on hits and pops
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        bank_credit[b] <= 3'(BANK_DEPTH);
+      end else begin
+        bank_credit[b] <= bank_credit[b] - (reserve ? {1'b0, reserve_count[b]} : 3'd0)
+                        + {2'd0, result_valid[b] && !push_valid[b]} + {2'd0, pop_bank[b]};
+      end
+    end
+
+    property no_overflow;
+      @(posedge core_clk) disable iff (!core_rst_n)
+        push_valid[b] |-> (occupancy[b] != 3'(BANK_DEPTH)) || pop_bank[b];
+    endproperty
+
+    assert property (no_overflow)
+      else $error("vertex job queue %0d overflow", b);
+
+    property credit_covers_queue;
+      @(posedge core_clk) disable iff (!core_rst_n)
+        ({1'b0, bank_credit[b]} + {1'b0, occupancy[b]}) <= 4'(BANK_DEPTH);
+    endproperty
+
+    assert property (credit_covers_queue)
+      else $error("vertex job credit %0d exceeds the free space", b);
+  end
+
+  // pick the oldest head, the one furthest behind the allocation
+  logic [1:0] oldest;
+
+  always_comb begin
+    logic [8:0] best_age;
+    oldest = '0;
+    best_age = '0;
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] age;
+      age = alloc_pointer - head_job[b][8:0];
+      if (head_valid[b] && (age > best_age)) begin
+        oldest = 2'(b);
+        best_age = age;
+      end
+    end
+  end
+
+  // hand the oldest job to the lanes in turn
+  logic [LANE_BITS-1:0] lane_turn;
+  logic                 pop;
+
+  assign empty = (head_valid == '0);
+  assign lane_job = head_job[oldest];
+
+  always_comb begin
+    lane_valid = '0;
+    lane_valid[lane_turn] = !empty;
+  end
+
+  assign pop = !empty && lane_ready[lane_turn];
+
+  always_comb begin
+    pop_bank = '0;
+    pop_bank[oldest] = pop;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lane_turn <= '0;
+    end else if (pop) begin
+      lane_turn <= (lane_turn == LANE_BITS'(LANES - 1)) ? '0 : lane_turn + 1'b1;
+    end
+  end
+
+endmodule
