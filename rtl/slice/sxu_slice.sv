@@ -57,6 +57,10 @@ module sxu_slice
   logic [1:0][70:0]             half_header;
   logic                         credits_pending;
 
+  logic                         hold_reg;
+  logic                         vtx_credit_reg;
+  logic                         tri_credit_reg;
+
   logic                         pair_valid;
   logic [1:0]                   pair_p;
   logic [2:0]                   pair_y;
@@ -198,6 +202,19 @@ module sxu_slice
     .count(queue_count)
   );
 
+  // register the spine inputs at the pins
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_reg <= 1'b0;
+      vtx_credit_reg <= 1'b0;
+      tri_credit_reg <= 1'b0;
+    end else begin
+      hold_reg <= blk_hold;
+      vtx_credit_reg <= vtx_credit;
+      tri_credit_reg <= tri_credit;
+    end
+  end
+
   // case table
   sxu_case_lookup #(
     .RECORD_WIDTH(RECORD_WIDTH)
@@ -208,7 +225,7 @@ module sxu_slice
     .head_valid(queue_valid),
     .head_record(queue_head),
     .pop(queue_pop),
-    .blk_hold(blk_hold),
+    .blk_hold(hold_reg),
     .table_write_valid(table_write_valid),
     .table_write_address(table_write_address),
     .table_write_data(table_write_data),
@@ -242,10 +259,10 @@ module sxu_slice
     .cube_origin(cube_origin),
     .vtx_valid(vtx_valid),
     .vtx_data(vtx_data),
-    .vtx_credit(vtx_credit),
+    .vtx_credit(vtx_credit_reg),
     .tri_valid(tri_valid),
     .tri_data(tri_data),
-    .tri_credit(tri_credit),
+    .tri_credit(tri_credit_reg),
     .back_idle(back_idle),
     .count_block(count_block),
     .count_vertex(count_vertex),
@@ -265,7 +282,7 @@ module sxu_slice
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .hold(blk_hold),
+    .hold(hold_reg),
     .count_block(count_block),
     .count_vertex(count_vertex),
     .count_triangle(count_triangle),
