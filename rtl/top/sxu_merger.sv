@@ -1,0 +1,319 @@
+// Link merger and record packer
+
+module sxu_merger
+  import sxu_pkg::*;
+(
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+
+  input  logic [SLICES-1:0] vtx_valid,
+  input  logic [63:0]       vtx_data [SLICES],
+  output logic [SLICES-1:0] vtx_credit,
+  input  logic [SLICES-1:0] tri_valid,
+  input  logic [31:0]       tri_data [SLICES],
+  output logic [SLICES-1:0] tri_credit,
+
+  input  logic              base_preset_valid,
+  input  logic [15:0]       base_preset_value,
+  output logic [15:0]       base_counter,
+
+  output logic [SLICES-1:0] block_end_valid,
+  output logic [6:0]        block_end_tag [SLICES],
+
+  input  logic              beat_ready,
+  output logic              beat_valid,
+  output logic [511:0]      beat_data,
+  output logic [63:0]       beat_keep,
+  output logic [15:0]       beat_kind
+);
+
+  localparam int CHUNKS = 8;
+  localparam int PAIRS = SLICES / 2;
+
+  // link registers at the spine
+  logic [SLICES-1:0] vtx_link_valid;
+  logic [63:0]       vtx_link_data [SLICES];
+  logic [SLICES-1:0] tri_link_valid;
+  logic [31:0]       tri_link_data [SLICES];
+
+  // FIFO heads
+  logic [SLICES-1:0] vtx_head_valid;
+  logic [63:0]       vtx_head [SLICES];
+  logic [SLICES-1:0] tri_head_valid;
+  logic [31:0]       tri_head [SLICES];
+  logic [SLICES-1:0] vtx_pop;
+  logic [SLICES-1:0] tri_pop;
+
+  // block order per slice
+  logic [SLICES-1:0] block_open;
+  logic [SLICES-1:0] triangles_done;
+
+  // head decisions
+  logic [SLICES-1:0] vtx_emit;
+  logic [SLICES-1:0] tri_emit;
+  logic [SLICES-1:0] tri_marker;
+  logic [SLICES-1:0] chunk_request;
+  logic [SLICES-1:0] chunk_grant;
+  logic              chunk_assign;
+  logic [63:0]       vtx_record [SLICES];
+  logic [1:0]        vtx_record_kind [SLICES];
+  logic [63:0]       tri_record [SLICES];
+
+  // chunk tables
+  logic [15:0]       chunk_base [SLICES][CHUNKS];
+  logic [SLICES*CHUNKS-1:0] chunk_valid;
+  logic              base_held;
+
+  // packer
+  logic              swap;
+  logic [SLICES-1:0] vtx_take;
+  logic [SLICES-1:0] tri_take;
+  logic [SLICES-1:0] lane_valid;
+  logic [63:0]       lane_record [SLICES];
+  logic [1:0]        lane_kind [SLICES];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      vtx_link_valid <= '0;
+      tri_link_valid <= '0;
+    end else begin
+      vtx_link_valid <= vtx_valid;
+      tri_link_valid <= tri_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    vtx_link_data <= vtx_data;
+    tri_link_data <= tri_data;
+  end
+
+  // queue each link
+  for (genvar s = 0; s < SLICES; s++) begin : g_link
+    sxu_link_fifo #(.WIDTH(64), .DEPTH(LINK_CREDITS)) u_vtx_fifo (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .push(vtx_link_valid[s]),
+      .push_data(vtx_link_data[s]),
+      .pop(vtx_pop[s]),
+      .head_valid(vtx_head_valid[s]),
+      .head_data(vtx_head[s])
+    );
+
+    sxu_link_fifo #(.WIDTH(32), .DEPTH(LINK_CREDITS)) u_tri_fifo (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .push(tri_link_valid[s]),
+      .push_data(tri_link_data[s]),
+      .pop(tri_pop[s]),
+      .head_valid(tri_head_valid[s]),
+      .head_data(tri_head[s])
+    );
+  end
+
+  // Triangles wait for the block start and the end record waits for the triangle end
+  // marker, both from registered state, so a slice's two records in one beat never
+  // need an order between them.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      vtx_emit[s] = vtx_head_valid[s]
+                 && (vtx_head[s][63:62] == VTX_VERTEX
+                  || (vtx_head[s][63:62] == VTX_BLOCK_START && !block_open[s])
+                  || (vtx_head[s][63:62] == VTX_BLOCK_END && triangles_done[s]));
+      chunk_request[s] = vtx_head_valid[s] && vtx_head[s][63:62] == VTX_CHUNK_OPEN;
+      tri_emit[s] = tri_head_valid[s] && block_open[s] && !triangles_done[s]
+                 && tri_head[s][31:30] != TRI_BLOCK_END;
+      tri_marker[s] = tri_head_valid[s] && block_open[s] && !triangles_done[s]
+                   && tri_head[s][31:30] == TRI_BLOCK_END;
+    end
+  end
+
+  // assign chunk bases, one a cycle, skipping values still in a table
+  always_comb begin
+    base_held = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_counter) begin
+          base_held = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign chunk_assign = |chunk_request && !base_held && !base_preset_valid;
+
+  sxu_round_robin #(.N(SLICES)) u_chunk_pick (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .request(chunk_request),
+    .advance(chunk_assign),
+    .grant(chunk_grant)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      base_counter <= 16'd0;
+      chunk_valid <= '0;
+    end else begin
+      if (base_preset_valid) begin
+        base_counter <= base_preset_value;
+      end else if (chunk_assign || base_held) begin
+        base_counter <= base_counter + 16'd1;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (chunk_assign && chunk_grant[s]) begin
+          chunk_valid[s*CHUNKS + int'(vtx_head[s][2:0])] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (chunk_assign && chunk_grant[s]) begin
+        chunk_base[s][vtx_head[s][2:0]] <= base_counter;
+      end
+    end
+  end
+
+  // rebase indices and build mesh records
+  function automatic logic [20:0] rebase(input logic [15:0] bases [CHUNKS], input logic [7:0] address);
+    return {bases[address[7:5]], address[4:0]};
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      case (vtx_head[s][63:62])
+        VTX_BLOCK_START: begin
+          vtx_record[s] = {8'd0, vtx_head[s][54:7], 1'b0, vtx_head[s][6:0]};
+          vtx_record_kind[s] = KIND_BLOCK;
+        end
+        VTX_BLOCK_END: begin
+          vtx_record[s] = {24'd0, vtx_head[s][38:7], 1'b1, vtx_head[s][6:0]};
+          vtx_record_kind[s] = KIND_BLOCK;
+        end
+        default: begin
+          vtx_record[s] = {vtx_head[s][51:9], rebase(chunk_base[s], vtx_head[s][7:0])};
+          vtx_record_kind[s] = KIND_VERTEX;
+        end
+      endcase
+      tri_record[s] = {1'b0,
+                       rebase(chunk_base[s], tri_head[s][25:18]),
+                       rebase(chunk_base[s], tri_head[s][16:9]),
+                       rebase(chunk_base[s], tri_head[s][7:0])};
+    end
+  end
+
+  // Each lane pair serves the four link heads of two neighbouring slices and takes the
+  // first two in an order that alternates between the slices every cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      swap <= 1'b0;
+    end else begin
+      swap <= !swap;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      logic [3:0]  want;
+      logic [3:0]  order;
+      logic [3:0]  first;
+      logic [3:0]  second;
+      logic [3:0]  rest;
+      logic [63:0] record [4];
+      logic [1:0]  kind [4];
+
+      // rotate the candidates, pick two, rotate back
+      want = {tri_emit[2*j+1], vtx_emit[2*j+1], tri_emit[2*j], vtx_emit[2*j]} & {4{beat_ready}};
+      order = swap ? {want[1:0], want[3:2]} : want;
+      first = order & (~order + 4'd1);
+      rest = order & ~first;
+      second = rest & (~rest + 4'd1);
+      if (swap) begin
+        first = {first[1:0], first[3:2]};
+        second = {second[1:0], second[3:2]};
+      end
+
+      vtx_take[2*j] = first[0] || second[0];
+      tri_take[2*j] = first[1] || second[1];
+      vtx_take[2*j+1] = first[2] || second[2];
+      tri_take[2*j+1] = first[3] || second[3];
+
+      record[0] = vtx_record[2*j];
+      record[1] = tri_record[2*j];
+      record[2] = vtx_record[2*j+1];
+      record[3] = tri_record[2*j+1];
+      kind[0] = vtx_record_kind[2*j];
+      kind[1] = KIND_TRIANGLE;
+      kind[2] = vtx_record_kind[2*j+1];
+      kind[3] = KIND_TRIANGLE;
+
+      lane_valid[2*j] = |first;
+      lane_valid[2*j+1] = |second;
+      lane_record[2*j] = '0;
+      lane_record[2*j+1] = '0;
+      lane_kind[2*j] = KIND_EMPTY;
+      lane_kind[2*j+1] = KIND_EMPTY;
+      for (int k = 0; k < 4; k++) begin
+        lane_record[2*j] = lane_record[2*j] | (record[k] & {64{first[k]}});
+        lane_record[2*j+1] = lane_record[2*j+1] | (record[k] & {64{second[k]}});
+        lane_kind[2*j] = lane_kind[2*j] | (kind[k] & {2{first[k]}});
+        lane_kind[2*j+1] = lane_kind[2*j+1] | (kind[k] & {2{second[k]}});
+      end
+    end
+  end
+
+  assign beat_valid = |lane_valid;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      beat_data[64*k +: 64] = lane_record[k];
+      beat_keep[8*k +: 8] = {8{lane_valid[k]}};
+      beat_kind[2*k +: 2] = lane_kind[k];
+    end
+  end
+
+  // pop heads
+  assign vtx_pop = vtx_take | (chunk_grant & {SLICES{chunk_assign}});
+  assign tri_pop = tri_take | tri_marker;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      block_open <= '0;
+      triangles_done <= '0;
+      block_end_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        block_end_valid[s] <= vtx_take[s] && vtx_head[s][63:62] == VTX_BLOCK_END;
+        if (vtx_take[s] && vtx_head[s][63:62] == VTX_BLOCK_START) begin
+          block_open[s] <= 1'b1;
+        end else if (vtx_take[s] && vtx_head[s][63:62] == VTX_BLOCK_END) begin
+          block_open[s] <= 1'b0;
+        end
+        if (tri_marker[s]) begin
+          triangles_done[s] <= 1'b1;
+        end else if (vtx_take[s] && vtx_head[s][63:62] == VTX_BLOCK_END) begin
+          triangles_done[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      block_end_tag[s] <= vtx_head[s][6:0];
+    end
+  end
+
+  // return credits
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      vtx_credit <= '0;
+      tri_credit <= '0;
+    end else begin
+      vtx_credit <= vtx_pop;
+      tri_credit <= tri_pop;
+    end
+  end
+
+endmodule
