@@ -1,0 +1,1603 @@
+// Surface extraction unit testbench
+
+`timescale 1ns/1ps
+
+module sxu_tb;
+
+  // model data
+  localparam int ENTRIES = 64;
+  localparam int SAMPLE_BEATS = 29;
+
+  logic [255:0] entry_table [ENTRIES];
+  logic [511:0] beat_table [ENTRIES * SAMPLE_BEATS];
+  logic [107:0] triangle_table [16384];
+  logic [43:0]  position_table [16384];
+  logic [255:0] case_use [ENTRIES];
+  logic [63:0]  case_table [256];
+
+  // clocks and resets
+  real core_period;
+  real ring_period;
+  real ring_phase;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // fabric port
+  logic         fab_tvalid;
+  logic         fab_tready;
+  logic [511:0] fab_tdata;
+  logic         fab_tlast;
+
+  // mesh port
+  logic         mesh_tvalid;
+  logic         mesh_tready;
+  logic [511:0] mesh_tdata;
+  logic [63:0]  mesh_tkeep;
+  logic [15:0]  mesh_tuser;
+
+  // ring
+  logic       ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic       ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  // scan
+  logic [33:0] scan_out;
+
+  sxu_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .fab_tvalid(fab_tvalid),
+    .fab_tready(fab_tready),
+    .fab_tdata(fab_tdata),
+    .fab_tlast(fab_tlast),
+    .mesh_tvalid(mesh_tvalid),
+    .mesh_tready(mesh_tready),
+    .mesh_tdata(mesh_tdata),
+    .mesh_tkeep(mesh_tkeep),
+    .mesh_tuser(mesh_tuser),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .scan_in(34'd0),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+
+  string test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  int errors = 0;
+  int error_limit;
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+  longint cycle_limit;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % 32'(high - low + 1));
+  endfunction
+
+  bit stopping = 0;
+
+  function automatic void fail(string message);
+    if (stopping) begin
+      return;
+    end
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      stopping = 1;
+      $finish;
+    end
+  endfunction
+
+  // entry fields
+  function automatic int entry_field(int entry, int index);
+    return int'(entry_table[entry][32 * index +: 32]);
+  endfunction
+
+  function automatic logic [15:0] entry_iso(int entry);
+    return entry_table[entry][15:0];
+  endfunction
+
+  function automatic bit entry_valid(int entry);
+    return entry_table[entry][232];
+  endfunction
+
+  function automatic int entry_group(int entry);
+    return entry_table[entry][231:224];
+  endfunction
+
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.938;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'd12345);
+    void'(random_next());
+    ring_period = 4.0;
+    // move the ring clock's phase with the seed, so the crossings see other alignments
+    ring_phase = real'(random_next() % 4000) / 1000.0;
+    ring_clk = 1'b0;
+    #(ring_phase);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // Blocks and their expectations
+
+  typedef struct {
+    int entry_a;
+    int entry_b;
+    int state;
+    int serial;
+    int tag;
+    logic [47:0] origin;
+    longint end_cycle;
+  } block_t;
+
+  localparam int QUEUED = 0;
+  localparam int TAKEN = 1;
+  localparam int OPEN = 2;
+  localparam int CLOSED = 3;
+  localparam int LOST = 4;
+
+  block_t blocks[$];
+  int origin_block [logic [47:0]];
+  int send_queue[$];
+  int origin_count = 0;
+  int reset_epoch = 0;
+
+  // Fabric source
+
+  int fabric_block = -1;
+  int fabric_beat = 0;
+  int header_serial = 0;
+  int fabric_gap_percent = 0;
+  bit fabric_pause = 0;
+  bit fabric_first_access = 0;
+  int fabric_iso_entry = -1;
+  int fabric_iso_previous;
+  bit fabric_iso_window;
+  longint headers_taken = 0;
+
+  function automatic int add_block(int entry);
+    block_t block;
+    logic [47:0] origin;
+    origin = {16'(reset_epoch), 16'(seed), 16'(origin_count)};
+    origin_count++;
+    block.entry_a = entry;
+    block.entry_b = -1;
+    block.state = QUEUED;
+    block.serial = -1;
+    block.tag = -1;
+    block.origin = origin;
+    block.end_cycle = 0;
+    blocks.push_back(block);
+    origin_block[origin] = blocks.size() - 1;
+    send_queue.push_back(blocks.size() - 1);
+    return blocks.size() - 1;
+  endfunction
+
+  function automatic logic [511:0] beat_data(int index, int beat);
+    logic [511:0] data;
+    if (beat == 0) begin
+      data = '0;
+      data[47:0] = blocks[index].origin;
+    end else begin
+      data = beat_table[blocks[index].entry_a * SAMPLE_BEATS + beat - 1];
+    end
+    return data;
+  endfunction
+
+  bit core_reset_active = 1;
+  int core_reset_cycles;
+  int core_release_cycles;
+
+  always @(posedge core_clk) begin
+    bit taken;
+    taken = fab_tvalid && fab_tready;
+    if (core_reset_active) begin
+      if (taken && core_reset_cycles > 4) begin
+        fail("fabric beat taken while the core is in reset");
+      end
+    end else if (core_release_cycles == 0 && taken) begin
+      fail("fabric beat taken in the first cycle after the core reset");
+    end else if (taken) begin
+      if (fabric_block < 0) begin
+        fail("fabric beat taken with no block on the port");
+      end else begin
+        if (fabric_beat == 0) begin
+          blocks[fabric_block].state = TAKEN;
+          blocks[fabric_block].serial = header_serial;
+          blocks[fabric_block].tag = header_serial % 128;
+          header_serial++;
+          headers_taken++;
+          if (fabric_iso_entry >= 0) begin
+            blocks[fabric_block].entry_a = fabric_iso_entry;
+            blocks[fabric_block].entry_b = fabric_iso_window ? fabric_iso_previous : -1;
+          end
+        end
+        fabric_beat++;
+        if (fabric_beat == 30) begin
+          fabric_block = -1;
+          fabric_beat = 0;
+        end
+      end
+    end
+
+    // drive the next beat
+    if (core_reset_active) begin
+      // a block cut by the reset is lost, and the source restarts with a header
+      if (fabric_block >= 0 && fabric_beat > 0) begin
+        fabric_block = -1;
+      end
+      fabric_beat = 0;
+      header_serial = 0;
+      if (fabric_block < 0 && fabric_first_access && send_queue.size() > 0 && core_reset_cycles > 6) begin
+        fabric_block = send_queue.pop_front();
+      end
+      if (fabric_block >= 0 && core_reset_cycles > 6) begin
+        fab_tvalid <= 1'b1;
+        fab_tdata <= beat_data(fabric_block, 0);
+        fab_tlast <= 1'b0;
+      end else begin
+        fab_tvalid <= 1'b0;
+      end
+    end else if (fab_tvalid && !taken) begin
+      // hold the beat until it is taken
+    end else if (fabric_pause && fabric_block < 0) begin
+      fab_tvalid <= 1'b0;
+    end else if (fabric_gap_percent > 0 && random_range(0, 99) < fabric_gap_percent) begin
+      fab_tvalid <= 1'b0;
+    end else begin
+      if (fabric_block < 0 && send_queue.size() > 0) begin
+        fabric_block = send_queue.pop_front();
+        fabric_beat = 0;
+      end
+      if (fabric_block >= 0) begin
+        fab_tvalid <= 1'b1;
+        fab_tdata <= beat_data(fabric_block, fabric_beat);
+        fab_tlast <= (fabric_beat == 29);
+      end else begin
+        fab_tvalid <= 1'b0;
+        fab_tdata <= '0;
+        fab_tlast <= 1'b0;
+      end
+    end
+  end
+
+  // Mesh sink
+
+  int mesh_ready_mode = 0;
+  int mesh_stall_left = 0;
+
+  always @(posedge core_clk) begin
+    if (mesh_ready_mode == 0) begin
+      mesh_tready <= 1'b1;
+    end else if (mesh_ready_mode == 2) begin
+      mesh_tready <= 1'b0;
+    end else if (mesh_stall_left > 0) begin
+      mesh_stall_left--;
+      mesh_tready <= 1'b0;
+    end else if (random_range(0, 999) < 4) begin
+      // hold the port long enough to fill the link FIFOs
+      mesh_stall_left = random_range(50, 400);
+      mesh_tready <= 1'b0;
+    end else begin
+      mesh_tready <= (random_range(0, 99) < 70);
+    end
+  end
+
+  // Scoreboard
+
+  int open_tag [int];
+  int index_tag [int];
+  logic [35:0] index_position [int];
+  int closed_index [int];
+  int tag_vertices [128][$];
+  logic [62:0] pending_triangles[$];
+  logic [107:0] closing_triangles[$];
+  logic [35:0] closing_positions[$];
+
+  longint mesh_beats;
+  longint mesh_beats_total;
+  longint mesh_records;
+  longint vertex_records;
+  longint triangle_records;
+  longint blocks_closed;
+  longint blocks_closed_total;
+  longint end_cycles[$];
+  int end_serials[$];
+  longint window_start_cycle;
+  longint window_beats;
+  longint window_cycles;
+  bit window_open;
+  int watch_index;
+  bit watch_index_active;
+  int phase_indices [int];
+  int phase_bases[$];
+  int held_bases [int];
+  int phase_mode = 0;
+  int wrapped_bases;
+  int high_bases;
+
+  bit mesh_previous_stalled;
+  logic [511:0] mesh_previous_data;
+  logic [63:0] mesh_previous_keep;
+  logic [15:0] mesh_previous_user;
+
+  function automatic void flush_scoreboard();
+    foreach (blocks[i]) begin
+      if (blocks[i].state == TAKEN || blocks[i].state == OPEN) begin
+        blocks[i].state = LOST;
+      end
+    end
+    open_tag.delete();
+    index_tag.delete();
+    index_position.delete();
+    closed_index.delete();
+    for (int t = 0; t < 128; t++) begin
+      tag_vertices[t].delete();
+    end
+    pending_triangles.delete();
+    mesh_previous_stalled = 0;
+    mesh_beats = 0;
+    vertex_records = 0;
+    triangle_records = 0;
+    blocks_closed = 0;
+  endfunction
+
+  function automatic logic [107:0] triangle_key(logic [35:0] first, logic [35:0] second, logic [35:0] third);
+    logic [107:0] rotation [3];
+    logic [107:0] least;
+    rotation[0] = {first, second, third};
+    rotation[1] = {second, third, first};
+    rotation[2] = {third, first, second};
+    least = rotation[0];
+    for (int r = 1; r < 3; r++) begin
+      if (rotation[r] < least) begin
+        least = rotation[r];
+      end
+    end
+    // store with the first position in the low bits, as the model writes it
+    return {least[35:0], least[71:36], least[107:72]};
+  endfunction
+
+  function automatic string compare_entry(int entry, int vertex_count);
+    int triangles;
+    int positions;
+    int edges;
+    bit strict;
+    int triangle_offset;
+    int position_offset;
+    int balance [logic [107:0]];
+    int allowed [logic [35:0]];
+    int seen [logic [35:0]];
+    int extra;
+    int missing;
+    logic [107:0] example;
+    triangles = entry_field(entry, 1);
+    positions = entry_field(entry, 2);
+    edges = entry_field(entry, 3);
+    strict = entry_field(entry, 4) != 0;
+    triangle_offset = entry_field(entry, 5);
+    position_offset = entry_field(entry, 6);
+    if (closing_triangles.size() != triangles) begin
+      return $sformatf("%0d triangles, model %0d", closing_triangles.size(), triangles);
+    end
+    for (int i = 0; i < triangles; i++) begin
+      balance[triangle_table[triangle_offset + i]] += 1;
+    end
+    foreach (closing_triangles[i]) begin
+      balance[closing_triangles[i]] -= 1;
+    end
+    extra = 0;
+    missing = 0;
+    foreach (balance[key]) begin
+      if (balance[key] < 0) begin
+        extra -= balance[key];
+        example = key;
+      end else if (balance[key] > 0) begin
+        missing += balance[key];
+      end
+    end
+    if (extra != 0 || missing != 0) begin
+      return $sformatf("%0d triangles not in the model (one is %h), %0d model triangles missing", extra, example, missing);
+    end
+    for (int i = 0; i < positions; i++) begin
+      allowed[position_table[position_offset + i][35:0]] = int'(position_table[position_offset + i][43:36]);
+    end
+    foreach (closing_positions[i]) begin
+      if (!allowed.exists(closing_positions[i])) begin
+        return $sformatf("vertex at %h is not a model vertex", closing_positions[i]);
+      end
+      seen[closing_positions[i]] += 1;
+    end
+    foreach (allowed[position]) begin
+      if (!seen.exists(position)) begin
+        return $sformatf("model vertex %h has no vertex record", position);
+      end
+      if (seen[position] > allowed[position]) begin
+        return $sformatf("vertex %h has %0d records, more than the %0d allowed", position, seen[position], allowed[position]);
+      end
+    end
+    if (strict && vertex_count != edges) begin
+      return $sformatf("%0d vertex records for %0d edges in a block with no full hash set and no new epoch", vertex_count, edges);
+    end
+    return "";
+  endfunction
+
+  function automatic string describe_index(int global_index);
+    if (index_tag.exists(global_index)) begin
+      return $sformatf(" %0d in open block %0d", global_index, index_tag[global_index]);
+    end else if (closed_index.exists(global_index)) begin
+      return $sformatf(" %0d in closed block %0d", global_index, closed_index[global_index]);
+    end
+    return $sformatf(" %0d never sent", global_index);
+  endfunction
+
+  function automatic void close_block(int tag, int vertex_count_field, int triangle_count_field);
+    int index;
+    int owned;
+    int entry;
+    int named [int];
+    string verdict;
+    index = open_tag[tag];
+    closing_triangles.delete();
+    closing_positions.delete();
+
+    // gather the block's triangles
+    for (int i = 0; i < pending_triangles.size(); ) begin
+      int corner [3];
+      corner[0] = int'(pending_triangles[i][20:0]);
+      corner[1] = int'(pending_triangles[i][41:21]);
+      corner[2] = int'(pending_triangles[i][62:42]);
+      owned = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (index_tag.exists(corner[k]) && index_tag[corner[k]] == tag) begin
+          owned++;
+        end
+      end
+      if (owned == 3) begin
+        for (int k = 0; k < 3; k++) begin
+          named[corner[k]] = 1;
+        end
+        closing_triangles.push_back(triangle_key(index_position[corner[0]], index_position[corner[1]], index_position[corner[2]]));
+        pending_triangles.delete(i);
+      end else begin
+        if (owned != 0) begin
+          fail($sformatf("triangle %0d %0d %0d names vertices of block %0d and others (%s)", corner[0], corner[1], corner[2], tag,
+                         {describe_index(corner[0]), describe_index(corner[1]), describe_index(corner[2])}));
+        end
+        i++;
+      end
+    end
+    // every vertex record serves a triangle of its own block
+    for (int i = 0; i < tag_vertices[tag].size(); i++) begin
+      closing_positions.push_back(index_position[tag_vertices[tag][i]]);
+      if (!named.exists(tag_vertices[tag][i])) begin
+        fail($sformatf("vertex %0d of block %0d at %h is named by no triangle of the block", tag_vertices[tag][i], tag, index_position[tag_vertices[tag][i]]));
+      end
+    end
+
+    // compare counts and the mesh
+    if (vertex_count_field != tag_vertices[tag].size()) begin
+      fail($sformatf("block %0d end record counts %0d vertex records, the port carried %0d", tag, vertex_count_field, tag_vertices[tag].size()));
+    end
+    if (triangle_count_field != closing_triangles.size()) begin
+      fail($sformatf("block %0d end record counts %0d triangles, %0d resolve to its vertices", tag, triangle_count_field, closing_triangles.size()));
+    end
+    entry = blocks[index].entry_a;
+    verdict = compare_entry(entry, tag_vertices[tag].size());
+    if (verdict != "" && blocks[index].entry_b >= 0) begin
+      entry = blocks[index].entry_b;
+      verdict = compare_entry(entry, tag_vertices[tag].size());
+    end
+    if (verdict != "") begin
+      fail($sformatf("block %0d (serial %0d, entry %0d) differs from the model: %s", tag, blocks[index].serial, blocks[index].entry_a, verdict));
+    end
+
+    // release the block's indices
+    for (int i = 0; i < tag_vertices[tag].size(); i++) begin
+      index_tag.delete(tag_vertices[tag][i]);
+      closed_index[tag_vertices[tag][i]] = tag;
+    end
+    tag_vertices[tag].delete();
+    open_tag.delete(tag);
+    blocks[index].state = CLOSED;
+    blocks[index].end_cycle = core_cycle;
+    end_cycles.push_back(core_cycle);
+    end_serials.push_back(blocks[index].serial);
+    blocks_closed++;
+    blocks_closed_total++;
+    if (blocks_closed_total % 32 == 0) begin
+      $display("progress: %0d blocks checked at cycle %0d", blocks_closed_total, core_cycle);
+    end
+  endfunction
+
+  function automatic void take_record(logic [1:0] kind, logic [63:0] record);
+    int tag;
+    int index;
+    int global_index;
+    logic [47:0] origin;
+    case (kind)
+      2'd1: begin
+        tag = int'(record[6:0]);
+        if (!record[7]) begin
+          origin = {record[55:40], record[39:24], record[23:8]};
+          if (open_tag.exists(tag)) begin
+            fail($sformatf("block start with tag %0d while a block with that tag is open", tag));
+          end else if (!origin_block.exists(origin)) begin
+            fail($sformatf("block start with tag %0d and origin %h that the source never sent", tag, origin));
+          end else begin
+            index = origin_block[origin];
+            if (blocks[index].state != TAKEN) begin
+              fail($sformatf("block start for origin %h in state %0d", origin, blocks[index].state));
+            end else if (blocks[index].tag != tag) begin
+              fail($sformatf("block start tag %0d, expected %0d for the header taken as number %0d", tag, blocks[index].tag, blocks[index].serial));
+            end
+            blocks[index].state = OPEN;
+            open_tag[tag] = index;
+          end
+        end else begin
+          if (!open_tag.exists(tag)) begin
+            fail($sformatf("block end with tag %0d for no open block", tag));
+          end else begin
+            close_block(tag, int'(record[23:8]), int'(record[39:24]));
+          end
+        end
+      end
+      2'd2: begin
+        vertex_records++;
+        global_index = int'(record[20:0]);
+        tag = int'(record[27:21]);
+        if (!open_tag.exists(tag)) begin
+          fail($sformatf("vertex %0d of block %0d outside its start and end records", global_index, tag));
+        end else if (index_tag.exists(global_index)) begin
+          fail($sformatf("vertex index %0d of block %0d is already held by open block %0d", global_index, tag, index_tag[global_index]));
+        end else if (record[39:28] > 12'd2048 || record[51:40] > 12'd2048 || record[63:52] > 12'd2048) begin
+          fail($sformatf("vertex %0d position %h outside the block", global_index, record[63:28]));
+        end else begin
+          index_tag[global_index] = tag;
+          index_position[global_index] = record[63:28];
+          tag_vertices[tag].push_back(global_index);
+          closed_index.delete(global_index);
+          if (phase_mode == 1) begin
+            if (!phase_indices.exists(global_index >> 5)) begin
+              phase_indices[global_index >> 5] = 1;
+              phase_bases.push_back(global_index >> 5);
+            end
+          end else if (phase_mode == 2 && held_bases.exists(global_index >> 5)) begin
+            fail($sformatf("vertex index %0d on base %0d, which the idle slice still holds", global_index, global_index >> 5));
+          end
+          if (phase_mode == 2) begin
+            if ((global_index >> 5) >= 21'hFFF0) high_bases++;
+            if ((global_index >> 5) < 21'h0100) wrapped_bases++;
+          end
+        end
+      end
+      2'd3: begin
+        int corner [3];
+        triangle_records++;
+        corner[0] = int'(record[20:0]);
+        corner[1] = int'(record[41:21]);
+        corner[2] = int'(record[62:42]);
+        if (record[63]) begin
+          fail("triangle record with bit 63 set");
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (closed_index.exists(corner[k])) begin
+            fail($sformatf("triangle names vertex %0d of block %0d after that block's end record", corner[k], closed_index[corner[k]]));
+          end
+        end
+        pending_triangles.push_back(record[62:0]);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    int records;
+    logic [1:0] kind;
+    logic [7:0] keep;
+    logic [63:0] record;
+    if (core_reset_active) begin
+      if (core_reset_cycles > 4 && mesh_tvalid) begin
+        fail("mesh_tvalid high while the core is in reset");
+      end
+      mesh_previous_stalled = 0;
+    end else begin
+      if (core_release_cycles == 0 && mesh_tvalid) begin
+        fail("mesh_tvalid high in the first cycle after the core reset");
+      end
+
+      // hold a stalled beat
+      if (mesh_previous_stalled) begin
+        if (!mesh_tvalid) begin
+          fail("mesh_tvalid fell before the beat was taken");
+        end else if (mesh_tdata != mesh_previous_data || mesh_tkeep != mesh_previous_keep || mesh_tuser != mesh_previous_user) begin
+          fail("mesh beat changed while mesh_tready was low");
+        end
+      end
+      mesh_previous_stalled = mesh_tvalid && !mesh_tready;
+      mesh_previous_data = mesh_tdata;
+      mesh_previous_keep = mesh_tkeep;
+      mesh_previous_user = mesh_tuser;
+
+      if (window_open) begin
+        window_cycles++;
+      end
+
+      if (mesh_tvalid && mesh_tready) begin
+        mesh_beats++;
+        mesh_beats_total++;
+        if (window_open) begin
+          window_beats++;
+        end
+        records = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          kind = mesh_tuser[2 * lane +: 2];
+          keep = mesh_tkeep[8 * lane +: 8];
+          record = mesh_tdata[64 * lane +: 64];
+          if (kind == 2'd0) begin
+            if (keep != 8'h00 || record != 64'd0) begin
+              fail($sformatf("empty lane %0d with tkeep %h and data %h", lane, keep, record));
+            end
+          end else begin
+            if (keep != 8'hFF) begin
+              fail($sformatf("lane %0d of kind %0d with tkeep %h", lane, kind, keep));
+            end
+            records++;
+            mesh_records++;
+            take_record(kind, record);
+          end
+        end
+        if (records == 0) begin
+          fail("mesh beat with no record");
+        end
+      end
+    end
+  end
+
+  // Ring
+
+  logic [79:0] ring_returned[$];
+  logic [7:0] ring_bytes [10];
+  int ring_count;
+  bit ring_reset_active = 1;
+  int ring_reset_cycles;
+  int ring_release_cycles;
+  int ring_quiet_after_reset;
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_active) begin
+      if (ring_reset_cycles > 3 && ring_out_valid) begin
+        fail("ring_out_valid high while the ring is in reset");
+      end
+      ring_count = 0;
+    end else if (ring_release_cycles < 2 && ring_out_valid) begin
+      fail("ring_out_valid high within two ring cycles after the ring reset");
+    end else if (ring_out_valid) begin
+      if (ring_count == 10) begin
+        if (ring_quiet_after_reset == 0) begin
+          fail("ring packet longer than 10 bytes");
+        end
+        ring_count = 0;
+      end
+      ring_bytes[ring_count] = ring_out_data;
+      ring_count++;
+    end else begin
+      if (ring_count == 10) begin
+        logic [79:0] packet;
+        for (int k = 0; k < 10; k++) begin
+          packet[8 * k +: 8] = ring_bytes[k];
+        end
+        ring_returned.push_back(packet);
+      end else if (ring_count != 0 && ring_quiet_after_reset == 0) begin
+        fail($sformatf("ring packet of %0d bytes", ring_count));
+      end
+      ring_count = 0;
+    end
+  end
+
+  task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [63:0] data);
+    @(posedge ring_clk);
+    for (int k = 0; k < 10; k++) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= (k == 0) ? header : (k == 1) ? address : data[8 * (k - 2) +: 8];
+      @(posedge ring_clk);
+    end
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 8'd0;
+  endtask
+
+  // send one packet and wait for it to come round
+  task automatic ring_transfer(logic [7:0] header, logic [7:0] address, logic [63:0] data,
+                               output logic [79:0] packet, output bit lost);
+    int waited;
+    ring_returned.delete();
+    ring_send(header, address, data);
+    waited = 0;
+    while (ring_returned.size() == 0 && waited < 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    lost = (ring_returned.size() == 0);
+    packet = lost ? 80'd0 : ring_returned.pop_front();
+    if (!lost) begin
+      if (packet[7:2] != header[7:2] || packet[15:8] != address) begin
+        fail($sformatf("ring packet came back as %h for header %h address %h", packet[15:0], header, address));
+      end
+      if (header[3] && packet[79:16] != data) begin
+        fail($sformatf("ring write data changed on the ring: %h", packet[79:16]));
+      end
+    end
+  endtask
+
+  task automatic ring_access(logic [3:0] target, bit write, bit space, logic [7:0] address, logic [63:0] data,
+                             output logic [1:0] status, output logic [63:0] value);
+    logic [79:0] packet;
+    bit lost;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_transfer({target, write, space, 2'b00}, address, data, packet, lost);
+      if (!lost) begin
+        status = packet[1:0];
+        value = packet[79:16];
+        return;
+      end
+    end
+    fail($sformatf("ring packet to target %0d address %h lost four times", target, address));
+    status = 2'b00;
+    value = 64'd0;
+  endtask
+
+  task automatic register_write(logic [3:0] target, logic [7:0] address, logic [63:0] data, logic [1:0] expected);
+    logic [1:0] status;
+    logic [63:0] value;
+    ring_access(target, 1'b1, 1'b0, address, data, status, value);
+    if (status != expected) begin
+      fail($sformatf("write of %h to target %0d register %h: status %b, expected %b", data, target, address, status, expected));
+    end
+  endtask
+
+  task automatic register_read(logic [3:0] target, logic [7:0] address, output logic [63:0] value);
+    logic [1:0] status;
+    ring_access(target, 1'b0, 1'b0, address, 64'd0, status, value);
+    if (status != 2'b01) begin
+      fail($sformatf("read of target %0d register %h: status %b", target, address, status));
+    end
+  endtask
+
+  task automatic expect_register(logic [3:0] target, logic [7:0] address, logic [63:0] mask, logic [63:0] expected, string what);
+    logic [63:0] value;
+    register_read(target, address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: read %0d (%h), expected %0d", what, value & mask, value & mask, expected & mask));
+    end
+  endtask
+
+  // Write case table entries to every slice, retrying those refused or lost
+  task automatic load_table(logic [255:0] cases, bit rotated);
+    int table_gap;
+    int todo[$];
+    int sent[$];
+    int loaded;
+    logic [63:0] entry;
+    for (int c = 0; c < 256; c++) begin
+      if (cases[c]) begin
+        todo.push_back(c);
+      end
+    end
+    loaded = todo.size();
+    if (!$value$plusargs("table_gap=%d", table_gap)) begin
+      table_gap = 8;
+    end
+    for (int attempt = 0; attempt < 6 && todo.size() > 0; attempt++) begin
+      int waited;
+      int again[$];
+      int returned [int];
+      ring_returned.delete();
+      sent = todo;
+      foreach (sent[i]) begin
+        entry = rotated ? rotate_entry(case_table[sent[i]]) : case_table[sent[i]];
+        ring_send({4'd15, 1'b1, 1'b1, 2'b00}, 8'(sent[i]), entry);
+        // leave the previous write time to cross, or it is refused
+        wait_ring(table_gap);
+      end
+      waited = 0;
+      while (ring_returned.size() < sent.size() && waited < 64) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      foreach (ring_returned[i]) begin
+        if (ring_returned[i][1:0] == 2'b01) begin
+          returned[int'(ring_returned[i][15:8])] = 1;
+        end else if (attempt == 5) begin
+          $display("case table: write of case %0d came back with status %b", ring_returned[i][15:8], ring_returned[i][1:0]);
+        end
+      end
+      foreach (sent[i]) begin
+        if (!returned.exists(sent[i])) begin
+          again.push_back(sent[i]);
+        end
+      end
+      todo = again;
+      if (todo.size() > 0) begin
+        logic [1:0] status;
+        logic [63:0] value;
+        ring_access(4'd8, 1'b0, 1'b0, 8'h02, 64'd0, status, value);
+        $display("case table: %0d writes refused at ring cycle %0d, drained mask then %b", todo.size(), ring_cycle, value[7:0]);
+      end
+    end
+    if (todo.size() != 0) begin
+      fail($sformatf("%0d case table writes not done after six tries", todo.size()));
+    end
+    $display("case table: %0d entries written to every slice", loaded);
+  endtask
+
+  // rotate every triangle's vertex order, which leaves the mesh unchanged
+  function automatic logic [63:0] rotate_entry(logic [63:0] entry);
+    logic [63:0] rotated;
+    logic [11:0] triangle;
+    rotated = entry;
+    for (int t = 0; t < 5; t++) begin
+      if (t < int'(entry[2:0])) begin
+        triangle = entry[3 + 12 * t +: 12];
+        rotated[3 + 12 * t +: 12] = {triangle[3:0], triangle[11:4]};
+      end
+    end
+    return rotated;
+  endfunction
+
+  // Resets
+
+  // count with nonblocking updates, so every monitor at an edge sees one value
+  always @(posedge core_clk) begin
+    if (core_reset_active) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+    end else if (core_release_cycles < 1000000) begin
+      core_release_cycles <= core_release_cycles + 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_active) begin
+      ring_reset_cycles <= ring_reset_cycles + 1;
+      ring_quiet_after_reset <= 48;
+    end else begin
+      if (ring_release_cycles < 1000000) begin
+        ring_release_cycles <= ring_release_cycles + 1;
+      end
+      if (ring_quiet_after_reset > 0) begin
+        ring_quiet_after_reset <= ring_quiet_after_reset - 1;
+      end
+    end
+  end
+
+  task automatic core_reset_assert();
+    core_reset_active = 1;
+    core_reset_cycles = 0;
+    core_rst_n = 1'b0;
+    flush_scoreboard();
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_reset_active = 0;
+    core_release_cycles = 0;
+    reset_epoch++;
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_reset_active = 1;
+    ring_reset_cycles = 0;
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    ring_reset_active = 0;
+    ring_release_cycles = 0;
+  endtask
+
+  // core reset of a given length, released between clock edges
+  task automatic core_reset_pulse(int cycles);
+    #(real'(random_range(0, 900)) / 1000.0);
+    core_reset_assert();
+    wait_core(cycles);
+    #(real'(random_range(1, 400)) / 1000.0);
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    #(real'(random_range(0, 3900)) / 1000.0);
+    ring_reset_assert();
+    wait_ring(cycles);
+    #(real'(random_range(1, 1900)) / 1000.0);
+    ring_reset_release();
+  endtask
+
+  // Test steps
+
+  task automatic wait_drained(logic [7:0] expected);
+    logic [63:0] value;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      register_read(4'd8, 8'h02, value);
+      if ((value[7:0] & expected) == expected) begin
+        return;
+      end
+      wait_ring(8);
+    end
+    fail($sformatf("slices %b never reported drained (register reads %b)", expected, value[7:0]));
+  endtask
+
+  task automatic enable_slices(logic [7:0] mask);
+    register_write(4'd8, 8'h01, {56'd0, mask}, 2'b01);
+  endtask
+
+  task automatic set_iso(int entry);
+    register_write(4'd8, 8'h00, {48'd0, entry_iso(entry)}, 2'b01);
+  endtask
+
+  function automatic logic [255:0] cases_of_group(int group);
+    logic [255:0] cases;
+    cases = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid(e) && (group < 0 || entry_group(e) == group)) begin
+        cases |= case_use[e];
+      end
+    end
+    return cases;
+  endfunction
+
+  function automatic void entries_of_group(int group, ref int list[$]);
+    list.delete();
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid(e) && entry_group(e) == group) begin
+        list.push_back(e);
+      end
+    end
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = send_queue.size();
+    foreach (blocks[i]) begin
+      if (blocks[i].state == TAKEN || blocks[i].state == OPEN) begin
+        count++;
+      end
+    end
+    if (fabric_block >= 0) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_all_closed(int limit);
+    longint start;
+    longint last_beats;
+    longint quiet;
+    start = core_cycle;
+    last_beats = mesh_beats_total;
+    quiet = 0;
+    while (outstanding() > 0) begin
+      wait_core(16);
+      if (mesh_beats_total == last_beats) begin
+        quiet += 16;
+      end else begin
+        quiet = 0;
+        last_beats = mesh_beats_total;
+      end
+      if (quiet > limit) begin
+        fail($sformatf("no mesh beat for %0d cycles with %0d blocks outstanding", quiet, outstanding()));
+        return;
+      end
+    end
+    wait_core(32);
+  endtask
+
+  // first reset, ring bring-up and case table
+  task automatic start_up(logic [255:0] cases);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_active = 1;
+    ring_reset_active = 1;
+    wait_core(24);
+    wait_ring(10);
+    #(real'(random_range(1, 400)) / 1000.0);
+    if (random_next() % 2 == 0) begin
+      ring_reset_release();
+      wait_core(random_range(1, 30));
+      #(real'(random_range(1, 400)) / 1000.0);
+      core_reset_release();
+    end else begin
+      core_reset_release();
+      wait_core(random_range(1, 30));
+      #(real'(random_range(1, 400)) / 1000.0);
+      ring_reset_release();
+    end
+    wait_ring(4);
+    expect_register(4'd8, 8'h00, 64'hFFFF, 64'd0, "iso level after reset");
+    expect_register(4'd8, 8'h01, 64'hFF, 64'd0, "enable mask after reset");
+    wait_drained(8'hFF);
+    load_table(cases, 0);
+    probe_case_write();
+  endtask
+
+  // write one case in several ways and print the statuses (+probe_case=N)
+  task automatic probe_case_write();
+    int probe;
+    logic [1:0] status;
+    logic [63:0] value;
+    if (!$value$plusargs("probe_case=%d", probe)) begin
+      return;
+    end
+    ring_access(4'd15, 1'b1, 1'b1, 8'(probe), case_table[probe], status, value);
+    $display("probe: case %0d with its entry: status %b", probe, status);
+    ring_access(4'd15, 1'b1, 1'b1, 8'(probe), 64'd0, status, value);
+    $display("probe: case %0d with zero data: status %b", probe, status);
+    ring_access(4'd15, 1'b1, 1'b1, 8'(probe ^ 1), case_table[probe], status, value);
+    $display("probe: case %0d with the entry of case %0d: status %b", probe ^ 1, probe, status);
+    ring_access(4'd0, 1'b1, 1'b1, 8'(probe), case_table[probe], status, value);
+    $display("probe: case %0d to slice 0 alone: status %b", probe, status);
+    ring_access(4'd15, 1'b1, 1'b1, 8'(probe), case_table[probe], status, value);
+    $display("probe: case %0d with its entry again: status %b", probe, status);
+  endtask
+
+  task automatic check_slice_ids();
+    logic [63:0] value;
+    for (int s = 0; s < 8; s++) begin
+      register_read(4'(s), 8'h00, value);
+      if (value[2:0] != 3'(s)) begin
+        fail($sformatf("slice register 0x00 at target %0d gives slice_id %0d", s, value[2:0]));
+      end
+    end
+  endtask
+
+  // counters against what the ports carried since the last core reset
+  task automatic check_counters();
+    logic [63:0] value;
+    longint blocks_done;
+    longint vertices;
+    longint triangles;
+    string per_slice;
+    per_slice = "";
+    wait_ring(24);
+    expect_register(4'd8, 8'h03, 64'hFFFF_FFFF, 64'(header_serial), "blocks taken");
+    expect_register(4'd8, 8'h04, 64'hFFFF_FFFF, 64'(blocks_closed), "blocks finished");
+    expect_register(4'd8, 8'h05, 64'hFFFF_FFFF, 64'(mesh_beats), "mesh beats");
+    blocks_done = 0;
+    vertices = 0;
+    triangles = 0;
+    for (int s = 0; s < 8; s++) begin
+      register_read(4'(s), 8'h01, value);
+      blocks_done += value[31:0];
+      per_slice = {per_slice, $sformatf(" %0d", value[31:0])};
+      register_read(4'(s), 8'h02, value);
+      vertices += value[31:0];
+      register_read(4'(s), 8'h03, value);
+      triangles += value[31:0];
+    end
+    if (blocks_done != blocks_closed || vertices != vertex_records || triangles != triangle_records) begin
+      fail($sformatf("slice counters give %0d blocks, %0d vertices, %0d triangles; the port carried %0d, %0d, %0d",
+                     blocks_done, vertices, triangles, blocks_closed, vertex_records, triangle_records));
+    end
+    $display("counters: %0d blocks, %0d vertex and %0d triangle records, %0d mesh beats", blocks_closed, vertex_records, triangle_records, mesh_beats);
+    $display("counters: blocks done by slices 0 to 7:%s", per_slice);
+  endtask
+
+  // every slice finishes blocks after the last reset
+  task automatic check_all_slices_work(int per_slice);
+    logic [63:0] value;
+    wait_ring(24);
+    for (int s = 0; s < 8; s++) begin
+      register_read(4'(s), 8'h01, value);
+      if (value[31:0] < 32'(per_slice)) begin
+        fail($sformatf("slice %0d finished %0d blocks since the reset, expected at least %0d", s, value[31:0], per_slice));
+      end
+    end
+  endtask
+
+  task automatic send_group(int group, int count);
+    int list[$];
+    entries_of_group(group, list);
+    for (int n = 0; n < count; n++) begin
+      void'(add_block(list[random_range(0, list.size() - 1)]));
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int list[$];
+    longint first;
+    longint last;
+    real interval;
+    real slice_interval;
+    real worst;
+    int blocks_total;
+    start_up(cases_of_group(0));
+    check_slice_ids();
+    enable_slices(8'hFF);
+    entries_of_group(0, list);
+    blocks_total = 160;
+    for (int n = 0; n < blocks_total; n++) begin
+      void'(add_block(list[n % list.size()]));
+    end
+    // measure between the 24th end record and the last before the stream runs dry
+    while (end_cycles.size() < 24) wait_core(1);
+    window_open = 1;
+    first = end_cycles[23];
+    while (end_cycles.size() < blocks_total - 16) wait_core(1);
+    window_open = 0;
+    last = end_cycles[blocks_total - 17];
+    interval = real'(last - first) / real'(blocks_total - 17 - 23);
+    worst = 0.0;
+    for (int slice = 0; slice < 8; slice++) begin
+      longint previous;
+      longint sum;
+      int count;
+      previous = -1;
+      sum = 0;
+      count = 0;
+      foreach (end_cycles[i]) begin
+        if (i >= 23 && i <= blocks_total - 17 && end_serials[i] % 8 == slice) begin
+          if (previous >= 0) begin
+            sum += end_cycles[i] - previous;
+            count++;
+          end
+          previous = end_cycles[i];
+        end
+      end
+      if (count > 0) begin
+        slice_interval = real'(sum) / real'(count);
+        if (slice_interval > worst) begin
+          worst = slice_interval;
+        end
+      end
+    end
+    wait_all_closed(20000);
+    $display("FIGURE block_interval_cycles %0.2f", interval);
+    $display("FIGURE slice_block_cycles %0.2f", worst);
+    $display("FIGURE mesh_occupancy_pct %0.1f", 100.0 * real'(window_beats) / real'(window_cycles));
+    $display("workload: %0d blocks, mesh records a beat %0.2f", blocks_total, real'(mesh_records) / real'(mesh_beats_total));
+    if (interval > 32.0) begin
+      $display("workload: block interval %0.2f cycles is over 32", interval);
+    end
+    if (worst > 256.0) begin
+      $display("workload: busiest slice %0.2f cycles a block is over 256", worst);
+    end
+    check_counters();
+  endtask
+
+  task automatic run_dense();
+    logic [255:0] cases;
+    cases = cases_of_group(1) | cases_of_group(2) | cases_of_group(3) | cases_of_group(6);
+    start_up(cases);
+    enable_slices(8'hFF);
+    mesh_ready_mode = 1;
+    fabric_gap_percent = 10;
+    // dense blocks with planes at the iso level and a crowded hash set among them
+    for (int round = 0; round < 2; round++) begin
+      send_group(1, 12);
+      send_group(2, 4);
+      send_group(3, 4);
+      send_group(6, 4);
+    end
+    wait_all_closed(20000);
+    // release a full unit at once so that several slices open chunks together
+    mesh_ready_mode = 2;
+    mesh_tready <= 1'b0;
+    send_group(1, 16);
+    wait_core(3000);
+    mesh_ready_mode = 0;
+    wait_all_closed(20000);
+    check_counters();
+  endtask
+
+  task automatic run_iso();
+    int list[$];
+    entries_of_group(4, list);
+    start_up(cases_of_group(4));
+    enable_slices(8'hFF);
+    fabric_iso_entry = list[1];
+    fabric_iso_previous = list[1];
+    fabric_iso_window = 0;
+    set_iso(list[1]);
+    // change the level every few blocks while blocks stream
+    for (int change = 0; change < 8; change++) begin
+      longint mark;
+      int next;
+      while (send_queue.size() < 8) begin
+        void'(add_block(list[1]));
+      end
+      mark = headers_taken;
+      while (headers_taken < mark + 5) wait_core(1);
+      next = list[(change + 2) % list.size()];
+      fabric_iso_previous = fabric_iso_entry;
+      fabric_iso_entry = next;
+      fabric_iso_window = 1;
+      set_iso(next);
+      wait_ring(24);
+      fabric_iso_window = 0;
+      $display("iso level now %0d", $signed(entry_iso(next)));
+    end
+    wait_all_closed(20000);
+    fabric_iso_entry = -1;
+    check_counters();
+  endtask
+
+  task automatic run_ring();
+    logic [1:0] status;
+    logic [63:0] value;
+    logic [255:0] cases;
+    int list[$];
+    cases = cases_of_group(0);
+    start_up(cases);
+    check_slice_ids();
+
+    // read and write the unit registers
+    register_write(4'd8, 8'h00, 64'h0000_0000_0000_1234, 2'b01);
+    expect_register(4'd8, 8'h00, 64'hFFFF, 64'h1234, "iso level written");
+    register_write(4'd8, 8'h00, 64'd0, 2'b01);
+    register_write(4'd8, 8'h01, 64'h0F, 2'b01);
+    expect_register(4'd8, 8'h01, 64'hFF, 64'h0F, "enable mask written");
+    wait_ring(24);
+    expect_register(4'd8, 8'h02, 64'hF0, 64'hF0, "drained slices 4 to 7");
+
+    // refuse case table reads and writes to enabled slices
+    ring_access(4'd2, 1'b0, 1'b1, 8'h10, 64'd0, status, value);
+    if (status != 2'b10) fail($sformatf("case table read: status %b, expected refused", status));
+    ring_access(4'd1, 1'b1, 1'b1, 8'h01, 64'd0, status, value);
+    if (status != 2'b10) fail($sformatf("case table write to enabled slice 1: status %b, expected refused", status));
+    ring_access(4'd15, 1'b1, 1'b1, 8'h03, 64'd0, status, value);
+    if (status != 2'b11) fail($sformatf("case table broadcast to slices half enabled: status %b, expected 11", status));
+    for (int s = 4; s < 8; s++) begin
+      register_read(4'(s), 8'h00, value);
+      if (!value[3]) fail($sformatf("slice %0d held but its register shows no blk_hold", s));
+    end
+    for (int s = 0; s < 4; s++) begin
+      register_read(4'(s), 8'h00, value);
+      if (value[3]) fail($sformatf("slice %0d enabled but its register shows blk_hold", s));
+    end
+
+    // restore the entries that the refused writes named on the held slices
+    enable_slices(8'h00);
+    wait_drained(8'hFF);
+    load_table(cases, 0);
+    enable_slices(8'hFF);
+    send_group(0, 24);
+    wait_all_closed(20000);
+    check_counters();
+
+    // chunk base wrap while slice 7 sits idle with its chunks held
+    enable_slices(8'h80);
+    phase_mode = 1;
+    send_group(0, 2);
+    wait_all_closed(20000);
+    // the idle slice's eight chunks keep the last bases that it used, less one it may have opened ahead
+    for (int i = phase_bases.size() - 7; i < phase_bases.size(); i++) begin
+      if (i >= 0) held_bases[phase_bases[i]] = 1;
+    end
+    $display("chunk base wrap: the idle slice used %0d bases, the last at %0d", phase_bases.size(), phase_bases[phase_bases.size() - 1]);
+    enable_slices(8'h7F);
+    register_write(4'd8, 8'h06, 64'hFFF8, 2'b01);
+    expect_register(4'd8, 8'h06, 64'hFFFF, 64'hFFF8, "chunk base counter preset");
+    phase_mode = 2;
+    send_group(0, 28);
+    wait_all_closed(20000);
+    $display("chunk base wrap: %0d vertices on bases near the top, %0d after the wrap", high_bases, wrapped_bases);
+    if (high_bases == 0 || wrapped_bases == 0) begin
+      fail("the chunk base counter did not wrap in the run");
+    end
+    phase_mode = 0;
+    enable_slices(8'hFF);
+    send_group(0, 16);
+    wait_all_closed(20000);
+    check_counters();
+  endtask
+
+  task automatic run_tag_hold();
+    int list[$];
+    int dense_entry;
+    longint held_from;
+    entries_of_group(5, list);
+    dense_entry = list[0];
+    start_up(cases_of_group(5) | cases_of_group(0));
+    enable_slices(8'hFF);
+    // the round robin gives blocks 0 and 8 to one slice, which then holds both for long
+    void'(add_block(dense_entry));
+    send_group(0, 7);
+    void'(add_block(dense_entry));
+    send_group(0, 200);
+    while (headers_taken < 140 && blocks[0].state != CLOSED) wait_core(1);
+    $display("tag hold: %0d headers taken while block 0 %s", headers_taken, blocks[0].state == CLOSED ? "closed" : "open");
+    if (blocks[0].state == CLOSED && headers_taken < 129) begin
+      fail("the dense block closed before its tag came round again");
+    end
+    wait_all_closed(30000);
+    check_counters();
+  endtask
+
+  task automatic run_repeat_block();
+    int list[$];
+    int copies;
+    entries_of_group(0, list);
+    if (!$value$plusargs("copies=%d", copies)) begin
+      copies = 260;
+    end
+    start_up(cases_of_group(0));
+    enable_slices(8'h01);
+    for (int n = 0; n < copies; n++) begin
+      void'(add_block(list[18]));
+    end
+    wait_all_closed(20000);
+    check_counters();
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] value;
+    logic [1:0] status;
+    start_up(cases_of_group(0));
+    enable_slices(8'hFF);
+
+    // core reset alone in traffic, with the source offering a header through it
+    send_group(0, 40);
+    while (blocks_closed < 12) wait_core(1);
+    fabric_first_access = 1;
+    core_reset_pulse(random_range(16, 40));
+    ring_access(4'd8, 1'b0, 1'b0, 8'h01, 64'd0, status, value);
+    if (status != 2'b01 || value[7:0] != 8'hFF) fail($sformatf("enable mask after a core reset alone: status %b value %h", status, value[7:0]));
+    wait_all_closed(20000);
+    fabric_first_access = 0;
+    send_group(0, 24);
+    wait_all_closed(20000);
+    check_all_slices_work(2);
+    check_counters();
+    $display("resets: core reset alone done");
+
+    // ring reset alone in traffic, with a packet cut by it and one in its first cycle after
+    send_group(0, 32);
+    while (blocks_closed < 8) wait_core(1);
+    fork
+      ring_send({4'd8, 1'b0, 1'b0, 2'b00}, 8'h03, 64'd0);
+      begin
+        wait_ring(4);
+        ring_reset_assert();
+      end
+    join
+    wait_ring(random_range(8, 16));
+    #(real'(random_range(1, 1900)) / 1000.0);
+    // offer a packet's first byte at the first edge after the release
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {4'd8, 1'b1, 1'b0, 2'b00};
+    ring_reset_release();
+    for (int k = 1; k < 10; k++) begin
+      @(posedge ring_clk);
+      ring_in_data <= (k == 1) ? 8'h01 : (k == 2) ? 8'hFF : 8'h00;
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    wait_ring(40);
+    register_read(4'd8, 8'h01, value);
+    if (value[7:0] != 8'h00 && value[7:0] != 8'hFF) fail($sformatf("enable mask half written: %h", value[7:0]));
+    expect_register(4'd8, 8'h00, 64'hFFFF, 64'd0, "iso level after a ring reset");
+    enable_slices(8'hFF);
+    wait_all_closed(20000);
+    send_group(0, 24);
+    wait_all_closed(20000);
+    check_all_slices_work(2);
+    $display("resets: ring reset alone done");
+
+    // both resets together
+    send_group(0, 24);
+    while (blocks_closed < 60) wait_core(1);
+    fork
+      core_reset_pulse(random_range(16, 32));
+      ring_reset_pulse(random_range(8, 12));
+    join
+    wait_ring(4);
+    enable_slices(8'hFF);
+    wait_all_closed(20000);
+    send_group(0, 24);
+    wait_all_closed(20000);
+    check_all_slices_work(2);
+    check_counters();
+    $display("resets: both resets done");
+
+    // minimum lengths from random points in traffic
+    for (int round = 0; round < 4; round++) begin
+      send_group(0, 24);
+      wait_core(random_range(100, 900));
+      case (round % 3)
+        0: core_reset_pulse(16);
+        1: ring_reset_pulse(8);
+        default: fork
+          core_reset_pulse(16);
+          ring_reset_pulse(8);
+        join
+      endcase
+      wait_ring(4);
+      enable_slices(8'hFF);
+      wait_all_closed(20000);
+      send_group(0, 24);
+      wait_all_closed(20000);
+      check_all_slices_work(2);
+      $display("resets: minimum-length reset %0d done", round);
+    end
+    check_counters();
+  endtask
+
+  // resets at each cycle of a case table write's crossing into the core clock
+  task automatic run_reset_sweep();
+    logic [255:0] cases;
+    int case_list[$];
+    int list[$];
+    int core_steps;
+    int ring_steps;
+    cases = cases_of_group(6) | cases_of_group(0);
+    start_up(cases);
+    for (int c = 0; c < 256; c++) begin
+      if (cases[c]) case_list.push_back(c);
+    end
+    // each step rewrites its own case, so a half-applied write shows in the mesh
+    core_steps = 100;
+    ring_steps = 30;
+    if (core_steps + ring_steps > case_list.size()) begin
+      core_steps = case_list.size() - ring_steps;
+    end
+    for (int step = 0; step < core_steps + ring_steps; step++) begin
+      wait_drained(8'hFF);
+      fork
+        ring_send({4'd15, 1'b1, 1'b1, 2'b00}, 8'(case_list[step]), rotate_entry(case_table[case_list[step]]));
+        begin
+          if (step < core_steps) begin
+            wait_core(30 + step);
+            #0.1;
+            core_reset_assert();
+            wait_core(16);
+            #0.1;
+            core_reset_release();
+          end else begin
+            wait_ring(step - core_steps);
+            #0.1;
+            ring_reset_assert();
+            wait_ring(8);
+            #0.1;
+            ring_reset_release();
+          end
+        end
+      join
+      wait_ring(32);
+    end
+    $display("reset sweep: %0d case table writes cut by a core reset, %0d by a ring reset", core_steps, ring_steps);
+    wait_drained(8'hFF);
+    enable_slices(8'hFF);
+    // send each entry eight times in a row, so the round robin gives it to every slice
+    for (int group = 0; group < 7; group += 6) begin
+      entries_of_group(group, list);
+      foreach (list[i]) begin
+        for (int copy = 0; copy < 8; copy++) begin
+          void'(add_block(list[i]));
+        end
+      end
+    end
+    wait_all_closed(20000);
+    check_all_slices_work(4);
+    check_counters();
+  endtask
+
+  // Main
+
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fab_tvalid = 1'b0;
+    fab_tdata = '0;
+    fab_tlast = 1'b0;
+    mesh_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+    entry_table = '{default: '0};
+    $readmemh("tests/cases/bench_entries.hex", entry_table);
+    $readmemh("tests/cases/bench_beats.hex", beat_table);
+    $readmemh("tests/cases/bench_triangles.hex", triangle_table);
+    $readmemh("tests/cases/bench_positions.hex", position_table);
+    $readmemh("tests/cases/bench_cases.hex", case_use);
+    $readmemh("tests/cases/case_table.hex", case_table);
+    if (!$value$plusargs("errors=%d", error_limit)) begin
+      error_limit = 10;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s, seed %0d, core period %0.3f ns, ring phase %0.3f ns", test_name, seed, core_period, ring_phase);
+    case (test_name)
+      "workload": run_workload();
+      "dense": run_dense();
+      "iso": run_iso();
+      "ring": run_ring();
+      "tag_hold": run_tag_hold();
+      "repeat_block": run_repeat_block();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (pending_triangles.size() != 0) begin
+      fail($sformatf("%0d triangles never resolved to the vertices of one block", pending_triangles.size()));
+    end
+    if (open_tag.size() != 0) begin
+      fail($sformatf("%0d blocks still open at the end", open_tag.size()));
+    end
+    $display("run %s: %0d blocks checked, %0d mesh beats", test_name, blocks_closed_total, mesh_beats_total);
+    $display("run %s: %0d core cycles", test_name, core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
+      cycle_limit = 400000;
+    end
+    while (core_cycle < cycle_limit) wait_core(1024);
+    $display("watchdog: %0d headers taken, %0d blocks checked, %0d outstanding, %0d queued, %0d open, fab_tready %b, mesh_tvalid %b",
+             headers_taken, blocks_closed_total, outstanding(), send_queue.size(), open_tag.size(), fab_tready, mesh_tvalid);
+    fail($sformatf("watchdog: no verdict after %0d core cycles", cycle_limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
