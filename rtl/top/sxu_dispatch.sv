@@ -60,7 +60,6 @@ module sxu_dispatch
   logic              in_valid;
   logic              in_header;
   logic [2:0]        in_slice;
-  logic [6:0]        in_tag;
   logic [511:0]      in_data;
 
   assign take = fab_tvalid && fab_tready;
@@ -101,31 +100,34 @@ module sxu_dispatch
       in_valid <= 1'b0;
       in_header <= 1'b0;
       in_slice <= 3'd0;
-      in_tag <= 7'd0;
     end else begin
       in_valid <= take;
       in_header <= header_take;
       in_slice <= take_slice;
-      if (header_take) begin
-        in_tag <= next_tag;
-      end
     end
   end
 
-  // count beats and tags
+  // count beats
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       beat_index <= 5'd0;
       block_slice <= 3'd0;
-      next_tag <= 7'd0;
-    end else begin
-      if (take) begin
-        beat_index <= beat_index == LAST_BEAT ? 5'd0 : beat_index + 5'd1;
-      end
-      if (header_take) begin
+    end else if (take) begin
+      beat_index <= beat_index == LAST_BEAT ? 5'd0 : beat_index + 5'd1;
+      if (beat_index == 5'd0) begin
         block_slice <= reserved_slice;
-        next_tag <= next_tag + 7'd1;
       end
+    end
+  end
+
+  // The tag moves on from the registered header, a cycle after the take, so fab_tvalid
+  // reaches only the beat count and the input registers. The next header comes 30 beats
+  // later, long after the tag and its open bit have settled.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      next_tag <= 7'd0;
+    end else if (in_header) begin
+      next_tag <= next_tag + 7'd1;
     end
   end
 
@@ -214,7 +216,7 @@ module sxu_dispatch
       tag_open <= '0;
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        tag_open[t] <= (tag_open[t] && !tag_close[t]) || (header_take && next_tag == 7'(t));
+        tag_open[t] <= (tag_open[t] && !tag_close[t]) || (in_header && next_tag == 7'(t));
       end
     end
   end
@@ -232,7 +234,7 @@ module sxu_dispatch
 
   always_ff @(posedge core_clk) begin
     if (in_header) begin
-      bus_data <= {in_data[511:87], in_tag, iso_level, in_data[63:0]};
+      bus_data <= {in_data[511:87], next_tag, iso_level, in_data[63:0]};
     end else begin
       bus_data <= in_data;
     end

@@ -62,7 +62,10 @@ module sxu_merger
   // chunk tables
   logic [15:0]       chunk_base [SLICES][CHUNKS];
   logic [SLICES*CHUNKS-1:0] chunk_valid;
-  logic              base_held;
+  logic              base_free;
+  logic [15:0]       base_probe;
+  logic              probe_held;
+  logic              counter_held;
 
   // packer
   logic              swap;
@@ -127,19 +130,38 @@ module sxu_merger
     end
   end
 
-  // assign chunk bases, one a cycle, skipping values still in a table
+  // Bases are checked against the tables a cycle ahead. base_probe equals base_counter until
+  // that value is found free (base_free), and then the value after it. A table gains only the
+  // base being given out, so a free value stays free. A probe value that an entry drops in
+  // the same cycle is still skipped, which leaves a gap but never shares a base.
   always_comb begin
-    base_held = 1'b0;
+    probe_held = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < CHUNKS; c++) begin
-        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_counter) begin
-          base_held = 1'b1;
+        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_probe) begin
+          probe_held = 1'b1;
         end
       end
     end
   end
 
-  assign chunk_assign = |chunk_request && !base_held && !base_preset_valid;
+  assign chunk_assign = |chunk_request && base_free && !base_preset_valid;
+
+  // check that a base given out is held nowhere
+  always_comb begin
+    counter_held = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_counter) begin
+          counter_held = 1'b1;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) chunk_assign |-> !counter_held);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    base_probe == (base_free ? base_counter + 16'd1 : base_counter));
 
   sxu_round_robin #(.N(SLICES)) u_chunk_pick (
     .clk(core_clk),
@@ -152,12 +174,24 @@ module sxu_merger
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       base_counter <= 16'd0;
+      base_probe <= 16'd0;
+      base_free <= 1'b0;
       chunk_valid <= '0;
     end else begin
       if (base_preset_valid) begin
         base_counter <= base_preset_value;
-      end else if (chunk_assign || base_held) begin
-        base_counter <= base_counter + 16'd1;
+        base_probe <= base_preset_value;
+        base_free <= 1'b0;
+      end else if (!base_free) begin
+        if (probe_held) begin
+          base_counter <= base_probe + 16'd1;
+        end
+        base_probe <= base_probe + 16'd1;
+        base_free <= !probe_held;
+      end else if (chunk_assign) begin
+        base_counter <= probe_held ? base_probe + 16'd1 : base_probe;
+        base_probe <= base_probe + 16'd1;
+        base_free <= !probe_held;
       end
       for (int s = 0; s < SLICES; s++) begin
         if (chunk_assign && chunk_grant[s]) begin

@@ -19,40 +19,68 @@ module sxu_mesh_out (
 );
 
   localparam int PAYLOAD = 512 + 64 + 16;
+  localparam int GROUP = 16;
+  localparam int GROUPS = PAYLOAD / GROUP;
 
-  logic               skid_valid;
-  logic [PAYLOAD-1:0] skid;
-  logic [PAYLOAD-1:0] incoming;
-  logic               advance;
+  logic                  main_valid;
+  logic                  skid_valid;
+  logic                  skid_next;
+  logic                  main_next;
+  logic [GROUPS-1:0]     show_skid;
+  logic [PAYLOAD-1:0]    main_beat;
+  logic [PAYLOAD-1:0]    skid_beat;
+  logic [PAYLOAD-1:0]    port_beat;
 
-  // The packer only sees the registered skid state, so mesh_tready reaches nothing but
-  // register enables.
+  // The main register loads every cycle that the skid is empty, and the skid copies it at
+  // the same time. A beat left on the port without mesh_tready stays in the skid, which then
+  // drives the port, so mesh_tready reaches only the state flops below.
   assign beat_ready = !skid_valid;
-  assign incoming = {beat_kind, beat_keep, beat_data};
-  assign advance = !mesh_tvalid || mesh_tready;
+
+  // track the two registers
+  always_comb begin
+    if (skid_valid) begin
+      skid_next = !mesh_tready;
+      main_next = main_valid;
+    end else begin
+      skid_next = main_valid && !mesh_tready;
+      main_next = beat_valid;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !port_rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      show_skid <= '0;
       mesh_tvalid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      mesh_tvalid <= skid_valid || beat_valid;
-      skid_valid <= 1'b0;
-    end else if (beat_valid && !skid_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      main_valid <= main_next;
+      skid_valid <= skid_next;
+      show_skid <= {GROUPS{skid_next}};
+      mesh_tvalid <= skid_next || main_next;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      {mesh_tuser, mesh_tkeep, mesh_tdata} <= skid_valid ? skid : incoming;
-    end
-  end
-
+  // load both registers while the skid is empty
   always_ff @(posedge core_clk) begin
     if (!skid_valid) begin
-      skid <= incoming;
+      main_beat <= {beat_kind, beat_keep, beat_data};
+      skid_beat <= main_beat;
     end
   end
+
+  // The select has a copy for every 16 port bits, because the port budget leaves room for
+  // little more than the select gate after the flops.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_port
+    assign port_beat[GROUP*g +: GROUP] = show_skid[g] ? skid_beat[GROUP*g +: GROUP] : main_beat[GROUP*g +: GROUP];
+  end
+
+  assign {mesh_tuser, mesh_tkeep, mesh_tdata} = port_beat;
+
+  // check the port rules
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n)
+    mesh_tvalid && !mesh_tready |=> mesh_tvalid && $stable(mesh_tdata));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n)
+    mesh_tvalid == (skid_valid || main_valid));
 
 endmodule

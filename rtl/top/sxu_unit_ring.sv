@@ -44,6 +44,8 @@ module sxu_unit_ring
   logic [31:0]         taken_count;
   logic [31:0]         finished_count;
   logic [31:0]         beat_count;
+  logic                taken_low_full;
+  logic                beat_low_full;
   logic [3:0]          finished_now;
   logic                taken_seen;
   logic [3:0]          finished_seen;
@@ -152,18 +154,43 @@ module sxu_unit_ring
       taken_seen <= 1'b0;
       finished_seen <= 4'd0;
       beat_seen <= 1'b0;
-      taken_count <= 32'd0;
       finished_count <= 32'd0;
-      beat_count <= 32'd0;
     end else begin
       taken_seen <= block_taken;
       finished_seen <= finished_now;
       beat_seen <= mesh_beat;
-      taken_count <= taken_count + 32'(taken_seen);
       finished_count <= finished_count + 32'(finished_seen);
-      beat_count <= beat_count + 32'(beat_seen);
     end
   end
+
+  // The event counters count in two halves. A flag, set when the low half reads all ones,
+  // replaces the low half's carry chain, so the high half steps in the same cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      taken_count <= 32'd0;
+      taken_low_full <= 1'b0;
+      beat_count <= 32'd0;
+      beat_low_full <= 1'b0;
+    end else begin
+      if (taken_seen) begin
+        taken_count[15:0] <= taken_count[15:0] + 16'd1;
+        taken_low_full <= taken_count[15:0] == 16'hFFFE;
+      end
+      if (taken_seen && taken_low_full) begin
+        taken_count[31:16] <= taken_count[31:16] + 16'd1;
+      end
+      if (beat_seen) begin
+        beat_count[15:0] <= beat_count[15:0] + 16'd1;
+        beat_low_full <= beat_count[15:0] == 16'hFFFE;
+      end
+      if (beat_seen && beat_low_full) begin
+        beat_count[31:16] <= beat_count[31:16] + 16'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) taken_low_full == &taken_count[15:0]);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) beat_low_full == &beat_count[15:0]);
 
   // copy the status to the ring continuously
   sxu_handshake #(.WIDTH(SNAPSHOT), .CLEAR_DATA(1'b1)) u_status_crossing (
