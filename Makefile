@@ -29,8 +29,8 @@ SLICE_SDC := constraints/sxu_slice.func.sdc
 TOP_SDC := constraints/sxu_top.func.sdc
 
 .PHONY: all help synth synth-slice synth-top sim place place-slice place-top place-slice-global \
-	equiv-slice signoff-design-slice signoff-design-top early-slice early-top check-floorplan \
-	check-floorplan-top ci FORCE
+	views-slice pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
+	early-slice early-top check-floorplan check-floorplan-top test-floorplan test-floorplan-top ci FORCE
 FORCE:
 
 all: synth
@@ -38,6 +38,8 @@ all: synth
 help:
 	@echo "synth-slice synth-top   synthesis of each level into $(BUILD)/"
 	@echo "place-slice place-top   floorplan to placement"
+	@echo "views-slice             the slice's abstract and timing views for the unit"
+	@echo "pictures                pictures of the placed slice and unit"
 	@echo "equiv-slice             the placed slice against its RTL"
 	@echo "model sim               reference model and testbench"
 	@echo "ci                      the checks of every landing"
@@ -69,7 +71,7 @@ include model/model.mk
 
 # Testbench, once for each run of the design description
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_SIM_FILES := sim/macros/fakeregfile_64x64.sv sim/macros/fakeram_256x64.sv $(TOP_RTL) $(BENCH_FILES)
+BENCH_SIM_FILES := sim/macros/fakeregfile_64x64.sv sim/macros/fakeram_256x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv $(TOP_RTL) $(BENCH_FILES)
 PERIOD_NS := 0.938
 
 sim:
@@ -101,25 +103,26 @@ $(BUILD)/sxu_$(1)/$(2).def: $(BUILD)/stamps/$(1)-$(2).sum
 	$(PNR) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/sxu_$(1)/$(2).log
 endef
 
-# Numbered stage scripts, in order
+# Numbered stage scripts, in order. The slice's views stage is not a layout stage and
+# runs on its own.
 stage_list = $(basename $(notdir $(shell ls flow/$(1)/[0-9]*_*.tcl 2>/dev/null | sort -t/ -k3 -n)))
-SLICE_STAGES := $(call stage_list,slice)
+SLICE_VIEWS_STAGE := $(filter %_views,$(call stage_list,slice))
+SLICE_STAGES := $(filter-out $(SLICE_VIEWS_STAGE),$(call stage_list,slice))
 TOP_STAGES := $(call stage_list,top)
-SLICE_SHARED := $(filter-out $(addprefix flow/slice/,$(addsuffix .tcl,$(SLICE_STAGES) picture)),$(wildcard flow/slice/*.tcl)) \
+
+# The slice's views, which the unit reads in every stage
+VIEW_CORNERS := ss ff tt
+SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sxu_slice/sxu_slice_$(corner).lib)
+
+SLICE_SHARED := $(filter-out $(addprefix flow/slice/,$(addsuffix .tcl,$(SLICE_STAGES) $(SLICE_VIEWS_STAGE) picture)),$(wildcard flow/slice/*.tcl)) \
 	$(wildcard constraints/sxu_slice.*.sdc tools/hooks/*) $(TOOLS_DIR)/tools.mk
 TOP_SHARED := $(filter-out $(addprefix flow/top/,$(addsuffix .tcl,$(TOP_STAGES) picture)),$(wildcard flow/top/*.tcl)) \
-	$(wildcard constraints/sxu_top.*.sdc tools/hooks/* $(SLICE_LEF) $(BUILD)/sxu_slice/sxu_slice_ss.lib) $(TOOLS_DIR)/tools.mk
+	$(wildcard constraints/sxu_top.*.sdc tools/hooks/*) $(TOOLS_DIR)/tools.mk $(SLICE_VIEWS)
 
 # Chain each stage to the one before, the first to the synthesized netlist
 chain_stages = $(foreach index,$(shell seq 1 $(words $(2))),$(eval $(call layout_stage,$(1),$(word $(index),$(2)),$(if $(filter 1,$(index)),$(BUILD)/sxu_$(1)/synth.v,$(BUILD)/sxu_$(1)/$(word $(shell expr $(index) - 1),$(2)).def),$(3))))
 $(call chain_stages,slice,$(SLICE_STAGES),$(SLICE_SHARED))
 $(call chain_stages,top,$(TOP_STAGES),$(TOP_SHARED))
-
-# The unit needs the slice's abstract, which the slice's views stage writes
-$(BUILD)/stamps/top-$(firstword $(TOP_STAGES)).sum: | $(SLICE_LEF)
-$(SLICE_LEF):
-	@echo "$@ is missing: the slice's views stage writes it, and has no script yet"
-	@false
 
 # The slice's placement ends at detailed placement, its CI run at global placement
 SLICE_PLACED := $(lastword $(SLICE_STAGES))
@@ -130,6 +133,41 @@ place: place-slice place-top
 place-slice: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
 place-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
 place-slice-global: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
+
+# Slice views from the placed slice, one session for the abstract and one for each corner.
+# Every unit stage hashes them, so the unit is placed again only when their content changes.
+$(BUILD)/stamps/slice-views.sum: FORCE | $(BUILD)/sxu_slice/$(SLICE_PLACED).def
+	@mkdir -p $(@D)
+	@{ echo 'source $(SLICE_PLACED)'; sha256sum $(BUILD)/sxu_slice/$(SLICE_PLACED).def \
+	  flow/slice/$(SLICE_VIEWS_STAGE).tcl $(SLICE_SDC) $(TOOLS_DIR)/tools.mk; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+views-slice: $(SLICE_VIEWS)
+
+$(SLICE_LEF): $(BUILD)/stamps/slice-views.sum
+	@mkdir -p $(BUILD)/sxu_slice
+	SLICE_VIEW=lef SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
+	  | tee $(BUILD)/sxu_slice/$(SLICE_VIEWS_STAGE).lef.log
+
+$(BUILD)/sxu_slice/sxu_slice_%.lib: $(BUILD)/stamps/slice-views.sum
+	SLICE_VIEW=$* SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
+	  | tee $(BUILD)/sxu_slice/$(SLICE_VIEWS_STAGE).$*.log
+
+# Build the slice's views before the unit's first stage takes their hashes
+$(BUILD)/stamps/top-$(firstword $(TOP_STAGES)).sum: $(SLICE_VIEWS)
+
+# Pictures of the placed levels
+pictures: picture-slice picture-top
+picture-slice: $(BUILD)/sxu_slice/$(SLICE_PLACED).png
+picture-top: $(BUILD)/sxu_top/$(TOP_PLACED).png
+
+$(BUILD)/sxu_slice/$(SLICE_PLACED).png: $(BUILD)/sxu_slice/$(SLICE_PLACED).def flow/slice/picture.tcl
+	SLICE_PICTURE_STAGE=$(SLICE_PLACED) $(PNR_GUI_FREE) flow/slice/picture.tcl 2>&1 | tee $(BUILD)/sxu_slice/picture.log
+	@test -s $@
+
+$(BUILD)/sxu_top/$(TOP_PLACED).png: $(BUILD)/sxu_top/$(TOP_PLACED).def $(SLICE_LEF) flow/top/picture.tcl
+	TOP_PICTURE_STAGE=$(TOP_PLACED) $(PNR_GUI_FREE) flow/top/picture.tcl 2>&1 | tee $(BUILD)/sxu_top/picture.log
+	@test -s $@
 
 # Equivalence of the slice after global placement
 $(eval $(call stamp_rule,equiv-slice,$(SLICE_RTL) $(EQUIV_INPUTS),))
@@ -160,15 +198,23 @@ check-floorplan: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
 check-floorplan-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
 	$(PYTHON) flow/check_floorplan_top.py --def $< --slice-lef $(SLICE_LEF)
 
+# The floorplan checks, each on a layout with planted faults
+test-floorplan:
+	$(PYTHON) tests/flow/test_check_floorplan.py
+
+test-floorplan-top:
+	$(PYTHON) tests/flow/test_check_floorplan_top.py
+
 # Later stages
-LATER_STAGES := cts-slice route-slice finish-slice views-slice cts-top route-top finish-top handoff signoff
+LATER_STAGES := cts-slice route-slice finish-slice cts-top route-top finish-top handoff signoff
 .PHONY: $(LATER_STAGES)
 $(LATER_STAGES):
 	@echo "$@: no script yet"
 	@false
 
 # Checks of every landing
-CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top check-floorplan
+CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
+	test-floorplan check-floorplan test-floorplan-top check-floorplan-top
 
 ci:
 	@rm -f $(BUILD)/ci.result; \

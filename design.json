@@ -75,14 +75,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dense",
-      "+test=iso",
-      "+test=ring",
-      "+test=tag_hold",
-      "+test=repeat_block",
-      "+test=resets",
-      "+test=reset_sweep"
+      "+test=workload +seed=1",
+      "+test=dense +seed=2",
+      "+test=iso +seed=3",
+      "+test=ring +seed=4",
+      "+test=tag_hold +seed=5",
+      "+test=repeat_block +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_sweep +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
