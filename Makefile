@@ -28,7 +28,7 @@ BENCH_FILES := $(call json_list,design.json,["bench"]["files"])
 SLICE_SDC := constraints/sxu_slice.func.sdc
 TOP_SDC := constraints/sxu_top.func.sdc
 
-.PHONY: all help synth synth-slice synth-top sim place place-slice place-top place-slice-global \
+.PHONY: all help doc-pictures synth synth-slice synth-top sim place place-slice place-top place-slice-global \
 	views-slice pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
 	early-slice early-top check-floorplan check-floorplan-top test-floorplan test-floorplan-top ci FORCE
 FORCE:
@@ -231,3 +231,8 @@ ci:
 	mkdir -p $(BUILD); \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.result; \
 	test $$failed -eq 0
+
+# Small copies of the placed pictures for the README
+doc-pictures: pictures
+	convert $(BUILD)/sxu_top/$(TOP_PLACED).png -resize 800x doc/images/unit_placed.png
+	convert $(BUILD)/sxu_slice/$(SLICE_PLACED).png -resize 400x doc/images/slice_placed.png

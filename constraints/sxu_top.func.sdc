@@ -91,3 +91,8 @@ set_input_delay {*}$ring_outside -min 0 -add_delay $ring_scan_inputs
 set ring_scan_outputs [get_ports {scan_out[32] scan_out[33]}]
 set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
+
+# Cut scan inputs at the slices
+# The slices' timing views time scan_in against their scan flops' scan pins, but scan_en is
+# held at 0 in this mode, so no slice flop captures scan_in here. The shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]

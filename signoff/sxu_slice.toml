@@ -75,9 +75,9 @@ load_ff = 10.0
 # Crossings between core_clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["blk_hold"]
+from = ["hold_reg"]
 to = ["u_ring.u_hold_sync.stage1"]
-reason = "blk_hold comes from the dispatcher on core_clk and is read in the ring node through a two-stage synchronizer"
+reason = "blk_hold is registered at the slice pin on core_clk and read in the ring node through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -632,7 +632,9 @@ module sxu_tb;
           fail("triangle record with bit 63 set");
         end
         for (int k = 0; k < 3; k++) begin
-          if (closed_index.exists(corner[k])) begin
+          // Skip this in the wrap phase, where a closed block's index can be handed out again
+          // and a triangle may arrive before its vertex. Block-end resolution still checks it.
+          if (phase_mode != 2 && closed_index.exists(corner[k])) begin
             fail($sformatf("triangle names vertex %0d of block %0d after that block's end record", corner[k], closed_index[corner[k]]));
           end
         end
@@ -1338,6 +1340,8 @@ module sxu_tb;
       fail("the chunk base counter did not wrap in the run");
     end
     phase_mode = 0;
+    // forget the indices of blocks closed so far, because the counter has wrapped past them
+    closed_index.delete();
     enable_slices(8'hFF);
     send_group(0, 16);
     wait_all_closed(20000);
@@ -1359,7 +1363,8 @@ module sxu_tb;
     send_group(0, 200);
     while (headers_taken < 140 && blocks[0].state != CLOSED) wait_core(1);
     $display("tag hold: %0d headers taken while block 0 %s", headers_taken, blocks[0].state == CLOSED ? "closed" : "open");
-    if (blocks[0].state == CLOSED && headers_taken < 129) begin
+    // block 0 took tag 0, so 128 headers use every tag and the next one must wait
+    if (blocks[0].state == CLOSED && headers_taken < 128) begin
       fail("the dense block closed before its tag came round again");
     end
     wait_all_closed(30000);
