@@ -59,7 +59,8 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
      - asynchronous, see Resets
 
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
-and the mesh outputs leave registers, and ``mesh_tready`` only enables registers, so the
+leaves a register, each mesh output leaves a registered select between two registers, and
+``mesh_tready`` only enables registers, so the
 chip's fabric and mesh logic can be timed against the budgets alone.
 
 

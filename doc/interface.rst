@@ -125,8 +125,9 @@ Unit ports
      -
      - Scan chain outputs, low until the chains are stitched
 
-The mesh outputs leave registers, and ``mesh_tready`` only enables registers of the skid
-buffer at the east edge.
+Each mesh output leaves a two-input select between the main register and the skid register
+at the east edge, whose select is itself a register, and ``mesh_tready`` only enables
+registers.
 
 
 Block format

@@ -1,0 +1,170 @@
+Hichiriki-SXU runs
+==================
+
+Every layout run so far ends at detailed placement, so routing overflow and DRC counts are
+not measured yet. Timing is at SS with 5% OCV (10% on the SRAMs) and the specification's
+uncertainties, with ideal clocks and placement parasitics. WNS and TNS are setup figures and
+hold is the worst hold slack before hold repair. The SRAMs have typical views only, so every
+slack here is an estimate.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - slice-place-1
+     - front end and an early back end
+     - detailed placement
+     - -87.7
+     - -3,144
+     - -7.2
+     - not run
+     - not run
+     - 144.3 x 128.0 um, 32,433 cells at synthesis
+   * - slice-place-2
+     - ebc6b14 (full slice RTL)
+     - detailed placement
+     - -197.5
+     - -7,381
+     - -9.0
+     - not run
+     - not run
+     - 32,863 cells at synthesis
+   * - slice-place-3
+     - 37756fc
+     - detailed placement
+     - +7.5
+     - 0
+     - -6.7
+     - not run
+     - not run
+     - 144.288 x 127.980 um, 32,815 cells at synthesis, 34,587 placed, 56.6%
+   * - top-place-1
+     - early top RTL, stand-in slice views
+     - detailed placement, trial global route
+     - -31.4
+     - -166.1
+     - -1.0
+     - none
+     - 0 (placement check)
+     - 597.024 x 306.180 um
+   * - top-place-2
+     - efeedc6, slice views from slice-place-3
+     - detailed placement
+     - -88.0
+     - -280.8
+     - +1.4
+     - not run
+     - not run
+     - 597.024 x 306.180 um
+   * - top-place-3
+     - d24b499
+     - detailed placement
+     - -3.2
+     - -3.2
+     - +1.4
+     - not run
+     - not run
+     - 36,561 cells at synthesis
+   * - top-place-5
+     - ffd577e
+     - detailed placement
+     - +34.4
+     - 0
+     - +1.4
+     - not run
+     - not run
+     - 597.024 x 306.180 um, 36,561 cells at synthesis, spine 23.9%
+
+
+Slice input ports (slice-place-2 to slice-place-3)
+--------------------------------------------------
+
+The complete slice missed by 197.5 ps on 47 endpoints, every one in the chunk counters of
+the back end, fed straight from the ``vtx_credit`` pin. The slice's ports have 60% of the
+period outside, so nothing but a register may follow a pin.
+
+::
+
+    Startpoint: vtx_credit (input port clocked by core_clk)
+    Endpoint: u_back.u_chunks.vertex_count[3][5]$_SDFF_PP0_
+                                   -197.54   slack (VIOLATED)
+
+``blk_hold``, ``vtx_credit`` and ``tri_credit`` are now registered at the slice pins
+(commit 37756fc). The credit loop grows by one cycle, which the eight link credits cover.
+
+======================  ==========  ==========
+Slice, SS               Before      After
+======================  ==========  ==========
+WNS                     -197.5 ps   +7.5 ps
+TNS                     -7,381 ps   0 ps
+Failing endpoints       50          0
+======================  ==========  ==========
+
+
+Unit top timing (top-place-2 to top-place-5)
+--------------------------------------------
+
+Synthesis of the first top RTL showed ``mesh_tready`` loading about 600 register enables,
+``fab_tvalid`` reaching the tag counter, and the chunk base search comparing all 64 table
+entries and advancing the counter in one cycle. The output stage now loads its main register
+whenever the skid is empty, so ``mesh_tready`` reaches 40 flops; the tag is updated from the
+registered header; the base search checks the next candidate a cycle ahead; and each link
+FIFO's head is a register of its own, which also removed about 3,600 cells (d24b499).
+
+The remaining misses (-88.0 ps) ran from the top's ``scan_in`` ports to the slices'
+``scan_in`` pins in the func mode. The slices' timing views time those pins against their
+scan flops' scan inputs and cannot see ``scan_en`` held at 0, so the func constraints now
+cut those paths, with the reason beside the exception (ffd577e).
+
+======================  ==========  ==========  ==========
+Unit, SS                efeedc6     d24b499     ffd577e
+======================  ==========  ==========  ==========
+WNS                     -88.0 ps    -3.2 ps     +34.4 ps
+TNS                     -280.8 ps   -3.2 ps     0 ps
+Cells at synthesis      40,199      36,561      36,561
+======================  ==========  ==========  ==========
+
+
+Sizing and LANES
+----------------
+
+The first complete synthesis gave 32,433 cells for the slice against the planned 25,000,
+and 41,740 for the top against 15,000. A lane is about 1,840 cells, so ``LANES`` = 1 comes
+nearest 25,000 (about 31,000). The reference model shows that one lane misses the
+specification's throughput: a plane across the block takes 324 cycles and an off-centre
+sphere 286, against 256. ``LANES`` stays at 2, the least that holds 256 cycles in the model.
+The slice is still over its estimate because of the 8-entry cube queue of 147-bit records
+(3,806 cells), the vertex job queue (3,010), triangle assembly (2,975), the 512 hash valid
+flops and the inverting flops of the kit (an inverter beside each flop under same-polarity
+synthesis). The top carries 16 link FIFOs of 8 records (6,144 bits), the output and skid
+registers (1,184 bits), the bus registers (1,536) and the chunk tables (1,024). No function
+was cut and nothing was added to reach a size.
+
+
+Workload throughput (bench workload, ffd577e)
+---------------------------------------------
+
+::
+
+    FIGURE block_interval_cycles 32.40
+    FIGURE slice_block_cycles 259.20
+    FIGURE mesh_occupancy_pct 100.0
+
+The slices take 259.2 cycles a block against 256, and the unit's block interval follows at
+32.4 against 32. The model, with one shared 16-entry vertex queue and an 8-entry cube queue,
+holds 256 cycles on every plane and sphere. The RTL differs from the model in two ways that
+each cost cycles: the back end splits its vertex queue into four 4-entry queues, one per
+hash bank, and admits a cube only when its bank queues have room; and the scanner issues a
+pair only when the cube queue could take two cubes and a marker for every pair still in
+flight, which leaves about four entries for bursts. A trial with the per-bank depth at 6
+tripped the vertex buffer's assertion (a vertex stored over one not yet sent), and a trial
+with a 12-entry cube queue gave wrong triangles, so neither depth is a free parameter today.
+Both goals stand in the pending list.
