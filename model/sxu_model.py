@@ -642,7 +642,7 @@ def bench_library():
     library.append((2, "at_level_falling", at_level_plane(False), 0))
     library.append((3, "crowded_set", crowded_set(), 0))
     wide = sphere((4.3, 3.6, 4.1), 3.0)
-    for iso in (-300, 0, 210, 455):
+    for iso in (-300, 0, 249, 455):
         library.append((4, "sphere_iso%d" % iso, wide, iso))
     library.append((5, "checker_volume", checker_volume(), 0))
     for seed in range(6):
