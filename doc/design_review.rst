@@ -23,7 +23,7 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - A finished vertex that is next in index order goes straight to the vertex link, and
        each lane is an iterative divider taking a vertex every four cycles. The checkerboard
        bound of about 370 cycles at two lanes is stated.
-     - ``+test=workload`` (``slice_block_cycles``), ``+test=dense`` at ``LANES`` 1, 2 and 3
+     - ``+test=workload`` (``slice_block_cycles``), ``+test=dense`` at ``LANES`` 2, and the reference model at ``LANES`` 1, 2 and 3
    * - DR2
      - A Morton scan order put 32 surface cubes of a plane at z = 4.5 into 28 cycles, and a
        block took up to 312 cycles.
@@ -37,21 +37,21 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - Serious
      - Every block ends its triangle link with a block end marker, and the merger emits the
        end record only after it.
-     - ``+test=backpressure``, scoreboard closing blocks on their end records
+     - ``+test=dense`` (random back-pressure on ``mesh_tready``), scoreboard closing blocks on their end records
    * - DR4
      - With all 16 store halves full, a header taken through the skid buffer reached its
        slice six or more cycles later.
      - Serious
      - ``fab_tready`` stays low for a header until a store half is reserved and its tag is
        free.
-     - Five-cycle assertion in ``+test=workload`` and ``+test=backpressure``
+     - Five-cycle assertion in the RTL, active in every run, with every store half full in ``+test=workload``
    * - DR5
      - When four banks inserted in one cycle, bank 3's index waited on the other banks'
        decisions, adding 100 to 150 ps to the macro path.
      - Serious
      - Each bank decides in one cycle and writes in the next, with a bypass from its two
        youngest writes.
-     - ``+test=hash_set``, hash paths in the placed timing report
+     - ``+test=dense`` (a crowded hash set), hash paths in the placed timing report
    * - DR6
      - With a synchronizer in each level, a slice released first and pulsed ``blk_credit``
        into counters still in reset, and a ring node forwarded a byte to a neighbour still in
@@ -65,14 +65,14 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - Serious
      - Chunk-open markers on the vertex link, one base a cycle for the unit, and triangles
        held until their chunk's marker is taken.
-     - ``+test=chunk_race``
+     - ``+test=dense`` (a full unit released at once)
    * - DR8
      - An iso change in traffic classified an edge under one level and interpolated it under
        another (t = 1.5), and slices took case table writes at different times.
      - Serious
      - The iso level is stamped into each header and kept with the store half. Case table
        writes are done only to a held, drained slice.
-     - ``+test=iso_change``, ``+test=ring``
+     - ``+test=iso``, ``+test=ring``
    * - DR9
      - An 8-bit hash epoch wrapped after 256 blocks and returned a reused index, and after
        reset the macro's random contents made hits unknown.
@@ -96,12 +96,12 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - The duplicate bound was wrong, and back-pressure could start an epoch early.
      - Minor
      - The bound is four records an edge. Epochs start only as in SR1.
-     - ``+test=hash_set``
+     - ``+test=dense`` (a crowded hash set)
    * - DR13
      - With iso 0, v0 = -40 and v1 = 0, t is exactly 1 and did not fit an 8-bit fraction.
      - Minor
      - t is 1.8 fixed point.
-     - ``+test=corner_values``
+     - ``+test=dense`` (planes of samples at the iso level)
    * - DR14
      - The top's units come to about 23,500 cells against 15,000, and hold buffers add about
        1,200 cells a slice.
@@ -113,7 +113,7 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - Minor
      - None beyond the plan, since the port's width is fixed. Occupancy is reported and
        back-pressure has runs of its own.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=workload``, ``+test=dense``
    * - DR16
      - The kit has no scan flop with a reset.
      - Minor
@@ -130,14 +130,14 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
      - Serious
      - Epochs start only between cubes, before a cube that would begin with more than 212
        indices in the epoch, so an epoch spans at most seven chunks.
-     - ``+test=epochs``
+     - ``+test=tag_hold`` (a whole-block checkerboard, 23 epochs), ``+test=dense``
    * - SR2
      - A chunk is reopened while a valid hash entry still returns its old index, so a
        triangle names a vertex of the new lap.
      - Serious
      - A chunk is reopened only when no valid hash entry and no cube in the slice names its
        old lap, besides the credit rule.
-     - ``+test=epochs``, ``+test=repeat_block``
+     - ``+test=tag_hold`` (a whole-block checkerboard, 23 epochs), ``+test=repeat_block``
    * - SR3
      - A slice reports itself drained while the dispatcher holds a reservation for it, and a
        case table write lands under an arriving block.
@@ -156,10 +156,12 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
        chunk while the idle slice still holds it.
      - Serious
      - The merger skips bases still held in its 64 chunk-table entries.
-     - ``+test=chunk_wrap``, with the counter preset near its wrap
+     - ``+test=ring``, with the counter preset near its wrap and slice 7 idle
    * - SR6
      - An axis-aligned plane under a plain bit-reversed order fills two lanes' work into half
        the block and overruns 256 cycles.
      - Serious
-     - The XOR-scrambled pair order and a 16-entry vertex job queue.
+     - The XOR-scrambled pair order and a 16-entry vertex job queue. The model holds 256
+       cycles on every plane, but the RTL measures 259.2 cycles a block on the workload,
+       which stays open (see the runs record, Workload throughput).
      - Reference model over planes at every offset and axis, ``+test=workload``
