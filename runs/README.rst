@@ -168,3 +168,38 @@ flight, which leaves about four entries for bursts. A trial with the per-bank de
 tripped the vertex buffer's assertion (a vertex stored over one not yet sent), and a trial
 with a 12-entry cube queue gave wrong triangles, so neither depth is a free parameter today.
 Both goals stand in the pending list.
+
+
+Mutants (604457d)
+-----------------
+
+The slice's draw caught 22 of 30 in the general part (the bar is 26) and passed the control
+part; the unit's draw passed both parts in 1,292 s. The survivors are listed below, each
+waiting for a better test; none was answered by changing the design. Changing the iso run's
+level 210 to 249, so that bit 3 of the level is set, did not catch the first slice survivor,
+because no sample of that block lies between 241 and 249.
+
+======  ======================================================================
+Level   Survivor
+======  ======================================================================
+slice   stamped iso level bit 3 stuck at 0 (scanner)
+slice   vertex link event count bit 2 stuck at 0 (four events in one cycle)
+slice   status counter bit 18 stuck at 0 (never reached in a short run)
+slice   allocator room with one pointer bit stuck at 1
+slice   blk_idle reset value
+slice   a chunk's triangle-count address bit inverted
+slice   vertex queue's oldest-first pick stuck (order of lane jobs only)
+slice   counter copy capture enable stuck at 1
+slice   ring read accept for a write (control part)
+slice   triangle prefetch load inverted (control part)
+unit    chunk-table valid set without a grant
+unit    a slice's duplicate count pulse stuck at 0
+unit    mesh output main valid without its port reset
+unit    mesh beat counter's low-half carry flag stuck at 0
+unit    hash bypass from the youngest write stuck off (control part)
+unit    base probe bit 7 stuck at 1 (control part)
+unit    hold synchronizer's reset value (control part)
+unit    dispatcher cancel on a cleared mask bit stuck (control part)
+unit    a slice counter's reset stuck off (control part)
+unit    vertex link data loaded without a send (control part)
+======  ======================================================================

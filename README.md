@@ -41,6 +41,8 @@ typical-only views are estimates.
 | `block_interval_cycles` | at most 32 | 32.40 (missed) | ffd577e, bench workload |
 | `slice_block_cycles` | at most 256 | 259.20 (missed) | ffd577e, bench workload |
 | Mesh port occupancy | reported | 100% of the workload window | ffd577e, bench workload |
+| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 22 of 30 (missed), control part passed | 604457d, sign-off mutants |
+| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 604457d, sign-off mutants |
 | Bench runs | all pass | 8 of 8 (sign-off's bench check: 12 of 12 items) | ffd577e, sign-off bench |
 | Slice scan chains | four core, one ring; top chains of about 1,600 | 2,202 to 2,203 flops a core chain (over) | 37756fc, slice-place-3 |
 | Setup, hold at every corner, routing, DRC, LVS, IR drop, product rules | zero violations | not run yet | |
@@ -55,7 +57,7 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Lock, design and bench at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, and the floorplan checks. `.ci/run` calls it. |
+| `make ci` | The test command (about 35 minutes, most of it the unit's mutants). Lock, design, bench and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, and the floorplan checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of the slice and of the unit |
