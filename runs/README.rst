@@ -203,3 +203,14 @@ unit    dispatcher cancel on a cleared mask bit stuck (control part)
 unit    a slice counter's reset stuck off (control part)
 unit    vertex link data loaded without a send (control part)
 ======  ======================================================================
+
+
+Hash sets on planes (reference model, 604457d)
+----------------------------------------------
+
+The model, with the specification's set function, finds that even an axis-aligned plane
+fills some two-way sets with a third key: a plane across x at 0.5 has 81 crossed edges and
+gives 83 vertex records, and the bench entries show 3 or 4 duplicates a block. The
+specification allows duplicates, and the bench accepts them within its bound, but the set
+function spreads plane edges worse than it should. A better fold of the edge key into the
+set index is open work for the next RTL change.
