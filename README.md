@@ -57,7 +57,7 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 35 minutes, most of it the unit's mutants). Lock, design, bench and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, and the floorplan checks. `.ci/run` calls it. |
+| `make ci` | The test command (33 minutes from a clean clone, 22 of them the unit's mutants). Lock, design, bench and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, and the floorplan checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of the slice and of the unit |
