@@ -70,12 +70,12 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Scan ports, chains 0 to 31 on core_clk and 32 to 33 on ring_clk
+# Scan ports, chains 0 to 63 on core_clk and 64 to 65 on ring_clk
 set core_scan_budget [expr {0.40 * 938}]
 set ring_scan_budget [expr {0.40 * 4000}]
 set core_scan_in_names {scan_en}
 set core_scan_out_names {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 64} {incr chain} {
   lappend core_scan_in_names "scan_in\[$chain\]"
   lappend core_scan_out_names "scan_out\[$chain\]"
 }
@@ -85,10 +85,10 @@ set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set ring_scan_inputs [get_ports {scan_en scan_in[32] scan_in[33]}]
+set ring_scan_inputs [get_ports {scan_en scan_in[64] scan_in[65]}]
 set_input_delay {*}$ring_outside -max $ring_scan_budget -add_delay $ring_scan_inputs
 set_input_delay {*}$ring_outside -min 0 -add_delay $ring_scan_inputs
-set ring_scan_outputs [get_ports {scan_out[32] scan_out[33]}]
+set ring_scan_outputs [get_ports {scan_out[64] scan_out[65]}]
 set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 

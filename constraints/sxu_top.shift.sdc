@@ -52,7 +52,7 @@ set shift_budget [expr {0.40 * 10000}]
 # Core clock ports
 set core_in_names {fab_tvalid fab_tdata* fab_tlast mesh_tready scan_en}
 set core_out_names {fab_tready mesh_tvalid mesh_tdata* mesh_tkeep* mesh_tuser*}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 64} {incr chain} {
   lappend core_in_names "scan_in\[$chain\]"
   lappend core_out_names "scan_out\[$chain\]"
 }
@@ -64,8 +64,8 @@ set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Ring clock ports
-set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[32] scan_in[33]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[32] scan_out[33]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[64] scan_in[65]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[64] scan_out[65]}]
 set_input_delay {*}$ring_outside -max $shift_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $shift_budget $ring_outputs

@@ -178,13 +178,13 @@ are transparent while ``scan_en`` is 1. The reset synchronizers are not on the c
    * - Chain
      - Clock
      - Contents
-   * - 4s + c, for s from 0 to 7 and c from 0 to 3
+   * - 8s + c, for s from 0 to 7 and c from 0 to 7
      - ``core_clk``
-     - Core chain c of slice s, then top core flops
-   * - 32
+     - Core chain c of slice s, then top core flops near that slice
+   * - 64
      - ``ring_clk``
      - Ring chains of slices 0 to 3, then top ring flops
-   * - 33
+   * - 65
      - ``ring_clk``
      - Ring chains of slices 4 to 7, then top ring flops
 

@@ -116,12 +116,12 @@ Unit ports
      - Scan shift enable, 0 in functional use
    * - ``scan_in``
      - in
-     - 34
+     - 66
      -
-     - Scan chain inputs, chains 0 to 31 on ``core_clk``, 32 and 33 on ``ring_clk``
+     - Scan chain inputs, chains 0 to 63 on ``core_clk``, 64 and 65 on ``ring_clk``
    * - ``scan_out``
      - out
-     - 34
+     - 66
      -
      - Scan chain outputs, low until the chains are stitched
 
@@ -698,12 +698,12 @@ Slice ports
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 5
+     - 9
      -
-     - Chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
+     - Chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``
    * - ``scan_out``
      - out
-     - 5
+     - 9
      -
      - Chain outputs, low until the chains are stitched
 

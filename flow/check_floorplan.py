@@ -8,7 +8,7 @@ import sys
 import tomllib
 from collections import defaultdict
 
-SCAN_CHAINS = {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "ring_clk"}
+SCAN_CHAINS = {**{chain: "core_clk" for chain in range(8)}, 8: "ring_clk"}
 CLOCK_PORTS = {"core_clk", "ring_clk"}
 
 

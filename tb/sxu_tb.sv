@@ -44,7 +44,7 @@ module sxu_tb;
   logic [7:0] ring_out_data;
 
   // scan
-  logic [33:0] scan_out;
+  logic [65:0] scan_out;
 
   sxu_top dut (
     .core_clk(core_clk),
@@ -65,7 +65,7 @@ module sxu_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_in(34'd0),
+    .scan_in(66'd0),
     .scan_out(scan_out)
   );
 

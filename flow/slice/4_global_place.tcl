@@ -197,14 +197,14 @@ foreach inst [$block getInsts] {
   dict lappend chains $clock $inst
 }
 
-# Stitch four core_clk chains of equal length by location, and one ring_clk chain.
+# Stitch eight core_clk chains of equal length by location, and one ring_clk chain.
 set core_flops {}
 foreach flop [dict get $chains core_clk] {
   lappend core_flops [list $flop]
 }
-set quarter [expr {([llength $core_flops] + 3) / 4}]
-set core_groups [split_by_location $core_flops $quarter]
-while {[llength $core_groups] < 4} {
+set eighth [expr {([llength $core_flops] + 7) / 8}]
+set core_groups [split_by_location $core_flops $eighth]
+while {[llength $core_groups] < 8} {
   lappend core_groups {}
 }
 set groups_by_x {}
@@ -231,8 +231,8 @@ foreach entry [lsort -integer -index 0 $groups_by_x] {
 if {[llength [dict get $chains ring_clk]] == 0} {
   error "no ring_clk scan flop"
 }
-stitch_chain [chain_order [dict get $chains ring_clk]] 4
-puts "scan chain 4: [llength [dict get $chains ring_clk]] ring_clk flops"
+stitch_chain [chain_order [dict get $chains ring_clk]] 8
+puts "scan chain 8: [llength [dict get $chains ring_clk]] ring_clk flops"
 
 # Take out the buffers and inverter pairs that placement repair put on scan_en, to build
 # its tree by location.

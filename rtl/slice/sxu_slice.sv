@@ -34,8 +34,8 @@ module sxu_slice
 
   // scan
   input  logic         scan_en,
-  input  logic [4:0]   scan_in,
-  output logic [4:0]   scan_out
+  input  logic [8:0]   scan_in,
+  output logic [8:0]   scan_out
 );
 
   localparam int RECORD_WIDTH = 147;

@@ -29,8 +29,8 @@ module sxu_top
 
   // scan
   input  logic         scan_en,
-  input  logic [33:0]  scan_in,
-  output logic [33:0]  scan_out
+  input  logic [65:0]  scan_in,
+  output logic [65:0]  scan_out
 );
 
   localparam int CENTRE = 4;
@@ -92,8 +92,8 @@ module sxu_top
   logic [7:0]        slice_ring_out_data [SLICES];
 
   // scan
-  logic [4:0]        slice_scan_in [SLICES];
-  logic [4:0]        slice_scan_out [SLICES];
+  logic [8:0]        slice_scan_in [SLICES];
+  logic [8:0]        slice_scan_out [SLICES];
 
   // synchronize and pipeline the resets
   sxu_reset_pipe u_core_reset (
@@ -255,20 +255,20 @@ module sxu_top
   assign slice_ring_in_valid[4] = slice_ring_out_valid[5];
   assign slice_ring_in_data[4] = slice_ring_out_data[5];
 
-  // Scan chains are stitched after placement. Each slice takes its four core chains from
+  // Scan chains are stitched after placement. Each slice takes its eight core chains from
   // its own inputs, and the ring chains run through slices 0 to 3 and 4 to 7.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_scan_in[s][3:0] = scan_in[4*s +: 4];
+      slice_scan_in[s][7:0] = scan_in[8*s +: 8];
     end
-    slice_scan_in[0][4] = scan_in[32];
-    slice_scan_in[1][4] = slice_scan_out[0][4];
-    slice_scan_in[2][4] = slice_scan_out[1][4];
-    slice_scan_in[3][4] = slice_scan_out[2][4];
-    slice_scan_in[4][4] = scan_in[33];
-    slice_scan_in[5][4] = slice_scan_out[4][4];
-    slice_scan_in[6][4] = slice_scan_out[5][4];
-    slice_scan_in[7][4] = slice_scan_out[6][4];
+    slice_scan_in[0][8] = scan_in[64];
+    slice_scan_in[1][8] = slice_scan_out[0][8];
+    slice_scan_in[2][8] = slice_scan_out[1][8];
+    slice_scan_in[3][8] = slice_scan_out[2][8];
+    slice_scan_in[4][8] = scan_in[65];
+    slice_scan_in[5][8] = slice_scan_out[4][8];
+    slice_scan_in[6][8] = slice_scan_out[5][8];
+    slice_scan_in[7][8] = slice_scan_out[6][8];
   end
 
   assign scan_out = '0;
