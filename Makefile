@@ -29,7 +29,7 @@ SLICE_SDC := constraints/sxu_slice.func.sdc
 TOP_SDC := constraints/sxu_top.func.sdc
 
 .PHONY: all help doc-pictures synth synth-slice synth-top sim place place-slice place-top place-slice-global \
-	views-slice pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
+	views-slice gds gds-slice gds-top layout-slice layout-top pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
 	early-slice early-top check-floorplan check-floorplan-top test-floorplan test-floorplan-top ci FORCE
 FORCE:
 
@@ -124,21 +124,27 @@ chain_stages = $(foreach index,$(shell seq 1 $(words $(2))),$(eval $(call layout
 $(call chain_stages,slice,$(SLICE_STAGES),$(SLICE_SHARED))
 $(call chain_stages,top,$(TOP_STAGES),$(TOP_SHARED))
 
-# The slice's placement ends at detailed placement, its CI run at global placement
-SLICE_PLACED := $(lastword $(SLICE_STAGES))
+# The slice's placement ends at detailed placement, its CI run at global placement, and its
+# layout at the last stage
+SLICE_PLACED := $(firstword $(filter %_detail_place,$(SLICE_STAGES)))
+SLICE_FINAL := $(lastword $(SLICE_STAGES))
 SLICE_CI_STAGE ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(if $(findstring global,$(stage)),$(stage))) $(SLICE_PLACED))
-TOP_PLACED := $(lastword $(TOP_STAGES))
+TOP_PLACED := $(firstword $(filter %_detail_place,$(TOP_STAGES)))
+TOP_FINAL := $(lastword $(TOP_STAGES))
 
 place: place-slice place-top
 place-slice: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
 place-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
 place-slice-global: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
+layout-slice: $(BUILD)/sxu_slice/$(SLICE_FINAL).def
+layout-top: $(BUILD)/sxu_top/$(TOP_FINAL).def
 
-# Slice views from the placed slice, one session for the abstract and one for each corner.
+# Slice views from the routed slice, one session for the abstract and one for each corner.
 # Every unit stage hashes them, so the unit is placed again only when their content changes.
-$(BUILD)/stamps/slice-views.sum: FORCE | $(BUILD)/sxu_slice/$(SLICE_PLACED).def
+SLICE_VIEWS_SOURCE ?= $(SLICE_FINAL)
+$(BUILD)/stamps/slice-views.sum: FORCE | $(BUILD)/sxu_slice/$(SLICE_VIEWS_SOURCE).def
 	@mkdir -p $(@D)
-	@{ echo 'source $(SLICE_PLACED)'; sha256sum $(BUILD)/sxu_slice/$(SLICE_PLACED).def \
+	@{ echo 'source $(SLICE_VIEWS_SOURCE)'; sha256sum $(BUILD)/sxu_slice/$(SLICE_VIEWS_SOURCE).def \
 	  flow/slice/$(SLICE_VIEWS_STAGE).tcl $(SLICE_SDC) $(TOOLS_DIR)/tools.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -146,15 +152,44 @@ views-slice: $(SLICE_VIEWS)
 
 $(SLICE_LEF): $(BUILD)/stamps/slice-views.sum
 	@mkdir -p $(BUILD)/sxu_slice
-	SLICE_VIEW=lef SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
+	SLICE_VIEW=lef SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
 	  | tee $(BUILD)/sxu_slice/$(SLICE_VIEWS_STAGE).lef.log
 
 $(BUILD)/sxu_slice/sxu_slice_%.lib: $(BUILD)/stamps/slice-views.sum
-	SLICE_VIEW=$* SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
+	SLICE_VIEW=$* SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) $(PNR) flow/slice/$(SLICE_VIEWS_STAGE).tcl 2>&1 \
 	  | tee $(BUILD)/sxu_slice/$(SLICE_VIEWS_STAGE).$*.log
 
 # Build the slice's views before the unit's first stage takes their hashes
 $(BUILD)/stamps/top-$(firstword $(TOP_STAGES)).sum: $(SLICE_VIEWS)
+
+# GDS of each level: the final DEF streamed with the cells' layouts. The macros have no
+# layout in the kit, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+# Stream a level: top, final DEF, output, more LEFs, more GDS
+define stream_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(dir $(3))klayout.lyt --lef-files $(KIT_LEFS) $(4) --reference-dir $(dir $(2))
+GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(KIT_GDS) $(5)" \
+  -rd seal_file="" -rd out_file=$(3) -rd tech_file=$(dir $(3))klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=.gds.log)
+@test -s $(3)
+endef
+
+gds: gds-slice gds-top
+gds-slice: $(BUILD)/sxu_slice/final.gds
+gds-top: $(BUILD)/sxu_top/final.gds
+
+$(BUILD)/sxu_slice/final.gds: $(BUILD)/sxu_slice/$(SLICE_FINAL).def
+	$(call stream_gds,sxu_slice,$(BUILD)/sxu_slice/final.def,$@,,)
+
+$(BUILD)/sxu_top/final.gds: $(BUILD)/sxu_top/$(TOP_FINAL).def $(BUILD)/sxu_slice/final.gds $(SLICE_LEF)
+	$(call stream_gds,sxu_top,$(BUILD)/sxu_top/final.def,$@,$(SLICE_LEF),$(BUILD)/sxu_slice/final.gds)
 
 # Pictures of the placed levels
 pictures: picture-slice picture-top
@@ -205,12 +240,25 @@ test-floorplan:
 test-floorplan-top:
 	$(PYTHON) tests/flow/test_check_floorplan_top.py
 
-# Later stages
-LATER_STAGES := cts-slice route-slice finish-slice cts-top route-top finish-top handoff signoff
-.PHONY: $(LATER_STAGES)
-$(LATER_STAGES):
-	@echo "$@: no script yet"
-	@false
+# Sign-off of each level, slice first, each in a folder of its own
+.PHONY: signoff signoff-slice signoff-top handoff
+signoff-slice: $(BUILD)/sxu_slice/final.gds $(SLICE_VIEWS)
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --out $(BUILD)/signoff/sxu_slice
+
+signoff-top: $(BUILD)/sxu_top/final.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --out $(BUILD)/signoff/sxu_top
+
+# Every level from a clean checkout, then the command and the project's own checks
+signoff:
+	rm -rf $(BUILD)/sxu_slice $(BUILD)/sxu_top $(BUILD)/stamps $(BUILD)/signoff
+	$(MAKE) --no-print-directory layout-slice gds-slice views-slice
+	$(MAKE) --no-print-directory layout-top gds-top
+	@failed=0; \
+	for step in signoff-slice signoff-top $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
 
 # Checks of every landing
 CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
@@ -236,3 +284,4 @@ ci:
 doc-pictures: pictures
 	convert $(BUILD)/sxu_top/$(TOP_PLACED).png -resize 800x doc/images/unit_placed.png
 	convert $(BUILD)/sxu_slice/$(SLICE_PLACED).png -resize 400x doc/images/slice_placed.png
+include $(wildcard checks/*.mk)

@@ -163,17 +163,20 @@ proc place_block {inst x y orient} {
 
 # Place the store band above the port logic, in facing pairs across the full width. The left
 # bank of a pair is mirrored, so that both pin edges face the channel between them.
+# Neighbouring pairs stand back to back. Keep their backs 0.4 um apart, because their
+# obstructions break the metal spacing rules when the site grid leaves them 10 nm apart.
+set back_gap 0.4
 set store_pitch [expr {floor($core_width / 4 / $grid_x) * $grid_x}]
-set store_channel [expr {$store_pitch - 2 * $regfile_width}]
+set store_channel [expr {$store_pitch - 2 * $regfile_width - $back_gap}]
 if {$store_channel < $least_channel} {
   error [format "store channel %.2f um is under %.2f um" $store_channel $least_channel]
 }
 foreach inst $store_banks slot {0 1 2 3 4 5 6 7} {
   set pair [expr {$slot / 2}]
   if {$slot % 2 == 0} {
-    place_block $inst [expr {$pair * $store_pitch}] $port_band MY
+    place_block $inst [expr {$pair * $store_pitch + $back_gap / 2}] $port_band MY
   } else {
-    place_block $inst [expr {($pair + 1) * $store_pitch - $regfile_width}] $port_band R0
+    place_block $inst [expr {($pair + 1) * $store_pitch - $regfile_width - $back_gap / 2}] $port_band R0
   }
 }
 
@@ -190,7 +193,7 @@ set hash_right [expr {$hash_left + $regfile_width + $hash_channel}]
 set upper_y [expr {$core_height - $regfile_height}]
 set upper_y [place_block [lindex $hash_banks 2] $hash_left $upper_y MY]
 place_block [lindex $hash_banks 3] $hash_right $upper_y R0
-set lower_y [expr {$upper_y - $regfile_height}]
+set lower_y [expr {$upper_y - $regfile_height - $back_gap}]
 place_block [lindex $hash_banks 0] $hash_left $lower_y MY
 place_block [lindex $hash_banks 1] $hash_right $lower_y R0
 

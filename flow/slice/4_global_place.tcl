@@ -248,7 +248,7 @@ while {[llength $nets]} {
       continue
     }
     set inst [$iterm getInst]
-    set cell [get_lib_cells [[$inst getMaster] getName]]
+    set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       set output [[$inst getFirstOutput] getNet]
       odb::dbInst_destroy $inst

@@ -36,17 +36,24 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
-# read the slow corner, every threshold voltage
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+# Read the slow corner for setup and the fast one for hold, every threshold voltage. The
+# macros have one view, which serves both corners.
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]] 0]
+    }
   }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # Keep repair off the weak cells, the scan and gating cells and the flops without a scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
+# Free the hold buffers, which the pattern above bars. The scan chains' hold repair after the
+# tree took 7,000 plain buffers without them.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Repairs may take every threshold voltage. SLVT is capped at 28% of the cells, so the
 # detailed placement stage counts its share.

@@ -64,7 +64,7 @@ if {$view eq "lef"} {
   # prepend the header line
   set input [open $lef_file.body r]
   set output [open $lef_file w]
-  puts $output "# sxu_slice abstract from $source_stage, before clock tree and routing"
+  puts $output "# sxu_slice abstract from $source_stage"
   puts $output [read $input]
   close $input
   close $output
@@ -105,21 +105,33 @@ if {$view eq "lef"} {
   close $input
   close $output
   puts "constraints for the views: $view_sdc, $dropped set_driving_cell lines dropped"
-  read_sdc $view_sdc
 
-  # estimate wires from the placement
-  source $platform/setRC.tcl
-  set_routing_layers -signal M2-M6 -clock M5-M6
-  estimate_parasitics -placement
+  # Time the routed slice with its tree and extracted wires, or a placed one with ideal
+  # clocks and estimated wires.
+  set spef $build_dir/final.spef
+  set routed [expr {$source_stage in {final 8_finish} && [file exists $spef]}]
+  if {$routed} {
+    set ::clock_tree_built 1
+    read_sdc $view_sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    set basis "the routed slice with its clock tree and extracted parasitics"
+  } else {
+    read_sdc $view_sdc
+    source $platform/setRC.tcl
+    set_routing_layers -signal M2-M6 -clock M5-M6
+    estimate_parasitics -placement
+    set basis "ideal clocks and placement parasitics, so every figure is an estimate"
+  }
 
   # write the model
   set lib_file $build_dir/sxu_slice_$view.lib
   write_timing_model -library_name sxu_slice_$view -cell_name sxu_slice $lib_file.body
 
-  # Mark the view as an estimate, since clocks are ideal and wires are placement estimates.
+  # say what the view rests on
   set input [open $lib_file.body r]
   set output [open $lib_file w]
-  puts $output "/* sxu_slice at $corner from $source_stage: ideal clocks and placement parasitics, so every figure is an estimate */"
+  puts $output "/* sxu_slice at $corner from $source_stage: $basis; the memories have typical views only */"
   puts $output [read $input]
   close $input
   close $output
