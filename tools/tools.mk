@@ -53,3 +53,8 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools: $$($(SYNTH) --version 2>&1 | head -1); $$($(PNR_EXE) -version 2>&1 | tail -1); $$($(EQUIV) --version 2>&1 | head -1)"
+
+# Simulate a gate netlist with the kit's cell models: file list, top, cell libraries
+define simulate_netlist
+$(SIM) sim -f $(1) $(addprefix -v ,$(3)) -nospecify --threads $(THREADS) --top $(2) --seed 1
+endef
