@@ -23,6 +23,12 @@ package sxu_pkg;
   localparam int VERTEX_QUEUE_DEPTH = 16;
   localparam int CUBE_QUEUE_DEPTH = 8;
 
+  // Each hash bank has a quarter of the vertex queue, which must take the three edges
+  // that one cube can put into a bank.
+  localparam int VERTEX_BANK_DEPTH = VERTEX_QUEUE_DEPTH / HASH_BANKS;
+  localparam int VERTEX_CREDIT_BITS = $clog2(VERTEX_BANK_DEPTH + 1);
+  localparam int CUBE_COUNT_BITS = $clog2(CUBE_QUEUE_DEPTH + 1);
+
   // mesh record kinds
   localparam logic [1:0] KIND_EMPTY = 2'd0;
   localparam logic [1:0] KIND_BLOCK = 2'd1;

@@ -20,6 +20,7 @@ module sxu_block_store
   input  logic [BANKS*5-1:0] read_word,
   output logic [511:0]       read_data,
   input  logic               half_release,
+  input  logic               release_half,
 
   // half state
   output logic [1:0]         half_full,
@@ -59,7 +60,7 @@ module sxu_block_store
         half_full[write_half] <= 1'b1;
       end
       if (half_release) begin
-        half_full[read_half] <= 1'b0;
+        half_full[release_half] <= 1'b0;
       end
     end
   end
@@ -86,8 +87,8 @@ module sxu_block_store
     else $error("store half %0d written while full", write_half);
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    half_release |-> half_full[read_half])
-    else $error("store half %0d released while not full", read_half);
+    half_release |-> half_full[release_half])
+    else $error("store half %0d released while not full", release_half);
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     half_release |-> !(startup_count inside {2'd0, 2'd2}))

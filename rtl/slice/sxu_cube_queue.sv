@@ -15,28 +15,53 @@ module sxu_cube_queue
   input  logic                         pop,
   output logic                         head_valid,
   output logic [RECORD_WIDTH-1:0]      head_record,
-  output logic [3:0]                   count
+  output logic [CUBE_COUNT_BITS-1:0]   count
 );
 
+  localparam int POINTER_BITS = $clog2(CUBE_QUEUE_DEPTH);
+  localparam bit WRAPS = ((1 << POINTER_BITS) == CUBE_QUEUE_DEPTH);
+
+  // advance a pointer by up to three entries, wrapping at any depth
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer,
+                                                      input logic [1:0] amount);
+    logic [POINTER_BITS:0] sum;
+    sum = {1'b0, pointer} + (POINTER_BITS + 1)'(amount);
+    if (!WRAPS && (sum >= (POINTER_BITS + 1)'(CUBE_QUEUE_DEPTH))) begin
+      sum = sum - (POINTER_BITS + 1)'(CUBE_QUEUE_DEPTH);
+    end
+    advance = POINTER_BITS'(sum);
+  endfunction
+
+  // count the entries from one pointer up to another
+  function automatic logic [POINTER_BITS-1:0] distance(input logic [POINTER_BITS-1:0] from,
+                                                       input logic [POINTER_BITS-1:0] to);
+    logic [POINTER_BITS:0] difference;
+    difference = {1'b0, to} - {1'b0, from};
+    if (!WRAPS && difference[POINTER_BITS]) begin
+      difference = difference + (POINTER_BITS + 1)'(CUBE_QUEUE_DEPTH);
+    end
+    distance = POINTER_BITS'(difference);
+  endfunction
+
   logic [RECORD_WIDTH-1:0] entry [CUBE_QUEUE_DEPTH];
-  logic [2:0]              write_pointer;
-  logic [2:0]              read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
 
   // write up to three records a cycle
   for (genvar index = 0; index < CUBE_QUEUE_DEPTH; index++) begin : g_entry
-    logic [2:0]              offset;
+    logic [POINTER_BITS-1:0] offset;
     logic                    write;
     logic                    entry_clk;
     logic [RECORD_WIDTH-1:0] record;
     logic [RECORD_WIDTH-1:0] stored;
 
-    assign offset = 3'(index) - write_pointer;
-    assign write = (offset < 3'(push_count));
+    assign offset = distance(write_pointer, POINTER_BITS'(index));
+    assign write = (offset < POINTER_BITS'(push_count));
 
     always_comb begin
       case (offset)
-        3'd0: record = push_record[0];
-        3'd1: record = push_record[1];
+        POINTER_BITS'(0): record = push_record[0];
+        POINTER_BITS'(1): record = push_record[1];
         default: record = push_record[2];
       endcase
     end
@@ -62,18 +87,19 @@ module sxu_cube_queue
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + 3'(push_count);
-      read_pointer <= read_pointer + 3'(pop);
-      count <= count + 4'(push_count) - 4'(pop);
+      write_pointer <= advance(write_pointer, push_count);
+      read_pointer <= advance(read_pointer, {1'b0, pop});
+      count <= count + CUBE_COUNT_BITS'(push_count) - CUBE_COUNT_BITS'(pop);
     end
   end
 
-  assign head_valid = (count != 4'd0);
+  assign head_valid = (count != '0);
   assign head_record = entry[read_pointer];
 
   // queue overflow and underflow
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (count + 4'(push_count) - 4'(pop)) <= 4'(CUBE_QUEUE_DEPTH))
+    ({1'b0, count} + (CUBE_COUNT_BITS + 1)'(push_count) - (CUBE_COUNT_BITS + 1)'(pop))
+      <= (CUBE_COUNT_BITS + 1)'(CUBE_QUEUE_DEPTH))
     else $error("cube queue overflow");
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)

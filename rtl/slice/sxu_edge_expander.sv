@@ -23,7 +23,8 @@ module sxu_edge_expander
   input  logic [6:0]   admit_room,
   input  logic [8:0]   admit_epoch,
   input  logic [7:0]   epoch_count,
-  input  logic [2:0]   bank_credit [4],
+  input  logic [VERTEX_CREDIT_BITS-1:0] bank_credit [4],
+  input  logic [3:0]   bank_return,
   input  logic         cube_slot_free,
   input  logic         event_slot_free,
 
@@ -275,12 +276,16 @@ module sxu_edge_expander
   assign over_limit = admit_epoch > 9'(EPOCH_LIMIT);
   assign room_ok = admit_room >= {3'd0, held_edges};
 
+  // Count the job credit that a hit returns in this cycle as well, because a hit holds
+  // its credit from admission until the decision.
   logic jobs_ok;
 
   always_comb begin
     jobs_ok = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      jobs_ok = jobs_ok && (bank_credit[b] >= {1'b0, held_bank_edges[2 * b +: 2]});
+      logic [VERTEX_CREDIT_BITS:0] credit;
+      credit = {1'b0, bank_credit[b]} + (VERTEX_CREDIT_BITS + 1)'(bank_return[b]);
+      jobs_ok = jobs_ok && (credit >= (VERTEX_CREDIT_BITS + 1)'(held_bank_edges[2 * b +: 2]));
     end
   end
 

@@ -13,11 +13,13 @@ module sxu_pair_scanner
   output logic               read_half,
   output logic [BANKS*5-1:0] read_word,
   output logic               half_release,
+  output logic               release_half,
 
   // queue space
-  input  logic [3:0]         queue_count,
+  input  logic [CUBE_COUNT_BITS-1:0] queue_count,
   input  logic               queue_pop,
   input  logic [1:0]         classified_count,
+  output logic               replay,
 
   // pair in the read cycle
   output logic               pair_valid,
@@ -30,16 +32,22 @@ module sxu_pair_scanner
   output logic [15:0]        pair_iso
 );
 
+  localparam int ROOM_BITS = $clog2(CUBE_QUEUE_DEPTH + 4);
+
   logic [7:0] pair_count;
   logic [1:0] p;
   logic [2:0] y;
   logic [2:0] z;
   logic       first;
   logic       last;
-  logic [2:0] issue_records;
-  logic [2:0] read_records;
-  logic [4:0] queue_bound;
   logic       issue;
+
+  logic                 check_valid;
+  logic                 check_last;
+  logic                 replay_wait;
+  logic [ROOM_BITS-1:0] queue_next;
+  logic [1:0]           pairs_behind;
+  logic [7:0]           replay_count;
 
   // map the pair counter to scrambled bit-reversed Morton coordinates
   assign p = {pair_count[4] ^ pair_count[3], pair_count[7] ^ pair_count[1]};
@@ -48,21 +56,32 @@ module sxu_pair_scanner
   assign first = (pair_count == 8'd0);
   assign last = (pair_count == 8'd255);
 
-  // Issue a pair only when the queue can take every record that could still arrive.
-  // The bound counts both cubes and a marker for each pair not yet classified,
-  // because the read data is not held if the queue is full.
-  assign issue_records = {1'b0, 2'd2} + {2'b00, first || last};
-  assign read_records = pair_valid ? ({1'b0, 2'd2} + {2'b00, pair_first || pair_last}) : 3'd0;
-  assign queue_bound = {1'b0, queue_count} - {4'b0000, queue_pop} + {3'b000, classified_count}
-                     + {2'b00, read_records} + {2'b00, issue_records};
-  assign issue = half_full[read_half] && (queue_bound <= 5'(CUBE_QUEUE_DEPTH));
-  assign half_release = issue && last;
+  // Replay a classified pair whose records do not fit the queue, with the pairs behind it.
+  // Its surface cubes are known only after the read, and the read data is not held, so the
+  // pair is read again. The half stays full until its last pair is queued.
+  assign queue_next = ROOM_BITS'(queue_count) - ROOM_BITS'(queue_pop)
+                    + ROOM_BITS'(classified_count);
+  assign replay = check_valid && (queue_next > ROOM_BITS'(CUBE_QUEUE_DEPTH));
+  assign half_release = check_valid && check_last && !replay;
+
+  // After a replay, wait for room for both cubes of a pair, so that a stalled back end
+  // does not make the scanner read the same pairs over and over.
+  assign issue = half_full[read_half] && !replay
+              && (!replay_wait || (queue_next <= ROOM_BITS'(CUBE_QUEUE_DEPTH - 2)));
+
+  // step back to the classified pair, issued one pair before the pair in the read cycle
+  assign pairs_behind = pair_valid ? 2'd2 : 2'd1;
+  assign replay_count = pair_count - 8'(pairs_behind);
+  assign release_half = read_half ^ (pair_count < 8'(pairs_behind));
 
   // advance through the block, then switch halves with no gap
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pair_count <= '0;
       read_half <= 1'b0;
+    end else if (replay) begin
+      pair_count <= replay_count;
+      read_half <= release_half;
     end else if (issue) begin
       pair_count <= pair_count + 8'd1;
       if (last) begin
@@ -121,9 +140,17 @@ module sxu_pair_scanner
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pair_valid <= 1'b0;
+      check_valid <= 1'b0;
+      replay_wait <= 1'b0;
     end else begin
       pair_valid <= issue;
+      check_valid <= pair_valid && !replay;
+      replay_wait <= replay || (replay_wait && !issue);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    check_last <= pair_last;
   end
 
   always_ff @(posedge core_clk) begin
@@ -137,5 +164,10 @@ module sxu_pair_scanner
       pair_iso <= half_iso[read_half];
     end
   end
+
+  // a replayed pair agrees with the counter on the block's last pair
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    replay |-> (check_last == (replay_count == 8'd255)))
+    else $error("replayed pair out of step with the counter");
 
 endmodule

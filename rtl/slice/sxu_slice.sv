@@ -53,6 +53,7 @@ module sxu_slice
   logic [BANKS*5-1:0]           read_word;
   logic [511:0]                 read_data;
   logic                         half_release;
+  logic                         release_half;
   logic [1:0]                   half_full;
   logic [1:0][70:0]             half_header;
   logic                         credits_pending;
@@ -72,11 +73,12 @@ module sxu_slice
   logic [1:0][15:0]             half_iso;
 
   logic [1:0]                   push_count;
+  logic                         replay;
   logic [2:0][RECORD_WIDTH-1:0] push_record;
   logic                         queue_pop;
   logic                         queue_valid;
   logic [RECORD_WIDTH-1:0]      queue_head;
-  logic [3:0]                   queue_count;
+  logic [CUBE_COUNT_BITS-1:0]   queue_count;
   logic                         lookup_idle;
 
   logic                         cube_valid;
@@ -134,6 +136,7 @@ module sxu_slice
     .read_word(read_word),
     .read_data(read_data),
     .half_release(half_release),
+    .release_half(release_half),
     .half_full(half_full),
     .half_header(half_header),
     .blk_credit(blk_credit),
@@ -153,9 +156,11 @@ module sxu_slice
     .read_half(read_half),
     .read_word(read_word),
     .half_release(half_release),
+    .release_half(release_half),
     .queue_count(queue_count),
     .queue_pop(queue_pop),
     .classified_count(push_count),
+    .replay(replay),
     .pair_valid(pair_valid),
     .pair_p(pair_p),
     .pair_y(pair_y),
@@ -173,7 +178,7 @@ module sxu_slice
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .pair_valid(pair_valid),
+    .pair_valid(pair_valid && !replay),
     .pair_p(pair_p),
     .pair_y(pair_y),
     .pair_z(pair_z),
@@ -194,7 +199,7 @@ module sxu_slice
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .push_count(push_count),
+    .push_count(replay ? 2'd0 : push_count),
     .push_record(push_record),
     .pop(queue_pop),
     .head_valid(queue_valid),

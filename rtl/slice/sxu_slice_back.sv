@@ -43,7 +43,8 @@ module sxu_slice_back
   logic [6:0]  admit_room;
   logic [8:0]  admit_epoch;
   logic [7:0]  epoch_count;
-  logic [2:0]  bank_credit [4];
+  logic [VERTEX_CREDIT_BITS-1:0] bank_credit [4];
+  logic [3:0]  bank_return;
   logic [1:0]  admit_bank_edges [4];
   logic        cube_slot_free;
   logic        event_slot_free;
@@ -123,6 +124,7 @@ module sxu_slice_back
     .admit_epoch(admit_epoch),
     .epoch_count(epoch_count),
     .bank_credit(bank_credit),
+    .bank_return(bank_return),
     .cube_slot_free(cube_slot_free),
     .event_slot_free(event_slot_free),
     .admit(admit),
@@ -229,6 +231,7 @@ module sxu_slice_back
     .reserve_count(admit_bank_edges),
     .result_valid(result_valid),
     .bank_credit(bank_credit),
+    .bank_return(bank_return),
     .push_valid(result_new),
     .push_job(push_job),
     .alloc_pointer(alloc_pointer),

@@ -11,7 +11,8 @@ module sxu_vertex_queue
   input  logic        reserve,
   input  logic [1:0]  reserve_count [4],
   input  logic [3:0]  result_valid,
-  output logic [2:0]  bank_credit [4],
+  output logic [VERTEX_CREDIT_BITS-1:0] bank_credit [4],
+  output logic [3:0]  bank_return,
 
   // jobs from the decision stage, one a bank
   input  logic [3:0]  push_valid,
@@ -27,12 +28,24 @@ module sxu_vertex_queue
 );
 
   // Each hash bank feeds a queue of its own, so a cycle's four jobs need no crossbar.
-  localparam int BANK_DEPTH = VERTEX_QUEUE_DEPTH / 4;
+  localparam int BANK_DEPTH = VERTEX_BANK_DEPTH;
+  localparam int POINTER_BITS = (BANK_DEPTH > 1) ? $clog2(BANK_DEPTH) : 1;
+  localparam int COUNT_BITS = VERTEX_CREDIT_BITS;
+  localparam bit WRAPS = ((1 << POINTER_BITS) == BANK_DEPTH);
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  logic [1:0]  write_pointer [4];
-  logic [1:0]  read_pointer [4];
-  logic [2:0]  occupancy [4];
+  // step a pointer, wrapping at any depth
+  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
+    if (!WRAPS && (pointer == POINTER_BITS'(BANK_DEPTH - 1))) begin
+      step = '0;
+    end else begin
+      step = pointer + 1'b1;
+    end
+  endfunction
+
+  logic [POINTER_BITS-1:0] write_pointer [4];
+  logic [POINTER_BITS-1:0] read_pointer [4];
+  logic [COUNT_BITS-1:0]   occupancy [4];
   logic [77:0] head_job [4];
   logic [3:0]  head_valid;
   logic [3:0]  pop_bank;
@@ -47,7 +60,7 @@ module sxu_vertex_queue
 
       sxu_clock_gate u_gate (
         .clk(core_clk),
-        .enable(push_valid[b] && (write_pointer[b] == 2'(i))),
+        .enable(push_valid[b] && (write_pointer[b] == POINTER_BITS'(i))),
         .scan_en(scan_en),
         .gated_clk(entry_clk)
       );
@@ -69,25 +82,31 @@ module sxu_vertex_queue
         read_pointer[b] <= '0;
         occupancy[b] <= '0;
       end else begin
-        write_pointer[b] <= write_pointer[b] + {1'b0, push_valid[b]};
-        read_pointer[b] <= read_pointer[b] + {1'b0, pop_bank[b]};
-        occupancy[b] <= occupancy[b] + {2'd0, push_valid[b]} - {2'd0, pop_bank[b]};
+        if (push_valid[b]) begin
+          write_pointer[b] <= step(write_pointer[b]);
+        end
+        if (pop_bank[b]) begin
+          read_pointer[b] <= step(read_pointer[b]);
+        end
+        occupancy[b] <= occupancy[b] + COUNT_BITS'(push_valid[b]) - COUNT_BITS'(pop_bank[b]);
       end
     end
 
     // reserve at admission, release on hits and pops
+    assign bank_return[b] = result_valid[b] && !push_valid[b];
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        bank_credit[b] <= 3'(BANK_DEPTH);
+        bank_credit[b] <= COUNT_BITS'(BANK_DEPTH);
       end else begin
-        bank_credit[b] <= bank_credit[b] - (reserve ? {1'b0, reserve_count[b]} : 3'd0)
-                        + {2'd0, result_valid[b] && !push_valid[b]} + {2'd0, pop_bank[b]};
+        bank_credit[b] <= bank_credit[b] - (reserve ? COUNT_BITS'(reserve_count[b]) : '0)
+                        + COUNT_BITS'(bank_return[b]) + COUNT_BITS'(pop_bank[b]);
       end
     end
 
     property no_overflow;
       @(posedge core_clk) disable iff (!core_rst_n)
-        push_valid[b] |-> (occupancy[b] != 3'(BANK_DEPTH)) || pop_bank[b];
+        push_valid[b] |-> (occupancy[b] != COUNT_BITS'(BANK_DEPTH)) || pop_bank[b];
     endproperty
 
     assert property (no_overflow)
@@ -95,7 +114,7 @@ module sxu_vertex_queue
 
     property credit_covers_queue;
       @(posedge core_clk) disable iff (!core_rst_n)
-        ({1'b0, bank_credit[b]} + {1'b0, occupancy[b]}) <= 4'(BANK_DEPTH);
+        ({1'b0, bank_credit[b]} + {1'b0, occupancy[b]}) <= (COUNT_BITS + 1)'(BANK_DEPTH);
     endproperty
 
     assert property (credit_covers_queue)
