@@ -51,6 +51,11 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# Static slice number
+# slice_id is tied at the top and never switches, so its paths into the ring node's
+# registers are not timed against the crossing bound.
+set_false_path -from [get_ports slice_id*]
+
 # Ring clock ports
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[8]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[8]}]

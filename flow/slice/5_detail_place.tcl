@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_stage 4_global_place
 set block [ord::get_db_block]
 
+# Put a buffer at every switching port, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+
 # legalize with the padding
 pad_wide_cells
 detailed_placement

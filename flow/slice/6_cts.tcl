@@ -38,27 +38,30 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -max_skew 30 -apply_ndr none
 
-# Hang each macro clock pin on the leaf net of its own clock whose driver is nearest.
+# Hang each macro clock pin on the leaf net of its own clock whose driver is nearest. A leaf
+# net drives flops. Nets that drive only clock gates lie higher in the tree and would clock
+# the macro early.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set drives_register 0
+    set drives_flop 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+      set master_name [[$inst getMaster] getName]
+      set cell [lindex [get_lib_cells -quiet $master_name] 0]
       if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
         lappend nets [[$inst getFirstOutput] getNet]
-      } else {
-        set drives_register 1
+      } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+        set drives_flop 1
       }
     }
-    if {$drives_register && $net ne $root} {
+    if {$drives_flop && $net ne $root} {
       lappend leaves $net
     }
   }
