@@ -34,7 +34,8 @@ puts "[llength $macro_clock_pins] macro clock pins held off the tree"
 
 # build both trees
 pad_wide_cells
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Leave out the x4 buffer: x4 leaves slowed to 98 ps where repairs moved their flops.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -max_skew 30 -apply_ndr none
 
@@ -75,9 +76,18 @@ proc distance {iterm net} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
-set leaves_of [dict create]
+# Give each macro a leaf buffer of its own, fed from the net that feeds the nearest leaf
+# buffer, so that the macro is clocked at the level of the registers without loading their
+# leaf nets. Its clock pins load a buffer more than a cluster of flops, so it is the largest.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_pins [dict create]
 foreach entry $macro_clock_pins {
-  lassign $entry iterm root
+  dict lappend macro_pins [[[lindex $entry 0] getInst] getName] $entry
+}
+set leaves_of [dict create]
+set index 0
+dict for {macro_name entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
   set root_name [$root getName]
   if {![dict exists $leaves_of $root_name]} {
     dict set leaves_of $root_name [leaf_nets $root]
@@ -91,11 +101,27 @@ foreach entry $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "no leaf net of $root_name for [$iterm getName]"
+    error "no leaf net of $root_name for $macro_name"
   }
-  $iterm connect $best
-  puts [format "%s on %s, driver %.1f um away" [$iterm getName] [$best getName] [expr {$best_gap / 1000.0}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d clock pins on clkbuf_macro_%d, fed like %s" $macro_name [llength $entries] $index [$leaf_buffer getName]]
+  incr index
 }
+global_connect
+pad_wide_cells
+detailed_placement
 
 # Read the constraints again with the tree in place, so that the port budgets count from
 # the registers' mean clock arrival.
