@@ -52,9 +52,10 @@ set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Static slice number
-# slice_id is tied at the top and never switches, so its paths into the ring node's
-# registers are not timed against the crossing bound.
-set_false_path -from [get_ports slice_id*]
+# slice_id is tied at the top and never switches. Its shift-mode input delay of 40% of the
+# period is a budget only, so its paths into the ring node get a bound of one shift period
+# in place of the crossing bound.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports slice_id*]
 
 # Ring clock ports
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[8]}]

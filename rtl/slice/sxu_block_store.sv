@@ -82,16 +82,26 @@ module sxu_block_store
   assign credits_pending = (startup_count != 2'd3);
 
   // store half overwritten while it is read
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     (header_write || sample_write) |-> !half_full[write_half])
     else $error("store half %0d written while full", write_half);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     half_release |-> half_full[release_half])
     else $error("store half %0d released while not full", release_half);
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     half_release |-> !(startup_count inside {2'd0, 2'd2}))
     else $error("block credit merged with a startup credit");
+  `endif
 
 endmodule

@@ -161,12 +161,22 @@ module sxu_case_lookup
   assign idle = (slot_count == 2'd0);
 
   // table writes only reach a drained front end
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     table_write |-> !head_valid && idle)
     else $error("case table written with cubes in flight");
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     pending |-> (slot_count != 2'd0))
     else $error("case table entry without a slot");
+  `endif
 
 endmodule

@@ -151,8 +151,17 @@ module sxu_chunk_control (
   end
 
   // checks
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property no_vertex_underflow;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       vertex_release |-> (vertex_count[vertex_release_chunk] != '0);
   endproperty
 
@@ -160,7 +169,7 @@ module sxu_chunk_control (
     else $error("vertex credit for a chunk with no record out");
 
   property retire_needs_cube;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       cube_retire |-> (cubes_before != '0) || (cubes_current != '0);
   endproperty
 
@@ -168,11 +177,12 @@ module sxu_chunk_control (
     else $error("cube retired with none in the slice");
 
   property marker_before_use;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       (result_new != '0) |-> (room <= 9'd64);
   endproperty
 
   assert property (marker_before_use)
     else $error("index allocated outside the opened chunks");
+  `endif
 
 endmodule

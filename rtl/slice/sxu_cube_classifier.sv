@@ -148,8 +148,18 @@ module sxu_cube_classifier
   end
 
   // a pair gives at most three records
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(item_valid[0] && item_valid[3]))
     else $error("block start and end in one pair");
+  `endif
 
 endmodule

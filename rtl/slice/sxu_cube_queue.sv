@@ -97,13 +97,23 @@ module sxu_cube_queue
   assign head_record = entry[read_pointer];
 
   // queue overflow and underflow
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     ({1'b0, count} + (CUBE_COUNT_BITS + 1)'(push_count) - (CUBE_COUNT_BITS + 1)'(pop))
       <= (CUBE_COUNT_BITS + 1)'(CUBE_QUEUE_DEPTH))
     else $error("cube queue overflow");
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     pop |-> head_valid)
     else $error("cube queue popped while empty");
+  `endif
 
 endmodule

@@ -315,13 +315,23 @@ module sxu_edge_expander
   end
 
   // the precomputed group count must end the cube with its last pick
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property groups_match_picks;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       (is_surface && issue) |-> ((held_groups <= 2'd1) == ((held_pending & ~picked) == '0));
   endproperty
 
   assert property (groups_match_picks)
     else $error("edge expander group count disagrees with its picks");
+  `endif
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

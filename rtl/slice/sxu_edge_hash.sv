@@ -97,13 +97,23 @@ module sxu_edge_hash (
 
   // An insert and a duplicate are exclusive, and neither comes with a hit.
   for (genvar b = 0; b < 4; b++) begin : g_check
+    `ifndef SYNTHESIS
+    // Registers start at random in gate-level runs, so the checks wait for the first reset.
+    logic reset_seen = 1'b0;
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     property one_decision;
-      @(posedge core_clk) disable iff (!core_rst_n)
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         result_valid[b] |-> $onehot({decide_hit[b], decide_insert[b], result_duplicate[b]});
     endproperty
 
     assert property (one_decision)
       else $error("hash bank %0d decided more than one outcome", b);
+    `endif
   end
 
 endmodule

@@ -208,8 +208,17 @@ module sxu_hash_bank (
   end
 
   // the early set compare must agree with the late one
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property forward_matches;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       probe_valid |-> (bypass_young == (write_enable && decide_set == probe_set))
                    && (bypass_old == (last_valid && last_set == probe_set));
   endproperty
@@ -219,11 +228,12 @@ module sxu_hash_bank (
 
   // A clear is only taken with the bank empty, so no probe straddles an epoch.
   property clear_when_empty;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       clear |-> !issue_valid && !probe_valid && !decide_valid;
   endproperty
 
   assert property (clear_when_empty)
     else $error("hash bank cleared with a probe in flight");
+  `endif
 
 endmodule

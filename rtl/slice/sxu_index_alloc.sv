@@ -119,8 +119,17 @@ module sxu_index_alloc (
     end
   end
 
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property room_bound_safe;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       {2'd0, admit_room} <= room_full - {4'd0, index_reserved};
   endproperty
 
@@ -128,7 +137,7 @@ module sxu_index_alloc (
     else $error("admission room bound above the real room");
 
   property room_in_range;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       room_full <= 9'd64;
   endproperty
 
@@ -136,11 +145,12 @@ module sxu_index_alloc (
     else $error("allocation passed the opened chunks");
 
   property epoch_in_seven_chunks;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       epoch_count <= 8'(EPOCH_INDICES);
   endproperty
 
   assert property (epoch_in_seven_chunks)
     else $error("epoch grew past seven chunks");
+  `endif
 
 endmodule

@@ -186,8 +186,18 @@ module sxu_interp_lane (
   end
 
   // a job must be a crossed edge on one axis
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     prepare |-> (span != 16'd0) && (distance <= span) && (job_key[13:12] != 2'd3))
     else $error("lane job is not a crossed edge");
+  `endif
 
 endmodule

@@ -166,8 +166,18 @@ module sxu_pair_scanner
   end
 
   // a replayed pair agrees with the counter on the block's last pair
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     replay |-> (check_last == (replay_count == 8'd255)))
     else $error("replayed pair out of step with the counter");
+  `endif
 
 endmodule

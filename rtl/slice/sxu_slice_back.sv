@@ -489,12 +489,22 @@ module sxu_slice_back
   end
 
   // checks
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property duplicates_bounded;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       duplicate_pending < 6'd60;
   endproperty
 
   assert property (duplicates_bounded)
     else $error("duplicate pulses fell behind");
+  `endif
 
 endmodule

@@ -222,8 +222,17 @@ module sxu_tri_assembly
   assign idle = (admit_pointer == read_pointer) && !fetch_valid;
 
   // checks
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property slots_bounded;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       (admit_pointer - read_pointer) <= 3'(SLOTS);
   endproperty
 
@@ -231,11 +240,12 @@ module sxu_tri_assembly
     else $error("cube slots overflow");
 
   property complete_in_order;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       (complete_pointer - read_pointer) <= (admit_pointer - read_pointer);
   endproperty
 
   assert property (complete_in_order)
     else $error("cube completed before its admission");
+  `endif
 
 endmodule

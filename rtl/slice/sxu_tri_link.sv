@@ -75,8 +75,17 @@ module sxu_tri_link
   assign idle = (credits == 4'(LINK_CREDITS)) && !tri_valid;
 
   // checks
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property send_with_credit;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       send_valid |-> credits != '0;
   endproperty
 
@@ -84,11 +93,12 @@ module sxu_tri_link
     else $error("triangle record sent without a credit");
 
   property credit_in_range;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       credits <= 4'(LINK_CREDITS);
   endproperty
 
   assert property (credit_in_range)
     else $error("triangle link credit above the limit");
+  `endif
 
 endmodule

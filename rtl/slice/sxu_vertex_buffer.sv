@@ -231,8 +231,17 @@ module sxu_vertex_buffer
     end
   end
 
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property index_order;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       ((take_read || take_bypass) && sent_before)
         |-> (send_pointer == last_sent + 9'd1)
          || ((send_pointer[4:0] == '0) && (send_pointer[8:5] == last_sent[8:5] + 4'd1));
@@ -242,7 +251,7 @@ module sxu_vertex_buffer
     else $error("vertex records left out of index order");
 
   property head_flag_matches;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       head_ready == ready[send_pointer[7:0]];
   endproperty
 
@@ -250,11 +259,12 @@ module sxu_vertex_buffer
     else $error("vertex buffer head flag out of step");
 
   property store_free_address;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       store |-> !ready[lane_index[write_lane][7:0]];
   endproperty
 
   assert property (store_free_address)
     else $error("vertex stored over one not yet sent");
+  `endif
 
 endmodule

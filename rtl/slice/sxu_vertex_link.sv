@@ -140,8 +140,17 @@ module sxu_vertex_link
   assign idle = (event_count == '0) && (credits == 4'(LINK_CREDITS)) && !vtx_valid;
 
   // checks
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property credit_in_range;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       credits <= 4'(LINK_CREDITS);
   endproperty
 
@@ -149,7 +158,7 @@ module sxu_vertex_link
     else $error("vertex link credit above the limit");
 
   property commit_with_credit;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       commit |-> credits != '0;
   endproperty
 
@@ -157,11 +166,12 @@ module sxu_vertex_link
     else $error("vertex record sent without a credit");
 
   property event_queue_bounds;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !(event_push && !event_pop && event_count == 3'(EVENTS)) && !(event_pop && event_count == '0);
   endproperty
 
   assert property (event_queue_bounds)
     else $error("vertex event queue overflow or underflow");
+  `endif
 
 endmodule

@@ -104,8 +104,17 @@ module sxu_vertex_queue
       end
     end
 
+    `ifndef SYNTHESIS
+    // Registers start at random in gate-level runs, so the checks wait for the first reset.
+    logic reset_seen = 1'b0;
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     property no_overflow;
-      @(posedge core_clk) disable iff (!core_rst_n)
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         push_valid[b] |-> (occupancy[b] != COUNT_BITS'(BANK_DEPTH)) || pop_bank[b];
     endproperty
 
@@ -113,12 +122,13 @@ module sxu_vertex_queue
       else $error("vertex job queue %0d overflow", b);
 
     property credit_covers_queue;
-      @(posedge core_clk) disable iff (!core_rst_n)
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         ({1'b0, bank_credit[b]} + {1'b0, occupancy[b]}) <= (COUNT_BITS + 1)'(BANK_DEPTH);
     endproperty
 
     assert property (credit_covers_queue)
       else $error("vertex job credit %0d exceeds the free space", b);
+    `endif
   end
 
   // pick the oldest head, the one furthest behind the allocation

@@ -262,7 +262,17 @@ module sxu_dispatch
   end
 
   // check the dispatch rules
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) header_take |-> reserved);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) header_take |-> !tag_open[next_tag]);
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) header_take |-> reserved);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) header_take |-> !tag_open[next_tag]);
+  `endif
 
 endmodule

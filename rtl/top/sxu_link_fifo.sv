@@ -72,7 +72,17 @@ module sxu_link_fifo #(
   end
 
   // check credit flow
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count + (PW+1)'(head_valid) != (PW+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> count + (PW+1)'(head_valid) != (PW+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> head_valid);
+  `endif
 
 endmodule

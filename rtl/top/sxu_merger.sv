@@ -159,9 +159,19 @@ module sxu_merger
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) chunk_assign |-> !counter_held);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) chunk_assign |-> !counter_held);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     base_probe == (base_free ? base_counter + 16'd1 : base_counter));
+  `endif
 
   sxu_round_robin #(.N(SLICES)) u_chunk_pick (
     .clk(core_clk),

@@ -78,9 +78,19 @@ module sxu_mesh_out (
   assign {mesh_tuser, mesh_tkeep, mesh_tdata} = port_beat;
 
   // check the port rules
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n)
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !port_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n || !reset_seen)
     mesh_tvalid && !mesh_tready |=> mesh_tvalid && $stable(mesh_tdata));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !port_rst_n || !reset_seen)
     mesh_tvalid == (skid_valid || main_valid));
+  `endif
 
 endmodule

@@ -501,10 +501,20 @@ module sxu_top
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_latency_check
-    assert property (@(posedge core_clk) disable iff (!core_logic_rst_n)
+    `ifndef SYNTHESIS
+    // Registers start at random in gate-level runs, so the checks wait for the first reset.
+    logic reset_seen = 1'b0;
+    always @(posedge core_clk) begin
+      if (!core_logic_rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge core_clk) disable iff (!core_logic_rst_n || !reset_seen)
       bcast_valid[s] |-> beats_pending[s] != 3'd0);
-    assert property (@(posedge core_clk) disable iff (!core_logic_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_logic_rst_n || !reset_seen)
       beats_pending[s] - 3'(bcast_valid[s]) <= 3'($countones(beats_recent[s])));
+    `endif
   end
 
 endmodule

@@ -189,8 +189,18 @@ module sxu_unit_ring
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) taken_low_full == &taken_count[15:0]);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) beat_low_full == &beat_count[15:0]);
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) taken_low_full == &taken_count[15:0]);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) beat_low_full == &beat_count[15:0]);
+  `endif
 
   // copy the status to the ring continuously
   sxu_handshake #(.WIDTH(SNAPSHOT), .CLEAR_DATA(1'b1)) u_status_crossing (
