@@ -254,7 +254,7 @@ signoff:
 	$(MAKE) --no-print-directory layout-slice gds-slice views-slice
 	$(MAKE) --no-print-directory layout-top gds-top
 	@failed=0; \
-	for step in signoff-slice signoff-top $(OWN_CHECKS); do \
+	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
@@ -262,7 +262,7 @@ signoff:
 
 # Checks of every landing
 CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
-	test-floorplan check-floorplan test-floorplan-top check-floorplan-top
+	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-own-checks
 
 ci:
 	@rm -f $(BUILD)/ci.result; \

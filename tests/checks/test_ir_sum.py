@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+# IR drop sum on made-up sign-off reports
+
+import argparse
+import copy
+import json
+import os
+import subprocess
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def report(name, vdd, vss):
+    """A sign-off report that holds only what the sum reads."""
+    return {
+        "name": name, "top": name, "verdict": "PASS", "early": False, "not_run": [],
+        "checks": {"ir": {"status": "pass", "items": [
+            {"name": "drop/VDD", "status": "pass", "text": f"{vdd} % (at most 1), 6.1 mV at u_cell (10, 20)"},
+            {"name": "drop/VSS", "status": "pass", "text": f"{vss} % (at most 1), 5.2 mV at u_cell (12, 20)"},
+        ]}},
+    }
+
+
+good = {"slice": report("sxu_slice", 0.82, 0.71), "unit": report("sxu_top", 1.21, 1.05)}
+
+
+def plant(level, change):
+    reports = copy.deepcopy(good)
+    change(reports[level])
+    return reports
+
+
+def set_item(number, **fields):
+    def change(data):
+        data["checks"]["ir"]["items"][number].update(fields)
+    return change
+
+
+# Each fault: the reports with the fault, and the words the check must print
+faults = {
+    "slice VDD over its share": (plant("slice", set_item(0, text="1.04 % (at most 1)", status="fail")),
+                                 ["slice VDD 1.040% over its share of 1%"]),
+    "top VSS over its share": (plant("unit", set_item(1, text="1.62 % (at most 1.5)", status="fail")),
+                               ["top VSS 1.620% over its share of 1.5%", "sum VSS: 2.330% (limit 2.5%)"]),
+    "rail with no value": (plant("unit", set_item(0, text="no value was measured (got None)", status="error")),
+                           ["drop/VDD holds no value"]),
+    "rail missing": (plant("slice", lambda data: data["checks"]["ir"]["items"].pop(1)),
+                     ["the ir check has no item drop/VSS"]),
+    "ir check not run": (plant("unit", lambda data: (data["checks"].pop("ir"), data["not_run"].append("ir"))),
+                         ["the ir check was not run"]),
+    "early run": (plant("slice", lambda data: data.update(early=True)), ["comes from an early run"]),
+    "report of the other level": (plant("slice", lambda data: data.update(name="sxu_top")), ["is for 'sxu_top', not sxu_slice"]),
+    "missing report": (None, ["is missing"]),
+}
+
+
+def run(scratch, reports, tag):
+    paths = {}
+    for level in ("slice", "unit"):
+        paths[level] = os.path.join(scratch, f"{tag}_{level}_report.json")
+        if reports is not None or level == "unit":
+            with open(paths[level], "w") as stream:
+                json.dump((reports or good)[level], stream)
+        elif os.path.exists(paths[level]):
+            os.remove(paths[level])
+    command = [sys.executable, os.path.join(root, "checks/ir_sum.py"),
+               "--slice-report", paths["slice"], "--unit-report", paths["unit"],
+               "--slice-limits", os.path.join(root, "signoff/sxu_slice.limits.toml"),
+               "--unit-limits", os.path.join(root, "signoff/sxu_top.limits.toml")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--scratch", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.scratch, exist_ok=True)
+    misses = []
+
+    print("good reports")
+    code, output = run(args.scratch, good, "good")
+    last = output.strip().splitlines()[-1] if output.strip() else ""
+    if code != 0 or last != "PASS ir_sum" or "sum VDD: 2.030%" not in output:
+        print(output)
+        misses.append(f"good reports: exit {code}, '{last}'")
+    else:
+        print("  PASS ir_sum")
+
+    for index, (name, (reports, expected)) in enumerate(faults.items()):
+        code, output = run(args.scratch, reports, f"fault{index}")
+        last = output.strip().splitlines()[-1] if output.strip() else ""
+        lost = [words for words in expected if words not in output]
+        if code != 1 or not last.startswith("FAIL ir_sum: ") or lost:
+            print(f"fault: {name}\n{output}")
+            misses.append(f"{name}: exit {code}" + (f", missing '{lost[0]}'" if lost else ""))
+        else:
+            print(f"fault: {name}\n  {last}")
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"{len(faults) + 1 - len(misses)} passed, {len(misses)} failed")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
