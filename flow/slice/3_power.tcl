@@ -71,9 +71,14 @@ foreach inst [$block getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
+# Each macro's M4 supply pins are only 8.2 um long, so the core pitch of 5.4 um crossed
+# them once or twice and the macros saw 1.5% of drop. Straps every 1.08 um over the macros
+# give each pin seven vias.
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
   -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -137,7 +137,7 @@ report_clock_latency > $report_dir/6_latency.rpt
 # macros' inputs need about 50 ps of hold, so most hold buffers go there.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 pad_wide_cells
 detailed_placement
 check_placement -verbose

@@ -16,7 +16,7 @@ puts "global route: worst setup slack [format %.1f [worst_slack -max]] ps, worst
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 pad_wide_cells
 detailed_placement
 check_placement -verbose
