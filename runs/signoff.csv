@@ -1,0 +1,17 @@
+name,figure,value
+sxu_slice,bench_block_interval_cycles,32.13
+sxu_slice,bench_mesh_occupancy_pct,100
+sxu_slice,bench_slice_block_cycles,257.07
+sxu_slice,cell_area_um2,6408.62
+sxu_slice,core_area_um2,17925.2
+sxu_slice,die_area_um2,18509.2
+sxu_slice,excepted_endpoints,973
+sxu_slice,exceptions,11
+sxu_slice,hold_slack_ns,0.004132
+sxu_slice,max_delays_ns,10.938
+sxu_slice,period_ns,0.938
+sxu_slice,power_mw,96.7533
+sxu_slice,setup_slack_ns,0.030262
+sxu_slice,synth_cells,33160
+sxu_slice,timed_endpoints,38860
+sxu_slice,wire_length_um,270215
