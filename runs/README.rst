@@ -1,11 +1,12 @@
 Hichiriki-SXU runs
 ==================
 
-Every layout run so far ends at detailed placement, so routing overflow and DRC counts are
-not measured yet. Timing is at SS with 5% OCV (10% on the SRAMs) and the specification's
-uncertainties, with ideal clocks and placement parasitics. WNS and TNS are setup figures and
-hold is the worst hold slack before hold repair. The SRAMs have typical views only, so every
-slack here is an estimate.
+Placement runs time the design at SS with 5% OCV (10% on the SRAMs) and the specification's
+uncertainties, with ideal clocks and placement parasitics, and give hold before hold repair.
+Routed runs give the flow's own figures after extraction (setup at SS, hold at FF, with
+propagated clocks) and, where a sign-off run followed, the command's figures. The SRAMs have
+typical views only, so every slack here is an estimate. The DRC column is the router's count
+of markers.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -46,6 +47,51 @@ slack here is an estimate.
      - not run
      - not run
      - 144.288 x 127.980 um, 32,815 cells at synthesis, 34,587 placed, 56.6%
+   * - slice-route-1
+     - 09db0e7 without the macro gap
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 11 (spacing between macro obstructions)
+     - 144.288 x 127.980 um
+   * - slice-route-2
+     - 09db0e7
+     - GDS, sign-off
+     - +28.5
+     - 0
+     - +6.9
+     - none
+     - 0
+     - 38,113 placed cells, 60%
+   * - slice-route-3
+     - 38c44b2
+     - GDS
+     - +22.4
+     - 0
+     - +9.8
+     - none
+     - 0
+     - clock arrival 223 to 322 ps
+   * - slice-route-4
+     - 69ab4ec
+     - GDS, sign-off
+     - +34.2
+     - 0
+     - +10.9
+     - none
+     - 0
+     - clock arrival 207 to 241 ps
+   * - slice-route-5
+     - 0636474
+     - GDS, sign-off
+     - +30.3 (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - none
+     - 0
+     - 144.018 x 128.520 um, 41,493 placed cells, 60.0%
    * - top-place-1
      - early top RTL, stand-in slice views
      - detailed placement, trial global route
@@ -214,3 +260,64 @@ gives 83 vertex records, and the bench entries show 3 or 4 duplicates a block. T
 specification allows duplicates, and the bench accepts them within its bound, but the set
 function spreads plane edges worse than it should. A better fold of the edge key into the
 set index is open work for the next RTL change.
+
+
+Slice routing and sign-off (slice-route-1 to slice-route-5)
+-----------------------------------------------------------
+
+The first detailed route left 11 spacing markers, every one between the obstructions of two
+macros standing back to back: the site grid left the store pairs and the stacked hash banks
+10 to 32 nm apart. The floorplan now keeps their backs 0.4 um apart (09db0e7), and every
+route since has ended with no marker. Hold repair after the tree took 7,006 plain buffers,
+mostly on the scan chains' scan inputs; with the kit's hold buffers freed it took 3,149.
+
+The first sign-off run on the routed slice (slice-route-2) failed five checks. Each cause and
+fix is below, and slice-route-5 passes all of them.
+
+======================================  ==============================================  ===========
+Sign-off item                           Cause                                           Fix
+======================================  ==============================================  ===========
+electrical port_buffers, 11 ports       ports met logic with no buffer                  38c44b2
+clocks slew, 134.87 ps at TT            SRAM clock pins hung on register leaf nets      69ab4ec
+clocks port_skew, 61 ps against 46.9    the same leaves, slowed by the SRAM pins        69ab4ec
+slack setup/shift, -3.65 ns             slice_id in shift mode held to the 938 ps
+                                        crossing bound with a 4 ns input delay          5288ccf
+gatesim, 16 of 16 runs                  assertions judged before the first reset,
+                                        from random registers                           5288ccf
+ir, 1.47% against 1.0%                  macro M4 pins crossed by one or two M5 straps   0636474
+slack hold/func/FF, -0.5 ps             ``bcast_data[56]`` to its input register        0636474
+======================================  ==============================================  ===========
+
+The tree first hung each SRAM clock pin on the nearest net that drove a register or a clock
+gate. Nets that drive only clock gates lie high in the tree, so some SRAMs were clocked
+147 ps while the flops behind the gates came at up to 321 ps, and the SRAM pins slowed the
+register leaves they joined. Each macro now has its own x12 leaf buffer, fed from the net that
+feeds the nearest register leaf, and the tree is built from x8 and x12 buffers only, because
+x4 leaves slowed to 98 ps where repairs had moved their flops.
+
+=======================================  =============  =============  =============
+core_clk arrival at SS (ps)              slice-route-2  slice-route-3  slice-route-4
+=======================================  =============  =============  =============
+flops, earliest to latest                214 to 321     223 to 305     207 to 241
+SRAM clock pins                          147 to 301     266 to 322     215 to 233
+=======================================  =============  =============  =============
+
+Sign-off of slice-route-5 (cf902d5 records its figures in ``runs/signoff.csv``):
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 73.333 % (at least 85), 22 of 30 caught
+    OPEN  goals        0 of 1 items passed
+            fail bench_slice_block_cycles: 257.07 (at most 256)
+
+Its slack item failed only because the pending list still named it, and the row is gone.
+Setup slack is +30.3 ps at SS and hold +4.1 ps at FF. The static drop is 0.79% (5.5 mV)
+against the slice's 1.0%, the clock skew 30 ps, the port skew 12 ps and the worst clock slew
+33 ps. Power on the workload is 96.8 mW, 86.0 mW of it in the macros. Lines and branches are 99.5% and 99.1% covered.
