@@ -29,7 +29,7 @@ SLICE_SDC := constraints/sxu_slice.func.sdc
 TOP_SDC := constraints/sxu_top.func.sdc
 
 .PHONY: all help doc-pictures synth synth-slice synth-top sim place place-slice place-top place-slice-global \
-	views-slice gds gds-slice gds-top layout-slice layout-top pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
+	views-slice views-top handoff gds gds-slice gds-top layout-slice layout-top pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
 	early-slice early-top check-floorplan check-floorplan-top test-floorplan test-floorplan-top ci FORCE
 FORCE:
 
@@ -38,7 +38,12 @@ all: synth
 help:
 	@echo "synth-slice synth-top   synthesis of each level into $(BUILD)/"
 	@echo "place-slice place-top   floorplan to placement"
-	@echo "views-slice             the slice's abstract and timing views for the unit"
+	@echo "layout-slice layout-top floorplan to the routed and finished layout"
+	@echo "gds-slice gds-top       GDS of each level, the unit with the slices merged"
+	@echo "views-slice views-top   abstract and timing views of each level"
+	@echo "handoff                 GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "signoff                 every level from a clean build, sign-off and the own checks"
+	@echo "own-checks              the project's own checks on the built levels"
 	@echo "pictures                pictures of the placed slice and unit"
 	@echo "equiv-slice             the placed slice against its RTL"
 	@echo "model sim               reference model and testbench"
@@ -248,11 +253,31 @@ signoff-slice: $(BUILD)/sxu_slice/final.gds $(SLICE_VIEWS)
 signoff-top: $(BUILD)/sxu_top/final.gds
 	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --out $(BUILD)/signoff/sxu_top
 
+# Unit views from the routed unit, one session each
+TOP_VIEWS := $(BUILD)/sxu_top/sxu_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sxu_top/sxu_top_$(corner).lib)
+views-top: $(TOP_VIEWS)
+
+$(BUILD)/sxu_top/sxu_top.lef: $(BUILD)/sxu_top/$(TOP_FINAL).def flow/top/views.tcl
+	TOP_VIEW=lef $(PNR) flow/top/views.tcl 2>&1 | tee $(BUILD)/sxu_top/views.lef.log
+
+$(BUILD)/sxu_top/sxu_top_%.lib: $(BUILD)/sxu_top/$(TOP_FINAL).def flow/top/views.tcl $(SLICE_VIEWS)
+	TOP_VIEW=$* $(PNR) flow/top/views.tcl 2>&1 | tee $(BUILD)/sxu_top/views.$*.log
+
+# Hand-off views of both levels, gathered in one folder with their checksums
+HANDOFF := $(BUILD)/handoff
+handoff: gds-slice gds-top views-slice views-top
+	@mkdir -p $(HANDOFF)/sxu_slice $(HANDOFF)/sxu_top
+	cp $(BUILD)/sxu_slice/final.gds $(SLICE_VIEWS) $(BUILD)/sxu_slice/final.v $(BUILD)/sxu_slice/final.spef \
+	  constraints/sxu_slice.func.sdc constraints/sxu_slice.shift.sdc $(HANDOFF)/sxu_slice/
+	cp $(BUILD)/sxu_top/final.gds $(TOP_VIEWS) $(BUILD)/sxu_top/final.v $(BUILD)/sxu_top/final.spef \
+	  constraints/sxu_top.func.sdc constraints/sxu_top.shift.sdc $(HANDOFF)/sxu_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
 # Every level from a clean checkout, then the command and the project's own checks
 signoff:
 	rm -rf $(BUILD)/sxu_slice $(BUILD)/sxu_top $(BUILD)/stamps $(BUILD)/signoff
 	$(MAKE) --no-print-directory layout-slice gds-slice views-slice
-	$(MAKE) --no-print-directory layout-top gds-top
+	$(MAKE) --no-print-directory layout-top gds-top views-top handoff
 	@failed=0; \
 	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
