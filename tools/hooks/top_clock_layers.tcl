@@ -2,30 +2,57 @@
 
 # Keep every net from a clock port to a slice clock pin on M6 and M7. Run
 # it after the clock tree and before global routing, so the tree's own
-# nets are the ones held; the top's leaf nets stay on all layers.
-set slice_names [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    dict set slice_names [$inst getName] 1
+# nets are the ones held; the top's leaf nets stay on all layers. Each
+# slice clock pin is followed back through the tree's buffers to its port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
 
-set clock_sources {}
-foreach clock [all_clocks] {
-  lappend clock_sources {*}[get_property $clock sources]
-}
-
-set held_nets {}
-foreach pin [get_fanout -from $clock_sources -endpoints_only -flat] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq "" || ![dict exists $slice_names [get_full_name $cell]]} {
+set held_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  foreach net [get_nets -quiet -of_objects [get_fanin -to $pin -flat]] {
-    lappend held_nets [get_full_name $net]
+  foreach port $clock_ports {
+    set iterm [$inst findITerm $port]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      dict set held_nets [$net getName] 1
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "clock net [$net getName] to [$inst getName]/$port has no driver"
+      }
+      set inputs {}
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+          lappend inputs [$candidate getNet]
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "clock path to [$inst getName]/$port passes [$driver getName], which has [llength $inputs] inputs"
+      }
+      set net [lindex $inputs 0]
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      error "clock path to [$inst getName]/$port does not reach a port"
+    }
   }
 }
-set held_nets [lsort -unique $held_nets]
+set held_nets [lsort [dict keys $held_nets]]
 if {[llength $held_nets] == 0} {
   error "no net leads from a clock port to a slice clock pin"
 }
