@@ -190,8 +190,11 @@ gds: gds-slice gds-top
 gds-slice: $(BUILD)/sxu_slice/final.gds
 gds-top: $(BUILD)/sxu_top/final.gds
 
-$(BUILD)/sxu_slice/final.gds: $(BUILD)/sxu_slice/$(SLICE_FINAL).def
+# The slice's pin shapes are drawn in metal as well, because its clock pins have metal only
+# under the slice's own via, and the unit's wires must land on metal.
+$(BUILD)/sxu_slice/final.gds: $(BUILD)/sxu_slice/$(SLICE_FINAL).def flow/pin_metal.py
 	$(call stream_gds,sxu_slice,$(BUILD)/sxu_slice/final.def,$@,,)
+	$(PYTHON_EXE) flow/pin_metal.py $@ --cell sxu_slice
 
 $(BUILD)/sxu_top/final.gds: $(BUILD)/sxu_top/$(TOP_FINAL).def $(BUILD)/sxu_slice/final.gds $(SLICE_LEF)
 	$(call stream_gds,sxu_top,$(BUILD)/sxu_top/final.def,$@,$(SLICE_LEF),$(BUILD)/sxu_slice/final.gds)
@@ -236,7 +239,7 @@ check-floorplan: $(BUILD)/sxu_slice/$(SLICE_PLACED).def
 	$(PYTHON) flow/check_floorplan.py $<
 
 check-floorplan-top: $(BUILD)/sxu_top/$(TOP_PLACED).def
-	$(PYTHON) flow/check_floorplan_top.py --def $< --slice-lef $(SLICE_LEF)
+	$(PYTHON) flow/check_floorplan_top.py --def $< --slice-lef $(SLICE_LEF) --slice-chains $(BUILD)/sxu_slice/4_global_place.log
 
 # The floorplan checks, each on a layout with planted faults
 test-floorplan:

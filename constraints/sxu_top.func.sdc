@@ -22,9 +22,15 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The register files and RAMs have a typical view only, so they carry twice the derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
-# The same macros, late side
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+# They are seen only when the slices are read as netlists, as in flat timing; the slices'
+# own views already carry them.
+set sram_cells [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram_256x64}]
+if {[llength $sram_cells] > 0} {
+  # early side of the macros
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  # late side of the macros
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
 
 # Crossings between core_clk and ring_clk
 # The clocks are asynchronous. Every crossing goes through a synchronizer or a handshake that
@@ -95,4 +101,11 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 # Cut scan inputs at the slices
 # The slices' timing views time scan_in against their scan flops' scan pins, but scan_en is
 # held at 0 in this mode, so no slice flop captures scan_in here. The shift mode times them.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]
+# Read as netlists, as in flat timing, the slices' pins are hierarchical and the same paths
+# are cut through them.
+if {[llength [get_cells -quiet u_slice0/*]] == 0} {
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]
+} else {
+  # same cut through the hierarchical slice pins
+  set_false_path -from [get_ports {scan_in[*]}] -through [get_pins {u_slice*/scan_in[*]}]
+}

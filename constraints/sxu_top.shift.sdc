@@ -22,9 +22,15 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The register files and RAMs have a typical view only, so they carry twice the derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
-# The same macros, late side
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+# They are seen only when the slices are read as netlists, as in flat timing; the slices'
+# own views already carry them.
+set sram_cells [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram_256x64}]
+if {[llength $sram_cells] > 0} {
+  # early side of the macros
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  # late side of the macros
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
 
 # Crossings between core_clk and ring_clk
 # The clocks stay asynchronous in shift, and each chain keeps to one clock. The functional

@@ -2,6 +2,7 @@
 """Unit floorplan check"""
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -13,6 +14,11 @@ RESERVED_FIRST_UM = 0.016
 RESERVED_PITCH_UM = 0.192
 M7_HALF_WIDTH_UM = 0.016
 SLICE_MASTER = "sxu_slice"
+CHAIN_LIMIT = 1600
+RING_CHAINS = 2
+CLOCK_PORTS = ("core_clk", "ring_clk")
+PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+CELL_LEFS = [os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
                 "W": "R90", "E": "R270", "FE": "MXR90", "FW": "MYR90"}
 
@@ -90,6 +96,84 @@ def read_slice_size(lef_path):
     return float(match.group(1)), float(match.group(2))
 
 
+def read_pin_directions(paths):
+    """Map each master of the LEF files to its pins and their directions."""
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = masters.setdefault(words[1], {})
+            elif master is None:
+                continue
+            elif words[0] == "PIN":
+                pin = words[1]
+                master[pin] = "INPUT"
+            elif words[0] == "DIRECTION" and pin is not None:
+                master[pin] = words[1]
+            elif words[0] == "USE" and pin is not None and words[1].rstrip(";") in ("POWER", "GROUND"):
+                del master[pin]
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters
+
+
+def read_nets(def_path):
+    """Read the connections of each net, leaving its wiring aside."""
+    nets = {}
+    in_nets = False
+    name = None
+    done = False
+    with open(def_path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if not in_nets:
+                in_nets = words[0] == "NETS"
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                return nets
+            if words[0] == "-":
+                name = words[1]
+                nets[name] = []
+                done = False
+                words = words[2:]
+            if name is None or done:
+                continue
+            tokens = " ".join(words).replace("(", " ( ").replace(")", " ) ").split()
+            index = 0
+            while index < len(tokens):
+                if tokens[index] in ("+", ";"):
+                    done = True
+                    break
+                if tokens[index] == "(":
+                    nets[name].append((tokens[index + 1], tokens[index + 2]))
+                    index += 4
+                else:
+                    index += 1
+    if not in_nets:
+        raise CheckError("%s has no NETS section" % def_path)
+    raise CheckError("%s: NETS has no END" % def_path)
+
+
+def read_slice_chains(path):
+    """Read the slice's chain lengths and clocks as its stitching stage prints them."""
+    chains = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.search(r"scan chain (\d+): (\d+) (\w+) flops", line)
+        if match:
+            chains[int(match.group(1))] = (int(match.group(2)), match.group(3))
+    if not chains:
+        raise CheckError("%s lists no slice scan chain" % path)
+    return chains
+
+
 class Report:
     def __init__(self):
         self.passed = 0
@@ -130,9 +214,13 @@ def check_flow_settings(report, flow_dir):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed unit to its floorplan.")
-    parser.add_argument("--def", dest="def_path", default="build/sxu_top/5_detail_place.def")
+    parser.add_argument("--def", dest="def_path", default="build/sxu_top/6_detail_place.def")
     parser.add_argument("--slice-lef", default="build/sxu_slice/sxu_slice.lef")
     parser.add_argument("--flow", default="flow/top", help="folder of the unit's stage scripts")
+    parser.add_argument("--slice-chains", default="build/sxu_slice/4_global_place.log",
+                        help="the slice's chain lengths, as lines 'scan chain N: LENGTH CLOCK flops' "
+                             "that the slice's stitching stage prints")
+    parser.add_argument("--cell-lef", action="append", default=None, help="LEF files of the cells")
     args = parser.parse_args()
 
     report = Report()
@@ -325,7 +413,152 @@ def run(report, args):
 
     check_flow_settings(report, pathlib.Path(args.flow))
 
-    print("SKIP scan chains: the unit's chains are stitched after placement, which this flow does not do yet")
+    check_scan(report, args, {name: master for name, (master, _) in components.items()})
+
+
+def check_scan(report, args, components):
+    # Read the cells' pins, the slice's pins and chains, and the connections
+    try:
+        masters = read_pin_directions(args.cell_lef or CELL_LEFS)
+        masters.update(read_pin_directions([args.slice_lef]))
+        slice_chains = read_slice_chains(args.slice_chains)
+        nets = read_nets(args.def_path)
+    except (CheckError, OSError) as error:
+        report.check("scan chains", False, "cannot trace the chains: %s" % error)
+        return
+    net_of = {}
+    port_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[pin] = net
+            else:
+                net_of[(instance, pin)] = net
+
+    def pins_of(instance):
+        master = components.get(instance)
+        if master not in masters:
+            raise CheckError("%s has master %s, which no LEF file holds" % (instance, master))
+        return masters[master]
+
+    def driver_of(net):
+        drivers = [(instance, pin) for instance, pin in nets.get(net, [])
+                   if instance != "PIN" and pins_of(instance).get(pin) == "OUTPUT"]
+        return drivers[0] if len(drivers) == 1 else (None, None)
+
+    def inputs_of(instance):
+        return [pin for pin, direction in pins_of(instance).items() if direction == "INPUT"]
+
+    def is_scan_flop(instance):
+        return {"SI", "SE", "CLK"} <= set(pins_of(instance))
+
+    def clock_of(net):
+        for _ in range(64):
+            ports = [pin for instance, pin in nets.get(net, []) if instance == "PIN"]
+            if ports:
+                return ports[0]
+            instance, _ = driver_of(net)
+            if instance is None:
+                return None
+            inputs = inputs_of(instance)
+            through = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+            if through is None:
+                return None
+            net = net_of.get((instance, through))
+        return None
+
+    scan_flops = {name for name, master in components.items()
+                  if master != SLICE_MASTER and {"SI", "SE"} <= set(masters.get(master, {}))}
+    chain_count = len([name for name in port_net if re.fullmatch(r"scan_out\[\d+\]", name)])
+    problems = []
+    lengths = {}
+    visited = set()
+    try:
+        for chain in range(chain_count):
+            clock = "ring_clk" if chain >= chain_count - RING_CHAINS else "core_clk"
+            # Walk back from the scan output, since every net has one driver
+            net = port_net.get("scan_out[%d]" % chain)
+            own = 0
+            passed = []
+            length = 0
+            while net is not None and ("PIN", "scan_in[%d]" % chain) not in nets.get(net, []):
+                instance, pin = driver_of(net)
+                if instance is None:
+                    problems.append("chain %d has no single driver on net %s" % (chain, net))
+                    net = None
+                elif components[instance] == SLICE_MASTER:
+                    match = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+                    if not match or int(match.group(1)) not in slice_chains:
+                        problems.append("chain %d leaves %s at %s, which is no known slice chain" % (chain, instance, pin))
+                        net = None
+                        break
+                    slice_length, slice_clock = slice_chains[int(match.group(1))]
+                    if slice_clock != clock:
+                        problems.append("chain %d on %s passes slice chain %s of %s on %s" %
+                                        (chain, clock, match.group(1), instance, slice_clock))
+                    passed.insert(0, "%s/%s" % (instance, match.group(1)))
+                    length += slice_length
+                    net = net_of.get((instance, "scan_in[%s]" % match.group(1)))
+                elif is_scan_flop(instance):
+                    if instance in visited:
+                        problems.append("chain %d meets %s a second time" % (chain, instance))
+                        net = None
+                        break
+                    visited.add(instance)
+                    own += 1
+                    if clock_of(net_of.get((instance, "CLK"))) != clock:
+                        problems.append("chain %d on %s holds %s, which is not on %s" % (chain, clock, instance, clock))
+                    net = net_of.get((instance, "SI"))
+                elif len(inputs_of(instance)) == 1:
+                    net = net_of.get((instance, inputs_of(instance)[0]))
+                else:
+                    problems.append("chain %d passes through logic at %s" % (chain, instance))
+                    net = None
+            if net is None:
+                problems.append("chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain))
+            lengths[chain] = length + own
+            print("  chain %d: %s, then %d unit flops on %s, %d in all" %
+                  (chain, "slice chains " + " ".join(passed) if passed else "no slice chain", own, clock, length + own))
+        missing = scan_flops - visited
+        if missing:
+            problems.append("%d unit scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    except CheckError as error:
+        problems.append(str(error))
+    report.check("scan chains", chain_count > 0 and not problems,
+                 "%d chains, %d unit scan flops%s" % (chain_count, len(scan_flops),
+                                                      "; " + "; ".join(problems[:5]) if problems else ""))
+    longest = max(lengths.values(), default=0)
+    over = sorted(chain for chain, length in lengths.items() if length > CHAIN_LIMIT)
+    report.check("scan chain length", chain_count > 0 and not over,
+                 "longest %d flops, at most %d%s" % (longest, CHAIN_LIMIT,
+                                                    "; over it: %s" % over if over else ""))
+
+    # Check that scan_en reaches every scan flop and slice through buffers alone
+    problems = []
+    enabled = [(name, "SE") for name in sorted(scan_flops)] + \
+              [(name, "scan_en") for name, master in sorted(components.items()) if master == SLICE_MASTER]
+    try:
+        for instance, pin in enabled:
+            net = net_of.get((instance, pin))
+            inverted = False
+            for _ in range(16):
+                if net is None or ("PIN", "scan_en") in nets.get(net, []):
+                    break
+                driver, _ = driver_of(net)
+                if driver is None or len(inputs_of(driver)) != 1:
+                    net = None
+                    break
+                inverted ^= components[driver].startswith("INV")
+                net = net_of.get((driver, inputs_of(driver)[0]))
+            else:
+                problems.append("%s/%s is more than 16 buffers away from scan_en" % (instance, pin))
+                continue
+            if net is None or inverted:
+                problems.append("%s/%s does not get scan_en through buffers" % (instance, pin))
+    except CheckError as error:
+        problems.append(str(error))
+    report.check("scan enable", bool(enabled) and not problems,
+                 "%d scan flops and slices%s" % (len(enabled), "; " + "; ".join(problems[:3]) if problems else ""))
 
 
 if __name__ == "__main__":

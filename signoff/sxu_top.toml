@@ -81,8 +81,16 @@ from = ["u_unit_ring.u_status_crossing.hold"]
 to = ["u_unit_ring.u_status_crossing.destination_data"]
 reason = "the status snapshot is held while the request is up and taken on the synchronized request"
 
+# Scan inputs in the functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_dispatch.blk_hold"]
-to = ["u_slice*.blk_hold"]
-reason = "blk_hold enters each slice on core_clk and reaches the slice's ring node only through the slice's own two-stage synchronizer, which the slice's sign-off checks"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in the functional mode, so no slice flop captures scan_in and the func constraints cut these paths; the shift mode times them against their clocks"
+
+# Inputs that the unit does not read
+[[allow]]
+what = "unread_input"
+names = ["fab_tlast"]
+reason = "every block is 30 beats and each slice counts them, so TLAST carries nothing the unit needs; the interface still asks the source to drive it on beat 30"

@@ -3,7 +3,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "build/sxu_top"}]
 set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/sxu_slice/sxu_slice.lef"}]
-set stage [expr {[info exists ::env(TOP_PICTURE_STAGE)] ? $::env(TOP_PICTURE_STAGE) : "5_detail_place"}]
+set stage [expr {[info exists ::env(TOP_PICTURE_STAGE)] ? $::env(TOP_PICTURE_STAGE) : "final"}]
 
 # Read the layout as DEF, since the router's database is its own
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -13,8 +13,9 @@ foreach vt {R L SL} {
 read_lef $slice_lef
 read_def $build_dir/$stage.def
 
-# Draw the whole unit without the grid. Standard cells show only at
-# about 0.15 um a pixel or finer.
+# Draw the whole unit without the supply grid and the fill, so that the
+# signal and clock wires of the spine and the channels show. Standard
+# cells show only at about 0.15 um a pixel or finer.
 save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/$stage.png
+  -display_option {{Instances/Physical/Fill cell} false} $build_dir/$stage.png
 puts "picture: $build_dir/$stage.png"

@@ -12,31 +12,38 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [setting TOP_BUILD_DIR build/sxu_top]
 set report_dir $build_dir/reports
 file mkdir $report_dir
+set_thread_count [setting THREADS 4]
 
 set top_netlist [setting TOP_NETLIST $build_dir/synth.v]
 set top_sdc [setting TOP_SDC constraints/sxu_top.func.sdc]
+set shift_sdc [setting TOP_SHIFT_SDC constraints/sxu_top.shift.sdc]
 set slice_lef [setting SLICE_LEF build/sxu_slice/sxu_slice.lef]
-set slice_lib [setting SLICE_LIB build/sxu_slice/sxu_slice_ss.lib]
+set slice_view_dir [file dirname $slice_lef]
 
-# Read the slow corner
-foreach group {AO OA INVBUF SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
-    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
-      read_liberty $file
+# Read the slow corner for setup and the fast one for hold. The slice's
+# views lie beside its abstract.
+define_corners ss ff
+set corner_libs [dict create]
+foreach {corner kit_corner} {ss SS ff FF} {
+  foreach group {AO OA INVBUF SIMPLE SEQ} {
+    foreach vt {RVT LVT SLVT} {
+      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]]
+      dict lappend corner_libs $corner [lindex $files 0]
     }
+  }
+  set slice_lib $slice_view_dir/sxu_slice_$corner.lib
+  if {![file exists $slice_lib]} {
+    error "no slice timing view at $slice_lib"
+  }
+  dict lappend corner_libs $corner $slice_lib
+  foreach file [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $file
   }
 }
 
 # Keep repairs to cells with a scan twin and a sound drive. Scan flops
 # and clock gates come only from scan insertion and synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# Read the slice timing view where the slice flow has written one
-if {[file exists $slice_lib]} {
-  read_liberty $slice_lib
-} else {
-  puts "NOTE: no slice timing view at $slice_lib, so paths into and out of the slices are not timed"
-}
 
 # Gather the cells on the paths between a port group and its registers,
 # registers and port buffers included
@@ -77,14 +84,15 @@ proc join_port_paths {} {
 
 # Mark, save and load stages
 proc stage_begin {name} {
-  puts "== $name [clock format [clock seconds] -format %H:%M:%S]"
+  set ::stage_start [clock seconds]
+  puts "== $name [clock format $::stage_start -format %H:%M:%S]"
 }
 
 proc stage_save {name} {
   global build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
-  puts "== saved $build_dir/$name.odb and .def"
+  puts "== saved $build_dir/$name.odb and .def after [expr {[clock seconds] - $::stage_start}] s"
 }
 
 # Pad every cell with five or more signal pins by one site each side.
@@ -111,9 +119,95 @@ proc pad_wide_cells {} {
   puts "padding: one site each side on [llength $masters] masters"
 }
 
+# Load a stage. Behind the clock tree the constraints are read with the
+# built tree, so the port budgets count from the registers' mean arrival.
 proc stage_load {name} {
-  global build_dir top_sdc platform_dir
+  global build_dir platform_dir
   read_db $build_dir/$name.odb
-  read_sdc $top_sdc
   source $platform_dir/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+    read_modes
+  } else {
+    read_sdc -mode func $::top_sdc
+  }
+}
+
+# Time the functional mode at both corners (scenes ss and ff) and the
+# shift mode at both (shift_ss and shift_ff), so that repairs also mend
+# hold on the scan chains, which the functional mode leaves untimed
+proc read_modes {} {
+  global top_sdc shift_sdc corner_libs
+  read_sdc -mode func $top_sdc
+  read_sdc -mode shift $shift_sdc
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner {ss ff} {
+    if {"shift_$corner" ni $scenes} {
+      define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+    }
+  }
+  set_mode func
+}
+
+# Count the cells, taps and fill aside
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER BLOCK} && ![string match FILLER* [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Report setup at the slow corner and hold at both, in ps
+proc timing_summary {stage} {
+  global report_dir
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $report_dir/$stage.setup.rpt
+  report_checks -path_delay min -scenes ss -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/$stage.hold_ss.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/$stage.hold_ff.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+  set summary [format "%s: %d cells, setup WNS %.1f ps TNS %.1f ps (ss), hold WNS %.1f ps (ss) %.1f ps (ff), hold TNS %.1f ps (ff)" \
+    $stage [cell_count] [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
+    [worst_slack -min -scene ss] [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
+  if {"shift_ff" in [lmap scene [sta::scenes] {$scene name}]} {
+    report_checks -path_delay min -scenes {shift_ss shift_ff} -group_path_count 5 -format full_clock_expanded \
+      > $report_dir/$stage.hold_shift.rpt
+    append summary [format ", shift hold WNS %.1f ps (ss) %.1f ps (ff), shift setup WNS %.1f ps (ss)" \
+      [worst_slack -min -scene shift_ss] [worst_slack -min -scene shift_ff] [worst_slack -max -scene shift_ss]]
+  }
+  set channel [open $report_dir/$stage.summary.rpt w]
+  puts $channel $summary
+  close $channel
+  puts $summary
+}
+
+# Report each clock's latency at both corners, at the top's registers and
+# slice pins, and again with the slices' trees as their timing views give
+# them, which is the skew across the hierarchy
+proc clock_summary {stage} {
+  global report_dir
+  set channel [open $report_dir/$stage.clocks.rpt w]
+  foreach scene {ss ff} {
+    foreach {view option} {pins {} slices -include_internal_latency} {
+      with_output_to_variable report {report_clock_latency -scenes $scene {*}$option}
+      puts $channel "== $scene, $view\n$report"
+      foreach body [lrange [split [string map [list "\nClock " \x01] "\n$report"] \x01] 1 end] {
+        set clock [lindex $body 0]
+        if {[regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $body - early late skew]} {
+          puts [format "%s %s at %s: latency %.1f to %.1f ps, skew %.1f ps (%s)" $stage $clock $scene \
+            $early $late $skew [expr {$view eq "pins" ? "top registers and slice pins" : "with the slices' trees"}]]
+        }
+      }
+    }
+  }
+  close $channel
 }

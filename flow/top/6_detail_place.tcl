@@ -2,11 +2,12 @@
 
 source flow/top/setup.tcl
 stage_begin detail_place
-stage_load 4_global_place
+stage_load 5_global_place
 
 # Route on M2 to M7 and pad the wide cells
 set_routing_layers -signal M2-M7
 pad_wide_cells
+source tools/hooks/top_repair_settings.tcl
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
@@ -25,16 +26,8 @@ check_power_grid -net VSS
 
 # Report timing with the slices as macros
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > $report_dir/detail_place.setup.rpt
-report_checks -path_delay min -group_path_count 5 > $report_dir/detail_place.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/detail_place.electrical.rpt
-check_setup -verbose > $report_dir/detail_place.check_setup.rpt
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-puts [format "timing after placement: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  $setup_wns $setup_tns $hold_wns]
+check_setup -verbose > $report_dir/6_detail_place.check_setup.rpt
+timing_summary 6_detail_place
 
 # Report the spine's utilization, taps included
 set block [ord::get_db_block]
@@ -54,4 +47,4 @@ foreach row [$block getRows] {
 puts [format "spine utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of rows)" \
   [expr {100 * $cell_area / $row_area}] [expr {$cell_area / $square_micron}] [expr {$row_area / $square_micron}]]
 
-stage_save 5_detail_place
+stage_save 6_detail_place

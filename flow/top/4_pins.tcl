@@ -2,7 +2,7 @@
 
 source flow/top/setup.tcl
 stage_begin pins
-stage_load 2_power
+stage_load 3_power
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -80,35 +80,57 @@ foreach name $clock_ports {
   set clock_tracks [lrange $clock_tracks 3 end]
 }
 
-# Put the other north pins on every other M5 track of the channel, inputs
-# west of the clocks and outputs east of them
+# Put the other north pins on every other M5 track of the channel and on
+# the M7 tracks that the buses, the straps and the clocks leave free,
+# inputs west of the clocks and outputs east of them, nearest first. The
+# channel holds too few M5 tracks for the scan ports alone.
 set clock_gap [expr {round(0.5 * $dbu)}]
 set channel_left [expr {round($centre_channel_left * $dbu)}]
 set channel_right [expr {round($centre_channel_right * $dbu)}]
-set west_tracks {}
-set east_tracks {}
+set west_slots {}
+set east_slots {}
+set m5_index 0
 foreach x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {
-  if {$x > $channel_left && $x < $centre - $clock_gap} {
-    set west_tracks [linsert $west_tracks 0 $x]
-  } elseif {$x > $last_clock_track + $clock_gap && $x < $channel_right} {
-    lappend east_tracks $x
+  if {$x <= $channel_left || $x >= $channel_right || [incr m5_index] % 2} {
+    continue
+  }
+  if {$x < $centre - $clock_gap} {
+    lappend west_slots [list [expr {$centre - $x}] M5 $x]
+  } elseif {$x > $last_clock_track + $clock_gap} {
+    lappend east_slots [list [expr {$x - $centre}] M5 $x]
+  }
+}
+set m7_pitch [$m7 getPitch]
+foreach x [$m7_grid getGridX] {
+  if {$x <= $channel_left || $x >= $channel_right || ($x - $m7_first) % $reserved_pitch == 0
+      || [dict exists $strap_tracks $x] || [dict exists $strap_tracks [expr {$x - $m7_pitch}]]
+      || [dict exists $strap_tracks [expr {$x + $m7_pitch}]]} {
+    continue
+  }
+  if {$x < $centre - $clock_gap} {
+    lappend west_slots [list [expr {$centre - $x}] M7 $x]
+  } elseif {$x > $last_clock_track + $clock_gap} {
+    lappend east_slots [list [expr {$x - $centre}] M7 $x]
   }
 }
 
-proc place_north_pins {names tracks} {
+proc place_north_pins {names slots} {
   global dbu die_height
+  set slots [lsort -integer -index 0 $slots]
   foreach name $names {
-    if {[llength $tracks] == 0} {
-      error "the centre channel has no M5 track left for $name"
+    if {[llength $slots] == 0} {
+      error "the centre channel has no M5 or M7 track left for $name"
     }
-    set x [expr {[lindex $tracks 0] / double($dbu)}]
-    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
-    set tracks [lrange $tracks 2 end]
+    lassign [lindex $slots 0] - layer x
+    place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] $die_height] \
+      -force_to_die_boundary
+    set slots [lrange $slots 1 end]
   }
+  return [llength $slots]
 }
-place_north_pins $north_inputs $west_tracks
-place_north_pins $north_outputs $east_tracks
-puts "north pins: [llength $clock_ports] clocks on M7, [llength $north_inputs] inputs and [llength $north_outputs] outputs on M5"
+set west_left [place_north_pins $north_inputs $west_slots]
+set east_left [place_north_pins $north_outputs $east_slots]
+puts "north pins: [llength $clock_ports] clocks on M7, [llength $north_inputs] inputs and [llength $north_outputs] outputs on M5 and M7, $west_left and $east_left tracks left"
 
 # Keep fabric pins west and mesh pins east, within the spine. Pins go in
 # after the grid, so they keep clear of its straps at the die edge.
@@ -117,4 +139,4 @@ set_io_pin_constraint -pin_names [port_names fab_*] -region left:$spine_span
 set_io_pin_constraint -pin_names [port_names mesh_*] -region right:$spine_span
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
-stage_save 3_pins
+stage_save 4_pins

@@ -2,7 +2,7 @@
 
 source flow/top/setup.tcl
 stage_begin power
-stage_load 1_floorplan
+stage_load 2_scan
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -54,13 +54,82 @@ add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 -
 # only the widths of its width table, and of those only the narrowest fits
 # between two reserved tracks with its spacing.
 set m7 [$tech findLayer M7]
-set m7_first [expr {[lindex [[$block findTrackGrid $m7] getGridX] 0] / double($dbu)}]
+set m7_grid_first [lindex [[$block findTrackGrid $m7] getGridX] 0]
+set m7_first [expr {$m7_grid_first / double($dbu)}]
 set m7_track [expr {[$m7 getPitch] / double($dbu)}]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
-set m7_pitch [expr {24 * $m7_track}]
+
+# Keep the straps off the M7 tracks over the slices' clock pins, where the
+# clock comes down onto its M6 pin. The straps repeat at a step that
+# divides the columns' step, so that every slice sees the same straps, of
+# at least 12 tracks as the grid needs.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set track_pitch [$m7 getPitch]
+set column_step 0
+set clock_pins {}
+set slice_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend slice_x [lindex [$inst getOrigin] 0]
+    foreach port $clock_ports {
+      set iterm [$inst findITerm $port]
+      if {$iterm ne "NULL"} {
+        lappend clock_pins [$iterm getBBox]
+      }
+    }
+  }
+}
+set first_slice [tcl::mathfunc::min {*}$slice_x]
+foreach x $slice_x {
+  if {($x - $first_slice) % $track_pitch != 0} {
+    error "slice column at x = [expr {$x / double($dbu)}] um is off the M7 tracks"
+  }
+  set column_step [gcd $column_step [expr {($x - $first_slice) / $track_pitch}]]
+}
+set strap_step 0
+for {set step 12} {$step <= max(12, $column_step)} {incr step 3} {
+  if {$column_step == 0 || $column_step % $step == 0} {
+    set strap_step $step
+    break
+  }
+}
+if {$strap_step == 0} {
+  error "no strap step of 12 tracks or more divides the column step of $column_step M7 tracks"
+}
+set covered [dict create]
+foreach box $clock_pins {
+  set low [expr {int(ceil(([$box xMin] - $track_pitch / 2.0 - $m7_grid_first) / $track_pitch))}]
+  set high [expr {int(floor(([$box xMax] + $track_pitch / 2.0 - $m7_grid_first) / $track_pitch))}]
+  for {set track $low} {$track <= $high} {incr track} {
+    dict set covered [expr {$track % $strap_step}] 1
+  }
+}
+set strap_track 0
+for {set track 1} {$track < $strap_step} {incr track} {
+  if {$track % 3 != 0 && ![dict exists $covered $track]} {
+    set strap_track $track
+    break
+  }
+}
+if {$strap_track == 0} {
+  error "every free M7 track of a $strap_step-track step lies over a slice clock pin"
+}
+puts "M7 straps every $strap_step tracks from track $strap_track, clear of [llength $clock_pins] slice clock pins"
+set m7_pitch [expr {2 * $strap_step * $m7_track}]
 add_pdn_stripe -grid unit -layer M7 -width $m7_width \
   -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -offset [expr {$m7_first + $m7_track}] -extend_to_boundary
+  -offset [expr {$m7_first + $strap_track * $m7_track}] -extend_to_boundary
 
 # Lay the upper mesh that the bumps feed
 add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.7 \
@@ -151,4 +220,4 @@ for {set x $first_track} {$x <= [$die xMax]} {incr x $reserved_pitch} {
 }
 puts "reserved M7 tracks blocked: $reserved, from x = [expr {$first_track / double($dbu)}] um"
 
-stage_save 2_power
+stage_save 3_power
