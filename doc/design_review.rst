@@ -2,10 +2,14 @@ Hichiriki-SXU design review
 ===========================
 
 The plan was reviewed against the requirements before design work began, and reviewed again
-when the scan order, the epochs and the chunk rules changed. Findings DR1 to DR17 come from
-the first review and SR1 to SR6 from the second. Each was shown with a failing case. The fix
-is what the design does now, as given in *Hichiriki-SXU specification* and *Hichiriki-SXU
-interface*. A testbench run is named by its ``+test=`` argument. No requirement was eased.
+when the scan order, the epochs and the chunk rules changed. A third review covered two later
+changes: the scanner issues without reserving cube queue room and replays a pair that does not
+fit, and each slice has eight ``core_clk`` scan chains and the unit 66 chains. Findings DR1 to
+DR17 come from the first review, SR1 to SR6 from the second and TR1 to TR10 from the third.
+Each was shown with a failing case. The fix is what the design does now, as given in
+*Hichiriki-SXU specification* and *Hichiriki-SXU interface*, and where the design does not fix
+a finding the row says so. A testbench run is named by its ``+test=`` argument. No requirement
+was eased.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -162,6 +166,109 @@ interface*. A testbench run is named by its ``+test=`` argument. No requirement 
        the block and overruns 256 cycles.
      - Serious
      - The XOR-scrambled pair order and a 16-entry vertex job queue. The model holds 256
-       cycles on every plane, but the RTL measures 259.2 cycles a block on the workload,
-       which stays open (see the runs record, Workload throughput).
+       cycles on every plane, but the RTL measures 257.07 cycles a block on the workload
+       (54445b9), which stays open (see TR1).
      - Reference model over planes at every offset and axis, ``+test=workload``
+   * - TR1
+     - A replay costs at least three cycles, so at one replay in ten blocks a slice needs
+       at least 256.3 cycles a block and the throughput goals cannot be met. The reference
+       model has no scan pipeline and no replay, so it cannot show this.
+     - Serious
+     - None. The replay stays, because it took the workload from 259.20 to 257.07 cycles a
+       block and from 32.40 to 32.13 cycles between blocks (54445b9). The scanner takes
+       256.0 to 256.4 cycles a block on each slice, and both goals stay open. A 20-entry
+       vertex job queue would bring the scanner to 256.00 but adds 320 registers a slice and
+       a 55 ps miss on the queue head path, so it was not taken. The model's cycle counts
+       are stated as a lower bound for the RTL.
+     - ``+test=workload`` (``slice_block_cycles``, ``block_interval_cycles``)
+   * - TR2
+     - With the bank address registered, a pair is checked two cycles after its issue, and
+       "drop that pair and the one behind it" leaves open whether a third pair already read
+       is dropped.
+     - Serious
+     - The specification gives the pipeline cycle by cycle (issue, read, check). A replay
+       also stops the issue in its check cycle, so at most one pair is behind the failed
+       one and it is dropped in its read cycle. Every pair issued after the failed one is
+       dropped and read again, and the counter steps back by two, or by one when nothing was
+       issued behind.
+     - ``+test=dense`` (2,783 pair reads for 2,048 pairs on slice 0), ``+test=workload``, and
+       the RTL's assertions on cube queue overflow and on the replayed pair against the
+       counter
+   * - TR3
+     - The plan does not say where a block's tag and iso level are kept once its half is
+       given back. Cube records carry neither, and the next block's header can overwrite the
+       half.
+     - Serious
+     - Each pair takes the iso level at its issue from the half, which stays full until its
+       pair 255 is queued. The block start record carries the half's whole header, and the
+       case lookup keeps the tag and iso level from it and puts them on every cube and on the
+       block end record that follow. Nothing after the cube queue reads the half.
+     - ``+test=iso``, ``+test=tag_hold``, and the store's assertion against a write into a
+       full half
+   * - TR4
+     - The plan does not say what a replay across the switch of halves does, nor whether a
+       block starts at the issue of its pair 0, in which case a dropped pair 0 would start
+       the block twice.
+     - Serious
+     - The scanner acts on nothing at the issue but the bank read. The block start and end
+       records are listed with pairs 0 and 255 in the check cycle and enter the cube queue
+       only with their pair, and the back end starts and ends a block on these records. A
+       replay that steps back over the switch returns the scanner to the old half, which
+       is still full, and the new half's pair 0 is dropped before it lists anything.
+     - ``+test=dense``, ``+test=workload``, and the scanner's assertion that a replayed pair
+       agrees with the counter on the block's last pair. No run counts replays across the
+       switch of halves.
+   * - TR5
+     - The 153 north signal pins other than the clocks need 306 M5 tracks at every other
+       track, against 243 in the centre channel, so the plan's pin figure is stale.
+     - Moderate
+     - The north pins take every other M5 track of the centre channel and the M7 tracks that
+       are neither reserved nor at or beside an M7 power strap, inputs west of the clock pins
+       and outputs east. In the routed unit (65d1ff3) 21 M5 places and 17 M7 places are
+       left.
+     - Floorplan check (north pins on M5 and M7 within the centre channel, reserved M7
+       tracks free)
+   * - TR6
+     - The chain length against 1,600 is not derived, the top's flop count is not stated,
+       and nothing caps a chain at 1,600 once the top's flops are added to its slice chain.
+     - Moderate
+     - The specification derives the lengths. The top's 10,699 ``core_clk`` flops (routed unit,
+       65d1ff3) add 167 or 168 to each slice chain of 1,101 or 1,102, so the core chains hold
+       1,268 to 1,270 flops. The top's flops are given to chains by location and count, with
+       no cap in the stitching, and the floorplan check fails any chain over 1,600.
+     - Scan shift check, floorplan check
+   * - TR7
+     - About 8,800 scan flops of 0.36 um2 take about 3,200 um2, nearly all of the 3,500 um2
+       that the plan's slice estimate gives all 25,000 cells.
+     - Moderate
+     - The outline comes from the synthesized netlist at 52%, not from the estimate. The
+       slice's first routed layout has a core of 142.074 x 125.820 um (17,876 um2, against
+       14,837 um2 estimated), 60% utilized after the clock tree and repairs. The unit grows
+       with it to 596.754 x 317.250 um in the routed unit (65d1ff3), with channels within 12 um.
+     - Floorplan check
+   * - TR8
+     - The credit condition "when its last pair has entered the queue" is undefined for a
+       last pair with no surface cube, and the interface says only "when the scanner has
+       finished with a half".
+     - Minor
+     - Pair 255 always lists the block end record, so it is never empty. The half is freed
+       in the check cycle in which its records are written, and ``blk_credit`` pulses in the
+       next cycle. The interface states this.
+     - ``+test=workload`` (every store half full), ``+test=dense``, and the store's assertion
+       against freeing a half that is not full
+   * - TR9
+     - The lengths of ring chains 64 and 65 are not derived, and the ring flops a slice are
+       not stated.
+     - Minor
+     - A slice's ring node holds 326 flops, so four slices give 1,304, and the top's 307
+       ``ring_clk`` flops (routed unit (65d1ff3)) add 153 or 154. The chains hold 1,457 and 1,458
+       flops, 142 under the limit.
+     - Scan shift check, floorplan check
+   * - TR10
+     - The slice's pin counts are stale. With nine chains it has 660 ports and 658 signal
+       pins, which take 63.2 um of its edge. The Slice section also says that nothing is
+       dropped.
+     - Minor
+     - The counts are corrected. The Slice section now says that the scanner drops and reads
+       again a pair that does not fit, and that the stages from the cube queue on stall.
+     - Floorplan check (pin sides and layers)

@@ -2,12 +2,12 @@ Hichiriki-SXU integration notes
 ===============================
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
-inside. The block is 544.752 um wide and 283.50 um tall, uses M1 to M7 for signals and M8 and
-M9 for power, and leaves every third M7 track free for the chip's buses. The fabric port is on
-the west edge, the mesh port on the east edge, and the ring, clock, reset and scan pins on the
-north edge over the centre channel. These sizes are derived from the estimated slice outline in
-*Hichiriki-SXU specification*, section Floorplan, and are fixed at RTL freeze. The behaviour
-at each port is given in *Hichiriki-SXU interface*.
+inside. The block is 596.754 um wide and 317.250 um tall in the routed unit (65d1ff3), uses M1 to M7
+for signals and M8 and M9 for power, and leaves every third M7 track free for the chip's buses.
+The fabric port is on the west edge, the mesh port on the east edge, and the ring, clock, reset
+and scan pins on the north edge over the centre channel. These sizes are derived from the slice
+outline in *Hichiriki-SXU specification*, section Floorplan, and are fixed at RTL freeze. The
+behaviour at each port is given in *Hichiriki-SXU interface*.
 
 Figures that the flow has not yet produced are given as "not yet measured".
 
@@ -139,7 +139,7 @@ Reserved M7 tracks
 ------------------
 
 The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
-block's origin, for j from 0 to 2837. No shape of the block lies on these tracks, M7 to M8
+block's origin, for j from 0 to 3109. No shape of the block lies on these tracks, M7 to M8
 power vias included, and the abstract leaves them free. Place the block with its origin on
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
 
@@ -169,7 +169,8 @@ Scan
 ----
 
 Scan shift runs in ``shift`` mode with ``scan_en`` at 1 and both clocks at 10 ns. Clock gates
-are transparent while ``scan_en`` is 1. The reset synchronizers are not on the chains.
+are transparent while ``scan_en`` is 1. The two stages of each synchronizer are not on the
+chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -183,13 +184,14 @@ are transparent while ``scan_en`` is 1. The reset synchronizers are not on the c
      - Core chain c of slice s, then top core flops near that slice
    * - 64
      - ``ring_clk``
-     - Ring chains of slices 0 to 3, then top ring flops
+     - Ring chains of slices 0 to 3, slice 0 first, then top ring flops
    * - 65
      - ``ring_clk``
-     - Ring chains of slices 4 to 7, then top ring flops
+     - Ring chains of slices 4 to 7, slice 4 first, then top ring flops
 
-The chains are planned at about 1,600 flops or fewer each. Their measured lengths are not yet
-measured, because the chains are stitched after placement.
+No chain holds more than 1,600 flops. In the routed unit (65d1ff3) the ``core_clk`` chains hold
+1,268 to 1,270 flops and the ``ring_clk`` chains 1,457 and 1,458, 84,086 scan flops in all.
+*Hichiriki-SXU specification*, section Test, derives these lengths.
 
 
 Views handed over

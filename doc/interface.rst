@@ -715,10 +715,13 @@ ready signal. It counts beats itself: after reset, and after every 30th beat of 
 next beat is a header. The header as broadcast carries the iso level in [79:64] and the tag in
 [86:80].
 
-The slice has two store halves. After reset it pulses ``blk_credit`` twice, once for each
-half, and then once each time the scanner has finished with a half. The dispatcher sends a
-block only to a slice for which it holds a credit, and sends exactly 30 beats, consecutive or
-not, to that slice.
+The slice has two store halves. After reset it pulses ``blk_credit`` twice, once for each half,
+with one cycle between the pulses. After that it pulses once for each block, in the cycle after
+the records of the block's last cube pair, the block end record among them, have been written
+into the cube queue. A pair whose records do not fit the queue is read again and writes
+nothing, so the pulse comes exactly once a block, after the slice's last read of the half. The
+half is free from the cycle of the pulse on. The dispatcher sends a block only to a slice for
+which it holds a credit, and sends exactly 30 beats, consecutive or not, to that slice.
 
 Links
 ~~~~~
