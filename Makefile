@@ -224,10 +224,10 @@ $(BUILD)/sxu_slice/equiv/passed: $(BUILD)/stamps/equiv-slice.sum $(BUILD)/sxu_sl
 
 # Sign-off of the sources and the early constraint checks
 signoff-design-slice:
-	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sxu_slice.design
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sxu_slice.design
 
 signoff-design-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sxu_top.design
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sxu_top.design
 
 early-slice: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
 	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --early $< --out $(BUILD)/signoff/sxu_slice.early

@@ -83,7 +83,8 @@
       "+test=tag_hold +seed=5",
       "+test=repeat_block +seed=6",
       "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8"
+      "+test=reset_sweep +seed=8",
+      "+test=backpressure +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -290,6 +290,15 @@ class Block:
             bound[position] += limit[location]
         return bound
 
+    def duplicate_bound(self):
+        """Most duplicates that a block without a new epoch can give, whatever the order: every
+        lookup of an edge whose set holds more than two keys."""
+        keys = {}
+        for location in self.edges:
+            keys.setdefault((hash_bank(*location), hash_set(*location)), set()).add(location)
+        return sum(self.touches[location] for members in keys.values() if len(members) > 2
+                   for location in members)
+
     def hash_replay(self):
         """Hash sets in scan order, edges of a cube in edge order: records, duplicates, epochs,
         and whether the vertex record count is fixed by the specification alone."""
@@ -425,6 +434,33 @@ def crowded_set():
                     if (hash_bank(direction, x, y, z), hash_set(direction, x, y, z)) in targets:
                         inside.add((x, y, z))
     return field(lambda x, y, z: 50 if (x, y, z) in inside else -50)
+
+
+def empty_block():
+    return field(lambda x, y, z: -100)
+
+
+def single_sample(centre):
+    # one inside sample gives the eight cubes around it and six vertices
+    return field(lambda x, y, z: 100 if (x, y, z) == centre else -100)
+
+
+def two_samples():
+    return field(lambda x, y, z: 100 if (x, y, z) in ((2, 2, 2), (5, 5, 5)) else -100)
+
+
+def level_step(iso):
+    # samples at x = 4 and x = 5 equal the iso level and one below it, so a level that is off
+    # by any power of two moves the surface
+    def value(x, y, z):
+        if x < 4:
+            return iso + 300
+        if x == 4:
+            return iso
+        if x == 5:
+            return iso - 1
+        return iso - 300
+    return field(value)
 
 
 def at_level_plane(rising):
@@ -627,7 +663,8 @@ def slice_cycles(block, lanes, copies=8, order=None):
 # Bench data
 
 def bench_library():
-    """Entries of the testbench: (group, name, samples, iso). Groups select runs."""
+    """Entries of the testbench: (group, name, samples, iso), and a case whose table entry
+    the run clears. Groups select runs."""
     library = []
     for axis in range(3):
         for offset in (0.5, 2.25, 3.5, 5.75, 7.5):
@@ -649,6 +686,12 @@ def bench_library():
         library.append((6, "blobs%d" % seed, blobs(seed, 4), 0))
     for seed in range(6):
         library.append((6, "noise%d" % seed, noise(seed), 0))
+    library.append((7, "empty", empty_block(), 0))
+    library.append((7, "single_sample", single_sample((4, 3, 5)), 0))
+    for iso in (0x5555, -0x5556):
+        library.append((8, "level_step%d" % iso, level_step(iso), iso))
+    # the run loads this entry's case with no triangles, so its cubes give vertices alone
+    library.append((9, "two_samples_case1_empty", two_samples(), 0, 0x01))
     return library
 
 
@@ -659,13 +702,19 @@ def write_bench_data(table, quiet=False, write=True):
     triangles = []
     positions = []
     case_use = []
-    for number, (group, name, samples, iso) in enumerate(library):
-        block = Block(samples, iso, table)
+    for number, (group, name, samples, iso, *cleared) in enumerate(library):
+        entry_table = list(table)
+        flags = 0x100 | group
+        for case in cleared:
+            entry_table[case] = 0
+            flags |= (0x100 | case) << 16
+        block = Block(samples, iso, entry_table)
         replay = block.hash_replay()
         keys = sorted(canonical(tuple(position_code(p) for p in t)) for t in block.triangles)
         bound = block.positions()
         word = [iso & 0xFFFF, len(keys), len(bound), len(block.edges),
-                1 if replay["strict"] else 0, len(triangles), len(positions), 0x100 | group]
+                (block.duplicate_bound() << 16) | (1 if replay["strict"] else 0),
+                len(triangles), len(positions), flags]
         value = 0
         for k, field_value in enumerate(word):
             value |= field_value << (32 * k)
@@ -699,8 +748,10 @@ def write_bench_data(table, quiet=False, write=True):
 
     assert len(library) <= 64 and len(triangles) <= 16384 and len(positions) <= 16384
     dump("bench_entries.hex", [value for value, _ in entries], 64,
-         "entry: iso, triangles, positions, edges, strict, triangle offset, position offset, group"
-         " (32 bits each, low first); " + " ".join(name for _, name in entries))
+         "entry: iso, triangles, positions, edges, {duplicate bound, strict}, triangle offset,"
+         " position offset, {cleared case valid, cleared case, valid, group}"
+         " (32 bits each, low first); "
+         + " ".join(name for _, name in entries))
     dump("bench_beats.hex", beats, 128, "29 sample beats per entry")
     dump("bench_triangles.hex", triangles, 27, "triangles as three {z, y, x} positions, rotated to the least")
     dump("bench_positions.hex", positions, 11, "vertex positions {records allowed, z, y, x}")

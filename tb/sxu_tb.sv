@@ -123,6 +123,11 @@ module sxu_tb;
     return entry_table[entry][231:224];
   endfunction
 
+  // a case whose table entry the run clears for this entry, or -1
+  function automatic int entry_cleared_case(int entry);
+    return entry_table[entry][248] ? int'(entry_table[entry][247:240]) : -1;
+  endfunction
+
   // Clocks
 
   initial begin
@@ -248,6 +253,8 @@ module sxu_tb;
       end
     end else if (core_release_cycles == 0 && taken) begin
       fail("fabric beat taken in the first cycle after the core reset");
+    end else if (fab_tvalid && !fab_tready && fabric_block >= 0 && fabric_beat > 0) begin
+      fail($sformatf("fab_tready low for sample beat %0d of a block whose header was taken", fabric_beat));
     end else if (taken) begin
       if (fabric_block < 0) begin
         fail("fabric beat taken with no block on the port");
@@ -352,6 +359,10 @@ module sxu_tb;
   longint triangle_records;
   longint blocks_closed;
   longint blocks_closed_total;
+  longint epochs_low;
+  longint epochs_high;
+  longint duplicates_low;
+  longint duplicates_high;
   longint end_cycles[$];
   int end_serials[$];
   longint window_start_cycle;
@@ -391,6 +402,10 @@ module sxu_tb;
     vertex_records = 0;
     triangle_records = 0;
     blocks_closed = 0;
+    epochs_low = 0;
+    epochs_high = 0;
+    duplicates_low = 0;
+    duplicates_high = 0;
   endfunction
 
   function automatic logic [107:0] triangle_key(logic [35:0] first, logic [35:0] second, logic [35:0] third);
@@ -425,7 +440,7 @@ module sxu_tb;
     triangles = entry_field(entry, 1);
     positions = entry_field(entry, 2);
     edges = entry_field(entry, 3);
-    strict = entry_field(entry, 4) != 0;
+    strict = entry_table[entry][128];
     triangle_offset = entry_field(entry, 5);
     position_offset = entry_field(entry, 6);
     if (closing_triangles.size() != triangles) begin
@@ -486,6 +501,7 @@ module sxu_tb;
     int index;
     int owned;
     int entry;
+    int records;
     int named [int];
     string verdict;
     index = open_tag[tag];
@@ -541,6 +557,22 @@ module sxu_tb;
     end
     if (verdict != "") begin
       fail($sformatf("block %0d (serial %0d, entry %0d) differs from the model: %s", tag, blocks[index].serial, blocks[index].entry_a, verdict));
+    end
+
+    // bound the slices' epoch and duplicate counters by the block's records
+    // An epoch holds at most 224 indices and ends only past 212. Without a new epoch, every
+    // record beyond the block's edges comes from a full hash set, and only lookups of edges
+    // in sets of more than two keys can find their set full.
+    records = tag_vertices[tag].size();
+    epochs_low += (records == 0) ? 1 : (records + 223) / 224;
+    epochs_high += (records == 0) ? 1 : 1 + (records - 1) / 213;
+    if (records <= 212) begin
+      if (records > entry_field(entry, 3)) begin
+        duplicates_low += records - entry_field(entry, 3);
+      end
+      duplicates_high += (records < entry_field(entry, 4) / 65536) ? records : entry_field(entry, 4) / 65536;
+    end else begin
+      duplicates_high += records;
     end
 
     // release the block's indices
@@ -1109,6 +1141,8 @@ module sxu_tb;
     longint blocks_done;
     longint vertices;
     longint triangles;
+    longint duplicates;
+    longint epochs;
     string per_slice;
     per_slice = "";
     wait_ring(24);
@@ -1118,6 +1152,8 @@ module sxu_tb;
     blocks_done = 0;
     vertices = 0;
     triangles = 0;
+    duplicates = 0;
+    epochs = 0;
     for (int s = 0; s < 8; s++) begin
       register_read(4'(s), 8'h01, value);
       blocks_done += value[31:0];
@@ -1126,12 +1162,24 @@ module sxu_tb;
       vertices += value[31:0];
       register_read(4'(s), 8'h03, value);
       triangles += value[31:0];
+      register_read(4'(s), 8'h04, value);
+      duplicates += value[31:0];
+      register_read(4'(s), 8'h05, value);
+      epochs += value[31:0];
     end
     if (blocks_done != blocks_closed || vertices != vertex_records || triangles != triangle_records) begin
       fail($sformatf("slice counters give %0d blocks, %0d vertices, %0d triangles; the port carried %0d, %0d, %0d",
                      blocks_done, vertices, triangles, blocks_closed, vertex_records, triangle_records));
     end
+    if (epochs < epochs_low || epochs > epochs_high) begin
+      fail($sformatf("slice counters give %0d epochs; the records allow %0d to %0d", epochs, epochs_low, epochs_high));
+    end
+    if (duplicates < duplicates_low || duplicates > duplicates_high) begin
+      fail($sformatf("slice counters give %0d duplicates; the records allow %0d to %0d", duplicates, duplicates_low, duplicates_high));
+    end
     $display("counters: %0d blocks, %0d vertex and %0d triangle records, %0d mesh beats", blocks_closed, vertex_records, triangle_records, mesh_beats);
+    $display("counters: %0d epochs (%0d to %0d allowed), %0d duplicates (%0d to %0d allowed)", epochs, epochs_low, epochs_high,
+             duplicates, duplicates_low, duplicates_high);
     $display("counters: blocks done by slices 0 to 7:%s", per_slice);
   endtask
 
@@ -1247,7 +1295,7 @@ module sxu_tb;
   task automatic run_iso();
     int list[$];
     entries_of_group(4, list);
-    start_up(cases_of_group(4));
+    start_up(cases_of_group(4) | cases_of_group(8));
     enable_slices(8'hFF);
     fabric_iso_entry = list[1];
     fabric_iso_previous = list[1];
@@ -1273,6 +1321,18 @@ module sxu_tb;
     end
     wait_all_closed(20000);
     fabric_iso_entry = -1;
+
+    // levels with alternate bits set, over samples at the level and one below it
+    entries_of_group(8, list);
+    foreach (list[i]) begin
+      set_iso(list[i]);
+      wait_ring(24);
+      for (int n = 0; n < 8; n++) begin
+        void'(add_block(list[i]));
+      end
+      wait_all_closed(20000);
+      $display("iso level %0d: step blocks checked", $signed(entry_iso(list[i])));
+    end
     check_counters();
   endtask
 
@@ -1281,6 +1341,7 @@ module sxu_tb;
     logic [63:0] value;
     logic [255:0] cases;
     int list[$];
+    int cleared;
     cases = cases_of_group(0);
     start_up(cases);
     check_slice_ids();
@@ -1310,10 +1371,59 @@ module sxu_tb;
       if (value[3]) fail($sformatf("slice %0d enabled but its register shows blk_hold", s));
     end
 
+    // refuse register writes to slices and case table accesses to the unit
+    ring_access(4'd3, 1'b1, 1'b0, 8'h01, 64'h55, status, value);
+    if (status != 2'b10) fail($sformatf("register write to slice 3: status %b, expected refused", status));
+    ring_access(4'd6, 1'b1, 1'b0, 8'h01, 64'h55, status, value);
+    if (status != 2'b10) fail($sformatf("register write to held slice 6: status %b, expected refused", status));
+    ring_access(4'd15, 1'b1, 1'b0, 8'h02, 64'h55, status, value);
+    if (status != 2'b10) fail($sformatf("register write to every slice: status %b, expected refused", status));
+    ring_access(4'd8, 1'b0, 1'b1, 8'h00, 64'd0, status, value);
+    if (status != 2'b10) fail($sformatf("case table read at the unit: status %b, expected refused", status));
+    ring_access(4'd8, 1'b1, 1'b1, 8'h00, 64'd0, status, value);
+    if (status != 2'b10) fail($sformatf("case table write at the unit: status %b, expected refused", status));
+
+    // pass targets that name no node unchanged
+    ring_access(4'd11, 1'b0, 1'b0, 8'h01, 64'hA5A5_0F0F_1234_5678, status, value);
+    if (status != 2'b00 || value != 64'hA5A5_0F0F_1234_5678) begin
+      fail($sformatf("read for target 11: status %b data %h, expected not served and unchanged", status, value));
+    end
+
+    // read zeros from missing addresses, and ignore writes to read-only unit registers
+    expect_register(4'd8, 8'h07, '1, 64'd0, "unit register 0x07");
+    expect_register(4'd8, 8'h80, '1, 64'd0, "unit register 0x80");
+    expect_register(4'd5, 8'h06, '1, 64'd0, "slice 5 register 0x06");
+    register_write(4'd8, 8'h02, 64'h00, 2'b01);
+    register_write(4'd8, 8'h07, 64'hFF, 2'b01);
+    expect_register(4'd8, 8'h02, 64'hF0, 64'hF0, "drained mask after a write to it");
+
+    // a read of every slice returns slice 4's data
+    register_read(4'd15, 8'h00, value);
+    if (value[2:0] != 3'd4) fail($sformatf("identity read from every slice gives slice %0d, expected 4", value[2:0]));
+
     // restore the entries that the refused writes named on the held slices
     enable_slices(8'h00);
     wait_drained(8'hFF);
-    load_table(cases, 0);
+    load_table(cases | cases_of_group(9), 0);
+
+    // clear one case's triangles, so its cubes give vertices alone
+    entries_of_group(9, list);
+    cleared = entry_cleared_case(list[0]);
+    ring_access(4'd15, 1'b1, 1'b1, 8'(cleared), 64'd0, status, value);
+    if (status != 2'b01) fail($sformatf("clearing case %0d: status %b", cleared, status));
+    wait_ring(16);
+    enable_slices(8'hFF);
+    for (int n = 0; n < 8; n++) begin
+      void'(add_block(list[0]));
+    end
+    wait_all_closed(20000);
+    enable_slices(8'h00);
+    wait_drained(8'hFF);
+    ring_access(4'd15, 1'b1, 1'b1, 8'(cleared), case_table[cleared], status, value);
+    if (status != 2'b01) fail($sformatf("restoring case %0d: status %b", cleared, status));
+    wait_ring(16);
+    $display("case %0d without triangles: %0d blocks checked", cleared, blocks_closed);
+
     enable_slices(8'hFF);
     send_group(0, 24);
     wait_all_closed(20000);
@@ -1371,6 +1481,58 @@ module sxu_tb;
     check_counters();
   endtask
 
+  // mesh port held until every store half fills, then released, then random back-pressure
+  task automatic run_backpressure();
+    int sparse[$];
+    int list[$];
+    longint mark;
+    int held;
+    entries_of_group(7, sparse);
+    start_up(cases_of_group(0) | cases_of_group(1) | cases_of_group(5) | cases_of_group(7));
+    enable_slices(8'hFF);
+
+    // give every slice runs of empty and single-sample blocks, then planes, with the port held
+    mesh_ready_mode = 2;
+    mesh_tready <= 1'b0;
+    entries_of_group(0, list);
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        if (round < 4) begin
+          void'(add_block(sparse[round % 2]));
+        end else begin
+          void'(add_block(list[random_range(0, list.size() - 1)]));
+        end
+      end
+    end
+    held = 0;
+    do begin
+      mark = headers_taken;
+      wait_core(1000);
+      held += 1000;
+    end while (headers_taken != mark && held < 20000);
+    $display("backpressure: %0d headers taken in %0d cycles with the mesh port held", headers_taken, held);
+    if (!(fab_tvalid && !fab_tready && fabric_beat == 0)) begin
+      fail($sformatf("no header held at the fabric port after %0d cycles of a held mesh port (%0d blocks queued)", held, send_queue.size()));
+    end
+    if (mesh_beats_total != 0) begin
+      fail("mesh beats taken while mesh_tready was held low");
+    end
+    mesh_ready_mode = 0;
+    wait_all_closed(20000);
+
+    // dense blocks that start new epochs, under random back-pressure
+    mesh_ready_mode = 1;
+    send_group(5, 2);
+    for (int round = 0; round < 2; round++) begin
+      send_group(1, 6);
+      send_group(7, 4);
+      send_group(0, 6);
+    end
+    wait_all_closed(30000);
+    mesh_ready_mode = 0;
+    check_counters();
+  endtask
+
   task automatic run_repeat_block();
     int list[$];
     int copies;
@@ -1382,6 +1544,10 @@ module sxu_tb;
     enable_slices(8'h01);
     for (int n = 0; n < copies; n++) begin
       void'(add_block(list[18]));
+    end
+    // finish with planes, whose full hash sets the duplicate counter must show
+    for (int n = 0; n < 4; n++) begin
+      void'(add_block(list[0]));
     end
     wait_all_closed(20000);
     check_counters();
@@ -1478,6 +1644,11 @@ module sxu_tb;
       $display("resets: minimum-length reset %0d done", round);
     end
     check_counters();
+
+    // read every counter as zero after a core reset with no traffic
+    core_reset_pulse(16);
+    check_counters();
+    $display("resets: counters clear after an idle core reset");
   endtask
 
   // resets at each cycle of a case table write's crossing into the core clock
@@ -1571,6 +1742,7 @@ module sxu_tb;
       "ring": run_ring();
       "tag_hold": run_tag_hold();
       "repeat_block": run_repeat_block();
+      "backpressure": run_backpressure();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
