@@ -308,8 +308,18 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.result; \
 	test $$failed -eq 0
 
-# Small copies of the placed pictures for the README
-doc-pictures: pictures
+# Pictures of the routed levels, and small copies of them for the README
+$(BUILD)/sxu_slice/$(SLICE_FINAL).png: $(BUILD)/sxu_slice/$(SLICE_FINAL).def flow/slice/picture.tcl
+	SLICE_PICTURE_STAGE=$(SLICE_FINAL) $(PNR_GUI_FREE) flow/slice/picture.tcl 2>&1 | tee $(BUILD)/sxu_slice/picture_final.log
+	@test -s $@
+
+$(BUILD)/sxu_top/final.png: $(BUILD)/sxu_top/$(TOP_FINAL).def $(SLICE_LEF) flow/top/picture.tcl
+	TOP_PICTURE_STAGE=final $(PNR_GUI_FREE) flow/top/picture.tcl 2>&1 | tee $(BUILD)/sxu_top/picture_final.log
+	@test -s $@
+
+doc-pictures: pictures $(BUILD)/sxu_slice/$(SLICE_FINAL).png $(BUILD)/sxu_top/final.png
 	convert $(BUILD)/sxu_top/$(TOP_PLACED).png -resize 800x doc/images/unit_placed.png
 	convert $(BUILD)/sxu_slice/$(SLICE_PLACED).png -resize 400x doc/images/slice_placed.png
+	convert $(BUILD)/sxu_slice/$(SLICE_FINAL).png -resize 400x doc/images/slice_routed.png
+	convert $(BUILD)/sxu_top/final.png -resize 800x doc/images/unit_routed.png
 include $(wildcard checks/*.mk)

@@ -69,12 +69,27 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(SLICE_CHECK_NETLIST) $(CHECK_WORK)/timing/sx
 
 flat-timing: flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff
 
+# Each level's parasitics come from its sign-off run where one exists, as sign-off extracts
+# them for each corner; else from the project's own extraction of the routed database.
 flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff: flat-timing-%: $(FLAT_INPUTS)
 	@mkdir -p $(CHECK_WORK)/timing
 	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	upper=$$(echo $$corner | tr a-z A-Z); \
+	for level in sxu_top sxu_slice; do \
+	  signoff_spef=$(BUILD)/signoff/$$level/parasitics/$$upper.spef; \
+	  if [ -s $$signoff_spef ]; then \
+	    cp $$signoff_spef $(CHECK_WORK)/timing/$$level.$$upper.spef; \
+	    echo extracted > $(CHECK_WORK)/timing/$$level.$$upper.spef.kind; \
+	    echo "flat timing: $$level parasitics from sign-off, $$signoff_spef"; \
+	  else \
+	    cp $(CHECK_WORK)/timing/$$level.spef $(CHECK_WORK)/timing/$$level.$$upper.spef; \
+	    cp $(CHECK_WORK)/timing/$$level.spef.kind $(CHECK_WORK)/timing/$$level.$$upper.spef.kind; \
+	    echo "flat timing: $$level parasitics from the project's extraction"; \
+	  fi; \
+	done; \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/sxu_top.$$mode.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_CHECK_NETLIST) \
-	  FLAT_TOP_SPEF=$(CHECK_WORK)/timing/sxu_top.spef FLAT_SLICE_SPEF=$(CHECK_WORK)/timing/sxu_slice.spef \
+	  FLAT_TOP_SPEF=$(CHECK_WORK)/timing/sxu_top.$$upper.spef FLAT_SLICE_SPEF=$(CHECK_WORK)/timing/sxu_slice.$$upper.spef \
 	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_REPORT_DIR=$(CHECK_WORK)/timing \
 	  $(PNR) checks/timing/flat_timing.tcl 2>&1 | tee $(CHECK_WORK)/timing/flat_timing_$*.log
 
