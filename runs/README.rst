@@ -129,6 +129,24 @@ of markers.
      - not run
      - 597.024 x 306.180 um, 36,561 cells at synthesis, spine 23.9%
 
+   * - top-route-1
+     - 65d1ff3, slice views of slice-route-5
+     - GDS, sign-off (stopped in drc)
+     - +64.2
+     - 0
+     - +8.8 at FF
+     - none
+     - 0
+     - 596.754 x 317.250 um, 51,877 placed cells
+   * - top-route-2
+     - 7c4279e
+     - GDS, sign-off
+     - +33.9
+     - 0
+     - +5.7 at FF
+     - none
+     - 0
+     - 51,423 placed cells
 
 Slice input ports (slice-place-2 to slice-place-3)
 --------------------------------------------------
@@ -204,8 +222,9 @@ Workload throughput (bench workload, ffd577e)
     FIGURE slice_block_cycles 259.20
     FIGURE mesh_occupancy_pct 100.0
 
-The slices take 259.2 cycles a block against 256, and the unit's block interval follows at
-32.4 against 32. The model, with one shared 16-entry vertex queue and an 8-entry cube queue,
+At ffd577e the slices took 259.2 cycles a block against 256, and the unit's block interval
+followed at 32.4 against 32. Commit 54445b9 brought them to 257.07 and 32.13 (see the
+third review's TR1 in *Hichiriki-SXU design review*). The model, with one shared 16-entry vertex queue and an 8-entry cube queue,
 holds 256 cycles on every plane and sphere. The RTL differs from the model in two ways that
 each cost cycles: the back end splits its vertex queue into four 4-entry queues, one per
 hash bank, and admits a cube only when its bank queues have room; and the scanner issues a
@@ -321,3 +340,63 @@ Its slack item failed only because the pending list still named it, and the row 
 Setup slack is +30.3 ps at SS and hold +4.1 ps at FF. The static drop is 0.79% (5.5 mV)
 against the slice's 1.0%, the clock skew 30 ps, the port skew 12 ps and the worst clock slew
 33 ps. Power on the workload is 96.8 mW, 86.0 mW of it in the macros. Lines and branches are 99.5% and 99.1% covered.
+
+
+Unit routing and sign-off (top-route-1, top-route-2)
+----------------------------------------------------
+
+The unit's first route (65d1ff3) ended with no router marker and with setup and hold met at
+SS and FF in both modes. The product-rule report found no shape on a reserved M7 track, no
+clock net off its layers and no padding fault at either level, and the scan shift check
+passed all 66 chains (1,268 to 1,458 flops). Its sign-off run passed slack, clocks, sdc,
+constrained, exceptions, lvs, routing, placement, grid, macros, rtl, equiv, coverage and
+mutants, and failed these:
+
+==========================================  ============================================  ========
+Sign-off item                               Cause                                         Fix
+==========================================  ============================================  ========
+structure, ``fab_tlast`` unread             the slices count the 30 beats themselves       listed
+crossings, 66 scan inputs unlisted          func constraints cut ``scan_in`` at the        listed
+                                            slices, so they count as asynchronous
+crossings, ``blk_hold`` entry               the crossing now lies inside the slice         removed
+electrical slew, 46 pins, 1.6 ns            scan_en's upper nets spanned the spine, and    7c4279e
+                                            no repair times a constant net
+gatesim, final netlist, 8 of 8 runs         not found (below)                              open
+power, ir                                   need the workload on the final netlist         open
+==========================================  ============================================  ========
+
+The run was stopped in drc, at 238 of 384 windows, when the scan_en tree changed.
+
+Gate simulation of the unit's netlist
+-------------------------------------
+
+The command's gate simulation of the unit fails every run from the scan flop swap on, at
+the first ring read (``ring packet came back as 0001 for header 80 address 00``), also from
+an all-zero start. Runs with ``-D layout=`` on earlier stages showed the floorplan's netlist
+passing that read and the swapped one failing, though the two netlists connect every pin
+alike (compared instance by instance), and the swapped flops' models select D while
+``scan_en`` is 0. The simulator runs the swapped netlist through ``+test=ring`` with the
+kit's cell models and passes. With the bench of 3416ff4, the command's runs of the unit's
+synthesized netlist also fail, with 82 or 83 vertex records for 81 edges in blocks with no
+full hash set, while the simulator runs that netlist through ``+test=workload`` and passes,
+and the slice's own gate runs pass 18 of 18. The cause is not found, and the item stays
+open with the unit's power and IR drop, which need this run.
+
+Flat timing (flat-timing, 65d1ff3)
+----------------------------------
+
+Flat timing reads the unit's and the slice's netlists as one hierarchy, with each level's
+parasitics. With the project's own extraction of the slice, a path inside the slices missed
+by 19.4 ps while the slice alone met it by 30 ps: that extraction gave about 15% more
+capacitance on the same nets. The check now reads each level's sign-off parasitics, as the
+command's documentation advises, and passes:
+
+=========  ==============  ============  ================
+Run        Setup WNS       Hold WNS      core_clk skew
+=========  ==============  ============  ================
+func SS    +28.7 ps        +21.4 ps      62.3 ps
+=========  ==============  ============  ================
+
+The func FF, shift SS and shift FF runs pass as well. The func constraints also cut the
+scan inputs through the slices' hierarchical pins, since a flat run cannot end a path on
+them.

@@ -9,60 +9,95 @@ east edge. An 8-bit register ring at the north edge loads the case tables and ca
 configuration and status. The unit top (`sxu_top`) and the slice are built in ASAP7 for
 1.066 GHz (938 ps) at SS, 0.63 V, 100 C.
 
-![Placed unit: two rows of four slices along the spine](doc/images/unit_placed.png)
+![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the unit after detailed placement (run `top-place-5` below), made by
-`make doc-pictures`.
+The picture is the routed unit (commit 65d1ff3, run `top-route-1` in `runs/README.rst`),
+made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. Clock
-trees, routing, GDS and the full sign-off run are the next stage. Every open item stands in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels are routed to GDS from committed files, and the
+sign-off command has been run on each. The slice passes every check but the mutant draw
+(25 of 30 against 26) and the throughput goal. The unit fails the command's gate-level
+simulation of its own netlist, which also blocks its power and IR drop, and misses the
+throughput goal. Every open item stands in `signoff/pending` with its figure and cause.
+The RTL is frozen at commit 5288ccf (see below).
 
 ## Targets and measured results
 
 Figures come from the commit and run named in each row. Runs are recorded in
-`runs/README.rst`. Timing is at the SS corner with 5% OCV and the specification's
-uncertainties, with ideal clocks and placement parasitics; figures that rest on the SRAMs'
-typical-only views are estimates.
+`runs/README.rst`, and sign-off figures in `runs/signoff.csv`. Timing is at SS with 5% OCV
+for setup and at FF for hold, from the sign-off command's extraction. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice cells | about 25,000 | 32,815 at synthesis, 34,587 placed | 37756fc, slice-place-3 |
-| Unit top cells | 15,000 (30,000 in the limits) | 36,561 at synthesis | ffd577e, top-place-5 |
-| SRAM macros | 112 | 112 (14 a slice) | 37756fc, slice-place-3 |
+| Slice cells | about 25,000 | 33,160 at synthesis, 41,493 placed (taps and fill aside) | 0636474, slice-route-5 |
+| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 51,877 placed | 65d1ff3, top-route-1 |
+| SRAM macros | 112 | 112 (14 a slice) | 0636474, slice-route-5 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Slice placed WNS / TNS | within about 47 ps of 938 ps | +7.5 ps / 0 ps (hold -6.7 ps before repair) | 37756fc, slice-place-3 |
-| Unit placed WNS / TNS | within about 47 ps of 938 ps | +34.4 ps / 0 ps (hold +1.4 ps) | ffd577e, top-place-5 |
-| Slice utilization | 52% at the floorplan | 56.6% after placement | 37756fc, slice-place-3 |
-| Slice outline | from 52% | 144.288 x 127.980 um | 37756fc, slice-place-3 |
-| Unit outline | about twice as wide as tall | 597.024 x 306.180 um | ffd577e, top-place-5 |
-| Channels between slices | at most 12 um | 4.320, 11.232, 4.320 um | ffd577e, top-place-5 |
-| SLVT share | at most 28% | slice 8.0% placed, top 0% at synthesis | 37756fc, slice-place-3 |
-| `block_interval_cycles` | at most 32 | 32.40 (missed) | ffd577e, bench workload |
-| `slice_block_cycles` | at most 256 | 259.20 (missed) | ffd577e, bench workload |
-| Mesh port occupancy | reported | 100% of the workload window | ffd577e, bench workload |
-| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 22 of 30 (missed), control part passed | 604457d, sign-off mutants |
-| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 604457d, sign-off mutants |
-| Bench runs | all pass | 8 of 8 (sign-off's bench check: 12 of 12 items) | ffd577e, sign-off bench |
-| Slice scan chains | four core, one ring; top chains of about 1,600 | 2,202 to 2,203 flops a core chain (over) | 37756fc, slice-place-3 |
-| Setup, hold at every corner, routing, DRC, LVS, IR drop, product rules | zero violations | not run yet | |
+| Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes) | 0636474, slice-route-5 |
+| Unit setup / hold | met at SS / FF | met in the unit's sign-off run, both modes and corners | 65d1ff3, top-route-1 |
+| Flat timing, whole unit | met | setup +28.7 ps (func SS), hold +21.4 ps (func SS), all four mode and corner runs pass | 65d1ff3, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 62.3 ps (late arrival, func SS) | 65d1ff3, flat-timing |
+| SLVT share | at most 28% | slice 3.33%, top 3.06%, unit 3.29% | 65d1ff3, slvt-share |
+| Static IR drop, slice | 1.0% of 2.5% | 0.79% (5.5 mV) | 0636474, sign-off ir |
+| Static IR drop, top | 1.5% of 2.5% | not measured: the command's power run fails on the unit's netlist | 65d1ff3, sign-off ir |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 65d1ff3, rule-report |
+| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, LVS pass | 0636474, 65d1ff3 |
+| Slice utilization | 52% at the floorplan | 52.0% at the floorplan, 60.0% routed | 0636474, slice-route-5 |
+| Slice outline | from 52% | 144.018 x 128.520 um | 0636474, slice-route-5 |
+| Unit outline | about twice as wide as tall | 596.754 x 317.250 um | 65d1ff3, top-route-1 |
+| Channels between slices | at most 12 um | 4.590, 11.502, 4.590 um | 65d1ff3, top-route-1 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326 | 65d1ff3, scan-shift |
+| `block_interval_cycles` | at most 32 | 32.13 (missed) | 54445b9, bench workload |
+| `slice_block_cycles` | at most 256 | 257.07 (missed) | 54445b9, bench workload |
+| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 25 of 30 (missed), 19 of 20 | 3416ff4, sign-off mutants |
+| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 65d1ff3, sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.6% and 99.3% | 3416ff4, sign-off coverage |
+| Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items | 3416ff4, make sim |
+
+## RTL freeze
+
+The RTL is frozen at commit 5288ccf. The runs since then call for no RTL change. The last
+changes were eight scan chains a slice (43d5e0f), the scanner's replay with real queue depth
+parameters (54445b9) and the assertions held until the first reset (5288ccf).
+
+The outlines at the starting utilization of 52%, from the routed slice's cells (6,353 um2)
+and macros (4,213 um2) at the floorplan's aspect and margins, are proposed as goals:
+
+| Level | Core | Die | Die area |
+|---|---|---|---|
+| Slice | 151.560 x 134.072 um | 153.720 x 136.232 um | 20,942 um2 |
+| Unit, with those slices, the same channels and spine | | 635.563 x 332.675 um | 211,436 um2 |
+
+The routed slice is smaller (144.018 x 128.520 um, 18,509 um2), because its floorplan
+sized the core from the synthesized cells, which grew by a quarter through scan, the clock
+tree and repair.
 
 ## Building and testing
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off),
-OpenROAD, Verilator, ImageMagick, Python 3, and the synthesis, layout, simulation and
-equivalence tools that `tools/README.rst` names with their versions. The ASAP7 kit is read
-from `$FLOW_HOME/platforms/asap7`. `build/` holds everything that is built; it may be a link
-to a cache folder.
+OpenROAD, KLayout, Verilator, ImageMagick, Python 3, and the synthesis, layout, simulation
+and equivalence tools that `tools/README.rst` names with their versions. The ASAP7 kit is
+read from `$FLOW_HOME/platforms/asap7`. `build/` holds everything that is built; it may be
+a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (33 minutes from a clean clone, 22 of them the unit's mutants). Lock, design, bench and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, and the floorplan checks. `.ci/run` calls it. |
+| `make ci` | The test command. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
-| `make synth` | Synthesis of the slice and of the unit |
-| `make place-slice views-slice place-top` | Floorplan to detailed placement of the slice, its abstract and timing views, then the unit |
-| `make pictures doc-pictures` | Layout pictures under `build/`, and the small copies in `doc/images/` |
+| `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
+| `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, and the project's own checks |
+| `make own-checks` | Rule report, SLVT share, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
+| `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
+
+The project's own checks stand beside the sign-off command for what it does not measure:
+the product-rule report, the SLVT share, the IR drop summed over both levels, the
+four-state simulation of control outputs after reset, the scan shift simulation through
+every chain, flat timing with skew across the hierarchy, and the floorplan checks. Each has
+a test on bad input (`make test-own-checks`).
 
 ## Documents
 
