@@ -483,17 +483,17 @@ while {[llength $nets]} {
 }
 puts "scan_en: [llength $loads] loads, $removed repair buffers and inverters taken out"
 
-# Buffer scan_en as a tree: leaf buffers for groups of 24 loads by location,
-# and above them x12 buffers for every four buffers, up to one buffer at the
+# Buffer scan_en as a tree of x12 buffers: leaf buffers for groups of 24 loads
+# by location, and above them a buffer for every four, up to one buffer at the
 # port. scan_en is held constant in both modes, so no repair sees the slew of
-# these nets, and groups of four keep each upper net short.
+# these nets; x4 leaves gave 0.47 ns at the slices' scan_en pins against their
+# 0.25 ns limit, and groups of four keep each upper net short.
 set level 0
-set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 while {[llength $loads] > 1} {
   set drivers {}
   set group_index 0
   set group_size [expr {$level == 0 ? 24 : 4}]
-  set master [expr {$level == 0 ? $buffer_master : $upper_master}]
   foreach group [split_by_location $loads $group_size] {
     set name "scan_en_buffer_${level}_$group_index"
     set buffer [odb::dbInst_create $block $master $name]
