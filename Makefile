@@ -282,7 +282,7 @@ signoff:
 	$(MAKE) --no-print-directory layout-slice gds-slice views-slice
 	$(MAKE) --no-print-directory layout-top gds-top views-top handoff
 	@failed=0; \
-	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS); do \
+	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS) test-flat-timing; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
@@ -290,7 +290,8 @@ signoff:
 
 # Checks of every landing
 CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
-	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-own-checks
+	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-rule-report test-slvt-share test-ir-sum \
+	test-xcheck test-scan-shift
 
 ci:
 	@rm -f $(BUILD)/ci.result; \

@@ -517,6 +517,16 @@ while {[llength $loads] > 1} {
   set loads $drivers
   incr level
 }
+# Put the root buffer on the spine's top row right below the scan_en pin, so
+# that the port drives the shortest wire down the centre channel.
+lassign [lindex $loads 0] root_buffer root_input
+set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set rows_top 0
+foreach row [$block getRows] {
+  set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+place_at $root_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {$rows_top - $row_height}]
 foreach item $loads {
   [lindex $item 1] connect $scan_enable
 }
