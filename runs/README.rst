@@ -140,13 +140,31 @@ of markers.
      - 596.754 x 317.250 um, 51,877 placed cells
    * - top-route-2
      - 7c4279e
-     - GDS, sign-off
+     - GDS, sign-off (stopped in drc)
      - +33.9
      - 0
      - +5.7 at FF
      - none
      - 0
      - 51,423 placed cells
+   * - top-route-3
+     - 7c4279e with x12 leaves
+     - GDS, sign-off (stopped in drc)
+     - +66.1
+     - 0
+     - +3.0 at FF
+     - none
+     - 0
+     - 52,504 placed cells
+   * - top-route-4
+     - 479da0b
+     - GDS, sign-off
+     - +61.2
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 596.754 x 317.250 um, 52,635 placed cells
 
 Slice input ports (slice-place-2 to slice-place-3)
 --------------------------------------------------
@@ -400,3 +418,31 @@ func SS    +28.7 ps        +21.4 ps      62.3 ps
 The func FF, shift SS and shift FF runs pass as well. The func constraints also cut the
 scan inputs through the slices' hierarchical pins, since a flat run cannot end a path on
 them.
+
+
+scan_en tree at the unit (top-route-2 to top-route-4)
+-----------------------------------------------------
+
+``scan_en`` is held constant in both modes, so no repair sees the slew of its nets, and the
+tree is built by hand after global placement. Sign-off's slew check found each version's
+weakest level:
+
+=============  ================================================  =================================
+Run            Tree                                              Worst slew (limit)
+=============  ================================================  =================================
+top-route-1    x4 leaves of 24, one level of 20 x4 at the port   1.616 ns at a level-1 input (0.32)
+top-route-2    x4 leaves, x12 in fours up to one root            0.473 ns at ``u_slice5/scan_en`` (0.247)
+top-route-3    x12 at every level, root at the loads' centre     0.324 ns at the root's input (0.32)
+top-route-4    root on the spine's top row under the pin         electrical passes, 13 of 13
+=============  ================================================  =================================
+
+Flat timing of top-route-4, with each level's sign-off parasitics:
+
+=========  ==============  ============  ================
+Run        Setup WNS       Hold WNS      core_clk skew
+=========  ==============  ============  ================
+func SS    +30.1 ps        +22.1 ps      46.5 ps
+func FF    +238.0 ps       +11.9 ps      32.0 ps
+shift SS   +638.7 ps       +22.1 ps      46.5 ps
+shift FF   +798.7 ps       +11.9 ps      32.0 ps
+=========  ==============  ============  ================

@@ -11,7 +11,7 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 65d1ff3, run `top-route-1` in `runs/README.rst`),
+The picture is the routed unit (commit 479da0b, run `top-route-4` in `runs/README.rst`),
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
 **Status: not signed off.** Both levels are routed to GDS from committed files, and the
@@ -31,27 +31,27 @@ the SRAMs' typical-only views are estimates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Slice cells | about 25,000 | 33,160 at synthesis, 41,493 placed (taps and fill aside) | 0636474, slice-route-5 |
-| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 51,877 placed | 65d1ff3, top-route-1 |
+| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 52,635 placed | 479da0b, top-route-4 |
 | SRAM macros | 112 | 112 (14 a slice) | 0636474, slice-route-5 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
 | Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes) | 0636474, slice-route-5 |
-| Unit setup / hold | met at SS / FF | met in the unit's sign-off run, both modes and corners | 65d1ff3, top-route-1 |
-| Flat timing, whole unit | met | setup +28.7 ps (func SS), hold +21.4 ps (func SS), all four mode and corner runs pass | 65d1ff3, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 62.3 ps (late arrival, func SS) | 65d1ff3, flat-timing |
-| SLVT share | at most 28% | slice 3.33%, top 3.06%, unit 3.29% | 65d1ff3, slvt-share |
-| Static IR drop, slice | 1.0% of 2.5% | 0.79% (5.5 mV) | 0636474, sign-off ir |
-| Static IR drop, top | 1.5% of 2.5% | not measured: the command's power run fails on the unit's netlist | 65d1ff3, sign-off ir |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 65d1ff3, rule-report |
+| Unit setup / hold | met at SS / FF | met in the unit's sign-off run, both modes and corners (42 of 42 items) | 479da0b, top-route-4 |
+| Flat timing, whole unit | met | setup +30.1 ps (func SS), hold +11.9 ps (func FF), all four mode and corner runs pass | 479da0b, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 46.5 ps at SS, 32.0 ps at FF | 479da0b, flat-timing |
+| SLVT share | at most 28% | slice 3.33%, top 2.34%, unit 3.19% | 479da0b, slvt-share |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.66% (4.6 mV), VSS 0.79% (5.6 mV) | 0636474, sign-off ir |
+| Static IR drop, top | 1.5% of 2.5% | not measured: the command's power run fails on the unit's netlist | 479da0b, sign-off ir |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 479da0b, rule-report |
 | Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, LVS pass | 0636474, 65d1ff3 |
 | Slice utilization | 52% at the floorplan | 52.0% at the floorplan, 60.0% routed | 0636474, slice-route-5 |
 | Slice outline | from 52% | 144.018 x 128.520 um | 0636474, slice-route-5 |
 | Unit outline | about twice as wide as tall | 596.754 x 317.250 um | 65d1ff3, top-route-1 |
 | Channels between slices | at most 12 um | 4.590, 11.502, 4.590 um | 65d1ff3, top-route-1 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326 | 65d1ff3, scan-shift |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326; the shift simulation passes every chain | 479da0b, scan-shift |
 | `block_interval_cycles` | at most 32 | 32.13 (missed) | 54445b9, bench workload |
 | `slice_block_cycles` | at most 256 | 257.07 (missed) | 54445b9, bench workload |
 | Mutants, slice | 26 of 30, and 14 of 20 in control logic | 25 of 30 (missed), 19 of 20 | 3416ff4, sign-off mutants |
-| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 65d1ff3, sign-off mutants |
+| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 479da0b, sign-off mutants |
 | Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.6% and 99.3% | 3416ff4, sign-off coverage |
 | Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items | 3416ff4, make sim |
 
