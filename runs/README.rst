@@ -355,6 +355,8 @@ Sign-off of slice-route-5 (cf902d5 records its figures in ``runs/signoff.csv``):
             fail bench_slice_block_cycles: 257.07 (at most 256)
 
 Its slack item failed only because the pending list still named it, and the row is gone.
+The slice's GDS has since drawn its pin shapes in metal as well (the unit's clock vias land
+on them), and the command's drc, lvs and routing checks pass on that GDS (479da0b).
 Setup slack is +30.3 ps at SS and hold +4.1 ps at FF. The static drop is 0.79% (5.5 mV)
 against the slice's 1.0%, the clock skew 30 ps, the port skew 12 ps and the worst clock slew
 33 ps. Power on the workload is 96.8 mW, 86.0 mW of it in the macros. Lines and branches are 99.5% and 99.1% covered.
@@ -446,3 +448,23 @@ func FF    +238.0 ps       +11.9 ps      32.0 ps
 shift SS   +638.7 ps       +22.1 ps      46.5 ps
 shift FF   +798.7 ps       +11.9 ps      32.0 ps
 =========  ==============  ============  ================
+
+Sign-off of top-route-4 (479da0b, figures in ``runs/signoff.csv``):
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row sxu_top:drc: remove the row
+    OPEN  gatesim      9 of 18 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    OPEN  levels       0 of 1 items passed
+    OPEN  goals        0 of 1 items passed
+
+DRC found no violation on the merged unit, and its row is gone. Setup slack is +66.1 ps at
+SS and hold +10.4 ps at FF, clock skew 21 ps and port skew 11 ps at the top's registers.

@@ -16,9 +16,9 @@ made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slic
 
 **Status: not signed off.** Both levels are routed to GDS from committed files, and the
 sign-off command has been run on each. The slice passes every check but the mutant draw
-(25 of 30 against 26) and the throughput goal. The unit fails the command's gate-level
-simulation of its own netlist, which also blocks its power and IR drop, and misses the
-throughput goal. Every open item stands in `signoff/pending` with its figure and cause.
+(25 of 30 against 26) and the throughput goal. The unit passes timing, DRC, LVS, routing
+and the rest, but the command's gate-level simulation of its netlist fails, which also
+blocks its power and IR drop, and it misses the throughput goal. Every open item stands in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 5288ccf (see below).
 
 ## Targets and measured results
@@ -35,14 +35,14 @@ the SRAMs' typical-only views are estimates.
 | SRAM macros | 112 | 112 (14 a slice) | 0636474, slice-route-5 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
 | Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes) | 0636474, slice-route-5 |
-| Unit setup / hold | met at SS / FF | met in the unit's sign-off run, both modes and corners (42 of 42 items) | 479da0b, top-route-4 |
+| Unit setup / hold | met at SS / FF | +66.1 ps / +10.4 ps (sign-off, both modes, 42 of 42 items) | 479da0b, top-route-4 |
 | Flat timing, whole unit | met | setup +30.1 ps (func SS), hold +11.9 ps (func FF), all four mode and corner runs pass | 479da0b, flat-timing |
 | Core skew across the hierarchy | at most 100 ps | 46.5 ps at SS, 32.0 ps at FF | 479da0b, flat-timing |
 | SLVT share | at most 28% | slice 3.33%, top 2.34%, unit 3.19% | 479da0b, slvt-share |
 | Static IR drop, slice | 1.0% of 2.5% | VDD 0.66% (4.6 mV), VSS 0.79% (5.6 mV) | 0636474, sign-off ir |
 | Static IR drop, top | 1.5% of 2.5% | not measured: the command's power run fails on the unit's netlist | 479da0b, sign-off ir |
 | Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 479da0b, rule-report |
-| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, LVS pass | 0636474, 65d1ff3 |
+| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, DRC and LVS pass | 479da0b, slice-route-5 and top-route-4 |
 | Slice utilization | 52% at the floorplan | 52.0% at the floorplan, 60.0% routed | 0636474, slice-route-5 |
 | Slice outline | from 52% | 144.018 x 128.520 um | 0636474, slice-route-5 |
 | Unit outline | about twice as wide as tall | 596.754 x 317.250 um | 65d1ff3, top-route-1 |
@@ -51,8 +51,8 @@ the SRAMs' typical-only views are estimates.
 | `block_interval_cycles` | at most 32 | 32.13 (missed) | 54445b9, bench workload |
 | `slice_block_cycles` | at most 256 | 257.07 (missed) | 54445b9, bench workload |
 | Mutants, slice | 26 of 30, and 14 of 20 in control logic | 25 of 30 (missed), 19 of 20 | 3416ff4, sign-off mutants |
-| Mutants, unit | 26 of 30, and 14 of 20 in control logic | both parts passed | 479da0b, sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.6% and 99.3% | 3416ff4, sign-off coverage |
+| Mutants, unit | 26 of 30, and 14 of 20 in control logic | 27 of 30, 14 of 20 (both passed) | 479da0b, sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | 3416ff4, 479da0b, sign-off coverage |
 | Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items | 3416ff4, make sim |
 
 ## RTL freeze
@@ -83,7 +83,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command, about 34 minutes from a clean clone (21 of them the unit's mutants). Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
