@@ -9,7 +9,8 @@ and scan pins on the north edge over the centre channel. These sizes are derived
 outline in *Hichiriki-SXU specification*, section Floorplan, and are fixed at RTL freeze. The
 behaviour at each port is given in *Hichiriki-SXU interface*.
 
-Figures that the flow has not yet produced are given as "not yet measured".
+Figures come from commit 479da0b. Those that the flow has not produced are given as "not
+measured".
 
 
 Ports and timing budgets
@@ -97,15 +98,18 @@ within 100 ps.
    * - Figure
      - ``core_clk``
      - ``ring_clk``
-   * - Insertion delay from the pin, SS
-     - not yet measured
-     - not yet measured
-   * - Insertion delay from the pin, FF
-     - not yet measured
-     - not yet measured
-   * - Skew across the hierarchy
-     - not yet measured
-     - not yet measured
+   * - Insertion delay from the pin, SS, mean at the top's registers
+     - 557 ps
+     - 467 ps
+   * - Insertion delay from the pin, FF, mean at the top's registers
+     - 324 ps
+     - 276 ps
+   * - Late arrival at every register and SRAM of the unit, SS
+     - 556 to 603 ps
+     - not measured
+   * - Skew across the hierarchy, SS and FF
+     - 46.5 ps and 32.0 ps
+     - not measured
 
 
 Resets
@@ -159,10 +163,14 @@ straps, and the block shares it out as 1.0% inside the slices and 1.5% at the to
      - Value
    * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
      - 76.8 mW
-   * - Total power, workload activity
-     - not yet measured
-   * - Static IR drop, slice and top
-     - not yet measured
+   * - Power of one slice, workload activity, typical corner
+     - 96.8 mW
+   * - Power of the unit
+     - not measured (the unit's gate-level workload run fails)
+   * - Static IR drop in the slice, VDD and VSS
+     - 0.66% and 0.79%
+   * - Static IR drop at the top
+     - not measured
 
 
 Scan
@@ -210,7 +218,7 @@ Views handed over
    * - LEF
      - The abstract, with pins, obstructions and the reserved M7 tracks left free
    * - Liberty
-     - Timing views of the block at the slow and fast corners
+     - Timing views of the block at the slow, typical and fast corners, one corner a session
    * - Netlist
      - The routed netlist with its scan chains
    * - SPEF
@@ -226,9 +234,11 @@ Views handed over
 
    * - Figure
      - Value
-   * - Standard cells, unit
-     - not yet measured
-   * - Worst setup slack, ``core_clk``
-     - not yet measured
+   * - Standard cells, top level, and in each slice (taps and fill aside)
+     - 52,635 and 41,493
+   * - Worst setup slack at SS and hold slack at FF, top level
+     - +66.1 ps and +10.4 ps
+   * - Worst setup slack, whole unit read flat, SS
+     - +30.1 ps
    * - Product rule violations
-     - not yet measured
+     - 0
