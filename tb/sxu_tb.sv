@@ -781,15 +781,20 @@ module sxu_tb;
     end
   end
 
+  // Task drives change on the falling edge. A nonblocking assignment in a task runs as a
+  // blocking one in the simulator, and then races the unit's input registers at the rising
+  // edge: the gate-level netlist took some bytes a cycle early.
   task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [63:0] data);
     @(posedge ring_clk);
     for (int k = 0; k < 10; k++) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= (k == 0) ? header : (k == 1) ? address : data[8 * (k - 2) +: 8];
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = (k == 0) ? header : (k == 1) ? address : data[8 * (k - 2) +: 8];
       @(posedge ring_clk);
     end
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'd0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
   endtask
 
   // send one packet and wait for it to come round
@@ -1284,7 +1289,8 @@ module sxu_tb;
     wait_all_closed(20000);
     // release a full unit at once so that several slices open chunks together
     mesh_ready_mode = 2;
-    mesh_tready <= 1'b0;
+    @(negedge core_clk);
+    mesh_tready = 1'b0;
     send_group(1, 16);
     wait_core(3000);
     mesh_ready_mode = 0;
@@ -1493,7 +1499,8 @@ module sxu_tb;
 
     // give every slice runs of empty and single-sample blocks, then planes, with the port held
     mesh_ready_mode = 2;
-    mesh_tready <= 1'b0;
+    @(negedge core_clk);
+    mesh_tready = 1'b0;
     entries_of_group(0, list);
     for (int round = 0; round < 8; round++) begin
       for (int n = 0; n < 8; n++) begin
@@ -1587,15 +1594,17 @@ module sxu_tb;
     wait_ring(random_range(8, 16));
     #(real'(random_range(1, 1900)) / 1000.0);
     // offer a packet's first byte at the first edge after the release
-    ring_in_valid <= 1'b1;
-    ring_in_data <= {4'd8, 1'b1, 1'b0, 2'b00};
+    ring_in_valid = 1'b1;
+    ring_in_data = {4'd8, 1'b1, 1'b0, 2'b00};
     ring_reset_release();
     for (int k = 1; k < 10; k++) begin
       @(posedge ring_clk);
-      ring_in_data <= (k == 1) ? 8'h01 : (k == 2) ? 8'hFF : 8'h00;
+      @(negedge ring_clk);
+      ring_in_data = (k == 1) ? 8'h01 : (k == 2) ? 8'hFF : 8'h00;
     end
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
     wait_ring(40);
     register_read(4'd8, 8'h01, value);
     if (value[7:0] != 8'h00 && value[7:0] != 8'hFF) fail($sformatf("enable mask half written: %h", value[7:0]));
