@@ -390,17 +390,26 @@ The run was stopped in drc, at 238 of 384 windows, when the scan_en tree changed
 Gate simulation of the unit's netlist
 -------------------------------------
 
-The command's gate simulation of the unit fails every run from the scan flop swap on, at
-the first ring read (``ring packet came back as 0001 for header 80 address 00``), also from
-an all-zero start. Runs with ``-D layout=`` on earlier stages showed the floorplan's netlist
-passing that read and the swapped one failing, though the two netlists connect every pin
-alike (compared instance by instance), and the swapped flops' models select D while
-``scan_en`` is 0. The simulator runs the swapped netlist through ``+test=ring`` with the
-kit's cell models and passes. With the bench of 3416ff4, the command's runs of the unit's
-synthesized netlist also fail, with 82 or 83 vertex records for 81 edges in blocks with no
-full hash set, while the simulator runs that netlist through ``+test=workload`` and passes,
-and the slice's own gate runs pass 18 of 18. The cause is not found, and the item stays
-open with the unit's power and IR drop, which need this run.
+The command's gate simulation of the unit failed every run from the scan flop swap on, at
+the first ring read (``ring packet came back as 0001 for header 80 address 00``), and with
+the bench of 3416ff4 also on the synthesized netlist (82 or 83 vertex records for 81 edges),
+while the simulator passed the same netlists. The cause was in the bench. Its ring task
+drove ``ring_in_valid`` and ``ring_in_data`` with nonblocking assignments right after the
+rising edge, and the command's simulator runs a nonblocking assignment in a task as a
+blocking one (its build log warns of this on each line). The drive then raced the unit's
+input registers at that edge, and which side won depended on how the netlist's flops were
+ordered. The bench now changes every task-driven input on the falling edge (5f0a708):
+
+===================================  ==================  ==================
+Run                                  Before              After (5f0a708)
+===================================  ==================  ==================
+gatesim, unit, both netlists         9 of 18 items       18 of 18
+gatesim, slice                       18 of 18            18 of 18
+bench (RTL), ``make sim``            13 of 13, 9 of 9    13 of 13, 9 of 9
+unit power (func, TT)                no activity         797.4 mW, slices 8 x 96.59 mW
+===================================  ==================  ==================
+
+The throughput figures did not move (257.07 and 32.13 cycles).
 
 Flat timing (flat-timing, 65d1ff3)
 ----------------------------------

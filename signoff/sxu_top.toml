@@ -1,6 +1,6 @@
 # Unit sign-off
 
-include = "signoff/sxu_top.limits.toml"
+include = ["signoff/sxu_top.limits.toml", "signoff/sxu_top.bumps.toml"]
 design = "design.json"
 
 # The layout that is judged, final unless -D layout=STAGE names an earlier one

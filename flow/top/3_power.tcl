@@ -131,10 +131,12 @@ add_pdn_stripe -grid unit -layer M7 -width $m7_width \
   -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -offset [expr {$m7_first + $strap_track * $m7_track}] -extend_to_boundary
 
-# Lay the upper mesh that the bumps feed
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.7 \
+# Lay the upper mesh that the bumps feed. The straps stay under 1.805 um, above which the
+# deck wants two cuts from a single M7 track, and pack as densely as the 1.0 um spacing
+# of wide metal allows, because the slices draw about 1.1 A through this mesh.
+add_pdn_stripe -grid unit -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.8 \
   -extend_to_boundary
-add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.7 \
+add_pdn_stripe -grid unit -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.8 \
   -extend_to_boundary
 
 # Space the V6 and V8 cuts as the kit's rule deck needs
