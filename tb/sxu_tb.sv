@@ -1269,6 +1269,16 @@ module sxu_tb;
     if (worst > 256.0) begin
       $display("workload: busiest slice %0.2f cycles a block is over 256", worst);
     end
+
+    // fail a rate loss beyond the scanner's replays
+    // Replays cost about one cycle a block on the busiest slice, so two cycles over 256 (a
+    // quarter cycle over 32 for the unit) already exceed them.
+    if (worst > 258.0) begin
+      fail($sformatf("busiest slice takes %0.2f cycles a block, over 258", worst));
+    end
+    if (interval > 32.25) begin
+      fail($sformatf("block interval %0.2f cycles is over 32.25", interval));
+    end
     check_counters();
   endtask
 
@@ -1419,10 +1429,14 @@ module sxu_tb;
     if (status != 2'b01) fail($sformatf("clearing case %0d: status %b", cleared, status));
     wait_ring(16);
     enable_slices(8'hFF);
-    for (int n = 0; n < 8; n++) begin
+
+    // stall the mesh port at random, so that cubes without triangles wait behind others
+    mesh_ready_mode = 1;
+    for (int n = 0; n < 24; n++) begin
       void'(add_block(list[0]));
     end
     wait_all_closed(20000);
+    mesh_ready_mode = 0;
     enable_slices(8'h00);
     wait_drained(8'hFF);
     ring_access(4'd15, 1'b1, 1'b1, 8'(cleared), case_table[cleared], status, value);
