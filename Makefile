@@ -290,7 +290,7 @@ signoff:
 
 # Checks of every landing
 CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
-	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-rule-report test-slvt-share test-ir-sum \
+	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-rule-report test-slvt-share test-ir-top test-ir-sum \
 	test-xcheck test-scan-shift
 
 ci:

@@ -9,7 +9,14 @@ RULE_UNIT_DEF ?= $(BUILD)/sxu_top/final.def
 
 # Sign-off reports of whole runs
 IR_SLICE_REPORT ?= $(BUILD)/signoff/sxu_slice/report.json
-IR_UNIT_REPORT ?= $(BUILD)/signoff/sxu_top/report.json
+
+# Own static IR drop of the unit top: the routed unit, its power run and its feed points
+IR_TOP_DEF ?= $(BUILD)/sxu_top/final.def
+IR_TOP_POWER ?= $(BUILD)/signoff/sxu_top/power/instances.tsv
+IR_TOP_SOURCES ?= signoff/sxu_top.bumps.toml
+IR_TOP_DIR ?= $(CHECKS_BUILD)/ir_top
+IR_TOP_OPENROAD ?= openroad
+IR_TOP_THREADS := 4
 
 # Four-state simulation: the RTL's root folder, the run folder and the seed
 XCHECK_SOURCE ?= .
@@ -18,11 +25,11 @@ XCHECK_SEED ?= 1
 XCHECK_FILES = $(filter-out $(TOP_RTL) $(BENCH_FILES),$(BENCH_SIM_FILES)) $(addprefix $(XCHECK_SOURCE)/,$(TOP_RTL)) \
 	tb/sxu_xcheck_tb.sv
 
-OWN_CHECKS += rule-report slvt-share ir-sum xcheck
-OWN_CHECK_TESTS += test-rule-report test-slvt-share test-ir-sum test-xcheck
+OWN_CHECKS += rule-report slvt-share ir-top ir-sum xcheck
+OWN_CHECK_TESTS += test-rule-report test-slvt-share test-ir-top test-ir-sum test-xcheck
 
-.PHONY: own-checks test-own-checks rule-report slvt-share ir-sum xcheck \
-	test-rule-report test-slvt-share test-ir-sum test-xcheck
+.PHONY: own-checks test-own-checks rule-report slvt-share ir-top ir-sum xcheck \
+	test-rule-report test-slvt-share test-ir-top test-ir-sum test-xcheck
 
 # Run every check or every test of a check, and fail at the end if any failed
 own-checks test-own-checks:
@@ -41,8 +48,18 @@ rule-report:
 slvt-share:
 	$(PYTHON) checks/slvt_share.py --lef $(KIT_LEFS) $(SLICE_LEF) --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF)
 
+# The two OpenROAD runs (slices' current spread along their pins, and lumped as the sign-off
+# command takes it) go side by side and share the threads
+ir-top:
+	$(PYTHON) checks/ir_top.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) --def $(IR_TOP_DEF) \
+	  --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $(IR_TOP_SOURCES) \
+	  --limits signoff/sxu_top.limits.toml --out $(IR_TOP_DIR) \
+	  --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS)
+
+# The top's share comes from the own check, because the sign-off command lumps each slice's
+# current at the middle of its pins
 ir-sum:
-	$(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --unit-report $(IR_UNIT_REPORT) \
+	$(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --unit-own-report $(IR_TOP_DIR)/report.json \
 	  --slice-limits signoff/sxu_slice.limits.toml --unit-limits signoff/sxu_top.limits.toml
 
 # The bench prints its own verdict last. A run that exits with an error fails even after a
@@ -69,6 +86,10 @@ test-rule-report:
 
 test-slvt-share:
 	$(PYTHON) tests/checks/test_slvt_share.py --lef $(KIT_LEFS) --scratch $(CHECKS_BUILD)/test_slvt_share
+
+test-ir-top:
+	$(PYTHON) tests/checks/test_ir_top.py --lef $(KIT_LEFS) --scratch $(CHECKS_BUILD)/test_ir_top \
+	  --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS)
 
 test-ir-sum:
 	$(PYTHON) tests/checks/test_ir_sum.py --scratch $(CHECKS_BUILD)/test_ir_sum

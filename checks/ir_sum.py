@@ -2,8 +2,9 @@
 # Static IR drop of the slice and the unit top, summed per rail
 #
 # The sign-off reports give each level's worst static drop per supply net, as a share of the
-# supply. The slice's and the top's drops add along a rail, so each level is held to its own
-# share (its limits file) and their sum to the whole budget.
+# supply. The top's may come from the own ir-top check instead, which spreads each slice's
+# current along its pins. The slice's and the top's drops add along a rail, so each level is
+# held to its own share (its limits file) and their sum to the whole budget.
 
 import argparse
 import json
@@ -28,6 +29,32 @@ def level_limit(path):
     if not isinstance(value, (int, float)):
         raise ReportError(f"{path} sets no ir_drop_pct")
     return float(value)
+
+
+def own_drops(path, design, rails):
+    """{rail: percent} from the project's own ir-top check, its run with the slices' current
+    spread along their pins."""
+    if not os.path.exists(path):
+        raise ReportError(f"own report {path} is missing")
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (json.JSONDecodeError, UnicodeDecodeError) as error:
+        raise ReportError(f"own report {path} cannot be read: {error}") from None
+    if report.get("check") != "ir_top" or report.get("design") != design:
+        raise ReportError(f"own report {path} is not an ir-top report of {design}")
+    if report.get("verdict") not in ("PASS", "FAIL"):
+        reason = "; ".join(report.get("failures", [])) or "no verdict"
+        raise ReportError(f"own report {path} holds no figure ({reason})")
+    figures = report.get("runs", {}).get("spread", {}).get("rails", {})
+    drops = {}
+    for rail in rails:
+        value = figures.get(rail, {}).get("worst_pct")
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise ReportError(f"own report {path} holds no value for {rail}")
+        drops[rail] = float(value)
+    layout = report.get("inputs", {}).get("def")
+    return drops, report["verdict"] + (f", on {layout}" if layout else "")
 
 
 def level_drops(path, design, rails):
@@ -63,26 +90,32 @@ def level_drops(path, design, rails):
 def main():
     parser = argparse.ArgumentParser(description="Sum the slice's and the top's static IR drop per rail")
     parser.add_argument("--slice-report", required=True)
-    parser.add_argument("--unit-report", required=True)
+    unit = parser.add_mutually_exclusive_group(required=True)
+    unit.add_argument("--unit-report", help="the unit's sign-off report")
+    unit.add_argument("--unit-own-report", help="report.json of the own ir-top check, in place of the sign-off's")
     parser.add_argument("--slice-limits", required=True)
     parser.add_argument("--unit-limits", required=True)
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     args = parser.parse_args()
 
     failures = []
-    levels = (("slice", "sxu_slice", args.slice_report, args.slice_limits),
-              ("top", "sxu_top", args.unit_report, args.unit_limits))
+    if args.unit_own_report:
+        unit = (args.unit_own_report, own_drops, "own ir-top check, slices' current along their pins")
+    else:
+        unit = (args.unit_report, level_drops, "sign-off ir check")
+    levels = (("slice", "sxu_slice", args.slice_report, level_drops, "sign-off ir check", args.slice_limits),
+              ("top", "sxu_top", *unit, args.unit_limits))
     found = {}
-    for label, design, report, limits in levels:
+    for label, design, report, reader, source, limits in levels:
         try:
             limit = level_limit(limits)
-            drops, verdict = level_drops(report, design, args.rails)
+            drops, verdict = reader(report, design, args.rails)
         except ReportError as error:
             print(f"{label}: {error}")
             failures.append(str(error))
             continue
         found[label] = drops
-        print(f"{label}: {report} (sign-off verdict {verdict or 'none'}), share {limit:g}%: "
+        print(f"{label}: {source}, {report} (verdict {verdict or 'none'}), share {limit:g}%: "
               + ", ".join(f"{rail} {drops[rail]:.3f}%" for rail in args.rails))
         for rail in args.rails:
             if drops[rail] > limit:

@@ -55,6 +55,51 @@ faults = {
 }
 
 
+def own_report(vdd, vss, verdict="PASS"):
+    """An ir-top report that holds only what the sum reads."""
+    rails = {"VDD": {"worst_mv": vdd * 7, "worst_pct": vdd}, "VSS": {"worst_mv": vss * 7, "worst_pct": vss}}
+    return {"check": "ir_top", "design": "sxu_top", "verdict": verdict, "failures": [],
+            "runs": {"spread": {"rails": rails}, "lumped": {"rails": rails}}}
+
+
+def plant_own(change):
+    data = own_report(1.21, 1.05)
+    change(data)
+    return data
+
+
+# Each fault of the own top report, with the words the check must print
+own_faults = {
+    "own report VDD over the share": (plant_own(lambda data: data["runs"]["spread"]["rails"]["VDD"].update(worst_pct=2.25)),
+                                      ["top VDD 2.250% over its share of 1.5%"]),
+    "own report of a run that stopped": (plant_own(lambda data: data.update(verdict="ERROR", failures=["DEF is missing"])),
+                                         ["holds no figure (DEF is missing)"]),
+    "own report without a rail": (plant_own(lambda data: data["runs"]["spread"]["rails"].pop("VSS")),
+                                  ["holds no value for VSS"]),
+    "own report of another check": (plant_own(lambda data: data.update(check="ir_sum")), ["is not an ir-top report"]),
+    "missing own report": (None, ["own report", "is missing"]),
+}
+
+
+def run_own(scratch, data, tag):
+    slice_path = os.path.join(scratch, f"{tag}_slice_report.json")
+    own_path = os.path.join(scratch, f"{tag}_own_report.json")
+    with open(slice_path, "w") as stream:
+        json.dump(good["slice"], stream)
+    if data is None:
+        if os.path.exists(own_path):
+            os.remove(own_path)
+    else:
+        with open(own_path, "w") as stream:
+            json.dump(data, stream)
+    command = [sys.executable, os.path.join(root, "checks/ir_sum.py"),
+               "--slice-report", slice_path, "--unit-own-report", own_path,
+               "--slice-limits", os.path.join(root, "signoff/sxu_slice.limits.toml"),
+               "--unit-limits", os.path.join(root, "signoff/sxu_top.limits.toml")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
 def run(scratch, reports, tag):
     paths = {}
     for level in ("slice", "unit"):
@@ -98,9 +143,29 @@ def main():
         else:
             print(f"fault: {name}\n  {last}")
 
+    print("good slice report with the own top report")
+    code, output = run_own(args.scratch, own_report(1.21, 1.05), "own_good")
+    last = output.strip().splitlines()[-1] if output.strip() else ""
+    named = "top: own ir-top check" in output and "slice: sign-off ir check" in output
+    if code != 0 or last != "PASS ir_sum" or "sum VDD: 2.030%" not in output or not named:
+        print(output)
+        misses.append(f"own top report: exit {code}, '{last}'" + ("" if named else ", sources not named"))
+    else:
+        print("  PASS ir_sum, each figure named by its source")
+
+    for index, (name, (data, expected)) in enumerate(own_faults.items()):
+        code, output = run_own(args.scratch, data, f"own_fault{index}")
+        last = output.strip().splitlines()[-1] if output.strip() else ""
+        lost = [words for words in expected if words not in output]
+        if code != 1 or not last.startswith("FAIL ir_sum: ") or lost:
+            print(f"fault: {name}\n{output}")
+            misses.append(f"{name}: exit {code}" + (f", missing '{lost[0]}'" if lost else ""))
+        else:
+            print(f"fault: {name}\n  {last}")
+
     for miss in misses:
         print(f"MISS {miss}")
-    print(f"{len(faults) + 1 - len(misses)} passed, {len(misses)} failed")
+    print(f"{len(faults) + len(own_faults) + 2 - len(misses)} passed, {len(misses)} failed")
     return 1 if misses else 0
 
 
