@@ -152,8 +152,10 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid ends in M9 straps, which you feed from
-the chip's M9 at the bump pitch. The static drop limit of 2.5% a rail is measured from those
-straps, and the block shares it out as 1.0% inside the slices and 1.5% at the top level.
+the chip's M9 at the bump pitch. The straps are 1.8 um wide every 5.6 um a rail on M8 and
+M9. The static drop limit of 2.5% a rail is measured from those straps, and the block shares
+it out as 1.0% inside the slices and 1.5% at the top level. The top's figures below assume
+each rail's bumps 50 um apart, the two arrays offset by half a pitch, with a 16 um pad.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -164,13 +166,13 @@ straps, and the block shares it out as 1.0% inside the slices and 1.5% at the to
    * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
      - 76.8 mW
    * - Power of one slice, workload activity, typical corner
-     - 96.8 mW
-   * - Power of the unit
-     - not measured (the unit's gate-level workload run fails)
+     - 96.6 mW
+   * - Power of the unit, workload activity, typical corner
+     - 797.4 mW
    * - Static IR drop in the slice, VDD and VSS
      - 0.66% and 0.79%
-   * - Static IR drop at the top
-     - not measured
+   * - Static IR drop at the top, VDD and VSS, from bumps 50 um apart
+     - 0.85% and 1.72% (the project's own analysis, with each slice's current spread along its pins)
 
 
 Scan

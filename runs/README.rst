@@ -165,6 +165,15 @@ of markers.
      - none
      - 0
      - 596.754 x 317.250 um, 52,635 placed cells
+   * - top-route-5
+     - 981b10f (M8 and M9 straps 1.8 um every 5.6 um)
+     - GDS, sign-off
+     - +59.6
+     - 0
+     - +7.4 at FF
+     - none
+     - 0
+     - 596.754 x 317.250 um, 52,635 placed cells
 
 Slice input ports (slice-place-2 to slice-place-3)
 --------------------------------------------------
@@ -410,6 +419,85 @@ unit power (func, TT)                no activity         797.4 mW, slices 8 x 96
 ===================================  ==================  ==================
 
 The throughput figures did not move (257.07 and 32.13 cycles).
+
+Power and IR drop of the unit (top-route-4 to top-route-5)
+-----------------------------------------------------------
+
+With the gate simulation passing, the command measured the unit's power on the workload at
+TT: 797.4 mW, of which each slice counts with its own run's 96.59 mW. Its first IR analysis
+fed each rail over all 55 M9 straps and left the slices' current out (0.66% and 1.15%).
+The plan feeds the grid at the bump pitch instead, so ``flow/top/bump_sources.py`` now writes
+feed points under each rail's bumps, 50 um apart with the VSS array offset by half a pitch,
+on the M9 straps under a 16 um pad (``signoff/sxu_top.bumps.toml``). With the slices' current
+that gave 38.1 mV (5.45%) on VDD and 52.9 mV (7.56%) on VSS.
+
+The M8 and M9 straps were 1.6 um every 10.8 um a rail. They now fill the pitch that wide
+metal allows, 1.8 um every 5.6 um (981b10f), which roughly halved the drop:
+
+=====================================  ==============  ==============
+Run                                    VDD             VSS
+=====================================  ==============  ==============
+top-route-4, straps 1.6 um / 10.8 um   38.1 mV, 5.45%  52.9 mV, 7.56%
+top-route-4, every M9 strap ideal      29.1 mV, 4.16%  28.6 mV, 4.09%
+top-route-5, straps 1.8 um / 5.6 um    18.0 mV, 2.57%  25.0 mV, 3.58%
+=====================================  ==============  ==============
+
+The worst node of every run is a slice, and the run with ideal M9 straps shows why. The
+command puts each slice's current on one node in the middle of each of its 23 M6 pin
+shapes a rail, so each slice strap carries about 3 mA each way out of the slice's centre
+(``ir/VDD.current.csv``), while the slice's cells draw that current all along the straps.
+The item stands open as a tool limitation, and the project's ``ir-top`` check, which spreads
+each slice's current along its pins, stands in: 
+
+=====================================  ==============  ==============
+ir-top on top-route-5                  VDD             VSS
+=====================================  ==============  ==============
+current at one point a pin (lumped)    18.0 mV, 2.57%  24.2 mV, 3.46%
+current spread in 2 um pieces          5.98 mV, 0.85%  12.05 mV, 1.72%
+=====================================  ==============  ==============
+
+The lumped figures agree with the command's within 0.8 mV. With the current spread, VDD
+meets its share and VSS misses it by 0.22 points, at the unit's south-west corner
+(2.1, 5.9 um) and along its west and south edges, which lie 50 um from the nearest VSS
+bump while the VDD array starts 25 um in. The slices' means are 2.2 to 4.8 mV. Summed with
+the slice's 0.66% and 0.79%, VDD gives 1.52% and VSS 2.51% of the 2.5% budget. The next
+step is the chip's bump map: a VSS bump within about 25 um of the unit's west and south
+edges, as the VDD array has, or the grid's edge straps widened.
+
+The DRC deck, LVS and the router's checks pass on the wider straps, and placement and
+timing did not change (52,635 cells).
+
+Mutant survivors and the bench (84f418b)
+----------------------------------------
+
+Two checks were added to the bench for the slice's survivors. The workload run now fails
+when the busiest slice takes more than 258 cycles a block or the unit more than 32.25 cycles
+between blocks. That bound is a regression guard above today's 257.07 and 32.13, not the
+specification's 256 and 32, which stay open as goals. It catches the vertex queue that loses
+its oldest-first pick (260.00 cycles). The ring run's phase with case 1 cleared now sends 24
+blocks under random mesh back-pressure, which catches the inverted triangle prefetch load.
+
+=====================  ==============  ==============
+Draw                   3416ff4         84f418b
+=====================  ==============  ==============
+Slice, general         25 of 30        26 of 30
+Slice, control         19 of 20        20 of 20
+Unit, general          27 of 30        26 of 30
+Unit, control          14 of 20        14 of 20
+=====================  ==============  ==============
+
+The unit's general draw lost one catch with the falling-edge ring drive of 5f0a708, and
+still meets its bar. These slice survivors remain:
+
+- a ring status counter's bit 18, which needs 2^18 events of one slice (about 480,000
+  cycles, 24 s in the command's simulator, past its time limit for a run),
+- ``blk_idle``'s reset value, which differs only in the slice's first reset cycle, while the
+  dispatcher is itself in reset and clears its copy,
+- chunk 6's triangle count read from chunk 4, observable only when chunk 6 reopens while
+  its epoch's tail is in chunk 4 alone, which no block of the bench reaches (a new
+  model-generated block is needed),
+- the counter copy's capture held on, which only gives a fresher copy; the specification
+  bounds the copy's age, not its freshness.
 
 Flat timing (flat-timing, 65d1ff3)
 ----------------------------------

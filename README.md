@@ -11,14 +11,18 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 479da0b, run `top-route-4` in `runs/README.rst`),
+The picture is the routed unit (commit 981b10f, run `top-route-5` in `runs/README.rst`),
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
 **Status: not signed off.** Both levels are routed to GDS from committed files, and the
-sign-off command has been run on each. The slice passes every check but the mutant draw
-(25 of 30 against 26) and the throughput goal. The unit passes timing, DRC, LVS, routing
-and the rest, but the command's gate-level simulation of its netlist fails, which also
-blocks its power and IR drop, and it misses the throughput goal. Every open item stands in `signoff/pending` with its figure and cause.
+sign-off command has been run on each in full. The slice passes every check but the
+throughput goal (257.07 cycles a block against 256). The unit passes every check but three.
+Its IR drop reads 2.57% and 3.58% against 1.5%, because the command puts each slice's
+current on one point of each slice pin (a tool limitation). The project's own analysis,
+which spreads that current along the pins, stands in and gives 0.85% on VDD and 1.72% on
+VSS, so VSS still misses its share at the unit's south-west corner. Its levels check
+waits for a slice run that says PASS, and it misses the throughput goal. Every open item
+stands in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 5288ccf (see below).
 
 ## Targets and measured results
@@ -31,29 +35,30 @@ the SRAMs' typical-only views are estimates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Slice cells | about 25,000 | 33,160 at synthesis, 41,493 placed (taps and fill aside) | 0636474, slice-route-5 |
-| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 52,635 placed | 479da0b, top-route-4 |
+| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 52,635 placed | 981b10f, top-route-5 |
 | SRAM macros | 112 | 112 (14 a slice) | 0636474, slice-route-5 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes) | 0636474, slice-route-5 |
-| Unit setup / hold | met at SS / FF | +66.1 ps / +10.4 ps (sign-off, both modes, 42 of 42 items) | 479da0b, top-route-4 |
-| Flat timing, whole unit | met | setup +30.1 ps (func SS), hold +11.9 ps (func FF), all four mode and corner runs pass | 479da0b, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 46.5 ps at SS, 32.0 ps at FF | 479da0b, flat-timing |
-| SLVT share | at most 28% | slice 3.33%, top 2.34%, unit 3.19% | 479da0b, slvt-share |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.66% (4.6 mV), VSS 0.79% (5.6 mV) | 0636474, sign-off ir |
-| Static IR drop, top | 1.5% of 2.5% | not measured: the command's power run fails on the unit's netlist | 479da0b, sign-off ir |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 479da0b, rule-report |
-| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, DRC and LVS pass | 479da0b, slice-route-5 and top-route-4 |
+| Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes, 36 of 36 items) | 0636474 layout, sign-off on 981b10f |
+| Unit setup / hold | met at SS / FF | +64.1 ps / +11.0 ps (sign-off, both modes, 42 of 42 items) | 981b10f, top-route-5 |
+| Flat timing, whole unit | met | setup +30.1 ps (func SS), hold +11.9 ps (func FF), all four mode and corner runs pass | 981b10f, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 46.3 ps at SS, 32.0 ps at FF | 981b10f, flat-timing |
+| SLVT share | at most 28% | slice 3.33%, top 2.34%, unit 3.19% | 981b10f, slvt-share |
+| Power, workload at TT | | slice 96.59 mW, unit 797.4 mW (the slices 772.7 mW of it) | 981b10f, sign-off power |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.66% (4.6 mV), VSS 0.79% (5.6 mV) | 981b10f, sign-off ir |
+| Static IR drop, top | 1.5% of 2.5% | the command: VDD 2.57% (18.0 mV), VSS 3.58% (25.0 mV), with each slice's current on one point of each pin (tool limitation); the project's ir-top with that current spread along the pins: VDD 0.85% (5.98 mV), VSS 1.72% (12.05 mV, missed, at the south-west corner, 50 um from the nearest VSS bump) | 981b10f, sign-off ir and ir-top |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 981b10f, rule-report |
+| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, DRC and LVS pass | 981b10f, slice-route-5 and top-route-5 |
 | Slice utilization | 52% at the floorplan | 52.0% at the floorplan, 60.0% routed | 0636474, slice-route-5 |
 | Slice outline | from 52% | 144.018 x 128.520 um | 0636474, slice-route-5 |
 | Unit outline | about twice as wide as tall | 596.754 x 317.250 um | 65d1ff3, top-route-1 |
 | Channels between slices | at most 12 um | 4.590, 11.502, 4.590 um | 65d1ff3, top-route-1 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326; the shift simulation passes every chain | 479da0b, scan-shift |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326; the shift simulation passes every chain | 981b10f, scan-shift |
 | `block_interval_cycles` | at most 32 | 32.13 (missed) | 54445b9, bench workload |
 | `slice_block_cycles` | at most 256 | 257.07 (missed) | 54445b9, bench workload |
-| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 25 of 30 (missed), 19 of 20 | 3416ff4, sign-off mutants |
-| Mutants, unit | 26 of 30, and 14 of 20 in control logic | 27 of 30, 14 of 20 (both passed) | 479da0b, sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | 3416ff4, 479da0b, sign-off coverage |
-| Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items | 3416ff4, make sim |
+| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | 84f418b, sign-off mutants |
+| Mutants, unit | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | 84f418b, sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | 84f418b, 981b10f, sign-off coverage |
+| Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items; gate simulation 18 of 18 at each level | 84f418b, make sim, sign-off gatesim |
 
 ## RTL freeze
 
@@ -90,11 +95,13 @@ a link to a cache folder.
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | Every level from a clean build, the sign-off command at each level, and the project's own checks |
-| `make own-checks` | Rule report, SLVT share, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
+| `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
 
 The project's own checks stand beside the sign-off command for what it does not measure:
-the product-rule report, the SLVT share, the IR drop summed over both levels, the
+the product-rule report, the SLVT share, the unit's IR drop with each slice's current
+spread along its pins (`ir-top`, standing in for the command's ir check at the unit), the IR
+drop summed over both levels, the
 four-state simulation of control outputs after reset, the scan shift simulation through
 every chain, flat timing with skew across the hierarchy, and the floorplan checks. Each has
 a test on bad input (`make test-own-checks`).
