@@ -467,6 +467,34 @@ edges, as the VDD array has, or the grid's edge straps widened.
 The DRC deck, LVS and the router's checks pass on the wider straps, and placement and
 timing did not change (52,635 cells).
 
+Sign-off of the slice and of top-route-5 (981b10f, figures in ``runs/signoff.csv``):
+
+::
+
+    sxu_slice
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    OPEN  mutants      1 of 2 items passed     (26 of 30 with the bench of 84f418b)
+    OPEN  goals        0 of 1 items passed
+    SIGNOFF OPEN sxu_slice (not signed off): 26 passed; open: mutants, goals
+
+    sxu_top
+    PASS  gatesim      18 of 18 items passed
+    PASS  power        4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.5677 % (at most 1.5), 18 mV at u_slice6 (376.137, 64.956)
+            fail drop/VSS: 3.5754 % (at most 1.5), 25 mV at u_slice3 (524.745, 251.91)
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 1 items passed
+    OPEN  goals        0 of 1 items passed
+    SIGNOFF OPEN sxu_top (not signed off): 26 passed; open: ir, levels, goals
+
 Mutant survivors and the bench (84f418b)
 ----------------------------------------
 
