@@ -42,3 +42,9 @@ uncertainty_ns = [0.008, 0.120]
 [[goal]]
 figure = "bench_slice_block_cycles"
 max = 256
+
+# Outline at the 52% starting utilization (floorplan of the synthesized netlist, 18,509 um2 at
+# RTL freeze), with 2.5% for late RTL changes that a report or a failing test calls for
+[[goal]]
+figure = "die_area_um2"
+max = 19000

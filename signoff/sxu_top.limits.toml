@@ -74,3 +74,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 32
+
+# Outline of eight slices at their starting utilization, the channels and the spine
+# (189,320 um2 at RTL freeze), with 3% for late RTL changes that a report or a failing test
+# calls for
+[[goal]]
+figure = "die_area_um2"
+max = 195000
