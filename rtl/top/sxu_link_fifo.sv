@@ -21,32 +21,43 @@ module sxu_link_fifo #(
   logic [PW-1:0]    read_pointer;
   logic [PW:0]      count;
   logic             head_free;
-  logic             store_push;
-  logic             store_pop;
+  logic             refill;
+  logic [PW:0]      count_kept;
+  logic [PW:0]      count_freed;
+  logic [PW-1:0]    write_next;
+  logic [PW-1:0]    read_next;
 
   // The head is a register of its own, so the packer reads its records straight from flops.
   // It refills from the store, or from the link when the store is empty.
   assign head_free = !head_valid || pop;
-  assign store_pop = head_free && count != '0;
-  assign store_push = push && !(head_free && count == '0);
+  assign refill = count != '0;
+
+  // Prepare the next state for both outcomes of the pop, which the packer decides late in
+  // the cycle, so that the pop only selects between them.
+  assign count_kept = count + (PW+1)'(push);
+  assign count_freed = refill ? count - (PW+1)'(1) + (PW+1)'(push) : count;
+  assign write_next = write_pointer == PW'(STORE - 1) ? '0 : write_pointer + PW'(1);
+  assign read_next = read_pointer == PW'(STORE - 1) ? '0 : read_pointer + PW'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
-      head_valid <= count != '0 || push;
+      head_valid <= refill || push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head_data <= count != '0 ? entries[read_pointer] : push_data;
+      head_data <= refill ? entries[read_pointer] : push_data;
     end
   end
 
-  // keep the rest in the store
+  // Write every pushed record into the store, so the write does not wait for the pop. A
+  // record that goes straight to the head leaves the write pointer where it is, and the
+  // free entry is written again by the next push.
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (push) begin
       entries[write_pointer] <= push_data;
     end
   end
@@ -56,18 +67,19 @@ module sxu_link_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+    end else if (head_free) begin
+      if (push && refill) begin
+        write_pointer <= write_next;
+      end
+      if (refill) begin
+        read_pointer <= read_next;
+      end
+      count <= count_freed;
     end else begin
-      if (store_push) begin
-        write_pointer <= write_pointer == PW'(STORE - 1) ? '0 : write_pointer + PW'(1);
+      if (push) begin
+        write_pointer <= write_next;
       end
-      if (store_pop) begin
-        read_pointer <= read_pointer == PW'(STORE - 1) ? '0 : read_pointer + PW'(1);
-      end
-      if (store_push && !store_pop) begin
-        count <= count + (PW+1)'(1);
-      end else if (store_pop && !store_push) begin
-        count <= count - (PW+1)'(1);
-      end
+      count <= count_kept;
     end
   end
 

@@ -28,7 +28,7 @@ module sxu_merger
 );
 
   localparam int CHUNKS = 8;
-  localparam int PAIRS = SLICES / 2;
+  localparam int CANDIDATES = 2 * SLICES;
 
   // link registers at the spine
   logic [SLICES-1:0] vtx_link_valid;
@@ -68,7 +68,13 @@ module sxu_merger
   logic              counter_held;
 
   // packer
-  logic              swap;
+  logic              priority_half;
+  logic [SLICES-1:0] place [2][SLICES];
+  logic [SLICES-1:0] first_taken;
+  logic [CANDIDATES-1:0] want;
+  logic [CANDIDATES-1:0] chosen;
+  logic [63:0]       candidate_record [CANDIDATES];
+  logic [1:0]        candidate_kind [CANDIDATES];
   logic [SLICES-1:0] vtx_take;
   logic [SLICES-1:0] tri_take;
   logic [SLICES-1:0] lane_valid;
@@ -247,67 +253,98 @@ module sxu_merger
     end
   end
 
-  // Each lane pair serves the four link heads of two neighbouring slices and takes the
-  // first two in an order that alternates between the slices every cycle.
+  // Every link head that may travel is a candidate, vertex link of slice s at 2s and
+  // triangle link at 2s+1. The priority half (slices 0 to 3 or 4 to 7) fills lanes from 0
+  // upwards and the other half from 7 downwards, each in candidate order, so a lane never
+  // needs the other half's count. Priority swaps in every cycle that can take a beat, so
+  // a waiting head leaves within two of them.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      swap <= 1'b0;
-    end else begin
-      swap <= !swap;
+      priority_half <= 1'b0;
+    end else if (beat_ready) begin
+      priority_half <= !priority_half;
     end
   end
 
+  // find each candidate's place within its half
   always_comb begin
-    for (int j = 0; j < PAIRS; j++) begin
-      logic [3:0]  want;
-      logic [3:0]  order;
-      logic [3:0]  first;
-      logic [3:0]  second;
-      logic [3:0]  rest;
-      logic [63:0] record [4];
-      logic [1:0]  kind [4];
-
-      // rotate the candidates, pick two, rotate back
-      want = {tri_emit[2*j+1], vtx_emit[2*j+1], tri_emit[2*j], vtx_emit[2*j]} & {4{beat_ready}};
-      order = swap ? {want[1:0], want[3:2]} : want;
-      first = order & (~order + 4'd1);
-      rest = order & ~first;
-      second = rest & (~rest + 4'd1);
-      if (swap) begin
-        first = {first[1:0], first[3:2]};
-        second = {second[1:0], second[3:2]};
-      end
-
-      vtx_take[2*j] = first[0] || second[0];
-      tri_take[2*j] = first[1] || second[1];
-      vtx_take[2*j+1] = first[2] || second[2];
-      tri_take[2*j+1] = first[3] || second[3];
-
-      record[0] = vtx_record[2*j];
-      record[1] = tri_record[2*j];
-      record[2] = vtx_record[2*j+1];
-      record[3] = tri_record[2*j+1];
-      kind[0] = vtx_record_kind[2*j];
-      kind[1] = KIND_TRIANGLE;
-      kind[2] = vtx_record_kind[2*j+1];
-      kind[3] = KIND_TRIANGLE;
-
-      lane_valid[2*j] = |first;
-      lane_valid[2*j+1] = |second;
-      lane_record[2*j] = '0;
-      lane_record[2*j+1] = '0;
-      lane_kind[2*j] = KIND_EMPTY;
-      lane_kind[2*j+1] = KIND_EMPTY;
-      for (int k = 0; k < 4; k++) begin
-        lane_record[2*j] = lane_record[2*j] | (record[k] & {64{first[k]}});
-        lane_record[2*j+1] = lane_record[2*j+1] | (record[k] & {64{second[k]}});
-        lane_kind[2*j] = lane_kind[2*j] | (kind[k] & {2{first[k]}});
-        lane_kind[2*j+1] = lane_kind[2*j+1] | (kind[k] & {2{second[k]}});
+    for (int s = 0; s < SLICES; s++) begin
+      want[2*s] = vtx_emit[s];
+      want[2*s+1] = tri_emit[s];
+      candidate_record[2*s] = vtx_record[s];
+      candidate_record[2*s+1] = tri_record[s];
+      candidate_kind[2*s] = vtx_record_kind[s];
+      candidate_kind[2*s+1] = KIND_TRIANGLE;
+    end
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] ahead;
+      ahead = '0;
+      for (int j = 0; j < SLICES; j++) begin
+        place[h][j] = '0;
+        if (want[SLICES*h+j]) begin
+          place[h][j][ahead] = 1'b1;
+        end
+        ahead = ahead + 3'(want[SLICES*h+j]);
       end
     end
   end
 
-  assign beat_valid = |lane_valid;
+  // fill the lanes, the priority half first
+  always_comb begin
+    logic [SLICES-1:0] first_place [SLICES];
+    logic [SLICES-1:0] second_place [SLICES];
+    logic [CANDIDATES-1:0] first_of;
+
+    for (int j = 0; j < SLICES; j++) begin
+      first_place[j] = priority_half ? place[1][j] : place[0][j];
+      second_place[j] = priority_half ? place[0][j] : place[1][j];
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      first_taken[k] = 1'b0;
+      for (int j = 0; j < SLICES; j++) begin
+        first_taken[k] = first_taken[k] | first_place[j][k];
+      end
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      first_of[i] = (i >= SLICES) == priority_half;
+    end
+
+    for (int k = 0; k < SLICES; k++) begin
+      lane_valid[k] = 1'b0;
+      lane_record[k] = '0;
+      lane_kind[k] = KIND_EMPTY;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        logic pick;
+        pick = first_of[i] ? place[i / SLICES][i % SLICES][k]
+                           : place[i / SLICES][i % SLICES][SLICES-1-k] && !first_taken[k];
+        if (pick) begin
+          lane_valid[k] = 1'b1;
+          lane_record[k] = lane_record[k] | candidate_record[i];
+          lane_kind[k] = lane_kind[k] | candidate_kind[i];
+        end
+      end
+    end
+
+    // take what found a lane
+    for (int i = 0; i < CANDIDATES; i++) begin
+      logic [SLICES-1:0] mine;
+      mine = place[i / SLICES][i % SLICES];
+      if (first_of[i]) begin
+        chosen[i] = |mine;
+      end else begin
+        chosen[i] = 1'b0;
+        for (int k = 0; k < SLICES; k++) begin
+          chosen[i] = chosen[i] | (mine[SLICES-1-k] && !first_taken[k]);
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      vtx_take[s] = chosen[2*s] && beat_ready;
+      tri_take[s] = chosen[2*s+1] && beat_ready;
+    end
+  end
+
+  assign beat_valid = |want;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
