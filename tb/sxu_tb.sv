@@ -363,14 +363,11 @@ module sxu_tb;
   longint epochs_high;
   longint duplicates_low;
   longint duplicates_high;
-  longint end_cycles[$];
-  int end_serials[$];
-  longint window_start_cycle;
   longint window_beats;
   longint window_cycles;
   bit window_open;
-  int watch_index;
-  bit watch_index_active;
+  int window_first_serial = -1;
+  int window_last_serial = -1;
   int phase_indices [int];
   int phase_bases[$];
   int held_bases [int];
@@ -584,8 +581,12 @@ module sxu_tb;
     open_tag.delete(tag);
     blocks[index].state = CLOSED;
     blocks[index].end_cycle = core_cycle;
-    end_cycles.push_back(core_cycle);
-    end_serials.push_back(blocks[index].serial);
+    if (blocks[index].serial == window_first_serial) begin
+      window_open = 1;
+    end
+    if (blocks[index].serial == window_last_serial) begin
+      window_open = 0;
+    end
     blocks_closed++;
     blocks_closed_total++;
     if (blocks_closed_total % 32 == 0) begin
@@ -679,6 +680,7 @@ module sxu_tb;
 
   always @(posedge core_clk) begin
     int records;
+    bit in_window;
     logic [1:0] kind;
     logic [7:0] keep;
     logic [63:0] record;
@@ -705,14 +707,16 @@ module sxu_tb;
       mesh_previous_keep = mesh_tkeep;
       mesh_previous_user = mesh_tuser;
 
-      if (window_open) begin
+      // sample the window before this beat's end records can move it
+      in_window = window_open;
+      if (in_window) begin
         window_cycles++;
       end
 
       if (mesh_tvalid && mesh_tready) begin
         mesh_beats++;
         mesh_beats_total++;
-        if (window_open) begin
+        if (in_window) begin
           window_beats++;
         end
         records = 0;
@@ -1200,6 +1204,32 @@ module sxu_tb;
     end
   endtask
 
+  // every slice finishes exactly its share of blocks after the last reset
+  task automatic check_slice_blocks(int per_slice);
+    logic [63:0] value;
+    wait_ring(24);
+    for (int s = 0; s < 8; s++) begin
+      register_read(4'(s), 8'h01, value);
+      if (value[31:0] != 32'(per_slice)) begin
+        fail($sformatf("slice %0d finished %0d blocks, expected %0d", s, value[31:0], per_slice));
+      end
+    end
+  endtask
+
+  function automatic int common_multiple(int a, int b);
+    int x;
+    int y;
+    int rest;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      rest = x % y;
+      x = y;
+      y = rest;
+    end
+    return a / x * b;
+  endfunction
+
   task automatic send_group(int group, int count);
     int list[$];
     entries_of_group(group, list);
@@ -1212,57 +1242,64 @@ module sxu_tb;
 
   task automatic run_workload();
     int list[$];
-    longint first;
-    longint last;
+    int period;
+    int first;
+    int last;
+    int blocks_total;
+    int per_slice;
     real interval;
     real slice_interval;
     real worst;
-    int blocks_total;
     start_up(cases_of_group(0));
     check_slice_ids();
     enable_slices(8'hFF);
     entries_of_group(0, list);
-    blocks_total = 160;
+
+    // Block n takes entry n mod the list size and goes to slice n mod 8, so the stream repeats
+    // after the least common multiple of the two. The window runs between end records a whole
+    // period apart, which belong to the same entry on the same slice. Their latencies from
+    // scan start to end record, which vary by about a dozen cycles between entries, then
+    // cancel. The window opens at the 24th end record and leaves 16 blocks behind it.
+    period = common_multiple(list.size(), 8);
+    per_slice = period / 8;
+    first = 23;
+    last = first + period;
+    blocks_total = last + 17;
+    window_first_serial = first;
+    window_last_serial = last;
+    $display("workload: %0d entries, %0d blocks, window from the end of block %0d to that of block %0d",
+             list.size(), blocks_total, first, last);
     for (int n = 0; n < blocks_total; n++) begin
       void'(add_block(list[n % list.size()]));
     end
-    // measure between the 24th end record and the last before the stream runs dry
-    while (end_cycles.size() < 24) wait_core(1);
-    window_open = 1;
-    first = end_cycles[23];
-    while (end_cycles.size() < blocks_total - 16) wait_core(1);
-    window_open = 0;
-    last = end_cycles[blocks_total - 17];
-    interval = real'(last - first) / real'(blocks_total - 17 - 23);
-    worst = 0.0;
-    for (int slice = 0; slice < 8; slice++) begin
-      longint previous;
-      longint sum;
-      int count;
-      previous = -1;
-      sum = 0;
-      count = 0;
-      foreach (end_cycles[i]) begin
-        if (i >= 23 && i <= blocks_total - 17 && end_serials[i] % 8 == slice) begin
-          if (previous >= 0) begin
-            sum += end_cycles[i] - previous;
-            count++;
-          end
-          previous = end_cycles[i];
-        end
-      end
-      if (count > 0) begin
-        slice_interval = real'(sum) / real'(count);
-        if (slice_interval > worst) begin
-          worst = slice_interval;
-        end
+    wait_all_closed(20000);
+
+    // check that block n took header n
+    foreach (blocks[n]) begin
+      if (blocks[n].serial != n || blocks[n].state != CLOSED) begin
+        fail($sformatf("block %0d has serial %0d and state %0d, expected serial %0d and closed", n, blocks[n].serial,
+                       blocks[n].state, n));
       end
     end
-    wait_all_closed(20000);
+
+    // rate of the unit and of each slice over the window
+    interval = real'(blocks[last].end_cycle - blocks[first].end_cycle) / real'(period);
+    worst = 0.0;
+    for (int s = 0; s < 8; s++) begin
+      int n;
+      // take the slice's last block at or before the window's first
+      n = first - (first - s) % 8;
+      slice_interval = real'(blocks[n + period].end_cycle - blocks[n].end_cycle) / real'(per_slice);
+      if (slice_interval > worst) begin
+        worst = slice_interval;
+      end
+      $display("workload: slice %0d ends a block every %0.2f cycles", s, slice_interval);
+    end
     $display("FIGURE block_interval_cycles %0.2f", interval);
     $display("FIGURE slice_block_cycles %0.2f", worst);
     $display("FIGURE mesh_occupancy_pct %0.1f", 100.0 * real'(window_beats) / real'(window_cycles));
     $display("workload: %0d blocks, mesh records a beat %0.2f", blocks_total, real'(mesh_records) / real'(mesh_beats_total));
+
     if (interval > 32.0) begin
       $display("workload: block interval %0.2f cycles is over 32", interval);
     end
@@ -1280,6 +1317,7 @@ module sxu_tb;
       fail($sformatf("block interval %0.2f cycles is over 32.25", interval));
     end
     check_counters();
+    check_slice_blocks(blocks_total / 8);
   endtask
 
   task automatic run_dense();
