@@ -365,6 +365,7 @@ module sxu_tb;
   longint duplicates_high;
   longint window_beats;
   longint window_cycles;
+  longint window_records;
   bit window_open;
   int window_first_serial = -1;
   int window_last_serial = -1;
@@ -734,6 +735,9 @@ module sxu_tb;
             end
             records++;
             mesh_records++;
+            if (in_window) begin
+              window_records++;
+            end
             take_record(kind, record);
           end
         end
@@ -1298,7 +1302,10 @@ module sxu_tb;
     $display("FIGURE block_interval_cycles %0.2f", interval);
     $display("FIGURE slice_block_cycles %0.2f", worst);
     $display("FIGURE mesh_occupancy_pct %0.1f", 100.0 * real'(window_beats) / real'(window_cycles));
-    $display("workload: %0d blocks, mesh records a beat %0.2f", blocks_total, real'(mesh_records) / real'(mesh_beats_total));
+    $display("FIGURE mesh_records_per_beat %0.2f", real'(window_records) / real'(window_beats));
+    $display("workload: the window holds %0d cycles, %0d mesh beats and %0d records; the run %0d beats and %0d records (%0.2f a beat)",
+             window_cycles, window_beats, window_records, mesh_beats_total, mesh_records,
+             real'(mesh_records) / real'(mesh_beats_total));
 
     if (interval > 32.0) begin
       $display("workload: block interval %0.2f cycles is over 32", interval);
