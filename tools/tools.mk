@@ -35,10 +35,10 @@ printf '%s\n' $(4) > $(2)/files.f
 THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(2)/files.f "$(5)" 2>&1 | tee $(2)/synth.log
 endef
 
-# Simulate the testbench once: file list, top, seed, plus arguments
+# Simulate the testbench once: file list, tops, seed, plus arguments
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define simulate
-$(SIM) sim -f $(1) -v $(KIT_CELL_MODELS) --top $(2) --seed $(3) $(4)
+$(SIM) sim -f $(1) -v $(KIT_CELL_MODELS) $(addprefix --top ,$(2)) --seed $(3) $(4)
 endef
 
 # Prove a placed level equal to its RTL: top, placed DEF, work folder, sources
