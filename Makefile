@@ -79,15 +79,20 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ",
 BENCH_SIM_FILES := sim/macros/fakeregfile_64x64.sv sim/macros/fakeram_256x64.sv sim/cells/ICGx1_ASAP7_75t_R.sv $(TOP_RTL) $(BENCH_FILES)
 PERIOD_NS := 0.938
 
+# The scanner probe reaches inside the slices, so it is a second top of these RTL runs and is
+# left out of the design description's bench, which also runs on netlists.
+BENCH_PROBE := tb/sxu_scan_probe.sv
+BENCH_PROBE_TOP := sxu_scan_probe
+
 sim:
 	@mkdir -p $(BUILD)/sim
-	@printf '%s\n' $(BENCH_SIM_FILES) > $(BUILD)/sim/files.f
+	@printf '%s\n' $(BENCH_SIM_FILES) $(BENCH_PROBE) > $(BUILD)/sim/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  words=$${run//\~/ }; \
 	  name=$$(echo $$words | sed 's/^+//; s/[^A-Za-z0-9=_]/_/g'); \
 	  echo "bench run $$words"; \
-	  if $(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP),1,$$words +period_ns=$(PERIOD_NS)) > $(BUILD)/sim/$$name.log 2>&1 \
+	  if $(call simulate,$(BUILD)/sim/files.f,$(BENCH_TOP) $(BENCH_PROBE_TOP),1,$$words +period_ns=$(PERIOD_NS)) > $(BUILD)/sim/$$name.log 2>&1 \
 	    && tail -1 $(BUILD)/sim/$$name.log | grep -q '^BENCH PASS'; then \
 	    echo "  pass ($(BUILD)/sim/$$name.log)"; \
 	  else \

@@ -341,6 +341,28 @@ module sxu_tb;
     end
   end
 
+  // Scanner probe
+
+  // The bench reaches only the unit's ports, so it runs on netlists as well. A separate probe
+  // module, which the simulator's RTL runs add beside the bench, reports each slice's scan
+  // starts and replays and the dispatcher's slice for each header through these functions.
+  bit scan_probe_present = 0;
+  longint scan_starts [8][$];
+  int scan_replays [8];
+  int header_slices[$];
+
+  function automatic void note_scan_start(int slice);
+    scan_starts[slice].push_back(core_cycle);
+  endfunction
+
+  function automatic void note_replay(int slice);
+    scan_replays[slice]++;
+  endfunction
+
+  function automatic void note_header_slice(int slice);
+    header_slices.push_back(slice);
+  endfunction
+
   // Scoreboard
 
   int open_tag [int];
@@ -395,6 +417,11 @@ module sxu_tb;
       tag_vertices[t].delete();
     end
     pending_triangles.delete();
+    for (int s = 0; s < 8; s++) begin
+      scan_starts[s].delete();
+      scan_replays[s] = 0;
+    end
+    header_slices.delete();
     mesh_previous_stalled = 0;
     mesh_beats = 0;
     vertex_records = 0;
@@ -1251,9 +1278,16 @@ module sxu_tb;
     int last;
     int blocks_total;
     int per_slice;
+    int mapped;
+    bit probe_ok;
     real interval;
     real slice_interval;
     real worst;
+    real scan_interval;
+    real scan_worst;
+    longint latency;
+    longint latency_low;
+    longint latency_high;
     start_up(cases_of_group(0));
     check_slice_ids();
     enable_slices(8'hFF);
@@ -1278,17 +1312,43 @@ module sxu_tb;
     end
     wait_all_closed(20000);
 
-    // check that block n took header n
+    // check that block n took header n and went to slice n mod 8
     foreach (blocks[n]) begin
       if (blocks[n].serial != n || blocks[n].state != CLOSED) begin
         fail($sformatf("block %0d has serial %0d and state %0d, expected serial %0d and closed", n, blocks[n].serial,
                        blocks[n].state, n));
       end
     end
+    probe_ok = scan_probe_present;
+    if (scan_probe_present) begin
+      mapped = 0;
+      foreach (header_slices[n]) begin
+        if (header_slices[n] == n % 8) begin
+          mapped++;
+        end else begin
+          fail($sformatf("block %0d went to slice %0d, expected slice %0d", n, header_slices[n], n % 8));
+          probe_ok = 0;
+        end
+      end
+      if (header_slices.size() != blocks_total) begin
+        fail($sformatf("the probe saw %0d headers for %0d blocks", header_slices.size(), blocks_total));
+        probe_ok = 0;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (scan_starts[s].size() != blocks_total / 8) begin
+          fail($sformatf("slice %0d started %0d scans for %0d blocks", s, scan_starts[s].size(), blocks_total / 8));
+          probe_ok = 0;
+        end
+      end
+      $display("workload: %0d of %0d blocks went to slice n mod 8", mapped, blocks_total);
+    end else begin
+      $display("workload: no scanner probe in this build, so the slice of each block is checked by the slices' block counters alone");
+    end
 
     // rate of the unit and of each slice over the window
     interval = real'(blocks[last].end_cycle - blocks[first].end_cycle) / real'(period);
     worst = 0.0;
+    scan_worst = 0.0;
     for (int s = 0; s < 8; s++) begin
       int n;
       // take the slice's last block at or before the window's first
@@ -1297,10 +1357,36 @@ module sxu_tb;
       if (slice_interval > worst) begin
         worst = slice_interval;
       end
-      $display("workload: slice %0d ends a block every %0.2f cycles", s, slice_interval);
+      if (probe_ok) begin
+        scan_interval = real'(scan_starts[s][(n + period) / 8] - scan_starts[s][n / 8]) / real'(per_slice);
+        if (scan_interval > scan_worst) begin
+          scan_worst = scan_interval;
+        end
+        $display("workload: slice %0d ends a block every %0.2f cycles, scans one in %0.2f cycles, %0d replays in the run",
+                 s, slice_interval, scan_interval, scan_replays[s]);
+      end else begin
+        $display("workload: slice %0d ends a block every %0.2f cycles", s, slice_interval);
+      end
+    end
+    if (probe_ok) begin
+      latency_low = blocks[0].end_cycle;
+      latency_high = 0;
+      foreach (blocks[n]) begin
+        latency = blocks[n].end_cycle - scan_starts[n % 8][n / 8];
+        latency_low = (latency < latency_low) ? latency : latency_low;
+        latency_high = (latency > latency_high) ? latency : latency_high;
+      end
+      $display("workload: a block takes %0d to %0d cycles from its scan start to its end record", latency_low, latency_high);
     end
     $display("FIGURE block_interval_cycles %0.2f", interval);
     $display("FIGURE slice_block_cycles %0.2f", worst);
+    if (probe_ok) begin
+      $display("FIGURE slice_scan_cycles %0.2f", scan_worst);
+    end else if (scan_probe_present) begin
+      $display("workload: slice_scan_cycles not measured, because the probe's record does not match the blocks");
+    end else begin
+      $display("workload: slice_scan_cycles skipped, because the scanner probe reaches inside the slices and is not in this build");
+    end
     $display("FIGURE mesh_occupancy_pct %0.1f", 100.0 * real'(window_beats) / real'(window_cycles));
     $display("FIGURE mesh_records_per_beat %0.2f", real'(window_records) / real'(window_beats));
     $display("workload: the window holds %0d cycles, %0d mesh beats and %0d records; the run %0d beats and %0d records (%0.2f a beat)",
