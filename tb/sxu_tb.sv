@@ -1393,21 +1393,12 @@ module sxu_tb;
              window_cycles, window_beats, window_records, mesh_beats_total, mesh_records,
              real'(mesh_records) / real'(mesh_beats_total));
 
-    if (interval > 32.0) begin
-      $display("workload: block interval %0.2f cycles is over 32", interval);
-    end
+    // hold the rates to the goals
     if (worst > 256.0) begin
-      $display("workload: busiest slice %0.2f cycles a block is over 256", worst);
+      fail($sformatf("busiest slice takes %0.2f cycles a block, over 256", worst));
     end
-
-    // fail a rate loss beyond the scanner's replays
-    // Replays cost about one cycle a block on the busiest slice, so two cycles over 256 (a
-    // quarter cycle over 32 for the unit) already exceed them.
-    if (worst > 258.0) begin
-      fail($sformatf("busiest slice takes %0.2f cycles a block, over 258", worst));
-    end
-    if (interval > 32.25) begin
-      fail($sformatf("block interval %0.2f cycles is over 32.25", interval));
+    if (interval > 32.0) begin
+      fail($sformatf("block interval %0.2f cycles is over 32", interval));
     end
     check_counters();
     check_slice_blocks(blocks_total / 8);
