@@ -391,6 +391,7 @@ module sxu_tb;
   bit window_open;
   int window_first_serial = -1;
   int window_last_serial = -1;
+  longint mesh_gap_beats;
   int phase_indices [int];
   int phase_bases[$];
   int held_bases [int];
@@ -709,6 +710,8 @@ module sxu_tb;
   always @(posedge core_clk) begin
     int records;
     bit in_window;
+    bit gap;
+    bit gapped;
     logic [1:0] kind;
     logic [7:0] keep;
     logic [63:0] record;
@@ -741,6 +744,8 @@ module sxu_tb;
         window_cycles++;
       end
 
+      // Records may sit in any lanes, so an empty lane can lie between two records, and
+      // records are taken in lane order.
       if (mesh_tvalid && mesh_tready) begin
         mesh_beats++;
         mesh_beats_total++;
@@ -748,6 +753,8 @@ module sxu_tb;
           window_beats++;
         end
         records = 0;
+        gap = 0;
+        gapped = 0;
         for (int lane = 0; lane < 8; lane++) begin
           kind = mesh_tuser[2 * lane +: 2];
           keep = mesh_tkeep[8 * lane +: 8];
@@ -756,10 +763,12 @@ module sxu_tb;
             if (keep != 8'h00 || record != 64'd0) begin
               fail($sformatf("empty lane %0d with tkeep %h and data %h", lane, keep, record));
             end
+            gap = (records > 0);
           end else begin
             if (keep != 8'hFF) begin
               fail($sformatf("lane %0d of kind %0d with tkeep %h", lane, kind, keep));
             end
+            gapped = gapped | gap;
             records++;
             mesh_records++;
             if (in_window) begin
@@ -770,6 +779,9 @@ module sxu_tb;
         end
         if (records == 0) begin
           fail("mesh beat with no record");
+        end
+        if (gapped) begin
+          mesh_gap_beats++;
         end
       end
     end
@@ -1392,6 +1404,7 @@ module sxu_tb;
     $display("workload: the window holds %0d cycles, %0d mesh beats and %0d records; the run %0d beats and %0d records (%0.2f a beat)",
              window_cycles, window_beats, window_records, mesh_beats_total, mesh_records,
              real'(mesh_records) / real'(mesh_beats_total));
+    $display("workload: %0d mesh beats with an empty lane between records", mesh_gap_beats);
 
     // hold the rates to the goals
     if (worst > 256.0) begin
@@ -1898,7 +1911,8 @@ module sxu_tb;
     if (open_tag.size() != 0) begin
       fail($sformatf("%0d blocks still open at the end", open_tag.size()));
     end
-    $display("run %s: %0d blocks checked, %0d mesh beats", test_name, blocks_closed_total, mesh_beats_total);
+    $display("run %s: %0d blocks checked, %0d mesh beats, %0d of them with an empty lane between records", test_name,
+             blocks_closed_total, mesh_beats_total, mesh_gap_beats);
     $display("run %s: %0d core cycles", test_name, core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
