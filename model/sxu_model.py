@@ -14,7 +14,7 @@ TABLE_FILE = os.path.join(CASES_DIR, "case_table.hex")
 
 MAX_TRIANGLES = 5
 EPOCH_LIMIT = 212
-CUBE_QUEUE = 8
+CUBE_QUEUE = 10
 VERTEX_QUEUE = 16
 LANE_INTERVAL = 4
 BLOCK_CYCLES = 256
@@ -553,7 +553,9 @@ assert len(set(PLAIN_ORDER)) == 256
 
 
 def slice_cycles(block, lanes, copies=8, order=None):
-    """Cycles between block ends for a stream of copies of one block through one slice."""
+    """Cycles between block ends for a stream of copies of one block through one slice. A
+    pair is queued when its records, the block start with pair 0 and the block end with pair
+    255 among them, fit the cube queue after the cycle's pop, and otherwise waits a cycle."""
     order = order or PAIR_ORDER
     first_touch = set()
     cube_work = []
@@ -564,6 +566,7 @@ def slice_cycles(block, lanes, copies=8, order=None):
             first_touch.add(location)
             per_bank[hash_bank(*location)].append(fresh)
         cube_work.append((per_bank, cube["triangles"]))
+    record_work = ([[] for _ in range(4)], 0)
     surface = {}
     for cube in block.cubes:
         x, y, z = cube["pos"]
@@ -574,6 +577,8 @@ def slice_cycles(block, lanes, copies=8, order=None):
         count = sum(1 for half in (0, 1) if (p, y, z, half) in surface)
         pair_cubes.append(list(range(index, index + count)))
         index += count
+    pair_cubes[0] = [None] + pair_cubes[0]
+    pair_cubes[255] = pair_cubes[255] + [None]
 
     cube_queue = deque()
     vertex_queue = deque()
@@ -610,12 +615,14 @@ def slice_cycles(block, lanes, copies=8, order=None):
             if triangle_left:
                 triangle_left -= 1
             if triangle_left == 0:
-                cubes_left[triangle_cube[0]] -= 1
+                owner, is_cube = triangle_cube
+                if is_cube:
+                    cubes_left[owner] -= 1
                 triangle_cube = None
 
         # look up edges, one a bank a cycle
         if hash_cube is not None:
-            owner, work = hash_cube
+            owner, work, is_cube = hash_cube
             per_bank, triangles = work
             fresh = sum(1 for bank in per_bank if hash_step < len(bank) and bank[hash_step])
             steps = max([len(bank) for bank in per_bank] + [1])
@@ -626,17 +633,20 @@ def slice_cycles(block, lanes, copies=8, order=None):
                         pending_jobs[owner] += 1
                     hash_step += 1
             if hash_step >= steps and triangle_cube is None:
-                triangle_cube = (owner,)
+                triangle_cube = (owner, is_cube)
                 triangle_left = triangles
                 hash_cube = None
         if hash_cube is None and cube_queue:
             owner, cube_index = cube_queue.popleft()
-            hash_cube = (owner, cube_work[cube_index])
+            if cube_index is None:
+                hash_cube = (owner, record_work, False)
+            else:
+                hash_cube = (owner, cube_work[cube_index], True)
             hash_step = 0
 
-        # scan one pair when the queue can take two cubes
+        # scan one pair when its records fit the queue
         if scan_block < copies:
-            if CUBE_QUEUE - len(cube_queue) >= 2:
+            if len(cube_queue) + len(pair_cubes[scan_pair]) <= CUBE_QUEUE:
                 for cube_index in pair_cubes[scan_pair]:
                     cube_queue.append((scan_block, cube_index))
                 scan_pair += 1
@@ -759,6 +769,138 @@ def write_bench_data(table, quiet=False, write=True):
     return len(library)
 
 
+# Record packer
+
+SLICES = 8
+BEAT_LANES = 8
+LINK_CREDITS = 8
+LINK_ARRIVAL = 3
+CREDIT_RETURN = 2
+WORKLOAD_BLOCKS = 192
+
+START, VERTEX, CHUNK_OPEN, END = "start", "vertex", "chunk open", "end"
+TRIANGLE, TRIANGLE_END = "triangle", "triangle end"
+
+
+def workload_streams(table, blocks=WORKLOAD_BLOCKS):
+    """Each slice's vertex and triangle link records in the testbench's workload run, where
+    block n takes entry n mod the number of group 0 entries and goes to slice n mod 8."""
+    entries = [(samples, iso) for group, _, samples, iso, *_ in bench_library() if group == 0]
+    counts = {}
+    vertex_links = [[] for _ in range(SLICES)]
+    triangle_links = [[] for _ in range(SLICES)]
+    for n in range(blocks):
+        entry = n % len(entries)
+        if entry not in counts:
+            block = Block(entries[entry][0], entries[entry][1], table)
+            counts[entry] = (block.hash_replay()["records"], len(block.triangles))
+        vertices, triangles = counts[entry]
+        link = vertex_links[n % SLICES]
+        link.append(START)
+        for index in range(vertices):
+            # open each chunk of 32 indices before its first vertex
+            if index % 32 == 0:
+                link.append(CHUNK_OPEN)
+            link.append(VERTEX)
+        link.append(END)
+        triangle_links[n % SLICES].extend([TRIANGLE] * triangles + [TRIANGLE_END])
+    return vertex_links, triangle_links
+
+
+def packer_cycles(vertex_links, triangle_links):
+    """Cycles of the merger's packer with every link sending a record whenever it holds a
+    credit. A record reaches its link FIFO's head three cycles after it is sent, and a
+    credit can be used again two cycles after its record is taken."""
+    candidates = 2 * SLICES
+    sources = []
+    for s in range(SLICES):
+        sources.append(deque(vertex_links[s]))
+        sources.append(deque(triangle_links[s]))
+    fifos = [deque() for _ in range(candidates)]
+    credits = [LINK_CREDITS] * candidates
+    returns = [deque() for _ in range(candidates)]
+    block_open = [False] * SLICES
+    end_marker_taken = [False] * SLICES
+    chunk_next = 0
+    priority_half = 0
+    sent = sum(len(source) for source in sources)
+    cycle = 0
+    beats = 0
+    records = 0
+    full_offers = 0
+    short_beats = 0
+    lane_counts = Counter()
+    while any(sources) or any(fifos):
+        cycle += 1
+        assert cycle < 50 * sent
+
+        # send from the slices
+        for c in range(candidates):
+            while returns[c] and returns[c][0] <= cycle:
+                returns[c].popleft()
+                credits[c] += 1
+            if sources[c] and credits[c]:
+                credits[c] -= 1
+                fifos[c].append((cycle + LINK_ARRIVAL, sources[c].popleft()))
+        heads = [fifo[0][1] if fifo and fifo[0][0] <= cycle else None for fifo in fifos]
+
+        # find the eligible heads and the markers taken without a lane
+        eligible = [False] * candidates
+        popped = [False] * candidates
+        chunk_requests = []
+        for s in range(SLICES):
+            vertex_head = heads[2 * s]
+            triangle_head = heads[2 * s + 1]
+            eligible[2 * s] = (vertex_head == VERTEX
+                               or (vertex_head == START and not block_open[s])
+                               or (vertex_head == END and end_marker_taken[s]))
+            if vertex_head == CHUNK_OPEN:
+                chunk_requests.append(s)
+            triangles_open = block_open[s] and not end_marker_taken[s]
+            eligible[2 * s + 1] = triangle_head == TRIANGLE and triangles_open
+            popped[2 * s + 1] = triangle_head == TRIANGLE_END and triangles_open
+
+        # assign one chunk base a cycle, round robin over the slices
+        if chunk_requests:
+            granted = min(chunk_requests, key=lambda s: (s - chunk_next) % SLICES)
+            popped[2 * granted] = True
+            chunk_next = (granted + 1) % SLICES
+
+        # fill lanes, the priority half from lane 0 and the other half from lane 7
+        first = [c for c in range(candidates) if eligible[c] and c // SLICES == priority_half]
+        second = [c for c in range(candidates) if eligible[c] and c // SLICES != priority_half]
+        taken = first + second[:BEAT_LANES - len(first)]
+        assert len(first) <= BEAT_LANES
+        if len(first) + len(second) >= BEAT_LANES:
+            full_offers += 1
+            if len(taken) < BEAT_LANES:
+                short_beats += 1
+        if taken:
+            beats += 1
+            records += len(taken)
+            lane_counts[len(taken)] += 1
+        for c in taken:
+            popped[c] = True
+
+        # update the block state for the next cycle
+        for s in range(SLICES):
+            if popped[2 * s] and heads[2 * s] == START:
+                block_open[s] = True
+            if popped[2 * s] and heads[2 * s] == END:
+                block_open[s] = False
+                end_marker_taken[s] = False
+            if popped[2 * s + 1] and heads[2 * s + 1] == TRIANGLE_END:
+                end_marker_taken[s] = True
+        for c in range(candidates):
+            if popped[c]:
+                fifos[c].popleft()
+                returns[c].append(cycle + CREDIT_RETURN)
+        priority_half ^= 1
+
+    return {"cycles": cycle, "beats": beats, "records": records, "full_offers": full_offers,
+            "short_beats": short_beats, "lane_counts": lane_counts}
+
+
 # Command line
 
 def report(table):
@@ -768,6 +910,14 @@ def report(table):
     print("  most triangles in a case: %d (bound %d)" % (max(counts), MAX_TRIANGLES))
     check_store_map()
     print("  store map: bank words %s" % WORD_COUNTS)
+
+    print("Slice cycle estimate")
+    print("  A pair is queued when its records fit the %d-entry cube queue after the cycle's pop, block"
+          % CUBE_QUEUE)
+    print("  records included, and otherwise waits one cycle. The estimate has no scan pipeline, no replay")
+    print("  (the RTL reads a pair again, at least three cycles) and one shared %d-entry vertex queue for"
+          % VERTEX_QUEUE)
+    print("  the RTL's four queues of four, so its cycles are a lower bound for the RTL's.")
 
     print("Planes across each axis at every offset (lanes 2)")
     print("  %-6s %-7s %6s %6s %6s %8s %7s %8s %5s %5s" %
@@ -825,6 +975,23 @@ def report(table):
         print("  %-36s cubes %3d verts %4d tris %4d epochs %d cycles %s" %
               (name, len(block.cubes), len(block.edges), len(block.triangles), replay["epochs"],
                " ".join("%7.1f" % c for c in cycles)))
+
+    print("Record packer on the workload's %d blocks, every link sending whenever it holds a credit"
+          % WORKLOAD_BLOCKS)
+    vertex_links, triangle_links = workload_streams(table)
+    expected = sum(1 for link in vertex_links + triangle_links for record in link
+                   if record not in (CHUNK_OPEN, TRIANGLE_END))
+    packed = packer_cycles(vertex_links, triangle_links)
+    assert packed["records"] == expected, (packed["records"], expected)
+    print("  %d records in %d beats over %d cycles: %.2f records a beat, %.1f cycles a block" %
+          (packed["records"], packed["beats"], packed["cycles"], packed["records"] / float(packed["beats"]),
+           packed["cycles"] / float(WORKLOAD_BLOCKS)))
+    print("  beats by records: " + ", ".join("%d: %d" % (count, packed["lane_counts"][count])
+                                             for count in sorted(packed["lane_counts"])))
+    print("  cycles with eight or more eligible heads: %d, with fewer than eight records in the beat: %d (%.1f%%)" %
+          (packed["full_offers"], packed["short_beats"],
+           100.0 * packed["short_beats"] / max(1, packed["full_offers"])))
+    assert packed["short_beats"] == 0, "the packer left lanes empty with eight heads eligible"
 
     print("Bench entries")
     write_bench_data(table, write=False)
