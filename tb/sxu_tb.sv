@@ -348,7 +348,7 @@ module sxu_tb;
   // starts and replays and the dispatcher's slice for each header through these functions.
   bit scan_probe_present = 0;
   longint scan_starts [8][$];
-  int scan_replays [8];
+  int scan_replays [8] = '{default: 0};
   int header_slices[$];
 
   function automatic void note_scan_start(int slice);
@@ -375,8 +375,8 @@ module sxu_tb;
   logic [35:0] closing_positions[$];
 
   longint mesh_beats;
-  longint mesh_beats_total;
-  longint mesh_records;
+  longint mesh_beats_total = 0;
+  longint mesh_records = 0;
   longint vertex_records;
   longint triangle_records;
   longint blocks_closed;
@@ -385,13 +385,13 @@ module sxu_tb;
   longint epochs_high;
   longint duplicates_low;
   longint duplicates_high;
-  longint window_beats;
-  longint window_cycles;
-  longint window_records;
-  bit window_open;
+  longint window_beats = 0;
+  longint window_cycles = 0;
+  longint window_records = 0;
+  bit window_open = 0;
   int window_first_serial = -1;
   int window_last_serial = -1;
-  longint mesh_gap_beats;
+  longint mesh_gap_beats = 0;
   int phase_indices [int];
   int phase_bases[$];
   int held_bases [int];
