@@ -6,6 +6,9 @@ when the scan order, the epochs and the chunk rules changed. A third review cove
 changes: the scanner issues without reserving cube queue room and replays a pair that does not
 fit, and each slice has eight ``core_clk`` scan chains and the unit 66 chains. Findings DR1 to
 DR17 come from the first review, SR1 to SR6 from the second and TR1 to TR10 from the third.
+WL1 comes from the workload run after the first full layout. A fourth review covered the
+change that followed it, the record packer that takes from all 16 link heads and the 10-entry
+cube queue, and gave PK1 to PK12. That review read the change before its RTL was written.
 Each was shown with a failing case. The fix is what the design does now, as given in
 *Hichiriki-SXU specification* and *Hichiriki-SXU interface*, and where the design does not fix
 a finding the row says so. A testbench run is named by its ``+test=`` argument. No requirement
@@ -272,3 +275,109 @@ was eased.
      - The counts are corrected. The Slice section now says that the scanner drops and reads
        again a pair that does not fit, and that the stages from the cube queue on stall.
      - Floorplan check (pin sides and layers)
+   * - WL1
+     - The workload (``+test=workload +seed=1``, a745755) gave ``block_interval_cycles``
+       32.13 and ``slice_block_cycles`` 257.07 against 32 and 256, with the mesh port busy in
+       every cycle at 6.11 records a beat. A cycle trace of the link heads showed eight or
+       more eligible heads in 41% of the cycles while the beat left with fewer than eight
+       records, because each pair of lanes served only two slices. The same trace showed
+       every scanner busy in every cycle and one replay in about fourteen blocks a slice, at
+       six cycles each, so the slices set the rate (256.43 cycles a block at worst). The
+       bench's window also ended on a different block than it began, which added up to
+       0.9 cycles a block.
+     - Serious
+     - The cube queue has ten entries, so the workload replays no pair, and every slice's
+       scanner takes 256.00 cycles a block. The bench measures over a whole period of the
+       block sequence (PK6) and reads 32.00 and 256.00. The packer takes from all 16 heads
+       (section Record packer of the specification), so a beat is full whenever eight
+       heads are eligible.
+     - ``+test=workload`` (``block_interval_cycles``, ``slice_block_cycles``,
+       ``mesh_records_per_beat`` and each slice's scan rate, failing above 32 and 256)
+   * - PK1
+     - The scan pipeline still wrote records only while the queue count plus the new records
+       was at most eight, so the two new entries were never used.
+     - Serious
+     - The check uses the queue's depth (ten), in the RTL and in the specification.
+     - ``+test=workload`` (no replay, 256.00 cycles a block on every slice), the queue's
+       overflow assertion in every run
+   * - PK2
+     - No rule said when the triangle link's block end marker is taken. With one marker bit a
+       slice, a second marker taken while the first block is still open (its vertices lag on
+       the vertex link, then an empty block) would be lost, or block the next block's
+       triangles, and the slice's links would stop.
+     - Serious
+     - A marker is taken only while its slice's block is open and no marker has been taken
+       for it, and the block end record clears both states. The RTL already worked so, and
+       the specification now states it.
+     - ``+test=backpressure`` (runs of empty blocks under back-pressure), ``+test=dense``
+   * - PK3
+     - The packer text let chunk-open markers of several slices go in one cycle, against the
+       one base a cycle of the chunk assignment, and did not say whether markers count among
+       a beat's eight records.
+     - Minor
+     - Chunk-open markers take no lane and wait for the chunk assignment, one a cycle by round
+       robin. Markers are not counted, and no beat is offered without a record.
+     - ``+test=dense`` (a full unit released at once)
+   * - PK4
+     - The Throughput section still said that replays keep the design short of the rate, and
+       the new figures named no run.
+     - Minor
+     - Reworded, with the run and commit of each figure.
+     - Review of the text
+   * - PK5
+     - "One pair in ten blocks at six cycles each" gives 256.60 cycles a block, not the stated
+       256.43.
+     - Minor
+     - Corrected to one replay in about fourteen blocks, from the scanner probe of the
+       workload.
+     - ``+test=workload`` scan rate probe
+   * - PK6
+     - The workload measured between the end records of different blocks, whose drain
+       latencies differ by about 12 cycles, so ``slice_block_cycles`` could read up to 0.9
+       cycles over the scanner's rate.
+     - Serious
+     - The window spans one whole period of the block sequence, so both ends are the same
+       block on the same slice.
+     - ``+test=workload``
+   * - PK7
+     - 60 to 120 vertices and 120 to 130 triangles with two block records make 182 to 252
+       records, not 210 to 250, and 71% to 98% of the lanes.
+     - Minor
+     - Corrected.
+     - Review of the text
+   * - PK8
+     - The reason given for ten entries (the pair reaches the queue three cycles after its
+       issue) does not follow, since the queue count at the check is at most the model's at
+       issue. With more room than the model, the model is no longer a lower bound.
+     - Minor
+     - The reason is the block records and the cubes of the pairs in flight, and the replay's
+       six cycles against the model's one-cycle stall. The specification no longer calls the
+       model a lower bound.
+     - Reference model report (``make model``)
+   * - PK9
+     - The packer path had no budget, and a 16-to-8 select with the pop loop in one cycle may
+       not fit 938 ps.
+     - Serious
+     - A full rotating priority synthesized 687 ps over. The packer now fills lanes from both
+       ends by half, 45 ps over at synthesis, and the link FIFO prepares both outcomes of the
+       pop. The budget row gives the path.
+     - Unit timing after placement and at sign-off
+   * - PK10
+     - The merger's wires set the spine height (50 um overflowed). The new select has four
+       times the head-to-lane connections.
+     - Serious
+     - Global routing of the unit is checked for overflow at the 60 um spine.
+     - Unit global route and detailed route (router violations)
+   * - PK11
+     - Two more queue entries of 147 bits change the slice's registers, scan chains and
+       outline, and the unit outline follows.
+     - Minor
+     - The slice's outline is recomputed at 52% from the new netlist, and the unit's from the
+       slice, both within the die-area goals.
+     - Floorplan checks, the sign-off command's ``die_area_um2`` goal at both levels
+   * - PK12
+     - "Block end markers are taken without a lane" can be read as the vertex link's block
+       end record, which would then never reach the port.
+     - Minor
+     - The packer section says "the triangle link's block end marker".
+     - Review of the text

@@ -41,8 +41,8 @@ Throughput
 A slice scans a block in 256 cycles, one cube pair a cycle, when at most one cube in eight is
 on the surface. Eight slices then take one block every 32 cycles. The fabric needs 30 beats
 a block, which leaves two spare cycles in 32. The scanner reads a pair again when its records
-do not fit the cube queue, and these replays keep the design a little short of this rate, as
-given in Scan pipeline below.
+do not fit the cube queue. The queue has room for the workload's bursts, so there a slice
+keeps to 256 cycles, as given in Scan pipeline below.
 
 Denser blocks stall the scanner from the queues downstream. Their rate follows the number of
 interpolator lanes, ``LANES``, since a lane takes a vertex every four cycles. At the planned
@@ -52,8 +52,9 @@ cycles at two lanes. More lanes raise the rate until the triangle link's one rec
 binds.
 
 At one surface cube in eight a block has about 64 surface cubes, 60 to 120 vertices and 120
-to 130 triangles, which makes 210 to 250 mesh records with the block records. At eight records
-a beat that keeps the mesh port 82% to 98% busy at one block every 32 cycles.
+to 130 triangles, which makes 182 to 252 mesh records with the two block records. At eight
+records a beat that takes 23 to 32 beats a block, or 71% to 98% of the cycles at one block every
+32 cycles. The workload's blocks average 203 records (bench workload, 5a42001).
 
 
 Slice
@@ -92,7 +93,7 @@ a full queue stalls the stages before it and no record is lost.
        pair 0 and the block end record to pair 255.
      - 2 cubes a cycle
    * - Cube queue
-     - Eight entries of 147 bits. An entry is a surface cube with its eight samples, case
+     - Ten entries of 147 bits. An entry is a surface cube with its eight samples, case
        and position, or a block start or end record.
      - 3 records a cycle in, 1 out
    * - Case table
@@ -205,8 +206,8 @@ the queue.
    * - Check
      - The classifier lists up to three records in order: the block start record with pair 0,
        each surface cube, and the block end record with pair 255. If the queue's count after
-       this cycle's pop, plus these records, is at most eight, they are written at the end of
-       the cycle. Otherwise the pair is replayed.
+       this cycle's pop, plus these records, is at most the queue's ten entries, they are
+       written at the end of the cycle. Otherwise the pair is replayed.
 
 A replay is decided in the check cycle, and in that cycle the scanner issues nothing. The
 failed pair's records are not written, and the pair behind it, if one was issued in the
@@ -237,19 +238,20 @@ and puts them on each cube and on the block end record that follow it. From ther
 and vertex job carries its own. A header written into the freed half therefore changes
 nothing of the earlier block.
 
-Replays are rare on the workload, about one in ten blocks, and the scanner takes 256.0 to
-256.4 cycles a block on each slice (bench workload, 54445b9). The bench measures 257.07
-cycles a block for the busiest slice and 32.13 cycles between blocks for the unit, against
-259.20 and 32.40 before the replay, so both throughput goals stay open. Dense blocks read
-about a third of their pairs twice (2,783 pair reads for 2,048 pairs on slice 0 in the dense
-run). A vertex job queue of 20 entries would bring the workload's scanner to 256.00 cycles,
-but it adds 320 registers a slice and misses timing by 55 ps on the queue head path, so it
-was not taken.
+The cube queue has ten entries. With eight, the workload replayed about one pair in
+fourteen blocks on each slice, at six cycles a replay (the failed pair, three cycles of
+waiting for room and two pairs read again), and the scanner took up to 256.43 cycles a block
+(bench workload, a745755). With nine entries one replay in fourteen blocks remained on six
+slices (256.21 cycles a block). With ten the workload replays no pair and every slice's
+scanner takes 256.00 cycles a block (bench workload, 5a42001). The two entries hold the block
+records and the cubes of the pairs in flight, which the reference model does not have. Dense
+blocks still replay, because their back end is slower than the scan.
 
-The reference model's cycle estimate scans a pair whenever its 8-entry cube queue has room
-for two cubes and queues the cubes at once, and it has one shared 16-entry vertex queue. It
-has neither the scan pipeline, the block records in the queue, the replays nor the back end's
-four vertex queues, so its cycle counts are a lower bound for the RTL.
+The reference model's cycle estimate has the RTL's 10-entry cube queue and its check rule, so
+a pair is queued when its records, block records included, fit after the cycle's pop. It has
+one shared 16-entry vertex queue and queues a pair as soon as it is scanned. It leaves out
+the scan pipeline, the replays and the back end's four vertex queues, so its counts are a
+lower bound for the RTL.
 
 Edges and the edge hash
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +346,8 @@ Top
    * - Merger
      - A credit FIFO for each of the 16 links, the 64-entry chunk table (one 16-bit base for
        each slice and chunk), the base counter, and a packer that takes up to eight records
-       a cycle from the link heads, rebases indices and fills a 512-bit beat.
+       a cycle from any of the 16 link heads, rebases indices and fills a 512-bit beat from
+       lane 0 up.
    * - Output stage
      - A main register and a skid register at the east edge, with a registered select
        between them on each ``mesh_`` output, so ``mesh_tready`` only enables registers.
@@ -367,6 +370,58 @@ unit. The 16-bit base counter skips any value still held in the chunk table, so 
 never shared by two live chunks, even after the counter wraps. It emits a block's end record
 only after the block end marker on that slice's triangle link, so no triangle of the block
 follows its end record.
+
+Record packer
+~~~~~~~~~~~~~
+
+The 16 link heads are the packer's candidates, the vertex link of slice s as candidate 2s and
+its triangle link as candidate 2s+1. A head is eligible when it holds a record that may leave
+in this cycle:
+
+* a vertex record is always eligible,
+* a block start record is eligible while no block of its slice is open,
+* a triangle record is eligible while its slice's block is open and the triangle link's block
+  end marker has not been taken,
+* the vertex link's block end record is eligible once that marker has been taken.
+
+The triangle link's block end marker is taken without a lane, in the first cycle in which it
+is at the head while its slice's block is open and no marker has been taken for it. Taking
+the block end record clears both the open and the marker state. A chunk-open marker at the
+head of a vertex link takes no lane either. It waits for the chunk assignment, which serves
+one marker a cycle for the whole unit by round robin over the slices. Markers are not
+counted among a beat's records, and no beat is offered in a cycle in which no record is
+eligible.
+
+The open and marker states are registers, set by what was taken in earlier cycles. A slice's
+two records in one beat therefore never need an order between them, and any set of eligible
+heads may share a beat.
+
+The slices form two halves, 0 to 3 and 4 to 7, and one of them has priority. Every eligible
+head of the priority half is taken, at most eight, and fills lanes from 0 upwards in candidate
+order. The eligible heads of the other half fill lanes from 7 downwards in candidate order, as
+long as lanes are left. A beat therefore carries eight records whenever eight heads are
+eligible, and may have empty lanes between the two halves' records, which the interface
+allows. Priority passes to the other half in every cycle in which the output stage can take a
+beat, so an eligible head is taken within two such cycles.
+
+The two ends keep the packer in one cycle. A lane needs only each candidate's place within its
+own half, and whether the priority half has reached that lane, and never the sum of the two
+halves' counts. A full rotating priority over 16 candidates, with all records packed from lane
+0, synthesized to a path 687 ps over the 938 ps period. The halves gave 45 ps over at
+synthesis (5a42001), on the path from a slice's marker state through its eligibility, the
+lane decision and the pop into the link FIFO's write pointer. The link FIFO prepares its next
+state for both outcomes of the pop, so that the pop only selects between them.
+
+The earlier packer served each pair of lanes from the four heads of two neighbouring slices
+and took at most two of them. In a cycle trace of the workload (bench workload, a745755),
+eight or more heads were eligible in 41% of the cycles while the beat left with fewer than
+eight records, because other pairs of lanes had nothing to take. The slices, however, set the
+rate. Every scanner was busy in every cycle of the measured window, and over the workload's
+window both packers give 32.00 cycles a block and 6.33 records a beat (bench workload,
+37cc137). The full packer matters when records wait, which happens when the mesh port is
+slower than the slices. The packer's cycle model in the reference model, fed with the
+workload's records at one a cycle a link, fills 7.58 records a beat and never leaves a beat
+short while eight heads are eligible.
 
 
 Memories
@@ -492,6 +547,12 @@ hierarchy stays within 100 ps.
    * - Fabric input, 420 ps outside
      - 490 ps from the pin to the first register's setup, so the input registers sit within
        30 um of the west pins.
+   * - Record packer: link head state, eligibility, place within the half, lane decision,
+       then the lane select into the output stage's main register and the pop into the
+       link FIFOs
+     - One cycle. At synthesis the pop into a link FIFO's write pointer missed by 45 ps and
+       the lane select by 22 ps (5a42001), which placement must recover, so the link FIFO
+       heads sit beside the packer, between the slices' link pins and the output stage.
    * - Mesh output, 470 ps outside
      - 440 ps from the clock edge to the pin, so the output registers sit within 30 um of
        the east pins.
@@ -526,28 +587,73 @@ The outline is fixed at RTL freeze from a 52% starting utilization, counted as c
 area over core area. The floorplan script computes it from the synthesized netlist, in an even
 number of rows, and keeps room for hold buffers beside the macro pin edges.
 
-The plan's estimate of 25,000 cells at 0.14 um2 (3,500 um2) did not hold. A slice has about
-8,800 ``core_clk`` flops, and as scan flops of 0.36 um2 they alone take about 3,200 um2. The
-table gives the outline of the slice's first routed layout.
+At RTL freeze (5288ccf) this gave a slice die of 18,509 um2 and a unit die of 189,320 um2.
+The die-area goals allow 19,000 um2 for the slice and 195,000 um2 for the unit, 2.5% and 3%
+more, for late RTL changes that a report or a failing test calls for. The 10-entry cube queue
+(5a42001) is such a change. The floorplan recomputes the outline from the new netlist, which
+gives a slice die of 18,733 um2 and a unit die of 190,326 um2.
 
-.. list-table:: Slice outline
+The plan estimated the slice at 25,000 cells and the top at 15,000. The measured sizes are
+larger, and no function was cut to approach the estimates.
+
+.. list-table:: Cells at synthesis and placed (5a42001)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Slice
+     - Top
+   * - Synthesized netlist
+     - 33,611
+     - 43,414
+   * - Netlist after the scan swap
+     - 35,254
+     - 43,517
+   * - Setup and slew repair buffers
+     - 1,495
+     - 9,895
+   * - Hold buffers
+     - 4,541
+     - 3,718
+   * - Port buffers
+     - 653
+     - 1,257
+   * - Clock tree
+     - 577
+     - 492
+   * - Placed, taps and fill aside
+     - 42,520
+     - 58,879
+
+The slice is over its estimate because of its registers. It has 9,458 registers, about 9,100
+on ``core_clk``, and as scan flops of 0.36 um2 they alone take about 3,300 um2. The 10-entry
+cube queue of 147-bit records, the vertex job queue, triangle assembly and the 512 hash valid
+flops are the largest groups. Scan adds an inverter beside each flop whose polarity the kit's
+scan flop cannot keep, and the SRAM pins, all on the left edge of each macro, need hold
+buffers. The top carries 16 link FIFOs of eight records, the output and skid registers, the
+bus registers and the chunk tables (about 11,000 registers). Its setup repair buffers drive
+the packer's lane selects and pops along the spine. The table gives the slice's outline.
+
+.. list-table:: Slice outline (5a42001)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Registers at synthesis
-     - 9,159, about 8,800 on ``core_clk``
+     - 9,458, about 9,100 on ``core_clk``
    * - Macros, 12 of 234.1 um2 and 2 of 702.2 um2
      - 4,213 um2 (est.)
-   * - Core, 2,631 sites of 0.054 um by 466 rows of 0.27 um
-     - 142.074 x 125.820 um, 17,876 um2
+   * - Cells and macros at synthesis
+     - 9,435 um2
+   * - Core, 2,648 sites of 0.054 um by 470 rows of 0.27 um
+     - 142.992 x 126.900 um, 18,146 um2
    * - Utilization at the floorplan
      - 52%
    * - Utilization after the clock tree and repairs
      - 60%
    * - Die, with a margin of four rows (1.08 um) on each side
-     - 144.234 x 127.980 um
+     - 145.152 x 129.060 um, 18,733 um2
 
 The margin keeps the pins and the ends of the supply straps clear of each other. The scan
 flops, which replace the synthesized flops after the floorplan, and the hold and repair
@@ -580,22 +686,24 @@ the same tracks. The centre channel, between slices 1 and 2, carries the north p
 clock trunk and is kept within the 12 um that the requirements allow. The two side channels
 carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
-.. list-table:: Unit outline from the slice die of 144.018 x 128.520 um (commit 65d1ff3)
+.. list-table:: Unit outline from the slice die of 145.152 x 129.060 um (5a42001)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Side channels
-     - 4.590 um
+     - 3.456 um
    * - Centre channel
-     - 11.502 um
+     - 10.368 um
    * - Width, four slices and three channels
-     - 596.754 um
+     - 597.888 um
    * - Spine, 221 rows
      - 60.210 um
    * - Height, two slices and the spine
-     - 317.250 um
+     - 318.330 um
+   * - Die area
+     - 190,326 um2
 
 Rows exist only in the spine, where the top's logic lives. The top's 36,561 cells at synthesis
 filled 23.9% of a 50 um spine (top-place-5), so the spine's height is set by the wires that
@@ -768,15 +876,18 @@ taken beat reaches its slice's input register within five cycles. A run is chose
    * - Run
      - Stimulus and checks
    * - ``workload``
-     - A sustained stream of blocks with at most one surface cube in eight, planes across
-       each axis and off-centre spheres among them, with ``mesh_tready`` held high. Prints
-       ``FIGURE block_interval_cycles N`` (mean interval between block end records on the
-       mesh port, at most 32), ``FIGURE slice_block_cycles N`` (mean interval between the
-       end records of the busiest slice, at most 256) and the mesh port's occupancy, and
-       gives the activity for power. A slice ends 14 or 15 blocks in the run, and a block
-       takes 268 to 280 cycles from its scan start to its end record (54445b9), so the
-       latency difference between the first and last block moves ``slice_block_cycles`` by
-       up to about 0.5 cycle from the scanner's own rate.
+     - A sustained stream of 192 blocks with at most one surface cube in eight, planes across
+       each axis and off-centre spheres among them, with ``mesh_tready`` held high. Block n
+       uses entry n of the 19 entries of its group, repeated, and goes to slice n mod 8, so
+       the sequence repeats every 152 blocks. The run measures from the end record of block
+       23 to that of block 175, the same entry on the same slice, so the drain latency of the
+       two ends is the same (a block takes 268 to 281 cycles from its scan start to its end
+       record, 5a42001). It prints ``FIGURE block_interval_cycles N`` (mean interval between
+       block end records, at most 32), ``FIGURE slice_block_cycles N`` (mean interval
+       between the end records of the busiest slice, at most 256),
+       ``FIGURE mesh_records_per_beat N`` and the mesh port's occupancy, and fails above 32
+       or 256. With the simulator's probe of the scanners it also prints each slice's scan
+       rate and ``FIGURE slice_scan_cycles N``. The run gives the activity for power.
    * - ``dense``
      - Dense blocks and the checkerboard block, planes at the iso level and a crowded hash
        set among them, and a full unit released at once so that several slices open chunks
