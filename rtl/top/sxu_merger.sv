@@ -175,6 +175,24 @@ module sxu_merger
   end
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) chunk_assign |-> !counter_held);
+
+  // A beat is full whenever eight records are eligible, and a head passed over in one cycle
+  // that takes a beat is taken in the next, when its half has priority.
+  logic [CANDIDATES-1:0] passed_over;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      passed_over <= '0;
+    end else if (beat_ready) begin
+      passed_over <= want & ~chosen;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    beat_ready && $countones(want) >= SLICES |-> $countones(lane_valid) == SLICES)
+    else $error("beat left with fewer than eight records while eight were eligible");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    beat_ready |-> (passed_over & want & ~chosen) == '0)
+    else $error("eligible link head passed over in two cycles that took a beat");
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     base_probe == (base_free ? base_counter + 16'd1 : base_counter));
   `endif
