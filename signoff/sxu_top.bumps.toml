@@ -1,6 +1,7 @@
 # Unit supply feed points under the bumps, written by flow/top/bump_sources.py from
-# build/sxu_top/final.def. Each rail has bumps every 50 um, the VSS array offset by
-# half a pitch, and each bump feeds the rail's M9 stripes under its 16 um pad.
+# build/sxu_top/final.def. Each rail has bumps every 50 um, a VDD bump at (25, 25) um
+# and a VSS bump at (50, 50) um from the south-west corner, and each bump feeds the rail's
+# M9 stripes under its 16 um pad. Only pads that lie wholly on the unit are kept.
 
 [power]
 sources.VDD = [["M9", 28, 17], ["M9", 28, 21], ["M9", 28, 25], ["M9", 28, 29], ["M9", 28, 33], ["M9", 22.4, 17], ["M9", 22.4, 21], ["M9", 22.4, 25], ["M9", 22.4, 29], ["M9", 22.4, 33], ["M9", 28, 67], ["M9", 28, 71], ["M9", 28, 75], ["M9", 28, 79], ["M9", 28, 83], ["M9", 22.4, 67], ["M9", 22.4, 71], ["M9", 22.4, 75], ["M9", 22.4, 79], ["M9", 22.4, 83], ["M9", 28, 117], ["M9", 28, 121], ["M9", 28, 125], ["M9", 28, 129], ["M9", 28, 133], ["M9", 22.4, 117], ["M9", 22.4, 121], ["M9", 22.4, 125], ["M9", 22.4, 129], ["M9", 22.4, 133], ["M9", 28, 167], ["M9", 28, 171], ["M9", 28, 175], ["M9", 28, 179], ["M9", 28, 183], ["M9", 22.4, 167], ["M9", 22.4, 171], ["M9", 22.4, 175], ["M9", 22.4, 179], ["M9", 22.4, 183], ["M9", 28, 217], ["M9", 28, 221], ["M9", 28, 225], ["M9", 28, 229], ["M9", 28, 233], ["M9", 22.4, 217], ["M9", 22.4, 221], ["M9", 22.4, 225], ["M9", 22.4, 229], ["M9", 22.4, 233], ["M9", 28, 267], ["M9", 28, 271], ["M9", 28, 275], ["M9", 28, 279], ["M9", 28, 283], ["M9", 22.4, 267], ["M9", 22.4, 271], ["M9", 22.4, 275], ["M9", 22.4, 279], ["M9", 22.4, 283], ["M9", 78.4, 17], ["M9", 78.4, 21], ["M9", 78.4, 25], ["M9", 78.4, 29], ["M9", 78.4, 33], ["M9", 72.8, 17], ["M9", 72.8, 21], ["M9", 72.8, 25], ["M9", 72.8, 29], ["M9", 72.8, 33], ["M9", 67.2, 17], ["M9", 67.2, 21], ["M9", 67.2, 25], ["M9", 67.2, 29], ["M9", 67.2, 33], ["M9", 78.4, 67], ["M9", 78.4, 71], ["M9", 78.4, 75], ["M9", 78.4, 79], ["M9", 78.4, 83], ["M9", 72.8, 67], ["M9", 72.8, 71], ["M9", 72.8, 75], ["M9", 72.8, 79], ["M9", 72.8, 83], ["M9", 67.2, 67], ["M9", 67.2, 71], ["M9", 67.2, 75], ["M9", 67.2, 79], ["M9", 67.2, 83], ["M9", 78.4, 117], ["M9", 78.4, 121], ["M9", 78.4, 125], ["M9", 78.4, 129], ["M9", 78.4, 133], ["M9", 72.8, 117], ["M9", 72.8, 121], ["M9", 72.8, 125], ["M9", 72.8, 129], ["M9", 72.8, 133], ["M9", 67.2, 117], ["M9", 67.2, 121], ["M9", 67.2, 125], ["M9", 67.2, 129], ["M9", 67.2, 133], ["M9", 78.4, 167], ["M9", 78.4, 171], ["M9", 78.4, 175], ["M9", 78.4, 179], ["M9", 78.4, 183], ["M9", 72.8, 167], ["M9", 72.8, 171], ["M9", 72.8, 175], ["M9", 72.8, 179], ["M9", 72.8, 183], ["M9", 67.2, 167], ["M9", 67.2, 171], ["M9", 67.2, 175], ["M9", 67.2, 179], ["M9", 67.2, 183], ["M9", 78.4, 217], ["M9", 78.4, 221], ["M9", 78.4, 225], ["M9", 78.4, 229], ["M9", 78.4, 233], ["M9", 72.8, 217], ["M9", 72.8, 221], ["M9", 72.8, 225], ["M9", 72.8, 229], ["M9", 72.8, 233], ["M9", 67.2, 217], ["M9", 67.2, 221], ["M9", 67.2, 225], ["M9", 67.2, 229], ["M9", 67.2, 233], ["M9", 78.4, 267], ["M9", 78.4, 271], ["M9", 78.4, 275], ["M9", 78.4, 279], ["M9", 78.4, 283], ["M9", 72.8, 267], ["M9", 72.8, 271], ["M9", 72.8, 275], ["M9", 72.8, 279], ["M9", 72.8, 283], ["M9", 67.2, 267], ["M9", 67.2, 271], ["M9", 67.2, 275], ["M9", 67.2, 279], ["M9", 67.2, 283], ["M9", 128.8, 17], ["M9", 128.8, 21], ["M9", 128.8, 25], ["M9", 128.8, 29], ["M9", 128.8, 33], ["M9", 123.2, 17], ["M9", 123.2, 21], ["M9", 123.2, 25], ["M9", 123.2, 29], ["M9", 123.2, 33], ["M9", 117.6, 17], ["M9", 117.6, 21], ["M9", 117.6, 25], ["M9", 117.6, 29], ["M9", 117.6, 33], ["M9", 128.8, 67], ["M9", 128.8, 71], ["M9", 128.8, 75], ["M9", 128.8, 79], ["M9", 128.8, 83], ["M9", 123.2, 67], ["M9", 123.2, 71], ["M9", 123.2, 75], ["M9", 123.2, 79], ["M9", 123.2, 83], ["M9", 117.6, 67], ["M9", 117.6, 71], ["M9", 117.6, 75], ["M9", 117.6, 79], ["M9", 117.6, 83], ["M9", 128.8, 117], ["M9", 128.8, 121], ["M9", 128.8, 125], ["M9", 128.8, 129], ["M9", 128.8, 133], ["M9", 123.2, 117], ["M9", 123.2, 121], ["M9", 123.2, 125], ["M9", 123.2, 129], ["M9", 123.2, 133], ["M9", 117.6, 117], ["M9", 117.6, 121], ["M9", 117.6, 125], ["M9", 117.6, 129], ["M9", 117.6, 133], ["M9", 128.8, 167], ["M9", 128.8, 171], ["M9", 128.8, 175], ["M9", 128.8, 179], ["M9", 128.8, 183], ["M9", 123.2, 167], ["M9", 123.2, 171], ["M9", 123.2, 175], ["M9", 123.2, 179], ["M9", 123.2, 183], ["M9", 117.6, 167], ["M9", 117.6, 171], ["M9", 117.6, 175], ["M9", 117.6, 179], ["M9", 117.6, 183], ["M9", 128.8, 217], ["M9", 128.8, 221], ["M9", 128.8, 225], ["M9", 128.8, 229], ["M9", 128.8, 233], ["M9", 123.2, 217], ["M9", 123.2, 221], ["M9", 123.2, 225], ["M9", 123.2, 229], ["M9", 123.2, 233], ["M9", 117.6, 217], ["M9", 117.6, 221], ["M9", 117.6, 225], ["M9", 117.6, 229], ["M9", 117.6, 233], ["M9", 128.8, 267], ["M9", 128.8, 271], ["M9", 128.8, 275], ["M9", 128.8, 279], ["M9", 128.8, 283], ["M9", 123.2, 267], ["M9", 123.2, 271], ["M9", 123.2, 275], ["M9", 123.2, 279], ["M9", 123.2, 283], ["M9", 117.6, 267], ["M9", 117.6, 271], ["M9", 117.6, 275], ["M9", 117.6, 279], ["M9", 117.6, 283], ["M9", 179.2, 17], ["M9", 179.2, 21], ["M9", 179.2, 25], ["M9", 179.2, 29], ["M9", 179.2, 33], ["M9", 173.6, 17], ["M9", 173.6, 21], ["M9", 173.6, 25], ["M9", 173.6, 29], ["M9", 173.6, 33], ["M9", 168, 17], ["M9", 168, 21], ["M9", 168, 25], ["M9", 168, 29], ["M9", 168, 33], ["M9", 179.2, 67], ["M9", 179.2, 71], ["M9", 179.2, 75], ["M9", 179.2, 79], ["M9", 179.2, 83], ["M9", 173.6, 67], ["M9", 173.6, 71], ["M9", 173.6, 75], ["M9", 173.6, 79], ["M9", 173.6, 83], ["M9", 168, 67], ["M9", 168, 71], ["M9", 168, 75], ["M9", 168, 79], ["M9", 168, 83], ["M9", 179.2, 117], ["M9", 179.2, 121], ["M9", 179.2, 125], ["M9", 179.2, 129], ["M9", 179.2, 133], ["M9", 173.6, 117], ["M9", 173.6, 121], ["M9", 173.6, 125], ["M9", 173.6, 129], ["M9", 173.6, 133], ["M9", 168, 117], ["M9", 168, 121], ["M9", 168, 125], ["M9", 168, 129], ["M9", 168, 133], ["M9", 179.2, 167], ["M9", 179.2, 171], ["M9", 179.2, 175], ["M9", 179.2, 179], ["M9", 179.2, 183], ["M9", 173.6, 167], ["M9", 173.6, 171], ["M9", 173.6, 175], ["M9", 173.6, 179], ["M9", 173.6, 183], ["M9", 168, 167], ["M9", 168, 171], ["M9", 168, 175], ["M9", 168, 179], ["M9", 168, 183], ["M9", 179.2, 217], ["M9", 179.2, 221], ["M9", 179.2, 225], ["M9", 179.2, 229], ["M9", 179.2, 233], ["M9", 173.6, 217], ["M9", 173.6, 221], ["M9", 173.6, 225], ["M9", 173.6, 229], ["M9", 173.6, 233], ["M9", 168, 217], ["M9", 168, 221], ["M9", 168, 225], ["M9", 168, 229], ["M9", 168, 233], ["M9", 179.2, 267], ["M9", 179.2, 271], ["M9", 179.2, 275], ["M9", 179.2, 279], ["M9", 179.2, 283], ["M9", 173.6, 267], ["M9", 173.6, 271], ["M9", 173.6, 275], ["M9", 173.6, 279], ["M9", 173.6, 283], ["M9", 168, 267], ["M9", 168, 271], ["M9", 168, 275], ["M9", 168, 279], ["M9", 168, 283], ["M9", 229.6, 17], ["M9", 229.6, 21], ["M9", 229.6, 25], ["M9", 229.6, 29], ["M9", 229.6, 33], ["M9", 224, 17], ["M9", 224, 21], ["M9", 224, 25], ["M9", 224, 29], ["M9", 224, 33], ["M9", 218.4, 17], ["M9", 218.4, 21], ["M9", 218.4, 25], ["M9", 218.4, 29], ["M9", 218.4, 33], ["M9", 229.6, 67], ["M9", 229.6, 71], ["M9", 229.6, 75], ["M9", 229.6, 79], ["M9", 229.6, 83], ["M9", 224, 67], ["M9", 224, 71], ["M9", 224, 75], ["M9", 224, 79], ["M9", 224, 83], ["M9", 218.4, 67], ["M9", 218.4, 71], ["M9", 218.4, 75], ["M9", 218.4, 79], ["M9", 218.4, 83], ["M9", 229.6, 117], ["M9", 229.6, 121], ["M9", 229.6, 125], ["M9", 229.6, 129], ["M9", 229.6, 133], ["M9", 224, 117], ["M9", 224, 121], ["M9", 224, 125], ["M9", 224, 129], ["M9", 224, 133], ["M9", 218.4, 117], ["M9", 218.4, 121], ["M9", 218.4, 125], ["M9", 218.4, 129], ["M9", 218.4, 133], ["M9", 229.6, 167], ["M9", 229.6, 171], ["M9", 229.6, 175], ["M9", 229.6, 179], ["M9", 229.6, 183], ["M9", 224, 167], ["M9", 224, 171], ["M9", 224, 175], ["M9", 224, 179], ["M9", 224, 183], ["M9", 218.4, 167], ["M9", 218.4, 171], ["M9", 218.4, 175], ["M9", 218.4, 179], ["M9", 218.4, 183], ["M9", 229.6, 217], ["M9", 229.6, 221], ["M9", 229.6, 225], ["M9", 229.6, 229], ["M9", 229.6, 233], ["M9", 224, 217], ["M9", 224, 221], ["M9", 224, 225], ["M9", 224, 229], ["M9", 224, 233], ["M9", 218.4, 217], ["M9", 218.4, 221], ["M9", 218.4, 225], ["M9", 218.4, 229], ["M9", 218.4, 233], ["M9", 229.6, 267], ["M9", 229.6, 271], ["M9", 229.6, 275], ["M9", 229.6, 279], ["M9", 229.6, 283], ["M9", 224, 267], ["M9", 224, 271], ["M9", 224, 275], ["M9", 224, 279], ["M9", 224, 283], ["M9", 218.4, 267], ["M9", 218.4, 271], ["M9", 218.4, 275], ["M9", 218.4, 279], ["M9", 218.4, 283], ["M9", 280, 17], ["M9", 280, 21], ["M9", 280, 25], ["M9", 280, 29], ["M9", 280, 33], ["M9", 274.4, 17], ["M9", 274.4, 21], ["M9", 274.4, 25], ["M9", 274.4, 29], ["M9", 274.4, 33], ["M9", 268.8, 17], ["M9", 268.8, 21], ["M9", 268.8, 25], ["M9", 268.8, 29], ["M9", 268.8, 33], ["M9", 280, 67], ["M9", 280, 71], ["M9", 280, 75], ["M9", 280, 79], ["M9", 280, 83], ["M9", 274.4, 67], ["M9", 274.4, 71], ["M9", 274.4, 75], ["M9", 274.4, 79], ["M9", 274.4, 83], ["M9", 268.8, 67], ["M9", 268.8, 71], ["M9", 268.8, 75], ["M9", 268.8, 79], ["M9", 268.8, 83], ["M9", 280, 117], ["M9", 280, 121], ["M9", 280, 125], ["M9", 280, 129], ["M9", 280, 133], ["M9", 274.4, 117], ["M9", 274.4, 121], ["M9", 274.4, 125], ["M9", 274.4, 129], ["M9", 274.4, 133], ["M9", 268.8, 117], ["M9", 268.8, 121], ["M9", 268.8, 125], ["M9", 268.8, 129], ["M9", 268.8, 133], ["M9", 280, 167], ["M9", 280, 171], ["M9", 280, 175], ["M9", 280, 179], ["M9", 280, 183], ["M9", 274.4, 167], ["M9", 274.4, 171], ["M9", 274.4, 175], ["M9", 274.4, 179], ["M9", 274.4, 183], ["M9", 268.8, 167], ["M9", 268.8, 171], ["M9", 268.8, 175], ["M9", 268.8, 179], ["M9", 268.8, 183], ["M9", 280, 217], ["M9", 280, 221], ["M9", 280, 225], ["M9", 280, 229], ["M9", 280, 233], ["M9", 274.4, 217], ["M9", 274.4, 221], ["M9", 274.4, 225], ["M9", 274.4, 229], ["M9", 274.4, 233], ["M9", 268.8, 217], ["M9", 268.8, 221], ["M9", 268.8, 225], ["M9", 268.8, 229], ["M9", 268.8, 233], ["M9", 280, 267], ["M9", 280, 271], ["M9", 280, 275], ["M9", 280, 279], ["M9", 280, 283], ["M9", 274.4, 267], ["M9", 274.4, 271], ["M9", 274.4, 275], ["M9", 274.4, 279], ["M9", 274.4, 283], ["M9", 268.8, 267], ["M9", 268.8, 271], ["M9", 268.8, 275], ["M9", 268.8, 279], ["M9", 268.8, 283], ["M9", 330.4, 17], ["M9", 330.4, 21], ["M9", 330.4, 25], ["M9", 330.4, 29], ["M9", 330.4, 33], ["M9", 324.8, 17], ["M9", 324.8, 21], ["M9", 324.8, 25], ["M9", 324.8, 29], ["M9", 324.8, 33], ["M9", 319.2, 17], ["M9", 319.2, 21], ["M9", 319.2, 25], ["M9", 319.2, 29], ["M9", 319.2, 33], ["M9", 330.4, 67], ["M9", 330.4, 71], ["M9", 330.4, 75], ["M9", 330.4, 79], ["M9", 330.4, 83], ["M9", 324.8, 67], ["M9", 324.8, 71], ["M9", 324.8, 75], ["M9", 324.8, 79], ["M9", 324.8, 83], ["M9", 319.2, 67], ["M9", 319.2, 71], ["M9", 319.2, 75], ["M9", 319.2, 79], ["M9", 319.2, 83], ["M9", 330.4, 117], ["M9", 330.4, 121], ["M9", 330.4, 125], ["M9", 330.4, 129], ["M9", 330.4, 133], ["M9", 324.8, 117], ["M9", 324.8, 121], ["M9", 324.8, 125], ["M9", 324.8, 129], ["M9", 324.8, 133], ["M9", 319.2, 117], ["M9", 319.2, 121], ["M9", 319.2, 125], ["M9", 319.2, 129], ["M9", 319.2, 133], ["M9", 330.4, 167], ["M9", 330.4, 171], ["M9", 330.4, 175], ["M9", 330.4, 179], ["M9", 330.4, 183], ["M9", 324.8, 167], ["M9", 324.8, 171], ["M9", 324.8, 175], ["M9", 324.8, 179], ["M9", 324.8, 183], ["M9", 319.2, 167], ["M9", 319.2, 171], ["M9", 319.2, 175], ["M9", 319.2, 179], ["M9", 319.2, 183], ["M9", 330.4, 217], ["M9", 330.4, 221], ["M9", 330.4, 225], ["M9", 330.4, 229], ["M9", 330.4, 233], ["M9", 324.8, 217], ["M9", 324.8, 221], ["M9", 324.8, 225], ["M9", 324.8, 229], ["M9", 324.8, 233], ["M9", 319.2, 217], ["M9", 319.2, 221], ["M9", 319.2, 225], ["M9", 319.2, 229], ["M9", 319.2, 233], ["M9", 330.4, 267], ["M9", 330.4, 271], ["M9", 330.4, 275], ["M9", 330.4, 279], ["M9", 330.4, 283], ["M9", 324.8, 267], ["M9", 324.8, 271], ["M9", 324.8, 275], ["M9", 324.8, 279], ["M9", 324.8, 283], ["M9", 319.2, 267], ["M9", 319.2, 271], ["M9", 319.2, 275], ["M9", 319.2, 279], ["M9", 319.2, 283], ["M9", 380.8, 17], ["M9", 380.8, 21], ["M9", 380.8, 25], ["M9", 380.8, 29], ["M9", 380.8, 33], ["M9", 375.2, 17], ["M9", 375.2, 21], ["M9", 375.2, 25], ["M9", 375.2, 29], ["M9", 375.2, 33], ["M9", 369.6, 17], ["M9", 369.6, 21], ["M9", 369.6, 25], ["M9", 369.6, 29], ["M9", 369.6, 33], ["M9", 380.8, 67], ["M9", 380.8, 71], ["M9", 380.8, 75], ["M9", 380.8, 79], ["M9", 380.8, 83], ["M9", 375.2, 67], ["M9", 375.2, 71], ["M9", 375.2, 75], ["M9", 375.2, 79], ["M9", 375.2, 83], ["M9", 369.6, 67], ["M9", 369.6, 71], ["M9", 369.6, 75], ["M9", 369.6, 79], ["M9", 369.6, 83], ["M9", 380.8, 117], ["M9", 380.8, 121], ["M9", 380.8, 125], ["M9", 380.8, 129], ["M9", 380.8, 133], ["M9", 375.2, 117], ["M9", 375.2, 121], ["M9", 375.2, 125], ["M9", 375.2, 129], ["M9", 375.2, 133], ["M9", 369.6, 117], ["M9", 369.6, 121], ["M9", 369.6, 125], ["M9", 369.6, 129], ["M9", 369.6, 133], ["M9", 380.8, 167], ["M9", 380.8, 171], ["M9", 380.8, 175], ["M9", 380.8, 179], ["M9", 380.8, 183], ["M9", 375.2, 167], ["M9", 375.2, 171], ["M9", 375.2, 175], ["M9", 375.2, 179], ["M9", 375.2, 183], ["M9", 369.6, 167], ["M9", 369.6, 171], ["M9", 369.6, 175], ["M9", 369.6, 179], ["M9", 369.6, 183], ["M9", 380.8, 217], ["M9", 380.8, 221], ["M9", 380.8, 225], ["M9", 380.8, 229], ["M9", 380.8, 233], ["M9", 375.2, 217], ["M9", 375.2, 221], ["M9", 375.2, 225], ["M9", 375.2, 229], ["M9", 375.2, 233], ["M9", 369.6, 217], ["M9", 369.6, 221], ["M9", 369.6, 225], ["M9", 369.6, 229], ["M9", 369.6, 233], ["M9", 380.8, 267], ["M9", 380.8, 271], ["M9", 380.8, 275], ["M9", 380.8, 279], ["M9", 380.8, 283], ["M9", 375.2, 267], ["M9", 375.2, 271], ["M9", 375.2, 275], ["M9", 375.2, 279], ["M9", 375.2, 283], ["M9", 369.6, 267], ["M9", 369.6, 271], ["M9", 369.6, 275], ["M9", 369.6, 279], ["M9", 369.6, 283], ["M9", 431.2, 17], ["M9", 431.2, 21], ["M9", 431.2, 25], ["M9", 431.2, 29], ["M9", 431.2, 33], ["M9", 425.6, 17], ["M9", 425.6, 21], ["M9", 425.6, 25], ["M9", 425.6, 29], ["M9", 425.6, 33], ["M9", 420, 17], ["M9", 420, 21], ["M9", 420, 25], ["M9", 420, 29], ["M9", 420, 33], ["M9", 431.2, 67], ["M9", 431.2, 71], ["M9", 431.2, 75], ["M9", 431.2, 79], ["M9", 431.2, 83], ["M9", 425.6, 67], ["M9", 425.6, 71], ["M9", 425.6, 75], ["M9", 425.6, 79], ["M9", 425.6, 83], ["M9", 420, 67], ["M9", 420, 71], ["M9", 420, 75], ["M9", 420, 79], ["M9", 420, 83], ["M9", 431.2, 117], ["M9", 431.2, 121], ["M9", 431.2, 125], ["M9", 431.2, 129], ["M9", 431.2, 133], ["M9", 425.6, 117], ["M9", 425.6, 121], ["M9", 425.6, 125], ["M9", 425.6, 129], ["M9", 425.6, 133], ["M9", 420, 117], ["M9", 420, 121], ["M9", 420, 125], ["M9", 420, 129], ["M9", 420, 133], ["M9", 431.2, 167], ["M9", 431.2, 171], ["M9", 431.2, 175], ["M9", 431.2, 179], ["M9", 431.2, 183], ["M9", 425.6, 167], ["M9", 425.6, 171], ["M9", 425.6, 175], ["M9", 425.6, 179], ["M9", 425.6, 183], ["M9", 420, 167], ["M9", 420, 171], ["M9", 420, 175], ["M9", 420, 179], ["M9", 420, 183], ["M9", 431.2, 217], ["M9", 431.2, 221], ["M9", 431.2, 225], ["M9", 431.2, 229], ["M9", 431.2, 233], ["M9", 425.6, 217], ["M9", 425.6, 221], ["M9", 425.6, 225], ["M9", 425.6, 229], ["M9", 425.6, 233], ["M9", 420, 217], ["M9", 420, 221], ["M9", 420, 225], ["M9", 420, 229], ["M9", 420, 233], ["M9", 431.2, 267], ["M9", 431.2, 271], ["M9", 431.2, 275], ["M9", 431.2, 279], ["M9", 431.2, 283], ["M9", 425.6, 267], ["M9", 425.6, 271], ["M9", 425.6, 275], ["M9", 425.6, 279], ["M9", 425.6, 283], ["M9", 420, 267], ["M9", 420, 271], ["M9", 420, 275], ["M9", 420, 279], ["M9", 420, 283], ["M9", 481.6, 17], ["M9", 481.6, 21], ["M9", 481.6, 25], ["M9", 481.6, 29], ["M9", 481.6, 33], ["M9", 476, 17], ["M9", 476, 21], ["M9", 476, 25], ["M9", 476, 29], ["M9", 476, 33], ["M9", 470.4, 17], ["M9", 470.4, 21], ["M9", 470.4, 25], ["M9", 470.4, 29], ["M9", 470.4, 33], ["M9", 481.6, 67], ["M9", 481.6, 71], ["M9", 481.6, 75], ["M9", 481.6, 79], ["M9", 481.6, 83], ["M9", 476, 67], ["M9", 476, 71], ["M9", 476, 75], ["M9", 476, 79], ["M9", 476, 83], ["M9", 470.4, 67], ["M9", 470.4, 71], ["M9", 470.4, 75], ["M9", 470.4, 79], ["M9", 470.4, 83], ["M9", 481.6, 117], ["M9", 481.6, 121], ["M9", 481.6, 125], ["M9", 481.6, 129], ["M9", 481.6, 133], ["M9", 476, 117], ["M9", 476, 121], ["M9", 476, 125], ["M9", 476, 129], ["M9", 476, 133], ["M9", 470.4, 117], ["M9", 470.4, 121], ["M9", 470.4, 125], ["M9", 470.4, 129], ["M9", 470.4, 133], ["M9", 481.6, 167], ["M9", 481.6, 171], ["M9", 481.6, 175], ["M9", 481.6, 179], ["M9", 481.6, 183], ["M9", 476, 167], ["M9", 476, 171], ["M9", 476, 175], ["M9", 476, 179], ["M9", 476, 183], ["M9", 470.4, 167], ["M9", 470.4, 171], ["M9", 470.4, 175], ["M9", 470.4, 179], ["M9", 470.4, 183], ["M9", 481.6, 217], ["M9", 481.6, 221], ["M9", 481.6, 225], ["M9", 481.6, 229], ["M9", 481.6, 233], ["M9", 476, 217], ["M9", 476, 221], ["M9", 476, 225], ["M9", 476, 229], ["M9", 476, 233], ["M9", 470.4, 217], ["M9", 470.4, 221], ["M9", 470.4, 225], ["M9", 470.4, 229], ["M9", 470.4, 233], ["M9", 481.6, 267], ["M9", 481.6, 271], ["M9", 481.6, 275], ["M9", 481.6, 279], ["M9", 481.6, 283], ["M9", 476, 267], ["M9", 476, 271], ["M9", 476, 275], ["M9", 476, 279], ["M9", 476, 283], ["M9", 470.4, 267], ["M9", 470.4, 271], ["M9", 470.4, 275], ["M9", 470.4, 279], ["M9", 470.4, 283], ["M9", 532, 17], ["M9", 532, 21], ["M9", 532, 25], ["M9", 532, 29], ["M9", 532, 33], ["M9", 526.4, 17], ["M9", 526.4, 21], ["M9", 526.4, 25], ["M9", 526.4, 29], ["M9", 526.4, 33], ["M9", 520.8, 17], ["M9", 520.8, 21], ["M9", 520.8, 25], ["M9", 520.8, 29], ["M9", 520.8, 33], ["M9", 532, 67], ["M9", 532, 71], ["M9", 532, 75], ["M9", 532, 79], ["M9", 532, 83], ["M9", 526.4, 67], ["M9", 526.4, 71], ["M9", 526.4, 75], ["M9", 526.4, 79], ["M9", 526.4, 83], ["M9", 520.8, 67], ["M9", 520.8, 71], ["M9", 520.8, 75], ["M9", 520.8, 79], ["M9", 520.8, 83], ["M9", 532, 117], ["M9", 532, 121], ["M9", 532, 125], ["M9", 532, 129], ["M9", 532, 133], ["M9", 526.4, 117], ["M9", 526.4, 121], ["M9", 526.4, 125], ["M9", 526.4, 129], ["M9", 526.4, 133], ["M9", 520.8, 117], ["M9", 520.8, 121], ["M9", 520.8, 125], ["M9", 520.8, 129], ["M9", 520.8, 133], ["M9", 532, 167], ["M9", 532, 171], ["M9", 532, 175], ["M9", 532, 179], ["M9", 532, 183], ["M9", 526.4, 167], ["M9", 526.4, 171], ["M9", 526.4, 175], ["M9", 526.4, 179], ["M9", 526.4, 183], ["M9", 520.8, 167], ["M9", 520.8, 171], ["M9", 520.8, 175], ["M9", 520.8, 179], ["M9", 520.8, 183], ["M9", 532, 217], ["M9", 532, 221], ["M9", 532, 225], ["M9", 532, 229], ["M9", 532, 233], ["M9", 526.4, 217], ["M9", 526.4, 221], ["M9", 526.4, 225], ["M9", 526.4, 229], ["M9", 526.4, 233], ["M9", 520.8, 217], ["M9", 520.8, 221], ["M9", 520.8, 225], ["M9", 520.8, 229], ["M9", 520.8, 233], ["M9", 532, 267], ["M9", 532, 271], ["M9", 532, 275], ["M9", 532, 279], ["M9", 532, 283], ["M9", 526.4, 267], ["M9", 526.4, 271], ["M9", 526.4, 275], ["M9", 526.4, 279], ["M9", 526.4, 283], ["M9", 520.8, 267], ["M9", 520.8, 271], ["M9", 520.8, 275], ["M9", 520.8, 279], ["M9", 520.8, 283], ["M9", 582.4, 17], ["M9", 582.4, 21], ["M9", 582.4, 25], ["M9", 582.4, 29], ["M9", 582.4, 33], ["M9", 576.8, 17], ["M9", 576.8, 21], ["M9", 576.8, 25], ["M9", 576.8, 29], ["M9", 576.8, 33], ["M9", 571.2, 17], ["M9", 571.2, 21], ["M9", 571.2, 25], ["M9", 571.2, 29], ["M9", 571.2, 33], ["M9", 582.4, 67], ["M9", 582.4, 71], ["M9", 582.4, 75], ["M9", 582.4, 79], ["M9", 582.4, 83], ["M9", 576.8, 67], ["M9", 576.8, 71], ["M9", 576.8, 75], ["M9", 576.8, 79], ["M9", 576.8, 83], ["M9", 571.2, 67], ["M9", 571.2, 71], ["M9", 571.2, 75], ["M9", 571.2, 79], ["M9", 571.2, 83], ["M9", 582.4, 117], ["M9", 582.4, 121], ["M9", 582.4, 125], ["M9", 582.4, 129], ["M9", 582.4, 133], ["M9", 576.8, 117], ["M9", 576.8, 121], ["M9", 576.8, 125], ["M9", 576.8, 129], ["M9", 576.8, 133], ["M9", 571.2, 117], ["M9", 571.2, 121], ["M9", 571.2, 125], ["M9", 571.2, 129], ["M9", 571.2, 133], ["M9", 582.4, 167], ["M9", 582.4, 171], ["M9", 582.4, 175], ["M9", 582.4, 179], ["M9", 582.4, 183], ["M9", 576.8, 167], ["M9", 576.8, 171], ["M9", 576.8, 175], ["M9", 576.8, 179], ["M9", 576.8, 183], ["M9", 571.2, 167], ["M9", 571.2, 171], ["M9", 571.2, 175], ["M9", 571.2, 179], ["M9", 571.2, 183], ["M9", 582.4, 217], ["M9", 582.4, 221], ["M9", 582.4, 225], ["M9", 582.4, 229], ["M9", 582.4, 233], ["M9", 576.8, 217], ["M9", 576.8, 221], ["M9", 576.8, 225], ["M9", 576.8, 229], ["M9", 576.8, 233], ["M9", 571.2, 217], ["M9", 571.2, 221], ["M9", 571.2, 225], ["M9", 571.2, 229], ["M9", 571.2, 233], ["M9", 582.4, 267], ["M9", 582.4, 271], ["M9", 582.4, 275], ["M9", 582.4, 279], ["M9", 582.4, 283], ["M9", 576.8, 267], ["M9", 576.8, 271], ["M9", 576.8, 275], ["M9", 576.8, 279], ["M9", 576.8, 283], ["M9", 571.2, 267], ["M9", 571.2, 271], ["M9", 571.2, 275], ["M9", 571.2, 279], ["M9", 571.2, 283]]

@@ -2,6 +2,7 @@
 # Supply feed points of the unit under its bumps
 
 import argparse
+import math
 import re
 import sys
 
@@ -62,10 +63,38 @@ def bump_points(straps, centres):
     return points
 
 
+def array_centres(offset, pitch, length):
+    """Centres along one side of a bump array with a bump offset um in, keeping each pad that
+    lies wholly over the unit."""
+    first = offset - pitch * math.floor((offset - PAD / 2) / pitch)
+    count = math.floor((length - PAD / 2 - first) / pitch) + 1
+    return [round(first + pitch * i, 3) for i in range(max(0, count))]
+
+
+def farthest_point(centres, width, height):
+    """The point of the outline farthest from any bump, and its distance, in um."""
+    corners = [(0.0, 0.0), (width, 0.0), (0.0, height), (width, height)]
+    xs = sorted({x for x, _ in centres})
+    ys = sorted({y for _, y in centres})
+    edges = [(x, y) for x in (0.0, width) for y in [(a + b) / 2 for a, b in zip(ys, ys[1:])]]
+    edges += [(x, y) for y in (0.0, height) for x in [(a + b) / 2 for a, b in zip(xs, xs[1:])]]
+    best = None
+    for px, py in corners + edges:
+        distance = min(math.hypot(px - x, py - y) for x, y in centres)
+        if best is None or distance > best[0]:
+            best = (distance, px, py)
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the unit's bump feed points for the IR analysis")
     parser.add_argument("def_path")
     parser.add_argument("output")
+    parser.add_argument("--pitch", type=float, default=BUMP_PITCH, help="bump pitch of each rail, um")
+    parser.add_argument("--vdd-offset", type=float, nargs=2, default=(BUMP_PITCH / 2, BUMP_PITCH / 2),
+                        metavar=("X", "Y"), help="a VDD bump's centre from the south-west corner, um")
+    parser.add_argument("--vss-offset", type=float, nargs=2, default=(BUMP_PITCH, BUMP_PITCH),
+                        metavar=("X", "Y"), help="a VSS bump's centre from the south-west corner, um")
     args = parser.parse_args()
 
     straps, die = m9_straps(args.def_path)
@@ -74,25 +103,31 @@ def main():
             raise SystemExit(f"{args.def_path}: no M9 stripes on {net}")
     width, height = die[2] - die[0], die[3] - die[1]
 
-    # Place each rail's bumps on its own square array, the VSS array offset by half a pitch
+    # Repeat each rail's array over the unit, keeping the pads that lie wholly on it
+    offsets = {"VDD": args.vdd_offset, "VSS": args.vss_offset}
     centres = {}
-    for net, offset in (("VDD", BUMP_PITCH / 2), ("VSS", BUMP_PITCH)):
-        columns = [offset + BUMP_PITCH * i for i in range(int(width // BUMP_PITCH) + 1)
-                   if offset + BUMP_PITCH * i + PAD / 2 <= width]
-        rows = [offset + BUMP_PITCH * j for j in range(int(height // BUMP_PITCH) + 1)
-                if offset + BUMP_PITCH * j + PAD / 2 <= height]
+    for net, (offset_x, offset_y) in offsets.items():
+        columns = array_centres(offset_x, args.pitch, width)
+        rows = array_centres(offset_y, args.pitch, height)
         centres[net] = [(x, y) for x in columns for y in rows]
+        if not centres[net]:
+            raise SystemExit(f"no {net} bump pad fits on the unit")
 
     lines = [
         "# Unit supply feed points under the bumps, written by flow/top/bump_sources.py from",
-        f"# {args.def_path}. Each rail has bumps every {BUMP_PITCH:g} um, the VSS array offset by",
-        f"# half a pitch, and each bump feeds the rail's M9 stripes under its {PAD:g} um pad.",
+        f"# {args.def_path}. Each rail has bumps every {args.pitch:g} um, a VDD bump at "
+        f"({args.vdd_offset[0]:g}, {args.vdd_offset[1]:g}) um",
+        f"# and a VSS bump at ({args.vss_offset[0]:g}, {args.vss_offset[1]:g}) um from the south-west corner, "
+        f"and each bump feeds the rail's",
+        f"# M9 stripes under its {PAD:g} um pad. Only pads that lie wholly on the unit are kept.",
         "",
         "[power]",
     ]
     for net in ("VDD", "VSS"):
         points = bump_points(straps[net], centres[net])
-        print(f"{net}: {len(centres[net])} bumps, {len(points)} feed points")
+        distance, x, y = farthest_point(centres[net], width, height)
+        print(f"{net}: {len(centres[net])} bumps from ({centres[net][0][0]:g}, {centres[net][0][1]:g}) um, "
+              f"{len(points)} feed points, farthest edge point ({x:.1f}, {y:.1f}) is {distance:.1f} um from a bump")
         body = ", ".join(f'["M9", {x:g}, {y:g}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
     with open(args.output, "w") as stream:
