@@ -151,11 +151,38 @@ the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tr
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its grid ends in M9 straps, which you feed from
-the chip's M9 at the bump pitch. The straps are 1.8 um wide every 5.6 um a rail on M8 and
-M9. The static drop limit of 2.5% a rail is measured from those straps, and the block shares
-it out as 1.0% inside the slices and 1.5% at the top level. The top's figures below assume
-each rail's bumps 50 um apart, the two arrays offset by half a pitch, with a 16 um pad.
+The block has one supply pair, VDD and VSS. Its grid ends in M9 straps, which your bumps
+feed. The straps are 1.8 um wide every 5.6 um a rail on M8 and M9, and M7 straps fill the free
+tracks over the slices. The static drop limit of 2.5% a rail is measured from the bumps, and
+the block shares it out as 1.0% inside the slices and 1.5% at the top level.
+
+At 50 um pitch with a 16 um pad, the top level meets its share only at the nominal alignment
+(a VDD bump 25 um and a VSS bump 50 um in from the south-west corner). The worst alignment
+puts a rail's first pad just under 58 um from a corner, and then both rails miss. You should
+therefore plan each rail's bumps at most 40 um apart, where VDD reads 1.23% at the worst
+alignment. VSS at 40 um has not been measured yet. A pad counts for the block when it lies
+wholly on it, and it feeds the M9 straps of its rail under it.
+
+.. list-table:: Top-level static IR drop by bump alignment (ir-top, run top-grid-1)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bumps of each rail
+     - VDD
+     - VSS
+   * - 50 um, VDD 25 um and VSS 50 um in (nominal)
+     - 4.84 mV, 0.69%
+     - 10.40 mV, 1.49% (without the spine strap)
+   * - 50 um, first pad 57.9 um from the south-west corner (worst)
+     - 12.10 mV, 1.73%
+     - 16.04 mV, 2.29%
+   * - 40 um, first pad 47.9 um from the south-west corner (worst)
+     - 8.59 mV, 1.23% (without the spine strap)
+     - not measured
+
+The figures come from the project's ``ir-top`` analysis, which spreads each slice's current
+along its pins, on the routed unit of 981b10f with the grid of run top-grid-1. You can check
+your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -171,8 +198,6 @@ each rail's bumps 50 um apart, the two arrays offset by half a pitch, with a 16 
      - 797.4 mW
    * - Static IR drop in the slice, VDD and VSS
      - 0.66% and 0.79%
-   * - Static IR drop at the top, VDD and VSS, from bumps 50 um apart
-     - 0.85% and 1.72% (the project's own analysis, with each slice's current spread along its pins)
 
 
 Scan

@@ -675,9 +675,11 @@ Power
 ~~~~~
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins.
-The top grid has M7 straps between the reserved tracks, and M8 and M9 straps of 1.8 um every
-5.6 um a rail, fed from M9 at the bump pitch. The IR analysis takes each rail's bumps 50 um
-apart, the VSS array offset by half a pitch, each feeding the M9 straps under a 16 um pad. The static drop limit of 2.5% a rail is shared between the levels, because
+The top grid has M7 straps between the reserved tracks, on every free track over the slices
+except those over their clock pins, M8 and M9 straps of 1.8 um every 5.6 um a rail, and one
+more VSS strap on M6 along the spine's north rows. M9 is fed at the bump pitch. The IR analysis
+takes each rail's bumps 50 um apart, the VSS array offset by half a pitch, each feeding the M9
+straps under a 16 um pad, and checks the worst alignment of each array as well. The static drop limit of 2.5% a rail is shared between the levels, because
 their drops add. The slice has 1.0% and the top 1.5%. The IR analysis takes 1.2 mW for each
 256x64 macro and 0.6 mW for each 64x64 macro, 76.8 mW for the unit's macros.
 

@@ -495,6 +495,45 @@ Sign-off of the slice and of top-route-5 (981b10f, figures in ``runs/signoff.csv
     OPEN  goals        0 of 1 items passed
     SIGNOFF OPEN sxu_top (not signed off): 26 passed; open: ir, levels, goals
 
+Unit grid against the bump alignment (top-grid-1, on the routed unit of 981b10f)
+---------------------------------------------------------------------------------
+
+The chip places its bumps without regard to the unit's outline, so ``ir-top`` was run with
+each rail's array moved. The grid was taken off the routed 981b10f unit and laid again by the
+power stage, with the taps and signal routing left as they were, and ``ir-top`` read that DEF.
+With 50 um pitch and a pad counted only when it lies wholly on the unit, the worst alignment
+puts the first pad 57.9 um from a corner, 81.9 um from the corner itself.
+
+The drop map shows two causes. The bands along the edges that have no bump row carry their
+current to the row on M9 and M8 alone, and those straps already fill the pitch that wide metal
+allows, so the corner slices drop most. Separately, the spine's north rows were up to 15 um from
+a VSS M6 strap, and the clock buffers for the north slices there read 8.8 to 9.8 mV on VSS at
+every alignment (VDD about 3.9 mV). The west input stage is not a hot spot (5 to 7 mV).
+
+The grid now fills every free M7 track over the slices, except those over their clock pins,
+and adds one VSS M6 strap 2 um under the spine's north edge. The spine's worst top cell on VSS
+fell from 9.25 mV to 6.22 mV at the worst alignment.
+
+=========================================  ===============  ===============
+ir-top, spread current                     VDD              VSS
+=========================================  ===============  ===============
+981b10f grid, nominal (25 / 50 um in)      5.98 mV, 0.85%   12.05 mV, 1.72%
+981b10f grid, VDD 50 and VSS 25 um in      10.70 mV, 1.53%  8.84 mV, 1.26%
+981b10f grid, worst (57.9 um in)           13.10 mV, 1.87%  18.60 mV, 2.66%
+M7 filled, nominal                         4.84 mV, 0.69%   10.40 mV, 1.49%
+M7 filled, worst                           12.10 mV, 1.73%  16.05 mV, 2.29%
+M7 filled, 40 um pitch, worst (47.9 um)    8.59 mV, 1.23%   not measured
+top-grid-1 (M7 and spine strap), worst     12.10 mV, 1.73%  16.04 mV, 2.29%
+=========================================  ===============  ===============
+
+The grid alone cannot meet 1.5% at the worst alignment of a 50 um array. The run with 40 um
+pitch lost its VSS analysis to the machine's memory limit, and top-grid-1 at the nominal
+alignment had not finished, so those stay unmeasured. VSS drops more than VDD along the south
+edge at the same alignment (12.6 mV against 7.4 mV at its middle) although both rails have the
+same straps and via counts there, and the cause is not yet found. The command's own ir check
+with a slice abstract whose supply pins are the strap landings was not run, because the
+981b10f netlist and parasitics of the unit had been replaced by the next build.
+
 Mutant survivors and the bench (84f418b)
 ----------------------------------------
 

@@ -50,6 +50,15 @@ set m6_sets [expr {int(($spine_top - $spine_bottom - 2.0) / $m6_pitch)}]
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] \
   -pitch $m6_pitch -offset [expr {$spine_bottom + 2.0}] -number_of_straps $m6_sets
 
+# Close the spine's north rows with a VSS strap. The sets above leave them
+# up to 15 um from a VSS strap, and the clock buffers for the north slices
+# sit there.
+set m6_last_vss [expr {$spine_bottom + 2.0 + $m6_pitch * ($m6_sets - 1) + $m6_pitch / 2}]
+if {$spine_top - $m6_last_vss > $m6_pitch / 2 + 2.0} {
+  add_pdn_stripe -grid unit -layer M6 -width 0.288 -nets VSS \
+    -offset [expr {$spine_top - 2.0 - 0.288}] -pitch $m6_pitch -number_of_straps 1
+}
+
 # Keep M7 straps to single free tracks between the reserved ones. M7 takes
 # only the widths of its width table, and of those only the narrowest fits
 # between two reserved tracks with its spacing.
@@ -156,7 +165,24 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name slices -macro -cells [lsort -unique $slice_cells] -voltage_domains CORE \
   -halo {0 0 0 0}
+
+# Fill the free M7 tracks over the slices with straps. The M8 and M9 mesh is
+# as dense as its wide-metal spacing allows, so these carry the current
+# north and south where a bump row lies up to 58 um from the unit's edge.
+# The tracks over the slice clock pins stay free.
+set fill_tracks 0
+for {set track 1} {$track < $strap_step} {incr track} {
+  if {$track % 3 == 0 || $track == $strap_track || [dict exists $covered $track]} {
+    continue
+  }
+  add_pdn_stripe -grid slices -layer M7 -width $m7_width \
+    -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -offset [expr {$m7_first + $track * $m7_track}]
+  incr fill_tracks
+}
+puts "M7 straps over the slices: $fill_tracks more tracks of every $strap_step"
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen -dont_add_pins
 
