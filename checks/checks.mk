@@ -13,7 +13,7 @@ IR_SLICE_REPORT ?= $(BUILD)/signoff/sxu_slice/report.json
 # Own static IR drop of the unit top: the routed unit, its power run and its feed points
 IR_TOP_DEF ?= $(BUILD)/sxu_top/final.def
 IR_TOP_POWER ?= $(BUILD)/signoff/sxu_top/power/instances.tsv
-IR_TOP_SOURCES ?= signoff/sxu_top.bumps.toml
+IR_TOP_SOURCES ?= signoff/sxu_top.bumps.toml signoff/sxu_top.bumps_worst.toml
 IR_TOP_DIR ?= $(CHECKS_BUILD)/ir_top
 IR_TOP_OPENROAD ?= openroad
 IR_TOP_THREADS := 4
@@ -48,19 +48,33 @@ rule-report:
 slvt-share:
 	$(PYTHON) checks/slvt_share.py --lef $(KIT_LEFS) $(SLICE_LEF) --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF)
 
-# The two OpenROAD runs (slices' current spread along their pins, and lumped as the sign-off
-# command takes it) go side by side and share the threads
+# Judge the grid at each bump alignment: the nominal array and the one whose first pads lie
+# farthest from the unit's corner. The two OpenROAD runs of an alignment (slices' current
+# spread along their pins, and lumped as the sign-off command takes it) go side by side and
+# share the threads.
 ir-top:
-	$(PYTHON) checks/ir_top.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) --def $(IR_TOP_DEF) \
-	  --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $(IR_TOP_SOURCES) \
-	  --limits signoff/sxu_top.limits.toml --out $(IR_TOP_DIR) \
-	  --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS)
+	@failed=0; \
+	for sources in $(IR_TOP_SOURCES); do \
+	  name=$$(basename $$sources .toml); \
+	  echo "ir-top with the feed points of $$sources"; \
+	  $(PYTHON) checks/ir_top.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) --def $(IR_TOP_DEF) \
+	    --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $$sources \
+	    --limits signoff/sxu_top.limits.toml --out $(IR_TOP_DIR)/$$name \
+	    --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS) || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The top's share comes from the own check, because the sign-off command lumps each slice's
 # current at the middle of its pins
 ir-sum:
-	$(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --unit-own-report $(IR_TOP_DIR)/report.json \
-	  --slice-limits signoff/sxu_slice.limits.toml --unit-limits signoff/sxu_top.limits.toml
+	@failed=0; \
+	for sources in $(IR_TOP_SOURCES); do \
+	  name=$$(basename $$sources .toml); \
+	  echo "ir-sum with the unit's drop from $$sources"; \
+	  $(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --unit-own-report $(IR_TOP_DIR)/$$name/report.json \
+	    --slice-limits signoff/sxu_slice.limits.toml --unit-limits signoff/sxu_top.limits.toml || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The bench prints its own verdict last. A run that exits with an error fails even after a
 # pass line, because the design's assertions report through the exit status.

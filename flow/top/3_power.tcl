@@ -169,10 +169,12 @@ define_pdn_grid -name slices -macro -cells [lsort -unique $slice_cells] -voltage
 # Fill the free M7 tracks over the slices with straps. The M8 and M9 mesh is
 # as dense as its wide-metal spacing allows, so these carry the current
 # north and south where a bump row lies up to 58 um from the unit's edge.
-# The tracks over the slice clock pins stay free.
+# The tracks over the slice clock pins stay free. A strap that ends at the
+# slice edge beside one that runs on breaks M7's corner spacing, so a fill
+# strap never takes the track next to another strap.
 set fill_tracks 0
 for {set track 1} {$track < $strap_step} {incr track} {
-  if {$track % 3 == 0 || $track == $strap_track || [dict exists $covered $track]} {
+  if {$track % 3 != 1 || abs($track - $strap_track) <= 1 || [dict exists $covered $track]} {
     continue
   }
   add_pdn_stripe -grid slices -layer M7 -width $m7_width \
