@@ -266,15 +266,84 @@ $(BUILD)/sxu_top/sxu_top.lef: $(BUILD)/sxu_top/$(TOP_FINAL).def flow/top/views.t
 $(BUILD)/sxu_top/sxu_top_%.lib: $(BUILD)/sxu_top/$(TOP_FINAL).def flow/top/views.tcl $(SLICE_VIEWS)
 	TOP_VIEW=$* $(PNR) flow/top/views.tcl 2>&1 | tee $(BUILD)/sxu_top/views.$*.log
 
-# Hand-off views of both levels, gathered in one folder with their checksums
-HANDOFF := $(BUILD)/handoff
-handoff: gds-slice gds-top views-slice views-top
-	@mkdir -p $(HANDOFF)/sxu_slice $(HANDOFF)/sxu_top
-	cp $(BUILD)/sxu_slice/final.gds $(SLICE_VIEWS) $(BUILD)/sxu_slice/final.v $(BUILD)/sxu_slice/final.spef \
-	  constraints/sxu_slice.func.sdc constraints/sxu_slice.shift.sdc $(HANDOFF)/sxu_slice/
-	cp $(BUILD)/sxu_top/final.gds $(TOP_VIEWS) $(BUILD)/sxu_top/final.v $(BUILD)/sxu_top/final.spef \
-	  constraints/sxu_top.func.sdc constraints/sxu_top.shift.sdc $(HANDOFF)/sxu_top/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+# Hand-off of both levels from their routed databases, which HANDOFF_SOURCE holds (this build
+# by default, where make builds them first). Every view is written into HANDOFF and nothing
+# into HANDOFF_SOURCE.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_SLICE := $(HANDOFF_SOURCE)/sxu_slice
+HANDOFF_TOP := $(HANDOFF_SOURCE)/sxu_top
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_VIEW_SETTINGS = TOP_BUILD_DIR=$(HANDOFF_TOP) SLICE_BUILD_DIR=$(HANDOFF_SLICE) SLICE_LEF=$(HANDOFF_SLICE)/sxu_slice.lef \
+	TOP_VIEWS_DIR=$(HANDOFF_WORK)/sxu_top
+
+# Files of each level: layout, abstract, netlist, and timing views, parasitics and constraints
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+HANDOFF_FILES := $(call handoff_files,sxu_slice) $(call handoff_files,sxu_top)
+
+# Copy one file into the hand-off
+define copy_file
+@mkdir -p $(@D)
+cp $< $@
+endef
+
+# The slice's layout and views come from its own build. The unit's GDS holds the slices' GDS
+# and the fill, and its views are written from the routed unit here.
+$(HANDOFF)/sxu_slice/sxu_slice.gds: $(HANDOFF_SLICE)/final.gds
+	$(copy_file)
+$(HANDOFF)/sxu_top/sxu_top.gds: $(HANDOFF_TOP)/final.gds
+	$(copy_file)
+$(HANDOFF)/sxu_slice/sxu_slice.lef: $(HANDOFF_SLICE)/sxu_slice.lef
+	$(copy_file)
+$(HANDOFF)/sxu_top/sxu_top.lef: $(HANDOFF_WORK)/sxu_top/sxu_top.lef
+	$(copy_file)
+$(HANDOFF)/sxu_slice/sxu_slice_%.lib: $(HANDOFF_SLICE)/sxu_slice_%.lib
+	$(copy_file)
+$(HANDOFF)/sxu_top/sxu_top_%.lib: $(HANDOFF_WORK)/sxu_top/sxu_top_%.lib
+	$(copy_file)
+$(HANDOFF)/sxu_slice/sxu_slice.%.sdc: constraints/sxu_slice.%.sdc
+	$(copy_file)
+$(HANDOFF)/sxu_top/sxu_top.%.sdc: constraints/sxu_top.%.sdc
+	$(copy_file)
+$(HANDOFF)/sxu_slice/sxu_slice.v: $(HANDOFF_SLICE)/$(SLICE_FINAL).def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SLICE)/final.v $@
+$(HANDOFF)/sxu_top/sxu_top.v: $(HANDOFF_TOP)/$(TOP_FINAL).def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final.v $@
+
+# The kit's extraction rules hold one process corner, so every corner's SPEF carries the
+# parasitics that the finish stage extracted with them from the routed database.
+$(HANDOFF)/sxu_slice/sxu_slice_%.spef: $(HANDOFF_SLICE)/$(SLICE_FINAL).def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SLICE)/final.spef $@
+$(HANDOFF)/sxu_top/sxu_top_%.spef: $(HANDOFF_TOP)/$(TOP_FINAL).def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final.spef $@
+
+# Unit views, one session each, kept after they are copied
+.PRECIOUS: $(HANDOFF_WORK)/sxu_top/sxu_top_%.lib
+$(HANDOFF_WORK)/sxu_top/sxu_top.lef: $(HANDOFF_TOP)/$(TOP_FINAL).def $(HANDOFF_SLICE)/sxu_slice.lef flow/top/views.tcl
+	@mkdir -p $(@D)
+	TOP_VIEW=lef $(HANDOFF_VIEW_SETTINGS) $(PNR) flow/top/views.tcl 2>&1 | tee $(@D)/views.lef.log
+
+$(HANDOFF_WORK)/sxu_top/sxu_top_%.lib: $(HANDOFF_TOP)/$(TOP_FINAL).def $(HANDOFF_SLICE)/sxu_slice_%.lib flow/top/views.tcl
+	@mkdir -p $(@D)
+	TOP_VIEW=$* $(HANDOFF_VIEW_SETTINGS) $(PNR) flow/top/views.tcl 2>&1 | tee $(@D)/views.$*.log
+
+# Gather the files, report the product rules on the routed layouts and the unit's abstract,
+# and sum every file. The target fails on a failed report, which stays in the folder.
+handoff: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_WORK); \
+	status=0; \
+	$(PYTHON) checks/rule_report.py --lef $(KIT_LEFS) --slice-lef $(HANDOFF)/sxu_slice/sxu_slice.lef \
+	  --slice-def $(HANDOFF_SLICE)/final.def --unit-def $(HANDOFF_TOP)/final.def --unit-lef $(HANDOFF)/sxu_top/sxu_top.lef \
+	  --report $(HANDOFF)/rule_report.txt > $(HANDOFF_WORK)/rule_report.log 2>&1 || status=$$?; \
+	sed -n '/^rule  /,$$p' $(HANDOFF_WORK)/rule_report.log; \
+	cd $(HANDOFF) && sha256sum rule_report.txt sxu_slice/* sxu_top/* > SHA256SUMS && cat SHA256SUMS; \
+	exit $$status
 
 # Every level from a clean checkout, then the command and the project's own checks
 signoff:

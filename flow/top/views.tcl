@@ -11,6 +11,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [setting TOP_BUILD_DIR build/sxu_top]
 set slice_build_dir [setting SLICE_BUILD_DIR build/sxu_slice]
 set slice_lef [setting SLICE_LEF $slice_build_dir/sxu_slice.lef]
+set views_dir [setting TOP_VIEWS_DIR $build_dir]
 set_thread_count [setting THREADS 4]
 
 # Write one view a session (lef, ss, ff or tt). With several corners loaded, the timing
@@ -33,11 +34,19 @@ if {$view eq "lef"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
 
-  # Close M1 to M6 over the whole outline, and M7 too for now. The M7 obstruction is cut
-  # into strips below.
-  set lef_file $build_dir/sxu_top.lef
+  # Close every routing layer up to M7 over the whole outline. The M7 obstruction is cut
+  # into strips below, and M8 and M9 hold the supply straps alone, which become pins.
+  set lef_file $views_dir/sxu_top.lef
+  file mkdir $views_dir
   write_abstract_lef -bloat_occupied_layers $lef_file.body
+  set closed {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
+      lappend closed [$layer getName]
+    }
+  }
 
   # Keep every third M7 track free for the chip's buses across the unit. The reserved
   # wires are 0.032 um wide at x = 0.016 + 0.192 j um, and the strips between them keep
@@ -46,47 +55,72 @@ if {$view eq "lef"} {
   set pitch [expr {3 * [$m7 getPitch]}]
   set width [$m7 getWidth]
   set spacing [$m7 getSpacing]
-  set die [$block getDieArea]
   set strips {}
-  for {set x 0} {$x + $pitch <= [$die xMax]} {incr x $pitch} {
+  for {set x [$die xMin]} {$x + $pitch <= [$die xMax]} {incr x $pitch} {
     set left [expr {$x + $width + $spacing}]
     set right [expr {$x + $pitch - $spacing}]
     lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
       [expr {double([$die yMin]) / $dbu}] [expr {double($right) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
   }
-  puts "M7: [llength $strips] reserved tracks kept free, pitch [expr {double($pitch) / $dbu}] um"
+  puts "M7: [llength $strips] obstruction strips, every third track kept free, pitch [expr {double($pitch) / $dbu}] um"
 
-  # Put the strips in place of the M7 obstruction that the abstract wrote.
+  # Collect the M8 straps of each supply as pin shapes
+  foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend straps($net) [format "        RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]]
+        }
+      }
+    }
+    if {[llength $straps($net)] == 0} {
+      error "supply $net has no M8 strap"
+    }
+    puts "$net: [llength $straps($net)] M8 straps added as pin shapes"
+  }
+
+  # Rewrite the obstructions and the supply pins
   set input [open $lef_file.body r]
   set text [read $input]
   close $input
   set output [open $lef_file w]
   puts $output "# sxu_top abstract from the routed unit. Every third M7 track (x = 0.016 + 0.192 j um)"
   puts $output "# carries no unit shape and is left open for the chip's buses."
-  set in_m7 0
-  set replaced 0
+  set section ""
+  set keep 1
+  set cut 0
   foreach line [split $text \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      if {$layer eq "M7" && !$in_m7} {
-        set in_m7 1
-        incr replaced
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+      set keep 1
+    } elseif {$section in {VDD VSS} && [regexp "^\\s*END\\s+$section\\s*$" $line]} {
+      puts $output "    PORT\n      LAYER M8 ;\n[join $straps($section) \n]\n    END"
+      set section ""
+    }
+    if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set keep [expr {$layer in $closed}]
+      if {$layer eq "M7"} {
         puts $output $line
         puts $output [join $strips \n]
+        incr cut
+        set keep 0
         continue
       }
-      set in_m7 [expr {$layer eq "M7" ? 1 : 0}]
-    } elseif {[regexp {^\s*END\s*$} $line]} {
-      set in_m7 0
     }
-    if {$in_m7 && [regexp {^\s*(RECT|POLYGON)} $line]} {
-      continue
+    if {$keep} {
+      puts $output $line
     }
-    puts $output $line
   }
   close $output
   file delete $lef_file.body
-  if {$replaced == 0} {
-    error "the abstract has no M7 obstruction to cut into strips"
+  if {$cut != 1} {
+    error "the abstract holds $cut M7 obstructions, expected exactly one to cut into strips"
   }
   puts "abstract written to $lef_file"
 
@@ -105,7 +139,7 @@ if {$view eq "lef"} {
   # Drop the SDC's driving cells, which name a slow-corner buffer that the model would
   # count into every arc.
   set sdc [setting TOP_SDC constraints/sxu_top.func.sdc]
-  set view_sdc $build_dir/views/sxu_top.$view.sdc
+  set view_sdc $views_dir/views/sxu_top.$view.sdc
   file mkdir [file dirname $view_sdc]
   set input [open $sdc r]
   set output [open $view_sdc w]
@@ -126,7 +160,7 @@ if {$view eq "lef"} {
   read_spef $build_dir/final.spef
 
   # write the model
-  set lib_file $build_dir/sxu_top_$view.lib
+  set lib_file $views_dir/sxu_top_$view.lib
   write_timing_model -library_name sxu_top_$view -cell_name sxu_top $lib_file.body
   set input [open $lib_file.body r]
   set output [open $lib_file w]
