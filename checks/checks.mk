@@ -6,6 +6,7 @@ CHECKS_BUILD = $(BUILD)/checks
 # KIT_LEFS comes from the Makefile: the technology, the cells of every Vt and the macros
 RULE_SLICE_DEF ?= $(BUILD)/sxu_slice/final.def
 RULE_UNIT_DEF ?= $(BUILD)/sxu_top/final.def
+RULE_UNIT_LEF ?= $(BUILD)/sxu_top/sxu_top.lef
 
 # Sign-off reports of whole runs
 IR_SLICE_REPORT ?= $(BUILD)/signoff/sxu_slice/report.json
@@ -43,7 +44,7 @@ own-checks test-own-checks:
 
 rule-report:
 	$(PYTHON) checks/rule_report.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) \
-	  --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF) --report $(CHECKS_BUILD)/rule_report.txt
+	  --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF) --unit-lef $(RULE_UNIT_LEF) --report $(CHECKS_BUILD)/rule_report.txt
 
 slvt-share:
 	$(PYTHON) checks/slvt_share.py --lef $(KIT_LEFS) $(SLICE_LEF) --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF)

@@ -48,6 +48,7 @@ class Master:
         self.origin = (0.0, 0.0)
         self.pins = {}
         self.obstructions = []
+        self.obstruction_vias = []
 
     def signal_pins(self):
         return [name for name, pin in self.pins.items() if pin["use"] not in ("POWER", "GROUND")]
@@ -102,8 +103,9 @@ def _rect_words(words):
     return (min(xs), min(ys), max(xs), max(ys))
 
 
-def _geometry(tokens, index, end_word, shapes, path):
-    """Read LAYER, RECT and POLYGON statements up to a bare END."""
+def _geometry(tokens, index, end_word, shapes, path, library, vias):
+    """Read LAYER, RECT, POLYGON and VIA statements up to a bare END. A via's pieces join the
+    shapes, and the via itself is listed in vias as (name, pieces)."""
     layer = None
     while True:
         word = tokens[index]
@@ -116,7 +118,19 @@ def _geometry(tokens, index, end_word, shapes, path):
             if layer is None:
                 raise ParseError(f"{path}: {words[0]} before any LAYER in {end_word}")
             shapes.append((layer, _rect_words(words)))
-        elif words[0] in ("PATH", "VIA"):
+        elif words[0] == "VIA":
+            values = words[1:]
+            if values[0] == "MASK":
+                values = values[2:]
+            if values[0] == "ITERATE" or len(values) != 3:
+                raise ParseError(f"{path}: VIA {' '.join(values)} in {end_word} is not supported")
+            x, y, name = float(values[0]), float(values[1]), values[2]
+            if name not in library.vias:
+                raise ParseError(f"{path}: via {name} in {end_word} is not in the technology LEF")
+            pieces = [(piece, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)) for piece, rect in library.vias[name]]
+            shapes.extend(pieces)
+            vias.append((name, pieces))
+        elif words[0] == "PATH":
             raise ParseError(f"{path}: {words[0]} geometry in {end_word} is not supported")
 
 
@@ -196,11 +210,12 @@ def _read_macro(tokens, index, library, path):
         word = tokens[index]
         if word == "PIN":
             name = tokens[index + 1]
-            pin = {"direction": "", "use": "SIGNAL", "shapes": []}
+            pin = {"direction": "", "use": "SIGNAL", "shapes": [], "vias": []}
             index += 2
             while not (tokens[index] == "END" and tokens[index + 1] == name):
                 if tokens[index] == "PORT":
-                    index = _geometry(tokens, index + 1, f"pin {name} of {master.name}", pin["shapes"], path)
+                    index = _geometry(tokens, index + 1, f"pin {name} of {master.name}", pin["shapes"], path, library,
+                                      pin["vias"])
                     continue
                 words, index = _statement(tokens, index)
                 if words[0] == "DIRECTION":
@@ -210,7 +225,8 @@ def _read_macro(tokens, index, library, path):
             master.pins[name] = pin
             index += 2
         elif word == "OBS":
-            index = _geometry(tokens, index + 1, f"obstructions of {master.name}", master.obstructions, path)
+            index = _geometry(tokens, index + 1, f"obstructions of {master.name}", master.obstructions, path, library,
+                              master.obstruction_vias)
         else:
             words, index = _statement(tokens, index)
             if words[0] == "CLASS":

@@ -26,6 +26,13 @@
 # row. Fill and decap cells (LEF class CORE SPACER) take whatever sites are left after
 # placement and count as free space. Tap cells count as cells. Macros keep their halos and
 # are not padded, but they count as neighbours.
+#
+# Unit abstract. The abstract that chip integration places must leave the reserved tracks open
+# as the layout does: no obstruction, pin or via shape of it may touch a reserved track on M7
+# or V7, judged as above with the abstract's origin on the die's corner. Its size must be the
+# die's, every routing layer up to M7 must be obstructed, every signal pin must have exactly
+# the routed unit's shapes, each on the outline, and each supply pin must hold the unit's pin
+# shapes and shapes on M8 and M9.
 
 import argparse
 import math
@@ -99,19 +106,25 @@ def describe_shape(kind, owner, pieces, via, design):
     return f"{what} of {owner} on {layers} at {place(box, design)}-{place(box[2:], design)}"
 
 
-def check_tracks_unit(design, layers):
+def reserved_tracks(design):
+    """The reserved tracks of the unit and a test of whether a box in layout units touches one."""
     width = design.layer_width(RESERVED_LAYER)
     half = width / 2
     first = design.die[0] + design.dbu(TRACK_OFFSET_UM)
     pitch = design.dbu(TRACK_PITCH_UM)
     count = (design.die[2] - first) // pitch + 1
-    cut = design.library.cut_above(RESERVED_LAYER)
 
     def on_track(rect):
         track = math.ceil((rect[0] - half - first) / pitch)
         track = max(track, 0)
         return track < count and first + track * pitch <= rect[2] + half
 
+    return on_track, width, first, pitch, count
+
+
+def check_tracks_unit(design, layers):
+    on_track, width, first, pitch, count = reserved_tracks(design)
+    cut = design.library.cut_above(RESERVED_LAYER)
     shapes = design.kept + instance_shapes(design, layers)
     offenders = []
     kinds = Counter()
@@ -361,6 +374,126 @@ def check_padding(design):
     return len(offenders), failures
 
 
+# Unit abstract
+
+def side_of(rect, die):
+    sides = [name for name, touches in (("west", rect[0] <= die[0]), ("east", rect[2] >= die[2]),
+                                         ("south", rect[1] <= die[1]), ("north", rect[3] >= die[3])) if touches]
+    return "/".join(sides)
+
+
+def check_abstract(path, design, library):
+    """The unit's abstract against the reserved tracks and the routed unit's pins."""
+    say()
+    say(f"== unit abstract: {path}")
+    if not path or not os.path.exists(path):
+        say("  the abstract is missing")
+        return None, ["the abstract is missing"]
+    scope = layout.Library()
+    scope.layers, scope.layer_order, scope.vias = library.layers, library.layer_order, library.vias
+    layout.read_lef([path], scope)
+    master = scope.masters.get(design.name)
+    if master is None:
+        say(f"  the abstract holds no {design.name}")
+        return None, [f"the abstract holds no {design.name}"]
+    failures = []
+
+    # bring the abstract to layout units, its origin on the die's corner
+    def placed(rect):
+        return (design.dbu(rect[0]) + design.die[0], design.dbu(rect[1]) + design.die[1],
+                design.dbu(rect[2]) + design.die[0], design.dbu(rect[3]) + design.die[1])
+
+    size = (f"{master.width:.3f}", f"{master.height:.3f}")
+    die = (microns(design.die[2] - design.die[0], design), microns(design.die[3] - design.die[1], design))
+    if size != die:
+        failures.append(f"the abstract is {size[0]} x {size[1]} um but the layout {die[0]} x {die[1]} um")
+    else:
+        say(f"  the abstract's size, {die[0]} x {die[1]} um, is the layout's")
+
+    # list every shape and via with an owner
+    items = []
+    for owner, shapes, vias in [(f"pin {name}", data["shapes"], data["vias"]) for name, data in master.pins.items()] \
+            + [("obstruction", master.obstructions, master.obstruction_vias)]:
+        pieces = Counter(shapes)
+        for via, via_pieces in vias:
+            pieces.subtract(via_pieces)
+            items.append((f"{owner} via {via}", [(layer, placed(rect)) for layer, rect in via_pieces]))
+        for (layer, rect), number in pieces.items():
+            items += [(f"{owner} shape", [(layer, placed(rect))])] * number
+
+    # judge the shapes on the reserved tracks
+    on_track, width, first, pitch, count = reserved_tracks(design)
+    layers = reserved_layers(library)
+    offenders = []
+    examined = 0
+    for owner, pieces in items:
+        judged = [(layer, rect) for layer, rect in pieces if layer in layers]
+        if not judged:
+            continue
+        examined += 1
+        if any(on_track(rect) for _, rect in judged):
+            box = layout.bounding_box([rect for _, rect in judged])
+            names = "/".join(sorted({layer for layer, _ in judged}))
+            offenders.append(f"{owner} on {names} at {place(box, design)}-{place(box[2:], design)}")
+    say(f"reserved {RESERVED_LAYER} tracks in the abstract: {count} tracks of {microns(width, design)} um every "
+        f"{microns(pitch, design)} um from x = {microns(first, design)} um")
+    say(f"  examined {examined} obstruction, pin and via shapes with an {'/'.join(sorted(layers))} piece")
+    say(f"  {len(offenders)} abstract shapes on a reserved track")
+    show(offenders)
+
+    # see that the routing layers up to M7 are closed
+    obstructed = Counter(layer for layer, _ in master.obstructions)
+    closed = [name for name in library.layer_order if library.layers[name]["type"] == "ROUTING"
+              and library.rank(name) <= library.rank(RESERVED_LAYER)]
+    say("  obstructions: " + ", ".join(f"{layer} {obstructed[layer]}" for layer in sorted(obstructed, key=library.rank)))
+    for layer in closed:
+        if not obstructed[layer]:
+            failures.append(f"the abstract has no obstruction on {layer}")
+
+    # hold the supply pins to M8 and M9 and to the layout's supply pins
+    differ = []
+    supplies = {name: pin for name, pin in master.pins.items() if pin["use"] in ("POWER", "GROUND")}
+    for use in ("POWER", "GROUND"):
+        if not any(pin["use"] == use for pin in supplies.values()):
+            differ.append(f"the abstract has no {use.lower()} pin")
+    for name, pin in sorted(supplies.items()):
+        layers_seen = Counter(layer for layer, _ in pin["shapes"])
+        say(f"  supply {name}: " + ", ".join(f"{number} {layer}" for layer, number in sorted(layers_seen.items()))
+            + " pin shapes")
+        if not layers_seen["M8"] or not layers_seen["M9"]:
+            differ.append(f"{name}: the supply pin needs shapes on M8 and M9")
+        if name in design.pins:
+            lost = Counter(design.pins[name]["shapes"]) - Counter((layer, placed(rect)) for layer, rect in pin["shapes"])
+            if lost:
+                differ.append(f"{name}: {sum(lost.values())} of the layout's pin shapes are not in the abstract")
+
+    # compare the signal pins with the routed unit's, and name each one's side
+    sides = Counter()
+    signals = {name: data for name, data in design.pins.items() if data["use"] not in ("POWER", "GROUND")}
+    for name, data in sorted(signals.items()):
+        pin = master.pins.get(name)
+        if pin is None:
+            differ.append(f"{name}: not in the abstract")
+            continue
+        if Counter((layer, placed(rect)) for layer, rect in pin["shapes"]) != Counter(data["shapes"]):
+            differ.append(f"{name}: the abstract's shapes are not the layout's")
+            continue
+        if any(not side_of(rect, design.die) for _, rect in data["shapes"]):
+            differ.append(f"{name}: a shape lies off the outline")
+            continue
+        for layer, rect in data["shapes"]:
+            sides[(side_of(rect, design.die), layer)] += 1
+    extra = sorted(set(master.pins) - set(signals) - set(supplies))
+    differ += [f"{name}: in the abstract but not in the layout" for name in extra]
+    say(f"  {sum(sides.values())} signal pin shapes on the outline: "
+        + ", ".join(f"{side} {layer} {number}" for (side, layer), number in sorted(sides.items())))
+    say(f"  {len(differ)} pins differ from the routed unit")
+    show(differ)
+    if differ:
+        failures.append(f"{len(differ)} pins differ from the routed unit")
+    return len(offenders), failures
+
+
 # Levels
 
 def check_level(level, path, library, abstract, ports):
@@ -368,7 +501,7 @@ def check_level(level, path, library, abstract, ports):
     say(f"== {level} level: {path}")
     if not path or not os.path.exists(path):
         say("  the layout is missing")
-        return None, ["the layout is missing"]
+        return None, ["the layout is missing"], None
     layers = reserved_layers(library)
     design = layout.read_def(path, library, layers)
     say(f"read {design.name}: {len(design.components)} components, {len(design.pins)} pins, {len(design.nets)} nets, "
@@ -389,7 +522,7 @@ def check_level(level, path, library, abstract, ports):
     failures += more
     counts["padding"], more = check_padding(design)
     failures += more
-    return counts, failures
+    return counts, failures, design
 
 
 def main():
@@ -398,6 +531,7 @@ def main():
     parser.add_argument("--slice-lef", required=True, help="the slice's abstract, as the unit places it")
     parser.add_argument("--slice-def")
     parser.add_argument("--unit-def")
+    parser.add_argument("--unit-lef", help="the unit's abstract, held to the reserved tracks and the unit's pins")
     parser.add_argument("--clock-ports", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--report", help="also write the report here")
     args = parser.parse_args()
@@ -415,7 +549,10 @@ def main():
     else:
         for level, path in (("slice", args.slice_def), ("unit", args.unit_def)):
             try:
-                counts, more = check_level(level, path, library, abstract, args.clock_ports)
+                counts, more, design = check_level(level, path, library, abstract, args.clock_ports)
+                if level == "unit" and counts is not None:
+                    counts["abstract tracks"], extra = check_abstract(args.unit_lef, design, library)
+                    more += [f"abstract: {text}" for text in extra]
             except layout.ParseError as error:
                 counts, more = None, [str(error)]
                 say(f"error: {error}")
@@ -424,8 +561,9 @@ def main():
 
     say()
     say(f"{'rule':<18}{'slice':>10}{'unit':>10}")
-    for rule in ("reserved tracks", "clock layers", "padding"):
-        cells = [str(results[level][rule]) if results.get(level) else "-" for level in ("slice", "unit")]
+    for rule in ("reserved tracks", "abstract tracks", "clock layers", "padding"):
+        cells = [str(results[level][rule]) if results.get(level) and results[level].get(rule) is not None else "-"
+                 for level in ("slice", "unit")]
         say(f"{rule:<18}{cells[0]:>10}{cells[1]:>10}")
     for level in ("slice", "unit"):
         if results.get(level):

@@ -11,9 +11,28 @@ cases = os.path.join(root, "tests/cases")
 unit_layout = os.path.join(cases, "rule_report_unit.def")
 slice_layout = os.path.join(cases, "rule_report_slice.def")
 abstract = os.path.join(cases, "rule_report_slice.lef")
+unit_abstract = os.path.join(cases, "rule_report_unit.lef")
+bad_unit_abstract = os.path.join(cases, "rule_report_unit_bad.lef")
 
-# Each fault: the file it is planted in, the edits, and the words the report must print.
+# Each fault: the file it is planted in, the edits, and the words the report must print. The
+# bad unit abstract is a file of its own and stands in for the good one unedited.
 faults = {
+    "unit abstract with an obstruction, a pin and a via on reserved tracks": (
+        bad_unit_abstract, [],
+        ["3 abstract shapes on a reserved track", "obstruction shape on M7 at (0.160, 0.000)-(0.256, 10.000)",
+         "pin VDD via VIA78 on M7/V7 at (0.192, 4.973)", "pin core_clk shape on M7 at (2.688, 9.930)",
+         "unit: 3 abstract tracks violations"]),
+    "unit abstract pin away from the layout's": (
+        unit_abstract, [("RECT 15.040 9.930 15.072 10.000 ;", "RECT 15.040 9.800 15.072 9.870 ;")],
+        ["ring_clk: the abstract's shapes are not the layout's", "unit: abstract: 1 pins differ from the routed unit"]),
+    "unit abstract supply without M8": (
+        unit_abstract, [("      LAYER M8 ;\n        RECT 0 5.900 20 6.100 ;\n", ""), ("      VIA 0.272 6.000 VIA78 ;\n", "")],
+        ["VSS: the supply pin needs shapes on M8 and M9"]),
+    "unit abstract with M3 open": (
+        unit_abstract, [("    LAYER M3 ;\n      RECT 0 0 20 10 ;\n", "")], ["the abstract has no obstruction on M3"]),
+    "unit abstract of another size than the unit": (
+        unit_abstract, [("SIZE 20 BY 10 ;", "SIZE 20 BY 12 ;")], ["the abstract is 20.000 x 12.000 um but the layout 20.000 x 10.000 um"]),
+    "missing unit abstract": ("no unit abstract", [], ["the abstract is missing", "unit: abstract: the abstract is missing"]),
     "signal wire on a reserved track": (unit_layout, [("( 5072 1000 ) ( 5072 5000 )", "( 5008 1000 ) ( 5008 5000 )")],
                                         ["1 shapes on a reserved track: 1 wire", "wire of data_m7 on M7",
                                          "unit: 1 reserved tracks violations"]),
@@ -57,9 +76,9 @@ faults = {
 }
 
 
-def run(lefs, slice_def, unit_def, slice_lef):
+def run(lefs, slice_def, unit_def, slice_lef, unit_lef):
     command = [sys.executable, os.path.join(root, "checks/rule_report.py"), "--lef", *lefs, "--slice-lef", slice_lef,
-               "--slice-def", slice_def, "--unit-def", unit_def]
+               "--slice-def", slice_def, "--unit-def", unit_def, "--unit-lef", unit_lef]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -74,7 +93,7 @@ def main():
 
     # run the good layouts first, so every caught fault is the planted one
     print("good layouts")
-    code, output = run(args.lef, slice_layout, unit_layout, abstract)
+    code, output = run(args.lef, slice_layout, unit_layout, abstract, unit_abstract)
     last = output.strip().splitlines()[-1] if output.strip() else ""
     if code != 0 or last != "PASS rule_report":
         print(output)
@@ -83,9 +102,13 @@ def main():
         print("  PASS rule_report")
 
     for index, (name, (target, edits, expected)) in enumerate(faults.items()):
-        paths = {slice_layout: slice_layout, unit_layout: unit_layout, abstract: abstract}
+        paths = {slice_layout: slice_layout, unit_layout: unit_layout, abstract: abstract, unit_abstract: unit_abstract}
         if target is None:
             paths[unit_layout] = os.path.join(args.scratch, "no_such_layout.def")
+        elif target == "no unit abstract":
+            paths[unit_abstract] = os.path.join(args.scratch, "no_such_abstract.lef")
+        elif target == bad_unit_abstract:
+            paths[unit_abstract] = bad_unit_abstract
         else:
             with open(target) as stream:
                 text = stream.read()
@@ -98,7 +121,7 @@ def main():
             with open(planted, "w") as stream:
                 stream.write(text)
             paths[target] = planted
-        code, output = run(args.lef, paths[slice_layout], paths[unit_layout], paths[abstract])
+        code, output = run(args.lef, paths[slice_layout], paths[unit_layout], paths[abstract], paths[unit_abstract])
         last = output.strip().splitlines()[-1] if output.strip() else ""
         lost = [words for words in expected if words not in output]
         if code != 1 or not last.startswith("FAIL rule_report: ") or lost:
