@@ -593,3 +593,45 @@ Sign-off of top-route-4 (479da0b, figures in ``runs/signoff.csv``):
 
 DRC found no violation on the merged unit, and its row is gone. Setup slack is +66.1 ps at
 SS and hold +10.4 ps at FF, clock skew 21 ps and port skew 11 ps at the top's registers.
+
+Hand-off and the product rules (handoff-1, 5a42001)
+---------------------------------------------------
+
+The hand-off was built with ``make handoff HANDOFF_SOURCE=...`` from the routed slice and
+unit of 5a42001 (slice 145.152 x 129.060 um, unit 597.888 x 318.330 um). The unit's abstract
+of the earlier hand-off (981b10f) had replaced the shape of every M7 pin with the whole set
+of M7 obstruction strips, because the script cut the first M7 layer that it met in each
+section. It also gave the supplies no M8 pins. The script now cuts only the obstruction, and
+the rule report holds the abstract to the reserved tracks and to the routed unit's pins:
+
+=======================================  ==================  ==================
+Unit abstract                            981b10f             5a42001
+=======================================  ==================  ==================
+M7 pins with the layout's shape          0 of 71             73 of 73
+Supply pin shapes (M8, M9)               0, 212              113, 213
+Shapes on a reserved track               0                   0
+Rule report on the abstract              FAIL, 73 pins       PASS
+=======================================  ==================  ==================
+
+The report's counts by rule, from the routed layouts of both levels and the new abstract:
+
+::
+
+    reserved M7 tracks: 3114 tracks of 0.032 um every 0.192 um from x = 0.016 um
+      examined 90244 shapes with an M7 or V7 piece: 67 patch, 73 pin, 55231 special via, 519 special wire, 22168 via, 12186 wire
+      0 shapes on a reserved track
+    reserved M7 tracks in the abstract: 3114 tracks of 0.032 um every 0.192 um from x = 0.016 um
+      examined 3187 obstruction, pin and via shapes with an M7/V7 piece
+      0 abstract shapes on a reserved track
+      1264 signal pin shapes on the outline: east M4 364, east M6 230, north M5 82, north M7 73, west M4 317, west M6 198
+
+    rule                   slice      unit
+    reserved tracks            0         0
+    abstract tracks            -         0
+    clock layers               0         0
+    padding                    0         0
+    PASS rule_report
+
+The earlier run on 981b10f gave zero in every rule at both levels as well. The three SPEF
+files of a level are the same, since the kit's extraction rules hold one process corner.
+The sign-off command was not run on the 5a42001 layouts for this record.

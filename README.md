@@ -93,7 +93,7 @@ a link to a cache folder.
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
 | `make signoff` | Every level from a clean build, the sign-off command at each level, and the project's own checks |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
