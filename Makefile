@@ -30,6 +30,7 @@ TOP_SDC := constraints/sxu_top.func.sdc
 
 .PHONY: all help doc-pictures synth synth-slice synth-top sim place place-slice place-top place-slice-global \
 	views-slice views-top handoff gds gds-slice gds-top layout-slice layout-top pictures picture-slice picture-top equiv-slice signoff-design-slice signoff-design-top \
+	signoff-bench-top signoff-mutants-top \
 	early-slice early-top check-floorplan check-floorplan-top test-floorplan test-floorplan-top ci FORCE
 FORCE:
 
@@ -226,8 +227,14 @@ $(BUILD)/sxu_slice/equiv/passed: $(BUILD)/stamps/equiv-slice.sum $(BUILD)/sxu_sl
 signoff-design-slice:
 	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sxu_slice.design
 
-signoff-design-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sxu_top.design
+# The unit's in two runs, so that its mutant draw can run beside the other steps
+signoff-design-top: signoff-bench-top signoff-mutants-top
+
+signoff-bench-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/sxu_top.design
+
+signoff-mutants-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --only mutants --out $(BUILD)/signoff/sxu_top.mutants
 
 early-slice: $(BUILD)/sxu_slice/$(SLICE_CI_STAGE).def
 	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --early $< --out $(BUILD)/signoff/sxu_slice.early
@@ -357,14 +364,21 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
-# Checks of every landing
-CI_STEPS := synth-slice synth-top signoff-design-slice signoff-design-top place-slice-global equiv-slice early-slice early-top \
+# Checks of every landing. The unit's mutant draw takes longer than all the other steps
+# together, so it runs beside them with threads of its own once synthesis has written the
+# netlists that the command's inputs name. The other steps run one after another.
+CI_BESIDE := signoff-mutants-top
+CI_BESIDE_AFTER := synth-top
+CI_BESIDE_THREADS ?= 8
+CI_STEPS := synth-slice synth-top signoff-design-slice signoff-bench-top place-slice-global equiv-slice early-slice early-top \
 	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-rule-report test-slvt-share test-ir-top test-ir-sum \
 	test-xcheck test-scan-shift
 
 ci:
 	@rm -f $(BUILD)/ci.result; \
-	passed=0; failed=0; \
+	mkdir -p $(BUILD)/ci; \
+	rm -f $(BUILD)/ci/$(CI_BESIDE).status; \
+	passed=0; failed=0; beside=; beside_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
@@ -373,8 +387,23 @@ ci:
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	  fi; \
+	  if [ $$step = $(CI_BESIDE_AFTER) ]; then \
+	    echo "=== $(CI_BESIDE) started with $(CI_BESIDE_THREADS) threads, log $(BUILD)/ci/$(CI_BESIDE).log"; \
+	    beside_start=$$(date +%s); \
+	    ( status=0; \
+	      $(MAKE) --no-print-directory $(CI_BESIDE) THREADS=$(CI_BESIDE_THREADS) > $(BUILD)/ci/$(CI_BESIDE).log 2>&1 || status=$$?; \
+	      echo $$status > $(BUILD)/ci/$(CI_BESIDE).status ) & \
+	    beside=$$!; \
+	  fi; \
 	done; \
-	mkdir -p $(BUILD); \
+	echo "=== waiting for $(CI_BESIDE)"; \
+	if [ -n "$$beside" ]; then wait $$beside || true; fi; \
+	cat $(BUILD)/ci/$(CI_BESIDE).log; \
+	if [ "$$(cat $(BUILD)/ci/$(CI_BESIDE).status 2>/dev/null)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "=== $(CI_BESIDE) passed in $$(( $$(date +%s) - beside_start )) s"; \
+	else \
+	  failed=$$((failed + 1)); echo "=== $(CI_BESIDE) FAILED in $$(( $$(date +%s) - beside_start )) s"; \
+	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci.result; \
 	test $$failed -eq 0
 
