@@ -216,19 +216,24 @@ Views handed over
    * - View
      - Content
    * - GDS
-     - The routed block, slices merged
+     - The routed block with the slices' layouts and the filler cells merged, and the slice
+       alone
    * - LEF
-     - The abstract, with pins, obstructions and the reserved M7 tracks left free
+     - The abstract, with each signal pin on its layer and side, obstructions on M1 to M7
+       that leave the reserved M7 tracks free, and VDD and VSS pins on their M8 and M9
+       straps. The slice's abstract is handed over as well.
    * - Liberty
      - Timing views of the block at the slow, typical and fast corners, one corner a session
    * - Netlist
      - The routed netlist with its scan chains
    * - SPEF
-     - Parasitics of the routed block
+     - Parasitics of the routed block, one file a corner. The kit's extraction rules hold
+       one process corner, so the three files are the same.
    * - SDC
      - Constraints for ``func`` and ``shift``
    * - Rule report
-     - The routed database checked against the three product rules
+     - The routed databases of the block and the slice, and the block's abstract, checked
+       against the three product rules, with the count of each rule
 
 .. list-table:: Block figures
    :header-rows: 1
