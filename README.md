@@ -88,7 +88,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 19 minutes (1139 s) from a clean clone of 63358c1. The unit's mutant draw runs beside the other steps with 8 threads and sets the time (1109 s, against 14.7 minutes for all the other steps in series), so you need 12 cores for it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command, 19 minutes (1139 s) from a clean clone of 63358c1. The unit's mutant draw runs beside the other steps with 8 threads (1109 s), and the other steps take about as long in series with 4 threads (1137 s), since the slice's design sign-off slows from about 370 s to 590 s beside the draw. The run takes 12 cores at once. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
