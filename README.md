@@ -88,12 +88,12 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, about 34 minutes from a clean clone (21 of them the unit's mutants). Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command, 19 minutes (1139 s) from a clean clone of 63358c1. The unit's mutant draw runs beside the other steps with 8 threads (1109 s), and the other steps take about as long in series with 4 threads (1137 s), since the slice's design sign-off slows from about 370 s to 590 s beside the draw. The run takes 12 cores at once. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
 | `make signoff` | Every level from a clean build, the sign-off command at each level, and the project's own checks |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
