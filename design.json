@@ -83,7 +83,8 @@
       "+test=repeat_block +seed=6",
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=backpressure +seed=9"
+      "+test=backpressure +seed=9",
+      "+test=mesh_slow +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

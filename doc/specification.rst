@@ -918,6 +918,13 @@ taken beat reaches its slice's input register within five cycles. A run is chose
      - ``mesh_tready`` held low while every slice gets runs of empty and single-sample blocks
        and then planes until every store half is full, and then random back-pressure on
        dense blocks that start new epochs.
+   * - ``mesh_slow``
+     - The workload's 192 blocks with the mesh port slower than the slices. Every 200 to 500
+       cycles the seed picks a new pattern for ``mesh_tready``: 1-0 alternating, 1-1-0, or
+       runs of 0 lasting 20 to 200 cycles between runs of 1 lasting 10 to 100. Records then
+       wait in the links, so the packer's assertions see many heads eligible at once. It
+       prints ``FIGURE mesh_slow_records_per_beat N``, the cycles with ``mesh_tready`` high
+       and the full beats, and fails if a block is lost or the run stops.
 
 The dense run is repeated with ``LANES`` at 1, 2 and 3. Apart from the testbench, the
 project's scripts run a scan shift simulation through every chain, a short four-state

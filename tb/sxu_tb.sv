@@ -323,12 +323,50 @@ module sxu_tb;
 
   int mesh_ready_mode = 0;
   int mesh_stall_left = 0;
+  int mesh_pattern = 0;
+  int mesh_pattern_left = 0;
+  int mesh_pattern_step = 0;
+  int mesh_pattern_uses [3] = '{default: 0};
+  int mesh_run_left = 0;
+  bit mesh_run_high = 0;
+  longint mesh_slow_cycles = 0;
+  longint mesh_ready_cycles = 0;
 
   always @(posedge core_clk) begin
     if (mesh_ready_mode == 0) begin
       mesh_tready <= 1'b1;
     end else if (mesh_ready_mode == 2) begin
       mesh_tready <= 1'b0;
+    end else if (mesh_ready_mode == 3) begin
+      mesh_slow_cycles++;
+      if (mesh_tready) begin
+        mesh_ready_cycles++;
+      end
+
+      // pick a new pattern every few hundred cycles
+      if (mesh_pattern_left == 0) begin
+        mesh_pattern = random_range(0, 2);
+        mesh_pattern_left = random_range(200, 500);
+        mesh_pattern_step = 0;
+        mesh_run_left = 0;
+        mesh_pattern_uses[mesh_pattern]++;
+      end
+      mesh_pattern_left--;
+
+      // drive 1-0, 1-1-0, or runs of 0 between runs of 1
+      case (mesh_pattern)
+        0: mesh_tready <= (mesh_pattern_step % 2 == 0);
+        1: mesh_tready <= (mesh_pattern_step % 3 != 2);
+        default: begin
+          if (mesh_run_left == 0) begin
+            mesh_run_high = !mesh_run_high;
+            mesh_run_left = mesh_run_high ? random_range(10, 100) : random_range(20, 200);
+          end
+          mesh_run_left--;
+          mesh_tready <= mesh_run_high;
+        end
+      endcase
+      mesh_pattern_step++;
     end else if (mesh_stall_left > 0) begin
       mesh_stall_left--;
       mesh_tready <= 1'b0;
@@ -392,6 +430,7 @@ module sxu_tb;
   int window_first_serial = -1;
   int window_last_serial = -1;
   longint mesh_gap_beats = 0;
+  longint mesh_full_beats = 0;
   int phase_indices [int];
   int phase_bases[$];
   int held_bases [int];
@@ -782,6 +821,9 @@ module sxu_tb;
         end
         if (gapped) begin
           mesh_gap_beats++;
+        end
+        if (records == 8) begin
+          mesh_full_beats++;
         end
       end
     end
@@ -1417,6 +1459,46 @@ module sxu_tb;
     check_slice_blocks(blocks_total / 8);
   endtask
 
+  // the workload's blocks through a mesh port slower than the slices
+  task automatic run_mesh_slow();
+    int list[$];
+    int blocks_total;
+    int lost;
+    start_up(cases_of_group(0));
+    enable_slices(8'hFF);
+    entries_of_group(0, list);
+    blocks_total = 192;
+    $display("mesh_slow: %0d blocks of %0d entries", blocks_total, list.size());
+    mesh_ready_mode = 3;
+    for (int n = 0; n < blocks_total; n++) begin
+      void'(add_block(list[n % list.size()]));
+    end
+    wait_all_closed(20000);
+    mesh_ready_mode = 0;
+
+    // check that every block took its header and closed
+    lost = 0;
+    foreach (blocks[n]) begin
+      if (blocks[n].serial != n || blocks[n].state != CLOSED) begin
+        lost++;
+        fail($sformatf("block %0d has serial %0d and state %0d, expected serial %0d and closed", n, blocks[n].serial,
+                       blocks[n].state, n));
+      end
+    end
+    if (blocks.size() != blocks_total) begin
+      fail($sformatf("%0d blocks recorded, %0d sent", blocks.size(), blocks_total));
+    end
+    $display("mesh_slow: %0d of %0d blocks closed", blocks_total - lost, blocks_total);
+    $display("mesh_slow: patterns 1-0 %0d times, 1-1-0 %0d times, runs of 0 %0d times", mesh_pattern_uses[0],
+             mesh_pattern_uses[1], mesh_pattern_uses[2]);
+    $display("mesh_slow: mesh_tready high in %0d of %0d cycles (%0.1f%%), %0d beats taken, %0d of them full",
+             mesh_ready_cycles, mesh_slow_cycles, 100.0 * real'(mesh_ready_cycles) / real'(mesh_slow_cycles),
+             mesh_beats_total, mesh_full_beats);
+    $display("mesh_slow: %0d records in %0d beats", mesh_records, mesh_beats_total);
+    $display("FIGURE mesh_slow_records_per_beat %0.2f", real'(mesh_records) / real'(mesh_beats_total));
+    check_counters();
+  endtask
+
   task automatic run_dense();
     logic [255:0] cases;
     cases = cases_of_group(1) | cases_of_group(2) | cases_of_group(3) | cases_of_group(6);
@@ -1903,6 +1985,7 @@ module sxu_tb;
       "backpressure": run_backpressure();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "mesh_slow": run_mesh_slow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (pending_triangles.size() != 0) begin
