@@ -16,6 +16,8 @@ export TOP_BUILD_DIR := $(BUILD)/sxu_top
 export SLICE_LEF ?= $(BUILD)/sxu_slice/sxu_slice.lef
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra options of the whole sign-off runs, such as --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 # Read a list from a design description
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -263,10 +265,10 @@ test-floorplan-top:
 # Sign-off of each level, slice first, each in a folder of its own
 .PHONY: signoff signoff-slice signoff-top handoff
 signoff-slice: $(BUILD)/sxu_slice/final.gds $(SLICE_VIEWS)
-	$(SIGNOFF) run -j $(THREADS) signoff/sxu_slice.toml --out $(BUILD)/signoff/sxu_slice
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sxu_slice.toml --out $(BUILD)/signoff/sxu_slice
 
 signoff-top: $(BUILD)/sxu_top/final.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/sxu_top.toml --out $(BUILD)/signoff/sxu_top
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sxu_top.toml --out $(BUILD)/signoff/sxu_top
 
 # Unit views from the routed unit, one session each
 TOP_VIEWS := $(BUILD)/sxu_top/sxu_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sxu_top/sxu_top_$(corner).lib)
