@@ -174,6 +174,33 @@ of markers.
      - none
      - 0
      - 596.754 x 317.250 um, 52,635 placed cells
+   * - slice-route-6
+     - 5a42001 (10-entry cube queue), same layout at e803b22
+     - GDS, sign-off
+     - +50.2 (sign-off)
+     - 0
+     - +2.0 at FF (sign-off)
+     - none
+     - 0
+     - 145.152 x 129.060 um, 33,611 cells at synthesis, 42,520 placed
+   * - top-route-6
+     - 5a42001 (record packer of two halves)
+     - GDS, sign-off timing
+     - +53.2 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - none
+     - 0
+     - 597.888 x 318.330 um, 43,414 cells at synthesis, 58,879 placed
+   * - top-route-7
+     - adb0665 (M7 fill over the slices, spine VSS strap), same layout at e803b22
+     - GDS
+     - +35.7
+     - 0
+     - +10.4 at FF
+     - none
+     - 0 (126 M7 corner-spacing markers before the fill kept off neighbouring tracks)
+     - 597.888 x 318.330 um, 58,881 placed cells
 
 Slice input ports (slice-place-2 to slice-place-3)
 --------------------------------------------------
@@ -523,12 +550,14 @@ ir-top, spread current                     VDD              VSS
 M7 filled, nominal                         4.84 mV, 0.69%   10.40 mV, 1.49%
 M7 filled, worst                           12.10 mV, 1.73%  16.05 mV, 2.29%
 M7 filled, 40 um pitch, worst (47.9 um)    8.59 mV, 1.23%   not measured
+top-grid-1 (M7 and spine strap), nominal   4.84 mV, 0.69%   10.40 mV, 1.49%
 top-grid-1 (M7 and spine strap), worst     12.10 mV, 1.73%  16.04 mV, 2.29%
+top-grid-1, 40 um pitch, worst (47.9 um)   8.59 mV, 1.23%   10.30 mV, 1.47%
 =========================================  ===============  ===============
 
-The grid alone cannot meet 1.5% at the worst alignment of a 50 um array. The run with 40 um
-pitch lost its VSS analysis to the machine's memory limit, and top-grid-1 at the nominal
-alignment had not finished, so those stay unmeasured. VSS drops more than VDD along the south
+The grid alone cannot meet 1.5% at the worst alignment of a 50 um array. At 40 um both rails
+pass at the worst alignment, so the unit assumes bumps 40 um apart a rail (the first 40 um run
+lost its VSS analysis to the machine's memory limit, and a second run gave the figure above). VSS drops more than VDD along the south
 edge at the same alignment (12.6 mV against 7.4 mV at its middle) although both rails have the
 same straps and via counts there, and the cause is not yet found. The command's own ir check
 with a slice abstract whose supply pins are the strap landings was not run, because the
@@ -674,3 +703,95 @@ The report's counts by rule, from the routed layouts of both levels and the new 
 The earlier run on 981b10f gave zero in every rule at both levels as well. The three SPEF
 files of a level are the same, since the kit's extraction rules hold one process corner.
 The sign-off command was not run on the 5a42001 layouts for this record.
+
+
+Workload rate and the record packer (a745755 to 49e697e)
+--------------------------------------------------------
+
+The workload at a745755 read 32.13 cycles between blocks and 257.07 for the busiest slice,
+with the mesh port busy in every cycle at 6.11 records a beat. A cycle trace of the merger
+(simulator, workload seed 1) showed lanes left empty while records waited, because each pair
+of lanes served only the four link heads of two slices. Lines of the trace, with one bit a
+slice (slice 0 on the right) for the eligible and taken vertex and triangle heads and one bit
+a lane:
+
+::
+
+    cycle 108  eligible vtx 01001101 tri 11001011  taken vtx 01001001 tri 10001010  lanes 11001111
+    cycle 166  eligible vtx 11000110 tri 11001011  taken vtx 10000110 tri 10001010  lanes 11001111
+    cycle 176  eligible vtx 11001101 tri 11000111  taken vtx 10001101 tri 10000010  lanes 11001111
+
+In cycle 108 slices 2 and 3 offer three records to their two lanes, and lanes 4 and 5 are
+empty because slices 4 and 5 offer none. Eight or more heads were eligible in 41% of the
+cycles while the beat left short. The same trace showed every scanner busy in every cycle of
+the window and a replay in about fourteen blocks a slice, so the slices, not the port, set
+the rate. A packer that takes from all 16 heads moved the figures by 0.01 cycles.
+
+Two causes remained. A replay costs six cycles, and the 8-entry cube queue replayed on the
+workload's surfaces, so a slice scanned a block in up to 256.43 cycles (probe of the
+scanners' first-pair issues). And the bench measured from the end record of block 23 to that
+of block 143, two different blocks whose drain latencies differ by up to 12 cycles. With ten
+queue entries no pair replays (nine still replayed once in fourteen blocks), and the bench
+now measures over a whole 152-block period of its sequence, from one block to the same
+entry on the same slice.
+
+=====================================  ==============  ==============  ==============
+Workload, seed 1                       a745755         5a42001, old    49e697e
+                                                       bench window
+=====================================  ==============  ==============  ==============
+block_interval_cycles                  32.13           32.11           32.00
+slice_block_cycles                     257.07          256.87          256.00
+slice_scan_cycles (probe)              256.43          256.00          256.00
+mesh_records_per_beat                  6.11 (run)      6.12 (run)      6.33 (window)
+=====================================  ==============  ==============  ==============
+
+With the whole-period window, the old packer with the 10-entry queue reads 32.00 and 256.00
+as well, and the new packer with the 8-entry queue fails at 256.32 and 32.04. The packer's
+gain shows where records wait: the ``mesh_slow`` run, with ``mesh_tready`` in seed-chosen
+patterns, reads 7.91 records a beat and 4,793 full beats of 4,917. The RTL asserts that a beat
+is full whenever eight records are eligible and that a head passed over is taken in the next
+cycle that takes a beat. A packer whose priority never swaps fails the second assertion in
+the workload and in ``mesh_slow``, and one whose other half fills only four lanes fails the
+first. The bench's own scoreboard does not see either, so on a netlist, where the assertions
+are absent, that fault would go unseen.
+
+The first full packer, with a rotating priority over 16 candidates and every record packed
+from lane 0, synthesized 687 ps over the period on its path from the priority register
+through two prefix counts to the output stage. Filling lanes from both ends by half removed
+the sum of the two halves' counts from every lane's select, and the link FIFO now prepares
+both outcomes of the pop: 45 ps over at synthesis, met after routing (top-route-6, +53.2 ps
+at sign-off).
+
+
+Unit top at 5a42001 (top-route-6, top-route-7)
+----------------------------------------------
+
+The top grows from synthesis to placement by the kinds below, counted by instance name in
+the routed DEFs:
+
+=============================  ====================  ====================
+Cells                          981b10f, top-route-5  5a42001, top-route-6
+=============================  ====================  ====================
+Synthesized netlist            36,614                43,414
+Netlist after the scan swap    37,016                43,517
+Setup and slew repair          9,351                 9,895
+Hold buffers                   4,419                 3,718
+Port buffers                   1,258                 1,257
+Clock tree                     591                   492
+Placed, taps and fill aside    52,635                58,879
+=============================  ====================  ====================
+
+Most of the repair buffers drive the link FIFOs' pops and the lane selects along the spine,
+and the port buffers sit at the 1,100 fabric and mesh pins. The slice grows from 33,611 to
+42,520 cells: 1,643 from the scan swap, 4,541 hold buffers (mostly at the SRAM pins, all on
+one edge of each macro), 1,495 repair, 653 port buffers and 577 clock buffers.
+
+top-route-7 adds the grid of top-grid-1. Its first route left 126 M7 corner-spacing markers
+on VDD, every one at the north edge of the south slices, where a fill strap that ends at the
+slice edge stood on the track next to one that runs on to an M8 via. Fill straps now take
+only tracks that have no strap beside them (3 of every 18 tracks), and the route ends with no
+marker. The unit's bumps are now assumed 40 um apart a rail, and ``ir-top`` judges both the
+nominal array and the alignment whose first pads lie farthest from the south-west corner
+(47.9 um). On the grid of top-grid-1, at 40 um and that alignment, it read VDD 8.59 mV (1.23%)
+and VSS 10.30 mV (1.47%). The figures of top-route-7 come from the release run below.
+
