@@ -51,10 +51,11 @@ isolated corners (a checkerboard on one sample plane) has 185 vertices and takes
 cycles at two lanes. More lanes raise the rate until the triangle link's one record a cycle
 binds.
 
-At one surface cube in eight a block has about 64 surface cubes, 60 to 120 vertices and 120
-to 130 triangles, which makes 182 to 252 mesh records with the two block records. At eight
-records a beat that takes 23 to 32 beats a block, or 71% to 98% of the cycles at one block every
-32 cycles. The workload's blocks average 203 records (bench workload, 5a42001).
+At one surface cube in eight a block has about 64 surface cubes, 60 to 120 vertices and 120 to
+130 triangles, which makes 182 to 252 mesh records with the two block records. At eight records
+a beat that takes 22.75 to 31.5 beats a block, since records of different blocks share beats,
+or 71% to 98% of the cycles at one block every 32 cycles. The workload's blocks average 203
+records (bench workload, 5a42001).
 
 
 Slice
@@ -128,7 +129,7 @@ a full queue stalls the stages before it and no record is lost.
      - 1 access a cycle
    * - Triangle assembly
      - Emits a cube's triangles once all its edges have local indices, and closes each
-       block with a block end marker.
+       block with a block end marker on the triangle link.
      - 1 triangle a cycle
    * - Links
      - Vertex link (64 bits) and triangle link (32 bits), registered, each with eight
@@ -226,7 +227,8 @@ record, so the last pair of a block is never empty. The half is freed in that ch
 and ``blk_credit`` pulses in the next cycle.
 
 The scanner starts and ends nothing by itself. A block starts in the back end (new epoch,
-hash valid flops cleared, block start marker) when its start record leaves the cube queue,
+hash valid flops cleared, block start record on the vertex link) when its start record leaves
+the cube queue,
 and ends when its end record does, so a dropped or replayed pair never starts or ends a block
 twice.
 
@@ -241,17 +243,17 @@ nothing of the earlier block.
 The cube queue has ten entries. With eight, the workload replayed about one pair in
 fourteen blocks on each slice, at six cycles a replay (the failed pair, three cycles of
 waiting for room and two pairs read again), and the scanner took up to 256.43 cycles a block
-(bench workload, a745755). With nine entries one replay in fourteen blocks remained on six
-slices (256.21 cycles a block). With ten the workload replays no pair and every slice's
-scanner takes 256.00 cycles a block (bench workload, 5a42001). The two entries hold the block
-records and the cubes of the pairs in flight, which the reference model does not have. Dense
-blocks still replay, because their back end is slower than the scan.
+(bench workload, a745755). With nine entries replays remained on six slices, and the slowest
+scanner took 256.21 cycles a block. The replay rate of that trial was not recorded. With ten
+the workload replays no pair and every slice's scanner takes 256.00 cycles a block (bench
+workload, 5a42001). Dense blocks still replay, because their back end is slower than the
+scan.
 
-The reference model's cycle estimate has the RTL's 10-entry cube queue and its check rule, so
-a pair is queued when its records, block records included, fit after the cycle's pop. It has
-one shared 16-entry vertex queue and queues a pair as soon as it is scanned. It leaves out
-the scan pipeline, the replays and the back end's four vertex queues, so its counts are a
-lower bound for the RTL.
+The reference model's cycle estimate has the same 10-entry cube queue and check rule. A pair
+is queued when its records, block records included, fit after the cycle's pop, and it is
+queued in the cycle in which it is scanned. The model has one shared 16-entry vertex queue.
+It leaves out the scan pipeline, the replays and the back end's four vertex queues, so its
+counts are a lower bound for the RTL.
 
 Edges and the edge hash
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,10 +313,15 @@ division and then the vertex position. Lanes finish out of index order. The vert
 them back in order, so a slice sends its vertices in local index order.
 
 Triangle assembly reads the cube's case table entry and emits triangles 0 to n-1 with their
-vertices in the order edge0, edge1, edge2. A block's start marker goes on the vertex link ahead
-of its vertices, and its end marker, with the block's vertex and triangle counts, after them.
+vertices in the order edge0, edge1, edge2. A block's start record goes on the vertex link ahead
+of its vertices, and its end record, with the block's vertex and triangle counts, after them.
 The triangle link closes every block with one block end marker after its last triangle, even
 for a block with no triangle. Blocks leave a slice in the order in which they arrived.
+
+In this document the vertex link's first and last records of a block are the block start and
+block end records, which the merger passes to the mesh port. A marker is one of the two
+records that never reach the port: the chunk-open marker on the vertex link and the block end
+marker on the triangle link.
 
 The slice reports ``blk_idle`` when it holds no block, no cube, no vertex and no record in
 flight, and all its link credits are back.
@@ -346,8 +353,9 @@ Top
    * - Merger
      - A credit FIFO for each of the 16 links, the 64-entry chunk table (one 16-bit base for
        each slice and chunk), the base counter, and a packer that takes up to eight records
-       a cycle from any of the 16 link heads, rebases indices and fills a 512-bit beat from
-       lane 0 up.
+       a cycle from any of the 16 link heads and rebases indices. In each beat the records of
+       the priority half of the slices fill lanes from 0 up and those of the other half from
+       lane 7 down.
    * - Output stage
      - A main register and a skid register at the east edge, with a registered select
        between them on each ``mesh_`` output, so ``mesh_tready`` only enables registers.
@@ -366,17 +374,22 @@ section Unit registers, and drives ``blk_hold`` and the drained mask register fr
 dispatcher knows of a reservation, so a slice never reports drained on its own.
 
 The merger assigns a global chunk base on each chunk-open marker, at most one a cycle for the
-unit. The 16-bit base counter skips any value still held in the chunk table, so a base is
-never shared by two live chunks, even after the counter wraps. It emits a block's end record
-only after the block end marker on that slice's triangle link, so no triangle of the block
-follows its end record.
+unit, by round robin over the slices. The 16-bit base counter skips any value still held in the
+chunk table, so a base is never shared by two live chunks, even after the counter wraps. The
+counter is checked against the table one value ahead and skips exactly one held value a cycle,
+so every held value in its way delays the next assignment by one cycle. A marker at the head of
+its vertex link waits for at most seven other slices' assignments, and the table holds at most
+64 values, so it is assigned within 7 + 64 = 71 cycles. A preset of the counter (unit register
+0x06) adds two cycles, the preset itself and the check of the preset value. The merger emits a
+block's end record only after the block end marker on that slice's triangle link, so no triangle of the
+block follows its end record.
 
 Record packer
 ~~~~~~~~~~~~~
 
 The 16 link heads are the packer's candidates, the vertex link of slice s as candidate 2s and
-its triangle link as candidate 2s+1. A head is eligible when it holds a record that may leave
-in this cycle:
+its triangle link as candidate 2s+1. A head is eligible when it holds a record that may go into
+the beat:
 
 * a vertex record is always eligible,
 * a block start record is eligible while no block of its slice is open,
@@ -384,13 +397,17 @@ in this cycle:
   end marker has not been taken,
 * the vertex link's block end record is eligible once that marker has been taken.
 
+The beat is offered whenever a record is eligible. Records are taken only in a cycle in which
+the output stage can take a beat, and in other cycles every eligible record stays at its head.
+
 The triangle link's block end marker is taken without a lane, in the first cycle in which it
 is at the head while its slice's block is open and no marker has been taken for it. Taking
 the block end record clears both the open and the marker state. A chunk-open marker at the
 head of a vertex link takes no lane either. It waits for the chunk assignment, which serves
-one marker a cycle for the whole unit by round robin over the slices. Markers are not
-counted among a beat's records, and no beat is offered in a cycle in which no record is
-eligible.
+at most one marker a cycle for the whole unit. Neither kind of marker needs the output
+stage, so block end markers are taken and chunk bases assigned in stalled cycles as well.
+Markers are not counted among a beat's records, so a cycle in which only markers are taken
+offers no beat.
 
 The open and marker states are registers, set by what was taken in earlier cycles. A slice's
 two records in one beat therefore never need an order between them, and any set of eligible
@@ -401,16 +418,24 @@ head of the priority half is taken, at most eight, and fills lanes from 0 upward
 order. The eligible heads of the other half fill lanes from 7 downwards in candidate order, as
 long as lanes are left. A beat therefore carries eight records whenever eight heads are
 eligible, and may have empty lanes between the two halves' records, which the interface
-allows. Priority passes to the other half in every cycle in which the output stage can take a
-beat, so an eligible head is taken within two such cycles.
+allows. With three eligible heads, all in the other half, the beat carries them in lanes 7, 6
+and 5 and leaves lanes 0 to 4 empty. Priority passes to the other half in every cycle in which
+the output stage can take a beat, so an eligible head is taken within two such cycles.
+Assertions in the merger check both promises in every testbench run: a beat taken while eight
+or more heads are eligible carries eight records, and a head passed over in one cycle that
+takes a beat is taken in the next such cycle.
 
-The two ends keep the packer in one cycle. A lane needs only each candidate's place within its
-own half, and whether the priority half has reached that lane, and never the sum of the two
-halves' counts. A full rotating priority over 16 candidates, with all records packed from lane
-0, synthesized to a path 687 ps over the 938 ps period. The halves gave 45 ps over at
-synthesis (5a42001), on the path from a slice's marker state through its eligibility, the
-lane decision and the pop into the link FIFO's write pointer. The link FIFO prepares its next
-state for both outcomes of the pop, so that the pop only selects between them.
+Filling from the two ends keeps the packer in one cycle. A lane needs only each candidate's
+place within its own half, and whether the priority half has reached that lane, and never the
+sum of the two halves' counts. A full rotating priority over 16 candidates, with all records
+packed from lane 0, synthesized to a path 687 ps over the 938 ps period. The halves gave 45 ps
+over at synthesis (5a42001), on the path from a slice's marker state through its eligibility,
+the lane decision and the pop into the link FIFO's write pointer. The link FIFO prepares its
+next state for both outcomes of the pop, so that the pop only selects between them. After
+routing the path meets the period. In the sign-off timing of the routed unit of 5a42001
+(top.phys, func SS) the packer's worst path, from a slice's open state to the output stage's
+main register, has +72.9 ps of slack, and its worst path through a pop into a link FIFO's head
+register +91.9 ps. The unit's worst setup slack there is +53.2 ps, at the fabric input.
 
 The earlier packer served each pair of lanes from the four heads of two neighbouring slices
 and took at most two of them. In a cycle trace of the workload (bench workload, a745755),
@@ -421,7 +446,9 @@ window both packers give 32.00 cycles a block and 6.33 records a beat (bench wor
 37cc137). The full packer matters when records wait, which happens when the mesh port is
 slower than the slices. The packer's cycle model in the reference model, fed with the
 workload's records at one a cycle a link, fills 7.58 records a beat and never leaves a beat
-short while eight heads are eligible.
+short while eight heads are eligible. The testbench's ``mesh_slow`` run holds records back
+with slow ``mesh_tready`` patterns and reads 7.91 records a beat, with 4,793 of its 4,917
+beats full (``+seed=10``, 49e697e).
 
 
 Memories
@@ -551,8 +578,8 @@ hierarchy stays within 100 ps.
        then the lane select into the output stage's main register and the pop into the
        link FIFOs
      - One cycle. At synthesis the pop into a link FIFO's write pointer missed by 45 ps and
-       the lane select by 22 ps (5a42001), which placement must recover, so the link FIFO
-       heads sit beside the packer, between the slices' link pins and the output stage.
+       the lane select by 22 ps (5a42001). After routing the lane select meets setup by
+       +72.9 ps and the pop by +91.9 ps (top.phys, 5a42001).
    * - Mesh output, 470 ps outside
      - 440 ps from the clock edge to the pin, so the output registers sit within 30 um of
        the east pins.
@@ -583,18 +610,22 @@ west-east spine that holds the top's logic.
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze from a 52% starting utilization, counted as cell and macro
-area over core area. The floorplan script computes it from the synthesized netlist, in an even
-number of rows, and keeps room for hold buffers beside the macro pin edges.
+The outline is set by a 52% starting utilization, counted as cell and macro area over core
+area. The floorplan script computes it from the synthesized netlist, in an even number of
+rows, and keeps room for hold buffers beside the macro pin edges.
 
-At RTL freeze (5288ccf) this gave a slice die of 18,509 um2 and a unit die of 189,320 um2.
-The die-area goals allow 19,000 um2 for the slice and 195,000 um2 for the unit, 2.5% and 3%
-more, for late RTL changes that a report or a failing test calls for. The 10-entry cube queue
-(5a42001) is such a change. The floorplan recomputes the outline from the new netlist, which
-gives a slice die of 18,733 um2 and a unit die of 190,326 um2.
+The specification's limits hold the outline to die-area goals of 19,000 um2 for the slice and
+195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where the outline gave a slice
+die of 18,509 um2 and a unit die of 189,320 um2, with room for late RTL changes that a report
+or a failing test calls for. The 10-entry cube queue (5a42001) is such a change. The
+floorplan recomputes the outline from the new netlist, which gives a slice die of 18,733 um2
+and a unit die of 190,326 um2, both within the limits. The sign-off command checks both
+levels against them.
 
-The plan estimated the slice at 25,000 cells and the top at 15,000. The measured sizes are
-larger, and no function was cut to approach the estimates.
+The requirements estimate the unit at about 215,000 placed cells, 25,000 for each slice and
+15,000 for the top. The unit places 8 x 42,520 + 58,881 = 399,041 cells (slice-route-6 and
+top-route-7), 1.86 times the estimate, and no function was cut to approach it. The table
+gives the counts of each level by kind.
 
 .. list-table:: Cells at synthesis and placed (5a42001)
    :header-rows: 1
@@ -625,14 +656,24 @@ larger, and no function was cut to approach the estimates.
      - 42,520
      - 58,879
 
-The slice is over its estimate because of its registers. It has 9,458 registers, about 9,100
-on ``core_clk``, and as scan flops of 0.36 um2 they alone take about 3,300 um2. The 10-entry
-cube queue of 147-bit records, the vertex job queue, triangle assembly and the 512 hash valid
-flops are the largest groups. Scan adds an inverter beside each flop whose polarity the kit's
-scan flop cannot keep, and the SRAM pins, all on the left edge of each macro, need hold
-buffers. The top carries 16 link FIFOs of eight records, the output and skid registers, the
-bus registers and the chunk tables (about 11,000 registers). Its setup repair buffers drive
-the packer's lane selects and pops along the spine. The table gives the slice's outline.
+The unit routed in top-route-7 (adb0665), which changed only the power grid, places 58,881
+cells at the top.
+
+The slice synthesizes to 33,611 cells against its estimate of 25,000 because of its
+registers. It has 9,458, about 9,100 on ``core_clk``, and as scan flops of 0.36 um2 they
+alone take about 3,300 um2. The 10-entry cube queue of 147-bit records, the vertex job queue,
+triangle assembly and the 512 hash valid flops are the largest groups. Layout adds 8,909
+cells. Scan adds an inverter beside each flop whose polarity the kit's scan flop cannot keep,
+and most of the 4,541 hold buffers sit on the scan chains (see Hold buffers below).
+
+The top synthesizes to 43,414 cells against its estimate of 15,000. It has 11,022 registers,
+7,389 of them in the merger: 16 link FIFOs of eight records, the link registers and the
+chunk table. The dispatcher with the bus registers, the output and skid registers and the
+centre register hold most of the rest. The packer's 16-to-8 select of 64-bit records adds
+its logic to that, and synthesis reports no separate count for it. Layout adds 15,465 cells,
+most of them the 9,895 setup and slew repair buffers and the 3,718 hold buffers.
+
+The table gives the slice's outline.
 
 .. list-table:: Slice outline (5a42001)
    :header-rows: 1
@@ -660,7 +701,7 @@ flops, which replace the synthesized flops after the floorplan, and the hold and
 buffers bring the utilization from 52% to 60%.
 
 The slice has 660 ports, all on its south edge, which faces the spine. Its 658 signal pins
-are on M5, two tracks (0.096 um) apart, which takes 63.2 um of the 144.234 um edge. The
+are on M5, two tracks (0.096 um) apart, which takes 63.2 um of the 145.152 um edge. The
 broadcast pins sit in the middle, the block control pins beside them, the link pins towards
 the east end and the ring and scan pins towards the west end. The two clock pins are on M6
 at the middle of the edge.
@@ -698,26 +739,30 @@ carry no wiring below M7 and are at least 3 um, rounded up to the column step.
      - 10.368 um
    * - Width, four slices and three channels
      - 597.888 um
-   * - Spine, 221 rows
+   * - Spine, 223 rows of 0.27 um
      - 60.210 um
    * - Height, two slices and the spine
      - 318.330 um
    * - Die area
      - 190,326 um2
 
-Rows exist only in the spine, where the top's logic lives. The top's 36,561 cells at synthesis
-filled 23.9% of a 50 um spine (top-place-5), so the spine's height is set by the wires that
-run along it, not by its cells.
+Rows exist only in the spine, where the top's logic lives. The top's cells are placed in the
+221 rows between the slices, and the row next to each slice edge stays empty, so that the
+outer rails clear the slices. The routed unit of 5a42001 places 58,879 cells of 8,819 um2 in
+35,676 um2 of rows, 24.7% (top.phys), so the spine's height is set by the wires that run along
+it, not by its cells.
 
-The centre channel has 235 M5 tracks and 176 M7 tracks, every third M7 track being reserved
+The centre channel has 216 M5 tracks and 162 M7 tracks, every third M7 track being reserved
 for the chip's buses. The north edge has 155 pins: the two clocks, 78 other inputs (both
 resets, ``ring_in_valid``, ``ring_in_data``, ``scan_en`` and 66 ``scan_in``) and 75 outputs
 (``ring_out_valid``, ``ring_out_data`` and 66 ``scan_out``). Every other M5 track gives only
-about 117 places, so the pins also use the M7 tracks that are neither reserved nor taken by
-an M7 power strap or next to one. The clock pins sit on free M7 tracks at the middle of the
-channel, a few tracks apart. The other inputs go west of them and the outputs east, nearest
-the middle first, each on the nearest free M5 or M7 place. In the routed unit (65d1ff3) 21 M5 places and 17 M7
-places are left.
+108 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
+power strap or next to one. Of the 108 unreserved M7 tracks, the nine straps of the unit's M7
+grid in the channel take nine and close the nine beside them, which leaves 90 places. The
+clock pins sit on free M7 tracks at the middle of the channel, a few tracks apart. The other
+inputs go west of them and the outputs east, nearest the middle first, each on the nearest
+free M5 or M7 place. In the routed unit (top-route-7) the pins take 82 M5 and 73 M7 places,
+and 26 M5 and 17 M7 places are left.
 
 .. list-table:: Wires crossing the middle of the spine
    :header-rows: 1
@@ -762,8 +807,8 @@ pins on the north edge over the centre channel.
      - Check
    * - Every third M7 track over the unit, at x = 0.016 + 0.192 j um from the unit origin,
        stays free of unit shapes, M7 to M8 power vias included
-     - M7 routing blockages on those 3,109 tracks before routing, and M7 straps and their
-       vias only between them
+     - M7 routing blockages on those 3,114 tracks (j = 0 to 3113 over the 597.888 um width)
+       before routing, and M7 straps and their vias only between them
      - rule report on the routed database
    * - Clock from the root to the slice pins on M6 and M7 only, and inside slices above the
        final buffer level on M5 and M6
@@ -783,22 +828,55 @@ Power
 ~~~~~
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins.
-The top grid has M7 straps between the reserved tracks, on every free track over the slices
-except those over their clock pins, M8 and M9 straps of 1.8 um every 5.6 um a rail, and one
-more VSS strap on M6 along the spine's north rows. M9 is fed at the bump pitch. The IR analysis
-takes each rail's bumps 50 um apart, the VSS array offset by half a pitch, each feeding the M9
-straps under a 16 um pad, and checks the worst alignment of each array as well. The static drop limit of 2.5% a rail is shared between the levels, because
-their drops add. The slice has 1.0% and the top 1.5%. The IR analysis takes 1.2 mW for each
-256x64 macro and 0.6 mW for each 64x64 macro, 76.8 mW for the unit's macros.
+The top grid has M7 straps of minimum width on one free track of every 18 (1.152 um), VDD and
+VSS in turn, and over the slices on three more tracks of every 18. These are free tracks that
+are neither next to another strap nor over a slice clock pin, because a strap that ends at the
+slice edge beside one that runs on breaks M7's corner spacing. M8 and M9 carry straps of
+1.8 um every 5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The
+M9 straps are the unit's supply pins, and its abstract adds the M8 straps to them.
+
+The static drop limit of 2.5% a rail is shared between the levels, because their drops add.
+The slice has 1.0% and the top 1.5%. The IR analysis takes 1.2 mW for each 256x64 macro and
+0.6 mW for each 64x64 macro, 76.8 mW for the unit's macros.
+
+The bumps feed M9. The unit assumes each rail's bumps 40 um apart, each feeding the M9 straps
+of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and the VSS array at
+(40, 40) um from the south-west corner. The chip may place its array at any alignment, so the
+top's drop is also judged at the alignment whose first pads lie farthest from the corner,
+47.9 um from it at 40 um pitch. The table gives the top level's drop with the slices' current
+spread along their pins (``ir-top``, grid of top-grid-1 on the routed unit of 981b10f).
+
+.. list-table:: Top-level static IR drop by bump array
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bumps of each rail
+     - VDD
+     - VSS
+   * - 50 um, VDD 25 um and VSS 50 um in
+     - 4.84 mV, 0.69%
+     - 10.40 mV, 1.49%
+   * - 50 um, worst alignment, first pad 57.9 um from the corner
+     - 12.10 mV, 1.73%
+     - 16.04 mV, 2.29%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner
+     - 8.59 mV, 1.23%
+     - 10.30 mV, 1.47%
+
+A 50 um array misses the top's share at its worst alignment, and a 40 um array meets it even at
+its worst alignment. The sign-off run release-1 gives the slice's drop, FIGURE-PENDING, and the
+unit's, FIGURE-PENDING.
 
 Hold buffers
 ~~~~~~~~~~~~
 
 The macros' inputs need 50 ps of hold (est.). A slice has 1,084 switching macro inputs (78 on
 each two-port macro, whose write masks are tied, and 74 on each single-port macro). About 830
-of them are fed straight from a register and need hold buffers, about 1,200 cells (est.), which
-are part of the slice's size.
-
+of them are fed straight from a register and were planned to need about 1,200 hold buffers
+(est.). The routed slice (slice-route-6) has 4,541. About 910 of them lead to macro inputs, as
+planned, about 640 to register data inputs, and about 2,980 to the scan inputs of flops. In
+``shift`` mode a chain steps from one flop's output to the next flop's scan input with no
+logic between them, so these steps need hold buffers at the FF corner.
 
 Clock tree
 ----------
@@ -819,12 +897,12 @@ Scan flops replace every flop but the two stages of each synchronizer (``sxu_syn
 1,600 flops. A scan shift simulation shifts a pattern through every chain in ``shift`` mode.
 
 Each slice has eight ``core_clk`` chains and one ``ring_clk`` chain, declared as ports in its
-RTL. A slice holds about 8,810 ``core_clk`` scan flops, which four chains would split into
-2,200 each, so it has eight of 1,101 or 1,102 flops. Its ring node holds 326 ``ring_clk`` scan
+RTL. A slice holds 9,108 ``core_clk`` scan flops, which four chains would split into 2,277
+each, so it has eight of 1,138 or 1,139 flops. Its ring node holds 326 ``ring_clk`` scan
 flops, which form the ring chain. The top joins these with its own flops into the 66 chains
 listed in *Hichiriki-SXU integration notes*, section Scan.
 
-.. list-table:: Scan chain lengths
+.. list-table:: Scan chain lengths (floorplan check, 5a42001)
    :header-rows: 1
    :widths: 16 26 26 16 16
 
@@ -834,25 +912,25 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - Length
      - Room to 1,600
    * - 0 to 63, ``core_clk``
-     - one core chain, 1,101 or 1,102
+     - one core chain, 1,138 or 1,139
      - 167 or 168 of the top's 10,699 ``core_clk`` flops
-     - 1,268 to 1,270
-     - at least 330
+     - 1,305 and 1,306
+     - at least 294
    * - 64 and 65, ``ring_clk``
      - four ring chains, 1,304
      - 153 or 154 of the top's 307 ``ring_clk`` flops
      - 1,457 and 1,458
      - at least 142
 
-The slice parts are measured by the scan shift check on the routed slice, and the top parts
-and lengths in the routed unit (65d1ff3), which has 84,086 scan flops in all. The top shares out
-its flops of each clock by location and count. It cuts them into one region around each
-slice's chain ends, each region holding a share in proportion to the number of chains that
-end there, and splits each region evenly among its chains. Stitching sets no cap, so the
-floorplan check fails any chain over 1,600 flops. With even shares, the top's ``core_clk``
-flops can grow to 31,872 (498 a chain) and its ``ring_clk`` flops to 592 (296 a chain)
-before a chain reaches the limit.
-
+The slice parts are counted by the floorplan check on the routed slice, and the top parts and
+lengths in the routed unit, both of 5a42001. The unit has 86,478 scan flops in all, 9,434 in
+each slice and 11,006 in the top. The top shares out its flops of each clock by location and
+count. It cuts them into one region around each slice's chain ends, each region holding a
+share in proportion to the number of chains that end there, and splits each region evenly
+among its chains. Stitching sets no cap, so the floorplan check fails any chain over 1,600
+flops. With even shares, the top's ``core_clk`` flops can grow to 29,504 (461 a chain above
+the longest slice part of 1,139) and its ``ring_clk`` flops to 592 (296 a chain) before a
+chain reaches the limit.
 
 Verification
 ------------
@@ -934,3 +1012,47 @@ simulation in which no control output is unknown after reset, and flat timing ac
 hierarchy. Sign-off also checks the testbench on the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at both corners, the physical
 checks and static IR drop.
+
+
+Known risks
+-----------
+
+The requirements name three risks. The table gives how each was closed and the figures that
+show it.
+
+.. list-table:: Known risks
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Risk
+     - Design
+     - Result
+   * - A hash bank reads its set, compares both ways and decides hit or insert in one cycle,
+       a macro path at SS under the SLVT cap of 28%
+     - The bank decides in the read cycle and writes the set in the next, with a bypass from
+       its two youngest writes (section Edges and the edge hash). The hash logic sits between
+       its banks' pins.
+     - In the slice's sign-off timing (slice.phys, 5a42001, ``func`` at SS) the worst path
+       from a bank's read data, into bank 0's insert decision, has +200.7 ps of slack, and
+       every decision register of the four banks meets setup by at least +99.1 ps (est.,
+       typical-only macro views). SLVT cells are 7.70% of the slice's 42,520 cells, 7.28% of
+       the top's and 7.64% of the unit's (SLVT share check, 5a42001 layouts).
+   * - A fabric beat must reach its slice's input register within five cycles of the west
+       edge, without contention
+     - The dispatcher reserves a store half and a free tag before it takes a header, so a
+       taken beat never waits. The pipeline takes three cycles to the western slices and
+       four to the eastern ones, through the dispatcher's bus register and the centre
+       register.
+     - An assertion in ``sxu_top`` checks in every testbench run that every beat taken at the
+       west edge reaches its slice's ``bcast_valid`` within five cycles. In the unit's
+       sign-off timing (top.phys, 5a42001, ``func`` at SS) the fabric input has +53.2 ps of
+       slack, the step from the dispatcher to the centre register +195.6 ps, and the bus into
+       the slice pins +142.1 ps.
+   * - The fabric fan-out has only two thirds of M7, beside the restricted clock trunk and
+       the padded spine cells
+     - A one-pass bus with a centre register puts at most 995 wires across the middle of the
+       spine, 45% of its 2,194 M4 and M6 tracks (section Unit and spine). The spine is 60 um.
+     - In top-route-7 global routing has no overflow and the router leaves 0 violations. The
+       rule report on the routed layouts of both levels (hand-off run handoff-1, 5a42001)
+       counts 0 shapes on a reserved track, 0 clock nets off their layers and 0 padding
+       faults at the slice and at the unit, over 29,162 padded cells in the spine.
