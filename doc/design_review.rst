@@ -5,14 +5,15 @@ The plan was reviewed against the requirements before design work began, and rev
 when the scan order, the epochs and the chunk rules changed. A third review covered two later
 changes: the scanner issues without reserving cube queue room and replays a pair that does not
 fit, and each slice has eight ``core_clk`` scan chains and the unit 66 chains. Findings DR1 to
-DR17 come from the first review, SR1 to SR6 from the second and TR1 to TR10 from the third.
-WL1 comes from the workload run after the first full layout. A fourth review covered the
-change that followed it, the record packer that takes from all 16 link heads and the 10-entry
-cube queue, and gave PK1 to PK12. That review read the change before its RTL was written.
-Each was shown with a failing case. The fix is what the design does now, as given in
-*Hichiriki-SXU specification* and *Hichiriki-SXU interface*, and where the design does not fix
-a finding the row says so. A testbench run is named by its ``+test=`` argument. No requirement
-was eased.
+DR17 come from the first review, SR1 to SR6 from the second and TR1 to TR10 from the third. WL1
+comes from the workload run after the first full layout. A fourth review covered the change
+that followed it, the record packer that takes from all 16 link heads and the 10-entry cube
+queue, and gave PK1 to PK12. That review read the change before its RTL was written. A fifth
+review covered the final packer, whose two halves of the slices fill a beat's lanes from its
+two ends, and the 10-entry cube queue, and gave PR1 to PR15. Each was shown with a failing
+case. The fix is what the design does now, as given in *Hichiriki-SXU specification* and
+*Hichiriki-SXU interface*, and where the design does not fix a finding the row says so. A
+testbench run is named by its ``+test=`` argument. No requirement was eased.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -381,3 +382,124 @@ was eased.
      - Minor
      - The packer section says "the triangle link's block end marker".
      - Review of the text
+
+   * - PR1
+     - The specification moved the outline after RTL freeze (slice die 18,509 to 18,733 um2,
+       unit 189,320 to 190,326 um2) under die-area goals that it did not name as limits, and
+       gave 19,000 um2 as 2.5% over 18,509 um2, which is 2.65%.
+     - Serious
+     - The Slice outline section names the goals of 19,000 um2 and 195,000 um2 as the
+       specification's limits, set at RTL freeze with room for late RTL changes, and both
+       outlines of 5a42001 lie within them. The wrong percentages are gone. No limit was
+       relaxed.
+     - The sign-off command's ``die_area_um2`` goal at both levels
+   * - PR2
+     - Figures still followed the old outline: 3,109 reserved tracks where 597.888 um gives
+       j = 0 to 3113, 235 M5 and 176 M7 tracks in a centre channel of 10.368 um, the places
+       left from 65d1ff3, a 144.234 um slice edge and a 50 um spine of an older top.
+     - Minor
+     - Recomputed: 3,114 reserved tracks, 216 M5 and 162 M7 tracks, 108 M5 and 90 M7 places
+       of which 26 and 17 are left in top-route-7, the 145.152 um edge, and the top's placed
+       cells over the spine's rows in the 5a42001 unit.
+     - Floorplan check (north pins, reserved track blockages), review of the text
+   * - PR3
+     - The spine was given as 221 rows, which make 59.670 um, not 60.210 um.
+     - Minor
+     - The spine is 223 rows. Cells use the 221 between them, and the row along each slice
+       edge stays empty.
+     - Floorplan check (spine 60.210 um, no cell outside it), review of the text
+   * - PR4
+     - Hold buffers were given as about 1,200 cells a slice, against 4,541 in the cell table.
+     - Minor
+     - The Hold buffers section gives the 4,541 of slice-route-6. About 910 lead to macro
+       inputs, as planned, and about 2,980 to the scan inputs of flops, whose chain steps in
+       ``shift`` mode have no logic.
+     - Review of the text
+   * - PR5
+     - The Test section kept about 8,810 ``core_clk`` scan flops a slice and chains of 1,268
+       to 1,270, against about 9,100 registers in the new outline.
+     - Minor
+     - The section gives the floorplan check of 5a42001: slice chains of 1,138 or 1,139,
+       unit chains of 1,305 and 1,306 and of 1,457 and 1,458, 86,478 scan flops, and a top
+       growth limit of 29,504 ``core_clk`` flops.
+     - Floorplan check (every chain at most 1,600 flops), scan shift simulation
+   * - PR6
+     - The reference model was said once to lack the block records and the pairs in flight,
+       and once to have the 10-entry queue with block records.
+     - Minor
+     - One paragraph states the model: the 10-entry queue and check rule with block records,
+       a pair queued in its scan cycle, one shared vertex queue, no scan pipeline or replays,
+       hence a lower bound.
+     - Review of the text
+   * - PR7
+     - One replay in fourteen blocks at six cycles gives 256.43 cycles a block, not the 256.21
+       given for nine entries.
+     - Minor
+     - The replay rate of the nine-entry trial was not recorded, so only its measured 256.21
+       cycles a block stays.
+     - Review of the text
+   * - PR8
+     - The Top table said the packer fills from lane 0 up. Three eligible heads, all in the
+       other half, go to lanes 7, 6 and 5 and leave lanes 0 to 4 empty.
+     - Minor
+     - The Merger row and the Record packer section describe both ends, with that case as
+       the example.
+     - Review of the text
+   * - PR9
+     - With ``mesh_tready`` low, both output registers full and a vertex record at slice 0's
+       head, "always eligible" and "every eligible head is taken" let the record leave with
+       nowhere to go. Markers in stalled cycles were not described.
+     - Serious
+     - Records are taken only in cycles in which the output stage can take a beat, the
+       cycles in which priority passes. Triangle-link block end markers and chunk-base
+       assignments need no lane and go on in stalled cycles. The RTL already worked so.
+     - ``+test=backpressure`` and ``+test=mesh_slow`` (scoreboard, no record lost)
+   * - PR10
+     - The packer was said to close in one cycle while its paths missed by 45 ps and 22 ps at
+       synthesis, and placement adds wire from 16 heads to 512 output bits.
+     - Serious
+     - The one-cycle path is kept, and the specification now gives the routed figures: the
+       lane select meets setup by +72.9 ps and the pop by +91.9 ps, and the unit's worst path
+       by +53.2 ps (top.phys, 5a42001).
+     - Sign-off timing of the unit (top.phys)
+   * - PR11
+     - The packer's promises (full beats whenever eight heads are eligible, the two-cycle
+       wait) had no check. The workload gives the same figures for the old and new packers,
+       so a packer that starved one half would pass every run.
+     - Serious
+     - Assertions on the link heads fail a short beat while eight heads are eligible, and an
+       eligible head passed over in two cycles that take a beat. The ``mesh_slow`` run holds
+       records back with slow ``mesh_tready`` patterns and reads 7.91 records a beat, 4,793
+       of 4,917 beats full (``+seed=10``, 49e697e).
+     - The merger's assertions (``sxu_merger``) in every run, ``+test=mesh_slow``
+   * - PR12
+     - The unit's size was not stated against the requirements' about 215,000 placed cells.
+       The cell table gives 8 x 42,520 + 58,879 = 399,039.
+     - Minor
+     - The Slice outline section gives 8 x 42,520 + 58,881 = 399,041 (slice-route-6 and
+       top-route-7), with the reasons at each level: the slice's registers and hold buffers,
+       and the merger's 7,389 registers and the repair buffers at the top. Synthesis gives
+       no separate count for the packer.
+     - Review of the text
+   * - PR13
+     - The slice sections called the vertex link's block start and end records markers, so
+       "markers take no lane" read as if those records never reached the port.
+     - Minor
+     - The specification calls them block start and end records throughout, and keeps
+       "marker" for the chunk-open marker and the triangle link's block end marker.
+     - Review of the text
+   * - PR14
+     - 23 to 32 beats a block give 72% to 100% of the cycles, not the stated 71% to 98%.
+     - Minor
+     - The Throughput section gives 22.75 to 31.5 beats a block, since records of different
+       blocks share beats.
+     - Review of the text
+   * - PR15
+     - After a wrap or a preset of the base counter, a run of up to 64 held values can lie
+       ahead, and nothing said how many one cycle skips or how long a chunk-open marker
+       waits.
+     - Minor
+     - The counter skips exactly one held value a cycle (read from the merger's RTL), so a
+       marker at its head is assigned within 7 + 64 = 71 cycles, two more after a preset.
+     - Review of the text against the RTL, the merger's assertion that an assigned base is
+       held nowhere, ``+test=ring`` (counter preset near its wrap)
