@@ -2,15 +2,161 @@ Hichiriki-SXU integration notes
 ===============================
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
-inside. The block is 596.754 um wide and 317.250 um tall in the routed unit (65d1ff3), uses M1 to M7
-for signals and M8 and M9 for power, and leaves every third M7 track free for the chip's buses.
-The fabric port is on the west edge, the mesh port on the east edge, and the ring, clock, reset
-and scan pins on the north edge over the centre channel. These sizes are derived from the slice
-outline in *Hichiriki-SXU specification*, section Floorplan, and are fixed at RTL freeze. The
-behaviour at each port is given in *Hichiriki-SXU interface*.
+inside. The block is 597.888 um wide and 318.330 um tall (190,326 um2) in the routed unit of
+run top-route-7, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
+edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
+outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
+stays within the specification's die-area limit of 195,000 um2. The behaviour at each port is
+given in *Hichiriki-SXU interface*.
 
-Figures come from commit 479da0b. Those that the flow has not produced are given as "not
-measured".
+Each figure below names the run that made it. The release run (release-1) gives the power
+and the slice's IR drop, which are still open in their table.
+
+
+Pins
+----
+
+Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
+pins over the centre channel, which runs from x = 293.760 um to x = 304.128 um. The table
+counts the pins of the routed unit (top-route-7) by side and layer. A span gives the range of
+pin centres along the edge, measured from the block's origin.
+
+.. list-table:: Signal pins by side and layer (top-route-7)
+   :header-rows: 1
+   :widths: 30 22 8 8 8 8 8
+
+   * - Ports
+     - Side and span
+     - M4
+     - M5
+     - M6
+     - M7
+     - Pins
+   * - ``fab_tdata``
+     - west
+     - 316
+     -
+     - 196
+     -
+     - 512
+   * - ``fab_tvalid``, ``fab_tlast``
+     - west
+     -
+     -
+     - 2
+     -
+     - 2
+   * - ``fab_tready``
+     - west
+     - 1
+     -
+     -
+     -
+     - 1
+   * - West edge
+     - y 130.064 to 184.428 um
+     - 317
+     -
+     - 198
+     -
+     - 515
+   * - ``mesh_tdata``
+     - east
+     - 313
+     -
+     - 199
+     -
+     - 512
+   * - ``mesh_tkeep``
+     - east
+     - 42
+     -
+     - 22
+     -
+     - 64
+   * - ``mesh_tuser``
+     - east
+     - 10
+     -
+     - 6
+     -
+     - 16
+   * - ``mesh_tvalid``, ``mesh_tready``
+     - east
+     -
+     -
+     - 2
+     -
+     - 2
+   * - East edge
+     - y 141.328 to 187.792 um
+     - 365
+     -
+     - 229
+     -
+     - 594
+   * - ``core_clk``, ``ring_clk``
+     - north
+     -
+     -
+     -
+     - 2
+     - 2
+   * - ``core_rst_n``, ``ring_rst_n``
+     - north
+     -
+     - 1
+     -
+     - 1
+     - 2
+   * - ``ring_in_valid``, ``ring_in_data``
+     - north
+     -
+     - 5
+     -
+     - 4
+     - 9
+   * - ``ring_out_valid``, ``ring_out_data``
+     - north
+     -
+     - 4
+     -
+     - 5
+     - 9
+   * - ``scan_en``
+     - north
+     -
+     -
+     -
+     - 1
+     - 1
+   * - ``scan_in``, ``scan_out``
+     - north
+     -
+     - 72
+     -
+     - 60
+     - 132
+   * - North edge
+     - x 294.416 to 303.632 um
+     -
+     - 82
+     -
+     - 73
+     - 155
+   * - All sides
+     -
+     - 682
+     - 82
+     - 427
+     - 73
+     - 1,264
+
+The west and east pins are on M4 and M6, and the north pins take every other M5 track and the
+M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The two clock pins are on M7 at
+x = 299.024 um (``core_clk``) and x = 299.280 um (``ring_clk``). The supply pins are given in
+Power below.
 
 
 Ports and timing budgets
@@ -61,12 +207,14 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
 
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
-``mesh_tready`` only enables registers, so the
-chip's fabric and mesh logic can be timed against the budgets alone.
+``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
+against the budgets alone. In the unit's sign-off timing (run top.phys, on the routed unit of
+5a42001) the worst path inside the block from a fabric pin has +53.2 ps of slack at SS, and the
+slice's port registers keep their clock arrivals within 11.8 ps of each other (run slice.phys).
 
 
-Clocks
-------
+Clocks and modes
+----------------
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -87,29 +235,35 @@ Clocks
      - 120 ps
      - 8 ps
 
-The two clocks are asynchronous and need no phase relation. Route each clock from the chip's
-root to the block's pin on M6 and M7 only, as inside the block. Inside, both clocks run down
-the centre channel on M7 and along the spine on M6, and the skew across the hierarchy stays
-within 100 ps.
+The block has two modes. In ``func`` you hold ``scan_en`` at 0 and run both clocks at their
+functional periods. In ``shift`` you hold ``scan_en`` at 1 and run both clocks at 10 ns. The
+two clocks are asynchronous and need no phase relation.
 
-.. list-table:: Clock figures
+Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pins on M6 and M7
+only. The product rule covers the whole path from the root to the slice clock pins, and inside
+the block both clocks run down the centre channel on M7 and branch along the spine on M6 to
+the eight slices and the top's registers. The rule report counts no clock net of the block off
+these layers (hand-off run handoff-1, 5a42001). Inside each slice the clock above the final
+buffer level stays on M5 and M6. The skew across the hierarchy stays within 100 ps.
+
+.. list-table:: Clock figures (flat timing of the unit, e803b22)
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ring_clk``
-   * - Insertion delay from the pin, SS, mean at the top's registers
-     - 557 ps
-     - 467 ps
-   * - Insertion delay from the pin, FF, mean at the top's registers
-     - 324 ps
-     - 276 ps
-   * - Late arrival at every register and SRAM of the unit, SS
-     - 556 to 603 ps
-     - not measured
-   * - Skew across the hierarchy, SS and FF
-     - 46.5 ps and 32.0 ps
-     - not measured
+   * - Late arrival at every register and SRAM, SS
+     - 516.9 to 592.4 ps, spread 75.6 ps
+     - skew 90.0 ps
+   * - Late arrival at every register and SRAM, FF
+     - 292.3 to 339.0 ps, spread 46.7 ps
+     - skew 56.2 ps
+   * - Mean late arrival at the top's registers, SS and FF
+     - 575.3 ps and 328.2 ps
+     - not reported
+
+The flat timing reads the unit and the slices as one netlist with the project's own
+extraction, and the SRAMs at their typical views, so these figures are estimates.
 
 
 Resets
@@ -117,7 +271,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins. The block synchronizes each one
 itself, so you can drive them from any source. Assertion takes effect at once and release is
-synchronized to the reset's own clock.
+synchronized to the reset's own clock. No port takes a transfer while the logic behind it is in
+reset: ``fab_tready``, ``mesh_tvalid`` and ``ring_out_valid`` are low during a reset and stay
+low right after it.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -135,54 +291,104 @@ synchronized to the reset's own clock.
      - Clears the ring and the unit registers, which disables dispatch until the enable mask
        is written again. Blocks already taken complete.
 
-*Hichiriki-SXU interface*, section Resets, gives the full behaviour. The case tables are not
-reset, so after power-up you must load them over the ring before you enable any slice.
+*Hichiriki-SXU interface*, section Resets, gives the full behaviour.
+
+
+Register ring and case tables
+-----------------------------
+
+The block's configuration and status are reached over the 8-bit register ring on
+``ring_clk``. You send packets of ten consecutive bytes on ``ring_in`` with at least one idle
+cycle between them, and each packet comes back on ``ring_out`` with its status bits set after
+passing the unit node and the slices 0, 1, 2, 3, 7, 6, 5 and 4. The packet format and the
+registers are given in *Hichiriki-SXU interface*, section Register ring. A node drops a packet
+that starts in its first two ring cycles after a ring reset, so after a ring reset you send a
+read first and go on once it has come back.
+
+The case tables are not reset, and their contents are unknown after power-up, so you must load
+them before you enable any slice:
+
+1. Release both resets. After the ring reset the enable mask is 0, so every slice is drained
+   and held.
+2. Write the cases 0x01 to 0xFE with target 15, which reaches every slice, and leave at least
+   16 idle ring cycles after each write. Cases 0x00 and 0xFF are never read. At 26 ring
+   cycles a write the load takes about 26 us.
+3. Check that each packet returns with status 01 (done). A refused write (10) changes nothing
+   and can be sent again.
+4. Write the iso level (unit register 0x00) and then the enable mask (register 0x01).
+
+The tables keep their contents through both resets. To reload one slice later, clear its
+enable bit, wait until its bit in the drained mask (register 0x02) is set, write the table and
+set the enable bit again.
 
 
 Reserved M7 tracks
 ------------------
 
 The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
-block's origin, for j from 0 to 3109. No shape of the block lies on these tracks, M7 to M8
-power vias included, and the abstract leaves them free. Place the block with its origin on
+block's origin, for j from 0 to 3113, which makes 3,114 tracks of 0.032 um wire. No shape of the
+block lies on these tracks, M7 to M8 power vias included. Place the block with its origin on
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
+
+The abstract marks the tracks by leaving them open. It closes M1 to M6 with one obstruction
+over the whole outline each. On M7 it holds 3,114 obstruction strips over the full height,
+from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um, so each reserved wire and 0.032 um of
+spacing on each side of it stay free. The strips are cut around the 73 M7 pins. The rule
+report finds no shape of the routed layouts of either level on a reserved track and no shape
+of the abstract on one (handoff-1, 5a42001).
 
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its grid ends in M9 straps, which your bumps
-feed. The straps are 1.8 um wide every 5.6 um a rail on M8 and M9, and M7 straps fill the free
-tracks over the slices. The static drop limit of 2.5% a rail is measured from the bumps, and
-the block shares it out as 1.0% inside the slices and 1.5% at the top level.
+The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 um every 5.6 um
+a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
+supply pins, and the abstract adds the M8 straps.
 
-At 50 um pitch with a 16 um pad, the top level meets its share only at the nominal alignment
-(a VDD bump 25 um and a VSS bump 50 um in from the south-west corner). The worst alignment
-puts a rail's first pad just under 58 um from a corner, and then both rails miss. You should
-therefore plan each rail's bumps at most 40 um apart, where VDD reads 1.23% at the worst
-alignment. VSS at 40 um has not been measured yet. A pad counts for the block when it lies
-wholly on it, and it feeds the M9 straps of its rail under it.
+.. list-table:: Supply pins of the abstract (top-route-7)
+   :header-rows: 1
 
-.. list-table:: Top-level static IR drop by bump alignment (ir-top, run top-grid-1)
+   * - Supply
+     - M8 straps
+     - M9 straps
+   * - VDD
+     - 56
+     - 106
+   * - VSS
+     - 57
+     - 107
+
+Your bumps feed the M9 straps. The block's IR figures assume each rail's bumps 40 um apart,
+each on a 16 um pad that feeds the M9 straps of its rail under it, at any alignment of the
+array against the block. A pad counts for the block only when it lies wholly on it. The nominal
+array has its first VDD pad at (20, 20) um and its first VSS pad at (40, 40) um from the
+south-west corner. The worst alignment puts a rail's first pad 47.9 um from the corner.
+
+The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
+as 1.0% inside the slices and 1.5% at the top level.
+
+.. list-table:: Top-level static IR drop by bump array (ir-top, run top-grid-1)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 50 um, VDD 25 um and VSS 50 um in (nominal)
+   * - 50 um, VDD 25 um and VSS 50 um in
      - 4.84 mV, 0.69%
-     - 10.40 mV, 1.49% (without the spine strap)
+     - 10.40 mV, 1.49%
    * - 50 um, first pad 57.9 um from the south-west corner (worst)
      - 12.10 mV, 1.73%
      - 16.04 mV, 2.29%
    * - 40 um, first pad 47.9 um from the south-west corner (worst)
-     - 8.59 mV, 1.23% (without the spine strap)
-     - not measured
+     - 8.59 mV, 1.23%
+     - 10.30 mV, 1.47%
 
-The figures come from the project's ``ir-top`` analysis, which spreads each slice's current
-along its pins, on the routed unit of 981b10f with the grid of run top-grid-1. You can check
-your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
+At 40 um pitch the top level stays within its 1.5% share even at the worst alignment, while a
+50 um array misses it there. Plan each rail's bumps at most 40 um apart. The figures come from
+the project's ``ir-top`` analysis, which spreads each slice's current along its pins, on the
+routed unit of 981b10f with the grid of run top-grid-1. You can check your own bump map with
+``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -192,41 +398,45 @@ your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOU
      - Value
    * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
      - 76.8 mW
-   * - Power of one slice, workload activity, typical corner
-     - 96.6 mW
-   * - Power of the unit, workload activity, typical corner
-     - 797.4 mW
-   * - Static IR drop in the slice, VDD and VSS
-     - 0.66% and 0.79%
+   * - Static IR drop in the slice against its 1.0% share (release-1)
+     - FIGURE-PENDING
+   * - Power of the unit, workload activity (release-1)
+     - FIGURE-PENDING
 
 
 Scan
 ----
 
-Scan shift runs in ``shift`` mode with ``scan_en`` at 1 and both clocks at 10 ns. Clock gates
-are transparent while ``scan_en`` is 1. The two stages of each synchronizer are not on the
-chains.
+The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
+63 are on ``core_clk`` and chains 64 and 65 on ``ring_clk``. To shift, you hold ``scan_en`` at 1
+and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
+stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (floorplan check, 5a42001)
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 16 14 46 24
 
    * - Chain
      - Clock
      - Contents
+     - Flops
    * - 8s + c, for s from 0 to 7 and c from 0 to 7
      - ``core_clk``
-     - Core chain c of slice s, then top core flops near that slice
+     - Core chain c of slice s (1,138 or 1,139 flops), then 167 or 168 top core flops near
+       that slice
+     - 1,305 or 1,306
    * - 64
      - ``ring_clk``
-     - Ring chains of slices 0 to 3, slice 0 first, then top ring flops
+     - Ring chains of slices 0 to 3, slice 0 first, then 153 top ring flops
+     - 1,457
    * - 65
      - ``ring_clk``
-     - Ring chains of slices 4 to 7, slice 4 first, then top ring flops
+     - Ring chains of slices 4 to 7, slice 4 first, then 154 top ring flops
+     - 1,458
 
-No chain holds more than 1,600 flops. In the routed unit (65d1ff3) the ``core_clk`` chains hold
-1,268 to 1,270 flops and the ``ring_clk`` chains 1,457 and 1,458, 84,086 scan flops in all.
-*Hichiriki-SXU specification*, section Test, derives these lengths.
+The chains hold 86,478 scan flops in all, and none more than 1,600. A full load takes 1,458
+shift cycles, 14.58 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
+lengths.
 
 
 Views handed over
@@ -248,7 +458,8 @@ Views handed over
        that leave the reserved M7 tracks free, and VDD and VSS pins on their M8 and M9
        straps. The slice's abstract is handed over as well.
    * - Liberty
-     - Timing views of the block at the slow, typical and fast corners, one corner a session
+     - Timing views of the block in ``func`` mode at the slow, typical and fast corners, one
+       corner a session
    * - Netlist
      - The routed netlist with its scan chains
    * - SPEF
@@ -260,17 +471,34 @@ Views handed over
      - The routed databases of the block and the slice, and the block's abstract, checked
        against the three product rules, with the count of each rule
 
+The timing views are written by ``write_timing_model`` from the routed block, with the slices'
+own views. It leaves out every path exception that has ``-through`` or ``-to``, so the views
+can be tighter than the block. In the ``func`` constraints these are the bounds on the
+crossings between ``core_clk`` and ``ring_clk``, the hold cuts between the two clocks, and the
+cut of the scan inputs at the slices' scan pins, which do not capture in ``func`` mode. The
+crossings lie inside the block and are signed off there. A path from ``scan_in`` that the view
+times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 there, and the
+``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
+of the slow and fast views that passes a macro is an estimate.
+
 .. list-table:: Block figures
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
-   * - Standard cells, top level, and in each slice (taps and fill aside)
-     - 52,635 and 41,493
-   * - Worst setup slack at SS and hold slack at FF, top level
-     - +66.1 ps and +10.4 ps
-   * - Worst setup slack, whole unit read flat, SS
-     - +30.1 ps
-   * - Product rule violations
+   * - Standard cells, top level (top-route-7) and each slice (slice-route-6), taps and fill
+       aside
+     - 58,881 and 42,520
+   * - Worst setup slack at SS and hold slack at FF, top level, in the flow (top-route-7)
+     - +35.7 ps and +10.4 ps
+   * - Worst setup slack at SS and hold slack at FF, sign-off, top level (top.phys) and slice
+       (slice.phys), both on the layouts of 5a42001
+     - +53.2 ps and +10.9 ps, +50.2 ps and +2.0 ps
+   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing,
+       e803b22)
+     - +3.8 ps and +11.0 ps
+   * - Global routing overflow and router violations (top-route-7)
+     - 0 and 0
+   * - Product rule violations at both levels (handoff-1, 5a42001)
      - 0

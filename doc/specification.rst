@@ -864,8 +864,8 @@ spread along their pins (``ir-top``, grid of top-grid-1 on the routed unit of 98
      - 10.30 mV, 1.47%
 
 A 50 um array misses the top's share at its worst alignment, and a 40 um array meets it even at
-its worst alignment. The sign-off run release-1 gives the slice's drop, FIGURE-PENDING, and the
-unit's, FIGURE-PENDING.
+its worst alignment. The sign-off of release-1 measures the slice's drop at FIGURE-PENDING and
+the unit's at FIGURE-PENDING.
 
 Hold buffers
 ~~~~~~~~~~~~
