@@ -561,7 +561,7 @@ older than 16 ring cycles.
      - Bit 3 is ``blk_hold`` as seen by the slice's ring node, bits [2:0] the slice number
    * - 0x01
      - Blocks done
-     - Blocks whose end marker the slice has sent on its vertex link
+     - Blocks whose block end record the slice has sent on its vertex link
    * - 0x02
      - Vertex records
      - Vertex records sent, markers not counted
@@ -760,8 +760,8 @@ reset, spends one for each record, and gets one back with each credit pulse.
 A local index is {lap, addr[7:0]}. Bits addr[7:5] are the chunk and addr[4:0] the offset, and
 the lap flips each time addr wraps from 255 to 0. The slice keeps these rules:
 
-* a block's start marker precedes its vertices on the vertex link, and its end marker follows
-  them,
+* a block's start record precedes its vertices on the vertex link, and its block end record
+  follows them,
 * the triangle link sends exactly one block end marker for every block, after the block's last
   triangle,
 * blocks leave in the order in which they arrived,

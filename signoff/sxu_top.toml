@@ -15,7 +15,7 @@ gds = "build/sxu_top/final.gds"
 # Hardened slice
 [[macro]]
 name = "sxu_slice"
-lef = "build/sxu_slice/sxu_slice.lef"
+lef = "build/sxu_slice/sxu_slice.pieces.lef"
 gds = "build/sxu_slice/final.gds"
 lib = { slow = "build/sxu_slice/sxu_slice_ss.lib", typical = "build/sxu_slice/sxu_slice_tt.lib", fast = "build/sxu_slice/sxu_slice_ff.lib" }
 

@@ -61,13 +61,49 @@ if {$view eq "lef"} {
   set lef_file [setting SLICE_LEF $build_dir/sxu_slice.lef]
   write_abstract_lef -bloat_occupied_layers $lef_file.body
 
-  # prepend the header line
+  # Prepend the header line. A second abstract states each M6 supply strap as abutting pieces
+  # of about 2 um, for the unit's IR analysis: the unit's straps land on the slice straps all
+  # along their length, and an analysis that feeds a pin shape at one node would draw the
+  # slice's whole current through the middle of each strap. The unit's own layout reads the
+  # first abstract, because its grid puts no via across the boundary of two pieces.
+  set pieces_file [file rootname $lef_file].pieces.lef
   set input [open $lef_file.body r]
   set output [open $lef_file w]
+  set pieces_output [open $pieces_file w]
   puts $output "# sxu_slice abstract from $source_stage"
-  puts $output [read $input]
+  puts $pieces_output "# sxu_slice abstract from $source_stage, supply straps in pieces"
+  set pin ""
+  set layer ""
+  set pieces 0
+  foreach line [split [read $input] "\n"] {
+    puts $output $line
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*LAYER (\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in {VDD VSS} && $layer eq "M6"
+        && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+      set left [expr {round($x0 * 1000)}]
+      set right [expr {round($x1 * 1000)}]
+      set count [expr {max(1, round(($right - $left) / 2000.0))}]
+      for {set piece 0} {$piece < $count} {incr piece} {
+        set start [expr {$left + ($right - $left) * $piece / $count / 4 * 4}]
+        set end [expr {$piece == $count - 1 ? $right : $left + ($right - $left) * ($piece + 1) / $count / 4 * 4}]
+        puts $pieces_output [format "%sRECT %.3f %s %.3f %s ;" $indent [expr {$start / 1000.0}] $y0 [expr {$end / 1000.0}] $y1]
+        incr pieces
+      }
+      continue
+    }
+    puts $pieces_output $line
+  }
   close $input
   close $output
+  close $pieces_output
+  puts "supply straps on M6 stated as $pieces pin shapes in $pieces_file"
+  if {$pieces == 0} {
+    error "no M6 supply strap found in the abstract"
+  }
   file delete $lef_file.body
   puts "abstract written to $lef_file"
 
