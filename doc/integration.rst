@@ -367,28 +367,40 @@ south-west corner. The worst alignment puts a rail's first pad 47.9 um from the 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
 
-.. list-table:: Top-level static IR drop by bump array (ir-top, run top-grid-1)
+.. list-table:: Top-level static IR drop by bump array (ir-top)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 50 um, VDD 25 um and VSS 50 um in
+   * - 40 um, nominal (release-1)
+     - 5.10 mV, 0.73%
+     - 8.36 mV, 1.19%
+   * - 40 um, first pad 47.9 um from the south-west corner, worst (release-1)
+     - 8.58 mV, 1.23%
+     - 11.60 mV, 1.66%
+   * - 50 um, VDD 25 um and VSS 50 um in (top-grid-1)
      - 4.84 mV, 0.69%
      - 10.40 mV, 1.49%
-   * - 50 um, first pad 57.9 um from the south-west corner (worst)
+   * - 50 um, first pad 57.9 um from the south-west corner, worst (top-grid-1)
      - 12.10 mV, 1.73%
      - 16.04 mV, 2.29%
-   * - 40 um, first pad 47.9 um from the south-west corner (worst)
-     - 8.59 mV, 1.23%
-     - 10.30 mV, 1.47%
 
-At 40 um pitch the top level stays within its 1.5% share even at the worst alignment, while a
-50 um array misses it there. Plan each rail's bumps at most 40 um apart. The figures come from
-the project's ``ir-top`` analysis, which spreads each slice's current along its pins, on the
-routed unit of 981b10f with the grid of run top-grid-1. You can check your own bump map with
+From a 40 um array the top level stays within its 1.5% share at the nominal alignment. At the
+worst alignment VSS reads 1.66% at the south-west corner, which is over the share, and the
+summed drop then has no margin left (VSS 2.29% against 2.5%). A 50 um array misses by more.
+Plan each rail's bumps at most 40 um apart, with each rail's nearest bump no farther than
+57 um from each corner of the block, as in the nominal array (its first VSS bump is 56.6 um
+from the south-west corner, and the worst alignment's 67.7 um). The
+figures come from the project's ``ir-top`` analysis, which spreads each slice's current along
+its pins: release-1 on the routed unit of e803b22, and top-grid-1 on the routed unit of 981b10f
+with every free M7 track over the slices filled. You can check your own bump map with
 ``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
+
+The sign-off command's own analysis of the unit, with the slice abstract that states its
+supply straps in 2 um pieces, reads VDD 0.71% and VSS 0.56% from the nominal 40 um array
+(top-signoff-2).
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -399,9 +411,9 @@ routed unit of 981b10f with the grid of run top-grid-1. You can check your own b
    * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
      - 76.8 mW
    * - Static IR drop in the slice against its 1.0% share (release-1)
-     - FIGURE-PENDING
-   * - Power of the unit, workload activity (release-1)
-     - FIGURE-PENDING
+     - VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV)
+   * - Power of the unit, workload activity at TT (release-1)
+     - 799.3 mW, of which each slice 96.76 mW
 
 
 Scan

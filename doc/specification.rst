@@ -844,7 +844,8 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 (40, 40) um from the south-west corner. The chip may place its array at any alignment, so the
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop with the slices' current
-spread along their pins (``ir-top``, grid of top-grid-1 on the routed unit of 981b10f).
+spread along their pins (``ir-top``), on the routed unit of e803b22 (release-1) and on the
+grid of top-grid-1, which filled every free M7 track over the slices (routed unit of 981b10f).
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -853,19 +854,26 @@ spread along their pins (``ir-top``, grid of top-grid-1 on the routed unit of 98
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 50 um, VDD 25 um and VSS 50 um in
-     - 4.84 mV, 0.69%
-     - 10.40 mV, 1.49%
-   * - 50 um, worst alignment, first pad 57.9 um from the corner
-     - 12.10 mV, 1.73%
-     - 16.04 mV, 2.29%
-   * - 40 um, worst alignment, first pad 47.9 um from the corner
+   * - 40 um, nominal (release-1)
+     - 5.10 mV, 0.73%
+     - 8.36 mV, 1.19%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-1)
+     - 8.58 mV, 1.23%
+     - 11.60 mV, 1.66%
+   * - 40 um, worst alignment (top-grid-1)
      - 8.59 mV, 1.23%
      - 10.30 mV, 1.47%
+   * - 50 um, worst alignment, first pad 57.9 um from the corner (top-grid-1)
+     - 12.10 mV, 1.73%
+     - 16.04 mV, 2.29%
 
-A 50 um array misses the top's share at its worst alignment, and a 40 um array meets it even at
-its worst alignment. The sign-off of release-1 measures the slice's drop at FIGURE-PENDING and
-the unit's at FIGURE-PENDING.
+A 50 um array misses the top's share at its worst alignment. A 40 um array meets it with every
+free M7 track over the slices filled, but the routed unit keeps only 3 of every 18 tracks,
+since a fill strap that ends at the slice edge beside one that runs on breaks M7 corner
+spacing, and its VSS corner then reads 1.66% at the worst alignment. That miss stays open.
+The sign-off of release-1 measures the slice's drop at 0.75% on VDD and 0.63% on VSS, and the
+sign-off command's analysis of the unit with the slice abstract in pieces reads 0.71% and
+0.56% from the nominal array (top-signoff-2).
 
 Hold buffers
 ~~~~~~~~~~~~

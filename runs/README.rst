@@ -201,6 +201,15 @@ of markers.
      - none
      - 0 (126 M7 corner-spacing markers before the fill kept off neighbouring tracks)
      - 597.888 x 318.330 um, 58,881 placed cells
+   * - release-1
+     - e803b22, clean clone, ``make THREADS=8 SIGNOFF_FLAGS=--record signoff``
+     - GDS, sign-off at both levels, own checks
+     - slice +50.2, unit +21.5 (sign-off)
+     - 0
+     - slice +2.0, unit +15.7 at FF (sign-off)
+     - none
+     - 0
+     - slice 18,733 um2, unit 190,326 um2, 399,041 cells in all
 
 Slice input ports (slice-place-2 to slice-place-3)
 --------------------------------------------------
@@ -794,4 +803,99 @@ marker. The unit's bumps are now assumed 40 um apart a rail, and ``ir-top`` judg
 nominal array and the alignment whose first pads lie farthest from the south-west corner
 (47.9 um). On the grid of top-grid-1, at 40 um and that alignment, it read VDD 8.59 mV (1.23%)
 and VSS 10.30 mV (1.47%). The figures of top-route-7 come from the release run below.
+
+
+IR drop of the unit as the command measures it (release-1, top-signoff-2)
+--------------------------------------------------------------------------
+
+The command's ir check reads the slice's abstract and feeds each supply pin shape at one
+node in its middle. With the slice's 23 M6 straps a rail as single shapes, its
+``ir/VDD.current.csv`` (release-1) shows each strap fed from the middle of the slice
+(x = 72.009 um for slice 0 and 376.137 um for slice 6) with about 5 mA flowing out each way:
+
+::
+
+    M6,70.5440,16.3560,M6,72.0090,16.3560,4.192e-03
+    M6,72.0090,16.3560,M6,72.8480,16.3560,5.321e-03
+    M6,72.8480,16.3560,M6,75.1520,16.3560,2.219e-03
+    M6,374.6720,16.3560,M6,376.1370,16.3560,4.274e-03
+    M6,376.1370,16.3560,M6,376.9760,16.3560,5.233e-03
+
+The slice's cells draw that current all along the straps, so the command read VDD 1.88%
+(13.2 mV) and VSS 2.09% (14.6 mV) against the top's 1.5%, at the slices (release-1). The views
+stage now also writes an abstract whose M6 supply straps are abutting pieces of about 2 um,
+the same metal, and the unit's sign-off reads it (103cbe0). The currents then enter along the
+strap, a fraction of a milliampere at each piece:
+
+::
+
+    M6,60.4920,16.8960,M6,61.3280,16.8960,1.545e-04
+    M6,61.3280,16.8960,M7,61.3280,16.7220,1.336e-04
+    M6,61.9040,16.8960,M6,62.5060,16.8960,2.346e-04
+    M6,61.9040,16.8960,M7,61.9040,16.7220,1.279e-04
+
+and the check reads VDD 0.71% (5.0 mV) and VSS 0.56% (3.9 mV), with the worst nodes at the
+clock buffers of the spine, close to the project's ``ir-top`` (0.73% and 1.19%, which adds the
+slices' own spread). The unit's layout keeps the plain abstract: with the pieces, the power
+grid put no M6 to M7 via across a boundary of two pieces, and 568 vias were missing from the
+routed unit. With the plain abstract the unit's DEF is the same line for line as release-1's.
+
+``ir-top`` judges the grid at two alignments of a 40 um bump array. From the nominal array
+both rails pass. With the first pads 47.9 um from the south-west corner, VSS reads 11.60 mV
+(1.66%) at that corner and misses. The same alignment gave 10.30 mV on the grid of
+top-grid-1, which filled every free M7 track over the slices; the fill was cut to 3 tracks of
+every 18 to clear M7 corner spacing (top-route-7). Both items stay in the pending list.
+
+==================================  ==============  ===============
+ir-top (release-1, 40 um bumps)     VDD             VSS
+==================================  ==============  ===============
+nominal, spread current             5.10 mV, 0.73%  8.36 mV, 1.19%
+nominal, lumped as the command      13.00 mV, 1.86%  14.00 mV, 2.00%
+worst alignment, spread             8.58 mV, 1.23%  11.60 mV, 1.66%
+worst alignment, lumped             16.11 mV, 2.30%  13.90 mV, 1.99%
+==================================  ==============  ===============
+
+
+Release 1.0 (release-1, top-signoff-2)
+--------------------------------------
+
+``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` ran from a clean clone of e803b22 with an
+empty ``build/`` in 6,747 s (112 minutes): both layouts, GDS, views and the hand-off, the
+sign-off command at each level, and the project's checks. Its layouts equal those of the
+working build line for line, so the flow repeats at eight threads. Excerpts:
+
+::
+
+    SIGNOFF PASS sxu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.8837 % (at most 1.5), 13.2 mV at u_slice7 (525.312, 65.496) [open: tool: ...]
+            fail drop/VSS: 2.0923 % (at most 1.5), 14.6 mV at u_slice1 (221.184, 255.15) [open: tool: ...]
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN sxu_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS rule_report
+    PASS slvt_share
+    PASS ir_top: VDD 0.729%, VSS 1.194% within 1.5%
+    FAIL ir_top: VSS 11.60 mV (1.657%) over the share of 1.5%
+    PASS ir_sum
+    FAIL ir_sum: top VSS 1.657% over its share of 1.5%
+    PASS xcheck
+    PASS scan_shift: 66 chains, 1305 to 1458 flops
+    PASS flat_timing func ss
+    PASS flat_timing func ff
+    PASS flat_timing shift ss
+    PASS flat_timing shift ff
+
+The run ended with status 2, from ``ir-top`` and ``ir-sum`` at the worst bump alignment. Commit
+103cbe0 then gave the unit's sign-off the slice abstract with its supply straps in pieces
+(section IR drop of the unit as the command measures it), and the unit's whole run on it,
+top-signoff-2, with the same layout, gave:
+
+::
+
+    @TOPEXCERPT@
+
+The README's figures are those of release-1, with the unit's verdict and its ir figures from
+top-signoff-2. No other figure differs. @RELEASEFLAG@
 

@@ -11,72 +11,86 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 981b10f, run `top-route-5` in `runs/README.rst`),
+The picture is the routed unit (commit e803b22, run `top-route-7` in `runs/README.rst`),
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
-**Status: not signed off.** Both levels are routed to GDS from committed files, and the
-sign-off command has been run on each in full. The slice passes every check but the
-throughput goal (257.07 cycles a block against 256). The unit passes every check but three.
-Its IR drop reads 2.57% and 3.58% against 1.5%, because the command puts each slice's
-current on one point of each slice pin (a tool limitation). The project's own analysis,
-which spreads that current along the pins, stands in and gives 0.85% on VDD and 1.72% on
-VSS, so VSS still misses its share at the unit's south-west corner. Its levels check
-waits for a slice run that says PASS, and it misses the throughput goal. Every open item
-stands in `signoff/pending` with its figure and cause.
-The RTL is frozen at commit 5288ccf (see below).
+**Release 1.0, commit 103cbe0.** The sign-off command gives SIGNOFF PASS at both levels: the
+slice in the clean release run (release-1) and the unit in its whole run on this commit
+(top-signoff-2). Every project check passes but one. The unit top's static IR drop, judged by
+the project's `ir-top` at the worst alignment of the assumed 40 um bump array, reads 1.66% on
+VSS against 1.5%, and so the summed drop (`ir-sum`) misses there too. From the nominal array
+both pass. The design is therefore not fully signed off, and the two items stand in
+`signoff/pending` with their figures and cause.
 
 ## Targets and measured results
 
-Figures come from the commit and run named in each row. Runs are recorded in
-`runs/README.rst`, and sign-off figures in `runs/signoff.csv`. Timing is at SS with 5% OCV
-for setup and at FF for hold, from the sign-off command's extraction. Figures that rest on
-the SRAMs' typical-only views are estimates.
+Figures come from the run named in each row. `release-1` is `make THREADS=8
+SIGNOFF_FLAGS=--record signoff` from a clean clone of e803b22 with an empty `build/`
+(runs/README.rst, section Release 1.0). `top-signoff-2` is the unit's whole sign-off run on
+103cbe0, whose layouts are the same as release-1's (the DEFs are equal line for line). Only the
+slice abstract that the unit's sign-off reads differs. Sign-off figures are in
+`runs/signoff.csv`. Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off
+command's extraction. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 25,000 | 33,160 at synthesis, 41,493 placed (taps and fill aside) | 0636474, slice-route-5 |
-| Unit top cells | 15,000 (30,000 in the limits) | 36,614 at synthesis, 52,635 placed | 981b10f, top-route-5 |
-| SRAM macros | 112 | 112 (14 a slice) | 0636474, slice-route-5 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS; unit SIGNOFF PASS | release-1, top-signoff-2 |
+| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-1 |
+| Unit top cells | about 15,000 | 43,414 at synthesis, 58,881 placed | release-1 |
+| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 399,041 cells, 112 macros (14 a slice) | release-1 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Slice setup / hold | met at SS / FF | +30.3 ps / +4.1 ps (sign-off, both modes, 36 of 36 items) | 0636474 layout, sign-off on 981b10f |
-| Unit setup / hold | met at SS / FF | +64.1 ps / +11.0 ps (sign-off, both modes, 42 of 42 items) | 981b10f, top-route-5 |
-| Flat timing, whole unit | met | setup +30.1 ps (func SS), hold +11.9 ps (func FF), all four mode and corner runs pass | 981b10f, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 46.3 ps at SS, 32.0 ps at FF | 981b10f, flat-timing |
-| SLVT share | at most 28% | slice 3.33%, top 2.34%, unit 3.19% | 981b10f, slvt-share |
-| Power, workload at TT | | slice 96.59 mW, unit 797.4 mW (the slices 772.7 mW of it) | 981b10f, sign-off power |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.66% (4.6 mV), VSS 0.79% (5.6 mV) | 981b10f, sign-off ir |
-| Static IR drop, top | 1.5% of 2.5% | the command: VDD 2.57% (18.0 mV), VSS 3.58% (25.0 mV), with each slice's current on one point of each pin (tool limitation); the project's ir-top with that current spread along the pins: VDD 0.85% (5.98 mV), VSS 1.72% (12.05 mV, missed, at the south-west corner, 50 um from the nearest VSS bump) | 981b10f, sign-off ir and ir-top |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit | 981b10f, rule-report |
-| Router violations, DRC, LVS | zero | slice 0, DRC and LVS pass; unit 0, DRC and LVS pass | 981b10f, slice-route-5 and top-route-5 |
-| Slice utilization | 52% at the floorplan | 52.0% at the floorplan, 60.0% routed | 0636474, slice-route-5 |
-| Slice outline | from 52% | 144.018 x 128.520 um | 0636474, slice-route-5 |
-| Unit outline | about twice as wide as tall | 596.754 x 317.250 um | 65d1ff3, top-route-1 |
-| Channels between slices | at most 12 um | 4.590, 11.502, 4.590 um | 65d1ff3, top-route-1 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,268 to 1,458 flops; slice 8 x 1,101 to 1,102 and 326; the shift simulation passes every chain | 981b10f, scan-shift |
-| `block_interval_cycles` | at most 32 | 32.13 (missed) | 54445b9, bench workload |
-| `slice_block_cycles` | at most 256 | 257.07 (missed) | 54445b9, bench workload |
-| Mutants, slice | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | 84f418b, sign-off mutants |
-| Mutants, unit | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | 84f418b, sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | 84f418b, 981b10f, sign-off coverage |
-| Bench runs | all pass | 9 of 9 in the simulator, 13 of 13 sign-off bench items; gate simulation 18 of 18 at each level | 84f418b, make sim, sign-off gatesim |
+| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-1 |
+| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-1 |
+| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-1, floorplan check |
+| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-1 |
+| Unit setup / hold | met at SS / FF | +21.5 ps / +15.7 ps, both modes, 42 of 42 items | release-1 |
+| Flat timing, whole unit | met | setup +41.9 ps (func SS), hold +9.8 ps (func FF), all four mode and corner runs pass | release-1, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 76.9 ps at SS, 51.2 ps at FF | release-1, flat-timing |
+| SLVT share | at most 28% | slice 7.70%, top 6.48%, unit 7.52% | release-1, slvt-share |
+| Power, workload at TT | | slice 96.76 mW, unit 799.3 mW (the slices 774.1 mW of it) | release-1 |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-1 |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (5.0 mV), VSS 0.56% (3.9 mV), with the slice abstract that states its supply straps in 2 um pieces (1.88% and 2.09% with one node a strap, release-1); own `ir-top` from 40 um bumps: nominal VDD 0.73%, VSS 1.19%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.23%, VSS 1.66% (missed) | top-signoff-2, release-1 ir-top |
+| Static IR drop, summed | 2.5% | nominal VDD 1.48%, VSS 1.83%; worst alignment VDD 1.97%, VSS 2.29% (missed, as the top share is over) | release-1 ir-sum |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-1, rule-report |
+| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-1 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-1, scan-shift |
+| `block_interval_cycles` | at most 32 | 32.00 | release-1, bench workload |
+| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00) | release-1, bench workload |
+| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-1, bench workload and mesh_slow |
+| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-1 |
+| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-1 |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-1 |
+| Bench runs | all pass | 10 of 10 in the simulator, 14 of 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-1 |
+
+## What is signed off and what stays open
+
+Signed off by the command, with SIGNOFF PASS: the slice (release-1) and the unit
+(top-signoff-2), with every check that the command makes at each level, among them setup and
+hold in both modes at SS, TT and FF, DRC, LVS, the power grid and its static IR drop, the bench
+on RTL and netlists, coverage, mutants, equivalence and the throughput goals. The project's own
+checks pass in release-1: the product-rule report at both levels and on the unit's abstract,
+the SLVT share, the floorplan checks, the four-state simulation, the scan shift simulation of
+every chain, and flat timing in both modes at SS and FF.
+
+Open, in `signoff/pending`:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| `ir_top`, the unit top's drop at the worst bump alignment | VSS 1.66% (11.60 mV) against 1.5% at the south-west corner, VDD 1.23% passes; nominal alignment VDD 0.73%, VSS 1.19% | With a 40 um array whose first pads lie 47.9 um from the corner, the corner is fed through M8 and M9 straps that are as dense as wide-metal spacing allows. The M7 fill over the slices, which brought it to 1.47% on an earlier grid, was cut to clear M7 corner spacing. |
+| `ir_sum`, slice and top summed | worst alignment VDD 1.97%, VSS 2.29% within 2.5%, but the top's share is over | as `ir_top` |
+
+The chip team should provide supply bumps at most 40 um apart a rail, with a 16 um pad, and
+should see the integration notes for the figures at each alignment.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5288ccf. The runs since then call for no RTL change. The last
-changes were eight scan chains a slice (43d5e0f), the scanner's replay with real queue depth
-parameters (54445b9) and the assertions held until the first reset (5288ccf).
-
-The outlines at the starting utilization of 52%, from the routed slice's cells (6,353 um2)
-and macros (4,213 um2) at the floorplan's aspect and margins, are proposed as goals:
-
-| Level | Core | Die | Die area |
-|---|---|---|---|
-| Slice | 151.560 x 134.072 um | 153.720 x 136.232 um | 20,942 um2 |
-| Unit, with those slices, the same channels and spine | | 635.563 x 332.675 um | 211,436 um2 |
-
-The routed slice is smaller (144.018 x 128.520 um, 18,509 um2), because its floorplan
-sized the core from the synthesized cells, which grew by a quarter through scan, the clock
-tree and repair.
+The RTL was frozen at commit 5288ccf, with outlines of 18,509 um2 for the slice and 189,320
+um2 for the unit at the 52% starting utilization of the synthesized netlist. The die-area goals
+of the limits (19,000 and 195,000 um2) allow for late RTL changes that a report or a failing
+test calls for. The workload's rate miss was one. The slice's cube queue grew from eight to ten
+entries and the merger's record packer takes from all 16 link heads (5a42001), with assertions
+on the packer (8772835). The floorplan computes the outline from the new netlist at 52%,
+18,733 um2 for the slice and 190,326 um2 for the unit.
 
 ## Building and testing
 
@@ -88,13 +102,13 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 19 minutes (1139 s) from a clean clone of 63358c1. The unit's mutant draw runs beside the other steps with 8 threads (1109 s), and the other steps take about as long in series with 4 threads (1137 s), since the slice's design sign-off slows from about 370 s to 590 s beside the draw. The run takes 12 cores at once. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of 103cbe0 it passed 19 of 19 steps in 1,394 s (23 minutes), on a machine that ran a unit sign-off at the same time; the mutant draw took 1,378 s of it. A clean clone of 63358c1, before the tenth bench run, took 1,139 s on an idle machine. The draw is the whole of the excess over the 20-minute aim, and it is not cut. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
-| `make signoff` | Every level from a clean build, the sign-off command at each level, and the project's own checks |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 112 minutes with `THREADS=8` (release-1). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
 
