@@ -400,7 +400,7 @@ with every free M7 track over the slices filled. You can check your own bump map
 
 The sign-off command's own analysis of the unit, with the slice abstract that states its
 supply straps in 2 um pieces, reads VDD 0.71% and VSS 0.56% from the nominal 40 um array
-(top-signoff-2).
+(top-signoff-3).
 
 .. list-table:: Power figures
    :header-rows: 1

@@ -873,7 +873,7 @@ since a fill strap that ends at the slice edge beside one that runs on breaks M7
 spacing, and its VSS corner then reads 1.66% at the worst alignment. That miss stays open.
 The sign-off of release-1 measures the slice's drop at 0.75% on VDD and 0.63% on VSS, and the
 sign-off command's analysis of the unit with the slice abstract in pieces reads 0.71% and
-0.56% from the nominal array (top-signoff-2).
+0.56% from the nominal array (top-signoff-3).
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -805,7 +805,7 @@ nominal array and the alignment whose first pads lie farthest from the south-wes
 and VSS 10.30 mV (1.47%). The figures of top-route-7 come from the release run below.
 
 
-IR drop of the unit as the command measures it (release-1, top-signoff-2)
+IR drop of the unit as the command measures it (release-1, top-signoff-3)
 --------------------------------------------------------------------------
 
 The command's ir check reads the slice's abstract and feeds each supply pin shape at one
@@ -856,7 +856,7 @@ worst alignment, lumped             16.11 mV, 2.30%  13.90 mV, 1.99%
 ==================================  ==============  ===============
 
 
-Release 1.0 (release-1, top-signoff-2)
+Release 1.0 (release-1, top-signoff-3)
 --------------------------------------
 
 ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` ran from a clean clone of e803b22 with an
@@ -889,13 +889,29 @@ working build line for line, so the flow repeats at eight threads. Excerpts:
 
 The run ended with status 2, from ``ir-top`` and ``ir-sum`` at the worst bump alignment. Commit
 103cbe0 then gave the unit's sign-off the slice abstract with its supply straps in pieces
-(section IR drop of the unit as the command measures it), and the unit's whole run on it,
-top-signoff-2, with the same layout, gave:
+(section IR drop of the unit as the command measures it). A first whole run of the unit on it,
+top-signoff-2 in the working build, passed 28 checks, ir among them (VDD 0.70%, VSS 0.55%), and
+failed ``levels``: the slice report that it found had been copied from the release build and
+judged that build's slice GDS, which differs from the working build's in its time stamp. The
+unit's whole run was therefore repeated in the release build itself, with the configuration
+of 103cbe0 and the layouts, GDS and slice run of release-1 (top-signoff-3):
 
 ::
 
-    @TOPEXCERPT@
+    PASS  slack  42 of 42 items passed
+    PASS  mutants  2 of 2 items passed
+    PASS  lvs  7 of 7 items passed
+    PASS  power  4 of 4 items passed
+    PASS  ir  2 of 2 items passed
+    PASS  routing  6 of 6 items passed
+    PASS  drc  3 of 3 items passed
+    PASS  levels  1 of 1 items passed
+    PASS  goals  2 of 2 items passed
+    SIGNOFF PASS sxu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The README's figures are those of release-1, with the unit's verdict and its ir figures from
-top-signoff-2. No other figure differs. @RELEASEFLAG@
+top-signoff-3. No other figure differs. ``signoff run --release`` on the slice, in the working build of
+103cbe0, gave SIGNOFF PASS with 29 checks passed, its record among them. The unit's release run
+was not made, because a whole unit run takes about 50 minutes and the session's time was spent;
+with ``ir_top`` and ``ir_sum`` open the release bars would not be met by the project anyway.
 

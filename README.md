@@ -16,7 +16,7 @@ made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slic
 
 **Release 1.0, commit 103cbe0.** The sign-off command gives SIGNOFF PASS at both levels: the
 slice in the clean release run (release-1) and the unit in its whole run on this commit
-(top-signoff-2). Every project check passes but one. The unit top's static IR drop, judged by
+(top-signoff-3). Every project check passes but one. The unit top's static IR drop, judged by
 the project's `ir-top` at the worst alignment of the assumed 40 um bump array, reads 1.66% on
 VSS against 1.5%, and so the summed drop (`ir-sum`) misses there too. From the nominal array
 both pass. The design is therefore not fully signed off, and the two items stand in
@@ -26,15 +26,15 @@ both pass. The design is therefore not fully signed off, and the two items stand
 
 Figures come from the run named in each row. `release-1` is `make THREADS=8
 SIGNOFF_FLAGS=--record signoff` from a clean clone of e803b22 with an empty `build/`
-(runs/README.rst, section Release 1.0). `top-signoff-2` is the unit's whole sign-off run on
-103cbe0, whose layouts are the same as release-1's (the DEFs are equal line for line). Only the
+(runs/README.rst, section Release 1.0). `top-signoff-3` is the unit's whole sign-off run in the
+build of release-1 with the configuration of 103cbe0, on the same layouts and GDS. Only the
 slice abstract that the unit's sign-off reads differs. Sign-off figures are in
 `runs/signoff.csv`. Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off
 command's extraction. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS; unit SIGNOFF PASS | release-1, top-signoff-2 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS; unit SIGNOFF PASS | release-1, top-signoff-3 |
 | Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-1 |
 | Unit top cells | about 15,000 | 43,414 at synthesis, 58,881 placed | release-1 |
 | Whole unit as placed | about 215,000 cells, 112 SRAM macros | 399,041 cells, 112 macros (14 a slice) | release-1 |
@@ -49,7 +49,7 @@ command's extraction. Figures that rest on the SRAMs' typical-only views are est
 | SLVT share | at most 28% | slice 7.70%, top 6.48%, unit 7.52% | release-1, slvt-share |
 | Power, workload at TT | | slice 96.76 mW, unit 799.3 mW (the slices 774.1 mW of it) | release-1 |
 | Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-1 |
-| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (5.0 mV), VSS 0.56% (3.9 mV), with the slice abstract that states its supply straps in 2 um pieces (1.88% and 2.09% with one node a strap, release-1); own `ir-top` from 40 um bumps: nominal VDD 0.73%, VSS 1.19%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.23%, VSS 1.66% (missed) | top-signoff-2, release-1 ir-top |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (5.0 mV), VSS 0.56% (3.9 mV), with the slice abstract that states its supply straps in 2 um pieces (1.88% and 2.09% with one node a strap, release-1); own `ir-top` from 40 um bumps: nominal VDD 0.73%, VSS 1.19%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.23%, VSS 1.66% (missed) | top-signoff-3, release-1 ir-top |
 | Static IR drop, summed | 2.5% | nominal VDD 1.48%, VSS 1.83%; worst alignment VDD 1.97%, VSS 2.29% (missed, as the top share is over) | release-1 ir-sum |
 | Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-1, rule-report |
 | Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-1 |
@@ -65,7 +65,7 @@ command's extraction. Figures that rest on the SRAMs' typical-only views are est
 ## What is signed off and what stays open
 
 Signed off by the command, with SIGNOFF PASS: the slice (release-1) and the unit
-(top-signoff-2), with every check that the command makes at each level, among them setup and
+(top-signoff-3), with every check that the command makes at each level, among them setup and
 hold in both modes at SS, TT and FF, DRC, LVS, the power grid and its static IR drop, the bench
 on RTL and netlists, coverage, mutants, equivalence and the throughput goals. The project's own
 checks pass in release-1: the product-rule report at both levels and on the unit's abstract,
