@@ -10,6 +10,8 @@ RULE_UNIT_LEF ?= $(BUILD)/sxu_top/sxu_top.lef
 
 # Sign-off reports of whole runs
 IR_SLICE_REPORT ?= $(BUILD)/signoff/sxu_slice/report.json
+IR_SLICE_POWER ?= $(BUILD)/signoff/sxu_slice/power/instances.tsv
+IR_SLICE_DEF ?= $(BUILD)/sxu_slice/final.def
 
 # Own static IR drop of the unit top: the routed unit, its power run and its feed points
 IR_TOP_DEF ?= $(BUILD)/sxu_top/final.def
@@ -17,7 +19,7 @@ IR_TOP_POWER ?= $(BUILD)/signoff/sxu_top/power/instances.tsv
 IR_TOP_SOURCES ?= signoff/sxu_top.bumps.toml signoff/sxu_top.bumps_worst.toml
 IR_TOP_DIR ?= $(CHECKS_BUILD)/ir_top
 IR_TOP_OPENROAD ?= openroad
-IR_TOP_THREADS := 4
+IR_TOP_THREADS := 6
 
 # Four-state simulation: the RTL's root folder, the run folder and the seed
 XCHECK_SOURCE ?= .
@@ -50,23 +52,23 @@ slvt-share:
 	$(PYTHON) checks/slvt_share.py --lef $(KIT_LEFS) $(SLICE_LEF) --slice-def $(RULE_SLICE_DEF) --unit-def $(RULE_UNIT_DEF)
 
 # Judge the grid at each bump alignment: the nominal array and the one whose first pads lie
-# farthest from the unit's corner. The two OpenROAD runs of an alignment (slices' current
-# spread along their pins, and lumped as the sign-off command takes it) go side by side and
-# share the threads.
+# farthest from the unit's corner. The three OpenROAD runs of an alignment go side by side and
+# share the threads: each slice's current along its pins as its cells draw it (the verdict),
+# evenly along its pins, and lumped as the sign-off command took it with a plain abstract.
 ir-top:
 	@failed=0; \
 	for sources in $(IR_TOP_SOURCES); do \
 	  name=$$(basename $$sources .toml); \
 	  echo "ir-top with the feed points of $$sources"; \
 	  $(PYTHON) checks/ir_top.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) --def $(IR_TOP_DEF) \
-	    --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $$sources \
+	    --slice-def $(IR_SLICE_DEF) --slice-power $(IR_SLICE_POWER) --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $$sources \
 	    --limits signoff/sxu_top.limits.toml --out $(IR_TOP_DIR)/$$name \
 	    --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS) || failed=1; \
 	done; \
 	test $$failed -eq 0
 
-# The top's share comes from the own check, because the sign-off command lumps each slice's
-# current at the middle of its pins
+# The top's share comes from the own check, which judges both bump alignments with each slice's
+# current where its cells draw it
 ir-sum:
 	@failed=0; \
 	for sources in $(IR_TOP_SOURCES); do \

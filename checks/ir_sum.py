@@ -2,8 +2,8 @@
 # Static IR drop of the slice and the unit top, summed per rail
 #
 # The sign-off reports give each level's worst static drop per supply net, as a share of the
-# supply. The top's may come from the own ir-top check instead, which spreads each slice's
-# current along its pins. The slice's and the top's drops add along a rail, so each level is
+# supply. The top's may come from the own ir-top check instead, which feeds each slice's
+# current into its pins where its cells draw it. The slice's and the top's drops add along a rail, so each level is
 # held to its own share (its limits file) and their sum to the whole budget.
 
 import argparse
@@ -33,7 +33,7 @@ def level_limit(path):
 
 def own_drops(path, design, rails):
     """{rail: percent} from the project's own ir-top check, its run with the slices' current
-    spread along their pins."""
+    where their cells draw it."""
     if not os.path.exists(path):
         raise ReportError(f"own report {path} is missing")
     try:
@@ -46,7 +46,7 @@ def own_drops(path, design, rails):
     if report.get("verdict") not in ("PASS", "FAIL"):
         reason = "; ".join(report.get("failures", [])) or "no verdict"
         raise ReportError(f"own report {path} holds no figure ({reason})")
-    figures = report.get("runs", {}).get("spread", {}).get("rails", {})
+    figures = report.get("runs", {}).get("placed", {}).get("rails", {})
     drops = {}
     for rail in rails:
         value = figures.get(rail, {}).get("worst_pct")

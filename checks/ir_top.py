@@ -13,8 +13,11 @@ import sys
 import time
 import tomllib
 
+import numpy
+
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_top.tcl")
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+RUNS = ("uniform", "placed", "lumped")
 SPICE_NODE = re.compile(r"^[A-Za-z]+_(\w+?)_(-?\d+)_(-?\d+)$")
 
 
@@ -123,10 +126,153 @@ def split_box(box, length, units):
         yield (start, y1, end, y2) if along_x else (x1, start, x2, end)
 
 
-def write_split_lef(lines, pins, names, units, length, split_layer, path):
+def master_sizes(paths):
+    """{master: (width, height)} in um from the cell and macro LEFs."""
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) > 1:
+                    master = words[1]
+                elif words[:1] == ["SIZE"] and master is not None and len(words) >= 4:
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif words[:1] == ["END"] and len(words) > 1 and words[1] == master:
+                    master = None
+    return sizes
+
+
+def slice_cells(path, sizes):
+    """[(name, x, y, width, height)] in um of every placed instance of the slice's DEF."""
+    need_file(path, "slice DEF")
+    units = def_units(path)
+    cells = []
+    entry = []
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            entry += line.split()
+            if not entry or entry[-1] != ";":
+                continue
+            words, entry = entry, []
+            if words[0] != "-":
+                raise CheckError(f"slice DEF {path}: component line cannot be read: {' '.join(words)}")
+            name, master = words[1].replace("\\", ""), words[2]
+            try:
+                at = next(i for i, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER"))
+                x, y = int(words[at + 2]) / units, int(words[at + 3]) / units
+                orient = words[at + 5]
+            except (StopIteration, ValueError, IndexError):
+                raise CheckError(f"slice DEF {path}: {name} is not placed") from None
+            if master not in sizes:
+                raise CheckError(f"slice DEF {path}: no LEF gives the size of {master}")
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            cells.append((name, x, y, width, height))
+    if not cells:
+        raise CheckError(f"slice DEF {path} places no instance")
+    return cells
+
+
+def slice_instance_power(path):
+    """{instance: W} from the slice's own power run."""
+    need_file(path, "slice power file")
+    power = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        if next(reader, None) != POWER_COLUMNS:
+            raise CheckError(f"slice power file {path} does not have the columns {POWER_COLUMNS}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                watts = float(row[5])
+            except (ValueError, IndexError):
+                raise CheckError(f"slice power file {path} line {number} cannot be read") from None
+            if not math.isfinite(watts) or watts < 0:
+                raise CheckError(f"slice power file {path} line {number}: {row[5]} is not a power")
+            power[row[0].replace("\\", "")] = watts
+    if not power or sum(power.values()) <= 0:
+        raise CheckError(f"slice power file {path} holds no power")
+    return power
+
+
+def strap_currents(cells, power, pins, units, split_layer, step):
+    """Each supply strap's share of the slice's current, in bins of step um along it. A cell's
+    current goes to the nearest strap of each rail, and a macro's is spread over its area."""
+    placed = {name for name, *_ in cells}
+    unplaced = sorted(set(power) - placed)
+    if unplaced:
+        raise CheckError(f"the slice's power run names {len(unplaced)} instances that its DEF does not place, "
+                         f"such as {unplaced[0]}")
+    unpowered = len(placed - set(power))
+    if unpowered:
+        raise CheckError(f"{unpowered} instances of the slice's DEF have no row in its power run")
+    xs, ys, amounts = [], [], []
+    for name, x, y, width, height in cells:
+        watts = power[name]
+        if watts == 0:
+            continue
+        columns = max(1, math.ceil(width / step))
+        rows = max(1, math.ceil(height / step))
+        grid_x = x + (numpy.arange(columns) + 0.5) * width / columns
+        grid_y = y + (numpy.arange(rows) + 0.5) * height / rows
+        mesh_x, mesh_y = numpy.meshgrid(grid_x, grid_y)
+        xs.append(mesh_x.ravel())
+        ys.append(mesh_y.ravel())
+        amounts.append(numpy.full(mesh_x.size, watts / mesh_x.size))
+    xs, ys, amounts = numpy.concatenate(xs), numpy.concatenate(ys), numpy.concatenate(amounts)
+    straps = {}
+    for rail, (use, shapes, _) in pins.items():
+        boxes = numpy.array([box for layer, box in shapes if layer == split_layer], dtype=float) / units
+        if not len(boxes):
+            raise CheckError(f"slice pin {rail} has no shape on {split_layer}")
+        gap_x = numpy.maximum(0, numpy.maximum(boxes[:, 0][None, :] - xs[:, None], xs[:, None] - boxes[:, 2][None, :]))
+        gap_y = numpy.maximum(0, numpy.maximum(boxes[:, 1][None, :] - ys[:, None], ys[:, None] - boxes[:, 3][None, :]))
+        nearest = numpy.argmin(numpy.hypot(gap_x, gap_y), axis=1)
+        profiles = []
+        for index, box in enumerate(boxes):
+            along_x = (box[2] - box[0]) >= (box[3] - box[1])
+            low, high = (box[0], box[2]) if along_x else (box[1], box[3])
+            bins = max(1, math.ceil((high - low) / step))
+            mine = nearest == index
+            position = numpy.clip((xs[mine] if along_x else ys[mine]) - low, 0, high - low)
+            slot = numpy.minimum((position / (high - low) * bins).astype(int), bins - 1)
+            profiles.append(numpy.bincount(slot, amounts[mine], bins))
+        straps[rail] = profiles
+    return straps, float(amounts.sum())
+
+
+def weighted_edges(low, high, profile, count):
+    """Edges of count pieces between low and high, in database units, that cut the profile into
+    equal shares."""
+    total = profile.sum()
+    if count <= 1 or total <= 0:
+        return [low, high]
+    cumulative = numpy.concatenate([[0.0], numpy.cumsum(profile)])
+    positions = numpy.linspace(low, high, len(profile) + 1)
+    targets = numpy.arange(1, count) * total / count
+    cuts = numpy.interp(targets, cumulative, positions)
+    edges = [low]
+    for cut in numpy.round(cuts).astype(int):
+        if cut > edges[-1] and cut < high:
+            edges.append(int(cut))
+    return edges + [high]
+
+
+def write_split_lef(lines, pins, names, units, length, split_layer, path, weights=None):
     """Each piece of each supply pin becomes a pin of its own. PSM ties all shapes of one pin
     to one terminal node through 1 mohm each, which would short the pieces together and let
-    the current leave wherever the top's grid is strongest."""
+    the current leave wherever the top's grid is strongest. PSM gives every pin of an instance
+    the same current, so pieces cut at equal shares of the placed cells' current carry it as
+    the slice draws it."""
     replaced = {}
     pieces = {}
     decimals = math.ceil(math.log10(units))
@@ -134,8 +280,20 @@ def write_split_lef(lines, pins, names, units, length, split_layer, path):
     for name, (use, shapes, (first, last)) in pins.items():
         text = []
         count = 0
+        strap = 0
         for layer, box in shapes:
-            parts = list(split_box(box, length, units)) if layer == split_layer else [tuple(box)]
+            if layer != split_layer:
+                parts = [tuple(box)]
+            elif weights is None:
+                parts = list(split_box(box, length, units))
+            else:
+                profile, share = weights[name][strap]
+                strap += 1
+                x1, y1, x2, y2 = box
+                along_x = (x2 - x1) >= (y2 - y1)
+                edges = weighted_edges(x1 if along_x else y1, x2 if along_x else y2, profile, share)
+                parts = [(start, y1, end, y2) if along_x else (x1, start, x2, end)
+                         for start, end in zip(edges, edges[1:])]
             for part in parts:
                 piece = f"{name}_{count}"
                 if piece in names:
@@ -274,7 +432,7 @@ def die_area(path, units):
 
 
 def run_sessions(sessions, openroad, threads, timeout):
-    """Both sessions at once, sharing the thread budget."""
+    """Every session at once, sharing the thread budget."""
     each = max(1, threads // len(sessions))
     started = {}
     for name, (folder, environment) in sessions.items():
@@ -472,6 +630,8 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the unit top from its own PSM run")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--slice-def", required=True, help="the slice's routed DEF")
+    parser.add_argument("--slice-power", required=True, help="instances.tsv of the slice's own power run")
     parser.add_argument("--def", dest="def_file", required=True, help="the unit's routed DEF")
     parser.add_argument("--power", required=True, help="instances.tsv of the unit's power run")
     parser.add_argument("--slice-report", required=True, help="report.json of the slice's sign-off run")
@@ -482,6 +642,7 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--supply", type=float, default=0.7, help="V at the power run's corner")
     parser.add_argument("--piece-um", type=float, default=2.0)
+    parser.add_argument("--bin-um", type=float, default=0.5, help="step of the slice's current map")
     parser.add_argument("--split-layer", default="M6")
     parser.add_argument("--source-size-um", type=float, default=0.1)
     parser.add_argument("--source-tolerance-um", type=float, default=1.0)
@@ -523,6 +684,9 @@ def run_check(args, report):
     rows, slices, top_w = read_power(args.power, macro, slice_mw / 1e3)
     for path in args.lef:
         need_file(path, "LEF")
+    cells = slice_cells(args.slice_def, master_sizes(args.lef))
+    straps, placed_w = strap_currents(cells, slice_instance_power(args.slice_power), pins, lef_units,
+                                      args.split_layer, args.bin_um)
     need_file(args.def_file, "DEF")
     units = def_units(args.def_file)
     rails = {name: use == "GROUND" for name, (use, *_) in pins.items()}
@@ -543,7 +707,8 @@ def run_check(args, report):
 
     report["inputs"] = {
         "def": args.def_file, "def_sha256": sha256(args.def_file),
-        "slice_lef": args.slice_lef, "power": args.power, "slice_report": args.slice_report,
+        "slice_lef": args.slice_lef, "slice_def": args.slice_def, "slice_power": args.slice_power,
+        "power": args.power, "slice_report": args.slice_report,
         "slice_report_verdict": slice_verdict, "sources": args.sources, "limits": args.limits,
     }
     report["power"] = {"slice_mw": slice_mw, "slices": len(slices), "top_cells_mw": round(top_w * 1e3, 4),
@@ -559,16 +724,28 @@ def run_check(args, report):
             stream.write(f"{name}\t{watts!r}\n")
     sessions = {}
     pin_names = {}
-    for name in ("spread", "lumped"):
+    uniform_pieces = {}
+    for name in RUNS:
         folder = os.path.join(work, name)
         os.makedirs(folder, exist_ok=True)
         for stale in os.listdir(folder):
-            os.remove(os.path.join(folder, stale))
-        if name == "spread":
+            if os.path.isfile(os.path.join(folder, stale)):
+                os.remove(os.path.join(folder, stale))
+        if name in ("uniform", "placed"):
+            weights = None
+            if name == "placed":
+                weights = {}
+                for rail, profiles in straps.items():
+                    rail_total = sum(profile.sum() for profile in profiles)
+                    weights[rail] = [(profile, max(1, round(uniform_pieces[rail] * profile.sum() / rail_total)))
+                                     for profile in profiles]
             slice_lef = os.path.join(folder, f"{macro}_split.lef")
-            pieces = write_split_lef(lef_lines, pins, names, lef_units, args.piece_um, args.split_layer, slice_lef)
+            pieces = write_split_lef(lef_lines, pins, names, lef_units, args.piece_um, args.split_layer, slice_lef,
+                                     weights)
+            if name == "uniform":
+                uniform_pieces = dict(pieces)
             pin_names[name] = {rail: {f"{rail}_{k}" for k in range(pieces[rail])} for rail in rails}
-            print("ir_top: split LEF " + slice_lef + ": "
+            print(f"ir_top: {name} split LEF " + slice_lef + ": "
                   + ", ".join(f"{rail} {count} pieces" for rail, count in pieces.items()), flush=True)
         else:
             slice_lef = os.path.abspath(args.slice_lef)
@@ -593,7 +770,11 @@ def run_check(args, report):
             "IR_TOP_RC": " ".join(f"{kind} {layer} {value!r}" for kind, layer, value, _ in platform_rc),
         })
 
-    # Run and read both
+    report["placement"] = {"instances": len(cells), "power_mw": round(placed_w * 1e3, 4), "bin_um": args.bin_um,
+                           "rails": {rail: [round(float(profile.sum()) / placed_w, 5) for profile in profiles]
+                                     for rail, profiles in straps.items()}}
+
+    # Run and read every model
     outcomes = run_sessions(sessions, args.openroad, args.threads, args.timeout)
     expected_amps = (top_w + len(slices) * slice_mw / 1e3) / args.supply
     slice_amps = slice_mw / 1e3 / args.supply
@@ -617,9 +798,9 @@ def run_check(args, report):
         raise CheckError("PSM's resistance table lacks " + ", ".join(sorted(set(given) - set(report["resistance"]))))
     report["sources"] = {"layer": layer, "size_um": args.source_size_um, "tolerance_um": args.source_tolerance_um}
 
-    # Judge the spread run against the share
+    # Judge the run with the current as placed against the share
     for rail in rails:
-        figure = runs["spread"]["rails"][rail]
+        figure = runs["placed"]["rails"][rail]
         if figure["worst_pct"] > limit:
             report["failures"].append(f"{rail} {figure['worst_mv']:.2f} mV ({figure['worst_pct']:.3f}%) over the "
                                       f"share of {limit:g}%")
@@ -632,24 +813,33 @@ def summarize(report, rails):
     lines = [f"Static IR drop of sxu_top at {report['supply_v']} V, share {report['limit_pct']:g}% a rail, "
              f"{report['power']['total_mw']:.1f} mW ({report['power']['slices']} slices at "
              f"{report['power']['slice_mw']:.2f} mW, top cells {report['power']['top_cells_mw']:.2f} mW)",
-             "", f"{'rail':5} {'spread':>18}  {'worst place (spread)':34} {'lumped':>18}"]
+             "", f"{'rail':5} {'placed':>17}  {'worst place (placed)':34} {'uniform':>17} {'lumped':>17}"]
     for rail in rails:
-        spread = runs["spread"]["rails"][rail]
-        lumped = runs["lumped"]["rails"][rail]
-        place = spread["place"]
+        placed, uniform, lumped = (runs[name]["rails"][rail] for name in ("placed", "uniform", "lumped"))
+        place = placed["place"]
         where = f"{place['instance']}/{place['pin']} ({place['x_um']:.1f}, {place['y_um']:.1f})"
-        lines.append(f"{rail:5} {spread['worst_mv']:8.2f} mV {spread['worst_pct']:5.2f}%  {where:34} "
-                     f"{lumped['worst_mv']:8.2f} mV {lumped['worst_pct']:5.2f}%")
-    lines += ["", "Drop at each slice's pins, worst and mean (mV), spread and lumped"]
+        lines.append(f"{rail:5} {placed['worst_mv']:7.2f} mV {placed['worst_pct']:5.2f}%  {where:34} "
+                     f"{uniform['worst_mv']:7.2f} mV {uniform['worst_pct']:5.2f}% "
+                     f"{lumped['worst_mv']:7.2f} mV {lumped['worst_pct']:5.2f}%")
+    lines += ["", "Drop at each slice's pins, worst and mean (mV): placed, uniform, lumped"]
     for rail in rails:
-        for instance, spread in runs["spread"]["rails"][rail]["slices"].items():
+        for instance, placed in runs["placed"]["rails"][rail]["slices"].items():
+            uniform = runs["uniform"]["rails"][rail]["slices"][instance]
             lumped = runs["lumped"]["rails"][rail]["slices"][instance]
-            lines.append(f"  {rail} {instance:10} {spread['worst_mv']:7.2f} {spread['mean_mv']:7.2f}   "
-                         f"{lumped['worst_mv']:7.2f} {lumped['mean_mv']:7.2f}   ({spread['pins']} pins, "
-                         f"worst at {spread['x_um']:.1f}, {spread['y_um']:.1f})")
-    lines += ["", "Feed points read back from the network (spread run)"]
+            lines.append(f"  {rail} {instance:10} {placed['worst_mv']:6.2f} {placed['mean_mv']:6.2f}   "
+                         f"{uniform['worst_mv']:6.2f} {uniform['mean_mv']:6.2f}   "
+                         f"{lumped['worst_mv']:6.2f} {lumped['mean_mv']:6.2f}   ({placed['pins']} pins, "
+                         f"worst at {placed['x_um']:.1f}, {placed['y_um']:.1f})")
+    placement = report["placement"]
+    lines += ["", f"Slice current as placed: {placement['instances']} instances, {placement['power_mw']:.2f} mW in "
+                  f"the slice's power run, mapped in {placement['bin_um']} um steps"]
     for rail in rails:
-        sources = runs["spread"]["rails"][rail]["sources"]
+        shares = placement["rails"][rail]
+        lines.append(f"  {rail}: {len(shares)} straps, shares {min(shares) * 100:.2f}% to {max(shares) * 100:.2f}% "
+                     f"(uniform {100 / len(shares):.2f}%)")
+    lines += ["", "Feed points read back from the network (placed run)"]
+    for rail in rails:
+        sources = runs["placed"]["rails"][rail]["sources"]
         lines.append(f"  {rail}: {sources['listed']} listed, {sources['nodes']} source nodes, farthest "
                      f"{max(sources['farthest_point_um'], sources['farthest_node_um']):.2f} um apart")
     lines.append("Resistances (ohm a square or a cut): " + ", ".join(
@@ -657,12 +847,12 @@ def summarize(report, rails):
     for source in sorted({value["from"] for value in report["resistance"].values()}, reverse=True):
         lines.append(f"  from the platform's {source}: "
                      + " ".join(name for name, value in report["resistance"].items() if value["from"] == source))
-    lines.append(f"Run time: spread {runs['spread']['seconds']} s, lumped {runs['lumped']['seconds']} s")
+    lines.append("Run time: " + ", ".join(f"{name} {runs[name]['seconds']} s" for name in RUNS))
     if report["failures"]:
         lines.append("FAIL ir_top: " + "; ".join(report["failures"]))
     else:
         lines.append("PASS ir_top: " + ", ".join(
-            f"{rail} {runs['spread']['rails'][rail]['worst_pct']:.3f}%" for rail in rails)
+            f"{rail} {runs['placed']['rails'][rail]['worst_pct']:.3f}%" for rail in rails)
             + f" within {report['limit_pct']:g}%")
     return lines
 

@@ -59,7 +59,7 @@ def own_report(vdd, vss, verdict="PASS"):
     """An ir-top report that holds only what the sum reads."""
     rails = {"VDD": {"worst_mv": vdd * 7, "worst_pct": vdd}, "VSS": {"worst_mv": vss * 7, "worst_pct": vss}}
     return {"check": "ir_top", "design": "sxu_top", "verdict": verdict, "failures": [],
-            "runs": {"spread": {"rails": rails}, "lumped": {"rails": rails}}}
+            "runs": {"placed": {"rails": rails}, "uniform": {"rails": rails}, "lumped": {"rails": rails}}}
 
 
 def plant_own(change):
@@ -70,11 +70,11 @@ def plant_own(change):
 
 # Each fault of the own top report, with the words the check must print
 own_faults = {
-    "own report VDD over the share": (plant_own(lambda data: data["runs"]["spread"]["rails"]["VDD"].update(worst_pct=2.25)),
+    "own report VDD over the share": (plant_own(lambda data: data["runs"]["placed"]["rails"]["VDD"].update(worst_pct=2.25)),
                                       ["top VDD 2.250% over its share of 1.5%"]),
     "own report of a run that stopped": (plant_own(lambda data: data.update(verdict="ERROR", failures=["DEF is missing"])),
                                          ["holds no figure (DEF is missing)"]),
-    "own report without a rail": (plant_own(lambda data: data["runs"]["spread"]["rails"].pop("VSS")),
+    "own report without a rail": (plant_own(lambda data: data["runs"]["placed"]["rails"].pop("VSS")),
                                   ["holds no value for VSS"]),
     "own report of another check": (plant_own(lambda data: data.update(check="ir_sum")), ["is not an ir-top report"]),
     "missing own report": (None, ["own report", "is missing"]),

@@ -21,6 +21,13 @@ M8_Y = {"VDD": (5000, 15000, 25000, 35000), "VSS": (10000, 20000, 30000)}
 M9_X = {"VDD": (2000, 30000, 58000), "VSS": (4000, 32000, 56000)}
 SLICE_MW = 5.0
 
+# Cells of the slice and their power: a light spread over the slice and a hot group on its east
+# side, under the VDD row at 9.5 um
+SLICE_CELLS = {f"u_cell{column}_{row}": ("INVx1_ASAP7_75t_R", 2000 + 3000 * column, 1080 + 2160 * row, 0.1e-3)
+               for column in range(6) for row in range(6)}
+SLICE_CELLS.update({f"u_hot{index}": ("BUFx2_ASAP7_75t_R", 13000 + 1100 * index, 10800, 0.1e-3) for index in range(6)})
+SLICE_CELLS["u_idle"] = ("INVx1_ASAP7_75t_R", 10000, 5940, 0.0)
+
 # Feed points: every M9 stripe at three heights, or one point in a corner
 GOOD_SOURCES = {rail: [["M9", x / 1000, y] for x in M9_X[rail] for y in (8, 20, 32)] for rail in M9_X}
 CORNER_SOURCES = {"VDD": [["M9", 2.0, 0.5]], "VSS": [["M9", 56.0, 39.5]]}
@@ -87,6 +94,22 @@ def unit_def():
     return "\n".join(lines) + "\n"
 
 
+def slice_def():
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN sxu_slice ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {SLICE_SIZE[0]} {SLICE_SIZE[1]} ) ;",
+             f"COMPONENTS {len(SLICE_CELLS)} ;"]
+    lines += [f"    - {name} {master} + PLACED ( {x} {y} ) N ;" for name, (master, x, y, _) in SLICE_CELLS.items()]
+    lines += ["END COMPONENTS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def slice_power_rows(names):
+    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+    rows += [f"{name}\t{SLICE_CELLS.get(name, ('INVx1_ASAP7_75t_R',))[0]}\t0.0\t0.0\t0.0\t"
+             f"{SLICE_CELLS[name][3] if name in SLICE_CELLS else 1e-4}" for name in names]
+    return "\n".join(rows) + "\n"
+
+
 def power_rows(names):
     rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
     rows += [f"{name}\tsxu_slice\t0.0\t0.0\t0.0\t0.0" for name in names]
@@ -104,10 +127,17 @@ def sources_toml(sources):
     return "\n".join(lines) + "\n"
 
 
-def write_case(folder, power=True, slices=tuple(SLICES), report=SLICE_MW, sources=GOOD_SOURCES, layout=None):
+def write_case(folder, power=True, slices=tuple(SLICES), report=SLICE_MW, sources=GOOD_SOURCES, layout=None,
+               slice_power=tuple(SLICE_CELLS)):
     os.makedirs(folder, exist_ok=True)
     paths = {name: os.path.join(folder, name) for name in
-             ("sxu_slice.lef", "sxu_top.def", "instances.tsv", "slice_report.json", "bumps.toml")}
+             ("sxu_slice.lef", "sxu_top.def", "instances.tsv", "slice_report.json", "bumps.toml",
+              "sxu_slice.def", "slice_instances.tsv")}
+    with open(paths["sxu_slice.def"], "w") as stream:
+        stream.write(slice_def())
+    if slice_power is not None:
+        with open(paths["slice_instances.tsv"], "w") as stream:
+            stream.write(slice_power_rows(slice_power))
     with open(paths["sxu_slice.lef"], "w") as stream:
         stream.write(slice_lef())
     with open(paths["sxu_top.def"], "w") as stream:
@@ -125,6 +155,7 @@ def write_case(folder, power=True, slices=tuple(SLICES), report=SLICE_MW, source
 def run(args, paths, out):
     command = [sys.executable, os.path.join(root, "checks/ir_top.py"), "--lef", *args.lef,
                "--slice-lef", paths["sxu_slice.lef"], "--def", paths["sxu_top.def"],
+               "--slice-def", paths["sxu_slice.def"], "--slice-power", paths["slice_instances.tsv"],
                "--power", paths["instances.tsv"], "--slice-report", paths["slice_report.json"],
                "--sources", paths["bumps.toml"], "--limits", os.path.join(root, "signoff/sxu_top.limits.toml"),
                "--out", out, "--openroad", args.openroad, "--threads", str(args.threads), "--timeout", "300"]
@@ -147,7 +178,32 @@ faults = {
                                                       for rail, points in GOOD_SOURCES.items()}),
                                         ["not on the feed points' M8"]),
     "DEF cut short": (dict(layout=unit_def()[:-400]), ["run failed"]),
+    "missing slice power file": (dict(slice_power=None), ["slice power file", "is missing"]),
+    "slice power of a cell the slice lacks": (dict(slice_power=(*SLICE_CELLS, "u_gone")),
+                                              ["1 instances that its DEF does not place"]),
 }
+
+
+def placed_pieces(path):
+    """The placed run cuts the VDD row under the hot cell into shorter pieces near it."""
+    if not os.path.exists(path):
+        return [f"no placed split LEF {path}"]
+    pieces = []
+    with open(path) as stream:
+        pin = None
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["RECT"] and pin and pin.startswith("VDD_"):
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                if abs((y1 + y2) / 2 - 9.5) < 0.01:
+                    pieces.append((x1, x2))
+    hot = [x2 - x1 for x1, x2 in pieces if x1 <= 17.0 <= x2]
+    cool = [x2 - x1 for x1, x2 in pieces if x1 <= 4.0 <= x2]
+    if not hot or not cool or not hot[0] < cool[0]:
+        return [f"VDD pieces at 9.5 um are not shorter by the hot cell ({hot} against {cool})"]
+    return []
 
 
 def main():
@@ -172,14 +228,21 @@ def main():
         problems.append(f"exit {code}, '{last}'")
     else:
         for rail in ("VDD", "VSS"):
-            spread = report["runs"]["spread"]["rails"][rail]
+            spread = report["runs"]["uniform"]["rails"][rail]
             lumped = report["runs"]["lumped"]["rails"][rail]
-            if spread["sources"]["nodes"] != len(GOOD_SOURCES[rail]):
-                problems.append(f"{rail} has {spread['sources']['nodes']} source nodes for {len(GOOD_SOURCES[rail])} points")
-            if any(figure["pins"] < 2 for figure in spread["slices"].values()):
-                problems.append(f"{rail} slice pins were not split")
+            placed = report["runs"]["placed"]["rails"][rail]
+            for name, figure in (("uniform", spread), ("placed", placed)):
+                if figure["sources"]["nodes"] != len(GOOD_SOURCES[rail]):
+                    problems.append(f"{rail} {name} has {figure['sources']['nodes']} source nodes for "
+                                    f"{len(GOOD_SOURCES[rail])} points")
+                if any(slice_figure["pins"] < 2 for slice_figure in figure["slices"].values()):
+                    problems.append(f"{rail} {name} slice pins were not split")
             if not spread["worst_mv"] < lumped["worst_mv"]:
                 problems.append(f"{rail} spread {spread['worst_mv']} mV is not below lumped {lumped['worst_mv']} mV")
+        problems += placed_pieces(os.path.join(args.scratch, "good", "out", "runs", "placed", "sxu_slice_split.lef"))
+        shares = report["placement"]["rails"]["VDD"]
+        if shares.index(max(shares)) != PIN_ROWS["VDD"].index(9500):
+            problems.append(f"VDD strap shares {shares} do not put the most current under the hot cell")
     if problems:
         print(output)
         misses.append("good unit: " + "; ".join(problems))
