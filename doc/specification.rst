@@ -493,7 +493,12 @@ Memories
      - 8
      - 1.2 mW
 
-A slice holds 4,213 um2 of macros (est.) and draws 9.6 mW in them. Every macro sits behind
+A slice holds 4,213 um2 of macros (est.). The power column gives the plan's figures, 9.6 mW a
+slice, which the slice's limits file also states. The sign-off command's power run takes each
+macro's power from the kit's Liberty energies at the workload's clock and access rates instead,
+5.87 mW for each 64x64 macro and 3.00 mW for each 256x64 macro, so the macros draw 76.4 mW of
+the 87.2 mW that the slice's instances draw in that run. These figures rest on the kit's
+typical-only macro views and are estimates. Every macro sits behind
 a wrapper with its own behavioural model. The two-port wrapper runs both ports on one clock,
 ties the write mask high, and returns the old word when a read meets a write to the same
 address. None of the macros is reset. The store and hash contents are never used before they
@@ -836,8 +841,9 @@ slice edge beside one that runs on breaks M7's corner spacing. M8 and M9 carry s
 M9 straps are the unit's supply pins, and its abstract adds the M8 straps to them.
 
 The static drop limit of 2.5% a rail is shared between the levels, because their drops add.
-The slice has 1.0% and the top 1.5%. The IR analysis takes 1.2 mW for each 256x64 macro and
-0.6 mW for each 64x64 macro, 76.8 mW for the unit's macros.
+The slice has 1.0% and the top 1.5%. The IR analyses take the macros' power from the sign-off
+command's power run (see Macros), so most of a slice's current is drawn under its two rows of
+SRAMs.
 
 The bumps feed M9. The unit assumes each rail's bumps 40 um apart, each feeding the M9 straps
 of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and the VSS array at
