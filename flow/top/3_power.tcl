@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     foreach port $clock_ports {
       set iterm [$inst findITerm $port]
       if {$iterm ne "NULL"} {
-        lappend clock_pins [$iterm getBBox]
+        lappend clock_pins [list $inst [$iterm getBBox]]
       }
     }
   }
@@ -117,7 +117,8 @@ if {$strap_step == 0} {
   error "no strap step of 12 tracks or more divides the column step of $column_step M7 tracks"
 }
 set covered [dict create]
-foreach box $clock_pins {
+foreach pin $clock_pins {
+  set box [lindex $pin 1]
   set low [expr {int(ceil(([$box xMin] - $track_pitch / 2.0 - $m7_grid_first) / $track_pitch))}]
   set high [expr {int(floor(([$box xMax] + $track_pitch / 2.0 - $m7_grid_first) / $track_pitch))}]
   for {set track $low} {$track <= $high} {incr track} {
@@ -169,24 +170,95 @@ define_pdn_grid -name slices -macro -cells [lsort -unique $slice_cells] -voltage
 # Fill the free M7 tracks over the slices with straps. The M8 and M9 mesh is
 # as dense as its wide-metal spacing allows, so these carry the current
 # north and south where a bump row lies up to 58 um from the unit's edge.
-# The tracks over the slice clock pins stay free. A strap that ends at the
-# slice edge beside one that runs on breaks M7's corner spacing, so a fill
-# strap never takes the track next to another strap.
-set fill_tracks 0
+# A strap that ends at the slice edge beside one that runs on breaks M7's
+# corner spacing, so a fill strap never takes the track next to another
+# strap.
+set fill_residues {}
 for {set track 1} {$track < $strap_step} {incr track} {
-  if {$track % 3 != 1 || abs($track - $strap_track) <= 1 || [dict exists $covered $track]} {
+  if {$track % 3 != 1 || abs($track - $strap_track) <= 1} {
     continue
   }
   add_pdn_stripe -grid slices -layer M7 -width $m7_width \
     -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
     -offset [expr {$m7_first + $track * $m7_track}]
-  incr fill_tracks
+  lappend fill_residues $track
 }
-puts "M7 straps over the slices: $fill_tracks more tracks of every $strap_step"
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen -dont_add_pins
+
+# Find the fill tracks over each slice clock pin, one track beyond its
+# edges on either side, where the clock comes down from M7 onto the pin
+set cut_tracks [dict create]
+foreach pin $clock_pins {
+  lassign $pin slice box
+  set low [expr {int(ceil(([$box xMin] - $track_pitch - $m7_grid_first) / double($track_pitch)))}]
+  set high [expr {int(floor(([$box xMax] + $track_pitch - $m7_grid_first) / double($track_pitch)))}]
+  for {set track $low} {$track <= $high} {incr track} {
+    if {($track % $strap_step) in $fill_residues} {
+      dict lappend cut_tracks $track [list [[$slice getBBox] yMin] [[$slice getBBox] yMax]]
+    }
+  }
+}
+
+# Remove the fill strap over that slice on those tracks, with its V6 and V7
+# vias. The whole piece goes, because a cut that ends beside a strap that
+# runs on breaks M7's corner spacing.
+set removed_pieces 0
+set removed_vias 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    set pieces [dict create]
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set track [expr {([$shape xCenter] - $m7_grid_first + $track_pitch / 2) / $track_pitch}]
+      if {![dict exists $cut_tracks $track]} {
+        continue
+      }
+      foreach span [dict get $cut_tracks $track] {
+        lassign $span bottom top
+        if {[$shape yMin] < $top && [$shape yMax] > $bottom} {
+          dict lappend pieces $track [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          odb::dbSBox_destroy $shape
+          incr removed_pieces
+          break
+        }
+      }
+    }
+    if {[dict size $pieces] == 0} {
+      continue
+    }
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set track [expr {([$shape xCenter] - $m7_grid_first + $track_pitch / 2) / $track_pitch}]
+      if {![dict exists $pieces $track]} {
+        continue
+      }
+      set layers {}
+      foreach part [$shape getViaBoxes] {
+        lappend layers [[$part getTechLayer] getName]
+      }
+      if {"M7" ni $layers} {
+        continue
+      }
+      foreach piece [dict get $pieces $track] {
+        lassign $piece left bottom right top
+        if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
+          odb::dbSBox_destroy $shape
+          incr removed_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "M7 fill straps over the slices: [llength $fill_residues] tracks of every $strap_step,\
+  $removed_pieces pieces and $removed_vias V6 and V7 vias removed over [llength $clock_pins] slice clock pins"
 
 # Make the M9 straps the unit's supply pins. pdngen itself would also pin
 # every rail and lower strap that reaches the die edge.
