@@ -184,11 +184,16 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
-# Stream a level: top, final DEF, output, more LEFs, more GDS
+# Stream a level: top, final DEF, output, more LEFs, more GDS. The DEF is streamed from a
+# folder of its own, because the reader also takes every LEF beside the DEF, and the level's
+# abstracts there name the same macro.
 define stream_gds
+mkdir -p $(dir $(3))stream
+cp $(2) $(dir $(3))stream/$(notdir $(2))
 $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  --output $(dir $(3))klayout.lyt --lef-files $(KIT_LEFS) $(4) --reference-dir $(dir $(2))
-GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(KIT_GDS) $(5)" \
+  --output $(dir $(3))klayout.lyt --lef-files $(KIT_LEFS) $(4) --reference-dir $(dir $(3))stream
+GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(dir $(3))stream/$(notdir $(2)) \
+  -rd in_files="$(KIT_GDS) $(5)" \
   -rd seal_file="" -rd out_file=$(3) -rd tech_file=$(dir $(3))klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=.gds.log)
 @test -s $(3)
