@@ -849,9 +849,10 @@ The bumps feed M9. The unit assumes each rail's bumps 40 um apart, each feeding 
 of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and the VSS array at
 (40, 40) um from the south-west corner. The chip may place its array at any alignment, so the
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
-47.9 um from it at 40 um pitch. The table gives the top level's drop with the slices' current
-spread along their pins (``ir-top``), on the routed unit of e803b22 (release-1) and on the
-grid of top-grid-1, which filled every free M7 track over the slices (routed unit of 981b10f).
+47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
+feeds each slice's current into its pins where its cells draw it, on the routed unit of
+82ba18d (release-2), whose M7 holds a fill strap in every gap between reserved tracks over the
+slices.
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -860,26 +861,23 @@ grid of top-grid-1, which filled every free M7 track over the slices (routed uni
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-1)
-     - 5.10 mV, 0.73%
-     - 8.36 mV, 1.19%
-   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-1)
-     - 8.58 mV, 1.23%
-     - 11.60 mV, 1.66%
-   * - 40 um, worst alignment (top-grid-1)
-     - 8.59 mV, 1.23%
-     - 10.30 mV, 1.47%
-   * - 50 um, worst alignment, first pad 57.9 um from the corner (top-grid-1)
-     - 12.10 mV, 1.73%
-     - 16.04 mV, 2.29%
+   * - 40 um, nominal (release-2)
+     - 5.23 mV, 0.75%
+     - 7.77 mV, 1.11%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-2)
+     - 8.79 mV, 1.26%
+     - 11.00 mV, 1.57%
+   * - 36 um, worst alignment, first pad 43.9 um from the corner (top-grid-2)
+     - 7.13 mV, 1.02%
+     - 7.87 mV, 1.12%
 
-A 50 um array misses the top's share at its worst alignment. A 40 um array meets it with every
-free M7 track over the slices filled, but the routed unit keeps only 3 of every 18 tracks,
-since a fill strap that ends at the slice edge beside one that runs on breaks M7 corner
-spacing, and its VSS corner then reads 1.66% at the worst alignment. That miss stays open.
-The sign-off of release-1 measures the slice's drop at 0.75% on VDD and 0.63% on VSS, and the
-sign-off command's analysis of the unit with the slice abstract in pieces reads 0.71% and
-0.56% from the nominal array (top-signoff-3).
+A 40 um array meets the top's share at its nominal alignment and misses it on VSS at its worst,
+where the SRAM columns of the south-west slice draw their current 40 um and more from the
+nearest pad. M8 and M9 are at the deck's spacing of long wires, and M7 holds one strap in each
+gap between reserved tracks, so the grid has no more room there. That miss stays open. A 36 um
+array meets the share at its worst alignment. The sign-off of release-2 measures the slice's
+drop at 0.75% on VDD and 0.63% on VSS, and the sign-off command's analysis of the unit with
+the slice abstract in pieces reads 0.73% and 0.56% from the nominal array.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -11,75 +11,76 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit e803b22, run `top-route-7` in `runs/README.rst`),
+The picture is the routed unit (commit 82ba18d, run `release-2` in `runs/README.rst`),
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
-**Release 1.0, commit 103cbe0.** The sign-off command gives SIGNOFF PASS at both levels: the
-slice in the clean release run (release-1) and the unit in its whole run on this commit
-(top-signoff-3). Every project check passes but one. The unit top's static IR drop, judged by
-the project's `ir-top` at the worst alignment of the assumed 40 um bump array, reads 1.66% on
-VSS against 1.5%, and so the summed drop (`ir-sum`) misses there too. From the nominal array
-both pass. The design is therefore not fully signed off, and the two items stand in
-`signoff/pending` with their figures and cause.
+**Status at commit 82ba18d (release-2).** The sign-off command gives SIGNOFF PASS at both
+levels in one clean `make signoff` run. Three of the project's own checks miss. The unit top's
+static IR drop, judged by `ir-top` with each slice's current fed where its cells draw it, reads
+1.57% on VSS against 1.5% at the worst alignment of the assumed 40 um bump array, and so the
+summed drop (`ir-sum`) misses there too. From the nominal array both pass, and a 36 um array
+passes at its worst alignment. Flat timing across the hierarchy misses hold at FF by 9.0 ps on
+the mesh port's `mesh_tready` input, where the command's own hold at FF is +1.8 ps. The design
+is therefore not fully signed off, and the three items stand in `signoff/pending` with their
+figures and cause.
 
 ## Targets and measured results
 
-Figures come from the run named in each row. `release-1` is `make THREADS=8
-SIGNOFF_FLAGS=--record signoff` from a clean clone of e803b22 with an empty `build/`
-(runs/README.rst, section Release 1.0). `top-signoff-3` is the unit's whole sign-off run in the
-build of release-1 with the configuration of 103cbe0, on the same layouts and GDS. Only the
-slice abstract that the unit's sign-off reads differs. Sign-off figures are in
-`runs/signoff.csv`. Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off
-command's extraction. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the run named in each row. `release-2` is `make THREADS=8
+SIGNOFF_FLAGS=--record signoff` from a clean clone of 82ba18d with an empty `build/`
+(runs/README.rst, section Release run of 82ba18d). Sign-off figures are in `runs/signoff.csv`.
+Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off command's
+extraction. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS; unit SIGNOFF PASS | release-1, top-signoff-3 |
-| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-1 |
-| Unit top cells | about 15,000 | 43,414 at synthesis, 58,881 placed | release-1 |
-| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 399,041 cells, 112 macros (14 a slice) | release-1 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed); unit SIGNOFF PASS (29 passed) | release-2 |
+| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-2 |
+| Unit top cells | about 15,000 | 43,414 at synthesis, 58,655 placed | release-2 |
+| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 398,815 cells, 112 macros (14 a slice) | release-2 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-1 |
-| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-1 |
-| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-1, floorplan check |
-| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-1 |
-| Unit setup / hold | met at SS / FF | +21.5 ps / +15.7 ps, both modes, 42 of 42 items | release-1 |
-| Flat timing, whole unit | met | setup +41.9 ps (func SS), hold +9.8 ps (func FF), all four mode and corner runs pass | release-1, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 76.9 ps at SS, 51.2 ps at FF | release-1, flat-timing |
-| SLVT share | at most 28% | slice 7.70%, top 6.48%, unit 7.52% | release-1, slvt-share |
-| Power, workload at TT | | slice 96.76 mW, unit 799.3 mW (the slices 774.1 mW of it) | release-1 |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-1 |
-| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (5.0 mV), VSS 0.56% (3.9 mV), with the slice abstract that states its supply straps in 2 um pieces (1.88% and 2.09% with one node a strap, release-1); own `ir-top` from 40 um bumps: nominal VDD 0.73%, VSS 1.19%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.23%, VSS 1.66% (missed) | top-signoff-3, release-1 ir-top |
-| Static IR drop, summed | 2.5% | nominal VDD 1.48%, VSS 1.83%; worst alignment VDD 1.97%, VSS 2.29% (missed, as the top share is over) | release-1 ir-sum |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-1, rule-report |
-| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-1 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-1, scan-shift |
-| `block_interval_cycles` | at most 32 | 32.00 | release-1, bench workload |
-| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00) | release-1, bench workload |
-| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-1, bench workload and mesh_slow |
-| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-1 |
-| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-1 |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-1 |
-| Bench runs | all pass | 10 of 10 in the simulator, 14 of 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-1 |
+| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-2 |
+| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-2 |
+| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-2, floorplan check |
+| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-2 |
+| Unit setup / hold | met at SS / FF | +61.7 ps / +1.8 ps, both modes, 42 of 42 items | release-2 |
+| Flat timing, whole unit | met | func SS: setup +6.5 ps, hold +2.0 ps; func FF: setup +214.8 ps, hold -9.0 ps (missed, `mesh_tready` to `u_mesh_out.show_skid[18]`); shift SS: setup +706.5 ps, hold +2.0 ps; shift FF: hold -9.0 ps on the same path (missed) | release-2, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 84.4 ps at SS, 50.3 ps at FF | release-2, flat-timing |
+| SLVT share | at most 28% | slice 7.70%, top 7.42%, unit 7.66% | release-2, slvt-share |
+| Power, workload at TT | | slice 96.76 mW, unit 799.5 mW (the slices 774.1 mW of it) | release-2 |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-2 |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.73% (5.07 mV), VSS 0.56% (3.90 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.75%, VSS 1.11%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.26%, VSS 1.57% (missed); from 36 um bumps at their worst alignment VDD 1.02%, VSS 1.12% | release-2, release-2 ir-top, top-grid-2 |
+| Static IR drop, summed | 2.5% | nominal VDD 1.50%, VSS 1.74%; worst alignment VDD 2.00%, VSS 2.20% (missed, as the top share is over) | release-2 ir-sum |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-2, rule-report |
+| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-2 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-2, scan-shift |
+| `block_interval_cycles` | at most 32 | 32.00 | release-2, bench workload |
+| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00, release-1 probe) | release-2, bench workload |
+| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-2, bench workload and mesh_slow |
+| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-2 |
+| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-2 |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-2 |
+| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-2 |
 
 ## What is signed off and what stays open
 
-Signed off by the command, with SIGNOFF PASS: the slice (release-1) and the unit
-(top-signoff-3), with every check that the command makes at each level, among them setup and
-hold in both modes at SS, TT and FF, DRC, LVS, the power grid and its static IR drop, the bench
-on RTL and netlists, coverage, mutants, equivalence and the throughput goals. The project's own
-checks pass in release-1: the product-rule report at both levels and on the unit's abstract,
-the SLVT share, the floorplan checks, the four-state simulation, the scan shift simulation of
-every chain, and flat timing in both modes at SS and FF.
+Signed off by the command, with SIGNOFF PASS: the slice and the unit (release-2), with every
+check that the command makes at each level, among them setup and hold in both modes at SS, TT
+and FF, DRC, LVS, the power grid and its static IR drop, the bench on RTL and netlists,
+coverage, mutants, equivalence and the throughput goals. The project's own checks that pass in
+release-2 are the product-rule report at both levels and on the unit's abstract, the SLVT
+share, the floorplan checks, the four-state simulation, the scan shift simulation of every
+chain, `ir-top` and `ir-sum` at the nominal bump alignment, and flat timing at SS in both modes.
 
 Open, in `signoff/pending`:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| `ir_top`, the unit top's drop at the worst bump alignment | VSS 1.66% (11.60 mV) against 1.5% at the south-west corner, VDD 1.23% passes; nominal alignment VDD 0.73%, VSS 1.19% | With a 40 um array whose first pads lie 47.9 um from the corner, the corner is fed through M8 and M9 straps that are as dense as wide-metal spacing allows. The M7 fill over the slices, which brought it to 1.47% on an earlier grid, was cut to clear M7 corner spacing. |
-| `ir_sum`, slice and top summed | worst alignment VDD 1.97%, VSS 2.29% within 2.5%, but the top's share is over | as `ir_top` |
+| `ir_top`, the unit top's drop at the worst bump alignment | VSS 1.57% (11.00 mV) against 1.5% at the south-west slice, VDD 1.26% passes; nominal alignment VDD 0.75%, VSS 1.11% | With a 40 um array whose first pads lie 47.9 um from the corner, the south-west slice's SRAM columns draw their current that far from a pad, through M8 and M9 straps at the deck's 1.0 um spacing of long wires and an M7 that holds one strap in each gap between reserved tracks. Three grid changes brought it from 1.72% to 1.57% with the current as placed. |
+| `ir_sum`, slice and top summed | worst alignment VDD 2.00%, VSS 2.20% within 2.5%, but the top's share is over | as `ir_top` |
+| `flat_timing`, hold across the hierarchy at FF | -9.0 ps (TNS -41.4 ps) in func mode, `mesh_tready` to `u_mesh_out.show_skid[18]` | The flat run launches an input port at the unit's earliest core_clk sink (289.6 ps, a slice flop) and captures at the mesh port's registers. The command, which judges port paths by its own port budgets, reads +1.8 ps at FF. Not yet fixed. |
 
-The chip team should provide supply bumps at most 40 um apart a rail, with a 16 um pad, and
+The chip team should provide supply bumps at most 36 um apart a rail, with a 16 um pad, and
 should see the integration notes for the figures at each alignment.
 
 ## RTL freeze
@@ -102,19 +103,19 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of 103cbe0 it passed 19 of 19 steps in 1,394 s (23 minutes), on a machine that ran a unit sign-off at the same time; the mutant draw took 1,378 s of it. A clean clone of 63358c1, before the tenth bench run, took 1,139 s on an idle machine. The draw is the whole of the excess over the 20-minute aim, and it is not cut. |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of 6344de3 with an empty HOME it passed 19 of 19 steps in 955 s (16 minutes), while other layout checks ran on the machine; the mutant draw took 935 s of it. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
-| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 112 minutes with `THREADS=8` (release-1). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 109 minutes with `THREADS=8` (release-2). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
 
 The project's own checks stand beside the sign-off command for what it does not measure:
-the product-rule report, the SLVT share, the unit's IR drop with each slice's current
-spread along its pins (`ir-top`, standing in for the command's ir check at the unit), the IR
+the product-rule report, the SLVT share, the unit's IR drop at the nominal and the worst bump
+alignment with each slice's current fed where its cells draw it (`ir-top`), the IR
 drop summed over both levels, the
 four-state simulation of control outputs after reset, the scan shift simulation through
 every chain, flat timing with skew across the hierarchy, and the floorplan checks. Each has
