@@ -78,7 +78,7 @@ Open, in `signoff/pending`:
 |---|---|---|
 | `ir_top`, the unit top's drop at the worst bump alignment | VSS 1.57% (11.00 mV) against 1.5% at the south-west slice, VDD 1.26% passes; nominal alignment VDD 0.75%, VSS 1.11% | With a 40 um array whose first pads lie 47.9 um from the corner, the south-west slice's SRAM columns draw their current that far from a pad, through M8 and M9 straps at the deck's 1.0 um spacing of long wires and an M7 that holds one strap in each gap between reserved tracks. Three grid changes brought it from 1.72% to 1.57% with the current as placed. |
 | `ir_sum`, slice and top summed | worst alignment VDD 2.00%, VSS 2.20% within 2.5%, but the top's share is over | as `ir_top` |
-| `flat_timing`, hold across the hierarchy at FF | -9.0 ps (TNS -41.4 ps) in func mode, `mesh_tready` to `u_mesh_out.show_skid[18]` | The flat run launches an input port at the unit's earliest core_clk sink (289.6 ps, a slice flop) and captures at the mesh port's registers. The command, which judges port paths by its own port budgets, reads +1.8 ps at FF. Not yet fixed. |
+| `flat_timing`, hold across the hierarchy at FF | -9.0 ps (TNS -41.4 ps) at FF in both modes, `mesh_tready` to `u_mesh_out.show_skid[18]` | The port budgets refer to the register whose clock arrives nearest the mean of all sinks. Flat, that mean is set by the slices' 72,896 flops and the reference is a slice flop (289.6 ps at FF), earlier than in the command's run of the unit with the slices as views, which reads +1.8 ps on the same path. The path has little hold margin either way. Not yet fixed. |
 
 The chip team should provide supply bumps at most 36 um apart a rail, with a 16 um pad, and
 should see the integration notes for the figures at each alignment.
