@@ -15,7 +15,8 @@ The picture is the routed unit (commit 82ba18d, run `release-2` in `runs/README.
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
 **Status at commit 82ba18d (release-2).** The sign-off command gives SIGNOFF PASS at both
-levels in one clean `make signoff` run. Three of the project's own checks miss. The unit top's
+levels in one clean `make signoff` run, and `signoff run --release` of the unit passes on the
+same build. Three of the project's own checks miss. The unit top's
 static IR drop, judged by `ir-top` with each slice's current fed where its cells draw it, reads
 1.57% on VSS against 1.5% at the worst alignment of the assumed 40 um bump array, and so the
 summed drop (`ir-sum`) misses there too. From the nominal array both pass, and a 36 um array
