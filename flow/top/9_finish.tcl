@@ -3,6 +3,9 @@
 source flow/top/setup.tcl
 stage_begin finish
 set ::clock_tree_built 1
+# The finish repairs nothing, so it times and writes the unit's constraints
+# without the repairs' extra hold at the input ports
+set ::port_hold_margin 0
 stage_load 8_route
 
 set block [ord::get_db_block]

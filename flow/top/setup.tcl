@@ -138,8 +138,14 @@ proc stage_load {name} {
 # hold on the scan chains, which the functional mode leaves untimed
 proc read_modes {} {
   global top_sdc shift_sdc corner_libs
+  set margin [setting TOP_PORT_HOLD_MARGIN 20]
+  if {[info exists ::port_hold_margin]} {
+    set margin $::port_hold_margin
+  }
   read_sdc -mode func $top_sdc
+  tighten_port_hold func $margin
   read_sdc -mode shift $shift_sdc
+  tighten_port_hold shift $margin
   foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -151,6 +157,41 @@ proc read_modes {} {
     }
   }
   set_mode func
+}
+
+# Ask the repairs for more hold at the input ports than inside the unit.
+# The port budgets count from the register whose clock arrives nearest the
+# mean of all sinks. Read flat, the slices hold most of the sinks and that
+# register is a slice flop, up to 11 ps earlier than in the unit's own run,
+# so an input path reads that much less hold in flat timing. Right after a
+# mode's constraints are read, the flow takes their minimum input delays
+# this many ps earlier, from the same reference register; the constraints
+# themselves are left as they are.
+proc tighten_port_hold {mode margin} {
+  if {$margin <= 0} {
+    return
+  }
+  set core_scan {}
+  for {set chain 0} {$chain < 64} {incr chain} {
+    lappend core_scan "scan_in\[$chain\]"
+  }
+  set groups [list \
+    core_clk {fab_tvalid fab_tdata* fab_tlast mesh_tready} \
+    core_clk $core_scan \
+    ring_clk {ring_in_valid ring_in_data*} \
+    ring_clk {scan_in[64] scan_in[65]}]
+  set_mode $mode
+  set count 0
+  foreach {clock names} $groups {
+    set ports [get_ports -quiet $names]
+    if {[llength $ports] == 0} {
+      error "no input port matches $names"
+    }
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -min [expr {-$margin}] -add_delay $ports
+    incr count [llength $ports]
+  }
+  puts "mode $mode: minimum input delays of $count ports taken $margin ps earlier for repair, from [lrange $reference 2 end]"
 }
 
 # Count the cells, taps and fill aside
