@@ -260,6 +260,156 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts "M7 fill straps over the slices: [llength $fill_residues] tracks of every $strap_step,\
   $removed_pieces pieces and $removed_vias V6 and V7 vias removed over [llength $clock_pins] slice clock pins"
 
+# Pair each fill strap with a strap of the other net on the free track
+# beside it, so that M7 carries twice the current north and south over the
+# slices. The two straps run over the same slice and end together, so no
+# strap ends beside one that runs on, and the cuts of each land on the M6
+# and M8 straps of its own net, which lie apart in y. pdngen drops a strap
+# on a track next to another one, so the pairs are drawn here: the other
+# net's fill strap a strap step away over the same slice lends its V6 and
+# V7 cuts, moved across. Tracks over a slice clock pin, one track beyond
+# its edges, stay free.
+set clock_window [dict create]
+foreach pin $clock_pins {
+  lassign $pin slice box
+  set low [expr {int(ceil(([$box xMin] - $track_pitch - $m7_grid_first) / double($track_pitch)))}]
+  set high [expr {int(floor(([$box xMax] + $track_pitch - $m7_grid_first) / double($track_pitch)))}]
+  for {set track $low} {$track <= $high} {incr track} {
+    dict lappend clock_window $track [list [[$slice getBBox] yMin] [[$slice getBBox] yMax]]
+  }
+}
+# The x range of each slice's supply pins, where a V6 cut may land
+set pin_ranges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach net {VDD VSS} {
+    set iterm [$inst findITerm $net]
+    if {$iterm eq "NULL"} {
+      error "slice [$inst getName] has no $net pin"
+    }
+    set pins [$iterm getBBox]
+    set outline [$inst getBBox]
+    lappend pin_ranges [list $net [$pins xMin] [$pins xMax] [$outline xMin] [$outline yMin] \
+      [$outline xMax] [$outline yMax]]
+  }
+}
+proc on_pin {net x_low x_high y} {
+  foreach range $::pin_ranges {
+    lassign $range pin_net low high left bottom right top
+    set x [expr {($x_low + $x_high) / 2}]
+    if {$pin_net eq $net && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return [expr {$x_low >= $low && $x_high <= $high}]
+    }
+  }
+  return 0
+}
+set fill_straps [dict create]
+set strap_cuts [dict create]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        foreach part [$shape getViaBoxes] {
+          if {[[$part getTechLayer] getName] eq "M7"} {
+            set track [expr {(([$part xMin] + [$part xMax]) / 2 - $m7_grid_first) / $track_pitch}]
+            # the cut's extent on M6, where it lands on a slice pin
+            set m6_left ""
+            set m6_right ""
+            foreach box [$shape getViaBoxes] {
+              if {[[$box getTechLayer] getName] eq "M6"} {
+                set m6_left [$box xMin]
+                set m6_right [$box xMax]
+              }
+            }
+            dict lappend strap_cuts "$name $track" [list $shape [$part yMin] [$part yMax] $m6_left $m6_right]
+            break
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M7"} {
+        set track [expr {([$shape xCenter] - $m7_grid_first) / $track_pitch}]
+        if {($track % $strap_step) in $fill_residues} {
+          dict lappend fill_straps "$name $track" [list [$shape yMin] [$shape yMax] $swire]
+        }
+      }
+    }
+  }
+}
+set other_net [dict create VDD VSS VSS VDD]
+set paired 0
+set pair_cuts 0
+set off_pin 0
+set unpaired 0
+dict for {key spans} $fill_straps {
+  lassign $key name track
+  set partner [dict get $other_net $name]
+  set target [expr {$track + 1}]
+  foreach span $spans {
+    lassign $span bottom top
+    set blocked 0
+    if {[dict exists $clock_window $target]} {
+      foreach window [dict get $clock_window $target] {
+        if {$bottom < [lindex $window 1] && $top > [lindex $window 0]} {
+          set blocked 1
+        }
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set source ""
+    foreach lender [list [expr {$track + $strap_step}] [expr {$track - $strap_step}]] {
+      if {![dict exists $fill_straps "$partner $lender"]} {
+        continue
+      }
+      foreach lender_span [dict get $fill_straps "$partner $lender"] {
+        set overlap [expr {min($top, [lindex $lender_span 1]) - max($bottom, [lindex $lender_span 0])}]
+        if {$overlap >= 0.9 * ($top - $bottom)} {
+          set source [list $lender [lindex $lender_span 2]]
+          break
+        }
+      }
+      if {$source ne ""} {
+        break
+      }
+    }
+    if {$source eq ""} {
+      incr unpaired
+      continue
+    }
+    lassign $source lender swire
+    set centre [expr {$m7_grid_first + $target * $track_pitch}]
+    set half [expr {[$m7 getWidth] / 2}]
+    odb::dbSBox_create $swire $m7 [expr {$centre - $half}] $bottom [expr {$centre + $half}] $top STRIPE
+    incr paired
+    set shift [expr {($target - $lender) * $track_pitch}]
+    foreach entry [dict get $strap_cuts "$partner $lender"] {
+      lassign $entry cut low high left right
+      if {$low < $bottom || $high > $top} {
+        continue
+      }
+      lassign [$cut getViaXY] x y
+      if {$left ne "" && ![on_pin $partner [expr {$left + $shift}] [expr {$right + $shift}] $y]} {
+        incr off_pin
+        continue
+      }
+      set via [$cut getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$cut getTechVia]
+      }
+      odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+      incr pair_cuts
+    }
+  }
+}
+puts "M7 pair straps: $paired drawn with $pair_cuts V6 and V7 vias, $off_pin V6 cuts left out beyond\
+  the slice pins, $unpaired without a strap of the other net to lend cuts"
+if {$paired == 0} {
+  error "no fill strap got a pair"
+}
+
 # Make the M9 straps the unit's supply pins. pdngen itself would also pin
 # every rail and lower strap that reaches the die edge.
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
