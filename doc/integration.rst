@@ -358,13 +358,13 @@ supply pins, and the abstract adds the M8 straps.
      - 57
      - 107
 
-Your bumps feed the M9 straps. The block needs each rail's bumps at most 36 um apart, each on
+Your bumps feed the M9 straps. The block needs each rail's bumps at most 40 um apart, each on
 a 16 um pad that feeds the M9 straps of its rail under it, at any alignment of the array
 against the block. A pad counts for the block only when it lies wholly on it, so the worst
-alignment of a 36 um array puts a rail's first pad 43.9 um from a corner. The block's records
-also judge a 40 um array, with its first VDD pad at (20, 20) um and its first VSS pad at
-(40, 40) um from the south-west corner (nominal), and with both first pads 47.9 um from the
-corner (worst).
+alignment of a 40 um array puts a rail's first pad 47.9 um from a corner. The block's records
+judge a 40 um array with its first VDD pad at (20, 20) um and its first VSS pad at (40, 40) um
+from the south-west corner (nominal), and with both first pads 47.9 um from the corner
+(worst).
 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
@@ -376,22 +376,18 @@ as 1.0% inside the slices and 1.5% at the top level.
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-2)
-     - 5.23 mV, 0.75%
-     - 7.77 mV, 1.11%
-   * - 40 um, first pad 47.9 um from the south-west corner, worst (release-2)
-     - 8.79 mV, 1.26%
-     - 11.00 mV, 1.57%
-   * - 36 um, first pad 43.9 um from the south-west corner, worst (top-grid-2)
-     - 7.13 mV, 1.02%
-     - 7.87 mV, 1.12%
+   * - 40 um, nominal (top-grid-3)
+     - 5.12 mV, 0.73%
+     - 5.86 mV, 0.84%
+   * - 40 um, first pad 47.9 um from the south-west corner, worst (top-grid-3)
+     - 6.54 mV, 0.93%
+     - 8.44 mV, 1.21%
 
-From a 40 um array the top level stays within its 1.5% share at the nominal alignment, and at
-the worst alignment VSS reads 1.57% at the south-west corner, which is over the share. A
-36 um array keeps both rails within the share at its worst alignment. The figures come from the
-project's ``ir-top`` analysis, which feeds each slice's current into its pins where its cells
-draw it, most of it under the SRAM rows, on the routed unit of 82ba18d. You can check your own
-bump map with ``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
+From a 40 um array the top level stays within its 1.5% share at both alignments. The figures
+come from the project's ``ir-top`` analysis, which feeds each slice's current into its pins
+where its cells draw it, most of it under the SRAM rows, on the routed unit of 36a2536. You can
+check your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top
+IR_TOP_SOURCES=FILE``.
 
 The sign-off command's own analysis of the unit, with the slice abstract that states its
 supply straps in 2 um pieces, reads VDD 0.73% and VSS 0.56% from the nominal 40 um array

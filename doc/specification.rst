@@ -834,11 +834,15 @@ Power
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins.
 The top grid has M7 straps of minimum width on one free track of every 18 (1.152 um), VDD and
-VSS in turn, and over the slices on three more tracks of every 18. These are free tracks that
-are neither next to another strap nor over a slice clock pin, because a strap that ends at the
-slice edge beside one that runs on breaks M7's corner spacing. M8 and M9 carry straps of
-1.8 um every 5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The
-M9 straps are the unit's supply pins, and its abstract adds the M8 straps to them.
+VSS in turn. Over the slices it adds fill straps on five more tracks of every 18, on free
+tracks that are neither next to another strap nor over a slice clock pin, because a strap that
+ends at the slice edge beside one that runs on breaks M7's corner spacing. Each fill strap has
+a strap of the other net on the free track beside it, with the same extent, so that over the
+slices every free track carries a strap except the one beside each full-height strap and those
+near the slice clock pins. The cuts of two adjacent straps land on straps of different nets,
+which lie apart in y, so they keep the cut spacing. M8 and M9 carry straps of 1.8 um every
+5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The M9 straps
+are the unit's supply pins, and its abstract adds the M8 straps to them.
 
 The static drop limit of 2.5% a rail is shared between the levels, because their drops add.
 The slice has 1.0% and the top 1.5%. The IR analyses take the macros' power from the sign-off
@@ -851,8 +855,7 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-82ba18d (release-2), whose M7 holds a fill strap in every gap between reserved tracks over the
-slices.
+36a2536 (top-grid-3), and on that of 82ba18d (release-2), whose M7 had no pair straps.
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -861,23 +864,22 @@ slices.
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-2)
-     - 5.23 mV, 0.75%
-     - 7.77 mV, 1.11%
-   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-2)
+   * - 40 um, nominal (top-grid-3)
+     - 5.12 mV, 0.73%
+     - 5.86 mV, 0.84%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner (top-grid-3)
+     - 6.54 mV, 0.93%
+     - 8.44 mV, 1.21%
+   * - 40 um, worst alignment, without the M7 pair straps (release-2)
      - 8.79 mV, 1.26%
      - 11.00 mV, 1.57%
-   * - 36 um, worst alignment, first pad 43.9 um from the corner (top-grid-2)
-     - 7.13 mV, 1.02%
-     - 7.87 mV, 1.12%
 
-A 40 um array meets the top's share at its nominal alignment and misses it on VSS at its worst,
-where the SRAM columns of the south-west slice draw their current 40 um and more from the
-nearest pad. M8 and M9 are at the deck's spacing of long wires, and M7 holds one strap in each
-gap between reserved tracks, so the grid has no more room there. That miss stays open. A 36 um
-array meets the share at its worst alignment. The sign-off of release-2 measures the slice's
-drop at 0.75% on VDD and 0.63% on VSS, and the sign-off command's analysis of the unit with
-the slice abstract in pieces reads 0.73% and 0.56% from the nominal array.
+A 40 um array meets the top's share at both alignments. Most of the drop at the worst
+alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
+columns of the south slices draw their current, and M7 carries that current beside M9: the
+pair straps took the worst VSS drop from 1.57% to 1.21%. The sign-off of release-2 measures the
+slice's drop at 0.75% on VDD and 0.63% on VSS, and the sign-off command's analysis of the unit
+with the slice abstract in pieces reads 0.73% and 0.56% from the nominal array.
 
 Hold buffers
 ~~~~~~~~~~~~
