@@ -390,8 +390,8 @@ check your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top
 IR_TOP_SOURCES=FILE``.
 
 The sign-off command's own analysis of the unit, with the slice abstract that states its
-supply straps in 2 um pieces, reads VDD 0.73% and VSS 0.56% from the nominal 40 um array
-(release-2).
+supply straps in 2 um pieces, reads VDD 0.71% and VSS 0.59% from the nominal 40 um array
+(release-3).
 
 .. list-table:: Power figures
    :header-rows: 1

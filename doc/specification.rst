@@ -877,9 +877,9 @@ feeds each slice's current into its pins where its cells draw it, on the routed 
 A 40 um array meets the top's share at both alignments. Most of the drop at the worst
 alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
 columns of the south slices draw their current, and M7 carries that current beside M9: the
-pair straps took the worst VSS drop from 1.57% to 1.21%. The sign-off of release-2 measures the
+pair straps took the worst VSS drop from 1.57% to 1.21%. The sign-off of release-3 measures the
 slice's drop at 0.75% on VDD and 0.63% on VSS, and the sign-off command's analysis of the unit
-with the slice abstract in pieces reads 0.73% and 0.56% from the nominal array.
+with the slice abstract in pieces reads 0.71% and 0.59% from the nominal array.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -21,16 +21,16 @@ sxu_top,bench_mesh_occupancy_pct,100
 sxu_top,bench_mesh_records_per_beat,6.33
 sxu_top,bench_mesh_slow_records_per_beat,7.91
 sxu_top,bench_slice_block_cycles,256
-sxu_top,cell_area_um2,8873.49
+sxu_top,cell_area_um2,8962.75
 sxu_top,core_area_um2,35676
 sxu_top,die_area_um2,190326
 sxu_top,excepted_endpoints,746
 sxu_top,exceptions,15
-sxu_top,hold_slack_ns,0.001753
+sxu_top,hold_slack_ns,0.016336
 sxu_top,max_delays_ns,0.938
 sxu_top,period_ns,0.938
-sxu_top,power_mw,799.465
-sxu_top,setup_slack_ns,0.061657
+sxu_top,power_mw,799.365
+sxu_top,setup_slack_ns,0.063013
 sxu_top,synth_cells,43414
 sxu_top,timed_endpoints,53908
-sxu_top,wire_length_um,1.01566e+06
+sxu_top,wire_length_um,1.0152e+06

@@ -11,78 +11,75 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 82ba18d, run `release-2` in `runs/README.rst`),
+The picture is the routed unit (commit 36a2536, run `release-3` in `runs/README.rst`),
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
-**Status at commit 82ba18d (release-2).** The sign-off command gives SIGNOFF PASS at both
-levels in one clean `make signoff` run, and `signoff run --release` of the unit passes on the
-same build. Three of the project's own checks miss. The unit top's
-static IR drop, judged by `ir-top` with each slice's current fed where its cells draw it, reads
-1.57% on VSS against 1.5% at the worst alignment of the assumed 40 um bump array, and so the
-summed drop (`ir-sum`) misses there too. From the nominal array both pass, and a 36 um array
-passes at its worst alignment. Flat timing across the hierarchy misses hold at FF by 9.0 ps on
-the mesh port's `mesh_tready` input, where the command's own hold at FF is +1.8 ps. The design
-is therefore not fully signed off, and the three items stand in `signoff/pending` with their
-figures and cause.
+**Status at commit 36a2536 (release-3).** The sign-off command gives SIGNOFF PASS at both
+levels in one clean `make signoff` run, and every one of the project's own checks passes in
+the same run: the unit top's static IR drop at the nominal and at the worst alignment of the
+assumed 40 um bump array (`ir-top`), the drop summed over both levels (`ir-sum`), and flat
+timing across the hierarchy at SS and FF in both modes. Nothing stands in `signoff/pending`.
+The misses of release-2 were mended at their cause: the unit's M7 grid now fills the free
+track beside each fill strap over the slices with a strap of the other net (worst VSS drop
+1.57% to 1.21%), and the flow repairs the unit's input-port paths for 20 ps more hold than
+their budgets ask, since read flat the budgets count from an earlier register (flat hold at FF
+-9.0 ps to +12.5 ps).
 
 ## Targets and measured results
 
-Figures come from the run named in each row. `release-2` is `make THREADS=8
-SIGNOFF_FLAGS=--record signoff` from a clean clone of 82ba18d with an empty `build/`
-(runs/README.rst, section Release run of 82ba18d). Sign-off figures are in `runs/signoff.csv`.
+Figures come from the run named in each row. `release-3` is `make THREADS=8
+SIGNOFF_FLAGS=--record signoff` from a clean clone of 36a2536 with an empty `build/`
+(runs/README.rst, section Release run of 36a2536). Sign-off figures are in `runs/signoff.csv`.
 Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off command's
 extraction. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed); unit SIGNOFF PASS (29 passed) | release-2 |
-| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-2 |
-| Unit top cells | about 15,000 | 43,414 at synthesis, 58,655 placed | release-2 |
-| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 398,815 cells, 112 macros (14 a slice) | release-2 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed); unit SIGNOFF PASS (29 passed) | release-3 |
+| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-3 |
+| Unit top cells | about 15,000 | 43,414 at synthesis, 60,047 placed | release-3 |
+| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 400,207 cells, 112 macros (14 a slice) | release-3 |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-2 |
-| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-2 |
-| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-2, floorplan check |
-| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-2 |
-| Unit setup / hold | met at SS / FF | +61.7 ps / +1.8 ps, both modes, 42 of 42 items | release-2 |
-| Flat timing, whole unit | met | func SS: setup +6.5 ps, hold +2.0 ps; func FF: setup +214.8 ps, hold -9.0 ps (missed, `mesh_tready` to `u_mesh_out.show_skid[18]`); shift SS: setup +706.5 ps, hold +2.0 ps; shift FF: hold -9.0 ps on the same path (missed) | release-2, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 84.4 ps at SS, 50.3 ps at FF | release-2, flat-timing |
-| SLVT share | at most 28% | slice 7.70%, top 7.42%, unit 7.66% | release-2, slvt-share |
-| Power, workload at TT | | slice 96.76 mW, unit 799.5 mW (the slices 774.1 mW of it) | release-2 |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-2 |
-| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.73% (5.07 mV), VSS 0.56% (3.90 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.75%, VSS 1.11%; worst alignment (first pads 47.9 um from the south-west corner) VDD 1.26%, VSS 1.57% (missed); from 36 um bumps at their worst alignment VDD 1.02%, VSS 1.12% | release-2, release-2 ir-top, top-grid-2 |
-| Static IR drop, summed | 2.5% | nominal VDD 1.50%, VSS 1.74%; worst alignment VDD 2.00%, VSS 2.20% (missed, as the top share is over) | release-2 ir-sum |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-2, rule-report |
-| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-2 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-2, scan-shift |
-| `block_interval_cycles` | at most 32 | 32.00 | release-2, bench workload |
-| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00, release-1 probe) | release-2, bench workload |
-| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-2, bench workload and mesh_slow |
-| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-2 |
-| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-2 |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-2 |
-| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-2 |
+| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-3 |
+| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-3 |
+| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-3, floorplan check |
+| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-3 |
+| Unit setup / hold | met at SS / FF | +63.0 ps / +16.3 ps, both modes, 42 of 42 items | release-3 |
+| Flat timing, whole unit | met | func SS: setup +14.6 ps, hold +37.3 ps; func FF: setup +204.6 ps, hold +12.5 ps; shift SS: setup +692.2 ps, hold +37.3 ps; shift FF: setup +824.5 ps, hold +12.5 ps | release-3, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 85.2 ps at SS, 51.4 ps at FF | release-3, flat-timing |
+| SLVT share | at most 28% | slice 7.70%, top 7.38%, unit 7.65% | release-3, slvt-share |
+| Power, workload at TT | | slice 96.76 mW, unit 799.4 mW (the slices 774.1 mW of it) | release-3 |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-3 |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (4.98 mV), VSS 0.59% (4.12 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.73%, VSS 0.84%; worst alignment (first pads 47.9 um from the south-west corner) VDD 0.93%, VSS 1.21% | release-3, release-3 ir-top |
+| Static IR drop, summed | 2.5% | nominal VDD 1.48%, VSS 1.47%; worst alignment VDD 1.68%, VSS 1.84% | release-3 ir-sum |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-3, rule-report |
+| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-3 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-3, scan-shift |
+| `block_interval_cycles` | at most 32 | 32.00 | release-3, bench workload |
+| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00, release-1 probe) | release-3, bench workload |
+| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-3, bench workload and mesh_slow |
+| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-3 |
+| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-3 |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-3 |
+| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-3 |
 
 ## What is signed off and what stays open
 
-Signed off by the command, with SIGNOFF PASS: the slice and the unit (release-2), with every
+Signed off by the command, with SIGNOFF PASS: the slice and the unit (release-3), with every
 check that the command makes at each level, among them setup and hold in both modes at SS, TT
 and FF, DRC, LVS, the power grid and its static IR drop, the bench on RTL and netlists,
-coverage, mutants, equivalence and the throughput goals. The project's own checks that pass in
-release-2 are the product-rule report at both levels and on the unit's abstract, the SLVT
-share, the floorplan checks, the four-state simulation, the scan shift simulation of every
-chain, `ir-top` and `ir-sum` at the nominal bump alignment, and flat timing at SS in both modes.
+coverage, mutants, equivalence and the throughput goals. The project's own checks all pass in
+release-3: the product-rule report at both levels and on the unit's abstract, the SLVT share,
+the floorplan checks, the four-state simulation, the scan shift simulation of every chain,
+`ir-top` and `ir-sum` at the nominal and the worst bump alignment, and flat timing at SS and
+FF in both modes.
 
-Open, in `signoff/pending`:
+Open: nothing in `signoff/pending`. The weaknesses that stay are listed where they were found:
+the mutant survivors of each draw and the hash set function's spread on planes
+(runs/README.rst), and the SRAMs' typical-only views, which make every slack an estimate.
 
-| Item | Best figure | Cause |
-|---|---|---|
-| `ir_top`, the unit top's drop at the worst bump alignment | VSS 1.57% (11.00 mV) against 1.5% at the south-west slice, VDD 1.26% passes; nominal alignment VDD 0.75%, VSS 1.11% | With a 40 um array whose first pads lie 47.9 um from the corner, the south-west slice's SRAM columns draw their current that far from a pad, through M8 and M9 straps at the deck's 1.0 um spacing of long wires and an M7 that holds one strap in each gap between reserved tracks. Three grid changes brought it from 1.72% to 1.57% with the current as placed. |
-| `ir_sum`, slice and top summed | worst alignment VDD 2.00%, VSS 2.20% within 2.5%, but the top's share is over | as `ir_top` |
-| `flat_timing`, hold across the hierarchy at FF | -9.0 ps (TNS -41.4 ps) at FF in both modes, `mesh_tready` to `u_mesh_out.show_skid[18]` | The port budgets refer to the register whose clock arrives nearest the mean of all sinks. Flat, that mean is set by the slices' 72,896 flops and the reference is a slice flop (289.6 ps at FF), earlier than in the command's run of the unit with the slices as views, which reads +1.8 ps on the same path. The path has little hold margin either way. Not yet fixed. |
-
-The chip team should provide supply bumps at most 36 um apart a rail, with a 16 um pad, and
-should see the integration notes for the figures at each alignment.
+The chip team should provide supply bumps at most 40 um apart a rail, with a 16 um pad, at any
+alignment, and should see the integration notes for the figures at each alignment.
 
 ## RTL freeze
 
@@ -110,7 +107,7 @@ a link to a cache folder.
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
-| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 109 minutes with `THREADS=8` (release-2). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 105 minutes with `THREADS=8` (release-3). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
 
