@@ -15,8 +15,9 @@ The picture is the routed unit (commit 36a2536, run `release-3` in `runs/README.
 made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
 
 **Status at commit 36a2536 (release-3).** The sign-off command gives SIGNOFF PASS at both
-levels in one clean `make signoff` run, and every one of the project's own checks passes in
-the same run: the unit top's static IR drop at the nominal and at the worst alignment of the
+levels in one clean `make signoff` run, `signoff run --release` passes at both levels on the
+same build (slice 29 passed, unit 30 passed), and every one of the project's own checks passes
+in the `make signoff` run: the unit top's static IR drop at the nominal and at the worst alignment of the
 assumed 40 um bump array (`ir-top`), the drop summed over both levels (`ir-sum`), and flat
 timing across the hierarchy at SS and FF in both modes. Nothing stands in `signoff/pending`.
 The misses of release-2 were mended at their cause: the unit's M7 grid now fills the free
@@ -101,7 +102,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of d0cc7b6 with an empty HOME it passed 19 of 19 steps in 1,011 s (17 minutes), and the mutant draw took 990 s of it. |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of a66e7cc with an empty HOME it passed 19 of 19 steps in 960 s (16 minutes). |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
