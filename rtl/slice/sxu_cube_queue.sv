@@ -114,6 +114,13 @@ module sxu_cube_queue
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     pop |-> head_valid)
     else $error("cube queue popped while empty");
+
+  // The head read indexes the entries with a full pointer, so both pointers must stay
+  // below the depth.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    ({1'b0, read_pointer} < (POINTER_BITS + 1)'(CUBE_QUEUE_DEPTH))
+      && ({1'b0, write_pointer} < (POINTER_BITS + 1)'(CUBE_QUEUE_DEPTH)))
+    else $error("cube queue pointer beyond the depth");
   `endif
 
 endmodule
