@@ -193,7 +193,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     parser = argparse.ArgumentParser(description="Holds the placed slice to its floorplan and scan targets.")
-    parser.add_argument("def_file", nargs="?", default=os.path.join(root, "build/sxu_slice/5_detail_place.def"))
+    parser.add_argument("def_file", nargs="?", default=os.path.join(root, "build/sxu_slice/6_detail_place.def"))
     parser.add_argument("--settings", default=os.path.join(root, "flow/slice/settings.tcl"))
     parser.add_argument("--limits", default=os.path.join(root, "signoff/sxu_slice.limits.toml"))
     parser.add_argument("--lef", action="append", default=None)

@@ -214,7 +214,7 @@ def check_flow_settings(report, flow_dir):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed unit to its floorplan.")
-    parser.add_argument("--def", dest="def_path", default="build/sxu_top/6_detail_place.def")
+    parser.add_argument("--def", dest="def_path", default="build/sxu_top/7_detail_place.def")
     parser.add_argument("--slice-lef", default="build/sxu_slice/sxu_slice.lef")
     parser.add_argument("--flow", default="flow/top", help="folder of the unit's stage scripts")
     parser.add_argument("--slice-chains", default="build/sxu_slice/4_global_place.log",

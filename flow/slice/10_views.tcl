@@ -10,7 +10,7 @@ proc setting {name default} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir [setting SLICE_BUILD_DIR build/sxu_slice]
-set source_stage [setting SLICE_VIEWS_SOURCE 5_detail_place]
+set source_stage [setting SLICE_VIEWS_SOURCE 6_detail_place]
 
 # Write one view a session (lef, ss, ff or tt). With several corners loaded, the timing
 # model takes the slow clock-to-output into the fast view and hides hold misses at the unit.
@@ -145,7 +145,7 @@ if {$view eq "lef"} {
   # Time the routed slice with its tree and extracted wires, or a placed one with ideal
   # clocks and estimated wires.
   set spef $build_dir/final.spef
-  set routed [expr {$source_stage in {final 8_finish} && [file exists $spef]}]
+  set routed [expr {$source_stage in {final 9_finish} && [file exists $spef]}]
   if {$routed} {
     set ::clock_tree_built 1
     read_sdc $view_sdc

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage 4_global_place
+read_stage 5_spares
 set block [ord::get_db_block]
 
 # Put a buffer at every switching port, so that no port meets logic directly.
@@ -16,19 +16,19 @@ check_placement -verbose
 
 # check that every cell is on the rails
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $report_dir/5_grid_$net.rpt
+  check_power_grid -net $net -error_file $report_dir/6_grid_$net.rpt
 }
 
 # Time the placed slice at the slow corner with placement parasitics. Clocks are still
 # ideal, so the figures show data paths only.
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-  > $report_dir/5_setup.rpt
-report_checks -path_delay max -group_path_count 50 -format end > $report_dir/5_setup_ends.rpt
-report_checks -path_delay min -group_path_count 5 > $report_dir/5_hold.rpt
-report_wns > $report_dir/5_wns.rpt
-report_tns > $report_dir/5_tns.rpt
-report_design_area > $report_dir/5_area.rpt
+  > $report_dir/6_setup.rpt
+report_checks -path_delay max -group_path_count 50 -format end > $report_dir/6_setup_ends.rpt
+report_checks -path_delay min -group_path_count 5 > $report_dir/6_hold.rpt
+report_wns > $report_dir/6_wns.rpt
+report_tns > $report_dir/6_tns.rpt
+report_design_area > $report_dir/6_area.rpt
 puts "worst setup slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
 puts "worst hold slack [format %.1f [worst_slack -min]] ps"
 
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
-set channel [open $report_dir/5_vt.rpt w]
+set channel [open $report_dir/6_vt.rpt w]
 foreach vt {R L SL} {
   puts $channel [format "%s %d %.1f%%" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / $total}]]
 }
@@ -51,4 +51,4 @@ if {[dict get $counts SL] > 0.28 * $total} {
   error "SLVT cells exceed 28% of the cells"
 }
 
-write_stage 5_detail_place
+write_stage 6_detail_place

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage 5_detail_place
+read_stage 6_detail_place
 set block [ord::get_db_block]
 
 # Time clock wires on M5, where the tree's upper levels route. The platform's estimate for
@@ -130,7 +130,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_skew > $report_dir/6_skew_before_repair.rpt
+report_clock_skew > $report_dir/7_skew_before_repair.rpt
 report_clock_latency > $report_dir/6_latency.rpt
 
 # Repair setup, then hold at the fast corner with a small margin for the routed wires. The
@@ -144,13 +144,13 @@ check_placement -verbose
 
 # report the tree and the timing
 estimate_parasitics -placement
-report_clock_skew > $report_dir/6_skew.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/6_setup.rpt
-report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/6_hold.rpt
-report_wns > $report_dir/6_wns.rpt
-report_tns > $report_dir/6_tns.rpt
-report_design_area > $report_dir/6_area.rpt
+report_clock_skew > $report_dir/7_skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/7_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/7_hold.rpt
+report_wns > $report_dir/7_wns.rpt
+report_tns > $report_dir/7_tns.rpt
+report_design_area > $report_dir/7_area.rpt
 puts "worst setup slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
 puts "worst hold slack [format %.1f [worst_slack -min]] ps, total [format %.1f [total_negative_slack -min]] ps"
 
-write_stage 6_cts
+write_stage 7_cts

@@ -28,6 +28,12 @@ set clock_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M5-M6
 
+# Spares
+# A spare group stands within this reach of every cell of the back end, the hash logic
+# among them.
+set spare_units {u_back.*}
+set spare_reach 10.0
+
 # read technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

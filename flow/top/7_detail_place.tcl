@@ -2,7 +2,7 @@
 
 source flow/top/setup.tcl
 stage_begin detail_place
-stage_load 5_global_place
+stage_load 6_spares
 
 # Route on M2 to M7 and pad the wide cells
 set_routing_layers -signal M2-M7
@@ -26,8 +26,8 @@ check_power_grid -net VSS
 
 # Report timing with the slices as macros
 estimate_parasitics -placement
-check_setup -verbose > $report_dir/6_detail_place.check_setup.rpt
-timing_summary 6_detail_place
+check_setup -verbose > $report_dir/7_detail_place.check_setup.rpt
+timing_summary 7_detail_place
 
 # Report the spine's utilization, taps included
 set block [ord::get_db_block]
@@ -47,4 +47,4 @@ foreach row [$block getRows] {
 puts [format "spine utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of rows)" \
   [expr {100 * $cell_area / $row_area}] [expr {$cell_area / $square_micron}] [expr {$row_area / $square_micron}]]
 
-stage_save 6_detail_place
+stage_save 7_detail_place

@@ -2,7 +2,7 @@
 
 source flow/top/setup.tcl
 stage_begin cts
-stage_load 6_detail_place
+stage_load 7_detail_place
 
 set block [ord::get_db_block]
 
@@ -28,8 +28,8 @@ clock_tree_synthesis -max_skew 30 -apply_ndr none -root_buf BUFx24_ASAP7_75t_R \
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-timing_summary 7_cts_tree
-clock_summary 7_cts_tree
+timing_summary 8_cts_tree
+clock_summary 8_cts_tree
 
 # Repair setup, then hold with a margin for the routed wires and for the
 # slices' own hold, which reads a few ps worse in flat timing
@@ -41,7 +41,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-timing_summary 7_cts
-clock_summary 7_cts
+timing_summary 8_cts
+clock_summary 8_cts
 
-stage_save 7_cts
+stage_save 8_cts

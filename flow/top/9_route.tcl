@@ -3,7 +3,7 @@
 source flow/top/setup.tcl
 stage_begin route
 set ::clock_tree_built 1
-stage_load 7_cts
+stage_load 8_cts
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -45,28 +45,19 @@ if {$missing > 0} {
 # Keep the nets from the clock ports to the slice clock pins on M6 and M7
 source tools/hooks/top_clock_layers.tcl
 
-# Count the markers of a report in the router's format. Global routing
-# writes its report only where it leaves congestion, so each route starts
-# with the old report removed.
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
 # Route globally and time on the routes
-file delete $report_dir/8_congestion.rpt
-global_route -congestion_report_file $report_dir/8_congestion.rpt
+file delete $report_dir/9_congestion.rpt
+global_route -congestion_report_file $report_dir/9_congestion.rpt
 estimate_parasitics -global_routing
-timing_summary 8_route_global
+timing_summary 9_route_global
 
-# Repair on the routes. Hold reads up to 10 ps worse on extracted wires
-# than on global routes, so its margin is wider here than after the tree.
+# Repair on the routes. Slew on the long spine nets reads up to 15% worse
+# on extracted wires than on global routes, and hold up to 10 ps worse, so
+# both repairs keep a margin here. Slew is repaired again after setup,
+# whose new drivers on the broadcast bus left long nets behind them.
+repair_design -slew_margin 20
 repair_timing -setup
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin 20
 join_port_paths
 detailed_placement
@@ -75,17 +66,17 @@ global_connect
 
 # Route again in full, since an incremental route keeps the overflow
 # that the repairs leave at the edge of the mesh port region
-file delete $report_dir/8_congestion.rpt
-global_route -congestion_report_file $report_dir/8_congestion.rpt
+file delete $report_dir/9_congestion.rpt
+global_route -congestion_report_file $report_dir/9_congestion.rpt
 estimate_parasitics -global_routing
-timing_summary 8_route_repaired
+timing_summary 9_route_repaired
 
 # Go on to detailed routing only with no overflow and timing near met
-set overflow [count_markers $report_dir/8_congestion.rpt]
+set overflow [count_markers $report_dir/9_congestion.rpt]
 set setup_floor [setting TOP_ROUTE_SETUP_FLOOR -20]
 set setup_wns [worst_slack -max -scene ss]
 puts [format "global route: %d overflowing places, setup WNS %.1f ps" $overflow $setup_wns]
-write_db $build_dir/8_route_global.odb
+write_db $build_dir/9_route_global.odb
 if {$overflow > 0 || $setup_wns < $setup_floor} {
   error [format "global route not ready for detailed routing: %d overflowing places, setup WNS %.1f ps against a floor of %s ps" \
     $overflow $setup_wns $setup_floor]
@@ -93,21 +84,15 @@ if {$overflow > 0 || $setup_wns < $setup_floor} {
 
 # Check the antenna rules. The kit has none, so there is nothing to repair,
 # and the router would mend any that it met.
-set antennas [check_antennas -report_file $report_dir/8_antenna.rpt]
+set antennas [check_antennas -report_file $report_dir/9_antenna.rpt]
 puts "antenna violations after global route: $antennas"
 
 # Route in detail
-file delete $report_dir/8_route_drc.rpt
-detailed_route -output_drc $report_dir/8_route_drc.rpt -verbose 1
-if {![file exists $report_dir/8_route_drc.rpt]} {
-  error "detailed routing wrote no violation report"
-}
-set drc_count [count_markers $report_dir/8_route_drc.rpt]
-puts "detailed route: $drc_count violations"
+set drc_count [route_in_detail $report_dir/9_route_drc.rpt]
 
 # Measure the wire of the slice clock nets on each layer. Only the way
 # into a buffer's pin may leave M6 and M7.
-set channel [open $report_dir/8_clock_layers.rpt w]
+set channel [open $report_dir/9_clock_layers.rpt w]
 set low_total 0
 set low_worst 0
 set low_worst_net ""
@@ -142,9 +127,9 @@ close $channel
 puts [format "slice clock nets: %.1f um of wire below M6 in all, at most %.1f um on %s" \
   [expr {$low_total / double($dbu)}] [expr {$low_worst / double($dbu)}] $low_worst_net]
 
-stage_save 8_route
+stage_save 9_route
 
 # Time the routed unit on extracted wires at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-timing_summary 8_route
-clock_summary 8_route
+timing_summary 9_route
+clock_summary 9_route

@@ -45,6 +45,10 @@ foreach {corner kit_corner} {ss SS ff FF} {
 # and clock gates come only from scan insertion and synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# A spare group stands within this reach of every cell of the merger and the dispatcher.
+set spare_units {u_merger.* u_dispatch.*}
+set spare_reach 20.0
+
 # Gather the cells on the paths between a port group and its registers,
 # registers and port buffers included
 proc port_path_cells {prefix} {
@@ -251,4 +255,60 @@ proc clock_summary {stage} {
     }
   }
   close $channel
+}
+
+# Count the markers of a report in the router's format. Global routing
+# writes its report only where it leaves congestion, so each route starts
+# with the old report removed.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route in detail, then reroute the nets of any violation left, up to three
+# times. The router keeps their guides when their wires are destroyed, and
+# routes only them again.
+proc route_in_detail {report} {
+  set block [ord::get_db_block]
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  if {![file exists $report]} {
+    error "detailed routing wrote no violation report"
+  }
+  set count [count_markers $report]
+  puts "detailed route: $count violations"
+  for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+    set channel [open $report]
+    set nets {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {srcs: (.*)} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.*)} $source -> name]} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $channel
+    set nets [lsort -unique $nets]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    if {![file exists $report]} {
+      error "detailed routing wrote no violation report"
+    }
+    set count [count_markers $report]
+    puts "detailed route, round $round on [llength $nets] nets: $count violations"
+  }
+  return $count
 }
