@@ -8,6 +8,8 @@ import sys
 
 # The scan swap leaves out the synchronizer stages, which keep the names stage1 and stage2.
 SYNCHRONIZER = re.compile(r"[./]stage[12](\$|$)")
+# Spare flops stay off the chains. One counts as a spare only while its clock is tied.
+SPARE_FLOP = re.compile(r"(^|[./])spare_[gn][0-9_]+_flop_[a-z]$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 PORT_DECLARATION = re.compile(r"\b(input|output|inout)\b(?:\s+(?:wire|logic|reg))?\s*(?:\[(\d+):(\d+)\])?\s*([^;]*)")
 ANSI_PORT = re.compile(r"\b(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][A-Za-z0-9_]*)")
@@ -272,6 +274,14 @@ class Design:
                 plain.append((path, name))
         return scan, plain
 
+    def clock_tied(self, path, flop):
+        """Whether a flop's clock pin is driven by a tie cell."""
+        module_name = self.module_of(path)
+        driver = self.drivers[module_name].get(self.pins[module_name][flop].get("CLK"))
+        if driver is None or driver[0] in ("port", "assign"):
+            return False
+        return self.modules[module_name].instances[driver[1]][0].startswith("TIE")
+
     def module_of(self, path):
         module_name = self.top
         for instance in path:
@@ -379,7 +389,10 @@ def trace(arguments):
         print(f"flops off the chains are not counted, because chains {', '.join(untraced)} did not trace")
         off_chain = []
     unswapped = [(path, flop) for path, flop in plain if not SYNCHRONIZER.search(flop)]
-    print(f"other flops: {len(plain)}, of which {len(plain) - len(unswapped)} synchronizer stages")
+    spares = [(path, flop) for path, flop in unswapped if SPARE_FLOP.search(flop) and design.clock_tied(path, flop)]
+    unswapped = [entry for entry in unswapped if entry not in spares]
+    print(f"other flops: {len(plain)}, of which {len(plain) - len(unswapped) - len(spares)} synchronizer stages "
+          f"and {len(spares)} spare flops with a tied clock")
     if off_chain:
         print(f"scan flops off every chain: {len(off_chain)}")
     for path, flop in off_chain[:5]:

@@ -82,6 +82,16 @@ cases.append(("open scan input", reconnect(text, middle, "SI", ""), {3}))
 core_chain = chains - 2
 cases.append(("scan enable held low", reconnect(text, flops[core_chain][10], "SE", "1'b0"), {core_chain}))
 
+# clock a spare flop from the first core chain's clock net; it is then a plain flop off the chains
+spare = re.search(r"\s\\?(spare_[gn][0-9_]+_flop_a)\s+\(", text)
+if spare is None:
+    print("MISS no spare flop in the slice netlist")
+    print("0 passed, 1 failed")
+    sys.exit(1)
+start, end = instance_text(text, flops[0][0])
+clock = re.search(r"\.CLK\(([^()]*)\)", text[start:end]).group(1)
+cases.append(("spare flop on a clock", reconnect(text, spare.group(1), "CLK", clock), set()))
+
 misses = []
 for name, netlist, broken in cases:
     case_work = os.path.join(work, re.sub(r"\W+", "_", name))
