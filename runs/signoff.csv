@@ -3,34 +3,34 @@ sxu_slice,bench_block_interval_cycles,32
 sxu_slice,bench_mesh_occupancy_pct,100
 sxu_slice,bench_mesh_records_per_beat,6.33
 sxu_slice,bench_slice_block_cycles,256
-sxu_slice,cell_area_um2,6576.43
+sxu_slice,cell_area_um2,6750.89
 sxu_slice,core_area_um2,18145.7
 sxu_slice,die_area_um2,18733.3
 sxu_slice,excepted_endpoints,973
 sxu_slice,exceptions,11
-sxu_slice,hold_slack_ns,0.001966
+sxu_slice,hold_slack_ns,0.011243
 sxu_slice,max_delays_ns,10.938
 sxu_slice,period_ns,0.938
-sxu_slice,power_mw,96.7632
-sxu_slice,setup_slack_ns,0.050205
+sxu_slice,power_mw,96.668
+sxu_slice,setup_slack_ns,0.032569
 sxu_slice,synth_cells,33611
 sxu_slice,timed_endpoints,40048
-sxu_slice,wire_length_um,275186
+sxu_slice,wire_length_um,276157
 sxu_top,bench_block_interval_cycles,32
 sxu_top,bench_mesh_occupancy_pct,100
 sxu_top,bench_mesh_records_per_beat,6.33
 sxu_top,bench_mesh_slow_records_per_beat,7.91
 sxu_top,bench_slice_block_cycles,256
-sxu_top,cell_area_um2,8962.75
+sxu_top,cell_area_um2,9225.64
 sxu_top,core_area_um2,35676
 sxu_top,die_area_um2,190326
 sxu_top,excepted_endpoints,746
 sxu_top,exceptions,15
-sxu_top,hold_slack_ns,0.016336
+sxu_top,hold_slack_ns,0.016578
 sxu_top,max_delays_ns,0.938
 sxu_top,period_ns,0.938
-sxu_top,power_mw,799.365
-sxu_top,setup_slack_ns,0.063013
+sxu_top,power_mw,798.554
+sxu_top,setup_slack_ns,0.05493
 sxu_top,synth_cells,43414
 sxu_top,timed_endpoints,53908
-sxu_top,wire_length_um,1.0152e+06
+sxu_top,wire_length_um,1.02809e+06
