@@ -376,22 +376,22 @@ as 1.0% inside the slices and 1.5% at the top level.
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (top-grid-3)
-     - 5.12 mV, 0.73%
-     - 5.86 mV, 0.84%
-   * - 40 um, first pad 47.9 um from the south-west corner, worst (top-grid-3)
-     - 6.54 mV, 0.93%
-     - 8.44 mV, 1.21%
+   * - 40 um, nominal (release-4)
+     - 4.48 mV, 0.64%
+     - 5.84 mV, 0.83%
+   * - 40 um, first pad 47.9 um from the south-west corner, worst (release-4)
+     - 6.51 mV, 0.93%
+     - 8.41 mV, 1.20%
 
 From a 40 um array the top level stays within its 1.5% share at both alignments. The figures
 come from the project's ``ir-top`` analysis, which feeds each slice's current into its pins
-where its cells draw it, most of it under the SRAM rows, on the routed unit of 36a2536. You can
+where its cells draw it, most of it under the SRAM rows, on the routed unit of 3912132. You can
 check your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top
 IR_TOP_SOURCES=FILE``.
 
 The sign-off command's own analysis of the unit, with the slice abstract that states its
-supply straps in 2 um pieces, reads VDD 0.71% and VSS 0.59% from the nominal 40 um array
-(release-3).
+supply straps in 2 um pieces, reads VDD 0.62% and VSS 0.56% from the nominal 40 um array
+(release-4).
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -401,10 +401,10 @@ supply straps in 2 um pieces, reads VDD 0.71% and VSS 0.59% from the nominal 40 
      - Value
    * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
      - 76.8 mW
-   * - Static IR drop in the slice against its 1.0% share (release-1)
-     - VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV)
-   * - Power of the unit, workload activity at TT (release-1)
-     - 799.3 mW, of which each slice 96.76 mW
+   * - Static IR drop in the slice against its 1.0% share (release-4)
+     - VDD 0.83% (5.79 mV), VSS 0.61% (4.29 mV)
+   * - Power of the unit, workload activity at TT (release-4)
+     - 798.6 mW, of which each slice 96.67 mW
 
 
 Scan
@@ -442,10 +442,31 @@ shift cycles, 14.58 us at 10 ns. *Hichiriki-SXU specification*, section Test, de
 lengths.
 
 
+Spare cells
+-----------
+
+The block carries spare cells for fixes in the metal and via layers alone: 69 groups in each
+slice and 57 in the top, 10,962 cells in all. A group holds two inverters, two buffers, a
+NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two flip-flops
+without scan and a tie-low and a tie-high cell. Every input is tied, every output is open,
+and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no timed
+path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare cells,
+gives the kinds, the drive strengths, the placement and how a change uses them.
+
+The hand-off netlist and the GDS carry the spares as ordinary cells named ``spare_GROUP_KIND``
+(``spare_g03_04_xor2_a``, for example), with the tie nets ``spare_GROUP_low`` and
+``spare_GROUP_high``. Your checks should expect unloaded outputs and tied inputs on them and
+on nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
+micrometres from the level's origin, its group and the unit of the nearest register, one file
+for the slice and one for the top. The finish stage of each level writes its map, and
+``make spare-maps`` copies both into ``doc/spares/``.
+
+
 Views handed over
 -----------------
 
-``make`` builds every view from the block's own checkout.
+``make handoff`` builds every view from the block's own checkout into ``build/handoff/``, with
+a SHA-256 sum of each file.
 
 .. list-table:: Views
    :header-rows: 1
@@ -484,24 +505,24 @@ times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 th
 ``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
 of the slow and fast views that passes a macro is an estimate.
 
-.. list-table:: Block figures
+.. list-table:: Block figures (release 1.1, run release-4 of 3912132)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
-   * - Standard cells, top level (top-route-7) and each slice (slice-route-6), taps and fill
-       aside
-     - 58,881 and 42,520
-   * - Worst setup slack at SS and hold slack at FF, top level, in the flow (top-route-7)
-     - +35.7 ps and +10.4 ps
-   * - Worst setup slack at SS and hold slack at FF, sign-off, top level (top.phys) and slice
-       (slice.phys), both on the layouts of 5a42001
-     - +53.2 ps and +10.9 ps, +50.2 ps and +2.0 ps
-   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing,
-       e803b22)
-     - +3.8 ps and +11.0 ps
-   * - Global routing overflow and router violations (top-route-7)
+   * - Standard cells of the top level and of each slice, taps and fill aside, spares
+       included
+     - 61,049 and 43,841
+   * - Spare cells of the top level and of each slice
+     - 1,026 and 1,242
+   * - Worst setup slack at SS and hold slack at FF, top level, in the flow
+     - +35.0 ps and +17.4 ps
+   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
+     - +54.9 ps and +16.6 ps, +32.6 ps and +11.2 ps
+   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
+     - +32.4 ps and +11.8 ps
+   * - Global routing overflow and router violations
      - 0 and 0
-   * - Product rule violations at both levels (handoff-1, 5a42001)
+   * - Product rule violations at both levels
      - 0

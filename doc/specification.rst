@@ -855,7 +855,7 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-36a2536 (top-grid-3), and on that of 82ba18d (release-2), whose M7 had no pair straps.
+3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps.
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -864,12 +864,12 @@ feeds each slice's current into its pins where its cells draw it, on the routed 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (top-grid-3)
-     - 5.12 mV, 0.73%
-     - 5.86 mV, 0.84%
-   * - 40 um, worst alignment, first pad 47.9 um from the corner (top-grid-3)
-     - 6.54 mV, 0.93%
-     - 8.44 mV, 1.21%
+   * - 40 um, nominal (release-4)
+     - 4.48 mV, 0.64%
+     - 5.84 mV, 0.83%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-4)
+     - 6.51 mV, 0.93%
+     - 8.41 mV, 1.20%
    * - 40 um, worst alignment, without the M7 pair straps (release-2)
      - 8.79 mV, 1.26%
      - 11.00 mV, 1.57%
@@ -877,9 +877,10 @@ feeds each slice's current into its pins where its cells draw it, on the routed 
 A 40 um array meets the top's share at both alignments. Most of the drop at the worst
 alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
 columns of the south slices draw their current, and M7 carries that current beside M9: the
-pair straps took the worst VSS drop from 1.57% to 1.21%. The sign-off of release-3 measures the
-slice's drop at 0.75% on VDD and 0.63% on VSS, and the sign-off command's analysis of the unit
-with the slice abstract in pieces reads 0.71% and 0.59% from the nominal array.
+pair straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of
+release-4 measures the slice's drop at 0.83% on VDD and 0.61% on VSS, and the sign-off
+command's analysis of the unit with the slice abstract in pieces reads 0.62% and 0.56% from
+the nominal array.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -945,6 +946,168 @@ among its chains. Stitching sets no cap, so the floorplan check fails any chain 
 flops. With even shares, the top's ``core_clk`` flops can grow to 29,504 (461 a chain above
 the longest slice part of 1,139) and its ``ring_clk`` flops to 592 (296 a chain) before a
 chain reaches the limit.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found late, or after the masks are
+made, can be done in the metal and via layers alone. A change of this kind rewires placed
+cells and never moves or adds one, so every gate that it needs must already stand near the
+logic that it changes. The spares are placed after global placement, in groups of 18 cells of
+the same kinds at both levels, and they take part in legalization, the supply connection and routing like every
+other cell.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 22 8 22 22 26
+
+   * - Kind
+     - Count
+     - Slice cell
+     - Top cell
+     - Use
+   * - Inverter
+     - 2
+     - ``INVx2``, ``INVx4``
+     - ``INVx4``, ``INVx8``
+     - polarity, and a small and a large driver
+   * - Buffer
+     - 2
+     - ``BUFx2``, ``BUFx4``
+     - ``BUFx4``, ``BUFx8``
+     - a split load, a longer wire, a hold delay
+   * - NAND2, NOR2
+     - 1 each
+     - ``NAND2x1``, ``NOR2x1``
+     - ``NAND2x2``, ``NOR2x2``
+     - enables, qualifiers, decodes
+   * - XOR2, XNOR2
+     - 2 each
+     - ``XOR2x2``, ``XNOR2x2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - hash folds, parity, compares
+   * - AOI21, OAI21, AOI22, OAI22
+     - 1 each
+     - ``x1``
+     - ``x1``
+     - a two-way select, a set or clear term
+   * - Flip-flop without scan
+     - 2
+     - ``DFFHQNx1``
+     - ``DFFHQNx2``
+     - a pipeline stage or a state bit
+   * - Tie low, tie high
+     - 1 each
+     - ``TIELOx1``, ``TIEHIx1``
+     - ``TIELOx1``, ``TIEHIx1``
+     - hold the group's inputs, and give a change its constants
+
+A fold of more key bits into an index is the most likely change, so a group holds four
+two-input exclusive gates. An XNOR2 serves as an XOR2 with one input or the output inverted.
+
+Drive strengths follow the nets that a change repairs. In the routed slice of release 1.1,
+nine in ten of the back end's gate outputs have a fan-out of five or less and a half-perimeter
+of 13.7 um or less, about 6 fF with the pins, which an ``XOR2x2`` in LVT drives in about 40 ps
+at SS. In the top, nine in ten of the merger's and the dispatcher's gate outputs have a
+fan-out of six or less and a half-perimeter of 23.9 um or less, and a spare stands up to 20 um
+from its logic, so the top's gates and drivers are twice as strong.
+
+Groups
+~~~~~~
+
+Each level gets one group at each point of an even grid over its rows, clear of the macros
+and the slices, and more groups where a cell of the logic most likely to change has no group
+within a set reach. That logic is the back end in the slice (``u_back``, the hash banks' logic
+among it), and the merger and the dispatcher in the top. Its cells are the registers of those
+units and every gate in the fan-in of their data pins and of their macros' inputs. A new group
+stands at the mean of the uncovered cells within reach of the first uncovered cell by
+location. Grid groups are named for their column and row (``spare_g03_04``), the others by
+their order (``spare_n016``), so that a run of the same database gives the same names.
+
+.. list-table:: Spare groups (release 1.1)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Slice
+     - Top
+   * - Grid pitch
+     - 20 um
+     - 40 um, on the spine's rows
+   * - Reach from a cell of the listed logic to a group's centre
+     - 10 um when placed, 13.0 um as routed
+     - 20 um when placed, 22.9 um as routed
+   * - Groups on the grid, and near the listed logic
+     - 32 and 37
+     - 14 and 43
+   * - Spare cells
+     - 1,242 (69 groups)
+     - 1,026 (57 groups)
+   * - Share of the level's placed cells
+     - 2.83% of 43,841
+     - 1.68% of 61,049
+   * - Cell area, padding aside
+     - 161 um2, 0.86% of the die
+     - 152 um2, 0.08% of the die
+
+The outlines of release 1.0.1 stand. The spares take the room that the 52% starting
+utilization left, and the unit carries 10,962 spare cells in all (eight slices and the top).
+
+Ties, holds and flops
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied and every output is left open. The group's ``TIEHIx1`` holds
+the inputs of the NAND2, both XNOR2, the AOI21 and the AOI22, and its ``TIELOx1`` holds all
+the others, so that both tie nets have loads and either constant is at hand. The gates, the
+tie cells and both tie nets are ``dont_touch``, so that no repair sizes, buffers or removes
+them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Nothing
+else touches them: their clock is a constant, so they lie on no timed path.
+
+A spare flop's ``D`` and ``CLK`` are both on the group's tie-low net. To use one, you cut
+``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. A leaf buffer
+stands within 12.9 um of every slice group's centre (2.5 um at the median) and within 27.2 um
+of every top group's centre (5.4 um at the median). The pin adds about 0.45 fF and the wire
+about as much again per few micrometres, which moves that leaf's arrival by a picosecond or
+two, so the change is timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
+The flop has no reset, so a state bit that needs one gets it through a spare gate on ``D``.
+
+The spares are outside the scan chains. A flop that a later change takes from the spares can
+be neither loaded nor observed by scan, so its own faults and those of the logic between it
+and the next scan flop are tested only through functional paths, the stuck-at coverage falls
+by those faults, and the test patterns must be generated again with the flop declared as not
+scanned. If such a flop must be scanned, the chain is cut and the flop joined to it, which
+changes that chain's length by one and needs new patterns too.
+
+Thresholds and padding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gates are LVT, as fast as most repaired logic needs, and the flops and ties RVT, like the
+design's flops. No spare is SLVT, so the spares lower the SLVT share of each level. A
+metal-only change cannot swap a cell's threshold, since the threshold is set by base layers.
+The AOI22 and the OAI22 have five signal pins, so like every such cell they get one site of
+padding on each side, and the rule report counts them.
+
+Spares at the edge hash
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in
+the edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
+register. Synthesis has merged the set's exclusive-ORs into the pick's and-or gates: the
+fan-in of the 24 set bits of the issue register (``edge_set``) is 355 gates of the and-or
+kinds and not one XOR. A change of the set function is therefore best made at those 24 flops.
+You cut each ``edge_set`` flop's ``D`` from its net and put a spare XOR2 between them, whose
+other input is the key bit to fold in, taken from the ``D`` net of the same bank's
+``edge_key`` flop. A fold of one more key bit into each set bit rewires the 24 ``edge_set``
+flops and takes 24 XOR2.
+
+In the routed slice of release 1.1 the 24 ``edge_set`` flops lie within a box of 21.8 um by
+16.7 um (x from 55.3 to 77.1 um, y from 81.7 to 98.4 um). Nine spare groups have their centre
+within 10 um of one of those flops, so 18 XOR2 and 18 XNOR2 are within reach, and 11 groups
+within 15 um. The ``D`` pins of the ``edge_set`` flops have 126.6 ps of setup slack at SS and
+43.5 ps of hold slack at FF in the flow's own timing of that layout, room for one XOR2 (about
+40 ps at SS) in front of each. This is a reading of the routed database, queried for the
+flops, the fan-in and the spare groups' centres, not a trial of the change.
+
 
 Verification
 ------------
