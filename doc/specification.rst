@@ -1005,8 +1005,8 @@ other cell.
 A fold of more key bits into an index is the most likely change, so a group holds four
 two-input exclusive gates. An XNOR2 serves as an XOR2 with one input or the output inverted.
 
-Drive strengths follow the nets that a change repairs. In the routed slice of release 1.1,
-nine in ten of the back end's gate outputs have a fan-out of five or less and a half-perimeter
+Drive strengths follow the nets that a change repairs. In the routed slice of release 1.1
+(release-4), nine in ten of the back end's gate outputs have a fan-out of five or less and a half-perimeter
 of 13.7 um or less, about 6 fF with the pins, which an ``XOR2x2`` in LVT drives in about 40 ps
 at SS. In the top, nine in ten of the merger's and the dispatcher's gate outputs have a
 fan-out of six or less and a half-perimeter of 23.9 um or less, and a spare stands up to 20 um
@@ -1024,7 +1024,7 @@ stands at the mean of the uncovered cells within reach of the first uncovered ce
 location. Grid groups are named for their column and row (``spare_g03_04``), the others by
 their order (``spare_n016``), so that a run of the same database gives the same names.
 
-.. list-table:: Spare groups (release 1.1)
+.. list-table:: Spare groups (release 1.1, run release-4)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1100,8 +1100,8 @@ other input is the key bit to fold in, taken from the ``D`` net of the same bank
 ``edge_key`` flop. A fold of one more key bit into each set bit rewires the 24 ``edge_set``
 flops and takes 24 XOR2.
 
-In the routed slice of release 1.1 the 24 ``edge_set`` flops lie within a box of 21.8 um by
-16.7 um (x from 55.3 to 77.1 um, y from 81.7 to 98.4 um). Nine spare groups have their centre
+In the routed slice of release 1.1 (release-4) the 24 ``edge_set`` flops lie within a box
+of 21.8 um by 16.7 um (x from 55.3 to 77.1 um, y from 81.7 to 98.4 um). Nine spare groups have their centre
 within 10 um of one of those flops, so 18 XOR2 and 18 XNOR2 are within reach, and 11 groups
 within 15 um. The ``D`` pins of the ``edge_set`` flops have 126.6 ps of setup slack at SS and
 43.5 ps of hold slack at FF in the flow's own timing of that layout, room for one XOR2 (about
