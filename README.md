@@ -11,73 +11,84 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 36a2536, run `release-3` in `runs/README.rst`),
-made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice.
+The picture is the routed unit (commit 3912132, run `release-4` in `runs/README.rst`),
+made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice, and
+`doc/images/slice_spares.png` and `doc/images/unit_spares.png` show both levels with their
+spare groups marked.
 
-**Status at commit 36a2536 (release-3).** The sign-off command gives SIGNOFF PASS at both
-levels in one clean `make signoff` run, `signoff run --release` passes at both levels on the
-same build (slice 29 passed, unit 30 passed), and every one of the project's own checks passes
-in the `make signoff` run: the unit top's static IR drop at the nominal and at the worst alignment of the
-assumed 40 um bump array (`ir-top`), the drop summed over both levels (`ir-sum`), and flat
-timing across the hierarchy at SS and FF in both modes. Nothing stands in `signoff/pending`.
-The misses of release-2 were mended at their cause: the unit's M7 grid now fills the free
-track beside each fill strap over the slices with a strap of the other net (worst VSS drop
-1.57% to 1.21%), and the flow repairs the unit's input-port paths for 20 ps more hold than
-their budgets ask, since read flat the budgets count from an earlier register (flat hold at FF
--9.0 ps to +12.5 ps).
+**Status: release 1.1 (commit 3912132, run release-4).** The sign-off command gives SIGNOFF
+PASS at both levels in one clean `make signoff` run, and `signoff run --release` passes at
+both levels on the same build (slice 29 passed, unit 30 passed). Every one of the
+project's own checks passes on that build. The run's own scan shift check failed once,
+because it took the new spare flops for flops that scan had left out; the check now counts a
+flop with a tied clock as a spare (d93d71b), and it passes on the release-4 build.
+Nothing stands in `signoff/pending`. The release adds spare cells at both levels for fixes in
+metal alone (`doc/specification.rst`, section Spare cells, and the maps in `doc/spares/`).
+
+## Releases
+
+| Release | Commit | Records | Run | Verdicts | What changed |
+|---|---|---|---|---|---|
+| 1.0 | 103cbe0 | 32d327d, b8e077a | release-1, and top-signoff-3 for the unit | slice SIGNOFF PASS, unit SIGNOFF PASS (top-signoff-3); `ir_top` and `ir_sum` listed in `signoff/pending` at the worst bump alignment; the unit's `--release` run not made | the first release |
+| 1.0.1 | 36a2536 | a66e7cc, 095de8f | release-3 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | M7 pair straps over the slices, the unit's input-port hold margin |
+| 1.1 | 3912132 | 634c0cc, f97e750 and the commit of this table | release-4 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
 
 ## Targets and measured results
 
-Figures come from the run named in each row. `release-3` is `make THREADS=8
-SIGNOFF_FLAGS=--record signoff` from a clean clone of 36a2536 with an empty `build/`
-(runs/README.rst, section Release run of 36a2536). Sign-off figures are in `runs/signoff.csv`.
-Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off command's
-extraction. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the run named in each row. `release-4` is `make THREADS=8
+SIGNOFF_FLAGS=--record signoff` from a clean clone of 3912132 with an empty `build/`
+(runs/README.rst, section Release 1.1). Sign-off figures are in `runs/signoff.csv`. Timing is
+at SS with 5% OCV for setup and at FF for hold, from the sign-off command's extraction.
+Figures that rest on the SRAMs' typical-only views are estimates. Cell counts leave out taps
+and fill.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed); unit SIGNOFF PASS (29 passed) | release-3 |
-| Slice cells | about 25,000 | 33,611 at synthesis, 42,520 placed (taps and fill aside) | release-3 |
-| Unit top cells | about 15,000 | 43,414 at synthesis, 60,047 placed | release-3 |
-| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 400,207 cells, 112 macros (14 a slice) | release-3 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed); unit SIGNOFF PASS (29 passed); `--release`: slice 29 passed, unit 30 passed | release-4 |
+| Slice cells | about 25,000 | 33,611 at synthesis; 43,841 placed, of them 42,599 of the design and 1,242 spares | release-4 |
+| Unit top cells | about 15,000 | 43,414 at synthesis; 61,049 placed, of them 60,023 of the design and 1,026 spares | release-4 |
+| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 411,777 cells, of them 400,815 of the design and 10,962 spares; 112 macros (14 a slice) | release-4 |
+| Spare groups | | 69 a slice (2.83% of its cells), 57 in the top (1.68%), 18 cells a group | release-4, spare maps |
 | `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-3 |
-| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-3 |
-| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-3, floorplan check |
-| Slice setup / hold | met at SS / FF | +50.2 ps / +2.0 ps, both modes, 36 of 36 items | release-3 |
-| Unit setup / hold | met at SS / FF | +63.0 ps / +16.3 ps, both modes, 42 of 42 items | release-3 |
-| Flat timing, whole unit | met | func SS: setup +14.6 ps, hold +37.3 ps; func FF: setup +204.6 ps, hold +12.5 ps; shift SS: setup +692.2 ps, hold +37.3 ps; shift FF: setup +824.5 ps, hold +12.5 ps | release-3, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 85.2 ps at SS, 51.4 ps at FF | release-3, flat-timing |
-| SLVT share | at most 28% | slice 7.70%, top 7.38%, unit 7.65% | release-3, slvt-share |
-| Power, workload at TT | | slice 96.76 mW, unit 799.4 mW (the slices 774.1 mW of it) | release-3 |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.75% (5.23 mV), VSS 0.63% (4.42 mV) | release-3 |
-| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.71% (4.98 mV), VSS 0.59% (4.12 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.73%, VSS 0.84%; worst alignment (first pads 47.9 um from the south-west corner) VDD 0.93%, VSS 1.21% | release-3, release-3 ir-top |
-| Static IR drop, summed | 2.5% | nominal VDD 1.48%, VSS 1.47%; worst alignment VDD 1.68%, VSS 1.84% | release-3 ir-sum |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-3, rule-report |
-| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-3 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels | release-3, scan-shift |
-| `block_interval_cycles` | at most 32 | 32.00 | release-3, bench workload |
-| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00, release-1 probe) | release-3, bench workload |
-| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-3, bench workload and mesh_slow |
-| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-3 |
-| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-3 |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-3 |
-| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-3 |
+| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-4 |
+| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-4 |
+| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-4, floorplan check |
+| Slice setup / hold | met at SS / FF | +32.6 ps / +11.2 ps, both modes, 36 of 36 items | release-4 |
+| Unit setup / hold | met at SS / FF | +54.9 ps / +16.6 ps, both modes, 42 of 42 items | release-4 |
+| Flat timing, whole unit | met | func SS: setup +32.4 ps, hold +34.1 ps; func FF: setup +218.1 ps, hold +11.8 ps; shift SS: setup +696.0 ps, hold +34.1 ps; shift FF: setup +817.4 ps, hold +11.8 ps | release-4, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 73.5 ps at SS, 47.0 ps at FF | release-4, flat-timing |
+| SLVT share | at most 28% | slice 2.52%, top 9.12%, unit 3.50% | release-4, slvt-share |
+| Power, workload at TT | | slice 96.67 mW, unit 798.6 mW (the slices 773.3 mW of it) | release-4 |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.83% (5.79 mV), VSS 0.61% (4.29 mV) | release-4 |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.62% (4.34 mV), VSS 0.56% (3.89 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.64%, VSS 0.83%; worst alignment (first pads 47.9 um from the south-west corner) VDD 0.93%, VSS 1.20% | release-4, release-4 ir-top |
+| Static IR drop, summed | 2.5% | nominal VDD 1.47%, VSS 1.45%; worst alignment VDD 1.76%, VSS 1.81% | release-4 ir-sum |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-4, rule-report |
+| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-4 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels, with 1,218 spare flops off the chains | release-4 build, scan-shift of d93d71b |
+| `block_interval_cycles` | at most 32 | 32.00 | release-4, bench workload |
+| `slice_block_cycles` | at most 256 | 256.00 (each slice's scanner 256.00, release-1 probe) | release-4, bench workload |
+| Mesh records a beat | | 6.33 on the workload, 7.91 with the mesh port held in patterns | release-4, bench workload and mesh_slow |
+| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-4 |
+| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 26 of 30, 15 of 20 | release-4 |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% | release-4 |
+| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-4 |
 
 ## What is signed off and what stays open
 
-Signed off by the command, with SIGNOFF PASS: the slice and the unit (release-3), with every
+Signed off by the command, with SIGNOFF PASS: the slice and the unit (release-4), with every
 check that the command makes at each level, among them setup and hold in both modes at SS, TT
 and FF, DRC, LVS, the power grid and its static IR drop, the bench on RTL and netlists,
-coverage, mutants, equivalence and the throughput goals. The project's own checks all pass in
-release-3: the product-rule report at both levels and on the unit's abstract, the SLVT share,
-the floorplan checks, the four-state simulation, the scan shift simulation of every chain,
-`ir-top` and `ir-sum` at the nominal and the worst bump alignment, and flat timing at SS and
-FF in both modes.
+coverage, mutants, equivalence and the throughput goals. The project's own checks all pass on
+the release-4 build: the product-rule report at both levels and on the unit's abstract, the
+SLVT share, the floorplan checks, the four-state simulation, the scan shift simulation of
+every chain, `ir-top` and `ir-sum` at the nominal and the worst bump alignment, and flat
+timing at SS and FF in both modes.
 
 Open: nothing in `signoff/pending`. The weaknesses that stay are listed where they were found:
 the mutant survivors of each draw and the hash set function's spread on planes
-(runs/README.rst), and the SRAMs' typical-only views, which make every slack an estimate.
+(runs/README.rst), and the SRAMs' typical-only views, which make every slack an estimate. The
+spares have not yet served a change, and the reading of the edge hash's spares in the
+specification is a query of the routed database, not a trial.
 
 The chip team should provide supply bumps at most 40 um apart a rail, with a 16 um pad, at any
 alignment, and should see the integration notes for the figures at each alignment.
@@ -102,15 +113,16 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of a66e7cc with an empty HOME it passed 19 of 19 steps in 960 s (16 minutes). |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of 7ba87fd with an empty HOME it passed 19 of 19 steps in 1,219 s (20 minutes), beside two sign-off runs. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
-| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 105 minutes with `THREADS=8` (release-3). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 118 minutes with `THREADS=8` (release-4). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars. |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
-| `make doc-pictures` | Layout pictures, and the small copies in `doc/images/` |
+| `make doc-pictures` | Layout pictures, the pictures with the spare groups marked, and the small copies in `doc/images/` |
+| `make spare-maps` | The spare maps of both routed levels, copied into `doc/spares/` |
 
 The project's own checks stand beside the sign-off command for what it does not measure:
 the product-rule report, the SLVT share, the unit's IR drop at the nominal and the worst bump
@@ -126,5 +138,6 @@ a test on bad input (`make test-own-checks`).
 - `doc/interface.rst`: ports, records, registers, resets and their outcomes
 - `doc/design_review.rst`: the plan's review findings and how each is covered
 - `doc/integration.rst`: notes for chip integration
+- `doc/spares/`: the spare maps of the slice and the top, generated by the finish stages
 - `runs/README.rst`: the table of runs and the records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
