@@ -21,7 +21,10 @@ PASS at both levels in one clean `make signoff` run, and `signoff run --release`
 both levels on the same build (slice 29 passed, unit 30 passed). Every one of the
 project's own checks passes on that build. The run's own scan shift check failed once,
 because it took the new spare flops for flops that scan had left out; the check now counts a
-flop with a tied clock as a spare (d93d71b), and it passes on the release-4 build.
+flop with a tied clock as a spare (d93d71b), and it passes on the release-4 build. A second
+clean run, release-5 of 634c0cc with `make THREADS=8 SIGNOFF_FLAGS=--release signoff`, gave the
+same layouts byte for byte, SIGNOFF PASS under the release bars at both levels (slice 29
+passed, unit 30 passed) and every own check passing, with status 0 in 7,908 s.
 Nothing stands in `signoff/pending`. The release adds spare cells at both levels for fixes in
 metal alone (`doc/specification.rst`, section Spare cells, and the maps in `doc/spares/`).
 
@@ -31,7 +34,7 @@ metal alone (`doc/specification.rst`, section Spare cells, and the maps in `doc/
 |---|---|---|---|---|---|
 | 1.0 | 103cbe0 | 32d327d, b8e077a | release-1, and top-signoff-3 for the unit | slice SIGNOFF PASS, unit SIGNOFF PASS (top-signoff-3); `ir_top` and `ir_sum` listed in `signoff/pending` at the worst bump alignment; the unit's `--release` run not made | the first release |
 | 1.0.1 | 36a2536 | a66e7cc, 095de8f | release-3 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | M7 pair straps over the slices, the unit's input-port hold margin |
-| 1.1 | 3912132 | 634c0cc, f97e750 and the commit of this table | release-4 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
+| 1.1 | 3912132 | 634c0cc, f97e750 and the commit of this table | release-4, and release-5 for the release bars and own checks in one clean run | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
 
 ## Targets and measured results
 
