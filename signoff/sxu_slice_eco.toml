@@ -1,0 +1,115 @@
+# Slice sign-off of release 1.2, the set fold as a metal-only change of release 1.1
+
+include = "signoff/sxu_slice.limits.toml"
+name = "sxu_slice_eco"
+design = "build/eco/src/designs/sxu_slice.json"
+
+# The layout that is judged, final unless -D layout=STAGE names an earlier one
+[vars]
+layout = "final"
+
+# The resynthesized patched RTL is the netlist that the changed slice must equal
+[files]
+synth = "build/eco/sxu_slice/synth.v"
+def = "build/eco/sxu_slice/$layout.def"
+gds = "build/eco/sxu_slice/final.gds"
+
+# The change is made in the metal and via layers alone, on spare cells of release 1.1
+[frozen]
+start = "build/sxu_slice/final.def"
+keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+reason = "release 1.2 keeps the base layers, pins, outline and clock tree of release 1.1 and rewires spare XOR2 cells in metal"
+
+# Targets of the change
+[[goal]]
+figure = "bench_plane_duplicates"
+max = 0
+
+# Memories
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sxu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sxu_slice.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low"
+
+# Port budgets
+# Every slice port is registered on both sides. The top's share (60% of the period) covers
+# its clock-to-output, up to 300 um of buffered spine wire and the fan-out of the broadcast
+# bus; the slice keeps 40% for its pin buffer and the short wire to its port register.
+[[timing.port]]
+name = ["core_rst_n", "bcast_*", "blk_*", "vtx_*", "tri_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Scan ports at the unit's own scan budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# The spine's buffers drive the slice pins, as the unit's own pins are driven
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["hold_reg"]
+to = ["u_ring.u_hold_sync.stage1"]
+reason = "blk_hold is registered at the slice pin on core_clk and read in the ring node through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_count_crossing.request", "u_ring.u_count_crossing.acknowledge", "u_ring.u_table_crossing.request", "u_ring.u_table_crossing.acknowledge"]
+reason = "request and acknowledge of the four-phase handshakes for counter reads and case table writes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_table_crossing.hold"]
+to = ["u_ring.u_table_crossing.destination_data"]
+reason = "the case table write is held while its request is up and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_count_crossing.hold"]
+to = ["u_ring.u_count_crossing.destination_data"]
+reason = "the counter copy is held while its request is up and taken on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice_id is tied at the top and never changes"
