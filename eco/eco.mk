@@ -103,7 +103,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLICE)/s
 
 # Views of both levels of 1.2
 eco-handoff: $(ECO_SLICE_VIEWS) eco-top
-	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff SLICE_FINAL=final TOP_FINAL=final
 
 # The spare map with the spares that the change takes, and its picture
 eco-spare-map: $(ECO_SLICE)/final.def eco/spare_use.py
