@@ -503,3 +503,105 @@ testbench run is named by its ``+test=`` argument. No requirement was eased.
        marker at its head is assigned within 7 + 64 = 71 cycles, two more after a preset.
      - Review of the text against the RTL, the merger's assertion that an assigned base is
        held nowhere, ``+test=ring`` (counter preset near its wrap)
+
+
+Release 1.2 set fold
+--------------------
+
+Release 1.2 folds z[3], y[3] and d[0] of the edge key into the set index of the edge hash.
+Set bits 5 to 0 take d[0], z[3], z[3], d[0], y[3] and z[3] in addition to the set function of
+*Hichiriki-SXU specification*, section Edges and the edge hash, so that no two-way set of an
+axis-aligned plane takes a third key. The bank select and the stored 14-bit key stay as they
+are. In the routed slice the change is made in the metal on 17 spare ``XOR2x2``, each placed
+between an ``edge_set`` flop of the issue register and its ``D`` net, with the other input on
+the ``D`` net of the same bank's ``edge_key`` flop. Key bits that are constant in a bank (z[3]
+in banks 2 and 3, y[3] in bank 3) take no gate.
+
+For this review the change's RTL and model patches were applied to a copy of 76f3338. The edge
+expander, the edge hash and its banks, the reference model and the scanner probe were read in
+full with the patches, and the testbench where it checks records, duplicates and epochs. The
+figures below come from bench runs of that copy in the simulator, from the model, and from
+static timing of the routed slice of release 1.1 (release-4) with its extracted parasitics.
+Findings SF1 and SF2 each come with a failing case. The review read the change before its
+testbench and documents were written, and the rows give what release 1.2 then did.
+
+.. list-table:: Findings on the set fold
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SF1
+     - Under the fold no plane fills a set, so the planes that end ``repeat_block`` give 81
+       vertex records for 81 edges. The run's duplicate bound falls from 8 to 40 (16 counted
+       with release 1.1) to 0 to 0. With slice 0's duplicate count pulse forced to 0, release
+       1.1's ``repeat_block`` fails ("slice counters give 0 duplicates; the records allow 8 to
+       40"). Under the fold all ten runs pass with the same force, because the other runs bound
+       the sum of eight slices from below by the records beyond each block's edges alone
+       (``dense`` counts 1,761 against 125 to 9,965 allowed). The workload has no duplicate
+       left (547 before, 0 now). The crowded hash set of ``dense``, generated again for the
+       fold, holds 170 edges and 267 records and starts an epoch, so its duplicates have no
+       lower bound either. The run's row in *Hichiriki-SXU specification*, section
+       Verification, still promises planes with full sets, and over 300 copies where the run
+       sends 260. The unit's mutant draw of 604457d already lists a slice's duplicate count
+       pulse stuck at 0 among its survivors.
+     - Moderate
+     - ``repeat_block`` of release 1.2 ends on four blocks of the checkerboard on sample
+       plane z = 0 (185 edges, 193 records, no new epoch) on slice 0, and fails if their
+       records leave the duplicate counter's lower bound at 0. The run's row is corrected.
+       The other slices' Duplicates registers are still bounded only as a sum, and the
+       crowded set's target sets are unchanged, so its block still starts an epoch.
+     - ``+test=repeat_block`` of release 1.2: with slice 0's duplicate count pulse forced to
+       0 it fails ("slice counters give 0 duplicates; the records allow 32 to 320"), and it
+       passes without the force
+   * - SF2
+     - The change carries no document. *Hichiriki-SXU specification*, section Edges and the
+       edge hash, still gives release 1.1's set function. By that formula the x edge at
+       (0, 0, 8), key 0x0800 in bank 0, takes set 16, and the patched RTL and model give set
+       9. Section Spares at the edge hash gives 24 XOR2 for a fold of one key bit into each
+       set bit, where this fold takes 17. The same block also leaves the port with other counts
+       than in release 1.1, which the interface allows but nothing tells the integrator. The
+       plane across x at 0.5 gives 81 vertex records and 0 duplicates, against 83 and 4.
+     - Minor
+     - Edges and the edge hash gives the folded formula beside release 1.1's, Spares at the
+       edge hash the 17 gates, and the new section Release 1.2 the output that can differ.
+       *Hichiriki-SXU interface* and *Hichiriki-SXU integration notes* state the changed
+       record counts and that reference vectors come from the model of release 1.2.
+     - The documents of release 1.2
+
+No other fault was found in the areas below.
+
+* The bank's bypass from its two youngest writes and its early set compare from
+  ``issue_set`` depend only on whether two sets are equal, so they hold for any set function.
+  In a copy with the set held at 0 in both the RTL and the model, every edge of a bank meets
+  in one set and a cube's edges of one bank probe one set back to back. There ``dense`` and
+  ``repeat_block`` pass with 51,162 and 42,488 duplicates and no assertion, while the
+  workload misses its block rate, as such a set function must.
+* The valid flops, their clearing at block starts and epochs, the duplicate path and its
+  count pulses, and the epoch rule do not depend on the set function. On the patched RTL
+  with bench data from the patched model, all ten runs pass, and the workload still reads
+  32.00 and 256.00 cycles a block.
+* Both issue registers load in every cycle from the same one-hot pick, with no enable and no
+  reset, and both are zero in a bank with no pick. The ``D`` net of ``edge_key`` therefore
+  carries the key of the edge whose set enters the gate in the same cycle. In reset and for
+  block start and end records ``edge_valid`` is low, and the bank ignores both registers.
+* In release-4 the flops of element 0 of both ``edge_set`` and ``edge_key`` feed bank 3, and
+  those of element 3 feed bank 0, so a gate pairs flops of one bank. The ``edge_key`` flops of x[3], y[3] and
+  z[3] in bank 3, z[3] in bank 2 and x[3] in bank 1 are tied low, which leaves 17 gates.
+  The 17 ``edge_set`` pins have at least 126.6 ps of setup slack at SS and 43.5 ps of hold
+  slack at FF. The key ``D`` nets have at least 223.9 ps of setup slack, arrive 43.3 to
+  223.6 ps before the set bit that they join, and give the set flops at least 62.8 ps of
+  hold slack before the gate's own delay. Each ``edge_key`` flop stands 3.7 to 25.2 um from
+  the ``edge_set`` flop that its bit joins. These figures are read from the unchanged layout
+  and are not a timing of the change.
+* The model's ``hash_replay``, ``duplicate_bound``, ``positions`` and ``crowded_set`` take the
+  folded set, and ``slice_cycles`` uses only the bank. Each of the 24 axis-aligned planes of
+  81 edges puts at most two keys in a set. The bench data must be generated again by the
+  patched model. With release 1.1's data the patched RTL fails ``dense`` on entry 33, whose
+  y edge at (7, 1, 0) now shares set 45 of bank 1 with two other keys.
+* The RTL's assertions on the hash, the expander, the duplicate pulses and the epochs compare
+  sets only for equality or count indices. The scanner probe reads only the scanner and the
+  dispatcher.

@@ -3,7 +3,7 @@ Hichiriki-SXU integration notes
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
 inside. The block is 597.888 um wide and 318.330 um tall (190,326 um2) in the routed unit of
-run top-route-7, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+run release-4, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
 track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
 edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
 outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
@@ -19,10 +19,10 @@ Pins
 
 Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
 pins over the centre channel, which runs from x = 293.760 um to x = 304.128 um. The table
-counts the pins of the routed unit (top-route-7) by side and layer. A span gives the range of
+counts the pins of the routed unit (release-4) by side and layer. A span gives the range of
 pin centres along the edge, measured from the block's origin.
 
-.. list-table:: Signal pins by side and layer (top-route-7)
+.. list-table:: Signal pins by side and layer (release-4)
    :header-rows: 1
    :widths: 30 22 8 8 8 8 8
 
@@ -345,7 +345,7 @@ The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 u
 a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
 supply pins, and the abstract adds the M8 straps.
 
-.. list-table:: Supply pins of the abstract (top-route-7)
+.. list-table:: Supply pins of the abstract (release-4)
    :header-rows: 1
 
    * - Supply
@@ -415,7 +415,7 @@ The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`
 and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
 stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains (floorplan check, 5a42001)
+.. list-table:: Scan chains (floorplan check, release-4)
    :header-rows: 1
    :widths: 16 14 46 24
 

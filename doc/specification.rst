@@ -266,11 +266,18 @@ With a the coordinate of the lower corner along d, and (p, q) the other two coor
 order (y, z) for d = 0, (x, z) for d = 1 and (x, y) for d = 2, the edge goes to bank
 2*q[0] + p[0]. The four edges of one direction of a cube therefore fall in four different
 banks, so the expander issues a cube's crossed edges in at most three cycles. The set within
-the bank is::
+the bank is, in release 1.2::
 
    set = {q[2:1], p[2:1], a[1:0]} ^ {2'b00, d[1:0], a[2], 1'b0} ^ {p[3], q[3], 4'b0000}
+       ^ {d[0], z[3], z[3], d[0], y[3], z[3]}
 
-A way holds the edge key and a 9-bit local index. In one cycle a bank reads its set, compares
+The set function of release 1.1 has no last term. Section Release 1.2 gives the reason for the
+fold and how it was chosen. With it, no set of a plane across one axis takes a third key, where
+release 1.1's function fills some two-way sets even for such a plane.
+
+A way holds the whole 14-bit edge key and a 9-bit local index, so a hit is exact under any set
+function, and an assertion in each bank checks that a hit's stored key equals the edge's key.
+In one cycle a bank reads its set, compares
 both ways under their valid flops, and decides. A hit returns the stored index. A miss with a
 free way inserts the edge under a newly allocated index. A miss with both ways valid is a
 duplicate, and the edge gets a fresh index that is not stored. The bank writes the updated set
@@ -994,7 +1001,7 @@ other cell.
    * - Flip-flop without scan
      - 2
      - ``DFFHQNx1``
-     - ``DFFHQNx2``
+     - ``DFFHQNx1``, placed as ``DFFHQNx2``
      - a pipeline stage or a state bit
    * - Tie low, tie high
      - 1 each
@@ -1060,8 +1067,18 @@ Every input of a spare is tied and every output is left open. The group's ``TIEH
 the inputs of the NAND2, both XNOR2, the AOI21 and the AOI22, and its ``TIELOx1`` holds all
 the others, so that both tie nets have loads and either constant is at hand. The gates, the
 tie cells and both tie nets are ``dont_touch``, so that no repair sizes, buffers or removes
-them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Nothing
-else touches them: their clock is a constant, so they lie on no timed path.
+them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Their clock
+is a constant, so they lie on no timed path, and a repair that recovers area is free to size
+them down. In the top of release 1.1 (release-4) the setup repair that follows the clock tree
+did so. All 114 top flops stand as ``DFFHQNx1``, with half the output drive of the
+``DFFHQNx2`` that the spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at
+SS). The slice's flops are placed as ``DFFHQNx1``, the smallest drive, and no stage changed
+them. No other spare at either level was resized, and none was removed.
+
+The next build of the top's base layers holds the spare flops (``dont_touch``) right after the
+clock tree is built and before the repairs, so that they keep ``DFFHQNx2``. The tree builder
+runs before the hold and sees them as it does now. Release 1.2 keeps the top's base layers of
+release 1.1, and with them the ``DFFHQNx1`` flops.
 
 A spare flop's ``D`` and ``CLK`` are both on the group's tie-low net. To use one, you cut
 ``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. A leaf buffer
@@ -1097,8 +1114,10 @@ fan-in of the 24 set bits of the issue register (``edge_set``) is 355 gates of t
 kinds and not one XOR. A change of the set function is therefore best made at those 24 flops.
 You cut each ``edge_set`` flop's ``D`` from its net and put a spare XOR2 between them, whose
 other input is the key bit to fold in, taken from the ``D`` net of the same bank's
-``edge_key`` flop. A fold of one more key bit into each set bit rewires the 24 ``edge_set``
-flops and takes 24 XOR2.
+``edge_key`` flop. A fold of one more key bit into each set bit rewires at most the 24
+``edge_set`` flops and takes at most 24 XOR2. A key bit that is constant in a bank, whose
+``edge_key`` flop synthesis has tied low, takes no gate there, so the fold of release 1.2 takes
+17 (section Release 1.2).
 
 In the routed slice of release 1.1 (release-4) the 24 ``edge_set`` flops lie within a box
 of 21.8 um by 16.7 um (x from 55.3 to 77.1 um, y from 81.7 to 98.4 um). Nine spare groups have their centre
@@ -1107,6 +1126,158 @@ within 15 um. The ``D`` pins of the ``edge_set`` flops have 126.6 ps of setup sl
 43.5 ps of hold slack at FF in the flow's own timing of that layout, room for one XOR2 (about
 40 ps at SS) in front of each. This is a reading of the routed database, queried for the
 flops, the fan-in and the spare groups' centres, not a trial of the change.
+
+
+Release 1.2
+-----------
+
+Release 1.2 changes the set function of the edge hash and nothing else in the design. The
+change is made in the routed slice of release 1.1 (3912132) in the metal and via layers alone,
+on spare cells, so both levels keep the base layers, placement, pins, outline and clock tree of
+release 1.1, and the unit keeps its routed top. The RTL, the model and the testbench of release
+1.1 stay in the tree, and release 1.2's changes to them are patches in ``eco/`` that ``make
+eco-tree`` applies to a copy in ``build/eco/src``.
+
+Output of a block
+~~~~~~~~~~~~~~~~~
+
+A block of release 1.2 has the same triangles and the same vertex positions as in release 1.1,
+but it can give fewer vertex records, because fewer of its edges find their set full. The
+vertex records, the local and global indices that the triangles name, the vertex count of the
+block end record and the slice's Duplicates register can therefore differ. A plane across x at
+0.5 gives 81 vertex records and no duplicate in release 1.2, against 83 records from four
+duplicate lookups in release 1.1. The chip's reference vectors must come from the model of
+release 1.2, which ``make eco-tree`` writes to ``build/eco/src/model/sxu_model.py``.
+
+Set fold
+~~~~~~~~
+
+Release 1.1's set function leaves set bits 1 and 0 constant over a plane across one axis,
+because all its crossed edges share d and a. The 25 edges of such a plane in the bank of even p
+and q then fall in 16 sets, and p = 8 or q = 8 takes the set of p = 0 or q = 0 unless bits 5
+and 4 differ, so some sets get a third key. The fold puts z[3] and y[3], which are p[3] and
+q[3] for a plane across x, into bits 0 and 1, and the other terms mix in d[0] and z[3] for the
+oblique planes and spheres.
+
+The candidates were the folds that the spares can build at the ``edge_set`` flops: each set bit
+takes at most one more key bit through one exclusive gate, the same bit in every bank. A search
+from 14 starts changed one set bit's key bit at a time while that lowered the duplicates with
+none on the axis-aligned planes. It scored the planes across each axis, the bench workload,
+and 100 random oblique planes and 60 random spheres (seed 1234). Another 40 oblique planes and
+30 spheres (seed 77) took no part in the search. The table gives the four folds kept, from
+``python3 build/eco/src/model/sxu_model.py folds``. A figure is duplicate lookups and vertex
+records a block. The gates count the set bits whose key bit is not constant in their bank.
+
+.. list-table:: Folds of the set function
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Blocks
+     - Release 1.1, no fold (0 gates)
+     - y[3], z[3] into bits 0 and 1 (5 gates)
+     - Five bits, bit 3 free (15 gates)
+     - Release 1.2 (17 gates)
+   * - Planes across x, y and z at every offset (48)
+     - 3.33, 82.33
+     - 0.00, 81.00
+     - 0.00, 81.00
+     - 0.00, 81.00
+   * - Oblique planes of the search (100)
+     - 4.87, 130.92
+     - 4.98, 131.05
+     - 2.82, 129.56
+     - 2.64, 129.58
+   * - Spheres of the search (60)
+     - 5.18, 82.37
+     - 5.40, 82.53
+     - 2.03, 80.07
+     - 2.03, 80.07
+   * - Oblique planes left out of the search (40)
+     - 3.58, 126.75
+     - 4.47, 127.33
+     - 3.30, 126.65
+     - 2.90, 126.38
+   * - Spheres left out of the search (30)
+     - 4.33, 76.97
+     - 4.13, 76.83
+     - 1.07, 74.57
+     - 1.20, 74.67
+   * - Off-centre spheres of the cycle estimate (12)
+     - 3.17, 59.75
+     - 3.17, 59.75
+     - 0.83, 58.00
+     - 0.83, 58.00
+   * - Bench workload (19)
+     - 2.84, 76.84
+     - 0.21, 75.79
+     - 0.00, 75.63
+     - 0.00, 75.63
+   * - Most keys in one set
+     - 5
+     - 5
+     - 4
+     - 4
+
+Release 1.2 takes the fold with the fewest duplicates. On the axis-aligned planes it reaches
+none, and no such plane puts more than two keys in a set. The two-bit fold clears the planes
+but leaves the oblique planes and the spheres as crowded as release 1.1. The five-bit fold is
+close behind, with more duplicates on the oblique planes of both sets and slightly fewer on
+the spheres left out of the search. It would take two gates fewer.
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+The ECO stages in ``eco/slice`` start from release 1.1's routed slice, which ``make`` rebuilds
+from the frozen tree and checks against release-4's digest. They read the fold from the
+patched edge expander, check that the resynthesized netlist keeps every changed register under
+its name, and pair each changed ``edge_set`` flop with the nearest free spare ``XOR2x2``,
+shortest pairs first. The flop's ``D`` net goes to input A, the same bank's ``edge_key`` ``D``
+net to input B, and the gate's output drives the flop's ``D`` through a new net. Only the
+touched nets are routed again, in a session in which every other net is held as special wires,
+and their routes are spliced into the layout. ``eco/sxu_slice.changes.csv`` lists each gate,
+and ``doc/spares/sxu_slice.eco.csv`` marks the spares used. Equivalence with the resynthesized
+patched RTL is the sign-off command's.
+
+.. list-table:: The change in the slice (release 1.2)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Gates
+     - 17 ``XOR2x2`` (LVT) from 9 spare groups, no XNOR2 and no inverter
+   * - Set bits without a gate
+     - 7, whose key bit is tied low: z[3] in the banks of odd q, y[3] in bank 3
+   * - Spare to flop, lower-left corners
+     - 0.5 to 25.7 um, 10 of 17 within 10 um
+   * - Nets
+     - 17 cut from ``D`` pins, 17 new, 9 key nets with more loads, 9 tie nets freed: 52 routed
+       again, 736 um of wire
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+
+The picture ``doc/images/slice_eco.png``, drawn by ``make eco-picture``, shows the slice around
+the hash banks' macros with the 17 ``edge_set`` flops (green) and the spare gates that now
+feed them (red).
+
+Testbench of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.2 (``eco/bench.patch``) reads its data from the folder that
+``+cases=DIR`` names, ``tests/cases`` by default, and release 1.2's design descriptions name
+the patched copy. It fails before the first block when the data give an axis-aligned plane a
+duplicate bound or no strict flag, so that release 1.1's data cannot pass for release 1.2's.
+Every block of an axis-aligned plane entry fails on any vertex record beyond its edges, in
+every run, and the workload run prints ``FIGURE plane_duplicates N``, the records beyond the
+edges summed over its plane blocks. Release 1.2's sign-off configurations hold that figure to
+0. The ``repeat_block`` run ends on four blocks of the checkerboard on sample plane z = 0 (193
+vertex records for 185 edges, no new epoch), and fails if they give the duplicate counter
+nothing to count.
+
+On the RTL of release 1.1 the patched testbench fails in every run. The workload run stops
+at its tenth error, with::
+
+   ERROR at 6495.2 ns: plane planex_0.5 (block 0, serial 0) gives 83 vertex records for 81 edges, 2 duplicates
 
 
 Verification
@@ -1144,7 +1315,8 @@ taken beat reaches its slice's input register within five cycles. A run is chose
        between the end records of the busiest slice, at most 256),
        ``FIGURE mesh_records_per_beat N`` and the mesh port's occupancy, and fails above 32
        or 256. With the simulator's probe of the scanners it also prints each slice's scan
-       rate and ``FIGURE slice_scan_cycles N``. The run gives the activity for power.
+       rate and ``FIGURE slice_scan_cycles N``. In release 1.2 it also prints
+       ``FIGURE plane_duplicates N``. The run gives the activity for power.
    * - ``dense``
      - Dense blocks and the checkerboard block, planes at the iso level and a crowded hash
        set among them, and a full unit released at once so that several slices open chunks
@@ -1162,8 +1334,9 @@ taken beat reaches its slice's input register within five cycles. A run is chose
      - One slice kept on two long blocks while the others stream, so that 128 headers use
        every tag and the next one must wait.
    * - ``repeat_block``
-     - One block sent over 300 times, then planes whose full hash sets the duplicate counter
-       must show.
+     - One block sent 260 times, then four blocks whose full hash sets the duplicate counter
+       must show: planes in release 1.1, and in release 1.2 the checkerboard on sample plane
+       z = 0, since no plane fills a set there.
    * - ``resets``
      - Each reset alone in mid-traffic, both together, an access in the first cycle after
        each ends, each at its minimum length from random points in traffic, and every
