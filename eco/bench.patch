@@ -97,7 +97,29 @@
      epochs_low += (records == 0) ? 1 : (records + 223) / 224;
      epochs_high += (records == 0) ? 1 : 1 + (records - 1) / 213;
      if (records <= 212) begin
-@@ -1342,10 +1394,21 @@
+@@ -1277,6 +1329,21 @@
+     $display("counters: blocks done by slices 0 to 7:%s", per_slice);
+   endtask
+ 
++  // every counter of every slice reads exactly zero
++  task automatic check_counters_clear();
++    logic [63:0] value;
++    wait_ring(24);
++    for (int s = 0; s < 8; s++) begin
++      for (int address = 1; address < 6; address++) begin
++        register_read(4'(s), 8'(address), value);
++        if (value[31:0] !== 32'd0) begin
++          fail($sformatf("slice %0d register 0x%02h reads %h after a core reset, expected 0", s, address, value[31:0]));
++        end
++      end
++    end
++    $display("counters: every slice counter reads 0");
++  endtask
++
+   // every slice finishes blocks after the last reset
+   task automatic check_all_slices_work(int per_slice);
+     logic [63:0] value;
+@@ -1342,10 +1409,21 @@
      longint latency;
      longint latency_low;
      longint latency_high;
@@ -119,7 +141,7 @@
  
      // Block n takes entry n mod the list size and goes to slice n mod 8, so the stream repeats
      // after the least common multiple of the two. The window runs between end records a whole
-@@ -1359,8 +1422,8 @@
+@@ -1359,8 +1437,8 @@
      blocks_total = last + 17;
      window_first_serial = first;
      window_last_serial = last;
@@ -130,7 +152,7 @@
      for (int n = 0; n < blocks_total; n++) begin
        void'(add_block(list[n % list.size()]));
      end
-@@ -1447,6 +1510,9 @@
+@@ -1447,6 +1525,9 @@
               window_cycles, window_beats, window_records, mesh_beats_total, mesh_records,
               real'(mesh_records) / real'(mesh_beats_total));
      $display("workload: %0d mesh beats with an empty lane between records", mesh_gap_beats);
@@ -140,7 +162,46 @@
  
      // hold the rates to the goals
      if (worst > 256.0) begin
-@@ -1774,20 +1840,33 @@
+@@ -1501,7 +1582,16 @@
+ 
+   task automatic run_dense();
+     logic [255:0] cases;
+-    cases = cases_of_group(1) | cases_of_group(2) | cases_of_group(3) | cases_of_group(6);
++    int volume;
++    int crowded;
++    longint mark;
++    volume = entry_named("checker_volume");
++    crowded = entry_named("crowded_set");
++    if (volume < 0 || crowded < 0) begin
++      fail("no checker_volume or crowded_set entry in the model's data");
++      return;
++    end
++    cases = cases_of_group(1) | cases_of_group(2) | cases_of_group(3) | cases_of_group(6) | case_use[volume];
+     start_up(cases);
+     enable_slices(8'hFF);
+     mesh_ready_mode = 1;
+@@ -1514,6 +1604,20 @@
+       send_group(6, 4);
+     end
+     wait_all_closed(20000);
++
++    // give each slice in turn the checkerboard volume and the crowded set
++    // The slice's own scanner, hash banks and chunks see their densest blocks only here, so
++    // the enable mask steers both blocks to one slice and moves on once it has taken them.
++    for (int s = 0; s < 8; s++) begin
++      enable_slices(8'(1 << s));
++      mark = headers_taken;
++      void'(add_block(volume));
++      void'(add_block(crowded));
++      while (headers_taken < mark + 2) wait_core(8);
++    end
++    enable_slices(8'hFF);
++    wait_all_closed(20000);
++    $display("dense: checkerboard volume and crowded set sent to each slice");
+     // release a full unit at once so that several slices open chunks together
+     mesh_ready_mode = 2;
+     @(negedge core_clk);
+@@ -1774,20 +1878,33 @@
    task automatic run_repeat_block();
      int list[$];
      int copies;
@@ -177,7 +238,15 @@
      check_counters();
    endtask
  
-@@ -1950,6 +2029,111 @@
+@@ -1888,6 +2005,7 @@
+     // read every counter as zero after a core reset with no traffic
+     core_reset_pulse(16);
+     check_counters();
++    check_counters_clear();
+     $display("resets: counters clear after an idle core reset");
+   endtask
+ 
+@@ -1950,6 +2068,111 @@
      check_counters();
    endtask
  
@@ -289,7 +358,7 @@
    // Main
  
    initial begin
-@@ -1961,13 +2145,6 @@
+@@ -1961,13 +2184,6 @@
      mesh_tready = 1'b1;
      ring_in_valid = 1'b0;
      ring_in_data = 8'd0;
@@ -303,7 +372,7 @@
      if (!$value$plusargs("errors=%d", error_limit)) begin
        error_limit = 10;
      end
-@@ -1975,19 +2152,22 @@
+@@ -1975,19 +2191,22 @@
        test_name = "workload";
      end
      $display("run %s, seed %0d, core period %0.3f ns, ring phase %0.3f ns", test_name, seed, core_period, ring_phase);
@@ -339,7 +408,7 @@
      if (pending_triangles.size() != 0) begin
        fail($sformatf("%0d triangles never resolved to the vertices of one block", pending_triangles.size()));
      end
-@@ -2015,6 +2195,7 @@
+@@ -2015,6 +2234,7 @@
      $display("watchdog: %0d headers taken, %0d blocks checked, %0d outstanding, %0d queued, %0d open, fab_tready %b, mesh_tvalid %b",
               headers_taken, blocks_closed_total, outstanding(), send_queue.size(), open_tag.size(), fab_tready, mesh_tvalid);
      fail($sformatf("watchdog: no verdict after %0d core cycles", cycle_limit));
