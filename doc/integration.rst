@@ -526,3 +526,28 @@ of the slow and fast views that passes a macro is an estimate.
      - 0 and 0
    * - Product rule violations at both levels
      - 0
+
+
+Release 1.2
+-----------
+
+Release 1.2 changes the set function of each slice's edge hash (*Hichiriki-SXU
+specification*, sections Edges and the edge hash and Release 1.2). It is a change of the
+slices' metal and via layers alone: the block keeps the outline, pins, abstract, base layers
+and routed top of release 1.1, and each slice rewires 17 of its spare ``XOR2x2`` cells in
+front of the hash's issue register. Your floorplan, pin and supply connections stay as they
+are, and only the GDS, the netlists, the slices' parasitics and the timing views change.
+
+A block can leave the mesh port with fewer vertex records than in release 1.1, because fewer
+of its edges find their hash set full. The triangles and vertex positions are the same, and a
+block of a plane across one axis now gives exactly one vertex record an edge. The indices that
+the triangles name, the block end record's vertex count and the slices' Duplicates registers
+can differ from release 1.1's. Take the chip's reference vectors from the model of release
+1.2: ``make eco-tree`` writes it to ``build/eco/src/model/sxu_model.py``, and ``python3
+build/eco/src/model/sxu_model.py cases`` writes the testbench data beside it.
+
+``make eco`` builds release 1.2 from release 1.1's routed levels, and ``make eco-handoff``
+writes its views into ``build/eco/handoff/`` in the same form as ``make handoff``. In the
+slice's netlist 17 spare cells now have loads and their inputs on logic nets, and the spare map
+``doc/spares/sxu_slice.eco.csv`` marks them. Your checks of the spares should expect those 17
+in each slice.
