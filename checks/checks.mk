@@ -12,6 +12,7 @@ RULE_UNIT_LEF ?= $(BUILD)/sxu_top/sxu_top.lef
 IR_SLICE_REPORT ?= $(BUILD)/signoff/sxu_slice/report.json
 IR_SLICE_POWER ?= $(BUILD)/signoff/sxu_slice/power/instances.tsv
 IR_SLICE_DEF ?= $(BUILD)/sxu_slice/final.def
+IR_SLICE_REPORT_NAME ?= sxu_slice
 
 # Own static IR drop of the unit top: the routed unit, its power run and its feed points
 IR_TOP_DEF ?= $(BUILD)/sxu_top/final.def
@@ -61,7 +62,7 @@ ir-top:
 	  name=$$(basename $$sources .toml); \
 	  echo "ir-top with the feed points of $$sources"; \
 	  $(PYTHON) checks/ir_top.py --lef $(KIT_LEFS) --slice-lef $(SLICE_LEF) --def $(IR_TOP_DEF) \
-	    --slice-def $(IR_SLICE_DEF) --slice-power $(IR_SLICE_POWER) --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --sources $$sources \
+	    --slice-def $(IR_SLICE_DEF) --slice-power $(IR_SLICE_POWER) --power $(IR_TOP_POWER) --slice-report $(IR_SLICE_REPORT) --slice-report-name $(IR_SLICE_REPORT_NAME) --sources $$sources \
 	    --limits signoff/sxu_top.limits.toml --out $(IR_TOP_DIR)/$$name \
 	    --openroad $(IR_TOP_OPENROAD) --threads $(IR_TOP_THREADS) || failed=1; \
 	done; \
@@ -74,7 +75,7 @@ ir-sum:
 	for sources in $(IR_TOP_SOURCES); do \
 	  name=$$(basename $$sources .toml); \
 	  echo "ir-sum with the unit's drop from $$sources"; \
-	  $(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --unit-own-report $(IR_TOP_DIR)/$$name/report.json \
+	  $(PYTHON) checks/ir_sum.py --slice-report $(IR_SLICE_REPORT) --slice-name $(IR_SLICE_REPORT_NAME) --unit-own-report $(IR_TOP_DIR)/$$name/report.json \
 	    --slice-limits signoff/sxu_slice.limits.toml --unit-limits signoff/sxu_top.limits.toml || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--slice-limits", required=True)
     parser.add_argument("--unit-limits", required=True)
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--slice-name", default="sxu_slice", help="the configuration that wrote the slice's report")
+    parser.add_argument("--unit-name", default="sxu_top", help="the configuration that wrote the unit's sign-off report")
     args = parser.parse_args()
 
     failures = []
@@ -103,8 +105,8 @@ def main():
         unit = (args.unit_own_report, own_drops, "own ir-top check, slices' current along their pins")
     else:
         unit = (args.unit_report, level_drops, "sign-off ir check")
-    levels = (("slice", "sxu_slice", args.slice_report, level_drops, "sign-off ir check", args.slice_limits),
-              ("top", "sxu_top", *unit, args.unit_limits))
+    levels = (("slice", args.slice_name, args.slice_report, level_drops, "sign-off ir check", args.slice_limits),
+              ("top", "sxu_top" if args.unit_own_report else args.unit_name, *unit, args.unit_limits))
     found = {}
     for label, design, report, reader, source, limits in levels:
         try:

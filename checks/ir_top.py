@@ -635,6 +635,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the unit's routed DEF")
     parser.add_argument("--power", required=True, help="instances.tsv of the unit's power run")
     parser.add_argument("--slice-report", required=True, help="report.json of the slice's sign-off run")
+    parser.add_argument("--slice-report-name", help="the configuration that wrote the slice's report, the macro's name by default")
     parser.add_argument("--sources", required=True, help="TOML with [power] sources.RAIL feed points")
     parser.add_argument("--limits", required=True, help="the unit's limits file (ir_drop_pct)")
     parser.add_argument("--out", required=True, help="folder for report.json, report.txt and the runs")
@@ -680,7 +681,7 @@ def run_check(args, report):
     limit = share_limit(args.limits)
     report["limit_pct"] = limit
     macro, lef_units, pins, names, lef_lines = read_slice_lef(args.slice_lef)
-    slice_mw, slice_verdict = slice_power_mw(args.slice_report, macro)
+    slice_mw, slice_verdict = slice_power_mw(args.slice_report, args.slice_report_name or macro)
     rows, slices, top_w = read_power(args.power, macro, slice_mw / 1e3)
     for path in args.lef:
         need_file(path, "LEF")

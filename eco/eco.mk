@@ -137,7 +137,8 @@ own-checks-eco:
 	@failed=0; \
 	for step in $(ECO_OWN_CHECKS); do \
 	  echo "=== $$step (release 1.2)"; \
-	  $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SLICE_LEF=$(ECO_SLICE)/sxu_slice.lef XCHECK_SOURCE=$(ECO_SRC) $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	  $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SLICE_LEF=$(ECO_SLICE)/sxu_slice.lef XCHECK_SOURCE=$(ECO_SRC) \
+	    IR_SLICE_REPORT_NAME=sxu_slice_eco $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
 	echo "$@: $$failed failed"; \
 	test $$failed -eq 0
