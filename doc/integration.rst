@@ -10,8 +10,7 @@ outline follows from the slice outline in *Hichiriki-SXU specification*, section
 stays within the specification's die-area limit of 195,000 um2. The behaviour at each port is
 given in *Hichiriki-SXU interface*.
 
-Each figure below names the run that made it. The release run (release-1) gives the power
-and the slice's IR drop, which are still open in their table.
+Each figure below names the run that made it.
 
 
 Pins
@@ -208,9 +207,11 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
-against the budgets alone. In the unit's sign-off timing (run top.phys, on the routed unit of
-5a42001) the worst path inside the block from a fabric pin has +53.2 ps of slack at SS, and the
-slice's port registers keep their clock arrivals within 11.8 ps of each other (run slice.phys).
+against the budgets alone. In the unit's sign-off timing of release 1.2 (run release-6) the
+worst path inside the block from a fabric pin, ``fab_tvalid`` to the dispatcher's reservation,
+has +62.8 ps of slack at SS, and no port register of a slice has its ``core_clk`` arrival more
+than 10.9 ps from their mean. The unit's worst setup path overall (+54.9 ps) starts at
+``mesh_tready``.
 
 
 Clocks and modes
@@ -243,27 +244,29 @@ Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pi
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
 the block both clocks run down the centre channel on M7 and branch along the spine on M6 to
 the eight slices and the top's registers. The rule report counts no clock net of the block off
-these layers (hand-off run handoff-1, 5a42001). Inside each slice the clock above the final
+these layers (hand-off of release 1.2, run release-6). Inside each slice the clock above the final
 buffer level stays on M5 and M6. The skew across the hierarchy stays within 100 ps.
 
-.. list-table:: Clock figures (flat timing of the unit, e803b22)
+.. list-table:: Clock figures (flat timing of the unit, release 1.2, run release-6)
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ring_clk``
    * - Late arrival at every register and SRAM, SS
-     - 516.9 to 592.4 ps, spread 75.6 ps
-     - skew 90.0 ps
+     - 528.6 to 602.1 ps, spread 73.5 ps
+     - skew 82.1 ps rising, 86.3 ps falling
    * - Late arrival at every register and SRAM, FF
-     - 292.3 to 339.0 ps, spread 46.7 ps
-     - skew 56.2 ps
+     - 307.1 to 354.0 ps, spread 47.0 ps
+     - skew 61.9 ps rising, 66.5 ps falling
    * - Mean late arrival at the top's registers, SS and FF
-     - 575.3 ps and 328.2 ps
+     - 579.1 ps and 336.9 ps
      - not reported
 
-The flat timing reads the unit and the slices as one netlist with the project's own
-extraction, and the SRAMs at their typical views, so these figures are estimates.
+The flat timing reads the unit and the slices as one netlist with the sign-off command's
+parasitics of each level, and the SRAMs at their typical views, so these figures are
+estimates. Release 1.1 (release-4) gives the same figures, since the change of release 1.2
+leaves every clock net as it was.
 
 
 Resets
@@ -335,7 +338,7 @@ over the whole outline each. On M7 it holds 3,114 obstruction strips over the fu
 from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um, so each reserved wire and 0.032 um of
 spacing on each side of it stay free. The strips are cut around the 73 M7 pins. The rule
 report finds no shape of the routed layouts of either level on a reserved track and no shape
-of the abstract on one (handoff-1, 5a42001).
+of the abstract on one (hand-off of release 1.2, run release-6).
 
 
 Power
@@ -551,3 +554,23 @@ writes its views into ``build/eco/handoff/`` in the same form as ``make handoff`
 slice's netlist 17 spare cells now have loads and their inputs on logic nets, and the spare map
 ``doc/spares/sxu_slice.eco.csv`` marks them. Your checks of the spares should expect those 17
 in each slice.
+
+.. list-table:: Block figures of release 1.2 (run release-6, d0dea14)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Standard cells of the top level and of each slice, taps and fill aside, spares
+       included
+     - 61,049 and 43,841, as in release 1.1
+   * - Spare cells in use, each slice
+     - 17 ``XOR2x2``
+   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
+     - +54.9 ps and +16.6 ps, +32.5 ps and +11.1 ps
+   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
+     - +32.4 ps and +12.3 ps
+   * - Power of the bench workload at TT, sign-off, unit and slice
+     - 798.6 mW and 96.67 mW
+   * - Product rule violations at both levels
+     - 0

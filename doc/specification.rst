@@ -1125,7 +1125,10 @@ within 10 um of one of those flops, so 18 XOR2 and 18 XNOR2 are within reach, an
 within 15 um. The ``D`` pins of the ``edge_set`` flops have 126.6 ps of setup slack at SS and
 43.5 ps of hold slack at FF in the flow's own timing of that layout, room for one XOR2 (about
 40 ps at SS) in front of each. This is a reading of the routed database, queried for the
-flops, the fan-in and the spare groups' centres, not a trial of the change.
+flops, the fan-in and the spare groups' centres, not a trial of the change. Release 1.2 then
+made a change of this kind. Its gates stand up to 25.7 um from their flops, because the pairing
+takes the shortest pairs first, and the worst changed flop kept +33.8 ps of setup slack
+(section Release 1.2).
 
 
 Release 1.2
@@ -1228,15 +1231,15 @@ Change in metal
 ~~~~~~~~~~~~~~~
 
 The ECO stages in ``eco/slice`` start from release 1.1's routed slice, which ``make`` rebuilds
-from the frozen tree and checks against release-4's digest. They read the fold from the
-patched edge expander, check that the resynthesized netlist keeps every changed register under
-its name, and pair each changed ``edge_set`` flop with the nearest free spare ``XOR2x2``,
-shortest pairs first. The flop's ``D`` net goes to input A, the same bank's ``edge_key`` ``D``
-net to input B, and the gate's output drives the flop's ``D`` through a new net. Only the
-touched nets are routed again, in a session in which every other net is held as special wires,
-and their routes are spliced into the layout. ``eco/sxu_slice.changes.csv`` lists each gate,
-and ``doc/spares/sxu_slice.eco.csv`` marks the spares used. Equivalence with the resynthesized
-patched RTL is the sign-off command's.
+from the frozen tree and checks against release-4's digest. They read the fold from the patched
+edge expander, check that the resynthesized netlist keeps every changed register under its
+name, and pair each changed ``edge_set`` flop with the nearest free spare ``XOR2x2``, shortest
+pairs first. The flop's ``D`` net goes to input A, the same bank's ``edge_key`` ``D`` net to
+input B, and the gate's output drives the flop's ``D`` through a new net. Only the touched nets
+are routed again, in a session in which every other net is held as special wires, and their
+routes are spliced into the layout. ``eco/sxu_slice.changes.csv`` lists each gate, and
+``doc/spares/sxu_slice.eco.csv`` marks the spares used. Equivalence with the resynthesized
+patched RTL is the sign-off command's. The table's figures come from run release-6.
 
 .. list-table:: The change in the slice (release 1.2)
    :header-rows: 1
@@ -1255,6 +1258,12 @@ patched RTL is the sign-off command's.
        again, 736 um of wire
    * - Cells added, removed, resized, moved
      - 0, 0, 0, 0
+   * - Setup slack at the changed flops, sign-off at SS
+     - +33.8 ps at ``edge_set[22]``, whose spare stands 19.8 um away; at least +126.6 ps
+       there before the change
+   * - Slice setup and hold, sign-off
+     - +32.5 ps in interpolator lane 1 and +11.1 ps at FF, as in release 1.1 (+32.6 and
+       +11.2 ps), whose worst paths stand apart from the change
 
 The picture ``doc/images/slice_eco.png``, drawn by ``make eco-picture``, shows the slice around
 the hash banks' macros with the 17 ``edge_set`` flops (green) and the spare gates that now
