@@ -128,7 +128,7 @@ a link to a cache folder.
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder`; `make eco-handoff` runs it on release 1.2's build into `build/eco/handoff/`, and release-6's passed its rule report |
 | `make signoff` | Every level of release 1.1 from a clean build, release 1.2's ECO on it, the sign-off command on both releases' configurations at each level, the hand-off and the project's own checks on both builds, 227 minutes with `THREADS=8` (release-6). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars. |
 | `make eco` | Release 1.2 in `build/eco/`: the patched copy of the tree (`make eco-tree`), the patched slice's synthesis, the slice's ECO on release 1.1's routed slice (checked by digest), its GDS and views, the unit with the changed slices, and the hand-off (`make eco-handoff`) |
 | `make signoff-eco` | The sign-off command on release 1.2's configurations at both levels; `make own-checks-eco` runs the own checks on release 1.2's build |
