@@ -27,7 +27,7 @@ applies to a copy. In one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` run (r
 levels of release 1.1 were rebuilt from a clean clone byte for byte and gave SIGNOFF PASS, the
 ECO started from release-4's routed slice by digest, and release 1.2's configurations gave
 SIGNOFF PASS at both levels: slice 29 passed, unit 30 passed. `signoff run
---release` then passed the slice of release 1.2 (30 passed) and the unit's `--release` run on the same build was still running when this table was written. Every own check passes on both builds, `ir-top` and `ir-sum` of release 1.2 after a fix of their report names (05f0c4b).
+--release` then passed the slice of release 1.2 (30 passed) and the unit of release 1.2 (31 passed). Every own check passes on both builds, `ir-top` and `ir-sum` of release 1.2 after a fix of their report names (05f0c4b).
 Nothing stands in `signoff/pending`. The sign-off command's `frozen` check counts no cell
 added, removed, resized or moved at either level, with 52 nets routed again in the slice and
 none in the top.
@@ -39,7 +39,7 @@ none in the top.
 | 1.0 | 103cbe0 | 32d327d, b8e077a | release-1, and top-signoff-3 for the unit | slice SIGNOFF PASS, unit SIGNOFF PASS (top-signoff-3); `ir_top` and `ir_sum` listed in `signoff/pending` at the worst bump alignment; the unit's `--release` run not made | the first release |
 | 1.0.1 | 36a2536 | a66e7cc, 095de8f | release-3 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | M7 pair straps over the slices, the unit's input-port hold margin |
 | 1.1 | 3912132 | 634c0cc, f97e750 and the commit of this table | release-4, and release-5 for the release bars and own checks in one clean run | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
-| 1.2 | d0dea14 | the commit of this table | release-6, and its `--release` runs | SIGNOFF PASS at both levels of 1.2 and of 1.1, `--release` passes for the 1.2 slice, the unit's `--release` run not yet ended, nothing listed | the edge hash's set fold as a metal-only ECO on the spares of 1.1, with its bench and sign-off configurations |
+| 1.2 | d0dea14 | the commit of this table | release-6, and its `--release` runs | SIGNOFF PASS at both levels of 1.2 and of 1.1, `--release` passes at both levels of 1.2, nothing listed | the edge hash's set fold as a metal-only ECO on the spares of 1.1, with its bench and sign-off configurations |
 
 ## Targets and measured results
 
@@ -53,7 +53,7 @@ figure that moved from release 1.1 (release-4) gives 1.1's value and the cause.
 
 | Target | Specification | Measured (release 1.2) | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed), unit SIGNOFF PASS (30 passed); `--release`: slice 30 passed, unit not yet ended; release 1.1 rebuilt in the same run: slice 28 passed, unit 29 passed | release-6 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed), unit SIGNOFF PASS (30 passed); `--release`: slice 30 passed, unit 31 passed; release 1.1 rebuilt in the same run: slice 28 passed, unit 29 passed | release-6 |
 | Plane duplicates (release 1.2's goal) | none on axis-aligned planes | 0 (`bench_plane_duplicates`, 152 plane blocks of the workload); 1.1's RTL gives 203 | release-6, bench workload |
 | Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0 at both levels; 52 nets routed again in the slice, none in the top | release-6, frozen |
 | Slice cells | about 25,000 | 33,903 at synthesis of the patched RTL (33,611 for 1.1's, whose layout stands); 43,841 placed, of them 42,599 of the design and 1,242 spares, 17 spares now in use | release-6 |
