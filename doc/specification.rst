@@ -1163,13 +1163,22 @@ q[3] for a plane across x, into bits 0 and 1, and the other terms mix in d[0] an
 oblique planes and spheres.
 
 The candidates were the folds that the spares can build at the ``edge_set`` flops: each set bit
-takes at most one more key bit through one exclusive gate, the same bit in every bank. A search
-from 14 starts changed one set bit's key bit at a time while that lowered the duplicates with
-none on the axis-aligned planes. It scored the planes across each axis, the bench workload,
-and 100 random oblique planes and 60 random spheres (seed 1234). Another 40 oblique planes and
-30 spheres (seed 77) took no part in the search. The table gives the four folds kept, from
-``python3 build/eco/src/model/sxu_model.py folds``. A figure is duplicate lookups and vertex
-records a block. The gates count the set bits whose key bit is not constant in their bank.
+takes at most one more key bit through one exclusive gate, the same bit in every bank. The
+search, ``eco/fold_search.py`` (``make eco-fold-search``, on the patched model), starts from the
+two-bit fold and from 13 random folds and changes one set bit's key bit at a time while that
+lowers its score: duplicates on the axis-aligned planes first, then duplicates over every block
+that it compares, then gates. It compares the planes across each axis, the bench workload, and
+100 random oblique planes and 60 random spheres (seed 1234). Another 40 oblique planes and 30
+spheres (seed 77), and the off-centre spheres, take no part in it. The table gives the four
+folds kept, from ``python3 build/eco/src/model/sxu_model.py folds``. A figure is duplicate
+lookups and vertex records a block. The gates count the set bits whose key bit is not constant
+in their bank.
+
+Release 1.2's fold came from a first version of the search, whose 60 spheres were drawn after
+its oblique planes from one generator. On the table's blocks the search in ``eco/`` reaches
+that fold from 3 of its 14 starts. Its best, (x[3], z[3], d[1], x[3], d[1], d[0]) with 18 gates,
+has 7 duplicates fewer on the blocks that it compares (379 against 386) and 40 more on the
+blocks left out (202 against 162), 581 against 548 over all, so release 1.2 keeps its fold.
 
 .. list-table:: Folds of the set function
    :header-rows: 1
@@ -1185,12 +1194,12 @@ records a block. The gates count the set bits whose key bit is not constant in t
      - 0.00, 81.00
      - 0.00, 81.00
      - 0.00, 81.00
-   * - Oblique planes of the search (100)
+   * - Oblique planes compared in the search (100)
      - 4.87, 130.92
      - 4.98, 131.05
      - 2.82, 129.56
      - 2.64, 129.58
-   * - Spheres of the search (60)
+   * - Spheres compared in the search (60)
      - 5.18, 82.37
      - 5.40, 82.53
      - 2.03, 80.07
@@ -1221,11 +1230,12 @@ records a block. The gates count the set bits whose key bit is not constant in t
      - 4
      - 4
 
-Release 1.2 takes the fold with the fewest duplicates. On the axis-aligned planes it reaches
-none, and no such plane puts more than two keys in a set. The two-bit fold clears the planes
-but leaves the oblique planes and the spheres as crowded as release 1.1. The five-bit fold is
-close behind, with more duplicates on the oblique planes of both sets and slightly fewer on
-the spheres left out of the search. It would take two gates fewer.
+Release 1.2 takes the fold with the fewest duplicates over all these blocks. On the
+axis-aligned planes it reaches none, and no such plane puts more than two keys in a set. The
+two-bit fold clears the planes but leaves the oblique planes and the spheres as crowded as
+release 1.1. The five-bit fold is close behind, with more duplicates on the oblique planes of
+both sets and slightly fewer on the spheres left out of the search. It would take two gates
+fewer.
 
 Change in metal
 ~~~~~~~~~~~~~~~

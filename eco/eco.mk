@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_TREE_PARTS := rtl tb model sim tests/cases designs design.json
 
 .PHONY: eco eco-tree eco-synth eco-slice eco-top eco-views eco-handoff eco-spare-map eco-picture \
-	signoff-eco signoff-eco-slice signoff-eco-top signoff-design-eco own-checks-eco
+	signoff-eco signoff-eco-slice signoff-eco-top signoff-design-eco own-checks-eco eco-fold-search
 
 eco: eco-slice eco-top eco-handoff
 
@@ -124,6 +124,13 @@ signoff-eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE)/synth.
 
 signoff-eco-top: $(ECO_TOP)/final.gds
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sxu_top_eco.toml --out $(ECO_BUILD)/signoff/sxu_top
+
+# The search of the set folds that release 1.2's fold came from, on the patched model: 14
+# starts on FOLD_JOBS processes, about 5 minutes on 4
+FOLD_JOBS ?= 4
+eco-fold-search: $(ECO_SRC)/patched
+	$(PYTHON) eco/fold_search.py --model $(ECO_SRC)/model --jobs $(FOLD_JOBS) > $(ECO_BUILD)/fold_search.log; \
+	status=$$?; cat $(ECO_BUILD)/fold_search.log; exit $$status
 
 # Lock, design and bench of 1.2, as every landing checks them
 signoff-design-eco: $(ECO_SRC)/patched

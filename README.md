@@ -132,6 +132,7 @@ a link to a cache folder.
 | `make signoff` | Every level of release 1.1 from a clean build, release 1.2's ECO on it, the sign-off command on both releases' configurations at each level, the hand-off and the project's own checks on both builds, 227 minutes with `THREADS=8` (release-6). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars. |
 | `make eco` | Release 1.2 in `build/eco/`: the patched copy of the tree (`make eco-tree`), the patched slice's synthesis, the slice's ECO on release 1.1's routed slice (checked by digest), its GDS and views, the unit with the changed slices, and the hand-off (`make eco-handoff`) |
 | `make signoff-eco` | The sign-off command on release 1.2's configurations at both levels; `make own-checks-eco` runs the own checks on release 1.2's build |
+| `make eco-fold-search` | The search of set folds that release 1.2's fold came from, on the patched model (`FOLD_JOBS` processes, 4 by default): each start's fold and score, and the kept folds' duplicates on compared and held-out blocks (run fold-1 in runs/README.rst) |
 | `make eco-spare-map eco-picture` | The slice's spare map with the spares in use, the change list `eco/sxu_slice.changes.csv`, and `doc/images/slice_eco.png` |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, the pictures with the spare groups marked, and the small copies in `doc/images/` |
