@@ -1293,6 +1293,32 @@ edges summed over its plane blocks. Release 1.2's sign-off configurations hold t
 vertex records for 185 edges, no new epoch), and fails if they give the duplicate counter
 nothing to count.
 
+The patched testbench also checks, at the ports, what release 1.1's runs left open:
+
+.. list-table:: Checks added to release 1.2's testbench
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Check
+   * - every run
+     - Vertex records name chunk bases in the counter's order. From a core reset until the
+       counter is preset, at most 16 values below the highest base named may stay unused (two
+       open chunks a slice).
+   * - ``ring``
+     - With every slice enabled, each slice's register 0x00 shows no ``blk_hold``, and a case
+       table write to each slice is refused.
+   * - ``tag_hold``
+     - The header that waits for its tag goes to slice 3 when the enable mask leaves slice 3
+       alone and then every slice but slice 0, which each slice's block counter shows.
+   * - ``repeat_block``
+     - An idle core reset after slice 0 has counted duplicates clears every slice's counters.
+   * - ``dense``
+     - The checkerboard at mid level and the plane behind it go to each slice alone from a
+       core reset, and every slice gives slice 0's beats in the same cycles.
+   * - ``iso``
+     - Slice 7 alone takes the sphere at level 455 64 times under random mesh back-pressure.
+
 On the RTL of release 1.1 the patched testbench fails in every run. The workload run stops
 at its tenth error, with::
 
