@@ -127,7 +127,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. It also applies release 1.2's patches and runs the lock, design and bench of its slice configuration. From a clean clone of 8e598f4 with an empty HOME, `THREADS=3` and 4 threads beside, it passed 21 of 21 steps in 1,359 s (23 minutes), beside the release-7 run's slice sign-off, and left 2.4 GB in `build/`; the simulator's compiles also need free space in `/tmp`. CI leaves to `make signoff` the layouts, the ECO, both releases' full sign-off with coverage and mutants of release 1.2, and the own checks on the built levels. |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. It also applies release 1.2's patches and runs the lock, design and bench of its slice configuration. From a clean clone of 8640498 with an empty HOME, `THREADS=3` and 4 threads beside, it passed 21 of 21 steps in 1,285 s (21 minutes), beside the release-7 `--release` run of the unit, and left 2.4 GB in `build/`; the simulator's compiles also need free space in `/tmp`. CI leaves to `make signoff` the layouts, the ECO, both releases' full sign-off with coverage and mutants of release 1.2, and the own checks on the built levels. |
 | `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
