@@ -51,8 +51,6 @@ help:
 	@echo "spare-maps              the spare maps of the routed levels into doc/spares/"
 	@echo "equiv-slice             the placed slice against its RTL"
 	@echo "model sim               reference model and testbench"
-	@echo "eco                     release 1.2: the patched tree and the slice's ECO on release 1.1's routed levels"
-	@echo "signoff-eco             sign-off of release 1.2 at both levels"
 	@echo "ci                      the checks of every landing"
 
 # Stamps hold a hash of a stage's inputs and settings, and change only with their content
@@ -367,16 +365,13 @@ handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum rule_report.txt sxu_slice/* sxu_top/* > SHA256SUMS && cat SHA256SUMS; \
 	exit $$status
 
-# Every level from a clean checkout, release 1.1 and the ECO of release 1.2, then the command
-# and the project's own checks on both
+# Every level from a clean checkout, then the command and the project's own checks
 signoff:
-	rm -rf $(BUILD)/sxu_slice $(BUILD)/sxu_top $(BUILD)/stamps $(BUILD)/signoff $(BUILD)/eco
+	rm -rf $(BUILD)/sxu_slice $(BUILD)/sxu_top $(BUILD)/stamps $(BUILD)/signoff
 	$(MAKE) --no-print-directory layout-slice gds-slice views-slice
 	$(MAKE) --no-print-directory layout-top gds-top views-top handoff
-	$(MAKE) --no-print-directory eco
 	@failed=0; \
-	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS) test-flat-timing \
-	  signoff-eco-slice signoff-eco-top own-checks-eco; do \
+	for step in signoff-slice signoff-top check-floorplan check-floorplan-top $(OWN_CHECKS) test-flat-timing; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
@@ -390,7 +385,7 @@ CI_BESIDE_AFTER := synth-top
 CI_BESIDE_THREADS ?= 8
 CI_STEPS := synth-slice synth-top signoff-design-slice signoff-bench-top place-slice-global equiv-slice early-slice early-top \
 	test-floorplan check-floorplan test-floorplan-top check-floorplan-top test-rule-report test-slvt-share test-ir-top test-ir-sum \
-	test-xcheck test-scan-shift eco-tree signoff-design-eco
+	test-xcheck test-scan-shift
 
 ci:
 	@rm -f $(BUILD)/ci.result; \
@@ -462,4 +457,3 @@ spare-maps: $(BUILD)/sxu_slice/$(SLICE_FINAL).def $(BUILD)/sxu_top/$(TOP_FINAL).
 	  echo "doc/spares/$$level.csv: $$(( $$(wc -l < doc/spares/$$level.csv) - 2 )) spares"; \
 	done
 include $(wildcard checks/*.mk)
-include eco/eco.mk

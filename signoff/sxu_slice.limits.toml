@@ -48,3 +48,11 @@ max = 256
 [[goal]]
 figure = "die_area_um2"
 max = 19000
+
+# The requirement's 256 cycles a block hold for every block with at most one surface cube in
+# eight, also where its surface falls apart into isolated pieces: the bench sends a steady
+# stream of checkerboards on one sample plane (64 surface cubes, 185 vertices) to one slice and
+# prints the mean interval between that slice's blocks
+[[goal]]
+figure = "bench_fragmented_block_cycles"
+max = 256

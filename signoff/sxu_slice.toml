@@ -12,6 +12,11 @@ synth = "build/sxu_slice/synth.v"
 def = "build/sxu_slice/$layout.def"
 gds = "build/sxu_slice/final.gds"
 
+# No axis-aligned plane fills an edge hash set
+[[goal]]
+figure = "bench_plane_duplicates"
+max = 0
+
 # Memories
 [[macro]]
 name = "fakeregfile_64x64"

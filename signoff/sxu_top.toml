@@ -12,6 +12,11 @@ synth = "build/sxu_top/synth.v"
 def = "build/sxu_top/$layout.def"
 gds = "build/sxu_top/final.gds"
 
+# No axis-aligned plane fills an edge hash set
+[[goal]]
+figure = "bench_plane_duplicates"
+max = 0
+
 # Hardened slice
 [[macro]]
 name = "sxu_slice"

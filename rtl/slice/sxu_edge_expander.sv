@@ -233,10 +233,13 @@ module sxu_edge_expander
         end
       endcase
 
+      // The last term folds z[3], y[3] and d[0] of the key in again, so that no set of an
+      // axis-aligned plane takes a third key.
       bank[e] = {second[0], first[0]};
       set[e] = {second[2:1], first[2:1], along[1:0]}
              ^ {2'b00, direction, along[2], 1'b0}
-             ^ {first[3], second[3], 4'b0000};
+             ^ {first[3], second[3], 4'b0000}
+             ^ {key[e][12], key[e][11], key[e][11], key[e][12], key[e][7], key[e][11]};
       low_sample[e] = held_samples[16 * edge_low(e) +: 16];
       high_sample[e] = held_samples[16 * edge_high(e) +: 16];
     end

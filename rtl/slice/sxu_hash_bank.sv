@@ -226,6 +226,15 @@ module sxu_hash_bank (
   assert property (forward_matches)
     else $error("hash bank forwarded from the wrong set");
 
+  // Each way keeps the whole edge key, so a hit is exact under any set function.
+  property hit_key_matches;
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      (probe_valid && hit) |-> ((hit0 ? set_ways[22:9] : set_ways[45:32]) == probe_key);
+  endproperty
+
+  assert property (hit_key_matches)
+    else $error("hash bank hit on a way whose key differs from the edge's");
+
   // A clear is only taken with the bank empty, so no probe straddles an epoch.
   property clear_when_empty;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
