@@ -238,7 +238,9 @@ Clocks and modes
 
 The block has two modes. In ``func`` you hold ``scan_en`` at 0 and run both clocks at their
 functional periods. In ``shift`` you hold ``scan_en`` at 1 and run both clocks at 10 ns. The
-two clocks are asynchronous and need no phase relation.
+two clocks are asynchronous and need no phase relation. A change between ``func`` and
+``shift`` loses the state of both clock domains, so assert both resets for their minimum
+lengths before you use ``func`` again.
 
 Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pins on M6 and M7
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
@@ -273,10 +275,10 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins. The block synchronizes each one
-itself, so you can drive them from any source. Assertion takes effect at once and release is
-synchronized to the reset's own clock. No port takes a transfer while the logic behind it is in
-reset: ``fab_tready``, ``mesh_tvalid`` and ``ring_out_valid`` are low during a reset and stay
-low right after it.
+itself, so you can drive them from any source. Release is synchronized to the reset's own
+clock. The port registers are reset at the first clock edge after the pin falls. A transfer can
+still complete at that edge, and none completes after it until the reset has ended. A fabric
+beat taken at that edge is lost with its block.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -274,7 +274,8 @@ case, loaded over the ring.
      - Unused
 
 The cube's triangles 0 to n-1 are emitted in order, each with its vertices in the order
-edge0, edge1, edge2. The unit does not check the table. An entry with a count above 5, an
+edge0, edge1, edge2. Bit 63, the triangles from n on, and the entries of cases 0x00 and 0xFF
+are ignored. The unit does not check the table. An entry with a count above 5, an
 edge number above 11, or an edge that its case does not cross gives undefined records for the
 blocks that use it.
 
@@ -537,6 +538,9 @@ The iso level and enable mask live in the ``ring_clk`` domain and are copied con
 the core domain as one word, so a core reset alone keeps them. The core copy is zero until the
 first copy after a core reset lands, a few cycles after it. The dispatcher stamps the core copy of
 the iso level into each header as it dispatches it, so every cube of a block sees one iso level.
+It picks a slice for each header by round robin over the enabled slices with a free store
+half, in ascending slice number, from the slice after the one picked last, and from slice 0
+after a core reset.
 Reads of registers 0x02 to 0x06 return a copy no older than 16 ring cycles, and the counters
 wrap at 2\ :sup:`32`.
 
@@ -568,7 +572,8 @@ older than 16 ring cycles.
      - Blocks whose block end record the slice has sent on its vertex link
    * - 0x02
      - Vertex records
-     - Vertex records sent, markers not counted
+     - Vertex records (kind 2'b00) sent. Block start, block end and chunk-open records are
+       not counted.
    * - 0x03
      - Triangle records
      - Triangle records sent, block end markers not counted
@@ -782,9 +787,10 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the top's ports. The top
 synchronizes each and releases its own logic a fixed number of cycles after the port rises.
-Each slice leaves reset exactly one cycle after the top's logic, in each clock domain. No port
-takes a transfer while the logic behind it is in reset: ``fab_tready``, ``mesh_tvalid`` and
-``ring_out_valid`` are low during reset and stay low right after it.
+Each slice leaves reset exactly one cycle after the top's logic, in each clock domain. The port
+registers (``fab_tready``, ``mesh_tvalid`` and ``ring_out_valid``) are reset at the first clock
+edge after the pin falls. A transfer can still complete at that edge, and none completes after
+it until the reset has ended. A fabric beat taken at that edge is lost with its block.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -347,7 +347,8 @@ Top
      - Registers ``fab_`` at the west edge. ``fab_tready`` is a register output.
    * - Dispatcher
      - Counts beats, numbers blocks, and picks a slice for each header by round robin over
-       the enabled slices with a free store half. It holds ``fab_tready`` low for a header
+       the enabled slices with a free store half, in ascending slice number, from the slice
+       after the one picked last, and from slice 0 after a core reset. It holds ``fab_tready`` low for a header
        beat until a store half is reserved for it and its tag is free, so every beat taken
        goes straight through. It stamps the iso level and the tag into the header.
    * - Broadcast bus
