@@ -18,8 +18,15 @@ package sxu_pkg;
   localparam int HASH_BANKS = 4;
   localparam int HASH_SETS = 64;
 
-  // local index space
+  // vertex names and sequence
+  // A slice has 16 insert chunks and 8 duplicate chunks of 32 names, and the merger keeps a
+  // base for each of these 24 slots. A block-start entry is kept for each block in the back end.
   localparam int EPOCH_LIMIT = 212;
+  localparam int INSERT_CHUNKS = 16;
+  localparam int DUPLICATE_CHUNKS = 8;
+  localparam int NAME_SLOTS = INSERT_CHUNKS + DUPLICATE_CHUNKS;
+  localparam int BACK_BLOCKS = 4;
+  localparam int VERTEX_JOB_BITS = 88;
   localparam int VERTEX_QUEUE_DEPTH = 16;
   localparam int CUBE_QUEUE_DEPTH = 10;
 

@@ -27,6 +27,7 @@ module sxu_edge_expander
   input  logic [3:0]   bank_return,
   input  logic         cube_slot_free,
   input  logic         event_slot_free,
+  input  logic         start_slot_free,
 
   // cube actions
   output logic         admit,
@@ -265,7 +266,7 @@ module sxu_edge_expander
   end
 
   // admit a surface cube
-  // The room and epoch bounds count edges still in flight as new indices, so the epoch limit
+  // The room and epoch bounds count edges still in flight as new vertices, so the epoch limit
   // and the room are never overrun by a cube admitted before its predecessors allocate.
   logic is_surface;
   logic first_cycle;
@@ -296,12 +297,12 @@ module sxu_edge_expander
   assign admit = can_admit;
   assign issue = (is_surface && held_admitted) || can_admit;
 
-  // start an epoch once the edges in flight have settled
-  assign epoch_start = first_cycle && over_limit && pipe_empty && (epoch_count > 8'(EPOCH_LIMIT))
-                    && event_slot_free;
+  // start a duplicate epoch once the edges in flight have settled
+  assign epoch_start = first_cycle && over_limit && pipe_empty && (epoch_count > 8'(EPOCH_LIMIT));
 
   // block markers wait for the hash to drain
-  assign block_start = held_valid && (held_kind == CUBE_START) && pipe_empty && event_slot_free;
+  assign block_start = held_valid && (held_kind == CUBE_START) && pipe_empty && event_slot_free
+                    && start_slot_free;
   assign block_end = held_valid && (held_kind == CUBE_END) && pipe_empty && event_slot_free
                   && cube_slot_free;
 

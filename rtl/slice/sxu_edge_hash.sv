@@ -25,12 +25,12 @@ module sxu_edge_hash (
   output logic [3:0]   result_valid,
   output logic [3:0]   result_new,
   output logic [3:0]   result_duplicate,
-  output logic [8:0]   result_hit_index [4],
+  output logic [9:0]   result_hit_name [4],
   output logic [13:0]  result_key [4],
   output logic [15:0]  result_v0 [4],
   output logic [15:0]  result_v1 [4],
   output logic [3:0]   result_number [4],
-  input  logic [8:0]   alloc_index [4],
+  input  logic [9:0]   alloc_name [4],
 
   output logic         busy
 );
@@ -59,9 +59,9 @@ module sxu_edge_hash (
       .decide_hit(decide_hit[b]),
       .decide_insert(decide_insert[b]),
       .decide_duplicate(result_duplicate[b]),
-      .decide_index(result_hit_index[b]),
+      .decide_name(result_hit_name[b]),
       .decide_key(result_key[b]),
-      .alloc_index(alloc_index[b])
+      .alloc_name(alloc_name[b])
     );
   end
 

@@ -15,14 +15,14 @@ module sxu_hash_bank (
   output logic        decide_hit,
   output logic        decide_insert,
   output logic        decide_duplicate,
-  output logic [8:0]  decide_index,
+  output logic [9:0]  decide_name,
   output logic [13:0] decide_key,
 
-  // index handed out for an insert or duplicate in the decision cycle
-  input  logic [8:0]  alloc_index
+  // name handed out for an insert in the decision cycle
+  input  logic [9:0]  alloc_name
 );
 
-  // set word: way w holds {key, index} in bits [32w+22:32w]
+  // set word: way w holds {key, name} in bits [32w+23:32w]
   logic [63:0]  read_data;
   logic         write_enable;
   logic [63:0]  write_word;
@@ -38,12 +38,12 @@ module sxu_hash_bank (
 
   logic [5:0]   decide_set;
   logic         decide_way;
-  logic [45:0]  decide_ways;
+  logic [47:0]  decide_ways;
   logic [1:0]   decide_flags;
 
   logic         last_valid;
   logic [5:0]   last_set;
-  logic [45:0]  last_ways;
+  logic [47:0]  last_ways;
   logic [1:0]   last_flags;
 
   // set macro
@@ -81,14 +81,14 @@ module sxu_hash_bank (
   // pick the youngest copy of the set
   // The macro and the valid flops return the old set for a read that meets a write, and
   // the write lags the decision by a cycle, so the two youngest writes are forwarded here.
-  // The decision stage keeps its set with the new key already in place, so only the index
+  // The decision stage keeps its set with the new key already in place, so only the name
   // field of the young copy waits for the allocator and the key compare does not.
   logic        bypass_young;
   logic        bypass_old;
   logic        forward;
-  logic [45:0] forward_ways;
+  logic [47:0] forward_ways;
   logic [1:0]  forward_flags;
-  logic [45:0] set_ways;
+  logic [47:0] set_ways;
   logic [1:0]  set_flags;
 
   assign bypass_young = probe_same_young && decide_insert;
@@ -97,7 +97,7 @@ module sxu_hash_bank (
 
   always_comb begin
     if (bypass_young) begin
-      forward_ways = {write_word[54:32], write_word[22:0]};
+      forward_ways = {write_word[55:32], write_word[23:0]};
       forward_flags = decide_flags;
     end else begin
       forward_ways = last_ways;
@@ -105,7 +105,7 @@ module sxu_hash_bank (
     end
   end
 
-  assign set_ways = forward ? forward_ways : {read_data[54:32], read_data[22:0]};
+  assign set_ways = forward ? forward_ways : {read_data[55:32], read_data[23:0]};
   assign set_flags = forward ? forward_flags : probe_flags;
 
   // compare both ways of the macro word and of the forwarded copy apart
@@ -119,10 +119,10 @@ module sxu_hash_bank (
   logic full;
   logic new_way;
 
-  assign hit0_read = probe_flags[0] && (read_data[22:9] == probe_key);
-  assign hit1_read = probe_flags[1] && (read_data[54:41] == probe_key);
-  assign hit0_forward = forward_flags[0] && (forward_ways[22:9] == probe_key);
-  assign hit1_forward = forward_flags[1] && (forward_ways[45:32] == probe_key);
+  assign hit0_read = probe_flags[0] && (read_data[23:10] == probe_key);
+  assign hit1_read = probe_flags[1] && (read_data[55:42] == probe_key);
+  assign hit0_forward = forward_flags[0] && (forward_ways[23:10] == probe_key);
+  assign hit1_forward = forward_flags[1] && (forward_ways[47:34] == probe_key);
   assign hit0 = forward ? hit0_forward : hit0_read;
   assign hit1 = forward ? hit1_forward : hit1_read;
   assign hit = hit0 || hit1;
@@ -131,17 +131,17 @@ module sxu_hash_bank (
 
   // put the new key into the free way
   // The update is only written for an insert, so it need not wait for the compare.
-  logic [45:0] update_ways;
+  logic [47:0] update_ways;
   logic [1:0]  update_flags;
 
   always_comb begin
     update_ways = set_ways;
     update_flags = set_flags;
     if (new_way) begin
-      update_ways[45:23] = {probe_key, 9'd0};
+      update_ways[47:24] = {probe_key, 10'd0};
       update_flags[1] = 1'b1;
     end else begin
-      update_ways[22:0] = {probe_key, 9'd0};
+      update_ways[23:0] = {probe_key, 10'd0};
       update_flags[0] = 1'b1;
     end
   end
@@ -159,7 +159,7 @@ module sxu_hash_bank (
     decide_hit <= hit;
     decide_insert <= !hit && !full;
     decide_duplicate <= !hit && full;
-    decide_index <= hit0 ? set_ways[8:0] : set_ways[31:23];
+    decide_name <= hit0 ? set_ways[9:0] : set_ways[33:24];
     decide_way <= new_way;
     decide_set <= probe_set;
     decide_key <= probe_key;
@@ -171,11 +171,11 @@ module sxu_hash_bank (
   assign write_enable = decide_valid && decide_insert;
 
   always_comb begin
-    write_word = {9'd0, decide_ways[45:23], 9'd0, decide_ways[22:0]};
+    write_word = {8'd0, decide_ways[47:24], 8'd0, decide_ways[23:0]};
     if (decide_way) begin
-      write_word[40:32] = alloc_index;
+      write_word[41:32] = alloc_name;
     end else begin
-      write_word[8:0] = alloc_index;
+      write_word[9:0] = alloc_name;
     end
   end
 
@@ -192,7 +192,7 @@ module sxu_hash_bank (
 
   always_ff @(posedge core_clk) begin
     last_set <= decide_set;
-    last_ways <= {write_word[54:32], write_word[22:0]};
+    last_ways <= {write_word[55:32], write_word[23:0]};
     last_flags <= decide_flags;
   end
 
@@ -229,13 +229,13 @@ module sxu_hash_bank (
   // Each way keeps the whole edge key, so a hit is exact under any set function.
   property hit_key_matches;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      (probe_valid && hit) |-> ((hit0 ? set_ways[22:9] : set_ways[45:32]) == probe_key);
+      (probe_valid && hit) |-> ((hit0 ? set_ways[23:10] : set_ways[47:34]) == probe_key);
   endproperty
 
   assert property (hit_key_matches)
     else $error("hash bank hit on a way whose key differs from the edge's");
 
-  // A clear is only taken with the bank empty, so no probe straddles an epoch.
+  // A clear is only taken with the bank empty, so no probe straddles a block start.
   property clear_when_empty;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       clear |-> !issue_valid && !probe_valid && !decide_valid;

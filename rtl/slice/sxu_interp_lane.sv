@@ -7,7 +7,8 @@ module sxu_interp_lane (
   // job
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [8:0]  in_index,
+  input  logic [8:0]  in_sequence,
+  input  logic [9:0]  in_name,
   input  logic [6:0]  in_tag,
   input  logic [13:0] in_key,
   input  logic [15:0] in_v0,
@@ -17,13 +18,15 @@ module sxu_interp_lane (
   // result
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [8:0]  out_index,
+  output logic [8:0]  out_sequence,
+  output logic [9:0]  out_name,
   output logic [6:0]  out_tag,
   output logic [35:0] out_pos
 );
 
   logic        job_valid;
-  logic [8:0]  job_index;
+  logic [8:0]  job_sequence;
+  logic [9:0]  job_name;
   logic [6:0]  job_tag;
   logic [13:0] job_key;
   logic [15:0] job_v0;
@@ -44,7 +47,8 @@ module sxu_interp_lane (
   logic [18:0] divisor_triple;
   logic [9:0]  dividend_low;
   logic [7:0]  quotient;
-  logic [8:0]  div_index;
+  logic [8:0]  div_sequence;
+  logic [9:0]  div_name;
   logic [6:0]  div_tag;
   logic [13:0] div_key;
 
@@ -77,7 +81,8 @@ module sxu_interp_lane (
 
   always_ff @(posedge core_clk) begin
     if (in_valid && in_ready) begin
-      job_index <= in_index;
+      job_sequence <= in_sequence;
+      job_name <= in_name;
       job_tag <= in_tag;
       job_key <= in_key;
       job_v0 <= in_v0;
@@ -103,7 +108,8 @@ module sxu_interp_lane (
       divisor <= {span, 1'b0};
       divisor_triple <= {1'b0, span, 2'b00} + {2'b00, span, 1'b0};
       dividend_low <= {span[8:0], 1'b0};
-      div_index <= job_index;
+      div_sequence <= job_sequence;
+      div_name <= job_name;
       div_tag <= job_tag;
       div_key <= job_key;
     end else if (step != 2'd0 && !stall) begin
@@ -179,7 +185,8 @@ module sxu_interp_lane (
 
   always_ff @(posedge core_clk) begin
     if (step == 2'd3 && !stall) begin
-      out_index <= div_index;
+      out_sequence <= div_sequence;
+      out_name <= div_name;
       out_tag <= div_tag;
       out_pos <= {position_z, position_y, position_x};
     end

@@ -48,6 +48,7 @@ module sxu_slice_back
   logic [1:0]  admit_bank_edges [4];
   logic        cube_slot_free;
   logic        event_slot_free;
+  logic        start_slot_free;
 
   // cube actions
   logic        admit;
@@ -82,24 +83,33 @@ module sxu_slice_back
   logic [3:0]  result_valid;
   logic [3:0]  result_new;
   logic [3:0]  result_duplicate;
-  logic [8:0]  result_hit_index [4];
+  logic [3:0]  new_insert;
+  logic [3:0]  new_duplicate;
+  logic [9:0]  result_hit_name [4];
   logic [13:0] result_key [4];
   logic [15:0] result_v0 [4];
   logic [15:0] result_v1 [4];
   logic [3:0]  result_number [4];
-  logic [8:0]  result_index [4];
-  logic [8:0]  alloc_index [4];
+  logic [9:0]  result_name [4];
+  logic [8:0]  alloc_sequence [4];
+  logic [9:0]  alloc_name [4];
 
-  // indices and chunks
+  // sequence, names and chunks
   logic [8:0]  alloc_pointer;
-  logic [8:0]  open_end;
+  logic [9:0]  insert_pointer;
+  logic [4:0]  insert_boundary;
+  logic [8:0]  duplicate_pointer;
+  logic [9:0]  insert_open_end;
+  logic        insert_block_open;
+  logic [8:0]  duplicate_open_end;
+  logic [8:0]  sequence_end;
   logic [15:0] block_vertices;
   logic [15:0] block_triangles;
   logic        marker_pending;
-  logic [2:0]  marker_chunk;
+  logic [4:0]  marker_slot;
   logic        marker_lap;
   logic        marker_taken;
-  logic [7:0]  marker_done;
+  logic [NAME_SLOTS-1:0] marker_done;
   logic        cube_retire;
   logic        new_epoch;
 
@@ -127,6 +137,7 @@ module sxu_slice_back
     .bank_return(bank_return),
     .cube_slot_free(cube_slot_free),
     .event_slot_free(event_slot_free),
+    .start_slot_free(start_slot_free),
     .admit(admit),
     .admit_edges(admit_edges),
     .admit_bank_edges(admit_bank_edges),
@@ -155,7 +166,7 @@ module sxu_slice_back
   sxu_edge_hash u_hash (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .clear(new_epoch),
+    .clear(block_start),
     .group_valid(group_valid),
     .group_last(group_last),
     .group_tag(group_tag),
@@ -173,12 +184,12 @@ module sxu_slice_back
     .result_valid(result_valid),
     .result_new(result_new),
     .result_duplicate(result_duplicate),
-    .result_hit_index(result_hit_index),
+    .result_hit_name(result_hit_name),
     .result_key(result_key),
     .result_v0(result_v0),
     .result_v1(result_v1),
     .result_number(result_number),
-    .alloc_index(alloc_index),
+    .alloc_name(alloc_name),
     .busy(pipe_busy)
   );
 
@@ -192,10 +203,18 @@ module sxu_slice_back
     .block_start(block_start),
     .epoch_start(epoch_start),
     .result_valid(result_valid),
-    .result_new(result_new),
-    .alloc_index(alloc_index),
-    .open_end(open_end),
+    .result_insert(new_insert),
+    .result_duplicate(new_duplicate),
+    .alloc_sequence(alloc_sequence),
+    .alloc_name(alloc_name),
+    .insert_open_end(insert_open_end),
+    .insert_block_open(insert_block_open),
+    .duplicate_open_end(duplicate_open_end),
+    .sequence_end(sequence_end),
     .alloc_pointer(alloc_pointer),
+    .insert_pointer(insert_pointer),
+    .insert_boundary(insert_boundary),
+    .duplicate_pointer(duplicate_pointer),
     .admit_room(admit_room),
     .admit_epoch(admit_epoch),
     .epoch_count(epoch_count),
@@ -203,23 +222,27 @@ module sxu_slice_back
     .block_triangles(block_triangles)
   );
 
+  // A miss in a full set is a duplicate, which takes a name that the hash does not keep.
+  assign new_insert = result_new & ~result_duplicate;
+  assign new_duplicate = result_new & result_duplicate;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      result_index[b] = result_new[b] ? alloc_index[b] : result_hit_index[b];
+      result_name[b] = result_new[b] ? alloc_name[b] : result_hit_name[b];
     end
   end
 
   // vertex jobs
-  logic [77:0]      push_job [4];
-  logic [LANES-1:0] job_valid;
-  logic [LANES-1:0] job_ready;
-  logic [77:0]      job;
-  logic             queue_empty;
+  logic [VERTEX_JOB_BITS-1:0] push_job [4];
+  logic [LANES-1:0]           job_valid;
+  logic [LANES-1:0]           job_ready;
+  logic [VERTEX_JOB_BITS-1:0] job;
+  logic                       queue_empty;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       push_job[b] = {result_iso, result_v1[b], result_v0[b], result_key[b], result_tag,
-                     alloc_index[b]};
+                     alloc_sequence[b], alloc_name[b]};
     end
   end
 
@@ -244,7 +267,8 @@ module sxu_slice_back
   // interpolator lanes
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_ready;
-  logic [8:0]       lane_index [LANES];
+  logic [8:0]       lane_sequence [LANES];
+  logic [9:0]       lane_name [LANES];
   logic [6:0]       lane_tag [LANES];
   logic [35:0]      lane_position [LANES];
 
@@ -254,15 +278,17 @@ module sxu_slice_back
       .core_rst_n(core_rst_n),
       .in_valid(job_valid[l]),
       .in_ready(job_ready[l]),
-      .in_index(job[8:0]),
-      .in_tag(job[15:9]),
-      .in_key(job[29:16]),
-      .in_v0(job[45:30]),
-      .in_v1(job[61:46]),
-      .in_iso(job[77:62]),
+      .in_name(job[9:0]),
+      .in_sequence(job[18:10]),
+      .in_tag(job[25:19]),
+      .in_key(job[39:26]),
+      .in_v0(job[55:40]),
+      .in_v1(job[71:56]),
+      .in_iso(job[87:72]),
       .out_valid(lane_valid[l]),
       .out_ready(lane_ready[l]),
-      .out_index(lane_index[l]),
+      .out_sequence(lane_sequence[l]),
+      .out_name(lane_name[l]),
       .out_tag(lane_tag[l]),
       .out_pos(lane_position[l])
     );
@@ -289,8 +315,6 @@ module sxu_slice_back
 
   // vertex buffer and link
   logic        event_valid;
-  logic        event_skip;
-  logic        event_record;
   logic [8:0]  event_position;
   logic [63:0] event_data;
   logic        event_pop;
@@ -299,9 +323,10 @@ module sxu_slice_back
   logic [63:0] vertex_send_record;
   logic        vertex_commit;
   logic        vertex_release;
-  logic [2:0]  vertex_release_chunk;
+  logic [4:0]  vertex_release_slot;
   logic        marker_credit;
-  logic [2:0]  marker_credit_chunk;
+  logic [4:0]  marker_credit_slot;
+  logic        block_end_credit;
   logic        block_done;
   logic        buffer_idle;
   logic        vertex_link_idle;
@@ -320,16 +345,15 @@ module sxu_slice_back
     .core_rst_n(core_rst_n),
     .lane_valid(lane_valid),
     .lane_ready(lane_ready),
-    .lane_index(lane_index),
+    .lane_sequence(lane_sequence),
+    .lane_name(lane_name),
     .lane_tag(lane_tag),
     .lane_position(lane_position),
     .marker_pending(marker_pending),
-    .marker_chunk(marker_chunk),
+    .marker_slot(marker_slot),
     .marker_lap(marker_lap),
     .marker_taken(marker_taken),
     .event_valid(event_valid),
-    .event_skip(event_skip),
-    .event_record(event_record),
     .event_position(event_position),
     .event_data(event_data),
     .event_pop(event_pop),
@@ -344,15 +368,11 @@ module sxu_slice_back
   sxu_vertex_link u_vertex_link (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .event_push(block_start || block_end || epoch_start),
-    .event_skip(block_start || epoch_start),
-    .event_record_valid(block_start || block_end),
+    .event_push(block_start || block_end),
     .event_position(alloc_pointer),
     .event_record(event_new),
     .event_slot_free(event_slot_free),
     .event_valid(event_valid),
-    .event_head_skip(event_skip),
-    .event_head_record(event_record),
     .event_head_position(event_position),
     .event_head_data(event_data),
     .event_pop(event_pop),
@@ -364,9 +384,10 @@ module sxu_slice_back
     .vtx_data(vtx_data),
     .vtx_credit(vtx_credit),
     .vertex_release(vertex_release),
-    .vertex_release_chunk(vertex_release_chunk),
+    .vertex_release_slot(vertex_release_slot),
     .marker_credit(marker_credit),
-    .marker_credit_chunk(marker_credit_chunk),
+    .marker_credit_slot(marker_credit_slot),
+    .block_end_credit(block_end_credit),
     .block_done(block_done),
     .idle(vertex_link_idle)
   );
@@ -375,8 +396,9 @@ module sxu_slice_back
   logic        triangle_credit_available;
   logic        triangle_send_valid;
   logic [31:0] triangle_send_record;
-  logic [7:0]  triangle_send_chunks;
-  logic [7:0]  triangle_release_chunks;
+  logic [DUPLICATE_CHUNKS-1:0] triangle_send_chunks;
+  logic [DUPLICATE_CHUNKS-1:0] triangle_release_chunks;
+  logic        triangle_end_credit;
   logic        assembly_idle;
   logic        triangle_link_idle;
 
@@ -394,7 +416,7 @@ module sxu_slice_back
     .result_group_last(result_group_last),
     .result_valid(result_valid),
     .result_number(result_number),
-    .result_index(result_index),
+    .result_name(result_name),
     .marker_done(marker_done),
     .credit_available(triangle_credit_available),
     .send_valid(triangle_send_valid),
@@ -415,6 +437,7 @@ module sxu_slice_back
     .tri_data(tri_data),
     .tri_credit(tri_credit),
     .release_chunks(triangle_release_chunks),
+    .end_credit(triangle_end_credit),
     .idle(triangle_link_idle)
   );
 
@@ -423,21 +446,32 @@ module sxu_slice_back
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .alloc_pointer(alloc_pointer),
-    .result_new(result_new),
-    .alloc_index(alloc_index),
+    .insert_pointer(insert_pointer),
+    .insert_boundary(insert_boundary),
+    .duplicate_pointer(duplicate_pointer),
+    .epoch_count(epoch_count),
+    .result_duplicate(new_duplicate),
+    .alloc_name(alloc_name),
     .admit(admit),
     .cube_retire(cube_retire),
+    .block_start(block_start),
     .new_epoch(new_epoch),
     .marker_taken(marker_taken),
     .vertex_release(vertex_release),
-    .vertex_release_chunk(vertex_release_chunk),
+    .vertex_release_slot(vertex_release_slot),
     .marker_credit(marker_credit),
-    .marker_credit_chunk(marker_credit_chunk),
+    .marker_credit_slot(marker_credit_slot),
+    .block_end_credit(block_end_credit),
     .triangle_sent_chunks(triangle_send_chunks),
     .triangle_release_chunks(triangle_release_chunks),
-    .open_end(open_end),
+    .triangle_end_credit(triangle_end_credit),
+    .insert_open_end(insert_open_end),
+    .insert_block_open(insert_block_open),
+    .duplicate_open_end(duplicate_open_end),
+    .sequence_end(sequence_end),
+    .start_slot_free(start_slot_free),
     .marker_pending(marker_pending),
-    .marker_chunk(marker_chunk),
+    .marker_slot(marker_slot),
     .marker_lap(marker_lap),
     .marker_done(marker_done)
   );
@@ -449,7 +483,7 @@ module sxu_slice_back
   always_comb begin
     duplicate_new = '0;
     for (int b = 0; b < 4; b++) begin
-      duplicate_new = duplicate_new + {2'd0, result_valid[b] && result_duplicate[b]};
+      duplicate_new = duplicate_new + {2'd0, new_duplicate[b]};
     end
   end
 

@@ -15,21 +15,21 @@ module sxu_tri_assembly
   input  logic [6:0]  block_tag,
   output logic        cube_slot_free,
 
-  // edge indices from the decision stage
+  // edge names from the decision stage
   input  logic        result_group_valid,
   input  logic        result_group_last,
   input  logic [3:0]  result_valid,
   input  logic [3:0]  result_number [4],
-  input  logic [8:0]  result_index [4],
+  input  logic [9:0]  result_name [4],
 
   // chunk markers credited
-  input  logic [7:0]  marker_done,
+  input  logic [NAME_SLOTS-1:0] marker_done,
 
   // to the link
   input  logic        credit_available,
   output logic        send_valid,
   output logic [31:0] send_record,
-  output logic [7:0]  send_chunks,
+  output logic [DUPLICATE_CHUNKS-1:0] send_chunks,
   output logic        cube_retire,
 
   output logic        idle
@@ -44,7 +44,7 @@ module sxu_tri_assembly
   logic        slot_end [SLOTS];
   logic [62:0] slot_entry [SLOTS];
   logic [11:0] slot_crossed [SLOTS];
-  logic [8:0]  slot_index [SLOTS][12];
+  logic [9:0]  slot_name [SLOTS][12];
 
   // write the header on gated clocks
   logic header_write;
@@ -76,11 +76,11 @@ module sxu_tri_assembly
     assign slot_crossed[s] = stored_crossed;
   end
 
-  // write each edge index into the slot being completed
+  // write each edge name into the slot being completed
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (result_valid[b]) begin
-        slot_index[complete_pointer[1:0]][result_number[b]] <= result_index[b];
+        slot_name[complete_pointer[1:0]][result_number[b]] <= result_name[b];
       end
     end
   end
@@ -109,8 +109,8 @@ module sxu_tri_assembly
   logic [2:0]  triangle;
   logic [2:0]  triangle_count;
   logic [11:0] corners;
-  logic [8:0]  index [3];
-  logic [7:0]  named_chunks;
+  logic [9:0]  name [3];
+  logic [NAME_SLOTS-1:0] named_slots;
 
   assign head_valid = (read_pointer != complete_pointer);
   assign head = read_pointer[1:0];
@@ -126,15 +126,19 @@ module sxu_tri_assembly
   end
 
   always_comb begin
-    named_chunks = '0;
+    named_slots = '0;
     for (int j = 0; j < 3; j++) begin
       logic [3:0] edge_number;
       edge_number = corners[4 * j +: 4];
-      index[j] = '0;
+      name[j] = '0;
       if (edge_number < 4'd12) begin
-        index[j] = slot_index[head][edge_number];
+        name[j] = slot_name[head][edge_number];
         if (slot_crossed[head][edge_number]) begin
-          named_chunks[index[j][7:5]] = 1'b1;
+          if (name[j][9]) begin
+            named_slots[INSERT_CHUNKS + int'(name[j][7:5])] = 1'b1;
+          end else begin
+            named_slots[name[j][8:5]] = 1'b1;
+          end
         end
       end
     end
@@ -152,7 +156,7 @@ module sxu_tri_assembly
   logic [1:0]  fetch_kind;
   logic        fetch_retire;
   logic [31:0] fetch_record;
-  logic [7:0]  fetch_chunks;
+  logic [NAME_SLOTS-1:0] fetch_slots;
   logic        consume;
   logic        load;
   logic        last_triangle;
@@ -186,28 +190,28 @@ module sxu_tri_assembly
         fetch_record <= {TRI_BLOCK_END, 23'd0, slot_entry[head][6:0]};
       end else if (triangle_count == '0) begin
         fetch_kind <= FETCH_RETIRE;
-        fetch_record <= {TRI_TRIANGLE, 3'd0, index[2], index[1], index[0]};
+        fetch_record <= {TRI_TRIANGLE, name[2], name[1], name[0]};
       end else begin
         fetch_kind <= FETCH_TRIANGLE;
-        fetch_record <= {TRI_TRIANGLE, 3'd0, index[2], index[1], index[0]};
+        fetch_record <= {TRI_TRIANGLE, name[2], name[1], name[0]};
       end
       fetch_retire <= !slot_end[head] && last_triangle;
-      fetch_chunks <= named_chunks;
+      fetch_slots <= named_slots;
     end
   end
 
   // send a triangle or the block end
-  // A triangle waits until every chunk it names has had its marker credited, so the
+  // A triangle waits until every slot it names has had its marker credited, so the
   // merger always holds a base for it.
-  logic chunks_open;
+  logic slots_open;
 
-  assign chunks_open = (fetch_chunks & ~marker_done) == '0;
+  assign slots_open = (fetch_slots & ~marker_done) == '0;
 
   always_comb begin
     consume = 1'b0;
     if (fetch_valid) begin
       case (fetch_kind)
-        FETCH_TRIANGLE: consume = credit_available && chunks_open;
+        FETCH_TRIANGLE: consume = credit_available && slots_open;
         FETCH_END: consume = credit_available;
         default: consume = 1'b1;
       endcase
@@ -216,7 +220,8 @@ module sxu_tri_assembly
 
   assign send_valid = consume && (fetch_kind != FETCH_RETIRE);
   assign send_record = fetch_record;
-  assign send_chunks = (consume && fetch_kind == FETCH_TRIANGLE) ? fetch_chunks : 8'd0;
+  assign send_chunks = (consume && fetch_kind == FETCH_TRIANGLE) ? fetch_slots[NAME_SLOTS-1:INSERT_CHUNKS]
+                     : '0;
   assign cube_retire = consume && fetch_retire;
 
   assign idle = (admit_pointer == read_pointer) && !fetch_valid;

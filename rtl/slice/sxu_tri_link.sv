@@ -8,15 +8,16 @@ module sxu_tri_link
 
   input  logic        send_valid,
   input  logic [31:0] send_record,
-  input  logic [7:0]  send_chunks,
+  input  logic [DUPLICATE_CHUNKS-1:0] send_chunks,
   output logic        credit_available,
 
   output logic        tri_valid,
   output logic [31:0] tri_data,
   input  logic        tri_credit,
 
-  // chunks named by a credited triangle
-  output logic [7:0]  release_chunks,
+  // duplicate chunks named by a credited triangle, and a credited block end marker
+  output logic [DUPLICATE_CHUNKS-1:0] release_chunks,
+  output logic        end_credit,
 
   output logic        idle
 );
@@ -52,7 +53,8 @@ module sxu_tri_link
   // remember the chunks of each record until its credit returns
   logic [2:0] sent_write;
   logic [2:0] sent_read;
-  logic [7:0] sent_chunks [LINK_CREDITS];
+  logic [DUPLICATE_CHUNKS-1:0] sent_chunks [LINK_CREDITS];
+  logic       sent_end [LINK_CREDITS];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -67,10 +69,12 @@ module sxu_tri_link
   always_ff @(posedge core_clk) begin
     if (send_valid) begin
       sent_chunks[sent_write] <= send_chunks;
+      sent_end[sent_write] <= (send_record[31:30] == TRI_BLOCK_END);
     end
   end
 
-  assign release_chunks = tri_credit ? sent_chunks[sent_read] : 8'd0;
+  assign release_chunks = tri_credit ? sent_chunks[sent_read] : '0;
+  assign end_credit = tri_credit && sent_end[sent_read];
 
   assign idle = (credits == 4'(LINK_CREDITS)) && !tri_valid;
 

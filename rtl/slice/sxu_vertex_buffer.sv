@@ -9,20 +9,19 @@ module sxu_vertex_buffer
   // lane results
   input  logic [LANES-1:0] lane_valid,
   output logic [LANES-1:0] lane_ready,
-  input  logic [8:0]       lane_index [LANES],
+  input  logic [8:0]       lane_sequence [LANES],
+  input  logic [9:0]       lane_name [LANES],
   input  logic [6:0]       lane_tag [LANES],
   input  logic [35:0]      lane_position [LANES],
 
   // chunk-open marker
   input  logic        marker_pending,
-  input  logic [2:0]  marker_chunk,
+  input  logic [4:0]  marker_slot,
   input  logic        marker_lap,
   output logic        marker_taken,
 
-  // ordered markers
+  // block records in sequence
   input  logic        event_valid,
-  input  logic        event_skip,
-  input  logic        event_record,
   input  logic [8:0]  event_position,
   input  logic [63:0] event_data,
   output logic        event_pop,
@@ -54,7 +53,7 @@ module sxu_vertex_buffer
     match_any = 1'b0;
     match_lane = '0;
     for (int l = 0; l < LANES; l++) begin
-      match[l] = lane_valid[l] && (lane_index[l] == send_pointer);
+      match[l] = lane_valid[l] && (lane_sequence[l] == send_pointer);
       if (match[l] && !match_any) begin
         match_any = 1'b1;
         match_lane = LANE_BITS'(l);
@@ -79,13 +78,13 @@ module sxu_vertex_buffer
   assign direct_ok = !read_landing && credit_available;
 
   assign take_marker = marker_pending && direct_ok;
-  assign take_event = !marker_pending && event_here && (!event_record || direct_ok);
+  assign take_event = !marker_pending && event_here && direct_ok;
   assign take_read = !marker_pending && !event_here && ready_here && credit_available;
   assign take_bypass = !marker_pending && !event_here && !ready_here && match_any && direct_ok;
 
   assign marker_taken = take_marker;
   assign event_pop = take_event;
-  assign commit = take_marker || (take_event && event_record) || take_read || take_bypass;
+  assign commit = take_marker || take_event || take_read || take_bypass;
 
   // pick a lane result to store
   logic       write_any;
@@ -116,15 +115,15 @@ module sxu_vertex_buffer
   logic [63:0] bypass_record;
   logic [63:0] store_record;
 
-  assign bypass_record = {VTX_VERTEX, 10'd0, lane_position[match_lane], lane_tag[match_lane],
-                          lane_index[match_lane]};
-  assign store_record = {VTX_VERTEX, 10'd0, lane_position[write_lane], lane_tag[write_lane],
-                         lane_index[write_lane]};
+  assign bypass_record = {VTX_VERTEX, 9'd0, lane_position[match_lane], lane_tag[match_lane],
+                          lane_name[match_lane]};
+  assign store_record = {VTX_VERTEX, 9'd0, lane_position[write_lane], lane_tag[write_lane],
+                         lane_name[write_lane]};
 
   // buffer macro
   logic [7:0] buffer_address;
 
-  assign buffer_address = take_read ? send_pointer[7:0] : lane_index[write_lane][7:0];
+  assign buffer_address = take_read ? send_pointer[7:0] : lane_sequence[write_lane][7:0];
 
   sxu_sram_1p_256x64 u_sram (
     .clk(core_clk),
@@ -144,18 +143,18 @@ module sxu_vertex_buffer
         ready[send_pointer[7:0]] <= 1'b0;
       end
       if (store) begin
-        ready[lane_index[write_lane][7:0]] <= 1'b1;
+        ready[lane_sequence[write_lane][7:0]] <= 1'b1;
       end
     end
   end
 
   // select the record for the link
   always_comb begin
-    send_valid = read_landing || take_marker || (take_event && event_record) || take_bypass;
+    send_valid = read_landing || take_marker || take_event || take_bypass;
     if (read_landing) begin
       send_record = read_data;
     end else if (take_marker) begin
-      send_record = {VTX_CHUNK_OPEN, 58'd0, marker_lap, marker_chunk};
+      send_record = {VTX_CHUNK_OPEN, 56'd0, marker_lap, marker_slot};
     end else if (take_event) begin
       send_record = event_data;
     end else begin
@@ -165,14 +164,10 @@ module sxu_vertex_buffer
 
   // advance the send pointer
   logic       advance;
-  logic       skip;
   logic [8:0] pointer_next;
-  logic [8:0] pointer_boundary;
 
   assign advance = take_read || take_bypass;
-  assign skip = take_event && event_skip && (send_pointer[4:0] != '0);
   assign pointer_next = send_pointer + 9'd1;
-  assign pointer_boundary = {send_pointer[8:5] + 4'd1, 5'd0};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -182,8 +177,6 @@ module sxu_vertex_buffer
       read_landing <= take_read;
       if (advance) begin
         send_pointer <= pointer_next;
-      end else if (skip) begin
-        send_pointer <= pointer_boundary;
       end
     end
   end
@@ -191,23 +184,19 @@ module sxu_vertex_buffer
   // look up the next head ahead of time
   // The head's stored flag is a register, so the action choice does not wait for the
   // 256-way lookup. A store in the same cycle is merged in.
-  logic [8:0] store_index;
+  logic [8:0] store_sequence;
   logic       ready_plus;
-  logic       ready_boundary;
 
-  assign store_index = lane_index[write_lane];
+  assign store_sequence = lane_sequence[write_lane];
   assign ready_plus = ready[pointer_next[7:0]];
-  assign ready_boundary = ready[{pointer_boundary[7:5], 5'd0}];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       head_ready <= 1'b0;
     end else if (advance) begin
-      head_ready <= ready_plus || (store && store_index == pointer_next);
-    end else if (skip) begin
-      head_ready <= ready_boundary || (store && store_index == pointer_boundary);
+      head_ready <= ready_plus || (store && store_sequence == pointer_next);
     end else begin
-      head_ready <= head_ready || (store && store_index == send_pointer);
+      head_ready <= head_ready || (store && store_sequence == send_pointer);
     end
   end
 
@@ -240,15 +229,13 @@ module sxu_vertex_buffer
     end
   end
 
-  property index_order;
+  property sequence_order;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      ((take_read || take_bypass) && sent_before)
-        |-> (send_pointer == last_sent + 9'd1)
-         || ((send_pointer[4:0] == '0) && (send_pointer[8:5] == last_sent[8:5] + 4'd1));
+      ((take_read || take_bypass) && sent_before) |-> (send_pointer == last_sent + 9'd1);
   endproperty
 
-  assert property (index_order)
-    else $error("vertex records left out of index order");
+  assert property (sequence_order)
+    else $error("vertex records left out of sequence order");
 
   property head_flag_matches;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
@@ -260,7 +247,7 @@ module sxu_vertex_buffer
 
   property store_free_address;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      store |-> !ready[lane_index[write_lane][7:0]];
+      store |-> !ready[lane_sequence[write_lane][7:0]];
   endproperty
 
   assert property (store_free_address)

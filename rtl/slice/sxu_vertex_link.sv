@@ -6,16 +6,12 @@ module sxu_vertex_link
   input  logic        core_clk,
   input  logic        core_rst_n,
 
-  // ordered markers, placed at an index position
+  // block records, placed at a sequence number
   input  logic        event_push,
-  input  logic        event_skip,
-  input  logic        event_record_valid,
   input  logic [8:0]  event_position,
   input  logic [63:0] event_record,
   output logic        event_slot_free,
   output logic        event_valid,
-  output logic        event_head_skip,
-  output logic        event_head_record,
   output logic [8:0]  event_head_position,
   output logic [63:0] event_head_data,
   input  logic        event_pop,
@@ -33,9 +29,10 @@ module sxu_vertex_link
 
   // credited records
   output logic        vertex_release,
-  output logic [2:0]  vertex_release_chunk,
+  output logic [4:0]  vertex_release_slot,
   output logic        marker_credit,
-  output logic [2:0]  marker_credit_chunk,
+  output logic [4:0]  marker_credit_slot,
+  output logic        block_end_credit,
   output logic        block_done,
 
   output logic        idle
@@ -47,8 +44,6 @@ module sxu_vertex_link
   logic [1:0]  event_write;
   logic [1:0]  event_read;
   logic [2:0]  event_count;
-  logic        event_skip_store [EVENTS];
-  logic        event_record_store [EVENTS];
   logic [8:0]  event_position_store [EVENTS];
   logic [63:0] event_data_store [EVENTS];
 
@@ -66,8 +61,6 @@ module sxu_vertex_link
 
   always_ff @(posedge core_clk) begin
     if (event_push) begin
-      event_skip_store[event_write] <= event_skip;
-      event_record_store[event_write] <= event_record_valid;
       event_position_store[event_write] <= event_position;
       event_data_store[event_write] <= event_record;
     end
@@ -75,8 +68,6 @@ module sxu_vertex_link
 
   assign event_slot_free = (event_count != 3'(EVENTS));
   assign event_valid = (event_count != '0);
-  assign event_head_skip = event_skip_store[event_read];
-  assign event_head_record = event_record_store[event_read];
   assign event_head_position = event_position_store[event_read];
   assign event_head_data = event_data_store[event_read];
 
@@ -112,7 +103,10 @@ module sxu_vertex_link
   logic [2:0] sent_write;
   logic [2:0] sent_read;
   logic [1:0] sent_kind [LINK_CREDITS];
-  logic [2:0] sent_chunk [LINK_CREDITS];
+  logic [4:0] sent_slot [LINK_CREDITS];
+  logic [4:0] name_slot;
+
+  assign name_slot = vtx_data[9] ? {2'b10, vtx_data[7:5]} : {1'b0, vtx_data[8:5]};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -127,14 +121,15 @@ module sxu_vertex_link
   always_ff @(posedge core_clk) begin
     if (vtx_valid) begin
       sent_kind[sent_write] <= vtx_data[63:62];
-      sent_chunk[sent_write] <= (vtx_data[63:62] == VTX_VERTEX) ? vtx_data[7:5] : vtx_data[2:0];
+      sent_slot[sent_write] <= (vtx_data[63:62] == VTX_VERTEX) ? name_slot : vtx_data[4:0];
     end
   end
 
   assign vertex_release = vtx_credit && (sent_kind[sent_read] == VTX_VERTEX);
   assign marker_credit = vtx_credit && (sent_kind[sent_read] == VTX_CHUNK_OPEN);
-  assign vertex_release_chunk = sent_chunk[sent_read];
-  assign marker_credit_chunk = sent_chunk[sent_read];
+  assign block_end_credit = vtx_credit && (sent_kind[sent_read] == VTX_BLOCK_END);
+  assign vertex_release_slot = sent_slot[sent_read];
+  assign marker_credit_slot = sent_slot[sent_read];
   assign block_done = vtx_valid && (vtx_data[63:62] == VTX_BLOCK_END);
 
   assign idle = (event_count == '0) && (credits == 4'(LINK_CREDITS)) && !vtx_valid;

@@ -15,14 +15,14 @@ module sxu_vertex_queue
   output logic [3:0]  bank_return,
 
   // jobs from the decision stage, one a bank
-  input  logic [3:0]  push_valid,
-  input  logic [77:0] push_job [4],
+  input  logic [3:0]                 push_valid,
+  input  logic [VERTEX_JOB_BITS-1:0] push_job [4],
 
   // oldest job to the lanes in turn
-  input  logic [8:0]       alloc_pointer,
-  output logic [LANES-1:0] lane_valid,
-  input  logic [LANES-1:0] lane_ready,
-  output logic [77:0]      lane_job,
+  input  logic [8:0]                 alloc_pointer,
+  output logic [LANES-1:0]           lane_valid,
+  input  logic [LANES-1:0]           lane_ready,
+  output logic [VERTEX_JOB_BITS-1:0] lane_job,
 
   output logic        empty
 );
@@ -46,17 +46,17 @@ module sxu_vertex_queue
   logic [POINTER_BITS-1:0] write_pointer [4];
   logic [POINTER_BITS-1:0] read_pointer [4];
   logic [COUNT_BITS-1:0]   occupancy [4];
-  logic [77:0] head_job [4];
+  logic [VERTEX_JOB_BITS-1:0] head_job [4];
   logic [3:0]  head_valid;
   logic [3:0]  pop_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [77:0] entry [BANK_DEPTH];
+    logic [VERTEX_JOB_BITS-1:0] entry [BANK_DEPTH];
 
     // write entries on gated clocks
     for (genvar i = 0; i < BANK_DEPTH; i++) begin : g_entry
       logic entry_clk;
-      logic [77:0] stored;
+      logic [VERTEX_JOB_BITS-1:0] stored;
 
       sxu_clock_gate u_gate (
         .clk(core_clk),
@@ -131,7 +131,7 @@ module sxu_vertex_queue
     `endif
   end
 
-  // pick the oldest head, the one furthest behind the allocation
+  // pick the oldest head, the one furthest behind the allocation in sequence
   logic [1:0] oldest;
 
   always_comb begin
@@ -140,7 +140,7 @@ module sxu_vertex_queue
     best_age = '0;
     for (int b = 0; b < 4; b++) begin
       logic [8:0] age;
-      age = alloc_pointer - head_job[b][8:0];
+      age = alloc_pointer - head_job[b][18:10];
       if (head_valid[b] && (age > best_age)) begin
         oldest = 2'(b);
         best_age = age;

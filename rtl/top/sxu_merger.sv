@@ -27,7 +27,6 @@ module sxu_merger
   output logic [15:0]       beat_kind
 );
 
-  localparam int CHUNKS = 8;
   localparam int CANDIDATES = 2 * SLICES;
 
   // link registers at the spine
@@ -59,9 +58,9 @@ module sxu_merger
   logic [1:0]        vtx_record_kind [SLICES];
   logic [63:0]       tri_record [SLICES];
 
-  // chunk tables
-  logic [15:0]       chunk_base [SLICES][CHUNKS];
-  logic [SLICES*CHUNKS-1:0] chunk_valid;
+  // chunk tables, one base for each slot of each slice
+  logic [15:0]       chunk_base [SLICES][NAME_SLOTS];
+  logic [SLICES*NAME_SLOTS-1:0] chunk_valid;
   logic              base_free;
   logic [15:0]       base_probe;
   logic              probe_held;
@@ -143,8 +142,8 @@ module sxu_merger
   always_comb begin
     probe_held = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      for (int c = 0; c < CHUNKS; c++) begin
-        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_probe) begin
+      for (int c = 0; c < NAME_SLOTS; c++) begin
+        if (chunk_valid[s*NAME_SLOTS+c] && chunk_base[s][c] == base_probe) begin
           probe_held = 1'b1;
         end
       end
@@ -157,8 +156,8 @@ module sxu_merger
   always_comb begin
     counter_held = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      for (int c = 0; c < CHUNKS; c++) begin
-        if (chunk_valid[s*CHUNKS+c] && chunk_base[s][c] == base_counter) begin
+      for (int c = 0; c < NAME_SLOTS; c++) begin
+        if (chunk_valid[s*NAME_SLOTS+c] && chunk_base[s][c] == base_counter) begin
           counter_held = 1'b1;
         end
       end
@@ -228,8 +227,10 @@ module sxu_merger
         base_free <= !probe_held;
       end
       for (int s = 0; s < SLICES; s++) begin
-        if (chunk_assign && chunk_grant[s]) begin
-          chunk_valid[s*CHUNKS + int'(vtx_head[s][2:0])] <= 1'b1;
+        for (int c = 0; c < NAME_SLOTS; c++) begin
+          if (chunk_assign && chunk_grant[s] && vtx_head[s][4:0] == 5'(c)) begin
+            chunk_valid[s*NAME_SLOTS + c] <= 1'b1;
+          end
         end
       end
     end
@@ -237,15 +238,24 @@ module sxu_merger
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (chunk_assign && chunk_grant[s]) begin
-        chunk_base[s][vtx_head[s][2:0]] <= base_counter;
+      for (int c = 0; c < NAME_SLOTS; c++) begin
+        if (chunk_assign && chunk_grant[s] && vtx_head[s][4:0] == 5'(c)) begin
+          chunk_base[s][c] <= base_counter;
+        end
       end
     end
   end
 
-  // rebase indices and build mesh records
-  function automatic logic [20:0] rebase(input logic [15:0] bases [CHUNKS], input logic [7:0] address);
-    return {bases[address[7:5]], address[4:0]};
+  // rebase names and build mesh records
+  // Insert names (bit 9 low) use slots 0 to 15 and duplicate names slots 16 to 23.
+  function automatic logic [20:0] rebase(input logic [15:0] bases [NAME_SLOTS], input logic [9:0] name);
+    logic [15:0] base;
+    if (name[9]) begin
+      base = bases[INSERT_CHUNKS + int'(name[7:5])];
+    end else begin
+      base = bases[name[8:5]];
+    end
+    return {base, name[4:0]};
   endfunction
 
   always_comb begin
@@ -260,14 +270,14 @@ module sxu_merger
           vtx_record_kind[s] = KIND_BLOCK;
         end
         default: begin
-          vtx_record[s] = {vtx_head[s][51:9], rebase(chunk_base[s], vtx_head[s][7:0])};
+          vtx_record[s] = {vtx_head[s][52:10], rebase(chunk_base[s], vtx_head[s][9:0])};
           vtx_record_kind[s] = KIND_VERTEX;
         end
       endcase
       tri_record[s] = {1'b0,
-                       rebase(chunk_base[s], tri_head[s][25:18]),
-                       rebase(chunk_base[s], tri_head[s][16:9]),
-                       rebase(chunk_base[s], tri_head[s][7:0])};
+                       rebase(chunk_base[s], tri_head[s][29:20]),
+                       rebase(chunk_base[s], tri_head[s][19:10]),
+                       rebase(chunk_base[s], tri_head[s][9:0])};
     end
   end
 
