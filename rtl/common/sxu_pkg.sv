@@ -26,7 +26,7 @@ package sxu_pkg;
   localparam int DUPLICATE_CHUNKS = 8;
   localparam int NAME_SLOTS = INSERT_CHUNKS + DUPLICATE_CHUNKS;
   localparam int BACK_BLOCKS = 4;
-  localparam int VERTEX_JOB_BITS = 88;
+  localparam int VERTEX_JOB_BITS = 75;
   localparam int VERTEX_QUEUE_DEPTH = 16;
   localparam int CUBE_QUEUE_DEPTH = 10;
 

@@ -20,7 +20,7 @@ module sxu_edge_expander
 
   // admission state
   input  logic         pipe_empty,
-  input  logic [6:0]   admit_room,
+  input  logic [3:0]   admit_room,
   input  logic [8:0]   admit_epoch,
   input  logic [7:0]   epoch_count,
   input  logic [VERTEX_CREDIT_BITS-1:0] bank_credit [4],
@@ -278,7 +278,7 @@ module sxu_edge_expander
   assign is_surface = held_valid && (held_kind == CUBE_SURFACE);
   assign first_cycle = is_surface && !held_admitted;
   assign over_limit = admit_epoch > 9'(EPOCH_LIMIT);
-  assign room_ok = admit_room >= {3'd0, held_edges};
+  assign room_ok = admit_room >= held_edges;
 
   // Count the job credit that a hit returns in this cycle as well, because a hit holds
   // its credit from admission until the decision.

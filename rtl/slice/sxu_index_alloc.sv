@@ -17,6 +17,7 @@ module sxu_index_alloc (
   input  logic [3:0]  result_duplicate,
   output logic [8:0]  alloc_sequence [4],
   output logic [9:0]  alloc_name [4],
+  output logic [3:0]  alloc_align,
 
   // ends of the opened chunks and of the free sequence
   input  logic [9:0]  insert_open_end,
@@ -28,7 +29,7 @@ module sxu_index_alloc (
   output logic [9:0]  insert_pointer,
   output logic [4:0]  insert_boundary,
   output logic [8:0]  duplicate_pointer,
-  output logic [6:0]  admit_room,
+  output logic [3:0]  admit_room,
   output logic [8:0]  admit_epoch,
   output logic [7:0]  epoch_count,
   output logic [15:0] block_vertices,
@@ -38,18 +39,26 @@ module sxu_index_alloc (
   localparam int EPOCH_NAMES = 224;
 
   // hand out sequence numbers and names in bank order
+  // The first new vertex of a pool after that pool was aligned is flagged, so that the
+  // vertex queue can count the names again in sequence order.
   logic [2:0] new_count;
   logic [2:0] insert_count;
   logic [2:0] duplicate_count;
   logic [2:0] valid_count;
+  logic       insert_aligned;
+  logic       duplicate_aligned;
 
   always_comb begin
     logic [8:0] sequence_next;
     logic [8:0] insert_next;
     logic [8:0] duplicate_next;
+    logic       insert_first;
+    logic       duplicate_first;
     sequence_next = alloc_pointer;
     insert_next = insert_pointer[8:0];
     duplicate_next = duplicate_pointer;
+    insert_first = insert_aligned;
+    duplicate_first = duplicate_aligned;
     new_count = '0;
     insert_count = '0;
     duplicate_count = '0;
@@ -57,6 +66,9 @@ module sxu_index_alloc (
     for (int b = 0; b < 4; b++) begin
       alloc_sequence[b] = sequence_next;
       alloc_name[b] = result_duplicate[b] ? {1'b1, duplicate_next} : {1'b0, insert_next};
+      alloc_align[b] = result_duplicate[b] ? duplicate_first : insert_first;
+      insert_first = insert_first && !result_insert[b];
+      duplicate_first = duplicate_first && !result_duplicate[b];
       sequence_next = sequence_next + {8'd0, result_insert[b] || result_duplicate[b]};
       insert_next = insert_next + {8'd0, result_insert[b]};
       duplicate_next = duplicate_next + {8'd0, result_duplicate[b]};
@@ -83,19 +95,25 @@ module sxu_index_alloc (
       insert_pointer <= '0;
       duplicate_pointer <= '0;
       epoch_count <= '0;
+      insert_aligned <= 1'b0;
+      duplicate_aligned <= 1'b0;
     end else begin
       alloc_pointer <= alloc_pointer + {6'd0, new_count};
       if (block_start) begin
         insert_pointer <= {insert_boundary, 5'd0};
+        insert_aligned <= 1'b1;
       end else begin
         insert_pointer <= insert_pointer + {7'd0, insert_count};
+        insert_aligned <= insert_aligned && (insert_count == '0);
       end
       if (new_epoch) begin
         duplicate_pointer <= {duplicate_boundary, 5'd0};
         epoch_count <= '0;
+        duplicate_aligned <= 1'b1;
       end else begin
         duplicate_pointer <= duplicate_pointer + {6'd0, duplicate_count};
         epoch_count <= epoch_count + {5'd0, duplicate_count};
+        duplicate_aligned <= duplicate_aligned && (duplicate_count == '0);
       end
     end
   end
@@ -135,15 +153,16 @@ module sxu_index_alloc (
   assign sequence_room = sequence_end - alloc_pointer;
 
   // room left once every edge in flight and this admission take a new vertex
-  function automatic logic [6:0] room_after(input logic [8:0] room, input logic [5:0] pending);
+  // A cube has at most 12 edges, so the room saturates at 15.
+  function automatic logic [3:0] room_after(input logic [8:0] room, input logic [5:0] pending);
     logic [9:0] left;
     left = {1'b0, room} - {4'd0, pending};
     if (left[9]) begin
       return '0;
-    end else if (left[8:7] != '0) begin
+    end else if (left[8:4] != '0) begin
       return '1;
     end
-    return left[6:0];
+    return left[3:0];
   endfunction
 
   // bound the room and the epoch for the next admission
@@ -152,10 +171,10 @@ module sxu_index_alloc (
   // chunk that the block can still insert into is open, inserts need no more room, because
   // the hash holds at most 512 names of one block.
   logic [5:0] pending;
-  logic [6:0] insert_left;
-  logic [6:0] duplicate_left;
-  logic [6:0] sequence_left;
-  logic [6:0] room_left;
+  logic [3:0] insert_left;
+  logic [3:0] duplicate_left;
+  logic [3:0] sequence_left;
+  logic [3:0] room_left;
   logic [8:0] epoch_used;
 
   assign pending = {1'b0, index_reserved} + (admit ? {2'd0, admit_edges} : 6'd0);
@@ -199,9 +218,9 @@ module sxu_index_alloc (
 
   property room_bound_safe;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      ({3'd0, admit_room} + {5'd0, index_reserved} <= {1'b0, duplicate_room})
-      && ({3'd0, admit_room} + {5'd0, index_reserved} <= {1'b0, sequence_room})
-      && (insert_block_open || ({3'd0, admit_room} + {5'd0, index_reserved} <= insert_room));
+      ({6'd0, admit_room} + {5'd0, index_reserved} <= {1'b0, duplicate_room})
+      && ({6'd0, admit_room} + {5'd0, index_reserved} <= {1'b0, sequence_room})
+      && (insert_block_open || ({6'd0, admit_room} + {5'd0, index_reserved} <= insert_room));
   endproperty
 
   assert property (room_bound_safe)

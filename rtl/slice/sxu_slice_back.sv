@@ -40,7 +40,7 @@ module sxu_slice_back
 
   // admission state
   logic        pipe_busy;
-  logic [6:0]  admit_room;
+  logic [3:0]  admit_room;
   logic [8:0]  admit_epoch;
   logic [7:0]  epoch_count;
   logic [VERTEX_CREDIT_BITS-1:0] bank_credit [4];
@@ -93,6 +93,7 @@ module sxu_slice_back
   logic [9:0]  result_name [4];
   logic [8:0]  alloc_sequence [4];
   logic [9:0]  alloc_name [4];
+  logic [3:0]  alloc_align;
 
   // sequence, names and chunks
   logic [8:0]  alloc_pointer;
@@ -207,6 +208,7 @@ module sxu_slice_back
     .result_duplicate(new_duplicate),
     .alloc_sequence(alloc_sequence),
     .alloc_name(alloc_name),
+    .alloc_align(alloc_align),
     .insert_open_end(insert_open_end),
     .insert_block_open(insert_block_open),
     .duplicate_open_end(duplicate_open_end),
@@ -233,16 +235,20 @@ module sxu_slice_back
   end
 
   // vertex jobs
+  // A job keeps the low sequence bits and the pool flags, and the queue forms its sequence
+  // number and name again as it hands the job on.
   logic [VERTEX_JOB_BITS-1:0] push_job [4];
   logic [LANES-1:0]           job_valid;
   logic [LANES-1:0]           job_ready;
-  logic [VERTEX_JOB_BITS-1:0] job;
+  logic [VERTEX_JOB_BITS-7:0] job;
+  logic [8:0]                 job_sequence;
+  logic [9:0]                 job_name;
   logic                       queue_empty;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       push_job[b] = {result_iso, result_v1[b], result_v0[b], result_key[b], result_tag,
-                     alloc_sequence[b], alloc_name[b]};
+                     alloc_sequence[b][3:0], new_duplicate[b], alloc_align[b]};
     end
   end
 
@@ -257,10 +263,11 @@ module sxu_slice_back
     .bank_return(bank_return),
     .push_valid(result_new),
     .push_job(push_job),
-    .alloc_pointer(alloc_pointer),
     .lane_valid(job_valid),
     .lane_ready(job_ready),
     .lane_job(job),
+    .lane_sequence(job_sequence),
+    .lane_name(job_name),
     .empty(queue_empty)
   );
 
@@ -278,13 +285,13 @@ module sxu_slice_back
       .core_rst_n(core_rst_n),
       .in_valid(job_valid[l]),
       .in_ready(job_ready[l]),
-      .in_name(job[9:0]),
-      .in_sequence(job[18:10]),
-      .in_tag(job[25:19]),
-      .in_key(job[39:26]),
-      .in_v0(job[55:40]),
-      .in_v1(job[71:56]),
-      .in_iso(job[87:72]),
+      .in_sequence(job_sequence),
+      .in_name(job_name),
+      .in_tag(job[6:0]),
+      .in_key(job[20:7]),
+      .in_v0(job[36:21]),
+      .in_v1(job[52:37]),
+      .in_iso(job[68:53]),
       .out_valid(lane_valid[l]),
       .out_ready(lane_ready[l]),
       .out_sequence(lane_sequence[l]),
@@ -539,6 +546,27 @@ module sxu_slice_back
 
   assert property (duplicates_bounded)
     else $error("duplicate pulses fell behind");
+
+  // the name that a lane returns is the one allocated with its sequence number
+  logic [9:0] allocated_name [512];
+
+  always @(posedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (result_new[b]) begin
+        allocated_name[alloc_sequence[b]] <= alloc_name[b];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_name_check
+    property lane_name_matches;
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+        lane_valid[l] |-> (lane_name[l] == allocated_name[lane_sequence[l]]);
+    endproperty
+
+    assert property (lane_name_matches)
+      else $error("lane %0d returned a name that its sequence number was not given", l);
+  end
   `endif
 
 endmodule

@@ -110,7 +110,7 @@ module sxu_tri_assembly
   logic [2:0]  triangle_count;
   logic [11:0] corners;
   logic [9:0]  name [3];
-  logic [NAME_SLOTS-1:0] named_slots;
+  logic [2:0]  named;
 
   assign head_valid = (read_pointer != complete_pointer);
   assign head = read_pointer[1:0];
@@ -126,28 +126,22 @@ module sxu_tri_assembly
   end
 
   always_comb begin
-    named_slots = '0;
     for (int j = 0; j < 3; j++) begin
       logic [3:0] edge_number;
       edge_number = corners[4 * j +: 4];
       name[j] = '0;
+      named[j] = 1'b0;
       if (edge_number < 4'd12) begin
         name[j] = slot_name[head][edge_number];
-        if (slot_crossed[head][edge_number]) begin
-          if (name[j][9]) begin
-            named_slots[INSERT_CHUNKS + int'(name[j][7:5])] = 1'b1;
-          end else begin
-            named_slots[name[j][8:5]] = 1'b1;
-          end
-        end
+        named[j] = slot_crossed[head][edge_number];
       end
     end
   end
 
   // prefetch one record ahead of the link
   // The slot and edge selects end in this register, so the send decision only sees the
-  // credit and the marker flags. A cube without triangles still passes through it, to
-  // retire in order behind the cube before it.
+  // credit and the marker flags of the three names. A cube without triangles still passes
+  // through it, to retire in order behind the cube before it.
   localparam logic [1:0] FETCH_TRIANGLE = 2'd0;
   localparam logic [1:0] FETCH_END = 2'd1;
   localparam logic [1:0] FETCH_RETIRE = 2'd2;
@@ -156,7 +150,7 @@ module sxu_tri_assembly
   logic [1:0]  fetch_kind;
   logic        fetch_retire;
   logic [31:0] fetch_record;
-  logic [NAME_SLOTS-1:0] fetch_slots;
+  logic [2:0]  fetch_named;
   logic        consume;
   logic        load;
   logic        last_triangle;
@@ -196,16 +190,32 @@ module sxu_tri_assembly
         fetch_record <= {TRI_TRIANGLE, name[2], name[1], name[0]};
       end
       fetch_retire <= !slot_end[head] && last_triangle;
-      fetch_slots <= named_slots;
+      fetch_named <= named;
     end
   end
 
   // send a triangle or the block end
   // A triangle waits until every slot it names has had its marker credited, so the
   // merger always holds a base for it.
-  logic slots_open;
+  logic                        slots_open;
+  logic [DUPLICATE_CHUNKS-1:0] fetch_chunks;
 
-  assign slots_open = (fetch_slots & ~marker_done) == '0;
+  always_comb begin
+    slots_open = 1'b1;
+    fetch_chunks = '0;
+    for (int j = 0; j < 3; j++) begin
+      logic [9:0] fetch_name;
+      fetch_name = fetch_record[10 * j +: 10];
+      if (fetch_named[j]) begin
+        if (fetch_name[9]) begin
+          slots_open = slots_open && marker_done[INSERT_CHUNKS + int'(fetch_name[7:5])];
+          fetch_chunks[fetch_name[7:5]] = 1'b1;
+        end else begin
+          slots_open = slots_open && marker_done[fetch_name[8:5]];
+        end
+      end
+    end
+  end
 
   always_comb begin
     consume = 1'b0;
@@ -220,8 +230,7 @@ module sxu_tri_assembly
 
   assign send_valid = consume && (fetch_kind != FETCH_RETIRE);
   assign send_record = fetch_record;
-  assign send_chunks = (consume && fetch_kind == FETCH_TRIANGLE) ? fetch_slots[NAME_SLOTS-1:INSERT_CHUNKS]
-                     : '0;
+  assign send_chunks = (consume && fetch_kind == FETCH_TRIANGLE) ? fetch_chunks : '0;
   assign cube_retire = consume && fetch_retire;
 
   assign idle = (admit_pointer == read_pointer) && !fetch_valid;

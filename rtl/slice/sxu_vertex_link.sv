@@ -45,7 +45,7 @@ module sxu_vertex_link
   logic [1:0]  event_read;
   logic [2:0]  event_count;
   logic [8:0]  event_position_store [EVENTS];
-  logic [63:0] event_data_store [EVENTS];
+  logic [55:0] event_data_store [EVENTS];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -62,14 +62,15 @@ module sxu_vertex_link
   always_ff @(posedge core_clk) begin
     if (event_push) begin
       event_position_store[event_write] <= event_position;
-      event_data_store[event_write] <= event_record;
+      event_data_store[event_write] <= {event_record[62], event_record[54:0]};
     end
   end
 
   assign event_slot_free = (event_count != 3'(EVENTS));
   assign event_valid = (event_count != '0);
   assign event_head_position = event_position_store[event_read];
-  assign event_head_data = event_data_store[event_read];
+  // Both block records have bit 63 set and bits 61 to 55 clear, so those are not stored.
+  assign event_head_data = {1'b1, event_data_store[event_read][55], 7'd0, event_data_store[event_read][54:0]};
 
   // credits
   logic [3:0] credits;
@@ -159,6 +160,14 @@ module sxu_vertex_link
 
   assert property (commit_with_credit)
     else $error("vertex record sent without a credit");
+
+  property event_fields_fixed;
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      event_push |-> event_record[63] && (event_record[61:55] == '0);
+  endproperty
+
+  assert property (event_fields_fixed)
+    else $error("block record with a field that the event queue does not keep");
 
   property event_queue_bounds;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

@@ -18,11 +18,12 @@ module sxu_vertex_queue
   input  logic [3:0]                 push_valid,
   input  logic [VERTEX_JOB_BITS-1:0] push_job [4],
 
-  // oldest job to the lanes in turn
-  input  logic [8:0]                 alloc_pointer,
+  // next job in sequence to the lanes in turn
   output logic [LANES-1:0]           lane_valid,
   input  logic [LANES-1:0]           lane_ready,
-  output logic [VERTEX_JOB_BITS-1:0] lane_job,
+  output logic [VERTEX_JOB_BITS-7:0] lane_job,
+  output logic [8:0]                 lane_sequence,
+  output logic [9:0]                 lane_name,
 
   output logic        empty
 );
@@ -131,29 +132,43 @@ module sxu_vertex_queue
     `endif
   end
 
-  // pick the oldest head, the one furthest behind the allocation in sequence
-  logic [1:0] oldest;
+  // take the jobs in sequence order
+  // Each bank's queue holds its jobs in sequence order and the oldest head always goes
+  // next, so the queues hold exactly the next jobs in sequence, at most 16 of them. The low
+  // four bits of the sequence find the next head, and the next name of each pool is
+  // counted again here, aligned where a job's flag says that its pool was aligned.
+  logic [8:0]  next_sequence;
+  logic [8:0]  next_insert;
+  logic [8:0]  next_duplicate;
+  logic [1:0]  oldest;
+  logic        found;
+  logic [VERTEX_JOB_BITS-1:0] next_job;
+  logic [8:0]  name_base;
+  logic [8:0]  name_low;
 
   always_comb begin
-    logic [8:0] best_age;
     oldest = '0;
-    best_age = '0;
+    found = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      logic [8:0] age;
-      age = alloc_pointer - head_job[b][18:10];
-      if (head_valid[b] && (age > best_age)) begin
+      if (head_valid[b] && (head_job[b][5:2] == next_sequence[3:0])) begin
         oldest = 2'(b);
-        best_age = age;
+        found = 1'b1;
       end
     end
   end
 
-  // hand the oldest job to the lanes in turn
+  assign next_job = head_job[oldest];
+  assign name_base = next_job[1] ? next_duplicate : next_insert;
+  assign name_low = next_job[0] ? {name_base[8:5] + {3'd0, name_base[4:0] != '0}, 5'd0} : name_base;
+
+  // hand the next job to the lanes in turn
   logic [LANE_BITS-1:0] lane_turn;
   logic                 pop;
 
   assign empty = (head_valid == '0);
-  assign lane_job = head_job[oldest];
+  assign lane_job = next_job[VERTEX_JOB_BITS-1:6];
+  assign lane_sequence = next_sequence;
+  assign lane_name = {next_job[1], name_low};
 
   always_comb begin
     lane_valid = '0;
@@ -170,9 +185,36 @@ module sxu_vertex_queue
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lane_turn <= '0;
+      next_sequence <= '0;
+      next_insert <= '0;
+      next_duplicate <= '0;
     end else if (pop) begin
       lane_turn <= (lane_turn == LANE_BITS'(LANES - 1)) ? '0 : lane_turn + 1'b1;
+      next_sequence <= next_sequence + 9'd1;
+      if (next_job[1]) begin
+        next_duplicate <= name_low + 9'd1;
+      end else begin
+        next_insert <= name_low + 9'd1;
+      end
     end
   end
+
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  property next_at_head;
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      !empty |-> found;
+  endproperty
+
+  assert property (next_at_head)
+    else $error("vertex job next in sequence is at no head");
+  `endif
 
 endmodule
