@@ -204,7 +204,7 @@ module sxu_chunk_control
   assign insert_reach = insert_open_chunk - oldest_first;
 
   assign insert_want = (insert_room <= 10'd32) && ((block_count == '0) || !insert_reach[4])
-                    && marker_done[insert_next];
+                    && marker_done[{1'b0, insert_next}];
   assign duplicate_want = (duplicate_room <= 9'd32) && (duplicate_vertices[duplicate_next] == '0)
                        && (duplicate_triangles[duplicate_next] == '0)
                        && marker_done[INSERT_CHUNKS + int'(duplicate_next)]

@@ -211,7 +211,7 @@ module sxu_tri_assembly
           slots_open = slots_open && marker_done[INSERT_CHUNKS + int'(fetch_name[7:5])];
           fetch_chunks[fetch_name[7:5]] = 1'b1;
         end else begin
-          slots_open = slots_open && marker_done[fetch_name[8:5]];
+          slots_open = slots_open && marker_done[{1'b0, fetch_name[8:5]}];
         end
       end
     end

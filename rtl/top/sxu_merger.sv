@@ -253,7 +253,7 @@ module sxu_merger
     if (name[9]) begin
       base = bases[INSERT_CHUNKS + int'(name[7:5])];
     end else begin
-      base = bases[name[8:5]];
+      base = bases[{1'b0, name[8:5]}];
     end
     return {base, name[4:0]};
   endfunction
