@@ -140,24 +140,24 @@ module sxu_vertex_queue
   logic [8:0]  next_sequence;
   logic [8:0]  next_insert;
   logic [8:0]  next_duplicate;
-  logic [1:0]  oldest;
+  logic [1:0]  next_bank;
   logic        found;
   logic [VERTEX_JOB_BITS-1:0] next_job;
   logic [8:0]  name_base;
   logic [8:0]  name_low;
 
   always_comb begin
-    oldest = '0;
+    next_bank = '0;
     found = 1'b0;
     for (int b = 0; b < 4; b++) begin
       if (head_valid[b] && (head_job[b][5:2] == next_sequence[3:0])) begin
-        oldest = 2'(b);
+        next_bank = 2'(b);
         found = 1'b1;
       end
     end
   end
 
-  assign next_job = head_job[oldest];
+  assign next_job = head_job[next_bank];
   assign name_base = next_job[1] ? next_duplicate : next_insert;
   assign name_low = next_job[0] ? {name_base[8:5] + {3'd0, name_base[4:0] != '0}, 5'd0} : name_base;
 
@@ -179,7 +179,7 @@ module sxu_vertex_queue
 
   always_comb begin
     pop_bank = '0;
-    pop_bank[oldest] = pop;
+    pop_bank[next_bank] = pop;
   end
 
   always_ff @(posedge core_clk) begin
