@@ -19,8 +19,8 @@ package sxu_pkg;
   localparam int HASH_SETS = 64;
 
   // vertex names and sequence
-  // A slice has 16 insert chunks and 8 duplicate chunks of 32 names, and the merger keeps a
-  // base for each of these 24 slots. A block-start entry is kept for each block in the back end.
+  // The merger keeps a base for each of the 24 slots. Up to four blocks keep their first
+  // insert chunk in the back end, and the next block start waits for one of them to retire.
   localparam int EPOCH_LIMIT = 212;
   localparam int INSERT_CHUNKS = 16;
   localparam int DUPLICATE_CHUNKS = 8;
