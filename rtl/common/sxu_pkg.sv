@@ -18,8 +18,15 @@ package sxu_pkg;
   localparam int HASH_BANKS = 4;
   localparam int HASH_SETS = 64;
 
-  // local index space
+  // vertex names and sequence
+  // The merger keeps a base for each of the 24 slots. Up to four blocks keep their first
+  // insert chunk in the back end, and the next block start waits for one of them to retire.
   localparam int EPOCH_LIMIT = 212;
+  localparam int INSERT_CHUNKS = 16;
+  localparam int DUPLICATE_CHUNKS = 8;
+  localparam int NAME_SLOTS = INSERT_CHUNKS + DUPLICATE_CHUNKS;
+  localparam int BACK_BLOCKS = 4;
+  localparam int VERTEX_JOB_BITS = 75;
   localparam int VERTEX_QUEUE_DEPTH = 16;
   localparam int CUBE_QUEUE_DEPTH = 10;
 

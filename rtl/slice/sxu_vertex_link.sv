@@ -6,16 +6,12 @@ module sxu_vertex_link
   input  logic        core_clk,
   input  logic        core_rst_n,
 
-  // ordered markers, placed at an index position
+  // block records, placed at a sequence number
   input  logic        event_push,
-  input  logic        event_skip,
-  input  logic        event_record_valid,
   input  logic [8:0]  event_position,
   input  logic [63:0] event_record,
   output logic        event_slot_free,
   output logic        event_valid,
-  output logic        event_head_skip,
-  output logic        event_head_record,
   output logic [8:0]  event_head_position,
   output logic [63:0] event_head_data,
   input  logic        event_pop,
@@ -33,9 +29,10 @@ module sxu_vertex_link
 
   // credited records
   output logic        vertex_release,
-  output logic [2:0]  vertex_release_chunk,
+  output logic [4:0]  vertex_release_slot,
   output logic        marker_credit,
-  output logic [2:0]  marker_credit_chunk,
+  output logic [4:0]  marker_credit_slot,
+  output logic        block_end_credit,
   output logic        block_done,
 
   output logic        idle
@@ -47,10 +44,8 @@ module sxu_vertex_link
   logic [1:0]  event_write;
   logic [1:0]  event_read;
   logic [2:0]  event_count;
-  logic        event_skip_store [EVENTS];
-  logic        event_record_store [EVENTS];
   logic [8:0]  event_position_store [EVENTS];
-  logic [63:0] event_data_store [EVENTS];
+  logic [55:0] event_data_store [EVENTS];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -66,19 +61,16 @@ module sxu_vertex_link
 
   always_ff @(posedge core_clk) begin
     if (event_push) begin
-      event_skip_store[event_write] <= event_skip;
-      event_record_store[event_write] <= event_record_valid;
       event_position_store[event_write] <= event_position;
-      event_data_store[event_write] <= event_record;
+      event_data_store[event_write] <= {event_record[62], event_record[54:0]};
     end
   end
 
   assign event_slot_free = (event_count != 3'(EVENTS));
   assign event_valid = (event_count != '0);
-  assign event_head_skip = event_skip_store[event_read];
-  assign event_head_record = event_record_store[event_read];
   assign event_head_position = event_position_store[event_read];
-  assign event_head_data = event_data_store[event_read];
+  // Both block records have bit 63 set and bits 61 to 55 clear, so those are not stored.
+  assign event_head_data = {1'b1, event_data_store[event_read][55], 7'd0, event_data_store[event_read][54:0]};
 
   // credits
   logic [3:0] credits;
@@ -112,7 +104,10 @@ module sxu_vertex_link
   logic [2:0] sent_write;
   logic [2:0] sent_read;
   logic [1:0] sent_kind [LINK_CREDITS];
-  logic [2:0] sent_chunk [LINK_CREDITS];
+  logic [4:0] sent_slot [LINK_CREDITS];
+  logic [4:0] name_slot;
+
+  assign name_slot = vtx_data[9] ? {2'b10, vtx_data[7:5]} : {1'b0, vtx_data[8:5]};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -127,14 +122,15 @@ module sxu_vertex_link
   always_ff @(posedge core_clk) begin
     if (vtx_valid) begin
       sent_kind[sent_write] <= vtx_data[63:62];
-      sent_chunk[sent_write] <= (vtx_data[63:62] == VTX_VERTEX) ? vtx_data[7:5] : vtx_data[2:0];
+      sent_slot[sent_write] <= (vtx_data[63:62] == VTX_VERTEX) ? name_slot : vtx_data[4:0];
     end
   end
 
   assign vertex_release = vtx_credit && (sent_kind[sent_read] == VTX_VERTEX);
   assign marker_credit = vtx_credit && (sent_kind[sent_read] == VTX_CHUNK_OPEN);
-  assign vertex_release_chunk = sent_chunk[sent_read];
-  assign marker_credit_chunk = sent_chunk[sent_read];
+  assign block_end_credit = vtx_credit && (sent_kind[sent_read] == VTX_BLOCK_END);
+  assign vertex_release_slot = sent_slot[sent_read];
+  assign marker_credit_slot = sent_slot[sent_read];
   assign block_done = vtx_valid && (vtx_data[63:62] == VTX_BLOCK_END);
 
   assign idle = (event_count == '0) && (credits == 4'(LINK_CREDITS)) && !vtx_valid;
@@ -164,6 +160,14 @@ module sxu_vertex_link
 
   assert property (commit_with_credit)
     else $error("vertex record sent without a credit");
+
+  property event_fields_fixed;
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      event_push |-> event_record[63] && (event_record[61:55] == '0);
+  endproperty
+
+  assert property (event_fields_fixed)
+    else $error("block record with a field that the event queue does not keep");
 
   property event_queue_bounds;
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
