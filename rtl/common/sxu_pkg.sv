@@ -3,7 +3,7 @@
 package sxu_pkg;
 
   // interpolator lanes per slice
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // slices and store
   localparam int SLICES = 8;

@@ -22,6 +22,7 @@ module sxu_interp_lane (
   output logic [35:0] out_pos
 );
 
+  // stage registers: job, prepared, two and four quotient digits
   logic        job_valid;
   logic [8:0]  job_index;
   logic [6:0]  job_tag;
@@ -30,31 +31,32 @@ module sxu_interp_lane (
   logic [15:0] job_v1;
   logic [15:0] job_iso;
 
+  logic        prepared_valid;
+  logic        half_valid;
+  logic        whole_valid;
+  logic [16:0] remainder [3];
+  logic [16:0] divisor [3];
+  logic [18:0] divisor_triple [3];
+  logic [9:0]  dividend_low [3];
+  logic [7:0]  quotient [3];
+  logic [8:0]  pass_index [3];
+  logic [6:0]  pass_tag [3];
+  logic [13:0] pass_key [3];
+
   logic [16:0] iso_above;
   logic [15:0] iso_below;
   logic [16:0] v1_above;
   logic [15:0] v1_below;
   logic [15:0] distance;
   logic [15:0] span;
-  logic        prepare;
+  logic        advance;
 
-  logic [1:0]  step;
-  logic [16:0] remainder;
-  logic [16:0] divisor;
-  logic [18:0] divisor_triple;
-  logic [9:0]  dividend_low;
-  logic [7:0]  quotient;
-  logic [8:0]  div_index;
-  logic [6:0]  div_tag;
-  logic [13:0] div_key;
-
-  logic [16:0] middle_remainder;
-  logic [16:0] next_remainder;
-  logic [1:0]  high_digit;
-  logic [1:0]  low_digit;
+  logic [16:0] middle_remainder [2];
+  logic [16:0] next_remainder [2];
+  logic [1:0]  high_digit [2];
+  logic [1:0]  low_digit [2];
   logic        last_bit;
   logic [8:0]  fraction;
-  logic        stall;
 
   logic [1:0]  axis;
   logic [3:0]  along;
@@ -63,20 +65,26 @@ module sxu_interp_lane (
   logic [11:0] position_y;
   logic [11:0] position_z;
 
-  // hold one job while the divider runs
-  assign in_ready = !job_valid || (step == 2'd0);
-  assign prepare = job_valid && (step == 2'd0);
+  // The stages move together, and stop together while the result waits.
+  assign advance = !out_valid || out_ready;
+  assign in_ready = advance;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       job_valid <= 1'b0;
-    end else if (in_ready) begin
+      prepared_valid <= 1'b0;
+      half_valid <= 1'b0;
+      whole_valid <= 1'b0;
+    end else if (advance) begin
       job_valid <= in_valid;
+      prepared_valid <= job_valid;
+      half_valid <= prepared_valid;
+      whole_valid <= half_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (in_valid && in_ready) begin
+    if (in_valid && advance) begin
       job_index <= in_index;
       job_tag <= in_tag;
       job_key <= in_key;
@@ -98,22 +106,18 @@ module sxu_interp_lane (
   // rounds 256 n / dd half up. The dividend's bits above the low ten start the
   // remainder, and the low ten are dd's low nine and a zero.
   always_ff @(posedge core_clk) begin
-    if (prepare) begin
-      remainder <= {1'b0, distance} + {10'd0, span[15:9]};
-      divisor <= {span, 1'b0};
-      divisor_triple <= {1'b0, span, 2'b00} + {2'b00, span, 1'b0};
-      dividend_low <= {span[8:0], 1'b0};
-      div_index <= job_index;
-      div_tag <= job_tag;
-      div_key <= job_key;
-    end else if (step != 2'd0 && !stall) begin
-      remainder <= next_remainder;
-      dividend_low <= {dividend_low[5:0], 4'd0};
-      quotient <= {quotient[3:0], high_digit, low_digit};
+    if (job_valid && advance) begin
+      remainder[0] <= {1'b0, distance} + {10'd0, span[15:9]};
+      divisor[0] <= {span, 1'b0};
+      divisor_triple[0] <= {1'b0, span, 2'b00} + {2'b00, span, 1'b0};
+      dividend_low[0] <= {span[8:0], 1'b0};
+      pass_index[0] <= job_index;
+      pass_tag[0] <= job_tag;
+      pass_key[0] <= job_key;
     end
   end
 
-  // run two radix-4 steps a cycle
+  // two radix-4 steps in each of two stages
   function automatic logic [18:0] radix4_step(input logic [16:0] partial, input logic [1:0] bits,
                                               input logic [16:0] single, input logic [18:0] triple);
     logic [18:0] shifted;
@@ -138,49 +142,54 @@ module sxu_interp_lane (
     return {digit, rest};
   endfunction
 
-  assign {high_digit, middle_remainder} = radix4_step(remainder, dividend_low[9:8], divisor, divisor_triple);
-  assign {low_digit, next_remainder} = radix4_step(middle_remainder, dividend_low[7:6], divisor, divisor_triple);
+  for (genvar s = 0; s < 2; s++) begin : g_steps
+    logic stage_valid;
 
-  // The third cycle needs only the high bit of the fifth digit.
-  assign last_bit = ({remainder, dividend_low[9]} >= {1'b0, divisor});
+    assign stage_valid = (s == 0) ? prepared_valid : half_valid;
+    assign {high_digit[s], middle_remainder[s]} = radix4_step(remainder[s], dividend_low[s][9:8],
+                                                             divisor[s], divisor_triple[s]);
+    assign {low_digit[s], next_remainder[s]} = radix4_step(middle_remainder[s], dividend_low[s][7:6],
+                                                          divisor[s], divisor_triple[s]);
 
-  // count the three cycles, waiting at the last on a full output
-  assign stall = (step == 2'd3) && out_valid && !out_ready;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      step <= 2'd0;
-    end else if (prepare) begin
-      step <= 2'd1;
-    end else if (step != 2'd0 && !stall) begin
-      step <= step + 2'd1;
+    always_ff @(posedge core_clk) begin
+      if (stage_valid && advance) begin
+        remainder[s + 1] <= next_remainder[s];
+        divisor[s + 1] <= divisor[s];
+        divisor_triple[s + 1] <= divisor_triple[s];
+        dividend_low[s + 1] <= {dividend_low[s][5:0], 4'd0};
+        quotient[s + 1] <= {(s == 0) ? 4'd0 : quotient[s][3:0], high_digit[s], low_digit[s]};
+        pass_index[s + 1] <= pass_index[s];
+        pass_tag[s + 1] <= pass_tag[s];
+        pass_key[s + 1] <= pass_key[s];
+      end
     end
   end
 
+  // The last stage needs only the high bit of the fifth digit.
+  assign last_bit = ({remainder[2], dividend_low[2][9]} >= {1'b0, divisor[2]});
+
   // place the crossing along the edge's axis
-  assign fraction = {quotient, last_bit};
-  assign axis = div_key[13:12];
-  assign along = (axis == 2'd0) ? div_key[3:0] : (axis == 2'd1) ? div_key[7:4] : div_key[11:8];
+  assign fraction = {quotient[2], last_bit};
+  assign axis = pass_key[2][13:12];
+  assign along = (axis == 2'd0) ? pass_key[2][3:0] : (axis == 2'd1) ? pass_key[2][7:4] : pass_key[2][11:8];
   assign crossing = {along + {3'b000, fraction[8]}, fraction[7:0]};
-  assign position_x = (axis == 2'd0) ? crossing : {div_key[3:0], 8'd0};
-  assign position_y = (axis == 2'd1) ? crossing : {div_key[7:4], 8'd0};
-  assign position_z = (axis == 2'd2) ? crossing : {div_key[11:8], 8'd0};
+  assign position_x = (axis == 2'd0) ? crossing : {pass_key[2][3:0], 8'd0};
+  assign position_y = (axis == 2'd1) ? crossing : {pass_key[2][7:4], 8'd0};
+  assign position_z = (axis == 2'd2) ? crossing : {pass_key[2][11:8], 8'd0};
 
   // hold the result until taken
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
-    end else if (step == 2'd3 && !stall) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= whole_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (step == 2'd3 && !stall) begin
-      out_index <= div_index;
-      out_tag <= div_tag;
+    if (whole_valid && advance) begin
+      out_index <= pass_index[2];
+      out_tag <= pass_tag[2];
       out_pos <= {position_z, position_y, position_x};
     end
   end
@@ -196,7 +205,7 @@ module sxu_interp_lane (
   end
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    prepare |-> (span != 16'd0) && (distance <= span) && (job_key[13:12] != 2'd3))
+    (job_valid && advance) |-> (span != 16'd0) && (distance <= span) && (job_key[13:12] != 2'd3))
     else $error("lane job is not a crossed edge");
   `endif
 
