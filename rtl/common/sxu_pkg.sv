@@ -20,7 +20,7 @@ package sxu_pkg;
 
   // local index space
   localparam int EPOCH_LIMIT = 212;
-  localparam int VERTEX_QUEUE_DEPTH = 16;
+  localparam int VERTEX_QUEUE_DEPTH = 24;
   localparam int CUBE_QUEUE_DEPTH = 10;
 
   // Each hash bank has a quarter of the vertex queue, which must take the three edges

@@ -102,9 +102,13 @@ module sxu_vertex_buffer
     end
   end
 
+  // Keep the next vertex in its lane while the link has credit. Storing it would cost a write
+  // and a read, and the read would in turn push the vertex behind it into the buffer.
   logic store;
+  logic hold_next;
 
-  assign store = write_any && !take_read;
+  assign hold_next = (lane_index[write_lane] == send_pointer) && credit_available;
+  assign store = write_any && !take_read && !hold_next;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
