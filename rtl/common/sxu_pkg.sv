@@ -3,7 +3,7 @@
 package sxu_pkg;
 
   // interpolator lanes per slice
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // slices and store
   localparam int SLICES = 8;
@@ -26,8 +26,8 @@ package sxu_pkg;
   localparam int DUPLICATE_CHUNKS = 8;
   localparam int NAME_SLOTS = INSERT_CHUNKS + DUPLICATE_CHUNKS;
   localparam int BACK_BLOCKS = 4;
-  localparam int VERTEX_JOB_BITS = 75;
-  localparam int VERTEX_QUEUE_DEPTH = 16;
+  localparam int VERTEX_JOB_BITS = 76;
+  localparam int VERTEX_QUEUE_DEPTH = 24;
   localparam int CUBE_QUEUE_DEPTH = 10;
 
   // Each hash bank has a quarter of the vertex queue, which must take the three edges

@@ -240,7 +240,7 @@ module sxu_slice_back
   logic [VERTEX_JOB_BITS-1:0] push_job [4];
   logic [LANES-1:0]           job_valid;
   logic [LANES-1:0]           job_ready;
-  logic [VERTEX_JOB_BITS-7:0] job;
+  logic [VERTEX_JOB_BITS-8:0] job;
   logic [8:0]                 job_sequence;
   logic [9:0]                 job_name;
   logic                       queue_empty;
@@ -248,7 +248,7 @@ module sxu_slice_back
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       push_job[b] = {result_iso, result_v1[b], result_v0[b], result_key[b], result_tag,
-                     alloc_sequence[b][3:0], new_duplicate[b], alloc_align[b]};
+                     alloc_sequence[b][4:0], new_duplicate[b], alloc_align[b]};
     end
   end
 

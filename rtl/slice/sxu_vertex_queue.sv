@@ -21,7 +21,7 @@ module sxu_vertex_queue
   // next job in sequence to the lanes in turn
   output logic [LANES-1:0]           lane_valid,
   input  logic [LANES-1:0]           lane_ready,
-  output logic [VERTEX_JOB_BITS-7:0] lane_job,
+  output logic [VERTEX_JOB_BITS-8:0] lane_job,
   output logic [8:0]                 lane_sequence,
   output logic [9:0]                 lane_name,
 
@@ -134,8 +134,8 @@ module sxu_vertex_queue
 
   // take the jobs in sequence order
   // Each bank's queue holds its jobs in sequence order and the oldest head always goes
-  // next, so the queues hold exactly the next jobs in sequence, at most 16 of them. The low
-  // four bits of the sequence find the next head, and the next name of each pool is
+  // next, so the queues hold exactly the next jobs in sequence, at most 24 of them. The low
+  // five bits of the sequence find the next head, and the next name of each pool is
   // counted again here, aligned where a job's flag says that its pool was aligned.
   logic [8:0]  next_sequence;
   logic [8:0]  next_insert;
@@ -150,7 +150,7 @@ module sxu_vertex_queue
     next_bank = '0;
     found = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      if (head_valid[b] && (head_job[b][5:2] == next_sequence[3:0])) begin
+      if (head_valid[b] && (head_job[b][6:2] == next_sequence[4:0])) begin
         next_bank = 2'(b);
         found = 1'b1;
       end
@@ -166,7 +166,7 @@ module sxu_vertex_queue
   logic                 pop;
 
   assign empty = (head_valid == '0);
-  assign lane_job = next_job[VERTEX_JOB_BITS-1:6];
+  assign lane_job = next_job[VERTEX_JOB_BITS-1:7];
   assign lane_sequence = next_sequence;
   assign lane_name = {next_job[1], name_low};
 
