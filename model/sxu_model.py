@@ -7,6 +7,7 @@ import os
 import random
 import sys
 from collections import Counter, deque
+from itertools import permutations
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -281,10 +282,19 @@ class Block:
                 self.cubes.append({"pos": (x, y, z), "case": case, "crossed": crossed,
                                    "triangles": len(triangles)})
 
+    def set_lookups(self, fold=SET_FOLD):
+        """Lookups of each hash set in scan order, as (cube, key), edges of a cube in edge order."""
+        lookups = {}
+        for number, cube in enumerate(self.cubes):
+            for location in cube["crossed"]:
+                slot = (hash_bank(*location), hash_set(*location, fold=fold))
+                lookups.setdefault(slot, []).append((number, edge_key(*location)))
+        return lookups
+
     def positions(self):
         """Each vertex position with the most records that the block may give it. An edge
-        gets one record unless its hash set sees a third key or a new epoch can start, and
-        then at most one for each cube that touches it."""
+        gets one record unless its hash set sees a third key, and then at most one for each
+        cube that touches it."""
         keys = {}
         for location in self.edges:
             slot = (hash_bank(*location), hash_set(*location))
@@ -294,16 +304,14 @@ class Block:
         for location in self.edges:
             slot = (hash_bank(*location), hash_set(*location))
             limit[location] = self.touches[location] if slot in crowded else 1
-        if sum(limit.values()) > EPOCH_LIMIT:
-            limit = dict((location, self.touches[location]) for location in self.edges)
         bound = Counter()
         for location, position in self.edges.items():
             bound[position] += limit[location]
         return bound
 
     def duplicate_bound(self):
-        """Most duplicates that a block without a new epoch can give, whatever the order: every
-        lookup of an edge whose set holds more than two keys."""
+        """Most duplicates that a block can give, whatever the order: every lookup of an edge
+        whose set holds more than two keys."""
         keys = {}
         for location in self.edges:
             keys.setdefault((hash_bank(*location), hash_set(*location)), set()).add(location)
@@ -311,20 +319,20 @@ class Block:
                    for location in members)
 
     def hash_replay(self, fold=SET_FOLD):
-        """Hash sets in scan order, edges of a cube in edge order: records, duplicates, epochs,
-        the most keys that meet in one set, and whether the vertex record count is fixed by the
-        specification alone."""
+        """Hash sets in scan order, edges of a cube in edge order: records, duplicates, epochs
+        (the one at the block start included), the most keys that meet in one set, and whether
+        the vertex record count is fixed by the specification alone. The valid flops are
+        cleared only at the block start, and an epoch ends before a cube once the epoch holds
+        more than 212 duplicate names."""
         valid = {}
         keys = {}
-        allocated = 0
+        in_epoch = 0
         records = 0
         duplicates = 0
-        epochs = 0
-        overflow = False
+        epochs = 1
         for cube in self.cubes:
-            if allocated > EPOCH_LIMIT:
-                valid = {}
-                allocated = 0
+            if in_epoch > EPOCH_LIMIT:
+                in_epoch = 0
                 epochs += 1
             for location in cube["crossed"]:
                 slot = (hash_bank(*location), hash_set(*location, fold=fold))
@@ -334,15 +342,48 @@ class Block:
                 if key in ways:
                     continue
                 records += 1
-                allocated += 1
                 if len(ways) < 2:
                     ways.append(key)
                 else:
                     duplicates += 1
-                    overflow = True
-        strict = not overflow and epochs == 0
+                    in_epoch += 1
         return {"records": records, "duplicates": duplicates, "epochs": epochs,
-                "strict": strict, "most_keys": max((len(k) for k in keys.values()), default=0)}
+                "strict": duplicates == 0, "most_keys": max((len(k) for k in keys.values()), default=0)}
+
+    def hash_range(self, fold=SET_FOLD):
+        """Fewest and most duplicates, and records beyond the crossed edges, over every order
+        of a cube's edges within a hash bank, with the cubes in scan order. Sets are
+        independent, so each set's lookups are tried in every such order and the extremes are
+        summed."""
+        totals = {"duplicates": [0, 0], "extra": [0, 0]}
+        for sequence in self.set_lookups(fold).values():
+            groups = []
+            for cube, key in sequence:
+                if groups and groups[-1][0] == cube:
+                    groups[-1][1].append(key)
+                else:
+                    groups.append((cube, [key]))
+            orders = [[]]
+            for _, members in groups:
+                orders = [order + list(shuffled) for order in orders
+                          for shuffled in sorted(set(permutations(members)))]
+            outcomes = []
+            for order in orders:
+                ways = []
+                duplicates = 0
+                for key in order:
+                    if key in ways:
+                        continue
+                    if len(ways) < 2:
+                        ways.append(key)
+                    else:
+                        duplicates += 1
+                extra = len(ways) + duplicates - len(set(order))
+                outcomes.append((duplicates, extra))
+            for index, name in enumerate(("duplicates", "extra")):
+                totals[name][0] += min(outcome[index] for outcome in outcomes)
+                totals[name][1] += max(outcome[index] for outcome in outcomes)
+        return totals
 
     def check_winding(self):
         """Every triangle's normal points from inside to outside (towards lower samples)."""
@@ -461,6 +502,11 @@ def single_sample(centre):
 
 def two_samples():
     return field(lambda x, y, z: 100 if (x, y, z) in ((2, 2, 2), (5, 5, 5)) else -100)
+
+
+def slabs():
+    # three planes of crossed edges across x: 243 edges, of which 12 share a set with two others
+    return field(lambda x, y, z: 1000 if x in (1, 2, 3, 7, 8) else -1000)
 
 
 def level_step(iso):
@@ -716,6 +762,7 @@ def bench_library():
         library.append((8, "level_step%d" % iso, level_step(iso), iso))
     # the run loads this entry's case with no triangles, so its cubes give vertices alone
     library.append((9, "two_samples_case1_empty", two_samples(), 0, 0x01))
+    library.append((11, "slabs_x", slabs(), 0))
     return library
 
 
@@ -734,11 +781,15 @@ def write_bench_data(table, quiet=False, write=True):
             flags |= (0x100 | case) << 16
         block = Block(samples, iso, entry_table)
         replay = block.hash_replay()
+        spread = block.hash_range()
+        strict = spread["extra"][1] == 0
         keys = sorted(canonical(tuple(position_code(p) for p in t)) for t in block.triangles)
         bound = block.positions()
         word = [iso & 0xFFFF, len(keys), len(bound), len(block.edges),
-                (block.duplicate_bound() << 16) | (1 if replay["strict"] else 0),
-                len(triangles), len(positions), flags]
+                (block.duplicate_bound() << 16) | (1 if strict else 0),
+                len(triangles), len(positions), flags,
+                (spread["extra"][1] << 16) | spread["extra"][0],
+                (spread["duplicates"][1] << 16) | spread["duplicates"][0]]
         value = 0
         for k, field_value in enumerate(word):
             value |= field_value << (32 * k)
@@ -756,10 +807,11 @@ def write_bench_data(table, quiet=False, write=True):
             mask |= 1 << case
         case_use.append(mask)
         if not quiet:
-            print("entry %2d %-20s group %d iso %5d cubes %3d vertices %4d triangles %4d "
-                  "records %4d duplicates %3d epochs %d" %
+            print("entry %2d %-24s group %2d iso %5d cubes %3d vertices %4d triangles %4d "
+                  "records %4d duplicates %4d (%d to %d) epochs %2d" %
                   (number, name, group, iso, len(block.cubes), len(block.edges), len(keys),
-                   replay["records"], replay["duplicates"], replay["epochs"]))
+                   replay["records"], replay["duplicates"], spread["duplicates"][0],
+                   spread["duplicates"][1], replay["epochs"]))
 
     def dump(filename, rows, digits, comment):
         if not write:
@@ -771,9 +823,10 @@ def write_bench_data(table, quiet=False, write=True):
                 handle.write("%0*x\n" % (digits, row))
 
     assert len(library) <= 64 and len(triangles) <= 16384 and len(positions) <= 16384
-    dump("bench_entries.hex", [value for value, _ in entries], 64,
+    dump("bench_entries.hex", [value for value, _ in entries], 80,
          "entry: iso, triangles, positions, edges, {duplicate bound, strict}, triangle offset,"
-         " position offset, {cleared case valid, cleared case, valid, group}"
+         " position offset, {cleared case valid, cleared case, valid, group},"
+         " {most, fewest records beyond the edges}, {most, fewest duplicates}"
          " (32 bits each, low first); "
          + " ".join(name for _, name in entries))
     dump("bench_beats.hex", beats, 128, "29 sample beats per entry")

@@ -8,7 +8,7 @@ module sxu_tb;
   localparam int ENTRIES = 64;
   localparam int SAMPLE_BEATS = 29;
 
-  logic [255:0] entry_table [ENTRIES];
+  logic [319:0] entry_table [ENTRIES];
   logic [511:0] beat_table [ENTRIES * SAMPLE_BEATS];
   logic [107:0] triangle_table [16384];
   logic [43:0]  position_table [16384];
@@ -142,6 +142,23 @@ module sxu_tb;
     return entry_table[entry][231:224];
   endfunction
 
+  // records beyond the edges and duplicates that the block's full hash sets allow
+  function automatic int entry_extra_low(int entry);
+    return int'(entry_table[entry][271:256]);
+  endfunction
+
+  function automatic int entry_extra_high(int entry);
+    return int'(entry_table[entry][287:272]);
+  endfunction
+
+  function automatic int entry_duplicates_low(int entry);
+    return int'(entry_table[entry][303:288]);
+  endfunction
+
+  function automatic int entry_duplicates_high(int entry);
+    return int'(entry_table[entry][319:304]);
+  endfunction
+
   // a case whose table entry the run clears for this entry, or -1
   function automatic int entry_cleared_case(int entry);
     return entry_table[entry][248] ? int'(entry_table[entry][247:240]) : -1;
@@ -222,6 +239,7 @@ module sxu_tb;
     int tag;
     logic [47:0] origin;
     longint end_cycle;
+    int vertices;
   } block_t;
 
   localparam int QUEUED = 0;
@@ -261,6 +279,7 @@ module sxu_tb;
     block.tag = -1;
     block.origin = origin;
     block.end_cycle = 0;
+    block.vertices = -1;
     blocks.push_back(block);
     origin_block[origin] = blocks.size() - 1;
     send_queue.push_back(blocks.size() - 1);
@@ -461,6 +480,7 @@ module sxu_tb;
   longint epochs_high;
   longint duplicates_low;
   longint duplicates_high;
+  longint records_beyond;
   longint window_beats = 0;
   longint window_cycles = 0;
   longint window_records = 0;
@@ -523,6 +543,7 @@ module sxu_tb;
     epochs_high = 0;
     duplicates_low = 0;
     duplicates_high = 0;
+    records_beyond = 0;
   endfunction
 
   function automatic logic [107:0] triangle_key(logic [35:0] first, logic [35:0] second, logic [35:0] third);
@@ -545,7 +566,7 @@ module sxu_tb;
     int triangles;
     int positions;
     int edges;
-    bit strict;
+    int beyond;
     int triangle_offset;
     int position_offset;
     int balance [logic [107:0]];
@@ -553,11 +574,11 @@ module sxu_tb;
     int seen [logic [35:0]];
     int extra;
     int missing;
+    string surplus;
     logic [107:0] example;
     triangles = entry_field(entry, 1);
     positions = entry_field(entry, 2);
     edges = entry_field(entry, 3);
-    strict = entry_table[entry][128];
     triangle_offset = entry_field(entry, 5);
     position_offset = entry_field(entry, 6);
     if (closing_triangles.size() != triangles) begin
@@ -591,18 +612,24 @@ module sxu_tb;
       end
       seen[closing_positions[i]] += 1;
     end
+    surplus = "";
     foreach (allowed[position]) begin
       if (!seen.exists(position)) begin
         return $sformatf("model vertex %h has no vertex record", position);
       end
-      if (seen[position] > allowed[position]) begin
-        return $sformatf("vertex %h has %0d records, more than the %0d allowed", position, seen[position], allowed[position]);
+      if (surplus == "" && seen[position] > allowed[position]) begin
+        surplus = $sformatf("vertex %h has %0d records, more than the %0d allowed", position, seen[position], allowed[position]);
       end
     end
-    if (strict && vertex_count != edges) begin
-      return $sformatf("%0d vertex records for %0d edges in a block with no full hash set and no new epoch", vertex_count, edges);
+
+    // only lookups that find their set full add records, in a block of any size
+    beyond = vertex_count - edges;
+    if (beyond < entry_extra_low(entry) || beyond > entry_extra_high(entry)) begin
+      return $sformatf("%0d vertex records for %0d edges, %0d beyond them, where its full hash sets allow %0d to %0d%s",
+                       vertex_count, edges, beyond, entry_extra_low(entry), entry_extra_high(entry),
+                       (surplus == "") ? "" : {"; ", surplus});
     end
-    return "";
+    return surplus;
   endfunction
 
   function automatic string describe_index(int global_index);
@@ -691,19 +718,16 @@ module sxu_tb;
       end
     end
 
-    // bound the slices' epoch and duplicate counters by the block's records
-    // An epoch holds at most 224 indices and ends only past 212. Without a new epoch, every
-    // record beyond the block's edges comes from a full hash set, and only lookups of edges
-    // in sets of more than two keys can find their set full.
-    epochs_low += (records == 0) ? 1 : (records + 223) / 224;
-    epochs_high += (records == 0) ? 1 : 1 + (records - 1) / 213;
-    if (records <= 212) begin
-      if (records > entry_field(entry, 3)) begin
-        duplicates_low += records - entry_field(entry, 3);
-      end
-      duplicates_high += (records < entry_field(entry, 4) / 65536) ? records : entry_field(entry, 4) / 65536;
-    end else begin
-      duplicates_high += records;
+    // bound the slices' duplicate and epoch counters by the block's full hash sets
+    // An epoch starts at the block start and again before a cube once it holds more than 212
+    // duplicate names, so it holds at most 224. Edges still in flight count as possible
+    // duplicates, so an epoch may close up to one cube's 12 edges short of 213.
+    duplicates_low += entry_duplicates_low(entry);
+    duplicates_high += entry_duplicates_high(entry);
+    epochs_low += (entry_duplicates_low(entry) > 224) ? (entry_duplicates_low(entry) + 223) / 224 : 1;
+    epochs_high += 1 + entry_duplicates_high(entry) / 201;
+    if (records > entry_field(entry, 3)) begin
+      records_beyond += records - entry_field(entry, 3);
     end
 
     // release the block's indices
@@ -715,6 +739,7 @@ module sxu_tb;
     open_tag.delete(tag);
     blocks[index].state = CLOSED;
     blocks[index].end_cycle = core_cycle;
+    blocks[index].vertices = records;
     if (blocks[index].serial == window_first_serial) begin
       window_open = 1;
     end
@@ -1306,9 +1331,9 @@ module sxu_tb;
   endtask
 
   // Until it wraps or is preset, the base counter gives out every value from 0 in turn,
-  // because every held base lies below it. After a reset each slice opens the chunk that it
-  // allocates from and the next one, so at most two values a slice stay unused below the
-  // highest base that a vertex record names.
+  // because every held base lies below it. Each of a slice's two name pools opens its next
+  // two chunks ahead, so at most four values a slice stay unused below the highest base that
+  // a vertex record names.
   function automatic void check_base_sequence();
     int unused;
     if (!base_sequence_known) begin
@@ -1318,8 +1343,8 @@ module sxu_tb;
     unused = base_highest + 1 - bases_used.size();
     $display("bases: %0d chunk bases from 0 to %0d used since the last core reset, %0d values between them unused",
              bases_used.size(), base_highest, unused);
-    if (unused > 16) begin
-      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 16",
+    if (unused > 32) begin
+      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 32",
                      bases_used.size(), base_highest, unused));
     end
   endfunction
@@ -1361,10 +1386,10 @@ module sxu_tb;
                      blocks_done, vertices, triangles, blocks_closed, vertex_records, triangle_records));
     end
     if (epochs < epochs_low || epochs > epochs_high) begin
-      fail($sformatf("slice counters give %0d epochs; the records allow %0d to %0d", epochs, epochs_low, epochs_high));
+      fail($sformatf("slice counters give %0d epochs; the blocks' full hash sets allow %0d to %0d", epochs, epochs_low, epochs_high));
     end
     if (duplicates < duplicates_low || duplicates > duplicates_high) begin
-      fail($sformatf("slice counters give %0d duplicates; the records allow %0d to %0d", duplicates, duplicates_low, duplicates_high));
+      fail($sformatf("slice counters give %0d duplicates; the blocks' full hash sets allow %0d to %0d", duplicates, duplicates_low, duplicates_high));
     end
     $display("counters: %0d blocks, %0d vertex and %0d triangle records, %0d mesh beats", blocks_closed, vertex_records, triangle_records, mesh_beats);
     $display("counters: %0d epochs (%0d to %0d allowed), %0d duplicates (%0d to %0d allowed)", epochs, epochs_low, epochs_high,
@@ -1373,7 +1398,8 @@ module sxu_tb;
     check_base_sequence();
   endtask
 
-  // every counter of every slice reads exactly zero
+  // every counter of every slice reads exactly zero, and the base counter has opened the
+  // first two chunks of both name pools of every slice
   task automatic check_counters_clear();
     logic [63:0] value;
     wait_ring(24);
@@ -1386,6 +1412,13 @@ module sxu_tb;
       end
     end
     $display("counters: every slice counter reads 0");
+    register_read(4'd8, 8'h06, value);
+    if (value[15:0] !== 16'd32) begin
+      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 32 (two chunks of each name pool in 8 slices)",
+                     value[15:0]));
+    end else begin
+      $display("counters: chunk base counter reads 32 after an idle core reset");
+    end
   endtask
 
   // every slice finishes blocks after the last reset
@@ -2042,19 +2075,22 @@ module sxu_tb;
     int list[$];
     int copies;
     int checkerboard;
+    int slabs;
+    int index;
     entries_of_group(0, list);
     if (!$value$plusargs("copies=%d", copies)) begin
       copies = 260;
     end
     // Axis-aligned planes fill no hash set, so the run ends with the checkerboard plane. Its
-    // full sets give records beyond its edges without a new epoch, and those set a lower bound
-    // on the duplicate counter.
+    // full sets give records beyond its edges, and those set a lower bound on the duplicate
+    // counter.
     checkerboard = entry_named("checker_plane");
-    if (checkerboard < 0) begin
-      fail("no checker_plane entry in the model's data");
+    slabs = entry_named("slabs_x");
+    if (checkerboard < 0 || slabs < 0) begin
+      fail("no checker_plane or slabs_x entry in the model's data");
       return;
     end
-    start_up(cases_of_group(0) | case_use[checkerboard]);
+    start_up(cases_of_group(0) | case_use[checkerboard] | case_use[slabs]);
     enable_slices(8'h01);
     for (int n = 0; n < copies; n++) begin
       void'(add_block(list[18]));
@@ -2065,9 +2101,17 @@ module sxu_tb;
       void'(add_block(checkerboard));
     end
     wait_all_closed(20000);
-    if (duplicates_low == 0) begin
-      fail("no checker_plane block gave records beyond its edges without a new epoch, so the duplicate counter went untested");
+    if (records_beyond == 0) begin
+      fail("no checker_plane block gave records beyond its edges, so the duplicate counter went untested");
     end
+
+    // Send a block of 243 edges, of which only 12 share their set with two other keys. No
+    // epoch clears the hash, so only those 12 may give more than one record, whatever the
+    // block's size.
+    index = add_block(slabs);
+    wait_all_closed(20000);
+    $display("repeat_block: %s gives %0d vertex records for %0d edges, %0d to %0d more allowed", entry_name[slabs],
+             blocks[index].vertices, entry_field(slabs, 3), entry_extra_low(slabs), entry_extra_high(slabs));
     check_counters();
 
     // clear the duplicates that slice 0 has counted with an idle core reset
