@@ -504,6 +504,13 @@ def two_samples():
     return field(lambda x, y, z: 100 if (x, y, z) in ((2, 2, 2), (5, 5, 5)) else -100)
 
 
+def lone_samples():
+    # 24 inside samples that share no cube and fill no hash set, so case 0x01 has a cube at
+    # each of them and every edge gives one record
+    inside = set((x, y, z) for x in (1, 3, 5, 7) for y in (1, 3, 5) for z in (2, 4))
+    return field(lambda x, y, z: 100 if (x, y, z) in inside else -100)
+
+
 def slabs():
     # three planes of crossed edges across x: 243 edges, of which 12 share a set with two others
     return field(lambda x, y, z: 1000 if x in (1, 2, 3, 7, 8) else -1000)
@@ -762,6 +769,8 @@ def bench_library():
         library.append((8, "level_step%d" % iso, level_step(iso), iso))
     # the run loads this entry's case with no triangles, so its cubes give vertices alone
     library.append((9, "two_samples_case1_empty", two_samples(), 0, 0x01))
+    library.append((10, "lone_samples", lone_samples(), 0))
+    library.append((10, "lone_samples_case1_empty", lone_samples(), 0, 0x01))
     library.append((11, "slabs_x", slabs(), 0))
     return library
 

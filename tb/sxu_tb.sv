@@ -240,6 +240,7 @@ module sxu_tb;
     logic [47:0] origin;
     longint end_cycle;
     int vertices;
+    int matched;
   } block_t;
 
   localparam int QUEUED = 0;
@@ -280,6 +281,7 @@ module sxu_tb;
     block.origin = origin;
     block.end_cycle = 0;
     block.vertices = -1;
+    block.matched = -1;
     blocks.push_back(block);
     origin_block[origin] = blocks.size() - 1;
     send_queue.push_back(blocks.size() - 1);
@@ -648,6 +650,7 @@ module sxu_tb;
     int records;
     int named [int];
     string verdict;
+    string other;
     index = open_tag[tag];
     closing_triangles.delete();
     closing_positions.delete();
@@ -696,10 +699,16 @@ module sxu_tb;
     entry = blocks[index].entry_a;
     verdict = compare_entry(entry, tag_vertices[tag].size());
     if (verdict != "" && blocks[index].entry_b >= 0) begin
+      other = verdict;
       entry = blocks[index].entry_b;
       verdict = compare_entry(entry, tag_vertices[tag].size());
+      if (verdict != "") begin
+        verdict = $sformatf("%s; against entry %0d %s: %s", other, entry, entry_name[entry], verdict);
+      end
     end
-    if (verdict != "") begin
+    if (verdict == "") begin
+      blocks[index].matched = entry;
+    end else begin
       fail($sformatf("block %0d (serial %0d, entry %0d %s) differs from the model: %s", tag, blocks[index].serial,
                      blocks[index].entry_a, entry_name[blocks[index].entry_a], verdict));
     end
@@ -1823,13 +1832,105 @@ module sxu_tb;
     check_counters();
   endtask
 
+  function automatic string entry_use(int matched, int old_entry, int new_entry);
+    return (matched == new_entry) ? "the new entry" : (matched == old_entry) ? "the old entry" : "neither entry";
+  endfunction
+
+  // A case table write that slice 0's node marks done while the slice is being enabled, with
+  // a header waiting for it. The write follows the enable write after 1 to 5 idle ring
+  // cycles, so the node may still see blk_hold high. A done write must reach the table before
+  // the slice takes another block, and a refused one must change nothing. The waiting block
+  // may take either entry, and the block sent after the status came back must take the one
+  // that the status names.
+  task automatic check_table_write_race();
+    int old_entry;
+    int new_entry;
+    int waiting;
+    int next;
+    int expected;
+    int waited;
+    logic [1:0] status;
+    logic [63:0] value;
+    old_entry = entry_named("lone_samples");
+    new_entry = entry_named("lone_samples_case1_empty");
+    if (old_entry < 0 || new_entry < 0 || entry_cleared_case(new_entry) != 1) begin
+      fail("no lone_samples entries with case 0x01 cleared in the model's data");
+      return;
+    end
+    for (int gap = 1; gap <= 5; gap++) begin
+      // hold every slice and give slice 0 the old entry of case 0x01
+      enable_slices(8'h00);
+      wait_drained(8'hFF);
+      ring_access(4'd0, 1'b1, 1'b1, 8'h01, case_table[1], status, value);
+      if (status != 2'b01) begin
+        fail($sformatf("table race: restoring case 0x01 on held slice 0 gave status %b", status));
+      end
+      wait_ring(16);
+
+      // offer a header that no slice may take yet
+      waiting = add_block(old_entry);
+      blocks[waiting].entry_b = new_entry;
+      while (!(fab_tvalid && fabric_block == waiting)) wait_core(1);
+      wait_core(32);
+      if (blocks[waiting].state != QUEUED) begin
+        fail("table race: a header was taken while every slice was held");
+      end
+
+      // enable slice 0, and after the idle cycles write case 0x01 with no triangles to it
+      ring_returned.delete();
+      ring_send({4'd8, 1'b1, 1'b0, 2'b00}, 8'h01, 64'h01);
+      wait_ring(gap - 1);
+      ring_send({4'd0, 1'b1, 1'b1, 2'b00}, 8'h01, 64'd0);
+      waited = 0;
+      while (ring_returned.size() < 2 && waited < 64) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_returned.size() < 2) begin
+        fail($sformatf("table race: %0d of the two packets came back", ring_returned.size()));
+        enable_slices(8'h01);
+        wait_all_closed(20000);
+        continue;
+      end
+      if (ring_returned[0][1:0] != 2'b01) begin
+        fail($sformatf("table race: enable mask write gave status %b", ring_returned[0][1:0]));
+      end
+      status = ring_returned[1][1:0];
+      if (status != 2'b01 && status != 2'b10) begin
+        fail($sformatf("table race: case table write to slice 0 gave status %b, expected 01 or 10", status));
+      end
+
+      // send the next block once the status is known, and see which entry it used
+      expected = (status == 2'b01) ? new_entry : old_entry;
+      next = add_block(expected);
+      blocks[next].entry_b = (status == 2'b01) ? old_entry : new_entry;
+      wait_all_closed(20000);
+      $display("table race: %0d idle ring cycles, write status %b, the waiting block used %s, the next block %s", gap, status,
+               entry_use(blocks[waiting].matched, old_entry, new_entry), entry_use(blocks[next].matched, old_entry, new_entry));
+      if (blocks[next].matched != expected) begin
+        fail($sformatf("table race: after %0d idle ring cycles the case table write to slice 0 came back %s, but the block sent after it used %s",
+                       gap, (status == 2'b01) ? "done (01)" : "refused (10)", entry_use(blocks[next].matched, old_entry, new_entry)));
+      end
+    end
+
+    // put the old entry back and enable every slice
+    enable_slices(8'h00);
+    wait_drained(8'hFF);
+    ring_access(4'd15, 1'b1, 1'b1, 8'h01, case_table[1], status, value);
+    if (status != 2'b01) begin
+      fail($sformatf("table race: restoring case 0x01 on every slice gave status %b", status));
+    end
+    wait_ring(16);
+    enable_slices(8'hFF);
+  endtask
+
   task automatic run_ring();
     logic [1:0] status;
     logic [63:0] value;
     logic [255:0] cases;
     int list[$];
     int cleared;
-    cases = cases_of_group(0);
+    cases = cases_of_group(0) | cases_of_group(10);
     start_up(cases);
     check_slice_ids();
 
@@ -1927,6 +2028,8 @@ module sxu_tb;
     $display("ring: every enabled slice shows no hold and refuses case table writes");
     send_group(0, 24);
     wait_all_closed(20000);
+    check_counters();
+    check_table_write_race();
     check_counters();
 
     // chunk base wrap while slice 7 sits idle with its chunks held
