@@ -509,6 +509,22 @@ module sxu_tb;
   int base_highest = -1;
   bit base_sequence_known = 1;
 
+  // Records of each slice at the port, where the run knows the slice of every block: slice n
+  // mod 8 for block n, or one slice for every block. Triangles carry no tag, so they are
+  // counted only in the second case.
+  bit round_robin_slices = 0;
+  int sole_slice = -1;
+  longint slice_vertices [8];
+  longint slice_triangles [8];
+  longint slice_blocks [8];
+
+  function automatic int block_slice(int index);
+    if (sole_slice >= 0) begin
+      return sole_slice;
+    end
+    return round_robin_slices ? blocks[index].serial % 8 : -1;
+  endfunction
+
   bit mesh_previous_stalled;
   logic [511:0] mesh_previous_data;
   logic [63:0] mesh_previous_keep;
@@ -546,6 +562,9 @@ module sxu_tb;
     duplicates_low = 0;
     duplicates_high = 0;
     records_beyond = 0;
+    slice_vertices = '{default: 0};
+    slice_triangles = '{default: 0};
+    slice_blocks = '{default: 0};
   endfunction
 
   function automatic logic [107:0] triangle_key(logic [35:0] first, logic [35:0] second, logic [35:0] third);
@@ -757,6 +776,9 @@ module sxu_tb;
     end
     blocks_closed++;
     blocks_closed_total++;
+    if (block_slice(index) >= 0) begin
+      slice_blocks[block_slice(index)]++;
+    end
     if (blocks_closed_total % 32 == 0) begin
       $display("progress: %0d blocks checked at cycle %0d", blocks_closed_total, core_cycle);
     end
@@ -807,6 +829,9 @@ module sxu_tb;
         end else begin
           index_tag[global_index] = tag;
           index_position[global_index] = record[63:28];
+          if (block_slice(open_tag[tag]) >= 0) begin
+            slice_vertices[block_slice(open_tag[tag])]++;
+          end
           tag_vertices[tag].push_back(global_index);
           closed_index.delete(global_index);
           if (base_sequence_known) begin
@@ -844,6 +869,9 @@ module sxu_tb;
           end
         end
         pending_triangles.push_back(record[62:0]);
+        if (sole_slice >= 0) begin
+          slice_triangles[sole_slice]++;
+        end
       end
       default: begin
       end
@@ -1527,6 +1555,195 @@ module sxu_tb;
     end
   endtask
 
+  // Counter reads in traffic
+
+  // The port's counts at every ring cycle, taken at the falling edge, so that each read can be
+  // held to the values that its counter took around it
+  typedef struct {
+    longint beats;
+    longint taken;
+    longint finished;
+    longint vertices [8];
+    longint triangles [8];
+    longint blocks [8];
+  } port_counts_t;
+
+  bit count_history_on = 0;
+  port_counts_t count_history [longint];
+
+  always @(negedge ring_clk) begin
+    port_counts_t counts;
+    if (count_history_on) begin
+      counts.beats = mesh_beats;
+      counts.taken = header_serial;
+      counts.finished = blocks_closed;
+      counts.vertices = slice_vertices;
+      counts.triangles = slice_triangles;
+      counts.blocks = slice_blocks;
+      count_history[ring_cycle] = counts;
+    end
+  end
+
+  // registers to read in turn
+  logic [3:0] read_targets[$];
+  logic [7:0] read_addresses[$];
+  bit counter_reader_on = 0;
+  bit counter_reader_done = 0;
+  int counter_reads = 0;
+  int counter_read_faults = 0;
+
+  // place of each slice's node on the ring after the unit node
+  function automatic int ring_position(logic [3:0] target);
+    int order [8] = '{0, 1, 2, 3, 7, 6, 5, 4};
+    foreach (order[k]) begin
+      if (order[k] == int'(target)) begin
+        return k + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint port_count(longint cycle, logic [3:0] target, logic [7:0] address);
+    port_counts_t counts;
+    counts = count_history[cycle];
+    if (target == 4'd8) begin
+      return (address == 8'h03) ? counts.taken : (address == 8'h04) ? counts.finished : counts.beats;
+    end
+    return (address == 8'h01) ? counts.blocks[target] : (address == 8'h02) ? counts.vertices[target] : counts.triangles[target];
+  endfunction
+
+  // The read's node replaces the data bytes as they pass, from a copy no older than 16 ring
+  // cycles, so the value must lie between the count 16 cycles before the header reached the
+  // node and the count as the last data byte passed, with one cycle of margin each side.
+  // The port sees a slice's records after the merger, so a slice counter may run ahead of
+  // the port by the eight records that its link credits allow and the four that the output
+  // stage holds, and by one block while a block end record waits for its triangles.
+  function automatic void judge_counter_read(logic [3:0] target, logic [7:0] address, longint header_cycle,
+                                             logic [63:0] value);
+    longint reached;
+    longint low;
+    longint high;
+    string name;
+    reached = header_cycle + ring_position(target);
+    if (!count_history.exists(reached - 17) || !count_history.exists(reached + 10)) begin
+      fail($sformatf("counter read at ring cycle %0d falls outside the recorded port counts", header_cycle));
+      return;
+    end
+    low = port_count(reached - 17, target, address);
+    high = port_count(reached + 10, target, address);
+    if (target != 4'd8) begin
+      high += (address == 8'h01) ? 1 : 12;
+    end
+    counter_reads++;
+    if (value[63:32] != 32'd0 || longint'(value[31:0]) < low || longint'(value[31:0]) > high) begin
+      counter_read_faults++;
+      if (target == 4'd8) begin
+        name = $sformatf("unit register 0x%02h", address);
+      end else begin
+        name = $sformatf("slice %0d register 0x%02h", target, address);
+      end
+      fail($sformatf("%s read %0d (%h) at ring cycle %0d, but the port's count went from %0d to %0d around the read",
+                     name, value[31:0], value, header_cycle, low, high));
+    end
+  endfunction
+
+  // Read the listed counters in turn, with one to three idle ring cycles between packets, and
+  // judge each packet as it comes back.
+  task automatic read_counters_in_traffic();
+    logic [3:0] sent_targets[$];
+    logic [7:0] sent_addresses[$];
+    longint sent_cycles[$];
+    logic [3:0] target;
+    logic [7:0] address;
+    logic [79:0] packet;
+    longint header_cycle;
+    int turn;
+    int waited;
+    ring_returned.delete();
+    turn = 0;
+    @(posedge ring_clk);
+    while (counter_reader_on || sent_cycles.size() > 0) begin
+      if (counter_reader_on) begin
+        target = read_targets[turn % read_targets.size()];
+        address = read_addresses[turn % read_targets.size()];
+        turn++;
+
+        // send one read and note the cycle in which the unit node takes its header
+        for (int k = 0; k < 10; k++) begin
+          @(negedge ring_clk);
+          if (k == 1) begin
+            header_cycle = ring_cycle;
+          end
+          ring_in_valid = 1'b1;
+          ring_in_data = (k == 0) ? {target, 1'b0, 1'b0, 2'b00} : (k == 1) ? address : 8'h00;
+          @(posedge ring_clk);
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        sent_targets.push_back(target);
+        sent_addresses.push_back(address);
+        sent_cycles.push_back(header_cycle);
+        @(posedge ring_clk);
+
+        // leave one to three idle cycles, so that the reads meet the counter copy in every phase
+        wait_ring(random_range(0, 2));
+      end else begin
+        waited = 0;
+        while (ring_returned.size() == 0 && waited < 64) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        if (ring_returned.size() == 0) begin
+          fail($sformatf("%0d counter reads never came back", sent_cycles.size()));
+          return;
+        end
+      end
+
+      // judge the reads that came back, in the order sent
+      while (ring_returned.size() > 0 && sent_cycles.size() > 0) begin
+        packet = ring_returned.pop_front();
+        target = sent_targets.pop_front();
+        address = sent_addresses.pop_front();
+        header_cycle = sent_cycles.pop_front();
+        if (packet[7:0] != {target, 1'b0, 1'b0, 2'b01} || packet[15:8] != address) begin
+          fail($sformatf("counter read of target %0d register %h came back as header %h address %h", target, address,
+                         packet[7:0], packet[15:8]));
+        end else begin
+          judge_counter_read(target, address, header_cycle, packet[79:16]);
+        end
+      end
+    end
+  endtask
+
+  // start reading counters once the port's counts cover the cycles before the first read
+  task automatic start_counter_reads();
+    counter_reads = 0;
+    counter_read_faults = 0;
+    counter_reader_done = 0;
+    count_history.delete();
+    count_history_on = 1;
+    wait_ring(20);
+    counter_reader_on = 1;
+    fork
+      begin
+        read_counters_in_traffic();
+        counter_reader_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic stop_counter_reads(string run, int least);
+    counter_reader_on = 0;
+    wait (counter_reader_done);
+    count_history_on = 0;
+    $display("%s: %0d counter reads in traffic, %0d of them outside the port's counts around the read", run, counter_reads,
+             counter_read_faults);
+    if (counter_reads < least) begin
+      fail($sformatf("only %0d counter reads were judged in the stream, expected at least %0d", counter_reads, least));
+    end
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1576,10 +1793,24 @@ module sxu_tb;
     window_last_serial = last;
     $display("workload: %0d entries, %0d of them axis-aligned planes, %0d blocks, window from the end of block %0d to that of block %0d",
              list.size(), planes, blocks_total, first, last);
+
+    // read the mesh beat counter and each slice's vertex counter over the ring all through
+    // the stream
+    round_robin_slices = 1;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        read_targets.push_back(4'd8);
+        read_addresses.push_back(8'h05);
+      end
+      read_targets.push_back(4'(s));
+      read_addresses.push_back(8'h02);
+    end
+    start_counter_reads();
     for (int n = 0; n < blocks_total; n++) begin
       void'(add_block(list[n % list.size()]));
     end
     wait_all_closed(20000);
+    stop_counter_reads("workload", 100);
 
     // check that block n took header n and went to slice n mod 8
     foreach (blocks[n]) begin
