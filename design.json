@@ -84,7 +84,8 @@
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=backpressure +seed=9",
-      "+test=mesh_slow +seed=10"
+      "+test=mesh_slow +seed=10",
+      "+test=fragmented +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

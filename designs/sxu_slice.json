@@ -84,7 +84,8 @@
       "+test=repeat_block +seed=6",
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=backpressure +seed=9"
+      "+test=backpressure +seed=9",
+      "+test=fragmented +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

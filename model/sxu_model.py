@@ -516,6 +516,15 @@ def slabs():
     return field(lambda x, y, z: 1000 if x in (1, 2, 3, 7, 8) else -1000)
 
 
+def face_checker(axis, side):
+    # a checkerboard on one face of the block: 64 surface cubes and 185 edges
+    def value(x, y, z):
+        point = (x, y, z)
+        others = sum(point) - point[axis]
+        return 2000 if point[axis] == side and others % 2 == 0 else -2000
+    return field(value)
+
+
 def level_step(iso):
     # samples at x = 4 and x = 5 equal the iso level and one below it, so a level that is off
     # by any power of two moves the surface
@@ -772,6 +781,9 @@ def bench_library():
     library.append((10, "lone_samples", lone_samples(), 0))
     library.append((10, "lone_samples_case1_empty", lone_samples(), 0, 0x01))
     library.append((11, "slabs_x", slabs(), 0))
+    for axis in range(3):
+        for side in (0, 8):
+            library.append((12, "face_checker_%s%d" % ("xyz"[axis], side), face_checker(axis, side), 0))
     return library
 
 

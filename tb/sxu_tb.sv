@@ -2405,6 +2405,70 @@ module sxu_tb;
     check_counters();
   endtask
 
+  // Send checkerboards on one face of the block to slice 0 alone, ten on the face x = 0 for
+  // the figure and four on each other face. Their 64 surface cubes are one cube in eight, so
+  // the slice must keep to 256 cycles a block, although each surface cube is a piece of
+  // surface of its own.
+  task automatic run_fragmented();
+    string faces [6] = '{"x0", "x8", "y0", "y8", "z0", "z8"};
+    int entry;
+    int count;
+    int sent[$];
+    real interval;
+    real figure;
+    real worst;
+    string worst_face;
+    string steps;
+    figure = 0.0;
+    worst = 0.0;
+    worst_face = "";
+    start_up(cases_of_group(12));
+    enable_slices(8'h01);
+
+    // read the mesh beat counter and slice 0's record counters over the ring all through
+    sole_slice = 0;
+    read_targets = '{4'd8, 4'd0, 4'd0};
+    read_addresses = '{8'h05, 8'h02, 8'h03};
+    start_counter_reads();
+    foreach (faces[f]) begin
+      entry = entry_named({"face_checker_", faces[f]});
+      if (entry < 0) begin
+        fail($sformatf("no face_checker_%s entry in the model's data", faces[f]));
+        return;
+      end
+      count = (f == 0) ? 10 : 4;
+      sent.delete();
+      for (int n = 0; n < count; n++) begin
+        sent.push_back(add_block(entry));
+      end
+      wait_all_closed(20000);
+
+      // measure from the second end record on, once the slice has a block behind each one
+      steps = "";
+      for (int n = 1; n < count; n++) begin
+        steps = {steps, $sformatf(" %0d", blocks[sent[n]].end_cycle - blocks[sent[n - 1]].end_cycle)};
+      end
+      interval = real'(blocks[sent[count - 1]].end_cycle - blocks[sent[1]].end_cycle) / real'(count - 2);
+      $display("fragmented: face %s, %0d blocks of %0d vertex records, end records%s cycles apart, %0.2f cycles a block from the second on",
+               faces[f], count, blocks[sent[count - 1]].vertices, steps, interval);
+      if (f == 0) begin
+        figure = interval;
+      end
+      if (interval > worst) begin
+        worst = interval;
+        worst_face = faces[f];
+      end
+    end
+    stop_counter_reads("fragmented", 200);
+
+    // The sign-off goal judges the figure, so that a miss can stand on its own while the
+    // run's other checks still decide the run.
+    $display("fragmented: slowest face %s at %0.2f cycles a block, %s the requirement's 256", worst_face, worst,
+             (worst > 256.0) ? "over" : "within");
+    $display("FIGURE fragmented_block_cycles %0.2f", figure);
+    check_counters();
+  endtask
+
   task automatic run_repeat_block();
     int list[$];
     int copies;
@@ -2749,6 +2813,7 @@ module sxu_tb;
         "resets": run_resets();
         "reset_sweep": run_reset_sweep();
         "mesh_slow": run_mesh_slow();
+        "fragmented": run_fragmented();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
