@@ -482,7 +482,7 @@ module sxu_tb;
   longint epochs_high;
   longint duplicates_low;
   longint duplicates_high;
-  longint records_beyond;
+  longint records_beyond = 0;
   longint window_beats = 0;
   longint window_cycles = 0;
   longint window_records = 0;
@@ -514,9 +514,9 @@ module sxu_tb;
   // counted only in the second case.
   bit round_robin_slices = 0;
   int sole_slice = -1;
-  longint slice_vertices [8];
-  longint slice_triangles [8];
-  longint slice_blocks [8];
+  longint slice_vertices [8] = '{default: 0};
+  longint slice_triangles [8] = '{default: 0};
+  longint slice_blocks [8] = '{default: 0};
 
   function automatic int block_slice(int index);
     if (sole_slice >= 0) begin
