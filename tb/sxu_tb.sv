@@ -2139,8 +2139,8 @@ module sxu_tb;
       $display("table race: %0d idle ring cycles, write status %b, the waiting block used %s, the next block %s", gap, status,
                entry_use(blocks[waiting].matched, old_entry, new_entry), entry_use(blocks[next].matched, old_entry, new_entry));
       if (blocks[next].matched != expected) begin
-        fail($sformatf("table race: after %0d idle ring cycles the case table write to slice 0 came back %s, but the block sent after it used %s",
-                       gap, (status == 2'b01) ? "done (01)" : "refused (10)", entry_use(blocks[next].matched, old_entry, new_entry)));
+        fail($sformatf("table race: after %0d idle ring cycles the case table write to slice 0 came back %b, but the block sent after it used %s",
+                       gap, status, entry_use(blocks[next].matched, old_entry, new_entry)));
       end
     end
 
@@ -2463,8 +2463,11 @@ module sxu_tb;
 
     // The sign-off goal judges the figure, so that a miss can stand on its own while the
     // run's other checks still decide the run.
-    $display("fragmented: slowest face %s at %0.2f cycles a block, %s the requirement's 256", worst_face, worst,
-             (worst > 256.0) ? "over" : "within");
+    if (worst > 256.0) begin
+      $display("fragmented: slowest face %s at %0.2f cycles a block, over the requirement's 256", worst_face, worst);
+    end else begin
+      $display("fragmented: slowest face %s at %0.2f cycles a block, within the requirement's 256", worst_face, worst);
+    end
     $display("FIGURE fragmented_block_cycles %0.2f", figure);
     check_counters();
   endtask
