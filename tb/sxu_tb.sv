@@ -8,7 +8,7 @@ module sxu_tb;
   localparam int ENTRIES = 64;
   localparam int SAMPLE_BEATS = 29;
 
-  logic [255:0] entry_table [ENTRIES];
+  logic [319:0] entry_table [ENTRIES];
   logic [511:0] beat_table [ENTRIES * SAMPLE_BEATS];
   logic [107:0] triangle_table [16384];
   logic [43:0]  position_table [16384];
@@ -142,6 +142,23 @@ module sxu_tb;
     return entry_table[entry][231:224];
   endfunction
 
+  // records beyond the edges and duplicates that the block's full hash sets allow
+  function automatic int entry_extra_low(int entry);
+    return int'(entry_table[entry][271:256]);
+  endfunction
+
+  function automatic int entry_extra_high(int entry);
+    return int'(entry_table[entry][287:272]);
+  endfunction
+
+  function automatic int entry_duplicates_low(int entry);
+    return int'(entry_table[entry][303:288]);
+  endfunction
+
+  function automatic int entry_duplicates_high(int entry);
+    return int'(entry_table[entry][319:304]);
+  endfunction
+
   // a case whose table entry the run clears for this entry, or -1
   function automatic int entry_cleared_case(int entry);
     return entry_table[entry][248] ? int'(entry_table[entry][247:240]) : -1;
@@ -222,6 +239,8 @@ module sxu_tb;
     int tag;
     logic [47:0] origin;
     longint end_cycle;
+    int vertices;
+    int matched;
   } block_t;
 
   localparam int QUEUED = 0;
@@ -261,6 +280,8 @@ module sxu_tb;
     block.tag = -1;
     block.origin = origin;
     block.end_cycle = 0;
+    block.vertices = -1;
+    block.matched = -1;
     blocks.push_back(block);
     origin_block[origin] = blocks.size() - 1;
     send_queue.push_back(blocks.size() - 1);
@@ -461,6 +482,7 @@ module sxu_tb;
   longint epochs_high;
   longint duplicates_low;
   longint duplicates_high;
+  longint records_beyond = 0;
   longint window_beats = 0;
   longint window_cycles = 0;
   longint window_records = 0;
@@ -486,6 +508,22 @@ module sxu_tb;
   int bases_used [int];
   int base_highest = -1;
   bit base_sequence_known = 1;
+
+  // Records of each slice at the port, where the run knows the slice of every block: slice n
+  // mod 8 for block n, or one slice for every block. Triangles carry no tag, so they are
+  // counted only in the second case.
+  bit round_robin_slices = 0;
+  int sole_slice = -1;
+  longint slice_vertices [8] = '{default: 0};
+  longint slice_triangles [8] = '{default: 0};
+  longint slice_blocks [8] = '{default: 0};
+
+  function automatic int block_slice(int index);
+    if (sole_slice >= 0) begin
+      return sole_slice;
+    end
+    return round_robin_slices ? blocks[index].serial % 8 : -1;
+  endfunction
 
   bit mesh_previous_stalled;
   logic [511:0] mesh_previous_data;
@@ -523,6 +561,10 @@ module sxu_tb;
     epochs_high = 0;
     duplicates_low = 0;
     duplicates_high = 0;
+    records_beyond = 0;
+    slice_vertices = '{default: 0};
+    slice_triangles = '{default: 0};
+    slice_blocks = '{default: 0};
   endfunction
 
   function automatic logic [107:0] triangle_key(logic [35:0] first, logic [35:0] second, logic [35:0] third);
@@ -545,7 +587,7 @@ module sxu_tb;
     int triangles;
     int positions;
     int edges;
-    bit strict;
+    int beyond;
     int triangle_offset;
     int position_offset;
     int balance [logic [107:0]];
@@ -553,11 +595,11 @@ module sxu_tb;
     int seen [logic [35:0]];
     int extra;
     int missing;
+    string surplus;
     logic [107:0] example;
     triangles = entry_field(entry, 1);
     positions = entry_field(entry, 2);
     edges = entry_field(entry, 3);
-    strict = entry_table[entry][128];
     triangle_offset = entry_field(entry, 5);
     position_offset = entry_field(entry, 6);
     if (closing_triangles.size() != triangles) begin
@@ -591,18 +633,24 @@ module sxu_tb;
       end
       seen[closing_positions[i]] += 1;
     end
+    surplus = "";
     foreach (allowed[position]) begin
       if (!seen.exists(position)) begin
         return $sformatf("model vertex %h has no vertex record", position);
       end
-      if (seen[position] > allowed[position]) begin
-        return $sformatf("vertex %h has %0d records, more than the %0d allowed", position, seen[position], allowed[position]);
+      if (surplus == "" && seen[position] > allowed[position]) begin
+        surplus = $sformatf("vertex %h has %0d records, more than the %0d allowed", position, seen[position], allowed[position]);
       end
     end
-    if (strict && vertex_count != edges) begin
-      return $sformatf("%0d vertex records for %0d edges in a block with no full hash set and no new epoch", vertex_count, edges);
+
+    // only lookups that find their set full add records, in a block of any size
+    beyond = vertex_count - edges;
+    if (beyond < entry_extra_low(entry) || beyond > entry_extra_high(entry)) begin
+      return $sformatf("%0d vertex records for %0d edges, %0d beyond them, where its full hash sets allow %0d to %0d%s",
+                       vertex_count, edges, beyond, entry_extra_low(entry), entry_extra_high(entry),
+                       (surplus == "") ? "" : {"; ", surplus});
     end
-    return "";
+    return surplus;
   endfunction
 
   function automatic string describe_index(int global_index);
@@ -621,6 +669,7 @@ module sxu_tb;
     int records;
     int named [int];
     string verdict;
+    string other;
     index = open_tag[tag];
     closing_triangles.delete();
     closing_positions.delete();
@@ -669,10 +718,16 @@ module sxu_tb;
     entry = blocks[index].entry_a;
     verdict = compare_entry(entry, tag_vertices[tag].size());
     if (verdict != "" && blocks[index].entry_b >= 0) begin
+      other = verdict;
       entry = blocks[index].entry_b;
       verdict = compare_entry(entry, tag_vertices[tag].size());
+      if (verdict != "") begin
+        verdict = $sformatf("%s; against entry %0d %s: %s", other, entry, entry_name[entry], verdict);
+      end
     end
-    if (verdict != "") begin
+    if (verdict == "") begin
+      blocks[index].matched = entry;
+    end else begin
       fail($sformatf("block %0d (serial %0d, entry %0d %s) differs from the model: %s", tag, blocks[index].serial,
                      blocks[index].entry_a, entry_name[blocks[index].entry_a], verdict));
     end
@@ -691,19 +746,16 @@ module sxu_tb;
       end
     end
 
-    // bound the slices' epoch and duplicate counters by the block's records
-    // An epoch holds at most 224 indices and ends only past 212. Without a new epoch, every
-    // record beyond the block's edges comes from a full hash set, and only lookups of edges
-    // in sets of more than two keys can find their set full.
-    epochs_low += (records == 0) ? 1 : (records + 223) / 224;
-    epochs_high += (records == 0) ? 1 : 1 + (records - 1) / 213;
-    if (records <= 212) begin
-      if (records > entry_field(entry, 3)) begin
-        duplicates_low += records - entry_field(entry, 3);
-      end
-      duplicates_high += (records < entry_field(entry, 4) / 65536) ? records : entry_field(entry, 4) / 65536;
-    end else begin
-      duplicates_high += records;
+    // bound the slices' duplicate and epoch counters by the block's full hash sets
+    // An epoch starts at the block start and again before a cube once it holds more than 212
+    // duplicate names, so it holds at most 224. Edges still in flight count as possible
+    // duplicates, so an epoch may close up to one cube's 12 edges short of 213.
+    duplicates_low += entry_duplicates_low(entry);
+    duplicates_high += entry_duplicates_high(entry);
+    epochs_low += (entry_duplicates_low(entry) > 224) ? (entry_duplicates_low(entry) + 223) / 224 : 1;
+    epochs_high += 1 + entry_duplicates_high(entry) / 201;
+    if (records > entry_field(entry, 3)) begin
+      records_beyond += records - entry_field(entry, 3);
     end
 
     // release the block's indices
@@ -715,6 +767,7 @@ module sxu_tb;
     open_tag.delete(tag);
     blocks[index].state = CLOSED;
     blocks[index].end_cycle = core_cycle;
+    blocks[index].vertices = records;
     if (blocks[index].serial == window_first_serial) begin
       window_open = 1;
     end
@@ -723,6 +776,9 @@ module sxu_tb;
     end
     blocks_closed++;
     blocks_closed_total++;
+    if (block_slice(index) >= 0) begin
+      slice_blocks[block_slice(index)]++;
+    end
     if (blocks_closed_total % 32 == 0) begin
       $display("progress: %0d blocks checked at cycle %0d", blocks_closed_total, core_cycle);
     end
@@ -773,6 +829,9 @@ module sxu_tb;
         end else begin
           index_tag[global_index] = tag;
           index_position[global_index] = record[63:28];
+          if (block_slice(open_tag[tag]) >= 0) begin
+            slice_vertices[block_slice(open_tag[tag])]++;
+          end
           tag_vertices[tag].push_back(global_index);
           closed_index.delete(global_index);
           if (base_sequence_known) begin
@@ -810,6 +869,9 @@ module sxu_tb;
           end
         end
         pending_triangles.push_back(record[62:0]);
+        if (sole_slice >= 0) begin
+          slice_triangles[sole_slice]++;
+        end
       end
       default: begin
       end
@@ -1306,9 +1368,9 @@ module sxu_tb;
   endtask
 
   // Until it wraps or is preset, the base counter gives out every value from 0 in turn,
-  // because every held base lies below it. After a reset each slice opens the chunk that it
-  // allocates from and the next one, so at most two values a slice stay unused below the
-  // highest base that a vertex record names.
+  // because every held base lies below it. Each of a slice's two name pools opens its next
+  // two chunks ahead, so at most four values a slice stay unused below the highest base that
+  // a vertex record names.
   function automatic void check_base_sequence();
     int unused;
     if (!base_sequence_known) begin
@@ -1318,8 +1380,8 @@ module sxu_tb;
     unused = base_highest + 1 - bases_used.size();
     $display("bases: %0d chunk bases from 0 to %0d used since the last core reset, %0d values between them unused",
              bases_used.size(), base_highest, unused);
-    if (unused > 16) begin
-      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 16",
+    if (unused > 32) begin
+      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 32",
                      bases_used.size(), base_highest, unused));
     end
   endfunction
@@ -1361,10 +1423,10 @@ module sxu_tb;
                      blocks_done, vertices, triangles, blocks_closed, vertex_records, triangle_records));
     end
     if (epochs < epochs_low || epochs > epochs_high) begin
-      fail($sformatf("slice counters give %0d epochs; the records allow %0d to %0d", epochs, epochs_low, epochs_high));
+      fail($sformatf("slice counters give %0d epochs; the blocks' full hash sets allow %0d to %0d", epochs, epochs_low, epochs_high));
     end
     if (duplicates < duplicates_low || duplicates > duplicates_high) begin
-      fail($sformatf("slice counters give %0d duplicates; the records allow %0d to %0d", duplicates, duplicates_low, duplicates_high));
+      fail($sformatf("slice counters give %0d duplicates; the blocks' full hash sets allow %0d to %0d", duplicates, duplicates_low, duplicates_high));
     end
     $display("counters: %0d blocks, %0d vertex and %0d triangle records, %0d mesh beats", blocks_closed, vertex_records, triangle_records, mesh_beats);
     $display("counters: %0d epochs (%0d to %0d allowed), %0d duplicates (%0d to %0d allowed)", epochs, epochs_low, epochs_high,
@@ -1373,7 +1435,8 @@ module sxu_tb;
     check_base_sequence();
   endtask
 
-  // every counter of every slice reads exactly zero
+  // every counter of every slice reads exactly zero, and the base counter has opened the
+  // first two chunks of both name pools of every slice
   task automatic check_counters_clear();
     logic [63:0] value;
     wait_ring(24);
@@ -1386,6 +1449,13 @@ module sxu_tb;
       end
     end
     $display("counters: every slice counter reads 0");
+    register_read(4'd8, 8'h06, value);
+    if (value[15:0] !== 16'd32) begin
+      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 32 (two chunks of each name pool in 8 slices)",
+                     value[15:0]));
+    end else begin
+      $display("counters: chunk base counter reads 32 after an idle core reset");
+    end
   endtask
 
   // every slice finishes blocks after the last reset
@@ -1485,6 +1555,195 @@ module sxu_tb;
     end
   endtask
 
+  // Counter reads in traffic
+
+  // The port's counts at every ring cycle, taken at the falling edge, so that each read can be
+  // held to the values that its counter took around it
+  typedef struct {
+    longint beats;
+    longint taken;
+    longint finished;
+    longint vertices [8];
+    longint triangles [8];
+    longint blocks [8];
+  } port_counts_t;
+
+  bit count_history_on = 0;
+  port_counts_t count_history [longint];
+
+  always @(negedge ring_clk) begin
+    port_counts_t counts;
+    if (count_history_on) begin
+      counts.beats = mesh_beats;
+      counts.taken = header_serial;
+      counts.finished = blocks_closed;
+      counts.vertices = slice_vertices;
+      counts.triangles = slice_triangles;
+      counts.blocks = slice_blocks;
+      count_history[ring_cycle] = counts;
+    end
+  end
+
+  // registers to read in turn
+  logic [3:0] read_targets[$];
+  logic [7:0] read_addresses[$];
+  bit counter_reader_on = 0;
+  bit counter_reader_done = 0;
+  int counter_reads = 0;
+  int counter_read_faults = 0;
+
+  // place of each slice's node on the ring after the unit node
+  function automatic int ring_position(logic [3:0] target);
+    int order [8] = '{0, 1, 2, 3, 7, 6, 5, 4};
+    foreach (order[k]) begin
+      if (order[k] == int'(target)) begin
+        return k + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint port_count(longint cycle, logic [3:0] target, logic [7:0] address);
+    port_counts_t counts;
+    counts = count_history[cycle];
+    if (target == 4'd8) begin
+      return (address == 8'h03) ? counts.taken : (address == 8'h04) ? counts.finished : counts.beats;
+    end
+    return (address == 8'h01) ? counts.blocks[target] : (address == 8'h02) ? counts.vertices[target] : counts.triangles[target];
+  endfunction
+
+  // The read's node replaces the data bytes as they pass, from a copy no older than 16 ring
+  // cycles, so the value must lie between the count 16 cycles before the header reached the
+  // node and the count as the last data byte passed, with one cycle of margin each side.
+  // The port sees a slice's records after the merger, so a slice counter may run ahead of
+  // the port by the eight records that its link credits allow and the four that the output
+  // stage holds, and by one block while a block end record waits for its triangles.
+  function automatic void judge_counter_read(logic [3:0] target, logic [7:0] address, longint header_cycle,
+                                             logic [63:0] value);
+    longint reached;
+    longint low;
+    longint high;
+    string name;
+    reached = header_cycle + ring_position(target);
+    if (!count_history.exists(reached - 17) || !count_history.exists(reached + 10)) begin
+      fail($sformatf("counter read at ring cycle %0d falls outside the recorded port counts", header_cycle));
+      return;
+    end
+    low = port_count(reached - 17, target, address);
+    high = port_count(reached + 10, target, address);
+    if (target != 4'd8) begin
+      high += (address == 8'h01) ? 1 : 12;
+    end
+    counter_reads++;
+    if (value[63:32] != 32'd0 || longint'(value[31:0]) < low || longint'(value[31:0]) > high) begin
+      counter_read_faults++;
+      if (target == 4'd8) begin
+        name = $sformatf("unit register 0x%02h", address);
+      end else begin
+        name = $sformatf("slice %0d register 0x%02h", target, address);
+      end
+      fail($sformatf("%s read %0d (%h) at ring cycle %0d, but the port's count went from %0d to %0d around the read",
+                     name, value[31:0], value, header_cycle, low, high));
+    end
+  endfunction
+
+  // Read the listed counters in turn, with one to three idle ring cycles between packets, and
+  // judge each packet as it comes back.
+  task automatic read_counters_in_traffic();
+    logic [3:0] sent_targets[$];
+    logic [7:0] sent_addresses[$];
+    longint sent_cycles[$];
+    logic [3:0] target;
+    logic [7:0] address;
+    logic [79:0] packet;
+    longint header_cycle;
+    int turn;
+    int waited;
+    ring_returned.delete();
+    turn = 0;
+    @(posedge ring_clk);
+    while (counter_reader_on || sent_cycles.size() > 0) begin
+      if (counter_reader_on) begin
+        target = read_targets[turn % read_targets.size()];
+        address = read_addresses[turn % read_targets.size()];
+        turn++;
+
+        // send one read and note the cycle in which the unit node takes its header
+        for (int k = 0; k < 10; k++) begin
+          @(negedge ring_clk);
+          if (k == 1) begin
+            header_cycle = ring_cycle;
+          end
+          ring_in_valid = 1'b1;
+          ring_in_data = (k == 0) ? {target, 1'b0, 1'b0, 2'b00} : (k == 1) ? address : 8'h00;
+          @(posedge ring_clk);
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        sent_targets.push_back(target);
+        sent_addresses.push_back(address);
+        sent_cycles.push_back(header_cycle);
+        @(posedge ring_clk);
+
+        // leave one to three idle cycles, so that the reads meet the counter copy in every phase
+        wait_ring(random_range(0, 2));
+      end else begin
+        waited = 0;
+        while (ring_returned.size() == 0 && waited < 64) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        if (ring_returned.size() == 0) begin
+          fail($sformatf("%0d counter reads never came back", sent_cycles.size()));
+          return;
+        end
+      end
+
+      // judge the reads that came back, in the order sent
+      while (ring_returned.size() > 0 && sent_cycles.size() > 0) begin
+        packet = ring_returned.pop_front();
+        target = sent_targets.pop_front();
+        address = sent_addresses.pop_front();
+        header_cycle = sent_cycles.pop_front();
+        if (packet[7:0] != {target, 1'b0, 1'b0, 2'b01} || packet[15:8] != address) begin
+          fail($sformatf("counter read of target %0d register %h came back as header %h address %h", target, address,
+                         packet[7:0], packet[15:8]));
+        end else begin
+          judge_counter_read(target, address, header_cycle, packet[79:16]);
+        end
+      end
+    end
+  endtask
+
+  // start reading counters once the port's counts cover the cycles before the first read
+  task automatic start_counter_reads();
+    counter_reads = 0;
+    counter_read_faults = 0;
+    counter_reader_done = 0;
+    count_history.delete();
+    count_history_on = 1;
+    wait_ring(20);
+    counter_reader_on = 1;
+    fork
+      begin
+        read_counters_in_traffic();
+        counter_reader_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic stop_counter_reads(string run, int least);
+    counter_reader_on = 0;
+    wait (counter_reader_done);
+    count_history_on = 0;
+    $display("%s: %0d counter reads in traffic, %0d of them outside the port's counts around the read", run, counter_reads,
+             counter_read_faults);
+    if (counter_reads < least) begin
+      fail($sformatf("only %0d counter reads were judged in the stream, expected at least %0d", counter_reads, least));
+    end
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1534,10 +1793,24 @@ module sxu_tb;
     window_last_serial = last;
     $display("workload: %0d entries, %0d of them axis-aligned planes, %0d blocks, window from the end of block %0d to that of block %0d",
              list.size(), planes, blocks_total, first, last);
+
+    // read the mesh beat counter and each slice's vertex counter over the ring all through
+    // the stream
+    round_robin_slices = 1;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        read_targets.push_back(4'd8);
+        read_addresses.push_back(8'h05);
+      end
+      read_targets.push_back(4'(s));
+      read_addresses.push_back(8'h02);
+    end
+    start_counter_reads();
     for (int n = 0; n < blocks_total; n++) begin
       void'(add_block(list[n % list.size()]));
     end
     wait_all_closed(20000);
+    stop_counter_reads("workload", 100);
 
     // check that block n took header n and went to slice n mod 8
     foreach (blocks[n]) begin
@@ -1790,13 +2063,105 @@ module sxu_tb;
     check_counters();
   endtask
 
+  function automatic string entry_use(int matched, int old_entry, int new_entry);
+    return (matched == new_entry) ? "the new entry" : (matched == old_entry) ? "the old entry" : "neither entry";
+  endfunction
+
+  // A case table write that slice 0's node marks done while the slice is being enabled, with
+  // a header waiting for it. The write follows the enable write after 1 to 5 idle ring
+  // cycles, so the node may still see blk_hold high. A done write must reach the table before
+  // the slice takes another block, and a refused one must change nothing. The waiting block
+  // may take either entry, and the block sent after the status came back must take the one
+  // that the status names.
+  task automatic check_table_write_race();
+    int old_entry;
+    int new_entry;
+    int waiting;
+    int next;
+    int expected;
+    int waited;
+    logic [1:0] status;
+    logic [63:0] value;
+    old_entry = entry_named("lone_samples");
+    new_entry = entry_named("lone_samples_case1_empty");
+    if (old_entry < 0 || new_entry < 0 || entry_cleared_case(new_entry) != 1) begin
+      fail("no lone_samples entries with case 0x01 cleared in the model's data");
+      return;
+    end
+    for (int gap = 1; gap <= 5; gap++) begin
+      // hold every slice and give slice 0 the old entry of case 0x01
+      enable_slices(8'h00);
+      wait_drained(8'hFF);
+      ring_access(4'd0, 1'b1, 1'b1, 8'h01, case_table[1], status, value);
+      if (status != 2'b01) begin
+        fail($sformatf("table race: restoring case 0x01 on held slice 0 gave status %b", status));
+      end
+      wait_ring(16);
+
+      // offer a header that no slice may take yet
+      waiting = add_block(old_entry);
+      blocks[waiting].entry_b = new_entry;
+      while (!(fab_tvalid && fabric_block == waiting)) wait_core(1);
+      wait_core(32);
+      if (blocks[waiting].state != QUEUED) begin
+        fail("table race: a header was taken while every slice was held");
+      end
+
+      // enable slice 0, and after the idle cycles write case 0x01 with no triangles to it
+      ring_returned.delete();
+      ring_send({4'd8, 1'b1, 1'b0, 2'b00}, 8'h01, 64'h01);
+      wait_ring(gap - 1);
+      ring_send({4'd0, 1'b1, 1'b1, 2'b00}, 8'h01, 64'd0);
+      waited = 0;
+      while (ring_returned.size() < 2 && waited < 64) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_returned.size() < 2) begin
+        fail($sformatf("table race: %0d of the two packets came back", ring_returned.size()));
+        enable_slices(8'h01);
+        wait_all_closed(20000);
+        continue;
+      end
+      if (ring_returned[0][1:0] != 2'b01) begin
+        fail($sformatf("table race: enable mask write gave status %b", ring_returned[0][1:0]));
+      end
+      status = ring_returned[1][1:0];
+      if (status != 2'b01 && status != 2'b10) begin
+        fail($sformatf("table race: case table write to slice 0 gave status %b, expected 01 or 10", status));
+      end
+
+      // send the next block once the status is known, and see which entry it used
+      expected = (status == 2'b01) ? new_entry : old_entry;
+      next = add_block(expected);
+      blocks[next].entry_b = (status == 2'b01) ? old_entry : new_entry;
+      wait_all_closed(20000);
+      $display("table race: %0d idle ring cycles, write status %b, the waiting block used %s, the next block %s", gap, status,
+               entry_use(blocks[waiting].matched, old_entry, new_entry), entry_use(blocks[next].matched, old_entry, new_entry));
+      if (blocks[next].matched != expected) begin
+        fail($sformatf("table race: after %0d idle ring cycles the case table write to slice 0 came back %b, but the block sent after it used %s",
+                       gap, status, entry_use(blocks[next].matched, old_entry, new_entry)));
+      end
+    end
+
+    // put the old entry back and enable every slice
+    enable_slices(8'h00);
+    wait_drained(8'hFF);
+    ring_access(4'd15, 1'b1, 1'b1, 8'h01, case_table[1], status, value);
+    if (status != 2'b01) begin
+      fail($sformatf("table race: restoring case 0x01 on every slice gave status %b", status));
+    end
+    wait_ring(16);
+    enable_slices(8'hFF);
+  endtask
+
   task automatic run_ring();
     logic [1:0] status;
     logic [63:0] value;
     logic [255:0] cases;
     int list[$];
     int cleared;
-    cases = cases_of_group(0);
+    cases = cases_of_group(0) | cases_of_group(10);
     start_up(cases);
     check_slice_ids();
 
@@ -1894,6 +2259,8 @@ module sxu_tb;
     $display("ring: every enabled slice shows no hold and refuses case table writes");
     send_group(0, 24);
     wait_all_closed(20000);
+    check_counters();
+    check_table_write_race();
     check_counters();
 
     // chunk base wrap while slice 7 sits idle with its chunks held
@@ -2038,23 +2405,93 @@ module sxu_tb;
     check_counters();
   endtask
 
+  // Send checkerboards on one face of the block to slice 0 alone, ten on the face x = 0 for
+  // the figure and four on each other face. Their 64 surface cubes are one cube in eight, so
+  // the slice must keep to 256 cycles a block, although each surface cube is a piece of
+  // surface of its own.
+  task automatic run_fragmented();
+    string faces [6] = '{"x0", "x8", "y0", "y8", "z0", "z8"};
+    int entry;
+    int count;
+    int sent[$];
+    real interval;
+    real figure;
+    real worst;
+    string worst_face;
+    string steps;
+    figure = 0.0;
+    worst = 0.0;
+    worst_face = "";
+    start_up(cases_of_group(12));
+    enable_slices(8'h01);
+
+    // read the mesh beat counter and slice 0's record counters over the ring all through
+    sole_slice = 0;
+    read_targets = '{4'd8, 4'd0, 4'd0};
+    read_addresses = '{8'h05, 8'h02, 8'h03};
+    start_counter_reads();
+    foreach (faces[f]) begin
+      entry = entry_named({"face_checker_", faces[f]});
+      if (entry < 0) begin
+        fail($sformatf("no face_checker_%s entry in the model's data", faces[f]));
+        return;
+      end
+      count = (f == 0) ? 10 : 4;
+      sent.delete();
+      for (int n = 0; n < count; n++) begin
+        sent.push_back(add_block(entry));
+      end
+      wait_all_closed(20000);
+
+      // measure from the second end record on, once the slice has a block behind each one
+      steps = "";
+      for (int n = 1; n < count; n++) begin
+        steps = {steps, $sformatf(" %0d", blocks[sent[n]].end_cycle - blocks[sent[n - 1]].end_cycle)};
+      end
+      interval = real'(blocks[sent[count - 1]].end_cycle - blocks[sent[1]].end_cycle) / real'(count - 2);
+      $display("fragmented: face %s, %0d blocks of %0d vertex records, end records%s cycles apart, %0.2f cycles a block from the second on",
+               faces[f], count, blocks[sent[count - 1]].vertices, steps, interval);
+      if (f == 0) begin
+        figure = interval;
+      end
+      if (interval > worst) begin
+        worst = interval;
+        worst_face = faces[f];
+      end
+    end
+    stop_counter_reads("fragmented", 200);
+
+    // The sign-off goal judges the figure, so that a miss can stand on its own while the
+    // run's other checks still decide the run.
+    if (worst > 256.0) begin
+      $display("fragmented: slowest face %s at %0.2f cycles a block, over the requirement's 256", worst_face, worst);
+    end else begin
+      $display("fragmented: slowest face %s at %0.2f cycles a block, within the requirement's 256", worst_face, worst);
+    end
+    $display("FIGURE fragmented_block_cycles %0.2f", figure);
+    check_counters();
+  endtask
+
   task automatic run_repeat_block();
     int list[$];
     int copies;
     int checkerboard;
+    int slabs;
+    int index;
     entries_of_group(0, list);
     if (!$value$plusargs("copies=%d", copies)) begin
       copies = 260;
     end
     // Axis-aligned planes fill no hash set, so the run ends with the checkerboard plane. Its
-    // full sets give records beyond its edges without a new epoch, and those set a lower bound
-    // on the duplicate counter.
+    // full sets give records beyond its edges, and those set a lower bound on the duplicate
+    // counter.
     checkerboard = entry_named("checker_plane");
-    if (checkerboard < 0) begin
-      fail("no checker_plane entry in the model's data");
+    slabs = entry_named("slabs_x");
+    if (checkerboard < 0 || slabs < 0) begin
+      fail("no checker_plane or slabs_x entry in the model's data");
       return;
     end
-    start_up(cases_of_group(0) | case_use[checkerboard]);
+    start_up(cases_of_group(0) | case_use[checkerboard] | case_use[slabs]);
     enable_slices(8'h01);
     for (int n = 0; n < copies; n++) begin
       void'(add_block(list[18]));
@@ -2065,9 +2502,17 @@ module sxu_tb;
       void'(add_block(checkerboard));
     end
     wait_all_closed(20000);
-    if (duplicates_low == 0) begin
-      fail("no checker_plane block gave records beyond its edges without a new epoch, so the duplicate counter went untested");
+    if (records_beyond == 0) begin
+      fail("no checker_plane block gave records beyond its edges, so the duplicate counter went untested");
     end
+
+    // Send a block of 243 edges, of which only 12 share their set with two other keys. No
+    // epoch clears the hash, so only those 12 may give more than one record, whatever the
+    // block's size.
+    index = add_block(slabs);
+    wait_all_closed(20000);
+    $display("repeat_block: %s gives %0d vertex records for %0d edges, %0d to %0d more allowed", entry_name[slabs],
+             blocks[index].vertices, entry_field(slabs, 3), entry_extra_low(slabs), entry_extra_high(slabs));
     check_counters();
 
     // clear the duplicates that slice 0 has counted with an idle core reset
@@ -2371,6 +2816,7 @@ module sxu_tb;
         "resets": run_resets();
         "reset_sweep": run_reset_sweep();
         "mesh_slow": run_mesh_slow();
+        "fragmented": run_fragmented();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
