@@ -17,7 +17,7 @@ set sdc [setting SLICE_SDC constraints/sxu_slice.func.sdc]
 set_thread_count [setting THREADS 4]
 
 # Floorplan
-set utilization 0.52
+set utilization 0.535
 set aspect [expr {115.0 / 130.0}]
 set macro_halo 1.0
 set signal_pin_layer M5

@@ -27,7 +27,7 @@ package sxu_pkg;
   localparam int NAME_SLOTS = INSERT_CHUNKS + DUPLICATE_CHUNKS;
   localparam int BACK_BLOCKS = 4;
   localparam int VERTEX_JOB_BITS = 76;
-  localparam int VERTEX_QUEUE_DEPTH = 24;
+  localparam int VERTEX_QUEUE_DEPTH = 28;
   localparam int CUBE_QUEUE_DEPTH = 10;
 
   // Each hash bank has a quarter of the vertex queue, which must take the three edges

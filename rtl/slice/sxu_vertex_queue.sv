@@ -134,7 +134,7 @@ module sxu_vertex_queue
 
   // take the jobs in sequence order
   // Each bank's queue holds its jobs in sequence order and the oldest head always goes
-  // next, so the queues hold exactly the next jobs in sequence, at most 24 of them. The low
+  // next, so the queues hold exactly the next jobs in sequence, at most 28 of them. The low
   // five bits of the sequence find the next head, and the next name of each pool is
   // counted again here, aligned where a job's flag says that its pool was aligned.
   logic [8:0]  next_sequence;
