@@ -44,6 +44,17 @@ set die_right [expr {[$die xMax] / double($dbu)}]
 guide_cells fabric_ports [port_path_cells fab] 0.0 $edge_reach
 guide_cells mesh_ports [port_path_cells mesh] [expr {$die_right - $edge_reach}] $die_right
 
+# Thin out the cells just west of the mesh port region. Every wire from the merger into the
+# region crosses its west edge, and the merger's cells packed against it overflowed the
+# horizontal tracks there.
+set mesh_apron [setting TOP_MESH_APRON 10.0]
+if {$mesh_apron > 0} {
+  set apron_right [expr {$die_right - $edge_reach}]
+  create_blockage -region [list [expr {$apron_right - $mesh_apron}] [expr {$spine_bottom / double($dbu)}] \
+    $apron_right [expr {$spine_top / double($dbu)}]] -max_density [setting TOP_MESH_APRON_DENSITY 40]
+  puts [format "mesh apron: %.1f um west of the mesh port region" $mesh_apron]
+}
+
 # Keep the broadcast bus's centre register, which drives slices 2, 3, 6
 # and 7, at the unit centre
 set registers [dict create]
