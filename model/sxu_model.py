@@ -16,8 +16,9 @@ TABLE_FILE = os.path.join(CASES_DIR, "case_table.hex")
 MAX_TRIANGLES = 5
 EPOCH_LIMIT = 212
 CUBE_QUEUE = 10
-VERTEX_QUEUE = 16
-LANE_INTERVAL = 4
+VERTEX_QUEUE = 28
+LANE_INTERVAL = 1
+LANES = 1
 BLOCK_CYCLES = 256
 
 # corner i sits at (i[0], i[1], i[2])
@@ -1095,9 +1096,9 @@ def report(table):
     print("  records included, and otherwise waits one cycle. The estimate has no scan pipeline, no replay")
     print("  (the RTL reads a pair again, at least three cycles) and one shared %d-entry vertex queue for"
           % VERTEX_QUEUE)
-    print("  the RTL's four queues of four, so its cycles are a lower bound for the RTL's.")
+    print("  the RTL's four queues of seven, so its cycles are a lower bound for the RTL's.")
 
-    print("Planes across each axis at every offset (lanes 2)")
+    print("Planes across each axis at every offset (lanes %d)" % LANES)
     print("  %-6s %-7s %6s %6s %6s %8s %7s %8s %5s %5s" %
           ("axis", "offset", "cubes", "verts", "tris", "cycles", "stalls", "latency", "cq", "vq"))
     worst = 0.0
@@ -1106,20 +1107,20 @@ def report(table):
             for fraction in (0.5, 0.25):
                 offset = step + fraction
                 block = Block(plane(axis, offset), 0, table)
-                estimate = slice_cycles(block, 2)
+                estimate = slice_cycles(block, LANES)
                 worst = max(worst, estimate["cycles"])
                 print("  %-6s %-7g %6d %6d %6d %8.1f %7.1f %8d %5d %5d" %
                       ("xyz"[axis], offset, len(block.cubes), len(block.edges),
                        len(block.triangles), estimate["cycles"], estimate["stalls"],
                        estimate["latency"], estimate["peak_cubes"], estimate["peak_jobs"]))
     print("  worst plane: %.1f cycles a block (claim %d)" % (worst, BLOCK_CYCLES))
-    for lanes in (1, 3):
+    for lanes in (2, 3):
         worst_lanes = max(slice_cycles(Block(plane(axis, step + 0.5), 0, table), lanes)["cycles"]
                           for axis in range(3) for step in range(8))
         print("  worst plane with lanes %d: %.1f cycles a block" % (lanes, worst_lanes))
-    worst_plain = max(slice_cycles(Block(plane(axis, step + 0.5), 0, table), 2, order=PLAIN_ORDER)["cycles"]
+    worst_plain = max(slice_cycles(Block(plane(axis, step + 0.5), 0, table), LANES, order=PLAIN_ORDER)["cycles"]
                       for axis in range(3) for step in range(8))
-    print("  worst plane, lanes 2, plain bit-reversed Morton order: %.1f cycles a block" % worst_plain)
+    print("  worst plane, lanes %d, plain bit-reversed Morton order: %.1f cycles a block" % (LANES, worst_plain))
 
     print("Off-centre spheres at about one surface cube in eight (lanes 1, 2, 3)")
     generator = random.Random(6)
