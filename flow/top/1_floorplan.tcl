@@ -76,9 +76,11 @@ set centre_channel_left [expr {[lindex $column_x 1] + $slice_width}]
 set centre_channel_right [lindex $column_x 2]
 
 # Size the spine in whole rows. At 50 um global routing overflowed where
-# the merger's wires enter the mesh port region. The merger's 24 chunk slots
-# a slice overflowed 60 um there too, so the spine is 63 um.
-set spine_target [setting TOP_SPINE_HEIGHT 63.0]
+# the merger's wires enter the mesh port region, and with the merger's 24
+# chunk slots a slice 60 um did too. At 234 rows (63.18 um) detailed routing
+# left four spacing faults at the west edge of the mesh port region, in its
+# northern rows, where 235 rows (63.45 um) route clean.
+set spine_target [setting TOP_SPINE_HEIGHT 63.4]
 set spine_height [expr {ceil($spine_target / $row_height) * $row_height}]
 set spine_bottom $slice_height
 set spine_top [expr {$spine_bottom + $spine_height}]
