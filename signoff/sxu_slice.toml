@@ -93,13 +93,13 @@ reason = "request and acknowledge of the four-phase handshakes for counter reads
 scheme = "qualified"
 from = ["u_ring.u_table_crossing.hold"]
 to = ["u_ring.u_table_crossing.destination_data"]
-reason = "the case table write is held while its request is up and taken on the synchronized request"
+reason = "the case table write loads only when no request or acknowledge is up and never during a ring reset, so it stays stable from the rising request until the destination has acknowledged it, and the core takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_count_crossing.hold"]
 to = ["u_ring.u_count_crossing.destination_data"]
-reason = "the counter copy is held while its request is up and taken on the synchronized request"
+reason = "the counter copy loads only when no request or acknowledge is up and never during a core reset, so it stays stable from the rising request until the destination has acknowledged it, and the ring node takes it on the synchronized request"
 
 [[crossing]]
 scheme = "static"

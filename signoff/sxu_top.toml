@@ -72,19 +72,19 @@ reason = "request and acknowledge of the four-phase handshakes for the configura
 scheme = "qualified"
 from = ["u_unit_ring.u_config_crossing.hold"]
 to = ["u_unit_ring.u_config_crossing.destination_data"]
-reason = "the iso level and enable mask are held while the request is up and taken on the synchronized request"
+reason = "the iso level and enable mask load only when no request or acknowledge is up and never during a ring reset, so they stay stable from the rising request until the destination has acknowledged them, and the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_unit_ring.u_preset_crossing.hold"]
 to = ["u_unit_ring.u_preset_crossing.destination_data"]
-reason = "the chunk base preset is held while the request is up and taken on the synchronized request"
+reason = "the chunk base preset loads only when no request or acknowledge is up and never during a ring reset, so it stays stable from the rising request until the destination has acknowledged it, and the core takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_unit_ring.u_status_crossing.hold"]
 to = ["u_unit_ring.u_status_crossing.destination_data"]
-reason = "the status snapshot is held while the request is up and taken on the synchronized request"
+reason = "the status snapshot loads only when no request or acknowledge is up and never during a core reset, so it stays stable from the rising request until the destination has acknowledged it, and the ring node takes it on the synchronized request"
 
 # Scan inputs in the functional mode
 [[crossing]]

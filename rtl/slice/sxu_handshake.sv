@@ -45,9 +45,11 @@ module sxu_handshake #(
     end
   end
 
-  // hold the data while the request is up
+  // A source reset clears the request and the synchronized acknowledge, which would make
+  // the source ready in every reset cycle. The held word loads only out of reset, so that a
+  // destination still taking the request from before the reset reads a stable word.
   always_ff @(posedge source_clk) begin
-    if (source_valid && source_ready) begin
+    if (source_rst_n && source_valid && source_ready) begin
       hold <= source_data;
     end
   end
