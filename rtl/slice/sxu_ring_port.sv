@@ -36,13 +36,14 @@ module sxu_ring_port
   logic       served;
   logic       served_write;
   logic       payload;
-  logic [2:0] byte_select;
+  logic       read_start;
   logic [1:0] status;
   logic [7:0] next_data;
+  logic [63:0] data_bytes;
 
   assign live = armed && in_valid;
   assign payload = live && index >= 4'd2 && index <= 4'd9;
-  assign byte_select = index[2:0] - 3'd2;
+  assign read_start = payload && index == 4'd2 && served && !served_write;
 
   // decode a header addressed to this node
   assign request_valid = live && index == 4'd0
@@ -56,8 +57,10 @@ module sxu_ring_port
     next_data = in_data;
     if (request_valid) begin
       next_data[1:0] = in_data[1:0] | status;
+    end else if (read_start) begin
+      next_data = read_data[7:0];
     end else if (payload && served && !served_write) begin
-      next_data = read_data[8*byte_select +: 8];
+      next_data = data_bytes[7:0];
     end
   end
 
@@ -103,14 +106,24 @@ module sxu_ring_port
     out_data <= live ? next_data : 8'h00;
   end
 
-  // collect address and write data
+  // collect the address
   always_ff @(posedge ring_clk) begin
     if (live && index == 4'd1) begin
       address <= in_data;
     end
-    if (payload) begin
-      write_data <= {in_data, write_data[63:8]};
+  end
+
+  // A write shifts its data bytes in here. A read takes the whole word at its first data
+  // byte and sends the later bytes from here, because the counter copies behind read_data
+  // are replaced every few cycles and a byte-wise read could mix two copies.
+  always_ff @(posedge ring_clk) begin
+    if (read_start) begin
+      data_bytes <= {in_data, read_data[63:8]};
+    end else if (payload) begin
+      data_bytes <= {in_data, data_bytes[63:8]};
     end
   end
+
+  assign write_data = data_bytes;
 
 endmodule
