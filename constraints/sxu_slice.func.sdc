@@ -58,7 +58,7 @@ set_input_delay {*}$core_outside -max $core_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
 # Vertex and triangle links
-set core_outputs [get_ports {blk_credit blk_idle vtx_valid vtx_data* tri_valid tri_data*}]
+set core_outputs [get_ports {blk_credit blk_idle blk_held vtx_valid vtx_data* tri_valid tri_data*}]
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

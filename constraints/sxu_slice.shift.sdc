@@ -45,7 +45,7 @@ set shift_budget [expr {0.40 * 10000}]
 
 # Core clock ports
 set core_inputs [get_ports {core_rst_n slice_id* bcast_valid bcast_data* blk_hold vtx_credit tri_credit scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {blk_credit blk_idle vtx_valid vtx_data* tri_valid tri_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_outputs [get_ports {blk_credit blk_idle blk_held vtx_valid vtx_data* tri_valid tri_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max $shift_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs

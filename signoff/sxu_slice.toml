@@ -86,6 +86,12 @@ reason = "blk_hold is registered at the slice pin on core_clk and read in the ri
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.node_free"]
+to = ["u_ring.u_free_sync.stage1"]
+reason = "the ring node's free flag is a ring_clk register that core_clk reads through a two-stage synchronizer and registers at the blk_held pin, and it changes only in answer to blk_hold, which the dispatcher keeps steady until it has seen that answer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring.u_count_crossing.request", "u_ring.u_count_crossing.acknowledge", "u_ring.u_table_crossing.request", "u_ring.u_table_crossing.acknowledge"]
 reason = "request and acknowledge of the four-phase handshakes for counter reads and case table writes"
 

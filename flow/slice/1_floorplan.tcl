@@ -265,10 +265,10 @@ set broadcast [concat [ports_matching bcast_valid] [ports_matching bcast_data]]
 set broadcast_start [expr {$middle - [llength $broadcast] * $pin_pitch / 2}]
 place_row $broadcast $broadcast_start
 
-# place dispatch control west of the broadcast bus, credits and idle east of it
+# place dispatch control west of the broadcast bus, credits, idle and held east of it
 set control_west [concat [ports_matching core_rst_n] [ports_matching slice_id] [ports_matching blk_hold]]
 place_row $control_west [expr {$broadcast_start - ([llength $control_west] + 4) * $pin_pitch}]
-place_row [ports_matching {blk_credit|blk_idle}] [expr {$middle + [llength $broadcast] * $pin_pitch / 2 + 4 * $pin_pitch}]
+place_row [ports_matching {blk_credit|blk_idle|blk_held}] [expr {$middle + [llength $broadcast] * $pin_pitch / 2 + 4 * $pin_pitch}]
 
 # place the links at the east end, below the vertex buffer
 set links [concat [ports_matching {vtx_valid|vtx_data|vtx_credit}] [ports_matching {tri_valid|tri_data|tri_credit}]]

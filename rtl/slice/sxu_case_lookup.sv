@@ -15,7 +15,6 @@ module sxu_case_lookup
   output logic                    pop,
 
   // case table load
-  input  logic                    blk_hold,
   input  logic                    table_write_valid,
   input  logic [7:0]              table_write_address,
   input  logic [63:0]             table_write_data,
@@ -53,9 +52,9 @@ module sxu_case_lookup
   logic [15:0]             block_iso;
   logic [6:0]              block_tag;
 
-  // Take a table write only while the slice is held, and give it the port over a lookup,
-  // because a held slice has no cube to look up.
-  assign table_write = table_write_valid && blk_hold;
+  // Give a table write the port over a lookup. A write arrives only while the dispatcher
+  // holds the slice empty, so it never meets a cube.
+  assign table_write = table_write_valid;
 
   // pop into a free output slot
   assign pop = head_valid && !table_write && (slot_count != 2'(SLOTS));

@@ -15,6 +15,7 @@ module sxu_slice
   output logic         blk_credit,
   input  logic         blk_hold,
   output logic         blk_idle,
+  output logic         blk_held,
 
   // vertex link
   output logic         vtx_valid,
@@ -59,6 +60,7 @@ module sxu_slice
   logic                         credits_pending;
 
   logic                         hold_reg;
+  logic                         node_held;
   logic                         vtx_credit_reg;
   logic                         tri_credit_reg;
 
@@ -230,7 +232,6 @@ module sxu_slice
     .head_valid(queue_valid),
     .head_record(queue_head),
     .pop(queue_pop),
-    .blk_hold(hold_reg),
     .table_write_valid(table_write_valid),
     .table_write_address(table_write_address),
     .table_write_data(table_write_data),
@@ -288,6 +289,7 @@ module sxu_slice
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .hold(hold_reg),
+    .held(node_held),
     .count_block(count_block),
     .count_vertex(count_vertex),
     .count_triangle(count_triangle),
@@ -307,6 +309,15 @@ module sxu_slice
       blk_idle <= 1'b0;
     end else begin
       blk_idle <= front_idle && back_idle;
+    end
+  end
+
+  // report the ring node's hold from a register, held while in reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      blk_held <= 1'b1;
+    end else begin
+      blk_held <= node_held;
     end
   end
 

@@ -15,6 +15,7 @@ module sxu_slice_ring
   output logic [7:0]  ring_out_data,
 
   input  logic        hold,
+  output logic        held,
   input  logic        count_block,
   input  logic        count_vertex,
   input  logic        count_triangle,
@@ -39,6 +40,9 @@ module sxu_slice_ring
   logic         hold_seen;
   logic         table_ready;
   logic         table_start;
+  logic         table_pending;
+  logic         node_free;
+  logic         free_seen;
   logic [31:0]  counts [COUNTERS];
   logic [COUNTERS-1:0] count_pulse;
   logic [32*COUNTERS-1:0] count_flat;
@@ -103,6 +107,18 @@ module sxu_slice_ring
   // carry case table writes to the core
   assign table_start = write_valid && write_space;
 
+  // An accepted table write is pending from its header until its last data byte starts the
+  // crossing. A packet cut short ends it without a write.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      table_pending <= 1'b0;
+    end else if (request_valid && request_space && request_accept) begin
+      table_pending <= 1'b1;
+    end else if (!ring_in_valid) begin
+      table_pending <= 1'b0;
+    end
+  end
+
   sxu_handshake #(.WIDTH(72), .CLEAR_DATA(1'b0)) u_table_crossing (
     .source_clk(ring_clk),
     .source_rst_n(ring_rst_n),
@@ -114,6 +130,29 @@ module sxu_slice_ring
     .destination_valid(table_write_valid),
     .destination_data({table_write_address, table_write_data})
   );
+
+  // The node is free once it no longer sees the hold and has no table write accepted or
+  // crossing. The dispatcher keeps the hold up until it has seen the node held, and sends
+  // the slice a block only once it sees the node free again, so every write that is marked
+  // done lands while the slice is empty.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      node_free <= 1'b1;
+    end else begin
+      node_free <= !hold_seen && !table_pending && !table_start && table_ready;
+    end
+  end
+
+  // Synchronize to the core, where a core reset reads the node as held until its state
+  // has come through.
+  sxu_sync_bit u_free_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .async_in(node_free),
+    .sync_out(free_seen)
+  );
+
+  assign held = !free_seen;
 
   // count events in the core domain
   assign count_pulse = {count_epoch, count_duplicate, count_triangle, count_vertex, count_block};

@@ -17,6 +17,7 @@ module sxu_dispatch
   input  logic [SLICES-1:0] blk_credit,
   input  logic [SLICES-1:0] blk_idle,
   output logic [SLICES-1:0] blk_hold,
+  input  logic [SLICES-1:0] blk_held,
 
   input  logic [SLICES-1:0] block_end_valid,
   input  logic [6:0]        block_end_tag [SLICES],
@@ -53,6 +54,8 @@ module sxu_dispatch
 
   logic [SLICES-1:0] credit_seen;
   logic [SLICES-1:0] idle_seen;
+  logic [SLICES-1:0] held_seen;
+  logic [SLICES-1:0] drained;
   logic [SLICES-1:0] end_seen;
   logic [6:0]        end_tag_seen [SLICES];
   logic [SLICES-1:0] outstanding;
@@ -73,15 +76,18 @@ module sxu_dispatch
     end
   end
 
-  // register slice status at the spine
+  // Register slice status at the spine. A slice counts as held until its ring node's
+  // state has come through after a reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       credit_seen <= '0;
       idle_seen <= '0;
+      held_seen <= '1;
       end_seen <= '0;
     end else begin
       credit_seen <= blk_credit;
       idle_seen <= blk_idle;
+      held_seen <= blk_held;
       end_seen <= block_end_valid;
     end
   end
@@ -131,10 +137,11 @@ module sxu_dispatch
     end
   end
 
-  // reserve a store half for the next header
+  // Reserve a store half for the next header, never on a slice whose ring node may still
+  // take or carry a case table write.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s] = enable_mask[s] && credits[s] != 2'd0;
+      eligible[s] = enable_mask[s] && credits[s] != 2'd0 && !blk_hold[s] && !held_seen[s];
     end
   end
 
@@ -240,7 +247,7 @@ module sxu_dispatch
     end
   end
 
-  // report drained slices
+  // find drained slices
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       outstanding[s] = (reserved && reserved_slice == 3'(s))
@@ -248,15 +255,20 @@ module sxu_dispatch
                     || (in_valid && in_slice == 3'(s))
                     || bus_valid[s]
                     || centre_valid[s];
+      drained[s] = !enable_mask[s] && !outstanding[s] && credits[s] == 2'd2 && idle_seen[s];
     end
   end
 
+  // The hold and the slice's held answer form a four-phase handshake. The hold rises on a
+  // drained slice only once the answer to the last one has fallen, and falls only once the
+  // slice answers, so a ring node that saw the hold keeps the slice out of dispatch until
+  // its case table writes have landed.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       blk_hold <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        blk_hold[s] <= !enable_mask[s] && !outstanding[s] && credits[s] == 2'd2 && idle_seen[s];
+        blk_hold[s] <= blk_hold[s] ? (drained[s] || !held_seen[s]) : (drained[s] && !held_seen[s]);
       end
     end
   end
@@ -273,6 +285,8 @@ module sxu_dispatch
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) header_take |-> reserved);
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) header_take |-> !tag_open[next_tag]);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    header_take |-> !blk_hold[reserved_slice] && !held_seen[reserved_slice]);
   `endif
 
 endmodule

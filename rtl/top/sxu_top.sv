@@ -65,6 +65,7 @@ module sxu_top
   logic [SLICES-1:0] blk_credit;
   logic [SLICES-1:0] blk_hold;
   logic [SLICES-1:0] blk_idle;
+  logic [SLICES-1:0] blk_held;
   logic [SLICES-1:0] vtx_valid;
   logic [63:0]       vtx_data [SLICES];
   logic [SLICES-1:0] vtx_credit;
@@ -125,6 +126,7 @@ module sxu_top
     .blk_credit(blk_credit),
     .blk_idle(blk_idle),
     .blk_hold(blk_hold),
+    .blk_held(blk_held),
     .block_end_valid(block_end_valid),
     .block_end_tag(block_end_tag),
     .bus_valid(bus_valid),
@@ -285,6 +287,7 @@ module sxu_top
     .blk_credit(blk_credit[0]),
     .blk_hold(blk_hold[0]),
     .blk_idle(blk_idle[0]),
+    .blk_held(blk_held[0]),
     .vtx_valid(vtx_valid[0]),
     .vtx_data(vtx_data[0]),
     .vtx_credit(vtx_credit[0]),
@@ -311,6 +314,7 @@ module sxu_top
     .blk_credit(blk_credit[1]),
     .blk_hold(blk_hold[1]),
     .blk_idle(blk_idle[1]),
+    .blk_held(blk_held[1]),
     .vtx_valid(vtx_valid[1]),
     .vtx_data(vtx_data[1]),
     .vtx_credit(vtx_credit[1]),
@@ -337,6 +341,7 @@ module sxu_top
     .blk_credit(blk_credit[2]),
     .blk_hold(blk_hold[2]),
     .blk_idle(blk_idle[2]),
+    .blk_held(blk_held[2]),
     .vtx_valid(vtx_valid[2]),
     .vtx_data(vtx_data[2]),
     .vtx_credit(vtx_credit[2]),
@@ -363,6 +368,7 @@ module sxu_top
     .blk_credit(blk_credit[3]),
     .blk_hold(blk_hold[3]),
     .blk_idle(blk_idle[3]),
+    .blk_held(blk_held[3]),
     .vtx_valid(vtx_valid[3]),
     .vtx_data(vtx_data[3]),
     .vtx_credit(vtx_credit[3]),
@@ -389,6 +395,7 @@ module sxu_top
     .blk_credit(blk_credit[4]),
     .blk_hold(blk_hold[4]),
     .blk_idle(blk_idle[4]),
+    .blk_held(blk_held[4]),
     .vtx_valid(vtx_valid[4]),
     .vtx_data(vtx_data[4]),
     .vtx_credit(vtx_credit[4]),
@@ -415,6 +422,7 @@ module sxu_top
     .blk_credit(blk_credit[5]),
     .blk_hold(blk_hold[5]),
     .blk_idle(blk_idle[5]),
+    .blk_held(blk_held[5]),
     .vtx_valid(vtx_valid[5]),
     .vtx_data(vtx_data[5]),
     .vtx_credit(vtx_credit[5]),
@@ -441,6 +449,7 @@ module sxu_top
     .blk_credit(blk_credit[6]),
     .blk_hold(blk_hold[6]),
     .blk_idle(blk_idle[6]),
+    .blk_held(blk_held[6]),
     .vtx_valid(vtx_valid[6]),
     .vtx_data(vtx_data[6]),
     .vtx_credit(vtx_credit[6]),
@@ -467,6 +476,7 @@ module sxu_top
     .blk_credit(blk_credit[7]),
     .blk_hold(blk_hold[7]),
     .blk_idle(blk_idle[7]),
+    .blk_held(blk_held[7]),
     .vtx_valid(vtx_valid[7]),
     .vtx_data(vtx_data[7]),
     .vtx_credit(vtx_credit[7]),
