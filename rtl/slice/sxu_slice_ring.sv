@@ -188,4 +188,19 @@ module sxu_slice_ring
     .destination_data(count_copy)
   );
 
+  // table writes land only while the node answers held
+  `ifndef SYNTHESIS
+  // Registers start at random in gate-level runs, so the check waits for the first reset.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    table_write_valid |-> held)
+    else $error("case table write landed while the node answered free");
+  `endif
+
 endmodule
