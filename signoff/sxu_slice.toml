@@ -86,6 +86,12 @@ reason = "blk_hold is registered at the slice pin on core_clk and read in the ri
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.node_free"]
+to = ["u_ring.u_free_sync.stage1"]
+reason = "the ring node's free flag is a ring_clk register that core_clk reads through a two-stage synchronizer and registers at the blk_held pin, and it changes only in answer to blk_hold, which the dispatcher keeps steady until it has seen that answer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring.u_count_crossing.request", "u_ring.u_count_crossing.acknowledge", "u_ring.u_table_crossing.request", "u_ring.u_table_crossing.acknowledge"]
 reason = "request and acknowledge of the four-phase handshakes for counter reads and case table writes"
 
@@ -93,13 +99,13 @@ reason = "request and acknowledge of the four-phase handshakes for counter reads
 scheme = "qualified"
 from = ["u_ring.u_table_crossing.hold"]
 to = ["u_ring.u_table_crossing.destination_data"]
-reason = "the case table write is held while its request is up and taken on the synchronized request"
+reason = "the case table write loads only when no request or acknowledge is up and never during a ring reset, so it stays stable from the rising request until the destination has acknowledged it, and the core takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_count_crossing.hold"]
 to = ["u_ring.u_count_crossing.destination_data"]
-reason = "the counter copy is held while its request is up and taken on the synchronized request"
+reason = "the counter copy loads only when no request or acknowledge is up and never during a core reset, so it stays stable from the rising request until the destination has acknowledged it, and the ring node takes it on the synchronized request"
 
 [[crossing]]
 scheme = "static"
