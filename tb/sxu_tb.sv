@@ -2293,45 +2293,77 @@ module sxu_tb;
     check_counters();
   endtask
 
+  // Blocks 0 and 8 are the densest block, and the round robin gives both to slice 0, where
+  // block 8 waits for block 0's back end. Slice 0 then leaves the round robin, so header 128
+  // waits for block 0 and header 136 for block 8, the run's checked header, which has about
+  // one dense block's time to be checked.
   task automatic run_tag_hold();
     int list[$];
     int dense_entry;
+    int held_block;
+    int waiting_header;
     int steered;
     int taker;
-    longint held_from;
+    string state;
     logic [63:0] value;
     logic [31:0] finished [8];
     entries_of_group(5, list);
     dense_entry = list[0];
+    held_block = 8;
+    waiting_header = 128 + held_block;
     start_up(cases_of_group(5) | cases_of_group(0));
     enable_slices(8'hFF);
-    // the round robin gives blocks 0 and 8 to one slice, which then holds both for long
+
+    // send two dense blocks to slice 0, then keep slice 0 out of the round robin
     void'(add_block(dense_entry));
     send_group(0, 7);
     void'(add_block(dense_entry));
-    send_group(0, 120);
-    while (headers_taken < 128 && blocks[0].state != CLOSED) wait_core(1);
+    send_group(0, waiting_header - held_block);
+    while (headers_taken < 9) wait_core(1);
+    enable_slices(8'hFE);
+    $display("tag hold: blocks 0 and %0d of %s on slice 0, slice 0 disabled at cycle %0d", held_block, entry_name[dense_entry],
+             core_cycle);
+
+    // let every header before the checked one through
+    while (headers_taken < waiting_header && blocks[held_block].state != CLOSED) wait_core(1);
     wait_core(64);
-    $display("tag hold: %0d headers taken while block 0 %s", headers_taken, blocks[0].state == CLOSED ? "closed" : "open");
-    // block 0 took tag 0, so 128 headers use every tag and the next one must wait
-    if (blocks[0].state == CLOSED || headers_taken != 128) begin
-      fail("the dense block closed before its tag came round again");
+    state = "open";
+    if (blocks[held_block].state == CLOSED) begin
+      state = "closed";
+    end
+    $display("tag hold: %0d headers taken at cycle %0d, block 0 closed at cycle %0d, block %0d %s", headers_taken, core_cycle,
+             blocks[0].end_cycle, held_block, state);
+    // header 136 takes tag 8, so it must wait for block 8
+    if (blocks[held_block].state == CLOSED) begin
+      fail($sformatf("block %0d closed before header %0d had to wait for its tag", held_block, waiting_header));
+    end else if (headers_taken != waiting_header) begin
+      fail($sformatf("%0d headers taken while block %0d was open, expected %0d", headers_taken, held_block, waiting_header));
     end else begin
-      // Move the waiting header's reservation to slice 3 alone, then enable the others. The
-      // reservation must stay on slice 3 while the tag is busy, so slice 3 takes the header.
-      steered = 3;
-      enable_slices(8'(1 << steered));
-      wait_ring(24);
-      enable_slices(8'hFE);
-      while (blocks_closed < headers_taken - 2 && blocks[0].state != CLOSED) wait_core(16);
+      // drain slices 1 to 7 and note their finished blocks
+      while (blocks_closed < headers_taken - 1 && blocks[held_block].state != CLOSED) wait_core(16);
       for (int s = 1; s < 8; s++) begin
         register_read(4'(s), 8'h01, value);
         finished[s] = value[31:0];
       end
-      if (blocks[0].state == CLOSED) begin
-        fail("the dense block closed before the waiting header's reservation could be checked");
+
+      // Move the waiting header's reservation to slice 2 alone and then to slice 3 alone, so
+      // that it moves at least once, then enable slices 1 to 7. The reservation must stay on
+      // slice 3 while the tag is busy, so slice 3 takes the header.
+      steered = 3;
+      enable_slices(8'(1 << (steered - 1)));
+      wait_ring(24);
+      enable_slices(8'(1 << steered));
+      wait_ring(24);
+      enable_slices(8'hFE);
+      wait_ring(24);
+      $display("tag hold: reservation steered to slice %0d and slices 1 to 7 enabled at cycle %0d", steered, core_cycle);
+      if (blocks[held_block].state == CLOSED) begin
+        fail($sformatf("block %0d closed before the waiting header's reservation could be checked", held_block));
+      end else if (headers_taken != waiting_header) begin
+        fail($sformatf("%0d headers taken while block %0d was open, expected %0d", headers_taken, held_block, waiting_header));
       end
       wait_all_closed(30000);
+      $display("tag hold: block %0d closed at cycle %0d", held_block, blocks[held_block].end_cycle);
       taker = -1;
       for (int s = 1; s < 8; s++) begin
         register_read(4'(s), 8'h01, value);
@@ -2340,13 +2372,20 @@ module sxu_tb;
         end
       end
       if (taker != steered) begin
-        fail($sformatf("the header that waited for its tag went to %s, expected slice %0d, which held its reservation",
-                       taker < 0 ? "no slice" : taker > 7 ? "several slices" : $sformatf("slice %0d", taker), steered));
+        if (taker < 0) begin
+          state = "no slice";
+        end else if (taker > 7) begin
+          state = "several slices";
+        end else begin
+          state = $sformatf("slice %0d", taker);
+        end
+        fail($sformatf("the header that waited for its tag went to %s, expected slice %0d, which held its reservation", state,
+                       steered));
       end else begin
         $display("tag hold: the header that waited for its tag went to slice %0d, which held its reservation", taker);
       end
-      enable_slices(8'hFF);
     end
+    enable_slices(8'hFF);
     send_group(0, 80);
     wait_all_closed(30000);
     check_counters();
