@@ -2444,21 +2444,22 @@ module sxu_tb;
     check_counters();
   endtask
 
-  // Send checkerboards on one face of the block to slice 0 alone, ten on the face x = 0 for
-  // the figure and four on each other face. Their 64 surface cubes are one cube in eight, so
-  // the slice must keep to 256 cycles a block, although each surface cube is a piece of
-  // surface of its own.
+  // Send a stream of checkerboards on each face of the block to slice 0 alone. Their 64 surface
+  // cubes are one cube in eight, so the slice must keep to 256 cycles a block, although each
+  // surface cube is a piece of surface of its own. The first block of a stream starts from an
+  // idle slice and the last has none behind it, so neither interval counts.
   task automatic run_fragmented();
     string faces [6] = '{"x0", "x8", "y0", "y8", "z0", "z8"};
+    int measured;
     int entry;
     int count;
     int sent[$];
     real interval;
-    real figure;
     real worst;
     string worst_face;
     string steps;
-    figure = 0.0;
+    measured = 10;
+    count = measured + 2;
     worst = 0.0;
     worst_face = "";
     start_up(cases_of_group(12));
@@ -2475,24 +2476,20 @@ module sxu_tb;
         fail($sformatf("no face_checker_%s entry in the model's data", faces[f]));
         return;
       end
-      count = (f == 0) ? 10 : 4;
       sent.delete();
       for (int n = 0; n < count; n++) begin
         sent.push_back(add_block(entry));
       end
       wait_all_closed(20000);
 
-      // measure from the second end record on, once the slice has a block behind each one
+      // take the mean over the end records of the blocks with one ahead and one behind
       steps = "";
       for (int n = 1; n < count; n++) begin
         steps = {steps, $sformatf(" %0d", blocks[sent[n]].end_cycle - blocks[sent[n - 1]].end_cycle)};
       end
-      interval = real'(blocks[sent[count - 1]].end_cycle - blocks[sent[1]].end_cycle) / real'(count - 2);
-      $display("fragmented: face %s, %0d blocks of %0d vertex records, end records%s cycles apart, %0.2f cycles a block from the second on",
-               faces[f], count, blocks[sent[count - 1]].vertices, steps, interval);
-      if (f == 0) begin
-        figure = interval;
-      end
+      interval = real'(blocks[sent[measured]].end_cycle - blocks[sent[0]].end_cycle) / real'(measured);
+      $display("fragmented: face %s, %0d blocks of %0d vertex records, end records%s cycles apart, %0.2f cycles a block over blocks 1 to %0d",
+               faces[f], count, blocks[sent[count - 1]].vertices, steps, interval, measured);
       if (interval > worst) begin
         worst = interval;
         worst_face = faces[f];
@@ -2507,7 +2504,7 @@ module sxu_tb;
     end else begin
       $display("fragmented: slowest face %s at %0.2f cycles a block, within the requirement's 256", worst_face, worst);
     end
-    $display("FIGURE fragmented_block_cycles %0.2f", figure);
+    $display("FIGURE fragmented_block_cycles %0.2f", worst);
     check_counters();
   endtask
 
