@@ -2294,9 +2294,9 @@ module sxu_tb;
   endtask
 
   // Blocks 0 and 8 are the densest block, and the round robin gives both to slice 0, where
-  // block 8 waits for block 0's back end. Slice 0 then leaves the round robin, so header 128
-  // waits for block 0 and header 136 for block 8, the run's checked header, which has about
-  // one dense block's time to be checked.
+  // block 8 waits for block 0's back end. Slice 0 then leaves the round robin, so no other
+  // block waits behind them. Header 128 waits for block 0, and header 136, the checked one,
+  // waits for block 8, which leaves about one dense block's time to check it.
   task automatic run_tag_hold();
     int list[$];
     int dense_entry;
