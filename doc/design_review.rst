@@ -10,7 +10,9 @@ comes from the workload run after the first full layout. A fourth review covered
 that followed it, the record packer that takes from all 16 link heads and the 10-entry cube
 queue, and gave PK1 to PK12. That review read the change before its RTL was written. A fifth
 review covered the final packer, whose two halves of the slices fill a beat's lanes from its
-two ends, and the 10-entry cube queue, and gave PR1 to PR15. Each was shown with a failing
+two ends, and the 10-entry cube queue, and gave PR1 to PR15. The reviews of release 1.2's set
+fold (SF1 and SF2) and of release 1.3's names and lane (NL1 to NL5) are in sections of their own
+below. Each was shown with a failing
 case. The fix is what the design does now, as given in *Hichiriki-SXU specification* and
 *Hichiriki-SXU interface*, and where the design does not fix a finding the row says so. A
 testbench run is named by its ``+test=`` argument. No requirement was eased.
@@ -500,7 +502,8 @@ testbench run is named by its ``+test=`` argument. No requirement was eased.
        waits.
      - Minor
      - The counter skips exactly one held value a cycle (read from the merger's RTL), so a
-       marker at its head is assigned within 7 + 64 = 71 cycles, two more after a preset.
+       marker at its head is assigned within 7 + 192 = 199 cycles with 24 chunk slots a slice, two
+       more after a preset.
      - Review of the text against the RTL, the merger's assertion that an assigned base is
        held nowhere, ``+test=ring`` (counter preset near its wrap)
 
@@ -605,3 +608,92 @@ No other fault was found in the areas below.
 * The RTL's assertions on the hash, the expander, the duplicate pulses and the epochs compare
   sets only for equality or count indices. The scanner probe reads only the scanner and the
   dispatcher.
+
+
+Release 1.3 names and lane
+--------------------------
+
+Release 1.3 gives every new vertex a sequence number for the vertex buffer and a name from an
+insert pool or a duplicate pool, so that the hash entries stay valid for a whole block and
+only a full set gives an edge a second vertex record. It also makes the interpolator lane a
+pipeline that takes a job every cycle, with one lane a slice. *Hichiriki-SXU specification*,
+sections Sequence numbers, names and chunks and Throughput, give both. The review read the
+plan of both changes before their RTL was merged, worked its cases in copies of the testbench
+with the plan's lane and in the reference model, and synthesized the plan's lane. Each finding
+comes with a failing case, and the rows give what release 1.3 does.
+
+.. list-table:: Findings on the names and the lane
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - NL1
+     - With the plan's lane, eight checkerboards on sample plane z = 0 (64 surface cubes,
+       185 edges) sent to one slice still took 368.6 cycles a block, against 431 with two
+       iterative lanes. Admission waited on job credit for 1,368 cycles over the 8 blocks,
+       because the plane's edges fall in banks 0 and 1 and each bank queue held four jobs.
+       The vertex buffer stored a next vertex whenever a read was landing, and each read then
+       pushed the vertex behind it into the buffer, so the lane placed a vertex every two
+       cycles.
+     - Serious
+     - The vertex buffer keeps the next vertex in the lane while the link has a credit, and
+       each bank queue holds six jobs. The same stream takes 255.6 cycles a block, the
+       scanner's own rate.
+     - ``+test=fragmented`` (``fragmented_block_cycles``)
+   * - NL2
+     - Neither plan gave an area. The plan's lane with the fix of NL1 synthesized to
+       9,541.5 um2, which at the 52% starting utilization gives a slice die of 19,108 um2,
+       over the 19,000 um2 of the specification's die area goal, before the names' flops.
+     - Moderate
+     - The vertex queue keeps five sequence bits and two pool flags a job and forms the
+       sequence number and name again as it hands out the job, and the slice's floorplan
+       starts at 53% utilization. The slice synthesizes to 9,562 um2 and its die is 18,938
+       um2.
+     - The die area goal, the floorplan check of the utilization
+   * - NL3
+     - The bench could not fail the fault that the names repair. The model cleared its hash
+       replay at 212 indices and then let every edge have as many records as cubes touch it.
+       Four copies of the block with x = 1, 2, 3, 7 and 8 inside (243 edges) gave 1,360 vertex
+       records on release 1.2's RTL, and the bench passed.
+     - Moderate
+     - The model replays the hash with the valid flops cleared only at a block start. The
+       bench holds a block whose replay has no full set to exactly its edges, and holds the
+       three-plane block to its edges plus the records of its full sets.
+     - ``+test=dense`` with the three-plane block, which fails on release 1.2's RTL
+   * - NL4
+     - The bench failed any run in which more than 16 base values below the highest one named
+       went unused. With two chunks of each pool opened ahead, each slice holds up to four
+       bases that no record names yet, 32 for the unit.
+     - Minor
+     - The bench allows 32.
+     - Every run's base check
+   * - NL5
+     - The documents kept the 64-entry chunk table and its 71-cycle bound, the index epoch as
+       a cause of extra records, the local index of one lap and the old link records.
+     - Minor
+     - *Hichiriki-SXU specification* and *Hichiriki-SXU interface* give the names, the 24
+       chunk slots, the 199-cycle bound and the new link records.
+     - The documents of release 1.3
+
+No other fault was found in the areas below.
+
+* Name bits and record formats: a vertex record uses 53 of the vertex link's 62 payload bits
+  and a triangle 30 of 30, two ways of 24 bits fit a hash word, and the end record's 16-bit
+  counts cover the 6,144 records that a block can give at most. The insert pool's 512 names
+  equal the hash's 512 ways.
+* Order: a chunk opens before any name in it is allocated and its marker leaves ahead of the
+  chunk's vertex records, triangles wait for their chunk's marker credit, and every record of
+  a chunk's old lap is credited before the chunk opens again.
+* Deadlock: every wait is on older work. Insert room waits on older blocks leaving, duplicate
+  room on cubes of older epochs, sequence room on credited records, and the block start on the
+  oldest block. The cap of the insert room at the block's own first chunk keeps a block that
+  inserts 512 edges from waiting on itself. An insert chunk that cannot open does not hold up a
+  duplicate chunk, since it asks to open only once it is free.
+* The merger: 192 slots give the base counter the same skip, preset and wrap rules as before,
+  and the top's scan chains stay under 1,600 flops.
+* The lane finishes in order, and the vertex buffer's order assertion held in every run. Each
+  stage has the per-cycle logic of the iterative lane.

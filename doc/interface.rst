@@ -381,8 +381,7 @@ A block's records follow these rules:
 
 Every crossed edge of a block gives one vertex record, shared by all triangles of the block
 that use it. An edge gives more than one record only when its hash set was full (up to four
-records, one for each cube that touches it) or when a new index epoch started within the
-block. Which sets fill depends on the slice's set function, which release 1.2 changed
+records, one for each cube that touches it). Which sets fill depends on the slice's set function, which release 1.2 changed
 (*Hichiriki-SXU specification*, section Release 1.2). The same block can therefore give fewer
 vertex records, and fewer counted duplicates, in release 1.2 than in release 1.1, and in
 release 1.2 a block of a plane across one axis gives exactly one vertex record an edge. A block
@@ -402,7 +401,8 @@ Global vertex indices
 ~~~~~~~~~~~~~~~~~~~~~
 
 A global index is base*32 + offset, where base is the 16-bit chunk base that the merger
-assigned when the slice opened the chunk, and offset is the vertex's place in that chunk.
+assigned when the slice opened the chunk, and offset is the vertex's place in that chunk. Each
+slice has 24 chunks: 16 for the vertices that its hash stores and 8 for duplicates.
 Within one opening of a chunk the offsets run up from 0 without a gap, and a slice sends its
 vertex records of each chunk in offset order.
 
@@ -416,7 +416,8 @@ vertex records of each chunk in offset order.
   before any record that names it under a later assignment.
 * The counter starts at 0 after a core reset and can be preset from the ring (register 0x06).
   Without a preset, a base value is assigned again only after the counter has passed every
-  other value.
+  other value. As each slice leaves a core reset it opens its first two chunks of each kind,
+  so register 0x06 reads 32 with no block sent.
 
 Block tags
 ~~~~~~~~~~
@@ -582,7 +583,8 @@ older than 16 ring cycles.
      - Edges that found their hash set full
    * - 0x05
      - Epochs
-     - Epochs started, those at block starts included
+     - Epochs of the duplicate names started, those at block starts included (*Hichiriki-SXU
+       specification*, section Sequence numbers, names and chunks)
 
 Case table writes
 ~~~~~~~~~~~~~~~~~
@@ -746,9 +748,9 @@ reset, spends one for each record, and gets one back with each credit pulse.
    * - Kind
      - Fields
    * - 2'b00 vertex
-     - [8:0] local index, [15:9] tag, [27:16] x, [39:28] y, [51:40] z, [61:52] 0
+     - [9:0] name, [16:10] tag, [28:17] x, [40:29] y, [52:41] z, [61:53] 0
    * - 2'b01 chunk open
-     - [2:0] chunk, [3] lap of the new opening, [61:4] 0
+     - [4:0] chunk slot, [5] lap of the new opening, [61:6] 0
    * - 2'b10 block start
      - [6:0] tag, [22:7] origin x, [38:23] origin y, [54:39] origin z, [61:55] 0
    * - 2'b11 block end
@@ -762,24 +764,26 @@ reset, spends one for each record, and gets one back with each credit pulse.
    * - Kind
      - Fields
    * - 2'b00 triangle
-     - [8:0] local index 0, [17:9] local index 1, [26:18] local index 2, [29:27] 0
+     - [9:0] name 0, [19:10] name 1, [29:20] name 2
    * - 2'b01 block end marker
-     - [29:0] 0
+     - [6:0] tag, [29:7] 0
 
-A local index is {lap, addr[7:0]}. Bits addr[7:5] are the chunk and addr[4:0] the offset, and
-the lap flips each time addr wraps from 255 to 0. The slice keeps these rules:
+A name is the vertex's local index. An insert's name is {0, chunk[3:0], offset[4:0]}, in chunk
+slot 0 to 15, and a duplicate's name is {1, lap, chunk[2:0], offset[4:0]}, in chunk slot 16 + chunk.
+The lap bit of a duplicate name flips each time its pool wraps. The slice keeps these rules:
 
 * a block's start record precedes its vertices on the vertex link, and its block end record
   follows them,
 * the triangle link sends exactly one block end marker for every block, after the block's last
   triangle,
 * blocks leave in the order in which they arrived,
-* vertex records carry every allocated local index once, in allocation order,
+* vertex records carry every allocated name once,
 * a chunk-open marker precedes every vertex record of that opening,
 * a triangle that names a chunk is sent only after the credit of that chunk's open marker has
   returned,
 * a chunk is opened again only after every record that names its old lap has been sent and its
-  credit has returned.
+  credit has returned, and an insert chunk only once no block that named it is left in the
+  slice.
 
 
 Resets

@@ -44,12 +44,13 @@ a block, which leaves two spare cycles in 32. The scanner reads a pair again whe
 do not fit the cube queue. The queue has room for the workload's bursts, so there a slice
 keeps to 256 cycles, as given in Scan pipeline below.
 
-Denser blocks stall the scanner from the queues downstream. Their rate follows the number of
-interpolator lanes, ``LANES``, since a lane takes a vertex every four cycles. At the planned
-two lanes a slice places 128 vertices in 256 cycles. A block whose 64 surface cubes are
-isolated corners (a checkerboard on one sample plane) has 185 vertices and takes about 370
-cycles at two lanes. More lanes raise the rate until the triangle link's one record a cycle
-binds.
+Denser blocks stall the scanner from the queues downstream. The interpolator lane places one
+vertex a cycle, the rate at which the vertex link sends records. A block whose 64 surface cubes are isolated corners (a
+checkerboard on one sample plane) has 185 to 203 vertex records, and its edges fall in two of
+the four hash banks. The vertex job queue holds seven jobs a bank, so that admission does not
+wait on job credit for such a plane, and a slice then keeps to the scanner's 256 cycles on every
+face of the block (bench ``fragmented``, at most 256.00 cycles a block). Each added lane would
+sit idle, because the queue hands out one job a cycle.
 
 At one surface cube in eight a block has about 64 surface cubes, 60 to 120 vertices and 120 to
 130 triangles, which makes 182 to 252 mesh records with the two block records. At eight records
@@ -107,28 +108,28 @@ a full queue stalls the stages before it and no record is lost.
      - up to 4 edges a cycle
    * - Edge hash
      - Four ``sxu_sram_2p_64x64`` banks of 64 two-way sets, and 512 valid flops beside them.
-       Returns a hit's local index, inserts a miss, or reports a duplicate.
+       Returns a hit's name, inserts a miss, or reports a duplicate.
      - 1 edge a bank a cycle
    * - Index allocator
-     - Hands out local indices in order to inserts and duplicates, opens chunks ahead of use
-       and starts epochs.
+     - Hands out sequence numbers in order to inserts and duplicates, and names from the
+       insert and duplicate pools. Opens chunks ahead of use and starts epochs.
      - up to 4 a cycle
    * - Vertex job queue
-     - Sixteen entries of new vertices waiting for a lane (index, tag, key, end samples, iso
-       level), as four queues of four, one for each hash bank.
+     - 24 entries of new vertices waiting for the lane (low sequence bits, pool flags, tag,
+       key, end samples, iso level), as four queues of six, one for each hash bank.
      - 1 job a cycle
-   * - Interpolator lanes
-     - ``LANES`` instances of ``sxu_interp_lane`` (planned 2, accepted 1 to 3). Each is an
-       iterative divider that accepts a job every four cycles and holds its result until
-       it is taken.
-     - ``LANES``/4 vertices a cycle
+   * - Interpolator lane
+     - ``LANES`` instances of ``sxu_interp_lane`` (1 built, accepted 1 to 3). Each is a
+       divider of four stages that accepts a job every cycle and holds its result until it
+       is taken.
+     - 1 vertex a cycle
    * - Vertex buffer
-     - One ``sxu_sram_1p_256x64`` at the local address. A finished vertex that is next in
-       index order and has a link credit goes straight to the vertex link. Others are
-       written and drained in index order.
+     - One ``sxu_sram_1p_256x64`` at the sequence address. A finished vertex that is next in
+       sequence order goes straight to the vertex link, or waits in the lane while the link has
+       a credit. Others are written and drained in sequence order.
      - 1 access a cycle
    * - Triangle assembly
-     - Emits a cube's triangles once all its edges have local indices, and closes each
+     - Emits a cube's triangles once all its edges have names, and closes each
        block with a block end marker on the triangle link.
      - 1 triangle a cycle
    * - Links
@@ -180,7 +181,7 @@ The 8-bit pair counter c selects the pair by an XOR-scrambled, bit-reversed Mort
 The counter's low bits select the coordinates' high bits, so a surface is spread over the
 whole block rather than met in one stretch. A plain bit-reversed Morton order was rejected
 because an x plane fell into one half of the scan and pushed a block past 256 cycles. The
-XOR terms spread planes of every axis and offset evenly, and with the 16-entry vertex job
+XOR terms spread planes of every axis and offset evenly, and with the vertex job
 queue they keep every plane within 256 cycles. The reference model checks this for planes at
 every offset on each axis.
 
@@ -227,7 +228,7 @@ record, so the last pair of a block is never empty. The half is freed in that ch
 and ``blk_credit`` pulses in the next cycle.
 
 The scanner starts and ends nothing by itself. A block starts in the back end (new epoch,
-hash valid flops cleared, block start record on the vertex link) when its start record leaves
+hash valid flops cleared, insert pointer aligned, block start record on the vertex link) when its start record leaves
 the cube queue,
 and ends when its end record does, so a dropped or replayed pair never starts or ends a block
 twice.
@@ -251,7 +252,7 @@ scan.
 
 The reference model's cycle estimate has the same 10-entry cube queue and check rule. A pair
 is queued when its records, block records included, fit after the cycle's pop, and it is
-queued in the cycle in which it is scanned. The model has one shared 16-entry vertex queue.
+queued in the cycle in which it is scanned. The model has one shared 28-entry vertex queue and a lane that takes a job a cycle.
 It leaves out the scan pipeline, the replays and the back end's four vertex queues, so its
 counts are a lower bound for the RTL.
 
@@ -275,49 +276,84 @@ The set function of release 1.1 has no last term. Section Release 1.2 gives the 
 fold and how it was chosen. With it, no set of a plane across one axis takes a third key, where
 release 1.1's function fills some two-way sets even for such a plane.
 
-A way holds the whole 14-bit edge key and a 9-bit local index, so a hit is exact under any set
+A way holds the whole 14-bit edge key and a 10-bit name, so a hit is exact under any set
 function, and an assertion in each bank checks that a hit's stored key equals the edge's key.
 In one cycle a bank reads its set, compares
-both ways under their valid flops, and decides. A hit returns the stored index. A miss with a
-free way inserts the edge under a newly allocated index. A miss with both ways valid is a
-duplicate, and the edge gets a fresh index that is not stored. The bank writes the updated set
+both ways under their valid flops, and decides. A hit returns the stored name. A miss with a
+free way inserts the edge under a new insert name. A miss with both ways valid is a
+duplicate, and the edge gets a new duplicate name that is not stored. The bank writes the updated set
 in the next cycle, when the allocated index is known, and a bypass from its two youngest
 writes lets back-to-back edges of one set see each other. The valid flops are cleared at every
-block start and every new epoch, so the macros' contents after power-up never matter.
+block start and only then, so the macros' contents after power-up never matter.
 
-Local indices, chunks and epochs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sequence numbers, names and chunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A local index is {lap, addr[7:0]}, where addr is the vertex buffer address. Bits addr[7:5]
-select one of eight chunks of 32 indices, and the lap bit flips each time addr wraps from 255
-to 0. The allocator hands out indices in order.
+Every new vertex, whether an insert or a duplicate, gets a sequence number and a name. The
+sequence number {lap, addr[7:0]} is handed out in order and is the vertex buffer address, so a
+slice sends its vertices in sequence order, and the block start and end records keep their place
+in that order. An address is used again once the vertex record of its previous lap has been
+sent and its credit has returned. The sequence is never aligned or skipped.
 
-A chunk is opened with a chunk-open marker on the vertex link before its first index is used.
-The allocator opens it ahead, as allocation enters the chunk before it. A chunk may be opened
-again only when all of the following hold for its old lap:
+The name is the local index that vertex records, triangles and the hash carry, and that the
+merger rebases. Inserts and duplicates take their names from two pools. Each pool is divided
+into chunks of 32 names, and the merger keeps a base for each chunk of each slice, 24 in all.
 
-* every vertex and triangle record that names it has been sent and its credit has returned,
-* no cube still in the slice names it,
-* no valid hash entry names it.
+.. list-table:: Name pools
+   :header-rows: 1
+   :widths: 14 22 14 50
 
-Until then allocation waits at the chunk boundary. A triangle that names a chunk is held until
-that chunk's marker credit has returned, so the merger always knows the chunk's base before
-it rebases the triangle.
+   * - Pool
+     - Name
+     - Chunks
+     - Held by
+   * - Insert
+     - {0, pointer[8:0]}
+     - 16, slots 0 to 15
+     - The hash entry until the next block start, and every record of the block
+   * - Duplicate
+     - {1, lap, pointer[7:0]}
+     - 8, slots 16 to 23
+     - The cube that made it, its triangles and its vertex record
 
-A new epoch clears the hash valid flops. An epoch starts at every block start, and between two
-cubes before a cube that would begin with more than 212 indices allocated in the current
-epoch. It never starts inside a cube. An epoch starts on a chunk boundary, so the unused tail
-of a partly used chunk is skipped. Because a cube has at most 12 crossed edges, an epoch
-holds at most 224 indices, which is seven chunks. The next chunk to open then always belongs
-to an earlier epoch, whose hash entries are already cleared, so the reuse rule can never wait
-on the epoch in progress.
+Each pool opens its next chunk, with a chunk-open marker on the vertex link, once allocation
+enters the chunk before it. The slice has one marker pending at a time, and an insert chunk
+goes first when both pools can open. A chunk's marker precedes every vertex record of that
+opening, and a triangle that names a chunk is held until that chunk's marker credit has
+returned, so the merger always knows the base before it rebases the triangle.
+
+At every block start the insert pointer moves up to the next chunk boundary. A block inserts
+at most 512 edges, because the hash has 512 ways and its valid flops are cleared only at a block
+start. The block's inserts therefore fit in the 16 chunks from its first one, and a hash entry
+names a valid insert for the whole block. An insert chunk is opened again only once no block
+that named its old lap is left in the back end. A block leaves when its block end record and
+its block end marker have both had their credit back, and by then all its records are credited
+and none of its cubes is left. The back end keeps the first insert chunk of up to four blocks,
+and a block start waits while four are kept. Admission counts the insert room only up to the
+block's own first chunk in its next lap, so the last cubes of a block that inserts 512 edges
+never wait for a chunk of their own block.
+
+An epoch belongs to the duplicate pool alone. It starts at every block start, and between two
+cubes before a cube that would begin with more than 212 duplicate names allocated in the
+current epoch. It moves the duplicate pointer to the next chunk boundary, and it never clears
+the hash. Because a cube has at most 12 crossed edges, an epoch holds at most 224 names, seven
+chunks, and the pool opens no further chunk while its epoch holds 224. The next duplicate chunk
+to open therefore belongs to an earlier epoch. It is opened again once the vertex records and
+triangles that name its old lap have had their credit back, its marker is done, and every cube
+of an earlier epoch has left.
+
+A cube is admitted when all three spaces have room for all its crossed edges, each counted as
+a possible insert, duplicate and sequence number, together with the edges still in flight.
 
 Vertices and triangles
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each insert and duplicate becomes a job in the vertex job queue. A lane forms t by iterative
-division and then the vertex position. Lanes finish out of index order. The vertex buffer puts
-them back in order, so a slice sends its vertices in local index order.
+Each insert and duplicate becomes a job in the vertex job queue, which hands the jobs to the
+lane in sequence order. The lane forms t by radix-4 division, two digits a stage, and then the
+vertex position. It takes a job every cycle and finishes them in order, so a finished vertex
+goes straight to the vertex link whenever the link has a credit. The vertex buffer stores a
+finished vertex only when the link has no credit or an earlier record is still to be sent, and
+sends the stored ones in sequence order.
 
 Triangle assembly reads the cube's case table entry and emits triangles 0 to n-1 with their
 vertices in the order edge0, edge1, edge2. A block's start record goes on the vertex link ahead
@@ -359,8 +395,8 @@ Top
      - Two store halves a slice, returned by ``blk_credit`` pulses. The dispatcher also
        computes each slice's drained state.
    * - Merger
-     - A credit FIFO for each of the 16 links, the 64-entry chunk table (one 16-bit base for
-       each slice and chunk), the base counter, and a packer that takes up to eight records
+     - A credit FIFO for each of the 16 links, the 192-entry chunk table (one 16-bit base for
+       each slice and chunk slot), the base counter, and a packer that takes up to eight records
        a cycle from any of the 16 link heads and rebases indices. In each beat the records of
        the priority half of the slices fill lanes from 0 up and those of the other half from
        lane 7 down.
@@ -387,7 +423,7 @@ chunk table, so a base is never shared by two live chunks, even after the counte
 counter is checked against the table one value ahead and skips exactly one held value a cycle,
 so every held value in its way delays the next assignment by one cycle. A marker at the head of
 its vertex link waits for at most seven other slices' assignments, and the table holds at most
-64 values, so it is assigned within 7 + 64 = 71 cycles. A preset of the counter (unit register
+192 values, so it is assigned within 7 + 192 = 199 cycles. A preset of the counter (unit register
 0x06) adds two cycles, the preset itself and the check of the preset value. The merger emits a
 block's end record only after the block end marker on that slice's triangle link, so no triangle of the
 block follows its end record.
@@ -1341,7 +1377,9 @@ closes each block on its end record and fails on any later record of that block,
 global indices are unique among live chunks and that every triangle resolves to vertices of
 its block, and checks that open blocks never share a tag. An assertion checks that every
 taken beat reaches its slice's input register within five cycles. A run is chosen with
-``+test=NAME``, and all runs together stay under 40 s.
+``+test=NAME``. In the sign-off command's simulator each run takes under 10 s, and the eleven
+together about 48 s, over the 40 s that the design description gives them, which the command
+notes as slowing its netlist runs and mutants.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1361,8 +1399,10 @@ taken beat reaches its slice's input register within five cycles. A run is chose
        between the end records of the busiest slice, at most 256),
        ``FIGURE mesh_records_per_beat N`` and the mesh port's occupancy, and fails above 32
        or 256. With the simulator's probe of the scanners it also prints each slice's scan
-       rate and ``FIGURE slice_scan_cycles N``. In release 1.2 it also prints
-       ``FIGURE plane_duplicates N``. The run gives the activity for power.
+       rate and ``FIGURE slice_scan_cycles N``, and ``FIGURE plane_duplicates N``. A reader
+       on the ring reads unit and slice counters throughout, and each read must equal a value
+       that the bench's own count of the port held in the ring cycles around it. The run gives
+       the activity for power.
    * - ``dense``
      - Dense blocks and the checkerboard block, planes at the iso level and a crowded hash
        set among them, and a full unit released at once so that several slices open chunks
@@ -1375,14 +1415,19 @@ taken beat reaches its slice's input register within five cycles. A run is chose
        to enabled slices and to the unit, refused register writes to slices, targets that
        name no node passed unchanged, missing addresses read as zero, the broadcast target,
        the chunk base counter preset near its wrap with a slice left idle, and a case cleared
-       to no triangles.
+       to no triangles. A case table write to a held slice follows the write of the enable
+       mask that releases it by one to five idle ring cycles, with a block waiting at the
+       fabric port. A write that comes back done must reach the block sent after its status.
    * - ``tag_hold``
-     - One slice kept on two long blocks while the others stream, so that 128 headers use
-       every tag and the next one must wait.
+     - Slice 0 kept on two blocks of the checkerboard over the whole block while the others
+       stream, so that 128 headers use every tag and header 136 must wait for the second.
+       The waiting header's reservation is moved to slice 2 alone and then to slice 3 alone,
+       and only slice 3 may take it.
    * - ``repeat_block``
      - One block sent 260 times, then four blocks whose full hash sets the duplicate counter
-       must show: planes in release 1.1, and in release 1.2 the checkerboard on sample plane
-       z = 0, since no plane fills a set there.
+       must show (the checkerboard on sample plane z = 0, since no plane fills a set), and the
+       block of three planes across x (x = 1, 2, 3, 7 and 8 inside, 243 edges), whose vertex
+       records must equal its edges plus the records of its full sets.
    * - ``resets``
      - Each reset alone in mid-traffic, both together, an access in the first cycle after
        each ends, each at its minimum length from random points in traffic, and every
@@ -1401,8 +1446,16 @@ taken beat reaches its slice's input register within five cycles. A run is chose
        wait in the links, so the packer's assertions see many heads eligible at once. It
        prints ``FIGURE mesh_slow_records_per_beat N``, the cycles with ``mesh_tready`` high
        and the full beats, and fails if a block is lost or the run stops.
+   * - ``fragmented``
+     - Twelve checkerboards on each face plane of samples (x, y and z at 0 and 8, 64
+       surface cubes each) sent back to back to slice 0 alone, with ``mesh_tready`` high.
+       It prints each face's mean interval between end records over blocks 1 to 10 and
+       ``FIGURE fragmented_block_cycles N``, the slowest face's, which sign-off holds to 256.
+       Counter reads run through it as in the workload.
 
-The dense run is repeated with ``LANES`` at 1, 2 and 3. Apart from the testbench, the
+In every run the model bounds each block's vertex records, duplicates and epochs by the fewest
+and most that the orders of a cube's edges within a bank allow, at any block size. Apart from
+the testbench, the
 project's scripts run a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, and flat timing across the
 hierarchy. Sign-off also checks the testbench on the netlists, coverage, mutants,
