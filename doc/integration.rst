@@ -306,9 +306,10 @@ The block's configuration and status are reached over the 8-bit register ring on
 ``ring_clk``. You send packets of ten consecutive bytes on ``ring_in`` with at least one idle
 cycle between them, and each packet comes back on ``ring_out`` with its status bits set after
 passing the unit node and the slices 0, 1, 2, 3, 7, 6, 5 and 4. The packet format and the
-registers are given in *Hichiriki-SXU interface*, section Register ring. A node drops a packet
-that starts in its first two ring cycles after a ring reset, so after a ring reset you send a
-read first and go on once it has come back.
+registers are given in *Hichiriki-SXU interface*, section Register ring. A packet comes back
+11 ring cycles after its first byte went in. A packet whose first byte goes in within 7 ring
+cycles after ``ring_rst_n`` rises can be dropped, and packets from the 8th cycle on pass, so
+after a ring reset you send a read first and go on once it has come back.
 
 The case tables are not reset, and their contents are unknown after power-up, so you must load
 them before you enable any slice:

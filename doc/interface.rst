@@ -467,15 +467,17 @@ must send all ten bytes of a packet in consecutive cycles, with the status bits 
 
 The packet passes the unit node, then slices 0, 1, 2, 3, 7, 6, 5 and 4, and then leaves on
 ``ring_out``. Each node registers the stream, which adds one ring cycle, so the packet leaves
-with its ten bytes still consecutive at a fixed latency. A node that is a target ORs its
+with its ten bytes still consecutive. A packet leaves ``ring_out`` 11 ring cycles after its
+first byte entered ``ring_in``: the input register, the unit node, eight slices and the output
+register. A node that is a target ORs its
 result, 01 or 10, into the status, and for a read replaces the data bytes. A node forwards a
 packet that is not its own unchanged.
 
 A node sets the status as the header passes, before it has seen the address or data. A write
 that the node marks done is applied whole after the last data byte. At the unit node a write to
 an address that does not exist or is read-only is therefore marked done and has no effect. A
-read of an address that does not exist returns zeros. A read returns the register's value in the low data
-bytes and zeros above it, and a write uses the low bytes and ignores the rest. A refused
+read of an address that does not exist returns zeros. A read takes the register's whole value at the first data byte
+and returns it in the low data bytes and zeros above it, and a write uses the low bytes and ignores the rest. A refused
 access changes nothing and leaves the data bytes as they were. A read with target 15 returns
 the data of slice 4, the last slice it passes.
 
@@ -545,10 +547,16 @@ after a core reset.
 Reads of registers 0x02 to 0x06 return a copy no older than 16 ring cycles, and the counters
 wrap at 2\ :sup:`32`.
 
+The core copy follows a write of register 0x00 or 0x01 within 10 ring cycles of its last data
+byte.
+
 A slice is drained when its enable mask bit is clear in the core domain, no reservation or beat
-is outstanding for it, both its store halves are free, and it reports ``blk_idle``. To load a
-slice's case table, clear its enable bit, wait until its drained bit is set, write the table,
-and set the enable bit again.
+is outstanding for it, both its store halves are free, and it reports ``blk_idle``. The
+dispatcher then raises the slice's ``blk_hold`` once the slice's ``blk_held`` is low, and lowers
+it again, after the enable bit is set, once ``blk_held`` has answered high. It sends the slice a
+block only while both are low. The drained bit (register 0x02) is ``blk_hold``, so it can stay
+set for a few cycles after the enable bit is set. To load a slice's case table, clear its enable
+bit, wait until its drained bit is set, write the table, and set the enable bit again.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -595,6 +603,30 @@ write-only, and a read of space 1 is refused.
 A slice marks a case table write done only when its ``blk_hold`` is high as seen by its ring
 node and its previous case table write has finished crossing to ``core_clk``. Otherwise it
 refuses the write. A write crosses through a four-phase handshake after its last data byte.
+The node keeps ``blk_held`` high from the first cycle in which it sees ``blk_hold`` until it sees
+``blk_hold`` low with no write accepted or crossing, so the slice takes no block until every
+write that it marked done has been applied.
+
+The node's view of ``blk_hold`` (bit 3 of slice register 0x00) follows these events within the
+bounds below, with the ring clock at 4.0 ns and the core clock at 938 ps.
+
+.. list-table:: The node's view of ``blk_hold``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - The node's view follows within
+   * - A write of the enable mask that sets the slice's bit
+     - 13 ring cycles after its last data byte, and no earlier than the node's own answer to
+       the hold that it is lowering
+   * - The end of a disabled slice's last block
+     - 4 ring cycles after the slice's ``blk_idle`` rises, which follows its block end record
+       when its link credits are back
+   * - ``core_rst_n`` falls
+     - 4 ring cycles. A write that the node marks done in these cycles is applied once the
+       reset has ended, before the slice takes a block.
+   * - ``core_rst_n`` rises
+     - 9 ring cycles, for a slice that is not enabled
 Leave at least 16 idle ring cycles after a case table write before the next one to the same
 slice, and the next one is not refused for this reason while ``core_clk`` runs. A write sent
 sooner may be refused. The macro's contents are not reset. The table is unknown after power-up
@@ -656,6 +688,12 @@ Slice ports
      - 1
      - core
      - High while the slice is out of dispatch and drained
+   * - ``blk_held``
+     - out
+     - 1
+     - core
+     - High while the ring node sees ``blk_hold`` high or still has a case table write
+       accepted or crossing, and during a core reset
    * - ``blk_idle``
      - out
      - 1
@@ -823,8 +861,11 @@ on the fabric port is lost, and the next beat taken after the reset is a header.
 restart the fabric stream with a header.
 
 The ring keeps working. The iso level and enable mask are kept, and so are the case tables.
-Reads of core values may be stale until the reset ends, and case table writes are refused,
-because ``blk_hold`` is low. After the reset ``fab_tready`` stays low until the configuration's
+Reads of core values may be stale until the reset ends. A node sees ``blk_hold`` fall within
+4 ring cycles after ``core_rst_n`` falls, and refuses case table writes from then on. A write
+that it marked done before then is applied once the reset has ended, before the slice takes a
+block. A node sees ``blk_hold`` again within 9 ring cycles after ``core_rst_n`` rises, for a slice
+that is not enabled. After the reset ``fab_tready`` stays low until the configuration's
 core copy has landed and a store half has been reserved, and each slice pulses ``blk_credit``
 twice.
 
@@ -839,7 +880,9 @@ A block whose header was taken still completes, and records keep flowing on the 
 
 A node drives nothing on ``ring_out`` for two ring cycles after its reset ends, and then
 forwards only from the next packet that starts after an idle cycle. A packet that is under way,
-or that starts in those two cycles, is dropped by that node.
+or that starts in those two cycles, is dropped by that node. Measured from the pin, a packet
+whose first byte enters ``ring_in`` within 7 ring cycles after ``ring_rst_n`` rises can be
+dropped, and packets from the 8th cycle on pass.
 
 
 Where requests meet
@@ -889,8 +932,8 @@ Where requests meet
    * - A ring reset meets a packet
      - The packet is lost, and each node applies a write whole or not at all.
    * - A core reset meets a case table write crossing
-     - The write is applied whole or not at all, and the node takes the next write once the
-       reset has ended.
+     - The write is applied whole once the reset has ended, before the slice takes a block,
+       and the node takes the next write after that.
    * - Records of several slices and blocks in one beat
      - The order between slices and between blocks is free, within the rules of Mesh
        records.

@@ -415,7 +415,14 @@ and four to the eastern ones, with no arbitration on the way.
 
 The dispatcher computes each slice's drained state, as defined in *Hichiriki-SXU interface*,
 section Unit registers, and drives ``blk_hold`` and the drained mask register from it. Only the
-dispatcher knows of a reservation, so a slice never reports drained on its own.
+dispatcher knows of a reservation, so a slice never reports drained on its own. ``blk_hold`` and
+the slice's ``blk_held`` form a four-phase exchange: the dispatcher raises ``blk_hold`` on a
+drained slice once ``blk_held`` is low, lowers it after the slice is enabled only once
+``blk_held`` has answered high, and reserves a store half of the slice only while both are low.
+The slice's ring node drives ``blk_held`` from the ring domain, high while it sees ``blk_hold`` or
+holds a case table write accepted or crossing, so every write that a node marks done is applied
+before its slice takes another block, and the case lookup applies every write that the crossing
+delivers.
 
 The merger assigns a global chunk base on each chunk-open marker, at most one a cycle for the
 unit, by round robin over the slices. The 16-bit base counter skips any value still held in the
@@ -572,7 +579,7 @@ Clocks and resets
 The two clocks are asynchronous. The 1.066 GHz core clock is the LPDDR5X-8533 transfer rate
 over eight. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
-Signals cross between the clocks at four places only, each through the synchronizer
+Signals cross between the clocks at five places only, each through the synchronizer
 wrapper:
 
 * the iso level and enable mask are copied continuously from the ring domain to the core
@@ -580,6 +587,7 @@ wrapper:
 * each core value that a ring read returns is copied to the ring domain no more than 16 ring
   cycles before the read,
 * each slice's ``blk_hold`` is synchronized into its ring node,
+* each ring node's answer, ``blk_held``, is synchronized back to ``core_clk``,
 * a case table write, and a write of the base counter, cross to ``core_clk`` through a
   four-phase handshake with the data held stable.
 

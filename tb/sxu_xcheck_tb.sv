@@ -119,6 +119,7 @@ module sxu_xcheck_tb;
       if ($isunknown(dut.blk_credit)) note_unknown("slice blk_credit", $sformatf("%b", dut.blk_credit), "core", core_cycle);
       if ($isunknown(dut.blk_hold)) note_unknown("slice blk_hold", $sformatf("%b", dut.blk_hold), "core", core_cycle);
       if ($isunknown(dut.blk_idle)) note_unknown("slice blk_idle", $sformatf("%b", dut.blk_idle), "core", core_cycle);
+      if ($isunknown(dut.blk_held)) note_unknown("slice blk_held", $sformatf("%b", dut.blk_held), "core", core_cycle);
       if ($isunknown(dut.vtx_valid)) note_unknown("slice vtx_valid", $sformatf("%b", dut.vtx_valid), "core", core_cycle);
       if ($isunknown(dut.vtx_credit)) note_unknown("slice vtx_credit", $sformatf("%b", dut.vtx_credit), "core", core_cycle);
       if ($isunknown(dut.tri_valid)) note_unknown("slice tri_valid", $sformatf("%b", dut.tri_valid), "core", core_cycle);

@@ -69,6 +69,7 @@ module scan_shift_tb;
     .bcast_data('0),
     .blk_credit(),
     .blk_hold(1'b0),
+    .blk_held(),
     .blk_idle(),
     .vtx_valid(),
     .vtx_data(),
