@@ -77,10 +77,8 @@ set centre_channel_right [lindex $column_x 2]
 
 # Size the spine in whole rows. At 50 um global routing overflowed where
 # the merger's wires enter the mesh port region, and with the merger's 24
-# chunk slots a slice 60 um did too. At 234 rows (63.18 um) detailed routing
-# left four spacing faults at the west edge of the mesh port region, in its
-# northern rows, where 235 rows (63.45 um) route clean.
-set spine_target [setting TOP_SPINE_HEIGHT 63.4]
+# chunk slots a slice 60 um did too, so the spine is 237 rows (63.99 um).
+set spine_target [setting TOP_SPINE_HEIGHT 63.9]
 set spine_height [expr {ceil($spine_target / $row_height) * $row_height}]
 set spine_bottom $slice_height
 set spine_top [expr {$spine_bottom + $spine_height}]

@@ -23,12 +23,12 @@ set die [$block getDieArea]
 
 # Fence a group of cells into a box of the spine. Other cells stay out, as
 # legalization would move them out of any region anyway.
-proc guide_cells {name cells left right} {
+proc guide_cells {name cells left right {band 0.0}} {
   global block spine_bottom spine_top dbu
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] $spine_bottom \
-    [expr {round($right * $dbu)}] $spine_top
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {$spine_bottom + round($band * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {$spine_top - round($band * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set cells [lsort -unique $cells]
   foreach cell $cells {
@@ -42,7 +42,11 @@ proc guide_cells {name cells left right} {
 set edge_reach 28.0
 set die_right [expr {[$die xMax] / double($dbu)}]
 guide_cells fabric_ports [port_path_cells fab] 0.0 $edge_reach
-guide_cells mesh_ports [port_path_cells mesh] [expr {$die_right - $edge_reach}] $die_right
+
+# The link pins of slices 3 and 7 lie under the mesh port region, so the
+# region stays 5 um clear of the slice rows, where their link registers go.
+guide_cells mesh_ports [port_path_cells mesh] [expr {$die_right - $edge_reach}] $die_right \
+  [setting TOP_MESH_BAND 5.0]
 
 # Thin out the cells just west of the mesh port region. Every wire from the merger into the
 # region crosses its west edge, and the merger's cells packed against it overflowed the
