@@ -272,7 +272,7 @@ the bank is, in release 1.2::
    set = {q[2:1], p[2:1], a[1:0]} ^ {2'b00, d[1:0], a[2], 1'b0} ^ {p[3], q[3], 4'b0000}
        ^ {d[0], z[3], z[3], d[0], y[3], z[3]}
 
-The set function of release 1.1 has no last term. Section Release 1.2 gives the reason for the
+The set function of release 1.1 has no last term. Section Set fold of the edge hash gives the reason for the
 fold and how it was chosen. With it, no set of a plane across one axis takes a third key, where
 release 1.1's function fills some two-way sets even for such a plane.
 
@@ -1161,41 +1161,27 @@ You cut each ``edge_set`` flop's ``D`` from its net and put a spare XOR2 between
 other input is the key bit to fold in, taken from the ``D`` net of the same bank's
 ``edge_key`` flop. A fold of one more key bit into each set bit rewires at most the 24
 ``edge_set`` flops and takes at most 24 XOR2. A key bit that is constant in a bank, whose
-``edge_key`` flop synthesis has tied low, takes no gate there, so the fold of release 1.2 takes
-17 (section Release 1.2).
-
-In the routed slice of release 1.1 (release-4) the 24 ``edge_set`` flops lie within a box
-of 21.8 um by 16.7 um (x from 55.3 to 77.1 um, y from 81.7 to 98.4 um). Nine spare groups have their centre
-within 10 um of one of those flops, so 18 XOR2 and 18 XNOR2 are within reach, and 11 groups
-within 15 um. The ``D`` pins of the ``edge_set`` flops have 126.6 ps of setup slack at SS and
-43.5 ps of hold slack at FF in the flow's own timing of that layout, room for one XOR2 (about
-40 ps at SS) in front of each. This is a reading of the routed database, queried for the
-flops, the fan-in and the spare groups' centres, not a trial of the change. Release 1.2 then
-made a change of this kind. Its gates stand up to 25.7 um from their flops, because the pairing
-takes the shortest pairs first, and the worst changed flop kept +33.8 ps of setup slack
-(section Release 1.2).
+``edge_key`` flop synthesis has tied low, takes no gate there, so the fold of release 1.2 took
+17 in the routed slice of release 1.1 (section Set fold of the edge hash).
 
 
-Release 1.2
------------
+Set fold of the edge hash
+-------------------------
 
-Release 1.2 changes the set function of the edge hash and nothing else in the design. The
-change is made in the routed slice of release 1.1 (3912132) in the metal and via layers alone,
-on spare cells, so both levels keep the base layers, placement, pins, outline and clock tree of
-release 1.1, and the unit keeps its routed top. The RTL, the model and the testbench of release
-1.1 stay in the tree, and release 1.2's changes to them are patches in ``eco/`` that ``make
-eco-tree`` applies to a copy in ``build/eco/src``.
+The last term of the set function in *Edges and the edge hash* is the fold of release 1.2,
+which takes z[3], y[3] and d[0] of the edge key into the set index. Release 1.2 made it in the
+routed slice of release 1.1 in the metal and via layers alone, on 17 spare XOR2 gates, with
+patches and ECO stages that stay in ``eco/`` and run at commit 27c9b97. Release 1.3 builds the
+fold from the RTL with the rest of the design.
 
 Output of a block
 ~~~~~~~~~~~~~~~~~
 
-A block of release 1.2 has the same triangles and the same vertex positions as in release 1.1,
-but it can give fewer vertex records, because fewer of its edges find their set full. The
-vertex records, the local and global indices that the triangles name, the vertex count of the
-block end record and the slice's Duplicates register can therefore differ. A plane across x at
-0.5 gives 81 vertex records and no duplicate in release 1.2, against 83 records from four
-duplicate lookups in release 1.1. The chip's reference vectors must come from the model of
-release 1.2, which ``make eco-tree`` writes to ``build/eco/src/model/sxu_model.py``.
+Under the fold a block has the same triangles and the same vertex positions as under release
+1.1's set function, but it can give fewer vertex records, because fewer of its edges find their
+set full. A plane across x at 0.5 gives 81 vertex records and no duplicate, against 83 records
+from four duplicate lookups under release 1.1's function. The chip's reference vectors must
+come from the model of the same release (``model/sxu_model.py``).
 
 Set fold
 ~~~~~~~~
@@ -1282,65 +1268,21 @@ release 1.1. The five-bit fold is close behind, with more duplicates on the obli
 both sets and slightly fewer on the spheres left out of the search. It would take two gates
 fewer.
 
-Change in metal
-~~~~~~~~~~~~~~~
+Checks of the fold and of the unit's control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stages in ``eco/slice`` start from release 1.1's routed slice, which ``make`` rebuilds
-from the frozen tree and checks against release-4's digest. They read the fold from the patched
-edge expander, check that the resynthesized netlist keeps every changed register under its
-name, and pair each changed ``edge_set`` flop with the nearest free spare ``XOR2x2``, shortest
-pairs first. The flop's ``D`` net goes to input A, the same bank's ``edge_key`` ``D`` net to
-input B, and the gate's output drives the flop's ``D`` through a new net. Only the touched nets
-are routed again, in a session in which every other net is held as special wires, and their
-routes are spliced into the layout. ``eco/sxu_slice.changes.csv`` lists each gate, and
-``doc/spares/sxu_slice.eco.csv`` marks the spares used. Equivalence with the resynthesized
-patched RTL is the sign-off command's. The table's figures come from run release-6.
+The testbench reads its data from the folder that ``+cases=DIR`` names, ``tests/cases`` by
+default. It fails before the first block when the data give an axis-aligned plane a duplicate
+bound or no strict flag, so that data of another set function cannot pass. Every block of an
+axis-aligned plane entry fails on any vertex record beyond its edges, in every run, and the
+workload run prints ``FIGURE plane_duplicates N``, the records beyond the edges summed over its
+plane blocks, which both sign-off configurations hold to 0. The ``repeat_block`` run ends on
+four blocks of the checkerboard on sample plane z = 0, and fails if they give the duplicate
+counter nothing to count.
 
-.. list-table:: The change in the slice (release 1.2)
-   :header-rows: 1
-   :widths: 50 50
+The testbench also checks, at the ports, what the mutants of the unit's control showed open:
 
-   * - Figure
-     - Value
-   * - Gates
-     - 17 ``XOR2x2`` (LVT) from 9 spare groups, no XNOR2 and no inverter
-   * - Set bits without a gate
-     - 7, whose key bit is tied low: z[3] in the banks of odd q, y[3] in bank 3
-   * - Spare to flop, lower-left corners
-     - 0.5 to 25.7 um, 10 of 17 within 10 um
-   * - Nets
-     - 17 cut from ``D`` pins, 17 new, 9 key nets with more loads, 9 tie nets freed: 52 routed
-       again, 736 um of wire
-   * - Cells added, removed, resized, moved
-     - 0, 0, 0, 0
-   * - Setup slack at the changed flops, sign-off at SS
-     - +33.8 ps at ``edge_set[22]``, whose spare stands 19.8 um away; at least +126.6 ps
-       there before the change
-   * - Slice setup and hold, sign-off
-     - +32.5 ps in interpolator lane 1 and +11.1 ps at FF, as in release 1.1 (+32.6 and
-       +11.2 ps), whose worst paths stand apart from the change
-
-The picture ``doc/images/slice_eco.png``, drawn by ``make eco-picture``, shows the slice around
-the hash banks' macros with the 17 ``edge_set`` flops (green) and the spare gates that now
-feed them (red).
-
-Testbench of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The testbench of release 1.2 (``eco/bench.patch``) reads its data from the folder that
-``+cases=DIR`` names, ``tests/cases`` by default, and release 1.2's design descriptions name
-the patched copy. It fails before the first block when the data give an axis-aligned plane a
-duplicate bound or no strict flag, so that release 1.1's data cannot pass for release 1.2's.
-Every block of an axis-aligned plane entry fails on any vertex record beyond its edges, in
-every run, and the workload run prints ``FIGURE plane_duplicates N``, the records beyond the
-edges summed over its plane blocks. Release 1.2's sign-off configurations hold that figure to
-0. The ``repeat_block`` run ends on four blocks of the checkerboard on sample plane z = 0 (193
-vertex records for 185 edges, no new epoch), and fails if they give the duplicate counter
-nothing to count.
-
-The patched testbench also checks, at the ports, what release 1.1's runs left open:
-
-.. list-table:: Checks added to release 1.2's testbench
+.. list-table:: Checks of the unit's control
    :header-rows: 1
    :widths: 22 78
 
@@ -1348,14 +1290,15 @@ The patched testbench also checks, at the ports, what release 1.1's runs left op
      - Check
    * - every run
      - Vertex records name chunk bases in the counter's order. From a core reset until the
-       counter is preset, at most 16 values below the highest base named may stay unused (two
+       counter is preset, at most 32 values below the highest base named may stay unused (four
        open chunks a slice).
    * - ``ring``
      - With every slice enabled, each slice's register 0x00 shows no ``blk_hold``, and a case
        table write to each slice is refused.
    * - ``tag_hold``
-     - The header that waits for its tag goes to slice 3 when the enable mask leaves slice 3
-       alone and then every slice but slice 0, which each slice's block counter shows.
+     - The header that waits for its tag goes to slice 3 when the enable mask leaves slice 2
+       alone, then slice 3 alone, and then every slice but slice 0, which each slice's block
+       counter shows.
    * - ``repeat_block``
      - An idle core reset after slice 0 has counted duplicates clears every slice's counters.
    * - ``dense``
@@ -1363,11 +1306,6 @@ The patched testbench also checks, at the ports, what release 1.1's runs left op
        core reset, and every slice gives slice 0's beats in the same cycles.
    * - ``iso``
      - Slice 7 alone takes the sphere at level 455 64 times under random mesh back-pressure.
-
-On the RTL of release 1.1 the patched testbench fails in every run. The workload run stops
-at its tenth error, with::
-
-   ERROR at 6495.2 ns: plane planex_0.5 (block 0, serial 0) gives 83 vertex records for 81 edges, 2 duplicates
 
 
 Verification
