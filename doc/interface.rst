@@ -401,23 +401,28 @@ Global vertex indices
 ~~~~~~~~~~~~~~~~~~~~~
 
 A global index is base*32 + offset, where base is the 16-bit chunk base that the merger
-assigned when the slice opened the chunk, and offset is the vertex's place in that chunk. Each
-slice has 24 chunks: 16 for the vertices that its hash stores and 8 for duplicates.
-Within one opening of a chunk the offsets run up from 0 without a gap, and a slice sends its
-vertex records of each chunk in offset order.
+gave the chunk and offset is the vertex's place in that chunk. Each slice has 24 chunks: 16 for
+the vertices that its hash stores and 8 for duplicates. The merger gives bases a lap at a time.
+When a slice opens the first chunk of a pool, the merger reserves a run of 16 consecutive bases
+for the 16 insert chunks, or of 8 for the 8 duplicate chunks, starting at the next multiple of 8
+at or above the base counter, and chunk k of that lap takes the run's first base plus k. The
+other chunks of the lap take their bases from the same run as they open. Within one opening of
+a chunk the offsets run up from 0 without a gap, and a slice sends its vertex records of each
+chunk in offset order.
 
 * A chunk may be left partly used, so each slice and chunk can leave a gap of up to 31
-  indices at the top of its base's range.
-* The base counter skips any value still held by a chunk of any slice, so whole ranges of 32
-  can be missing.
-* A base is held from the opening that assigns it until the same slice opens the same chunk
-  again, and no other chunk is given that base while it is held.
+  indices at the top of its base's range, and a run's last bases can stay unused for a while.
+* The base counter skips any run that would take a base still held, so whole ranges can be
+  missing.
+* A run is held from its reservation until the same slice reserves the run of the same pool
+  and lap parity again, two laps later, and no other chunk is given a base of a held run.
 * All records that name a global index under one assignment of its base leave the mesh port
   before any record that names it under a later assignment.
 * The counter starts at 0 after a core reset and can be preset from the ring (register 0x06).
   Without a preset, a base value is assigned again only after the counter has passed every
-  other value. As each slice leaves a core reset it opens its first two chunks of each kind,
-  so register 0x06 reads 32 with no block sent.
+  other value. As each slice leaves a core reset it opens its first two chunks of each pool,
+  which reserves a run of 16 and a run of 8 bases, so register 0x06 reads 192 with no block
+  sent.
 
 Block tags
 ~~~~~~~~~~
@@ -535,7 +540,7 @@ register 0x06 is still crossing to ``core_clk``.
      - RW
      - 16
      - The next base value the merger will try to assign. A write presets it, for tests of
-       its wrap.
+       its wrap, and the next run then starts at the next multiple of 8 at or above it.
 
 The iso level and enable mask live in the ``ring_clk`` domain and are copied continuously to
 the core domain as one word, so a core reset alone keeps them. The core copy is zero until the
@@ -895,8 +900,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - Two slices open chunks in one cycle
-     - The merger assigns one base a cycle, in a free order between the slices. Each gets its
-       own base, and each slice's triangles into its chunk wait for its marker's credit.
+     - The merger takes one marker a cycle, in a free order between the slices. Each chunk
+       gets its own base, and each slice's triangles into its chunk wait for its marker's
+       credit.
    * - A write of the base counter meets a chunk opening
      - The order is free. The opening takes the old or the preset sequence, never a held
        base.
