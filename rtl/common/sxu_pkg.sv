@@ -19,8 +19,9 @@ package sxu_pkg;
   localparam int HASH_SETS = 64;
 
   // vertex names and sequence
-  // The merger keeps a base for each of the 24 slots. Up to four blocks keep their first
-  // insert chunk in the back end, and the next block start waits for one of them to retire.
+  // The merger keeps a run of bases for each lap parity of each pool. Up to four blocks keep
+  // their first insert chunk in the back end, and the next block start waits for one of them
+  // to retire.
   localparam int EPOCH_LIMIT = 212;
   localparam int INSERT_CHUNKS = 16;
   localparam int DUPLICATE_CHUNKS = 8;

@@ -58,13 +58,37 @@ module sxu_merger
   logic [1:0]        vtx_record_kind [SLICES];
   logic [63:0]       tri_record [SLICES];
 
-  // chunk tables, one base for each slot of each slice
-  logic [15:0]       chunk_base [SLICES][NAME_SLOTS];
-  logic [SLICES*NAME_SLOTS-1:0] chunk_valid;
-  logic              base_free;
-  logic [15:0]       base_probe;
-  logic              probe_held;
-  logic              counter_held;
+  // chunk runs, in units of eight bases, one run for each slice, pool and lap parity
+  // An insert run keeps both of its units, so that neither the probe nor the rebase adds.
+  localparam int UNIT_BITS = 13;
+  logic [UNIT_BITS-1:0] insert_low [SLICES][2];
+  logic [UNIT_BITS-1:0] insert_high [SLICES][2];
+  logic [UNIT_BITS-1:0] duplicate_unit [SLICES][2];
+  logic [1:0]        insert_held [SLICES];
+  logic [1:0]        duplicate_held [SLICES];
+  logic [NAME_SLOTS-1:0] slot_lap [SLICES];
+
+  // base probe
+  logic [UNIT_BITS-1:0] probe_unit;
+  logic [UNIT_BITS-1:0] probe_next;
+  logic [UNIT_BITS-1:0] probe_after;
+  logic [UNIT_BITS-1:0] probe_beyond;
+  logic              probe_partial;
+  logic              probe_done;
+  logic              probe_pair;
+  logic              first_held;
+  logic              second_held;
+  logic              skip_one;
+  logic              skip_two;
+  logic              settle;
+
+  // marker decisions
+  logic [SLICES-1:0] reserve_insert;
+  logic [SLICES-1:0] reserve_duplicate;
+  logic              grant_insert;
+  logic              grant_reserves;
+  logic              run_fits;
+  logic              reserve;
 
   // packer
   logic              priority_half;
@@ -135,34 +159,50 @@ module sxu_merger
     end
   end
 
-  // Bases are checked against the tables a cycle ahead. base_probe equals base_counter until
-  // that value is found free (base_free), and then the value after it. A table gains only the
-  // base being given out, so a free value stays free. A probe value that an entry drops in
-  // the same cycle is still skipped, which leaves a gap but never shares a base.
+  // find the markers that open a lap of their pool
   always_comb begin
-    probe_held = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      for (int c = 0; c < NAME_SLOTS; c++) begin
-        if (chunk_valid[s*NAME_SLOTS+c] && chunk_base[s][c] == base_probe) begin
-          probe_held = 1'b1;
+      reserve_insert[s] = chunk_request[s] && vtx_head[s][4:0] == 5'd0;
+      reserve_duplicate[s] = chunk_request[s] && vtx_head[s][4:0] == 5'(INSERT_CHUNKS);
+    end
+  end
+
+  assign grant_insert = |(chunk_grant & reserve_insert);
+  assign grant_reserves = |(chunk_grant & (reserve_insert | reserve_duplicate));
+
+  // The probe unit is checked against every held run while probe_done is low. It is skipped
+  // when held, and skipped with the unit after it when that one is held and the granted
+  // marker wants an insert run. Held runs change only by a reservation, which restarts the
+  // check, so a settled result stays true until it is used.
+  always_comb begin
+    first_held = probe_partial;
+    second_held = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (insert_held[s][l]) begin
+          first_held = first_held | (insert_low[s][l] == probe_unit) | (insert_high[s][l] == probe_unit);
+          second_held = second_held | (insert_low[s][l] == probe_next) | (insert_high[s][l] == probe_next);
+        end
+        if (duplicate_held[s][l]) begin
+          first_held = first_held | (duplicate_unit[s][l] == probe_unit);
+          second_held = second_held | (duplicate_unit[s][l] == probe_next);
         end
       end
     end
   end
 
-  assign chunk_assign = |chunk_request && base_free && !base_preset_valid;
+  assign probe_after = probe_next + UNIT_BITS'(1);
+  assign probe_beyond = probe_next + UNIT_BITS'(2);
 
-  // check that a base given out is held nowhere
-  always_comb begin
-    counter_held = 1'b0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int c = 0; c < NAME_SLOTS; c++) begin
-        if (chunk_valid[s*NAME_SLOTS+c] && chunk_base[s][c] == base_counter) begin
-          counter_held = 1'b1;
-        end
-      end
-    end
-  end
+  assign skip_two = probe_done ? !probe_pair && grant_insert
+                               : second_held && (first_held || grant_insert);
+  assign skip_one = !probe_done && first_held && !second_held;
+  assign settle = !probe_done && !skip_one && !skip_two;
+
+  // assign a marker, a run opener only on a settled probe that fits it
+  assign run_fits = probe_done && (probe_pair || !grant_insert) && !base_preset_valid;
+  assign chunk_assign = |chunk_request && (!grant_reserves || run_fits);
+  assign reserve = chunk_assign && grant_reserves;
 
   `ifndef SYNTHESIS
   // Registers start at random in gate-level runs, so the checks wait for the first reset.
@@ -173,7 +213,76 @@ module sxu_merger
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) chunk_assign |-> !counter_held);
+  // check the runs
+  logic [UNIT_BITS-1:0] reserved_last;
+  logic              reserve_overlap;
+  logic              replaced_lap_open;
+  logic              name_unreserved;
+  logic              duplicate_lap_wrong;
+  logic [SLICES-1:0] slice_reserves;
+
+  assign reserved_last = grant_insert ? probe_next : probe_unit;
+  assign slice_reserves = chunk_grant & {SLICES{reserve}};
+
+  function automatic logic name_has_run(input logic [NAME_SLOTS-1:0] laps, input logic [1:0] inserts,
+                                        input logic [1:0] duplicates, input logic [9:5] name);
+    if (name[9]) begin
+      return duplicates[laps[INSERT_CHUNKS + int'(name[7:5])]];
+    end
+    return inserts[laps[{1'b0, name[8:5]}]];
+  endfunction
+
+  always_comb begin
+    reserve_overlap = 1'b0;
+    replaced_lap_open = 1'b0;
+    name_unreserved = 1'b0;
+    duplicate_lap_wrong = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (insert_held[s][l] && (insert_low[s][l] == probe_unit || insert_low[s][l] == reserved_last
+                               || insert_high[s][l] == probe_unit || insert_high[s][l] == reserved_last)) begin
+          reserve_overlap = 1'b1;
+        end
+        if (duplicate_held[s][l] && (duplicate_unit[s][l] == probe_unit || duplicate_unit[s][l] == reserved_last)) begin
+          reserve_overlap = 1'b1;
+        end
+      end
+      if (slice_reserves[s]) begin
+        for (int c = 0; c < NAME_SLOTS; c++) begin
+          if ((c < INSERT_CHUNKS) == reserve_insert[s]
+              && (reserve_insert[s] ? insert_held[s][vtx_head[s][5]] : duplicate_held[s][vtx_head[s][5]])
+              && slot_lap[s][c] == vtx_head[s][5]) begin
+            replaced_lap_open = 1'b1;
+          end
+        end
+      end
+      if (vtx_take[s] && vtx_head[s][63:62] == VTX_VERTEX) begin
+        name_unreserved = name_unreserved | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], vtx_head[s][9:5]);
+        duplicate_lap_wrong = duplicate_lap_wrong
+                            | (vtx_head[s][9] && vtx_head[s][8] != slot_lap[s][INSERT_CHUNKS + int'(vtx_head[s][7:5])]);
+      end
+      if (tri_take[s]) begin
+        for (int n = 0; n < 3; n++) begin
+          name_unreserved = name_unreserved | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], tri_head[s][10*n+5 +: 5]);
+          duplicate_lap_wrong = duplicate_lap_wrong
+                              | (tri_head[s][10*n+9] && tri_head[s][10*n+8] != slot_lap[s][INSERT_CHUNKS + int'(tri_head[s][10*n+5 +: 3])]);
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) reserve |-> !reserve_overlap)
+    else $error("chunk run reserved over a held run");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) reserve |-> !replaced_lap_open)
+    else $error("chunk 0 opened while a slot of its pool still belongs to the lap that it replaces");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !name_unreserved)
+    else $error("name rebased from a slot whose lap has no run");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !duplicate_lap_wrong)
+    else $error("duplicate name whose lap bit differs from its slot's lap");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    probe_next == probe_unit + UNIT_BITS'(1) && base_counter[15:3] == probe_unit
+    && (probe_partial || base_counter[2:0] == 3'd0))
+    else $error("base counter and probe out of step");
 
   // A beat is full whenever eight records are eligible, and a head passed over in one cycle
   // that takes a beat is taken in the next, when its half has priority.
@@ -192,8 +301,6 @@ module sxu_merger
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     beat_ready |-> (passed_over & want & ~chosen) == '0)
     else $error("eligible link head passed over in two cycles that took a beat");
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    base_probe == (base_free ? base_counter + 16'd1 : base_counter));
   `endif
 
   sxu_round_robin #(.N(SLICES)) u_chunk_pick (
@@ -204,33 +311,58 @@ module sxu_merger
     .grant(chunk_grant)
   );
 
+  // step the probe and the base counter
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       base_counter <= 16'd0;
-      base_probe <= 16'd0;
-      base_free <= 1'b0;
-      chunk_valid <= '0;
+      probe_unit <= '0;
+      probe_next <= UNIT_BITS'(1);
+      probe_partial <= 1'b0;
+      probe_done <= 1'b0;
+      probe_pair <= 1'b0;
+    end else if (base_preset_valid) begin
+      base_counter <= base_preset_value;
+      probe_unit <= base_preset_value[15:3];
+      probe_next <= base_preset_value[15:3] + UNIT_BITS'(1);
+      probe_partial <= base_preset_value[2:0] != 3'd0;
+      probe_done <= 1'b0;
+    end else if (reserve) begin
+      base_counter <= {grant_insert ? probe_after : probe_next, 3'd0};
+      probe_unit <= grant_insert ? probe_after : probe_next;
+      probe_next <= grant_insert ? probe_beyond : probe_after;
+      probe_done <= 1'b0;
     end else begin
-      if (base_preset_valid) begin
-        base_counter <= base_preset_value;
-        base_probe <= base_preset_value;
-        base_free <= 1'b0;
-      end else if (!base_free) begin
-        if (probe_held) begin
-          base_counter <= base_probe + 16'd1;
-        end
-        base_probe <= base_probe + 16'd1;
-        base_free <= !probe_held;
-      end else if (chunk_assign) begin
-        base_counter <= probe_held ? base_probe + 16'd1 : base_probe;
-        base_probe <= base_probe + 16'd1;
-        base_free <= !probe_held;
+      if (skip_two) begin
+        base_counter <= {probe_after, 3'd0};
+        probe_unit <= probe_after;
+        probe_next <= probe_beyond;
+        probe_done <= 1'b0;
+      end else if (skip_one) begin
+        base_counter <= {probe_next, 3'd0};
+        probe_unit <= probe_next;
+        probe_next <= probe_after;
+      end else if (settle) begin
+        probe_done <= 1'b1;
+        probe_pair <= !second_held;
       end
+      probe_partial <= 1'b0;
+    end
+  end
+
+  // hold the runs and the lap of every slot
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
-        for (int c = 0; c < NAME_SLOTS; c++) begin
-          if (chunk_assign && chunk_grant[s] && vtx_head[s][4:0] == 5'(c)) begin
-            chunk_valid[s*NAME_SLOTS + c] <= 1'b1;
-          end
+        insert_held[s] <= '0;
+        duplicate_held[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (reserve && chunk_grant[s] && reserve_insert[s]) begin
+          insert_held[s][vtx_head[s][5]] <= 1'b1;
+        end
+        if (reserve && chunk_grant[s] && reserve_duplicate[s]) begin
+          duplicate_held[s][vtx_head[s][5]] <= 1'b1;
         end
       end
     end
@@ -238,24 +370,41 @@ module sxu_merger
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (reserve && chunk_grant[s] && reserve_insert[s] && vtx_head[s][5] == 1'(l)) begin
+          insert_low[s][l] <= probe_unit;
+          insert_high[s][l] <= probe_next;
+        end
+        if (reserve && chunk_grant[s] && reserve_duplicate[s] && vtx_head[s][5] == 1'(l)) begin
+          duplicate_unit[s][l] <= probe_unit;
+        end
+      end
       for (int c = 0; c < NAME_SLOTS; c++) begin
         if (chunk_assign && chunk_grant[s] && vtx_head[s][4:0] == 5'(c)) begin
-          chunk_base[s][c] <= base_counter;
+          slot_lap[s][c] <= vtx_head[s][5];
         end
       end
     end
   end
 
   // rebase names and build mesh records
-  // Insert names (bit 9 low) use slots 0 to 15 and duplicate names slots 16 to 23.
-  function automatic logic [20:0] rebase(input logic [15:0] bases [NAME_SLOTS], input logic [9:0] name);
-    logic [15:0] base;
+  // Insert names (bit 9 low) take chunk k of the slot's insert run, whose unit is the run's
+  // low or high one by k[3]. Duplicate names take their slot's duplicate run.
+  function automatic logic [20:0] rebase(input logic [NAME_SLOTS-1:0] laps,
+                                         input logic [UNIT_BITS-1:0] low [2],
+                                         input logic [UNIT_BITS-1:0] high [2],
+                                         input logic [UNIT_BITS-1:0] duplicate [2],
+                                         input logic [9:0] name);
+    logic                 lap;
+    logic [UNIT_BITS-1:0] unit;
     if (name[9]) begin
-      base = bases[INSERT_CHUNKS + int'(name[7:5])];
+      lap = laps[INSERT_CHUNKS + int'(name[7:5])];
+      unit = duplicate[lap];
     end else begin
-      base = bases[{1'b0, name[8:5]}];
+      lap = laps[{1'b0, name[8:5]}];
+      unit = name[8] ? high[lap] : low[lap];
     end
-    return {base, name[4:0]};
+    return {unit, name[7:0]};
   endfunction
 
   always_comb begin
@@ -270,14 +419,14 @@ module sxu_merger
           vtx_record_kind[s] = KIND_BLOCK;
         end
         default: begin
-          vtx_record[s] = {vtx_head[s][52:10], rebase(chunk_base[s], vtx_head[s][9:0])};
+          vtx_record[s] = {vtx_head[s][52:10], rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], vtx_head[s][9:0])};
           vtx_record_kind[s] = KIND_VERTEX;
         end
       endcase
       tri_record[s] = {1'b0,
-                       rebase(chunk_base[s], tri_head[s][29:20]),
-                       rebase(chunk_base[s], tri_head[s][19:10]),
-                       rebase(chunk_base[s], tri_head[s][9:0])};
+                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][29:20]),
+                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][19:10]),
+                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][9:0])};
     end
   end
 
