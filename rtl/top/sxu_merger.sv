@@ -180,8 +180,10 @@ module sxu_merger
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < 2; l++) begin
         if (insert_held[s][l]) begin
-          first_held = first_held | (insert_low[s][l] == probe_unit) | (insert_high[s][l] == probe_unit);
-          second_held = second_held | (insert_low[s][l] == probe_next) | (insert_high[s][l] == probe_next);
+          first_held = first_held | (insert_low[s][l] == probe_unit)
+                     | (insert_high[s][l] == probe_unit);
+          second_held = second_held | (insert_low[s][l] == probe_next)
+                      | (insert_high[s][l] == probe_next);
         end
         if (duplicate_held[s][l]) begin
           first_held = first_held | (duplicate_unit[s][l] == probe_unit);
@@ -219,17 +221,27 @@ module sxu_merger
   logic              replaced_lap_open;
   logic              name_unreserved;
   logic              duplicate_lap_wrong;
-  logic [SLICES-1:0] slice_reserves;
 
   assign reserved_last = grant_insert ? probe_next : probe_unit;
-  assign slice_reserves = chunk_grant & {SLICES{reserve}};
 
-  function automatic logic name_has_run(input logic [NAME_SLOTS-1:0] laps, input logic [1:0] inserts,
-                                        input logic [1:0] duplicates, input logic [9:5] name);
+  function automatic logic run_covers(input logic held, input logic [UNIT_BITS-1:0] unit,
+                                      input logic [UNIT_BITS-1:0] first,
+                                      input logic [UNIT_BITS-1:0] last);
+    return held && (unit == first || unit == last);
+  endfunction
+
+  function automatic logic name_has_run(input logic [NAME_SLOTS-1:0] laps,
+                                        input logic [1:0] inserts,
+                                        input logic [1:0] duplicates,
+                                        input logic [9:5] name);
     if (name[9]) begin
       return duplicates[laps[INSERT_CHUNKS + int'(name[7:5])]];
     end
     return inserts[laps[{1'b0, name[8:5]}]];
+  endfunction
+
+  function automatic logic lap_differs(input logic [NAME_SLOTS-1:0] laps, input logic [9:5] name);
+    return name[9] && name[8] != laps[INSERT_CHUNKS + int'(name[7:5])];
   endfunction
 
   always_comb begin
@@ -238,34 +250,37 @@ module sxu_merger
     name_unreserved = 1'b0;
     duplicate_lap_wrong = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
+      logic       lap;
+      logic [1:0] held;
+      lap = vtx_head[s][5];
+      held = reserve_insert[s] ? insert_held[s] : duplicate_held[s];
+
       for (int l = 0; l < 2; l++) begin
-        if (insert_held[s][l] && (insert_low[s][l] == probe_unit || insert_low[s][l] == reserved_last
-                               || insert_high[s][l] == probe_unit || insert_high[s][l] == reserved_last)) begin
-          reserve_overlap = 1'b1;
-        end
-        if (duplicate_held[s][l] && (duplicate_unit[s][l] == probe_unit || duplicate_unit[s][l] == reserved_last)) begin
-          reserve_overlap = 1'b1;
-        end
+        reserve_overlap = reserve_overlap
+                        | run_covers(insert_held[s][l], insert_low[s][l], probe_unit, reserved_last)
+                        | run_covers(insert_held[s][l], insert_high[s][l], probe_unit, reserved_last)
+                        | run_covers(duplicate_held[s][l], duplicate_unit[s][l], probe_unit, reserved_last);
       end
-      if (slice_reserves[s]) begin
+
+      // A slot still on the replaced lap has the parity of the new one.
+      if (reserve && chunk_grant[s] && held[lap]) begin
         for (int c = 0; c < NAME_SLOTS; c++) begin
-          if ((c < INSERT_CHUNKS) == reserve_insert[s]
-              && (reserve_insert[s] ? insert_held[s][vtx_head[s][5]] : duplicate_held[s][vtx_head[s][5]])
-              && slot_lap[s][c] == vtx_head[s][5]) begin
+          if ((c < INSERT_CHUNKS) == reserve_insert[s] && slot_lap[s][c] == lap) begin
             replaced_lap_open = 1'b1;
           end
         end
       end
+
       if (vtx_take[s] && vtx_head[s][63:62] == VTX_VERTEX) begin
-        name_unreserved = name_unreserved | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], vtx_head[s][9:5]);
-        duplicate_lap_wrong = duplicate_lap_wrong
-                            | (vtx_head[s][9] && vtx_head[s][8] != slot_lap[s][INSERT_CHUNKS + int'(vtx_head[s][7:5])]);
+        name_unreserved = name_unreserved
+                        | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], vtx_head[s][9:5]);
+        duplicate_lap_wrong = duplicate_lap_wrong | lap_differs(slot_lap[s], vtx_head[s][9:5]);
       end
       if (tri_take[s]) begin
         for (int n = 0; n < 3; n++) begin
-          name_unreserved = name_unreserved | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], tri_head[s][10*n+5 +: 5]);
-          duplicate_lap_wrong = duplicate_lap_wrong
-                              | (tri_head[s][10*n+9] && tri_head[s][10*n+8] != slot_lap[s][INSERT_CHUNKS + int'(tri_head[s][10*n+5 +: 3])]);
+          name_unreserved = name_unreserved
+                          | !name_has_run(slot_lap[s], insert_held[s], duplicate_held[s], tri_head[s][10*n+5 +: 5]);
+          duplicate_lap_wrong = duplicate_lap_wrong | lap_differs(slot_lap[s], tri_head[s][10*n+5 +: 5]);
         end
       end
     end
@@ -419,14 +434,16 @@ module sxu_merger
           vtx_record_kind[s] = KIND_BLOCK;
         end
         default: begin
-          vtx_record[s] = {vtx_head[s][52:10], rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], vtx_head[s][9:0])};
+          vtx_record[s] = {vtx_head[s][52:10],
+                           rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], vtx_head[s][9:0])};
           vtx_record_kind[s] = KIND_VERTEX;
         end
       endcase
-      tri_record[s] = {1'b0,
-                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][29:20]),
-                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][19:10]),
-                       rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s], tri_head[s][9:0])};
+      tri_record[s][63] = 1'b0;
+      for (int n = 0; n < 3; n++) begin
+        tri_record[s][21*n +: 21] = rebase(slot_lap[s], insert_low[s], insert_high[s], duplicate_unit[s],
+                                           tri_head[s][10*n +: 10]);
+      end
     end
   end
 
