@@ -73,7 +73,9 @@ module sxu_merger
   logic [UNIT_BITS-1:0] probe_next;
   logic [UNIT_BITS-1:0] probe_after;
   logic [UNIT_BITS-1:0] probe_beyond;
-  logic              probe_partial;
+  logic              preset_partial;
+  logic [UNIT_BITS-1:0] preset_unit;
+  logic [UNIT_BITS-1:0] preset_next;
   logic              probe_done;
   logic              probe_pair;
   logic              first_held;
@@ -175,7 +177,7 @@ module sxu_merger
   // marker wants an insert run. Held runs change only by a reservation, which restarts the
   // check, so a settled result stays true until it is used.
   always_comb begin
-    first_held = probe_partial;
+    first_held = 1'b0;
     second_held = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < 2; l++) begin
@@ -194,6 +196,11 @@ module sxu_merger
   end
 
   assign probe_after = probe_next + UNIT_BITS'(1);
+  // A preset stays in the counter, which reads it back, and the probe starts at the next
+  // multiple of 8 at or above it.
+  assign preset_partial = base_preset_value[2:0] != 3'd0;
+  assign preset_unit = base_preset_value[15:3] + UNIT_BITS'(preset_partial);
+  assign preset_next = base_preset_value[15:3] + (preset_partial ? UNIT_BITS'(2) : UNIT_BITS'(1));
   assign probe_beyond = probe_next + UNIT_BITS'(2);
 
   assign skip_two = probe_done ? !probe_pair && grant_insert
@@ -295,8 +302,8 @@ module sxu_merger
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !duplicate_lap_wrong)
     else $error("duplicate name whose lap bit differs from its slot's lap");
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    probe_next == probe_unit + UNIT_BITS'(1) && base_counter[15:3] == probe_unit
-    && (probe_partial || base_counter[2:0] == 3'd0))
+    probe_next == probe_unit + UNIT_BITS'(1)
+    && base_counter[15:3] + UNIT_BITS'(base_counter[2:0] != 3'd0) == probe_unit)
     else $error("base counter and probe out of step");
 
   // A beat is full whenever eight records are eligible, and a head passed over in one cycle
@@ -332,14 +339,12 @@ module sxu_merger
       base_counter <= 16'd0;
       probe_unit <= '0;
       probe_next <= UNIT_BITS'(1);
-      probe_partial <= 1'b0;
       probe_done <= 1'b0;
       probe_pair <= 1'b0;
     end else if (base_preset_valid) begin
       base_counter <= base_preset_value;
-      probe_unit <= base_preset_value[15:3];
-      probe_next <= base_preset_value[15:3] + UNIT_BITS'(1);
-      probe_partial <= base_preset_value[2:0] != 3'd0;
+      probe_unit <= preset_unit;
+      probe_next <= preset_next;
       probe_done <= 1'b0;
     end else if (reserve) begin
       base_counter <= {grant_insert ? probe_after : probe_next, 3'd0};
@@ -360,7 +365,6 @@ module sxu_merger
         probe_done <= 1'b1;
         probe_pair <= !second_held;
       end
-      probe_partial <= 1'b0;
     end
   end
 
