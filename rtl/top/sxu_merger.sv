@@ -53,6 +53,7 @@ module sxu_merger
   logic [SLICES-1:0] tri_marker;
   logic [SLICES-1:0] chunk_request;
   logic [SLICES-1:0] chunk_grant;
+  logic [SLICES-1:0] chunk_selected;
   logic              chunk_assign;
   logic [63:0]       vtx_record [SLICES];
   logic [1:0]        vtx_record_kind [SLICES];
@@ -87,8 +88,12 @@ module sxu_merger
   // marker decisions
   logic [SLICES-1:0] reserve_insert;
   logic [SLICES-1:0] reserve_duplicate;
-  logic              grant_insert;
-  logic              grant_reserves;
+  logic              select_valid;
+  logic              select_insert;
+  logic              select_duplicate;
+  logic              select_reserves;
+  logic              select_load;
+  logic [SLICES-1:0] select_request;
   logic              run_fits;
   logic              reserve;
 
@@ -169,11 +174,29 @@ module sxu_merger
     end
   end
 
-  assign grant_insert = |(chunk_grant & reserve_insert);
-  assign grant_reserves = |(chunk_grant & (reserve_insert | reserve_duplicate));
+  // Select the next marker a cycle ahead of its assignment. A marker stays at its head until
+  // assigned, so the selection and its kind stay true, and the assignment and the pop need
+  // no arbitration in their cycle.
+  assign select_load = !select_valid || chunk_assign;
+  assign select_request = chunk_request & ~chunk_selected;
+  assign select_reserves = select_insert || select_duplicate;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      select_valid <= 1'b0;
+      chunk_selected <= '0;
+      select_insert <= 1'b0;
+      select_duplicate <= 1'b0;
+    end else if (select_load) begin
+      select_valid <= |select_request;
+      chunk_selected <= chunk_grant;
+      select_insert <= |(chunk_grant & reserve_insert);
+      select_duplicate <= |(chunk_grant & reserve_duplicate);
+    end
+  end
 
   // The probe unit is checked against every held run while probe_done is low. It is skipped
-  // when held, and skipped with the unit after it when that one is held and the granted
+  // when held, and skipped with the unit after it when that one is held and the selected
   // marker wants an insert run. Held runs change only by a reservation, which restarts the
   // check, so a settled result stays true until it is used.
   always_comb begin
@@ -203,15 +226,15 @@ module sxu_merger
   assign preset_next = base_preset_value[15:3] + (preset_partial ? UNIT_BITS'(2) : UNIT_BITS'(1));
   assign probe_beyond = probe_next + UNIT_BITS'(2);
 
-  assign skip_two = probe_done ? !probe_pair && grant_insert
-                               : second_held && (first_held || grant_insert);
+  assign skip_two = probe_done ? !probe_pair && select_insert
+                               : second_held && (first_held || select_insert);
   assign skip_one = !probe_done && first_held && !second_held;
   assign settle = !probe_done && !skip_one && !skip_two;
 
   // assign a marker, a run opener only on a settled probe that fits it
-  assign run_fits = probe_done && (probe_pair || !grant_insert) && !base_preset_valid;
-  assign chunk_assign = |chunk_request && (!grant_reserves || run_fits);
-  assign reserve = chunk_assign && grant_reserves;
+  assign run_fits = probe_done && (probe_pair || !select_insert) && !base_preset_valid;
+  assign chunk_assign = select_valid && (!select_reserves || run_fits);
+  assign reserve = chunk_assign && select_reserves;
 
   `ifndef SYNTHESIS
   // Registers start at random in gate-level runs, so the checks wait for the first reset.
@@ -229,7 +252,7 @@ module sxu_merger
   logic              name_unreserved;
   logic              duplicate_lap_wrong;
 
-  assign reserved_last = grant_insert ? probe_next : probe_unit;
+  assign reserved_last = select_insert ? probe_next : probe_unit;
 
   function automatic logic run_covers(input logic held, input logic [UNIT_BITS-1:0] unit,
                                       input logic [UNIT_BITS-1:0] first,
@@ -260,7 +283,7 @@ module sxu_merger
       logic       lap;
       logic [1:0] held;
       lap = vtx_head[s][5];
-      held = reserve_insert[s] ? insert_held[s] : duplicate_held[s];
+      held = select_insert ? insert_held[s] : duplicate_held[s];
 
       for (int l = 0; l < 2; l++) begin
         reserve_overlap = reserve_overlap
@@ -270,9 +293,9 @@ module sxu_merger
       end
 
       // A slot still on the replaced lap has the parity of the new one.
-      if (reserve && chunk_grant[s] && held[lap]) begin
+      if (reserve && chunk_selected[s] && held[lap]) begin
         for (int c = 0; c < NAME_SLOTS; c++) begin
-          if ((c < INSERT_CHUNKS) == reserve_insert[s] && slot_lap[s][c] == lap) begin
+          if ((c < INSERT_CHUNKS) == select_insert && slot_lap[s][c] == lap) begin
             replaced_lap_open = 1'b1;
           end
         end
@@ -305,6 +328,9 @@ module sxu_merger
     probe_next == probe_unit + UNIT_BITS'(1)
     && base_counter[15:3] + UNIT_BITS'(base_counter[2:0] != 3'd0) == probe_unit)
     else $error("base counter and probe out of step");
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    select_valid |-> $onehot(chunk_selected) && (chunk_selected & ~chunk_request) == '0)
+    else $error("selected marker left its head before its assignment");
 
   // A beat is full whenever eight records are eligible, and a head passed over in one cycle
   // that takes a beat is taken in the next, when its half has priority.
@@ -328,8 +354,8 @@ module sxu_merger
   sxu_round_robin #(.N(SLICES)) u_chunk_pick (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .request(chunk_request),
-    .advance(chunk_assign),
+    .request(select_request),
+    .advance(select_load),
     .grant(chunk_grant)
   );
 
@@ -347,9 +373,9 @@ module sxu_merger
       probe_next <= preset_next;
       probe_done <= 1'b0;
     end else if (reserve) begin
-      base_counter <= {grant_insert ? probe_after : probe_next, 3'd0};
-      probe_unit <= grant_insert ? probe_after : probe_next;
-      probe_next <= grant_insert ? probe_beyond : probe_after;
+      base_counter <= {select_insert ? probe_after : probe_next, 3'd0};
+      probe_unit <= select_insert ? probe_after : probe_next;
+      probe_next <= select_insert ? probe_beyond : probe_after;
       probe_done <= 1'b0;
     end else begin
       if (skip_two) begin
@@ -377,10 +403,10 @@ module sxu_merger
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (reserve && chunk_grant[s] && reserve_insert[s]) begin
+        if (reserve && chunk_selected[s] && select_insert) begin
           insert_held[s][vtx_head[s][5]] <= 1'b1;
         end
-        if (reserve && chunk_grant[s] && reserve_duplicate[s]) begin
+        if (reserve && chunk_selected[s] && select_duplicate) begin
           duplicate_held[s][vtx_head[s][5]] <= 1'b1;
         end
       end
@@ -390,16 +416,16 @@ module sxu_merger
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < 2; l++) begin
-        if (reserve && chunk_grant[s] && reserve_insert[s] && vtx_head[s][5] == 1'(l)) begin
+        if (reserve && chunk_selected[s] && select_insert && vtx_head[s][5] == 1'(l)) begin
           insert_low[s][l] <= probe_unit;
           insert_high[s][l] <= probe_next;
         end
-        if (reserve && chunk_grant[s] && reserve_duplicate[s] && vtx_head[s][5] == 1'(l)) begin
+        if (reserve && chunk_selected[s] && select_duplicate && vtx_head[s][5] == 1'(l)) begin
           duplicate_unit[s][l] <= probe_unit;
         end
       end
       for (int c = 0; c < NAME_SLOTS; c++) begin
-        if (chunk_assign && chunk_grant[s] && vtx_head[s][4:0] == 5'(c)) begin
+        if (chunk_assign && chunk_selected[s] && vtx_head[s][4:0] == 5'(c)) begin
           slot_lap[s][c] <= vtx_head[s][5];
         end
       end
@@ -553,7 +579,7 @@ module sxu_merger
   end
 
   // pop heads
-  assign vtx_pop = vtx_take | (chunk_grant & {SLICES{chunk_assign}});
+  assign vtx_pop = vtx_take | (chunk_selected & {SLICES{chunk_assign}});
   assign tri_pop = tri_take | tri_marker;
 
   always_ff @(posedge core_clk) begin
