@@ -509,6 +509,9 @@ module sxu_tb;
   int base_highest = -1;
   bit base_sequence_known = 1;
 
+  // last global index named in each unit of eight bases since the last core reset
+  int unit_last [int];
+
   // Records of each slice at the port, where the run knows the slice of every block: slice n
   // mod 8 for block n, or one slice for every block. Triangles carry no tag, so they are
   // counted only in the second case.
@@ -552,6 +555,7 @@ module sxu_tb;
     bases_used.delete();
     base_highest = -1;
     base_sequence_known = 1;
+    unit_last.delete();
     mesh_previous_stalled = 0;
     mesh_beats = 0;
     vertex_records = 0;
@@ -660,6 +664,38 @@ module sxu_tb;
       return $sformatf(" %0d in closed block %0d", global_index, closed_index[global_index]);
     end
     return $sformatf(" %0d never sent", global_index);
+  endfunction
+
+  // Runs start at a multiple of 8 and chunk k of a lap takes the run's start plus k, so each
+  // unit of eight bases belongs to one pool and lap of one slice while it is held. The slice
+  // sends that lap's names in order, so the unit's first record names its first base at
+  // offset 0, and every later one the next offset or the start of the next base.
+  function automatic void check_base_run(int global_index);
+    int unit;
+    int previous;
+    unit = global_index >> 8;
+    if (!unit_last.exists(unit)) begin
+      if (global_index % 256 != 0) begin
+        fail($sformatf("vertex index %0d is the first on bases %0d to %0d since the core reset, where the first is %0d",
+                       global_index, unit * 8, unit * 8 + 7, unit * 256));
+      end
+    end else begin
+      previous = unit_last[unit];
+      if (global_index == previous + 1 || (global_index % 32 == 0 && (global_index >> 5) == (previous >> 5) + 1)) begin
+        // same lap of the run
+      end else if (global_index % 256 == 0) begin
+        // A later run on the same unit needs a preset, because the bench's runs are far too
+        // short for the counter to pass every other value.
+        if (base_sequence_known) begin
+          fail($sformatf("vertex index %0d starts bases %0d to %0d again after index %0d, with no preset since the core reset",
+                         global_index, unit * 8, unit * 8 + 7, previous));
+        end
+      end else begin
+        fail($sformatf("vertex index %0d follows index %0d on bases %0d to %0d, where a run goes on at the next offset or the next base's first",
+                       global_index, previous, unit * 8, unit * 8 + 7));
+      end
+    end
+    unit_last[unit] = global_index;
   endfunction
 
   function automatic void close_block(int tag, int vertex_count_field, int triangle_count_field);
@@ -838,6 +874,7 @@ module sxu_tb;
             bases_used[global_index >> 5] = 1;
             if ((global_index >> 5) > base_highest) base_highest = global_index >> 5;
           end
+          check_base_run(global_index);
           if (phase_mode == 1) begin
             if (!phase_indices.exists(global_index >> 5)) begin
               phase_indices[global_index >> 5] = 1;
