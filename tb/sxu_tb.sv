@@ -504,6 +504,10 @@ module sxu_tb;
   int wrapped_bases;
   int high_bases;
 
+  // At rest a slice can leave 17 insert bases unnamed (chunk 15 reached at its boundary, and
+  // the next lap's run of 16) and 9 duplicate bases, so 26 a slice.
+  localparam int BASES_UNNAMED = 8 * (17 + 9);
+
   // chunk bases that vertex records used since the last core reset, until a preset
   int bases_used [int];
   int base_highest = -1;
@@ -1404,24 +1408,34 @@ module sxu_tb;
     end
   endtask
 
-  // Until it wraps or is preset, the base counter gives out every value from 0 in turn,
-  // because every held base lies below it. Each of a slice's two name pools opens its next
-  // two chunks ahead, so at most four values a slice stay unused below the highest base that
-  // a vertex record names.
-  function automatic void check_base_sequence();
-    int unused;
+  // Until it wraps or is preset, the base counter gives out runs from 0 in turn, because every
+  // held run lies below it. Every base below the counter is then reserved, and all but
+  // BASES_UNNAMED of them are named by the time the unit is at rest.
+  task automatic check_base_sequence();
+    logic [63:0] value;
+    int counter;
+    int unnamed;
     if (!base_sequence_known) begin
-      $display("bases: sequence not checked, because the base counter was preset after the last core reset");
+      $display("bases: runs not counted, because the base counter was preset after the last core reset");
       return;
     end
-    unused = base_highest + 1 - bases_used.size();
-    $display("bases: %0d chunk bases from 0 to %0d used since the last core reset, %0d values between them unused",
-             bases_used.size(), base_highest, unused);
-    if (unused > 32) begin
-      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 32",
-                     bases_used.size(), base_highest, unused));
+    register_read(4'd8, 8'h06, value);
+    counter = int'(value[15:0]);
+    unnamed = counter - bases_used.size();
+    $display("bases: %0d chunk bases from 0 to %0d named since the last core reset, counter at %0d, %0d reserved bases unnamed, %0d of them below the highest named",
+             bases_used.size(), base_highest, counter, unnamed, base_highest + 1 - bases_used.size());
+    if (counter % 8 != 0) begin
+      fail($sformatf("chunk base counter reads %0d with no preset since the core reset, not the end of a run of 8 or 16", counter));
     end
-  endfunction
+    if (counter <= base_highest) begin
+      fail($sformatf("chunk base counter reads %0d with no preset since the core reset, at or below base %0d that a vertex record named",
+                     counter, base_highest));
+    end
+    if (unnamed > BASES_UNNAMED) begin
+      fail($sformatf("chunk base counter reads %0d, and vertex records name only %0d bases below it, so %0d reserved bases are unnamed, more than %0d",
+                     counter, bases_used.size(), unnamed, BASES_UNNAMED));
+    end
+  endtask
 
   // counters against what the ports carried since the last core reset
   task automatic check_counters();
@@ -1472,8 +1486,8 @@ module sxu_tb;
     check_base_sequence();
   endtask
 
-  // every counter of every slice reads exactly zero, and the base counter has opened the
-  // first two chunks of both name pools of every slice
+  // every counter of every slice reads exactly zero, and the base counter has reserved the
+  // first runs of both name pools of every slice
   task automatic check_counters_clear();
     logic [63:0] value;
     wait_ring(24);
@@ -1487,11 +1501,11 @@ module sxu_tb;
     end
     $display("counters: every slice counter reads 0");
     register_read(4'd8, 8'h06, value);
-    if (value[15:0] !== 16'd32) begin
-      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 32 (two chunks of each name pool in 8 slices)",
+    if (value[15:0] !== 16'd192) begin
+      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 192 (runs of 16 and 8 bases in 8 slices)",
                      value[15:0]));
     end else begin
-      $display("counters: chunk base counter reads 32 after an idle core reset");
+      $display("counters: chunk base counter reads 192 after an idle core reset");
     end
   endtask
 
