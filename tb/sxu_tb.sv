@@ -497,9 +497,8 @@ module sxu_tb;
   longint beat_trace_start;
   longint beat_trace[$];
 
-  int phase_indices [int];
-  int phase_bases[$];
-  int held_bases [int];
+  int phase_unit_block [int];
+  int held_units [int];
   int phase_mode = 0;
   int wrapped_bases;
   int high_bases;
@@ -515,6 +514,7 @@ module sxu_tb;
 
   // last global index named in each unit of eight bases since the last core reset
   int unit_last [int];
+  int base_preset = -1;
 
   // Records of each slice at the port, where the run knows the slice of every block: slice n
   // mod 8 for block n, or one slice for every block. Triangles carry no tag, so they are
@@ -560,6 +560,7 @@ module sxu_tb;
     base_highest = -1;
     base_sequence_known = 1;
     unit_last.delete();
+    base_preset = -1;
     mesh_previous_stalled = 0;
     mesh_beats = 0;
     vertex_records = 0;
@@ -880,16 +881,18 @@ module sxu_tb;
           end
           check_base_run(global_index);
           if (phase_mode == 1) begin
-            if (!phase_indices.exists(global_index >> 5)) begin
-              phase_indices[global_index >> 5] = 1;
-              phase_bases.push_back(global_index >> 5);
-            end
-          end else if (phase_mode == 2 && held_bases.exists(global_index >> 5)) begin
-            fail($sformatf("vertex index %0d on base %0d, which the idle slice still holds", global_index, global_index >> 5));
+            phase_unit_block[global_index >> 8] = open_tag[tag];
+          end else if (phase_mode == 2 && held_units.exists(global_index >> 8)) begin
+            fail($sformatf("vertex index %0d on base %0d, in the run of bases %0d to %0d that the idle slice still holds",
+                           global_index, global_index >> 5, (global_index >> 8) * 8, (global_index >> 8) * 8 + 7));
           end
           if (phase_mode == 2) begin
             if ((global_index >> 5) >= 21'hFFF0) high_bases++;
             if ((global_index >> 5) < 21'h0100) wrapped_bases++;
+            if (base_preset % 8 != 0 && (global_index >> 8) == base_preset / 8) begin
+              fail($sformatf("vertex index %0d on base %0d after a preset to %0d, where the next run starts at %0d",
+                             global_index, global_index >> 5, base_preset, (base_preset + 7) / 8 * 8));
+            end
           end
         end
       end
@@ -2319,15 +2322,33 @@ module sxu_tb;
     phase_mode = 1;
     send_group(0, 2);
     wait_all_closed(20000);
-    // the idle slice's eight chunks keep the last bases that it used, less one it may have opened ahead
-    for (int i = phase_bases.size() - 7; i < phase_bases.size(); i++) begin
-      if (i >= 0) held_bases[phase_bases[i]] = 1;
+
+    // Keep the units that the idle slice's last block named, whose runs stay held because a
+    // slice that takes no block reserves no run. Its inserts span at most two laps, and so do
+    // its duplicates while they fit in one epoch of 212.
+    if (entry_duplicates_high(blocks[blocks.size() - 1].entry_a) > 212) begin
+      fail($sformatf("the idle slice's last block %s may name more than 212 duplicates, so its oldest duplicate run may be free",
+                     entry_name[blocks[blocks.size() - 1].entry_a]));
     end
-    $display("chunk base wrap: the idle slice used %0d bases, the last at %0d", phase_bases.size(), phase_bases[phase_bases.size() - 1]);
+    foreach (phase_unit_block[unit]) begin
+      if (phase_unit_block[unit] == blocks.size() - 1) begin
+        held_units[unit] = 1;
+      end
+    end
+    $display("chunk base wrap: the idle slice named %0d units of eight bases, %0d of them in its last block",
+             phase_unit_block.size(), held_units.size());
+    if (held_units.size() == 0) begin
+      fail("the idle slice's last block named no base, so its held runs went unchecked");
+    end
+
+    // preset near the wrap, then to a value between two runs
     enable_slices(8'h7F);
     base_sequence_known = 0;
     register_write(4'd8, 8'h06, 64'hFFF8, 2'b01);
     expect_register(4'd8, 8'h06, 64'hFFFF, 64'hFFF8, "chunk base counter preset");
+    base_preset = 16'hFFF3;
+    register_write(4'd8, 8'h06, 64'(base_preset), 2'b01);
+    expect_register(4'd8, 8'h06, 64'hFFFF, 64'(base_preset), "chunk base counter preset between runs");
     phase_mode = 2;
     send_group(0, 28);
     wait_all_closed(20000);
