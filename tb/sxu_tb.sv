@@ -497,17 +497,24 @@ module sxu_tb;
   longint beat_trace_start;
   longint beat_trace[$];
 
-  int phase_indices [int];
-  int phase_bases[$];
-  int held_bases [int];
+  int phase_unit_block [int];
+  int held_units [int];
   int phase_mode = 0;
   int wrapped_bases;
   int high_bases;
+
+  // At rest a slice can leave 17 insert bases unnamed (chunk 15 reached at its boundary, and
+  // the next lap's run of 16) and 9 duplicate bases, so 26 a slice.
+  localparam int BASES_UNNAMED = 8 * (17 + 9);
 
   // chunk bases that vertex records used since the last core reset, until a preset
   int bases_used [int];
   int base_highest = -1;
   bit base_sequence_known = 1;
+
+  // last global index named in each unit of eight bases since the last core reset
+  int unit_last [int];
+  int base_preset = -1;
 
   // Records of each slice at the port, where the run knows the slice of every block: slice n
   // mod 8 for block n, or one slice for every block. Triangles carry no tag, so they are
@@ -552,6 +559,8 @@ module sxu_tb;
     bases_used.delete();
     base_highest = -1;
     base_sequence_known = 1;
+    unit_last.delete();
+    base_preset = -1;
     mesh_previous_stalled = 0;
     mesh_beats = 0;
     vertex_records = 0;
@@ -660,6 +669,38 @@ module sxu_tb;
       return $sformatf(" %0d in closed block %0d", global_index, closed_index[global_index]);
     end
     return $sformatf(" %0d never sent", global_index);
+  endfunction
+
+  // Runs start at a multiple of 8 and chunk k of a lap takes the run's start plus k, so each
+  // unit of eight bases belongs to one pool and lap of one slice while it is held. The slice
+  // sends that lap's names in order, so the unit's first record names its first base at
+  // offset 0, and every later one the next offset or the start of the next base.
+  function automatic void check_base_run(int global_index);
+    int unit;
+    int previous;
+    unit = global_index >> 8;
+    if (!unit_last.exists(unit)) begin
+      if (global_index % 256 != 0) begin
+        fail($sformatf("vertex index %0d is the first on bases %0d to %0d since the core reset, where the first is %0d",
+                       global_index, unit * 8, unit * 8 + 7, unit * 256));
+      end
+    end else begin
+      previous = unit_last[unit];
+      if (global_index == previous + 1 || (global_index % 32 == 0 && (global_index >> 5) == (previous >> 5) + 1)) begin
+        // same lap of the run
+      end else if (global_index % 256 == 0) begin
+        // A later run on the same unit needs a preset, because the bench's runs are far too
+        // short for the counter to pass every other value.
+        if (base_sequence_known) begin
+          fail($sformatf("vertex index %0d starts bases %0d to %0d again after index %0d, with no preset since the core reset",
+                         global_index, unit * 8, unit * 8 + 7, previous));
+        end
+      end else begin
+        fail($sformatf("vertex index %0d follows index %0d on bases %0d to %0d, where a run goes on at the next offset or the next base's first",
+                       global_index, previous, unit * 8, unit * 8 + 7));
+      end
+    end
+    unit_last[unit] = global_index;
   endfunction
 
   function automatic void close_block(int tag, int vertex_count_field, int triangle_count_field);
@@ -838,17 +879,20 @@ module sxu_tb;
             bases_used[global_index >> 5] = 1;
             if ((global_index >> 5) > base_highest) base_highest = global_index >> 5;
           end
+          check_base_run(global_index);
           if (phase_mode == 1) begin
-            if (!phase_indices.exists(global_index >> 5)) begin
-              phase_indices[global_index >> 5] = 1;
-              phase_bases.push_back(global_index >> 5);
-            end
-          end else if (phase_mode == 2 && held_bases.exists(global_index >> 5)) begin
-            fail($sformatf("vertex index %0d on base %0d, which the idle slice still holds", global_index, global_index >> 5));
+            phase_unit_block[global_index >> 8] = open_tag[tag];
+          end else if (phase_mode == 2 && held_units.exists(global_index >> 8)) begin
+            fail($sformatf("vertex index %0d on base %0d, in the run of bases %0d to %0d that the idle slice still holds",
+                           global_index, global_index >> 5, (global_index >> 8) * 8, (global_index >> 8) * 8 + 7));
           end
           if (phase_mode == 2) begin
             if ((global_index >> 5) >= 21'hFFF0) high_bases++;
             if ((global_index >> 5) < 21'h0100) wrapped_bases++;
+            if (base_preset % 8 != 0 && (global_index >> 8) == base_preset / 8) begin
+              fail($sformatf("vertex index %0d on base %0d after a preset to %0d, where the next run starts at %0d",
+                             global_index, global_index >> 5, base_preset, (base_preset + 7) / 8 * 8));
+            end
           end
         end
       end
@@ -1367,24 +1411,34 @@ module sxu_tb;
     end
   endtask
 
-  // Until it wraps or is preset, the base counter gives out every value from 0 in turn,
-  // because every held base lies below it. Each of a slice's two name pools opens its next
-  // two chunks ahead, so at most four values a slice stay unused below the highest base that
-  // a vertex record names.
-  function automatic void check_base_sequence();
-    int unused;
+  // Until it wraps or is preset, the base counter gives out runs from 0 in turn, because every
+  // held run lies below it. Every base below the counter is then reserved, and all but
+  // BASES_UNNAMED of them are named by the time the unit is at rest.
+  task automatic check_base_sequence();
+    logic [63:0] value;
+    int counter;
+    int unnamed;
     if (!base_sequence_known) begin
-      $display("bases: sequence not checked, because the base counter was preset after the last core reset");
+      $display("bases: runs not counted, because the base counter was preset after the last core reset");
       return;
     end
-    unused = base_highest + 1 - bases_used.size();
-    $display("bases: %0d chunk bases from 0 to %0d used since the last core reset, %0d values between them unused",
-             bases_used.size(), base_highest, unused);
-    if (unused > 32) begin
-      fail($sformatf("vertex records name %0d chunk bases up to %0d since the core reset, so the counter skipped %0d values, more than 32",
-                     bases_used.size(), base_highest, unused));
+    register_read(4'd8, 8'h06, value);
+    counter = int'(value[15:0]);
+    unnamed = counter - bases_used.size();
+    $display("bases: %0d chunk bases from 0 to %0d named since the last core reset, counter at %0d, %0d reserved bases unnamed, %0d of them below the highest named",
+             bases_used.size(), base_highest, counter, unnamed, base_highest + 1 - bases_used.size());
+    if (counter % 8 != 0) begin
+      fail($sformatf("chunk base counter reads %0d with no preset since the core reset, not the end of a run of 8 or 16", counter));
     end
-  endfunction
+    if (counter <= base_highest) begin
+      fail($sformatf("chunk base counter reads %0d with no preset since the core reset, at or below base %0d that a vertex record named",
+                     counter, base_highest));
+    end
+    if (unnamed > BASES_UNNAMED) begin
+      fail($sformatf("chunk base counter reads %0d, and vertex records name only %0d bases below it, so %0d reserved bases are unnamed, more than %0d",
+                     counter, bases_used.size(), unnamed, BASES_UNNAMED));
+    end
+  endtask
 
   // counters against what the ports carried since the last core reset
   task automatic check_counters();
@@ -1435,8 +1489,8 @@ module sxu_tb;
     check_base_sequence();
   endtask
 
-  // every counter of every slice reads exactly zero, and the base counter has opened the
-  // first two chunks of both name pools of every slice
+  // every counter of every slice reads exactly zero, and the base counter has reserved the
+  // first runs of both name pools of every slice
   task automatic check_counters_clear();
     logic [63:0] value;
     wait_ring(24);
@@ -1450,11 +1504,11 @@ module sxu_tb;
     end
     $display("counters: every slice counter reads 0");
     register_read(4'd8, 8'h06, value);
-    if (value[15:0] !== 16'd32) begin
-      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 32 (two chunks of each name pool in 8 slices)",
+    if (value[15:0] !== 16'd192) begin
+      fail($sformatf("chunk base counter reads %0d after an idle core reset, expected 192 (runs of 16 and 8 bases in 8 slices)",
                      value[15:0]));
     end else begin
-      $display("counters: chunk base counter reads 32 after an idle core reset");
+      $display("counters: chunk base counter reads 192 after an idle core reset");
     end
   endtask
 
@@ -2268,15 +2322,33 @@ module sxu_tb;
     phase_mode = 1;
     send_group(0, 2);
     wait_all_closed(20000);
-    // the idle slice's eight chunks keep the last bases that it used, less one it may have opened ahead
-    for (int i = phase_bases.size() - 7; i < phase_bases.size(); i++) begin
-      if (i >= 0) held_bases[phase_bases[i]] = 1;
+
+    // Keep the units that the idle slice's last block named, whose runs stay held because a
+    // slice that takes no block reserves no run. Its inserts span at most two laps, and so do
+    // its duplicates while they fit in one epoch of 212.
+    if (entry_duplicates_high(blocks[blocks.size() - 1].entry_a) > 212) begin
+      fail($sformatf("the idle slice's last block %s may name more than 212 duplicates, so its oldest duplicate run may be free",
+                     entry_name[blocks[blocks.size() - 1].entry_a]));
     end
-    $display("chunk base wrap: the idle slice used %0d bases, the last at %0d", phase_bases.size(), phase_bases[phase_bases.size() - 1]);
+    foreach (phase_unit_block[unit]) begin
+      if (phase_unit_block[unit] == blocks.size() - 1) begin
+        held_units[unit] = 1;
+      end
+    end
+    $display("chunk base wrap: the idle slice named %0d units of eight bases, %0d of them in its last block",
+             phase_unit_block.size(), held_units.size());
+    if (held_units.size() == 0) begin
+      fail("the idle slice's last block named no base, so its held runs went unchecked");
+    end
+
+    // preset near the wrap, then to a value between two runs
     enable_slices(8'h7F);
     base_sequence_known = 0;
     register_write(4'd8, 8'h06, 64'hFFF8, 2'b01);
     expect_register(4'd8, 8'h06, 64'hFFFF, 64'hFFF8, "chunk base counter preset");
+    base_preset = 16'hFFF3;
+    register_write(4'd8, 8'h06, 64'(base_preset), 2'b01);
+    expect_register(4'd8, 8'h06, 64'hFFFF, 64'(base_preset), "chunk base counter preset between runs");
     phase_mode = 2;
     send_group(0, 28);
     wait_all_closed(20000);
