@@ -2497,14 +2497,13 @@ module sxu_tb;
     end
     stop_counter_reads("fragmented", 200);
 
-    // The sign-off goal judges the figure, so that a miss can stand on its own while the
-    // run's other checks still decide the run.
+    // Print the figure ahead of the verdict, so that the sign-off goal still reads it on a miss
+    $display("FIGURE fragmented_block_cycles %0.2f", worst);
     if (worst > 256.0) begin
-      $display("fragmented: slowest face %s at %0.2f cycles a block, over the requirement's 256", worst_face, worst);
+      fail($sformatf("fragmented: slowest face %s at %0.2f cycles a block, over the requirement's 256", worst_face, worst));
     end else begin
       $display("fragmented: slowest face %s at %0.2f cycles a block, within the requirement's 256", worst_face, worst);
     end
-    $display("FIGURE fragmented_block_cycles %0.2f", worst);
     check_counters();
   endtask
 
