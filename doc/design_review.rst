@@ -501,9 +501,9 @@ testbench run is named by its ``+test=`` argument. No requirement was eased.
        ahead, and nothing said how many one cycle skips or how long a chunk-open marker
        waits.
      - Minor
-     - The counter skips exactly one held value a cycle (read from the merger's RTL), so a
-       marker at its head is assigned within 7 + 192 = 199 cycles with 24 chunk slots a slice, two
-       more after a preset.
+     - The probe skips at least one held unit of 8 bases a cycle (read from the merger's RTL),
+       so a marker at its head is assigned within 72 cycles with runs given a lap at a time,
+       two more after a preset.
      - Review of the text against the RTL, the merger's assertion that an assigned base is
        held nowhere, ``+test=ring`` (counter preset near its wrap)
 
@@ -676,7 +676,7 @@ comes with a failing case, and the rows give what release 1.3 does.
        a cause of extra records, the local index of one lap and the old link records.
      - Minor
      - *Hichiriki-SXU specification* and *Hichiriki-SXU interface* give the names, the 24
-       chunk slots, the 199-cycle bound and the new link records.
+       chunk slots, the merger's runs of bases and the new link records.
      - The documents of release 1.3
 
 No other fault was found in the areas below.

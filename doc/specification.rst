@@ -395,8 +395,9 @@ Top
      - Two store halves a slice, returned by ``blk_credit`` pulses. The dispatcher also
        computes each slice's drained state.
    * - Merger
-     - A credit FIFO for each of the 16 links, the 192-entry chunk table (one 16-bit base for
-       each slice and chunk slot), the base counter, and a packer that takes up to eight records
+     - A credit FIFO for each of the 16 links, the run table (for each slice, pool and lap
+       parity the start of a run of chunk bases, and the lap of each chunk slot), the base
+       counter, and a packer that takes up to eight records
        a cycle from any of the 16 link heads and rebases indices. In each beat the records of
        the priority half of the slices fill lanes from 0 up and those of the other half from
        lane 7 down.
@@ -424,14 +425,21 @@ holds a case table write accepted or crossing, so every write that a node marks 
 before its slice takes another block, and the case lookup applies every write that the crossing
 delivers.
 
-The merger assigns a global chunk base on each chunk-open marker, at most one a cycle for the
-unit, by round robin over the slices. The 16-bit base counter skips any value still held in the
-chunk table, so a base is never shared by two live chunks, even after the counter wraps. The
-counter is checked against the table one value ahead and skips exactly one held value a cycle,
-so every held value in its way delays the next assignment by one cycle. A marker at the head of
-its vertex link waits for at most seven other slices' assignments, and the table holds at most
-192 values, so it is assigned within 7 + 192 = 199 cycles. A preset of the counter (unit register
-0x06) adds two cycles, the preset itself and the check of the preset value. The merger emits a
+The merger takes the chunk-open markers one a cycle for the unit, by round robin over the
+slices, and gives bases a lap at a time (*Hichiriki-SXU interface*, section Global vertex
+indices). A marker that opens a pool's chunk 0 reserves a run of 16 bases for the insert pool
+or 8 for the duplicate pool, at a multiple of 8, and every other marker only sets its chunk
+slot's lap. The merger keeps for each slice and pool two runs, one for each lap parity, and for
+each slot the parity of its lap, so a name is rebased by selects alone: the slot's lap picks
+the run, and an insert chunk's bit 3 picks the run's first or second unit of 8 bases. The base
+counter skips any unit of 8 still held by a run, so a base is never shared by two live chunks,
+even after the counter wraps. A probe compares the next unit, and the one after it for an
+insert run, with the 48 held units a cycle ahead and skips at least one held unit a cycle. A
+marker at the head of its vertex link is picked a cycle before it is assigned, waits for at
+most seven other slices' markers, and a run's marker waits for the probe to pass at most 48
+held units and to settle, at most 16 cycles, so it is assigned within 72 cycles. A preset of
+the counter (unit register 0x06) adds two cycles, or more if the probe moves back over held
+runs. The merger emits a
 block's end record only after the block end marker on that slice's triangle link, so no triangle of the
 block follows its end record.
 
