@@ -422,7 +422,7 @@ chunk in offset order.
   Without a preset, a base value is assigned again only after the counter has passed every
   other value. As each slice leaves a core reset it opens its first two chunks of each pool,
   which reserves a run of 16 and a run of 8 bases, so register 0x06 reads 192 with no block
-  sent.
+  sent, unless a write of register 0x06 was still crossing when the reset asserted.
 
 Block tags
 ~~~~~~~~~~
@@ -540,7 +540,9 @@ register 0x06 is still crossing to ``core_clk``.
      - RW
      - 16
      - The next base value the merger will try to assign. A write presets it, for tests of
-       its wrap, and the next run then starts at the next multiple of 8 at or above it.
+       its wrap, and the next run then starts at the next multiple of 8 at or above it that no
+       held run covers. A read shows the next value that the merger will try, so a preset that
+       lands on held bases reads back higher.
 
 The iso level and enable mask live in the ``ring_clk`` domain and are copied continuously to
 the core domain as one word, so a core reset alone keeps them. The core copy is zero until the
@@ -904,8 +906,12 @@ Where requests meet
        gets its own base, and each slice's triangles into its chunk wait for its marker's
        credit.
    * - A write of the base counter meets a chunk opening
-     - The order is free. The opening takes the old or the preset sequence, never a held
-       base.
+     - The order is free. An opening of a pool's first chunk reserves its run from the old
+       or the preset counter, never on a held base. Other openings take their bases from the
+       run that their lap already holds.
+   * - A core reset meets a write of the base counter still crossing
+     - The write is applied once the reset has ended, and the slices' first runs start from
+       the preset value.
    * - A case table write meets a read of the table
      - They cannot meet. A write is done only while ``blk_hold`` is high, when the slice
        holds no cube, and a done write is applied before the slice takes another block.

@@ -438,8 +438,8 @@ insert run, with the 48 held units a cycle ahead and skips at least one held uni
 marker at the head of its vertex link is picked a cycle before it is assigned, waits for at
 most seven other slices' markers, and a run's marker waits for the probe to pass at most 48
 held units and to settle, at most 16 cycles, so it is assigned within 72 cycles. A preset of
-the counter (unit register 0x06) adds two cycles, or more if the probe moves back over held
-runs. The merger emits a
+the counter (unit register 0x06) can make the probe pass the 48 held units again, so a marker
+that meets one is assigned within 72 + 2 + 48 = 122 cycles. The merger emits a
 block's end record only after the block end marker on that slice's triangle link, so no triangle of the
 block follows its end record.
 

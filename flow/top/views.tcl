@@ -56,9 +56,12 @@ if {$view eq "lef"} {
   set width [$m7 getWidth]
   set spacing [$m7 getSpacing]
   set strips {}
-  for {set x [$die xMin]} {$x + $pitch <= [$die xMax]} {incr x $pitch} {
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $pitch} {
     set left [expr {$x + $width + $spacing}]
-    set right [expr {$x + $pitch - $spacing}]
+    set right [expr {min($x + $pitch - $spacing, [$die xMax])}]
+    if {$left >= $right} {
+      continue
+    }
     lappend strips [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
       [expr {double([$die yMin]) / $dbu}] [expr {double($right) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
   }
