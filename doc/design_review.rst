@@ -693,7 +693,62 @@ No other fault was found in the areas below.
   oldest block. The cap of the insert room at the block's own first chunk keeps a block that
   inserts 512 edges from waiting on itself. An insert chunk that cannot open does not hold up a
   duplicate chunk, since it asks to open only once it is free.
-* The merger: 192 slots give the base counter the same skip, preset and wrap rules as before,
-  and the top's scan chains stay under 1,600 flops.
+* The merger of the plan, with a base for each of 192 slots, keeps the base counter's skip,
+  preset and wrap rules. It was not built in the end (section Chunk bases a lap at a time).
 * The lane finishes in order, and the vertex buffer's order assertion held in every run. Each
   stage has the per-cycle logic of the iterative lane.
+
+
+Chunk bases a lap at a time
+---------------------------
+
+The merger of the plan kept a 16-bit base for each of the 24 chunk slots of each slice. Its
+first layout (run release-8) failed the sign-off command's size check of the unit, with 59,815
+cells against 45,000, about 15,000 of them in the base table, its 24:1 rebase multiplexers and
+the probe over 192 bases. The merger now gives bases a lap at a time (*Hichiriki-SXU
+interface*, section Global vertex indices): a run of 16 bases for a slice's insert chunks and
+8 for its duplicate chunks, reserved when the lap's first chunk opens, two runs a slice and
+pool, and for each slot the parity of its lap, so a name is rebased by selects alone. The top
+synthesizes to 43,575 cells. This review read the rule and the merger's RTL after they were
+built, drove the merger alone with legal marker sequences, presets and core resets (84,300
+reservations over three seeds, 13 of them across the wrap, each compared with the rule), and
+drove the base counter's crossing across a core reset.
+
+.. list-table:: Findings on the runs of bases
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LB1
+     - A write of register 0x06 still crossing when a core reset asserts is applied after the
+       reset, so the slices' first runs start at the preset, and 0x06 does not read 192 after
+       the reset, which the interface stated without exception.
+     - Minor
+     - *Hichiriki-SXU interface* gives the outcome in Where requests meet and qualifies the
+       192. The crossing is unchanged, and no base is shared, since held runs are still
+       skipped.
+     - The documents of release 1.3; no testbench case sends a preset into a core reset
+   * - LB2
+     - After an idle core reset units 0 to 23 are held. A preset of 0 makes the probe pass
+       them, and 0x06 reads 192 within about 24 cycles, where the register table said that
+       the next run starts at the next multiple of 8 at or above the preset. The table of
+       requests that meet still said that an opening takes the old or the preset sequence,
+       and no bound covered a marker that meets a preset.
+     - Minor
+     - The register table says that the run starts at the first free multiple of 8 and that
+       a preset on held bases reads back higher, the requests table separates the chunk-0
+       openings, and *Hichiriki-SXU specification*, section Top, bounds a marker that meets
+       a preset at 122 cycles.
+     - The documents of release 1.3; ``+test=ring`` presets 0xFFF8 and 0xFFF3
+
+No other fault was found in these areas: presets at and near the wrap and at values that are
+not multiples of 8, runs across the wrap (an insert run at unit 8191 takes units 8191 and 0),
+insert runs whose second unit is held, held runs of idle slices after a wrap, the probe's
+settling after each reservation, many slices opening chunk 0 together (one run every two
+cycles), a core reset in the middle, the slot laps after a reset, the wait bound (at most 66
+cycles worked out, within the stated 72; the longest seen was 23), a base never shared by two
+live chunks, and the records under one assignment leaving before any under a later one.

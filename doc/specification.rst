@@ -1404,7 +1404,7 @@ notes as slowing its netlist runs and mutants.
      - Twelve checkerboards on each face plane of samples (x, y and z at 0 and 8, 64
        surface cubes each) sent back to back to slice 0 alone, with ``mesh_tready`` high.
        It prints each face's mean interval between end records over blocks 1 to 10 and
-       ``FIGURE fragmented_block_cycles N``, the slowest face's, which sign-off holds to 256.
+       ``FIGURE fragmented_block_cycles N``, the slowest face's, and fails above 256.
        Counter reads run through it as in the workload.
 
 In every run the model bounds each block's vertex records, duplicates and epochs by the fewest
