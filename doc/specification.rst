@@ -667,101 +667,102 @@ west-east spine that holds the top's logic.
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline is set by a 52% starting utilization, counted as cell and macro area over core
+The outline is set by a 53.5% starting utilization, counted as cell and macro area over core
 area. The floorplan script computes it from the synthesized netlist, in an even number of
 rows, and keeps room for hold buffers beside the macro pin edges.
 
 The specification's limits hold the outline to die-area goals of 19,000 um2 for the slice and
-195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where the outline gave a slice
-die of 18,509 um2 and a unit die of 189,320 um2, with room for late RTL changes that a report
-or a failing test calls for. The 10-entry cube queue (5a42001) is such a change. The
-floorplan recomputes the outline from the new netlist, which gives a slice die of 18,733 um2
-and a unit die of 190,326 um2, both within the limits. The sign-off command checks both
+195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where a 52% starting
+utilization gave a slice die of 18,509 um2 and a unit die of 189,320 um2, with room for late
+RTL changes that a report or a failing test calls for. Release 1.3's netlist holds 9,771 um2 of
+cells and macros, and at 52% the floorplan's rule would give it a slice die of 19,387 um2, over
+the goal. The floorplan therefore starts at 53.5%, which gives a slice die of 18,854 um2 and a
+unit die of 193,912 um2 (release-8), both within the limits. The sign-off command checks both
 levels against them.
 
 The requirements estimate the unit at about 215,000 placed cells, 25,000 for each slice and
-15,000 for the top. The unit places 8 x 42,520 + 58,881 = 399,041 cells (slice-route-6 and
-top-route-7), 1.86 times the estimate, and no function was cut to approach it. The table
-gives the counts of each level by kind.
+15,000 for the top. The unit of release-8 places 8 x 46,969 + 80,989 = 456,741 cells, spares
+included, 2.12 times the estimate, and no function was cut to approach it. The table gives the
+counts of each level by kind.
 
-.. list-table:: Cells at synthesis and placed (5a42001)
+.. list-table:: Cells at synthesis and placed (release-8)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Kind
      - Slice
      - Top
-   * - Synthesized netlist
-     - 33,611
-     - 43,414
-   * - Netlist after the scan swap
-     - 35,254
-     - 43,517
-   * - Setup and slew repair buffers
-     - 1,495
-     - 9,895
+   * - Synthesized netlist, macros and slices aside
+     - 35,214
+     - 60,178
+   * - Setup and slew repair and scan enable buffers, less the cells that repair removed
+     - 3,086
+     - 12,403
    * - Hold buffers
-     - 4,541
-     - 3,718
+     - 6,079
+     - 5,393
    * - Port buffers
-     - 653
+     - 656
      - 1,257
    * - Clock tree
-     - 577
-     - 492
+     - 602
+     - 570
+   * - Spare cells
+     - 1,332
+     - 1,188
    * - Placed, taps and fill aside
-     - 42,520
-     - 58,879
+     - 46,969
+     - 80,989
 
-The unit routed in top-route-7 (adb0665), which changed only the power grid, places 58,881
-cells at the top.
+The slice synthesizes to 35,214 cells against its estimate of 25,000 because of its
+registers. It has 10,431, and the 10,419 of them that become scan flops of 0.36 um2 take about
+3,800 um2 alone. The vertex job queue (2,169 registers), the edge hash with its 512 valid flops
+(1,494), the 10-entry cube queue of 147-bit records (1,482) and triangle assembly (835) are the
+largest groups. Layout adds 11,755 cells. The scan swap replaces each flop with its scan twin
+and adds no cell, and most of the 6,079 hold buffers sit on the scan chains (see Hold buffers
+below).
 
-The slice synthesizes to 33,611 cells against its estimate of 25,000 because of its
-registers. It has 9,458, about 9,100 on ``core_clk``, and as scan flops of 0.36 um2 they
-alone take about 3,300 um2. The 10-entry cube queue of 147-bit records, the vertex job queue,
-triangle assembly and the 512 hash valid flops are the largest groups. Layout adds 8,909
-cells. Scan adds an inverter beside each flop whose polarity the kit's scan flop cannot keep,
-and most of the 4,541 hold buffers sit on the scan chains (see Hold buffers below).
-
-The top synthesizes to 43,414 cells against its estimate of 15,000. It has 11,022 registers,
-7,389 of them in the merger: 16 link FIFOs of eight records, the link registers and the
-chunk table. The dispatcher with the bus registers, the output and skid registers and the
-centre register hold most of the rest. The packer's 16-to-8 select of 64-bit records adds
-its logic to that, and synthesis reports no separate count for it. Layout adds 15,465 cells,
-most of them the 9,895 setup and slew repair buffers and the 3,718 hold buffers.
+The top synthesizes to 60,178 cells against its estimate of 15,000. It has 13,638 registers,
+9,997 of them in the merger: 16 link FIFOs of eight records (5,872), the chunk table of 192
+16-bit bases with their valid bits (3,264), and the link registers. The dispatcher (1,300), the
+output and skid registers (1,224), the unit's ring node (559) and the centre register (516)
+hold most of the rest. The packer's 16-to-8 select of 64-bit records adds its logic to that,
+and synthesis reports no separate count for it. Layout adds 20,811 cells, most of them the
+repair and scan enable buffers and the 5,393 hold buffers.
 
 The table gives the slice's outline.
 
-.. list-table:: Slice outline (5a42001)
+.. list-table:: Slice outline (release-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Registers at synthesis
-     - 9,458, about 9,100 on ``core_clk``
+     - 10,431, of which 10,091 on ``core_clk`` become scan flops
    * - Macros, 12 of 234.1 um2 and 2 of 702.2 um2
      - 4,213 um2 (est.)
    * - Cells and macros at synthesis
-     - 9,435 um2
-   * - Core, 2,648 sites of 0.054 um by 470 rows of 0.27 um
-     - 142.992 x 126.900 um, 18,146 um2
+     - 9,771 um2
+   * - Core, 2,654 sites of 0.054 um by 472 rows of 0.27 um
+     - 143.316 x 127.440 um, 18,264 um2
    * - Utilization at the floorplan
-     - 52%
+     - 53.5%
    * - Utilization after the clock tree and repairs
-     - 60%
+     - 64%
    * - Die, with a margin of four rows (1.08 um) on each side
-     - 145.152 x 129.060 um, 18,733 um2
+     - 145.476 x 129.600 um, 18,854 um2
 
 The margin keeps the pins and the ends of the supply straps clear of each other. The scan
 flops, which replace the synthesized flops after the floorplan, and the hold and repair
-buffers bring the utilization from 52% to 60%.
+buffers bring the utilization from 53.5% to 64%.
 
-The slice has 660 ports, all on its south edge, which faces the spine. Its 658 signal pins
-are on M5, two tracks (0.096 um) apart, which takes 63.2 um of the 145.152 um edge. The
-broadcast pins sit in the middle, the block control pins beside them, the link pins towards
-the east end and the ring and scan pins towards the west end. The two clock pins are on M6
-at the middle of the edge.
+The slice has 661 ports, all on its south edge, which faces the spine. Its 659 signal pins
+are on M5, two tracks (0.096 um) apart, which takes 63.3 um of the 145.476 um edge. The
+broadcast pins sit in the middle, the block control pins beside them (``blk_hold`` to the west,
+``blk_credit``, ``blk_idle`` and ``blk_held`` to the east), the link pins towards the east end
+and the ring and scan pins towards the west end. The two clock pins are on M6 at the middle of
+the edge.
 
 Inside the slice the input register, link FIFOs and ring node stand beside the pins. The eight
 store macros stand in a band next to that logic, in facing pairs with one of each pair
