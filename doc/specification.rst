@@ -785,42 +785,42 @@ the same tracks. The centre channel, between slices 1 and 2, carries the north p
 clock trunk and is kept within the 12 um that the requirements allow. The two side channels
 carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
-.. list-table:: Unit outline from the slice die of 145.152 x 129.060 um (5a42001)
+.. list-table:: Unit outline from the slice die of 145.476 x 129.600 um (release-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Side channels
-     - 3.456 um
+     - 3.132 um
    * - Centre channel
-     - 10.368 um
-   * - Width, four slices and three channels
-     - 597.888 um
-   * - Spine, 223 rows of 0.27 um
-     - 60.210 um
+     - 11.772 um
+   * - Width, four slices, three channels and one site east of slices 3 and 7
+     - 599.994 um
+   * - Spine, 237 rows of 0.27 um
+     - 63.990 um
    * - Height, two slices and the spine
-     - 318.330 um
+     - 323.190 um
    * - Die area
-     - 190,326 um2
+     - 193,912 um2
 
 Rows exist only in the spine, where the top's logic lives. The top's cells are placed in the
-221 rows between the slices, and the row next to each slice edge stays empty, so that the
-outer rails clear the slices. The routed unit of 5a42001 places 58,879 cells of 8,819 um2 in
-35,676 um2 of rows, 24.7% (top.phys), so the spine's height is set by the wires that run along
-it, not by its cells.
+235 rows between the slices, and the row next to each slice edge stays empty, so that the
+outer rails clear the slices. The routed unit of release-8 places 80,989 cells of 11,768 um2,
+taps aside, in 38,070 um2 of rows, 30.9%, so the spine's height is set by the wires that run
+along it, not by its cells.
 
-The centre channel has 216 M5 tracks and 162 M7 tracks, every third M7 track being reserved
+The centre channel has 245 M5 tracks and 184 M7 tracks, every third M7 track being reserved
 for the chip's buses. The north edge has 155 pins: the two clocks, 78 other inputs (both
 resets, ``ring_in_valid``, ``ring_in_data``, ``scan_en`` and 66 ``scan_in``) and 75 outputs
 (``ring_out_valid``, ``ring_out_data`` and 66 ``scan_out``). Every other M5 track gives only
-108 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
-power strap or next to one. Of the 108 unreserved M7 tracks, the nine straps of the unit's M7
-grid in the channel take nine and close the nine beside them, which leaves 90 places. The
-clock pins sit on free M7 tracks at the middle of the channel, a few tracks apart. The other
-inputs go west of them and the outputs east, nearest the middle first, each on the nearest
-free M5 or M7 place. In the routed unit (top-route-7) the pins take 82 M5 and 73 M7 places,
-and 26 M5 and 17 M7 places are left.
+122 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
+power strap or next to one. Of the 123 unreserved M7 tracks, the six straps of the unit's M7
+grid in the channel and one fill strap at the edge of slice 1 take seven and close the six
+free tracks beside them, which leaves 110 places. The clock pins sit on free M7 tracks at the
+middle of the channel, a few tracks apart. The other inputs go west of them and the outputs
+east, nearest the middle first, each on the nearest free M5 or M7 place. In the routed unit
+(release-8) the pins take 82 M5 and 73 M7 places, and 40 M5 and 37 M7 places are left.
 
 .. list-table:: Wires crossing the middle of the spine
    :header-rows: 1
@@ -832,8 +832,8 @@ and 26 M5 and 17 M7 places are left.
      - 512
    * - Valids of slices 2, 3, 6 and 7
      - 4
-   * - ``blk_credit``, ``blk_hold`` and ``blk_idle`` of slices 2, 3, 6 and 7
-     - 12
+   * - ``blk_credit``, ``blk_hold``, ``blk_held`` and ``blk_idle`` of slices 2, 3, 6 and 7
+     - 16
    * - Vertex and triangle links of slices 0, 1, 4 and 5, with credits
      - 400
    * - Ring, slice 1 to 2 and slice 6 to 5
@@ -841,12 +841,22 @@ and 26 M5 and 17 M7 places are left.
    * - Resets and scan, at most
      - 49
    * - Total, at most
-     - 995
+     - 999
 
-The spine has 1,254 M4 tracks and 940 M6 tracks, 2,194 in all, so the crossing uses 45% of
-them. A spine of 50 um (1,830 tracks) overflowed in global routing where the merger's wires
-enter the mesh port region, so the layout script sets 60 um. A two-way bus, which fed every
-slice from the centre, would have put about 1,480 wires across the west half.
+The spine has 1,333 M4 tracks and 1,000 M6 tracks, 2,333 in all, so the crossing uses 43% of
+them. The crossing does not set the spine's height. The merger's wires into the mesh port
+region do. A spine of 50 um overflowed in global routing where they enter the region, and
+release 1.2 was routed with 60 um. Release 1.3's merger keeps 24 chunk bases a slice, and at
+60 um global routing overflowed in one column of places at the region's west edge. The layout
+script sets the spine to 237 rows (63.99 um), which routes with no overflow.
+
+The mesh port region holds the output stage and the cells between it and the east pins. It is
+fenced 28 um from the east edge, so that the output registers stay within 30 um of their pins,
+and it stays 5 um clear of each slice row. The link pins of slices 3 and 7 lie under the
+region, and the clearance lets their link registers sit beside the pins instead of west of the
+fence. A band of 10 um west of the region is held to at most 40% cell density, so that the
+merger's cells do not pack against the fence where its wires cross it. A two-way bus, which fed
+every slice from the centre, would have put about 1,480 wires across the west half.
 
 Pins, layers and product rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,7 +875,7 @@ pins on the north edge over the centre channel.
      - Check
    * - Every third M7 track over the unit, at x = 0.016 + 0.192 j um from the unit origin,
        stays free of unit shapes, M7 to M8 power vias included
-     - M7 routing blockages on those 3,114 tracks (j = 0 to 3113 over the 597.888 um width)
+     - M7 routing blockages on those 3,125 tracks (j = 0 to 3124 over the 599.994 um width)
        before routing, and M7 straps and their vias only between them
      - rule report on the routed database
    * - Clock from the root to the slice pins on M6 and M7 only, and inside slices above the
@@ -886,16 +896,16 @@ Power
 ~~~~~
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins.
-The top grid has M7 straps of minimum width on one free track of every 18 (1.152 um), VDD and
-VSS in turn. Over the slices it adds fill straps on five more tracks of every 18, on free
-tracks that are neither next to another strap nor over a slice clock pin, because a strap that
-ends at the slice edge beside one that runs on breaks M7's corner spacing. Each fill strap has
-a strap of the other net on the free track beside it, with the same extent, so that over the
-slices every free track carries a strap except the one beside each full-height strap and those
-near the slice clock pins. The cuts of two adjacent straps land on straps of different nets,
-which lie apart in y, so they keep the cut spacing. M8 and M9 carry straps of 1.8 um every
-5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The M9 straps
-are the unit's supply pins, and its abstract adds the M8 straps to them.
+The top grid has M7 straps of minimum width on one free track of every 27 (1.728 um, the slice
+column step), VDD and VSS in turn. Over the slices it adds fill straps on eight more tracks of
+every 27, on free tracks that are neither next to another strap nor over a slice clock pin,
+because a strap that ends at the slice edge beside one that runs on breaks M7's corner spacing.
+Each fill strap has a strap of the other net on the free track beside it, with the same extent,
+so that over the slices every free track carries a strap except the one beside each full-height
+strap and those near the slice clock pins. The cuts of two adjacent straps land on straps of
+different nets, which lie apart in y, so they keep the cut spacing. M8 and M9 carry straps of
+1.8 um every 5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The
+M9 straps are the unit's supply pins, and its abstract adds the M8 straps to them.
 
 The static drop limit of 2.5% a rail is shared between the levels, because their drops add.
 The slice has 1.0% and the top 1.5%. The IR analyses take the macros' power from the sign-off
