@@ -948,13 +948,14 @@ the nominal array.
 Hold buffers
 ~~~~~~~~~~~~
 
-The macros' inputs need 50 ps of hold (est.). A slice has 1,084 switching macro inputs (78 on
-each two-port macro, whose write masks are tied, and 74 on each single-port macro). About 830
-of them are fed straight from a register and were planned to need about 1,200 hold buffers
-(est.). The routed slice (slice-route-6) has 4,541. About 910 of them lead to macro inputs, as
-planned, about 640 to register data inputs, and about 2,980 to the scan inputs of flops. In
-``shift`` mode a chain steps from one flop's output to the next flop's scan input with no
-logic between them, so these steps need hold buffers at the FF corner.
+The macros' inputs need 50 ps of hold (est.). A slice has 1,008 switching macro inputs: 78 on
+each store bank (77 on one), 62 on each hash bank, 74 on the case table and 63 on the vertex
+buffer. The others, the two-port macros' write masks among them, are tied. The floorplan keeps
+room for five hold buffers on each switching input beside the macro's pin edge. The routed
+slice of release-8 has 6,079 hold buffers. About 900 of them lead to macro inputs, about 960 to
+register data inputs, and about 4,200 to the scan inputs of flops. In ``shift`` mode a chain
+steps from one flop's output to the next flop's scan input with no logic between them, so these
+steps need hold buffers at the FF corner.
 
 Clock tree
 ----------
@@ -975,12 +976,12 @@ Scan flops replace every flop but the two stages of each synchronizer (``sxu_syn
 1,600 flops. A scan shift simulation shifts a pattern through every chain in ``shift`` mode.
 
 Each slice has eight ``core_clk`` chains and one ``ring_clk`` chain, declared as ports in its
-RTL. A slice holds 9,108 ``core_clk`` scan flops, which four chains would split into 2,277
-each, so it has eight of 1,138 or 1,139 flops. Its ring node holds 326 ``ring_clk`` scan
+RTL. A slice holds 10,091 ``core_clk`` scan flops, which four chains would split into about
+2,523 each, so it has eight of 1,261 or 1,262 flops. Its ring node holds 328 ``ring_clk`` scan
 flops, which form the ring chain. The top joins these with its own flops into the 66 chains
 listed in *Hichiriki-SXU integration notes*, section Scan.
 
-.. list-table:: Scan chain lengths (floorplan check, 5a42001)
+.. list-table:: Scan chain lengths (floorplan checks, release-8)
    :header-rows: 1
    :widths: 16 26 26 16 16
 
@@ -990,24 +991,24 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - Length
      - Room to 1,600
    * - 0 to 63, ``core_clk``
-     - one core chain, 1,138 or 1,139
-     - 167 or 168 of the top's 10,699 ``core_clk`` flops
-     - 1,305 and 1,306
-     - at least 294
+     - one core chain, 1,261 or 1,262
+     - 208 or 209 of the top's 13,315 ``core_clk`` flops
+     - 1,469 and 1,470
+     - at least 130
    * - 64 and 65, ``ring_clk``
-     - four ring chains, 1,304
+     - four ring chains, 1,312
      - 153 or 154 of the top's 307 ``ring_clk`` flops
-     - 1,457 and 1,458
-     - at least 142
+     - 1,465 and 1,466
+     - at least 134
 
-The slice parts are counted by the floorplan check on the routed slice, and the top parts and
-lengths in the routed unit, both of 5a42001. The unit has 86,478 scan flops in all, 9,434 in
-each slice and 11,006 in the top. The top shares out its flops of each clock by location and
-count. It cuts them into one region around each slice's chain ends, each region holding a
-share in proportion to the number of chains that end there, and splits each region evenly
-among its chains. Stitching sets no cap, so the floorplan check fails any chain over 1,600
-flops. With even shares, the top's ``core_clk`` flops can grow to 29,504 (461 a chain above
-the longest slice part of 1,139) and its ``ring_clk`` flops to 592 (296 a chain) before a
+The slice parts are counted by the slice's stitching stage, and the top parts and lengths by
+the unit's floorplan check, both on the layouts of release-8. The unit has 96,974 scan flops in
+all, 10,419 in each slice and 13,622 in the top. The top shares out its flops of each clock by
+location and count. It cuts them into one region around each slice's chain ends, each region
+holding a share in proportion to the number of chains that end there, and splits each region
+evenly among its chains. Stitching sets no cap, so the floorplan check fails any chain over
+1,600 flops. With even shares, the top's ``core_clk`` flops can grow to 21,632 (338 a chain
+above the longest slice part of 1,262) and its ``ring_clk`` flops to 576 (288 a chain) before a
 chain reaches the limit.
 
 Spare cells
@@ -1068,12 +1069,11 @@ other cell.
 A fold of more key bits into an index is the most likely change, so a group holds four
 two-input exclusive gates. An XNOR2 serves as an XOR2 with one input or the output inverted.
 
-Drive strengths follow the nets that a change repairs. In the routed slice of release 1.1
-(release-4), nine in ten of the back end's gate outputs have a fan-out of five or less and a half-perimeter
-of 13.7 um or less, about 6 fF with the pins, which an ``XOR2x2`` in LVT drives in about 40 ps
-at SS. In the top, nine in ten of the merger's and the dispatcher's gate outputs have a
-fan-out of six or less and a half-perimeter of 23.9 um or less, and a spare stands up to 20 um
-from its logic, so the top's gates and drivers are twice as strong.
+Drive strengths follow the nets that a change repairs. In the routed slice of release-8, nine
+in ten of the back end's gate outputs have a fan-out of six or less and a half-perimeter of
+13.3 um or less. In the top, nine in ten of the merger's and the dispatcher's gate outputs
+have a fan-out of six or less and a half-perimeter of 22.2 um or less, and a spare stands up to
+20 um from its logic, so the top's gates and drivers are twice as strong.
 
 Groups
 ~~~~~~
@@ -1087,7 +1087,7 @@ stands at the mean of the uncovered cells within reach of the first uncovered ce
 location. Grid groups are named for their column and row (``spare_g03_04``), the others by
 their order (``spare_n016``), so that a run of the same database gives the same names.
 
-.. list-table:: Spare groups (release 1.1, run release-4)
+.. list-table:: Spare groups (release-8)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1098,23 +1098,23 @@ their order (``spare_n016``), so that a run of the same database gives the same 
      - 20 um
      - 40 um, on the spine's rows
    * - Reach from a cell of the listed logic to a group's centre
-     - 10 um when placed, 13.0 um as routed
-     - 20 um when placed, 22.9 um as routed
+     - 10 um when placed, 12.2 um as routed
+     - 20 um when placed, 22.4 um as routed
    * - Groups on the grid, and near the listed logic
-     - 32 and 37
-     - 14 and 43
+     - 32 and 42
+     - 28 and 38
    * - Spare cells
-     - 1,242 (69 groups)
-     - 1,026 (57 groups)
+     - 1,332 (74 groups)
+     - 1,188 (66 groups)
    * - Share of the level's placed cells
-     - 2.83% of 43,841
-     - 1.68% of 61,049
+     - 2.84% of 46,969
+     - 1.47% of 80,989
    * - Cell area, padding aside
-     - 161 um2, 0.86% of the die
-     - 152 um2, 0.08% of the die
+     - 173 um2, 0.92% of the die
+     - 174 um2, 0.09% of the die
 
-The outlines of release 1.0.1 stand. The spares take the room that the 52% starting
-utilization left, and the unit carries 10,962 spare cells in all (eight slices and the top).
+The spares take room that the starting utilization leaves in the rows, and the unit carries
+11,844 spare cells in all (eight slices and the top).
 
 Ties, holds and flops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1125,23 +1125,22 @@ the others, so that both tie nets have loads and either constant is at hand. The
 tie cells and both tie nets are ``dont_touch``, so that no repair sizes, buffers or removes
 them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Their clock
 is a constant, so they lie on no timed path, and a repair that recovers area is free to size
-them down. In the top of release 1.1 (release-4) the setup repair that follows the clock tree
-did so. All 114 top flops stand as ``DFFHQNx1``, with half the output drive of the
-``DFFHQNx2`` that the spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at
-SS). The slice's flops are placed as ``DFFHQNx1``, the smallest drive, and no stage changed
-them. No other spare at either level was resized, and none was removed.
+them down. In the top the setup repair that follows the clock tree does so. All 132 top flops
+of release-8 stand as ``DFFHQNx1``, with half the output drive of the ``DFFHQNx2`` that the
+spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at SS). The slice's flops
+are placed as ``DFFHQNx1``, the smallest drive, and no stage changed them. No other spare at
+either level was resized, and none was removed.
 
-The next build of the top's base layers holds the spare flops (``dont_touch``) right after the
-clock tree is built and before the repairs, so that they keep ``DFFHQNx2``. The tree builder
-runs before the hold and sees them as it does now. Release 1.2 keeps the top's base layers of
-release 1.1, and with them the ``DFFHQNx1`` flops.
+To keep ``DFFHQNx2`` in the top, the spare flops must be held (``dont_touch``) right after the
+clock tree is built and before the repairs. The tree builder runs before the hold and sees
+them as it does now. The flow of release 1.3 does not hold them yet.
 
 A spare flop's ``D`` and ``CLK`` are both on the group's tie-low net. To use one, you cut
-``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. A leaf buffer
-stands within 12.9 um of every slice group's centre (2.5 um at the median) and within 27.2 um
-of every top group's centre (5.4 um at the median). The pin adds about 0.45 fF and the wire
-about as much again per few micrometres, which moves that leaf's arrival by a picosecond or
-two, so the change is timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
+``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. In release-8 a
+leaf buffer stands within 7.8 um of every slice group's centre (2.8 um at the median) and
+within 40.8 um of every top group's centre (4.1 um at the median). The pin adds about 0.45 fF
+and the wire adds more with each micrometre, which moves that leaf's arrival, so the change is
+timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
 The flop has no reset, so a state bit that needs one gets it through a spare gate on ``D``.
 
 The spares are outside the scan chains. A flop that a later change takes from the spares can
@@ -1163,17 +1162,18 @@ padding on each side, and the rule report counts them.
 Spares at the edge hash
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in
-the edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
-register. Synthesis has merged the set's exclusive-ORs into the pick's and-or gates: the
-fan-in of the 24 set bits of the issue register (``edge_set``) is 355 gates of the and-or
-kinds and not one XOR. A change of the set function is therefore best made at those 24 flops.
-You cut each ``edge_set`` flop's ``D`` from its net and put a spare XOR2 between them, whose
-other input is the key bit to fold in, taken from the ``D`` net of the same bank's
-``edge_key`` flop. A fold of one more key bit into each set bit rewires at most the 24
-``edge_set`` flops and takes at most 24 XOR2. A key bit that is constant in a bank, whose
-``edge_key`` flop synthesis has tied low, takes no gate there, so the fold of release 1.2 took
-17 in the routed slice of release 1.1 (section Set fold of the edge hash).
+The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in the
+edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
+register. Synthesis merges almost all of the set's exclusive-ORs into the pick's and-or gates.
+In the routed slice of release-8 the fan-in of the 24 set bits of the issue register
+(``edge_set``) is 393 cells, of which one is an XOR2 and one an XNOR2. A change of the set
+function is therefore best made at those 24 flops. You cut each ``edge_set`` flop's ``D`` from
+its net and put a spare XOR2 between them, whose other input is the key bit to fold in, taken
+from the ``D`` net of the same bank's ``edge_key`` flop. A fold of one more key bit into each
+set bit rewires at most the 24 ``edge_set`` flops and takes at most 24 XOR2. A key bit that is
+constant in a bank, whose ``edge_key`` flop synthesis has tied low, takes no gate there, so the
+fold of release 1.2 took 17 in the routed slice of release 1.1 (section Set fold of the edge
+hash).
 
 
 Set fold of the edge hash
