@@ -2,8 +2,8 @@ Hichiriki-SXU integration notes
 ===============================
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
-inside. The block is 597.888 um wide and 318.330 um tall (190,326 um2) in the routed unit of
-run release-4, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+inside. The block is 599.994 um wide and 323.190 um tall (193,912 um2) in the routed unit of
+run release-8, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
 track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
 edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
 outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
@@ -17,11 +17,11 @@ Pins
 ----
 
 Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
-pins over the centre channel, which runs from x = 293.760 um to x = 304.128 um. The table
-counts the pins of the routed unit (release-4) by side and layer. A span gives the range of
+pins over the centre channel, which runs from x = 294.084 um to x = 305.856 um. The table
+counts the pins of the routed unit (release-8) by side and layer. A span gives the range of
 pin centres along the edge, measured from the block's origin.
 
-.. list-table:: Signal pins by side and layer (release-4)
+.. list-table:: Signal pins by side and layer (release-8)
    :header-rows: 1
    :widths: 30 22 8 8 8 8 8
 
@@ -34,65 +34,65 @@ pin centres along the edge, measured from the block's origin.
      - Pins
    * - ``fab_tdata``
      - west
-     - 316
+     - 312
      -
-     - 196
+     - 200
      -
      - 512
    * - ``fab_tvalid``, ``fab_tlast``
      - west
+     - 1
      -
-     -
-     - 2
+     - 1
      -
      - 2
    * - ``fab_tready``
      - west
+     -
+     -
      - 1
-     -
-     -
      -
      - 1
    * - West edge
-     - y 130.064 to 184.428 um
-     - 317
+     - y 130.668 to 186.128 um
+     - 313
      -
-     - 198
+     - 202
      -
      - 515
    * - ``mesh_tdata``
      - east
-     - 313
+     - 255
      -
-     - 199
+     - 257
      -
      - 512
    * - ``mesh_tkeep``
      - east
-     - 42
+     - 36
      -
-     - 22
+     - 28
      -
      - 64
    * - ``mesh_tuser``
      - east
-     - 10
+     - 8
      -
-     - 6
+     - 8
      -
      - 16
    * - ``mesh_tvalid``, ``mesh_tready``
      - east
-     -
-     -
      - 2
+     -
+     -
      -
      - 2
    * - East edge
-     - y 141.328 to 187.792 um
-     - 365
+     - y 146.796 to 192.272 um
+     - 301
      -
-     - 229
+     - 293
      -
      - 594
    * - ``core_clk``, ``ring_clk``
@@ -105,9 +105,9 @@ pin centres along the edge, measured from the block's origin.
    * - ``core_rst_n``, ``ring_rst_n``
      - north
      -
-     - 1
+     - 2
      -
-     - 1
+     -
      - 2
    * - ``ring_in_valid``, ``ring_in_data``
      - north
@@ -119,9 +119,9 @@ pin centres along the edge, measured from the block's origin.
    * - ``ring_out_valid``, ``ring_out_data``
      - north
      -
-     - 4
-     -
      - 5
+     -
+     - 4
      - 9
    * - ``scan_en``
      - north
@@ -133,12 +133,12 @@ pin centres along the edge, measured from the block's origin.
    * - ``scan_in``, ``scan_out``
      - north
      -
-     - 72
+     - 70
      -
-     - 60
+     - 62
      - 132
    * - North edge
-     - x 294.416 to 303.632 um
+     - x 295.440 to 304.592 um
      -
      - 82
      -
@@ -146,16 +146,16 @@ pin centres along the edge, measured from the block's origin.
      - 155
    * - All sides
      -
-     - 682
+     - 614
      - 82
-     - 427
+     - 495
      - 73
      - 1,264
 
 The west and east pins are on M4 and M6, and the north pins take every other M5 track and the
-M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The two clock pins are on M7 at
-x = 299.024 um (``core_clk``) and x = 299.280 um (``ring_clk``). The supply pins are given in
-Power below.
+M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The
+two clock pins are on M7 at x = 299.984 um (``core_clk``) and x = 300.240 um (``ring_clk``).
+The supply pins are given in Power below.
 
 
 Ports and timing budgets
@@ -200,7 +200,7 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
      - see Clocks
    * - ``core_rst_n``, ``ring_rst_n``
      - north
-     - M5, M7
+     - M5
      -
      - asynchronous, see Resets
 
@@ -332,16 +332,21 @@ Reserved M7 tracks
 ------------------
 
 The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
-block's origin, for j from 0 to 3113, which makes 3,114 tracks of 0.032 um wire. No shape of the
+block's origin, for j from 0 to 3124, which makes 3,125 tracks of 0.032 um wire. No shape of the
 block lies on these tracks, M7 to M8 power vias included. Place the block with its origin on
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
 
 The abstract marks the tracks by leaving them open. It closes M1 to M6 with one obstruction
-over the whole outline each. On M7 it holds 3,114 obstruction strips over the full height,
-from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um, so each reserved wire and 0.032 um of
-spacing on each side of it stay free. The strips are cut around the 73 M7 pins. The rule
-report finds no shape of the routed layouts of either level on a reserved track and no shape
-of the abstract on one (hand-off of release 1.2, run release-6).
+over the whole outline each. On M7 it holds 3,124 obstruction strips over the full height,
+from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um for j from 0 to 3123, so each reserved
+wire and 0.032 um of spacing on each side of it stay free. The strips also cover the 73 M7
+pins. The rule report finds no shape of the routed layouts of either level on a reserved track
+and no shape of the abstract on one (hand-off of release 1.3, run release-8).
+
+The abstract of release-8 has no strip east of the last reserved track. M7 is open there from
+x = 599.872 um to the block's east edge at x = 599.994 um, while the routed block has M7 supply
+straps at x = 599.952 um over slices 3 and 7. Keep your M7 wires out of that band until the
+abstract closes it.
 
 
 Power
@@ -351,17 +356,17 @@ The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 u
 a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
 supply pins, and the abstract adds the M8 straps.
 
-.. list-table:: Supply pins of the abstract (release-4)
+.. list-table:: Supply pins of the abstract (release-8)
    :header-rows: 1
 
    * - Supply
      - M8 straps
      - M9 straps
    * - VDD
-     - 56
+     - 57
      - 106
    * - VSS
-     - 57
+     - 58
      - 107
 
 Your bumps feed the M9 straps. The block needs each rail's bumps at most 40 um apart, each on
@@ -421,7 +426,7 @@ The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`
 and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
 stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains (floorplan check, release-4)
+.. list-table:: Scan chains (floorplan check, release-8)
    :header-rows: 1
    :widths: 16 14 46 24
 
@@ -431,41 +436,43 @@ stages of each synchronizer are not on the chains. In ``func`` mode you hold ``s
      - Flops
    * - 8s + c, for s from 0 to 7 and c from 0 to 7
      - ``core_clk``
-     - Core chain c of slice s (1,138 or 1,139 flops), then 167 or 168 top core flops near
+     - Core chain c of slice s (1,261 or 1,262 flops), then 208 or 209 top core flops near
        that slice
-     - 1,305 or 1,306
+     - 1,469 or 1,470
    * - 64
      - ``ring_clk``
      - Ring chains of slices 0 to 3, slice 0 first, then 153 top ring flops
-     - 1,457
+     - 1,465
    * - 65
      - ``ring_clk``
      - Ring chains of slices 4 to 7, slice 4 first, then 154 top ring flops
-     - 1,458
+     - 1,466
 
-The chains hold 86,478 scan flops in all, and none more than 1,600. A full load takes 1,458
-shift cycles, 14.58 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
+The chains hold 96,974 scan flops in all, and none more than 1,600. A full load takes 1,470
+shift cycles, 14.70 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
 lengths.
 
 
 Spare cells
 -----------
 
-The block carries spare cells for fixes in the metal and via layers alone: 69 groups in each
-slice and 57 in the top, 10,962 cells in all. A group holds two inverters, two buffers, a
-NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two flip-flops
-without scan and a tie-low and a tie-high cell. Every input is tied, every output is open,
-and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no timed
-path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare cells,
-gives the kinds, the drive strengths, the placement and how a change uses them.
+The block carries spare cells for fixes in the metal and via layers alone: 74 groups in each
+slice and 66 in the top, 11,844 cells in all (release-8). A group holds two inverters, two
+buffers, a NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two
+flip-flops without scan and a tie-low and a tie-high cell. Every input is tied, every output is
+open, and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no
+timed path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare
+cells, gives the kinds, the drive strengths, the placement and how a change uses them.
 
 The hand-off netlist and the GDS carry the spares as ordinary cells named ``spare_GROUP_KIND``
 (``spare_g03_04_xor2_a``, for example), with the tie nets ``spare_GROUP_low`` and
-``spare_GROUP_high``. Your checks should expect unloaded outputs and tied inputs on them and
-on nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
+``spare_GROUP_high``. Your checks should expect unloaded outputs and tied inputs on them and on
+nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
 micrometres from the level's origin, its group and the unit of the nearest register, one file
-for the slice and one for the top. The finish stage of each level writes its map, and
-``make spare-maps`` copies both into ``doc/spares/``.
+for the slice and one for the top. The finish stage of each level writes its map, and ``make
+spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` of this tree are
+still those of release 1.1 (1,242 and 1,026 spares), so take release 1.3's from ``make
+spare-maps`` after the layouts are built.
 
 
 Views handed over
@@ -534,46 +541,45 @@ of the slow and fast views that passes a macro is an estimate.
      - 0
 
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the set function of each slice's edge hash (*Hichiriki-SXU
-specification*, sections Edges and the edge hash and Release 1.2). It is a change of the
-slices' metal and via layers alone: the block keeps the outline, pins, abstract, base layers
-and routed top of release 1.1, and each slice rewires 17 of its spare ``XOR2x2`` cells in
-front of the hash's issue register. Your floorplan, pin and supply connections stay as they
-are, and only the GDS, the netlists, the slices' parasitics and the timing views change.
+Release 1.3 is a new layout of both levels from the RTL. Each slice names its vertices with a
+new index scheme, runs one pipelined interpolator lane, and answers the dispatcher's
+``blk_hold`` on a new output, ``blk_held``, and the merger keeps 24 chunk bases a slice
+instead of eight. The unit's ports are unchanged: the same names, widths, directions, clocks
+and budgets.
 
-A block can leave the mesh port with fewer vertex records than in release 1.1, because fewer
-of its edges find their hash set full. The triangles and vertex positions are the same, and a
-block of a plane across one axis now gives exactly one vertex record an edge. The indices that
-the triangles name, the block end record's vertex count and the slices' Duplicates registers
-can differ from release 1.1's. Take the chip's reference vectors from the model of release
-1.2: ``make eco-tree`` writes it to ``build/eco/src/model/sxu_model.py``, and ``python3
-build/eco/src/model/sxu_model.py cases`` writes the testbench data beside it.
+These changes reach you:
 
-``make eco`` builds release 1.2 from release 1.1's routed levels, and ``make eco-handoff``
-writes its views into ``build/eco/handoff/`` in the same form as ``make handoff``. In the
-slice's netlist 17 spare cells now have loads and their inputs on logic nets, and the spare map
-``doc/spares/sxu_slice.eco.csv`` marks them. Your checks of the spares should expect those 17
-in each slice.
+* The block grows from 597.888 x 318.330 um to 599.994 x 323.190 um (193,912 um2), because the
+  slice grows to 145.476 x 129.600 um and the spine to 237 rows (63.99 um). Every pin moves.
+  The fabric pins span y = 130.668 to 186.128 um, the mesh pins y = 146.796 to 192.272 um and
+  the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
+  x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
+  straps on M8. Take the new abstract and place the block again against your bus tracks.
+* Every figure in this document is that of release-8: pins, timing and clock arrivals, IR
+  drop, power, scan chains, spares and the block figures.
+* On the mesh port every crossed edge gives one vertex record unless its hash set is full, at
+  any block size. In release 1.2 an edge could also give a second record when a new index
+  epoch started within the block. The triangles and the vertex positions of a block are
+  unchanged, but its vertex records, the indices that its triangles name, its end record's
+  vertex count and the slices' Duplicates and Epochs registers can differ from release 1.2's.
+* Each slice has 24 chunks, 16 for the vertices that its hash stores and 8 for duplicates. As
+  each slice leaves a core reset it opens its first two chunks of each kind, so the base
+  counter (unit register 0x06) reads 32 after a core reset with no block sent.
+* The drained bit of a slice (unit register 0x02) is now the ``blk_hold`` that the dispatcher
+  drives, and ``blk_hold`` and ``blk_held`` form a four-phase exchange. The bit can therefore
+  stay set for a few cycles after you set the slice's enable bit, and the slice takes no block
+  until its ring node has applied every case table write that it marked done. You load a case
+  table as before. *Hichiriki-SXU interface*, sections Unit registers and Case table writes,
+  gives the exchange and the bounds within which a ring node's view of ``blk_hold`` follows an
+  enable write, the end of a slice's last block and a core reset.
+* Take the chip's reference vectors from this tree's model, ``model/sxu_model.py``.
+  ``python3 model/sxu_model.py cases`` writes the testbench data.
 
-.. list-table:: Block figures of release 1.2 (run release-6, d0dea14)
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - Standard cells of the top level and of each slice, taps and fill aside, spares
-       included
-     - 61,049 and 43,841, as in release 1.1
-   * - Spare cells in use, each slice
-     - 17 ``XOR2x2``
-   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
-     - +54.9 ps and +16.6 ps, +32.5 ps and +11.1 ps
-   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
-     - +32.4 ps and +12.3 ps
-   * - Power of the bench workload at TT, sign-off, unit and slice
-     - 798.6 mW and 96.67 mW
-   * - Product rule violations at both levels
-     - 0
+Release 1.2's metal change stays in ``eco/``. Its patches, ECO stages and sign-off
+configurations run at commit 27c9b97, where ``make eco`` and ``make eco-handoff`` build release
+1.2 from release 1.1's routed levels. In this tree they are outside the build, and release 1.3
+builds the set fold of release 1.2 from the RTL (*Hichiriki-SXU specification*, section Set
+fold of the edge hash).
