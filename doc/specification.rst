@@ -918,7 +918,10 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps.
+3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps. Both
+runs are of the earlier outline, whose M7 straps stood on one track of every 18. Release 1.3's
+top level has not been measured, because run release-8 stopped in the unit's sign-off before
+the unit's power run that ``ir-top`` reads.
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -937,13 +940,12 @@ feeds each slice's current into its pins where its cells draw it, on the routed 
      - 8.79 mV, 1.26%
      - 11.00 mV, 1.57%
 
-A 40 um array meets the top's share at both alignments. Most of the drop at the worst
-alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
-columns of the south slices draw their current, and M7 carries that current beside M9: the
-pair straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of
-release-4 measures the slice's drop at 0.83% on VDD and 0.61% on VSS, and the sign-off
-command's analysis of the unit with the slice abstract in pieces reads 0.62% and 0.56% from
-the nominal array.
+On that outline a 40 um array met the top's share at both alignments. Most of the drop at the
+worst alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
+columns of the south slices draw their current, and M7 carries that current beside M9: the pair
+straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of release-8
+measures the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its
+1.0%. The sign-off command's analysis of the unit did not run on release-8.
 
 Hold buffers
 ~~~~~~~~~~~~
