@@ -207,11 +207,11 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
-against the budgets alone. In the unit's sign-off timing of release 1.2 (run release-6) the
-worst path inside the block from a fabric pin, ``fab_tvalid`` to the dispatcher's reservation,
-has +62.8 ps of slack at SS, and no port register of a slice has its ``core_clk`` arrival more
-than 10.9 ps from their mean. The unit's worst setup path overall (+54.9 ps) starts at
-``mesh_tready``.
+against the budgets alone. In the flow's own timing of the routed unit (release-8) the block's
+worst setup path, +31.0 ps at SS, starts at ``mesh_tready``, and its worst hold slack is
++15.0 ps at FF. Run release-8 stopped in the unit's sign-off, before its timing, so the
+sign-off figures of the fabric paths and of the slices' port registers are not given for
+release 1.3.
 
 
 Clocks and modes
@@ -244,31 +244,38 @@ lengths before you use ``func`` again.
 
 Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pins on M6 and M7
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
-the block both clocks run down the centre channel on M7 and branch along the spine on M6 to
-the eight slices and the top's registers. The rule report counts no clock net of the block off
-these layers (hand-off of release 1.2, run release-6). Inside each slice the clock above the final
-buffer level stays on M5 and M6. The skew across the hierarchy stays within 100 ps.
+the block both clocks run down the centre channel on M7 and branch along the spine on M6 to the
+eight slices and the top's registers. The rule report counts no clock net of the block off
+these layers (hand-off of release 1.3, run release-8). Inside each slice the clock above the
+final buffer level stays on M5 and M6. The specification holds the skew across the hierarchy
+within 100 ps.
 
-.. list-table:: Clock figures (flat timing of the unit, release 1.2, run release-6)
+The project's flat timing, which measures that skew on the unit and the slices read as one
+netlist, has not run on release 1.3, because run release-8 stopped before its own checks. The
+table gives instead the clock latency of the routed unit in the flow's own timing, on the
+rising edge. Each range runs from the earliest arrival with the early derate to the latest
+with the late derate, so it is wider than the skew by the derates. The second column takes
+the slices' trees from their timing views, and the SRAMs have typical-only views, so every
+figure is an estimate.
+
+.. list-table:: Clock latency in the flow's timing (release-8)
    :header-rows: 1
 
-   * - Figure
-     - ``core_clk``
-     - ``ring_clk``
-   * - Late arrival at every register and SRAM, SS
-     - 528.6 to 602.1 ps, spread 73.5 ps
-     - skew 82.1 ps rising, 86.3 ps falling
-   * - Late arrival at every register and SRAM, FF
-     - 307.1 to 354.0 ps, spread 47.0 ps
-     - skew 61.9 ps rising, 66.5 ps falling
-   * - Mean late arrival at the top's registers, SS and FF
-     - 579.1 ps and 336.9 ps
-     - not reported
-
-The flat timing reads the unit and the slices as one netlist with the sign-off command's
-parasitics of each level, and the SRAMs at their typical views, so these figures are
-estimates. Release 1.1 (release-4) gives the same figures, since the change of release 1.2
-leaves every clock net as it was.
+   * - Clock and corner
+     - Top's registers and slice clock pins
+     - Every register, through the slices' trees
+   * - ``core_clk``, SS
+     - 294.2 to 626.8 ps
+     - 477.6 to 626.8 ps
+   * - ``core_clk``, FF
+     - 167.9 to 363.0 ps
+     - 274.8 to 363.0 ps
+   * - ``ring_clk``, SS
+     - 370.6 to 593.3 ps
+     - 473.1 to 593.3 ps
+   * - ``ring_clk``, FF
+     - 212.9 to 348.7 ps
+     - 271.9 to 348.7 ps
 
 
 Resets
@@ -380,29 +387,29 @@ from the south-west corner (nominal), and with both first pads 47.9 um from the 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
 
-.. list-table:: Top-level static IR drop by bump array (ir-top)
+.. list-table:: Top-level static IR drop by bump array (ir-top, release 1.1, run release-4)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-4)
+   * - 40 um, nominal
      - 4.48 mV, 0.64%
      - 5.84 mV, 0.83%
-   * - 40 um, first pad 47.9 um from the south-west corner, worst (release-4)
+   * - 40 um, first pad 47.9 um from the south-west corner, worst
      - 6.51 mV, 0.93%
      - 8.41 mV, 1.20%
 
-From a 40 um array the top level stays within its 1.5% share at both alignments. The figures
-come from the project's ``ir-top`` analysis, which feeds each slice's current into its pins
-where its cells draw it, most of it under the SRAM rows, on the routed unit of 3912132. You can
-check your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top
-IR_TOP_SOURCES=FILE``.
-
-The sign-off command's own analysis of the unit, with the slice abstract that states its
-supply straps in 2 um pieces, reads VDD 0.62% and VSS 0.56% from the nominal 40 um array
-(release-4).
+The table is release 1.1's, on the routed unit of 3912132, and release 1.2 had the same top
+level. It comes from the project's ``ir-top`` analysis, which feeds each slice's current into
+its pins where its cells draw it, most of it under the SRAM rows. From a 40 um array that top
+level stayed within its 1.5% share at both alignments. Release 1.3's top level has not been
+measured: run release-8 stopped in the unit's sign-off, before the unit's power run that
+``ir-top`` reads, and neither ``ir-top`` nor the sign-off command's analysis of the unit ran.
+Its M7 grid also differs from release 1.1's (straps every 27 tracks instead of 18), so the
+table is no figure of release 1.3. You can check your own bump map with
+``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -410,12 +417,15 @@ supply straps in 2 um pieces, reads VDD 0.62% and VSS 0.56% from the nominal 40 
 
    * - Figure
      - Value
-   * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
-     - 76.8 mW
-   * - Static IR drop in the slice against its 1.0% share (release-4)
-     - VDD 0.83% (5.79 mV), VSS 0.61% (4.29 mV)
-   * - Power of the unit, workload activity at TT (release-4)
-     - 798.6 mW, of which each slice 96.67 mW
+   * - Static IR drop in the slice against its 1.0% share, sign-off (release-8)
+     - VDD 0.87% (6.09 mV), VSS 0.73% (5.13 mV)
+   * - Power of each slice, workload activity at TT, sign-off (release-8)
+     - 97.13 mW (est.)
+   * - Macro power in the slice's power run and IR analysis (release-8)
+     - 86.03 mW: 76.43 mW from the kit's Liberty energies at the workload's rates, and the
+       plan's 0.6 mW a 64x64 and 1.2 mW a 256x64 macro (9.6 mW)
+   * - Power of the unit
+     - not measured on release 1.3, because run release-8 stopped before the unit's power run
 
 
 Scan
@@ -518,7 +528,7 @@ times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 th
 ``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
 of the slow and fast views that passes a macro is an estimate.
 
-.. list-table:: Block figures (release 1.1, run release-4 of 3912132)
+.. list-table:: Block figures (release 1.3, run release-8 of 8c97650)
    :header-rows: 1
    :widths: 60 40
 
@@ -526,19 +536,25 @@ of the slow and fast views that passes a macro is an estimate.
      - Value
    * - Standard cells of the top level and of each slice, taps and fill aside, spares
        included
-     - 61,049 and 43,841
+     - 80,989 and 46,969
    * - Spare cells of the top level and of each slice
-     - 1,026 and 1,242
+     - 1,188 and 1,332
    * - Worst setup slack at SS and hold slack at FF, top level, in the flow
-     - +35.0 ps and +17.4 ps
-   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
-     - +54.9 ps and +16.6 ps, +32.6 ps and +11.2 ps
-   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
-     - +32.4 ps and +11.8 ps
-   * - Global routing overflow and router violations
+     - +31.0 ps and +15.0 ps
+   * - Worst setup slack at SS and hold slack at FF, slice, sign-off
+     - +55.0 ps and +11.5 ps
+   * - Worst setup slack at SS and hold slack at FF, top level in sign-off and whole unit
+       read flat (flat timing)
+     - not measured, because run release-8 stopped in the unit's sign-off
+   * - Global routing overflow and router violations, both levels
      - 0 and 0
    * - Product rule violations at both levels
      - 0
+
+Release 1.3 is not signed off. The slice's sign-off of release-8 failed only its mutant draw,
+25 of 30 mutants caught against a bar of 85%. The unit's sign-off had failed its size check
+(59,815 cells, buffers and ties aside, against at most 45,000) when it stopped in its grid
+check.
 
 
 Release 1.3
