@@ -350,10 +350,10 @@ wire and 0.032 um of spacing on each side of it stay free. The strips also cover
 pins. The rule report finds no shape of the routed layouts of either level on a reserved track
 and no shape of the abstract on one (hand-off of release 1.3, run release-8).
 
-The abstract of release-8 has no strip east of the last reserved track. M7 is open there from
-x = 599.872 um to the block's east edge at x = 599.994 um, while the routed block has M7 supply
-straps at x = 599.952 um over slices 3 and 7. Keep your M7 wires out of that band until the
-abstract closes it.
+The abstract of release-8 has no strip east of the last reserved track (j = 3124, at
+x = 599.824 um). M7 is open from there to the block's east edge at x = 599.994 um, while the
+routed block has M7 supply straps at x = 599.888 um and x = 599.952 um over slices 3 and 7.
+Keep your M7 wires out of that band until the abstract closes it.
 
 
 Power
