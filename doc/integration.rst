@@ -574,8 +574,11 @@ These changes reach you:
   the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
   x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
   straps on M8. Take the new abstract and place the block again against your bus tracks.
-* Every figure in this document is that of release-8: pins, timing and clock arrivals, IR
-  drop, power, scan chains, spares and the block figures.
+* The figures of this document are those of run release-8: pins, the flow's timing and clock
+  latency, the slice's sign-off, scan chains, spares and the block figures. Release-8 stopped
+  in the unit's sign-off, so the unit's sign-off timing, its flat timing, its IR drop and its
+  power are not yet measured for release 1.3 (sections Ports and timing budgets, Clocks and
+  modes, and Power).
 * On the mesh port every crossed edge gives one vertex record unless its hash set is full, at
   any block size. In release 1.2 an edge could also give a second record when a new index
   epoch started within the block. The triangles and the vertex positions of a block are
