@@ -2,8 +2,8 @@ Hichiriki-SXU integration notes
 ===============================
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
-inside. The block is 597.888 um wide and 318.330 um tall (190,326 um2) in the routed unit of
-run release-4, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+inside. The block is 599.994 um wide and 323.190 um tall (193,912 um2) in the routed unit of
+run release-8, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
 track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
 edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
 outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
@@ -17,11 +17,11 @@ Pins
 ----
 
 Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
-pins over the centre channel, which runs from x = 293.760 um to x = 304.128 um. The table
-counts the pins of the routed unit (release-4) by side and layer. A span gives the range of
+pins over the centre channel, which runs from x = 294.084 um to x = 305.856 um. The table
+counts the pins of the routed unit (release-8) by side and layer. A span gives the range of
 pin centres along the edge, measured from the block's origin.
 
-.. list-table:: Signal pins by side and layer (release-4)
+.. list-table:: Signal pins by side and layer (release-8)
    :header-rows: 1
    :widths: 30 22 8 8 8 8 8
 
@@ -34,65 +34,65 @@ pin centres along the edge, measured from the block's origin.
      - Pins
    * - ``fab_tdata``
      - west
-     - 316
+     - 312
      -
-     - 196
+     - 200
      -
      - 512
    * - ``fab_tvalid``, ``fab_tlast``
      - west
+     - 1
      -
-     -
-     - 2
+     - 1
      -
      - 2
    * - ``fab_tready``
      - west
+     -
+     -
      - 1
-     -
-     -
      -
      - 1
    * - West edge
-     - y 130.064 to 184.428 um
-     - 317
+     - y 130.668 to 186.128 um
+     - 313
      -
-     - 198
+     - 202
      -
      - 515
    * - ``mesh_tdata``
      - east
-     - 313
+     - 255
      -
-     - 199
+     - 257
      -
      - 512
    * - ``mesh_tkeep``
      - east
-     - 42
+     - 36
      -
-     - 22
+     - 28
      -
      - 64
    * - ``mesh_tuser``
      - east
-     - 10
+     - 8
      -
-     - 6
+     - 8
      -
      - 16
    * - ``mesh_tvalid``, ``mesh_tready``
      - east
-     -
-     -
      - 2
+     -
+     -
      -
      - 2
    * - East edge
-     - y 141.328 to 187.792 um
-     - 365
+     - y 146.796 to 192.272 um
+     - 301
      -
-     - 229
+     - 293
      -
      - 594
    * - ``core_clk``, ``ring_clk``
@@ -105,9 +105,9 @@ pin centres along the edge, measured from the block's origin.
    * - ``core_rst_n``, ``ring_rst_n``
      - north
      -
-     - 1
+     - 2
      -
-     - 1
+     -
      - 2
    * - ``ring_in_valid``, ``ring_in_data``
      - north
@@ -119,9 +119,9 @@ pin centres along the edge, measured from the block's origin.
    * - ``ring_out_valid``, ``ring_out_data``
      - north
      -
-     - 4
-     -
      - 5
+     -
+     - 4
      - 9
    * - ``scan_en``
      - north
@@ -133,12 +133,12 @@ pin centres along the edge, measured from the block's origin.
    * - ``scan_in``, ``scan_out``
      - north
      -
-     - 72
+     - 70
      -
-     - 60
+     - 62
      - 132
    * - North edge
-     - x 294.416 to 303.632 um
+     - x 295.440 to 304.592 um
      -
      - 82
      -
@@ -146,16 +146,16 @@ pin centres along the edge, measured from the block's origin.
      - 155
    * - All sides
      -
-     - 682
+     - 614
      - 82
-     - 427
+     - 495
      - 73
      - 1,264
 
 The west and east pins are on M4 and M6, and the north pins take every other M5 track and the
-M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The two clock pins are on M7 at
-x = 299.024 um (``core_clk``) and x = 299.280 um (``ring_clk``). The supply pins are given in
-Power below.
+M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The
+two clock pins are on M7 at x = 299.984 um (``core_clk``) and x = 300.240 um (``ring_clk``).
+The supply pins are given in Power below.
 
 
 Ports and timing budgets
@@ -200,18 +200,18 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
      - see Clocks
    * - ``core_rst_n``, ``ring_rst_n``
      - north
-     - M5, M7
+     - M5
      -
      - asynchronous, see Resets
 
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
-against the budgets alone. In the unit's sign-off timing of release 1.2 (run release-6) the
-worst path inside the block from a fabric pin, ``fab_tvalid`` to the dispatcher's reservation,
-has +62.8 ps of slack at SS, and no port register of a slice has its ``core_clk`` arrival more
-than 10.9 ps from their mean. The unit's worst setup path overall (+54.9 ps) starts at
-``mesh_tready``.
+against the budgets alone. In the flow's own timing of the routed unit (release-8) the block's
+worst setup path, +31.0 ps at SS, starts at ``mesh_tready``, and its worst hold slack is
++15.0 ps at FF. Run release-8 stopped in the unit's sign-off, before its timing, so the
+sign-off figures of the fabric paths and of the slices' port registers are not given for
+release 1.3.
 
 
 Clocks and modes
@@ -244,31 +244,38 @@ lengths before you use ``func`` again.
 
 Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pins on M6 and M7
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
-the block both clocks run down the centre channel on M7 and branch along the spine on M6 to
-the eight slices and the top's registers. The rule report counts no clock net of the block off
-these layers (hand-off of release 1.2, run release-6). Inside each slice the clock above the final
-buffer level stays on M5 and M6. The skew across the hierarchy stays within 100 ps.
+the block both clocks run down the centre channel on M7 and branch along the spine on M6 to the
+eight slices and the top's registers. The rule report counts no clock net of the block off
+these layers (hand-off of release 1.3, run release-8). Inside each slice the clock above the
+final buffer level stays on M5 and M6. The specification holds the skew across the hierarchy
+within 100 ps.
 
-.. list-table:: Clock figures (flat timing of the unit, release 1.2, run release-6)
+The project's flat timing, which measures that skew on the unit and the slices read as one
+netlist, has not run on release 1.3, because run release-8 stopped before its own checks. The
+table gives instead the clock latency of the routed unit in the flow's own timing, on the
+rising edge. Each range runs from the earliest arrival with the early derate to the latest
+with the late derate, so it is wider than the skew by the derates. The second column takes
+the slices' trees from their timing views, and the SRAMs have typical-only views, so every
+figure is an estimate.
+
+.. list-table:: Clock latency in the flow's timing (release-8)
    :header-rows: 1
 
-   * - Figure
-     - ``core_clk``
-     - ``ring_clk``
-   * - Late arrival at every register and SRAM, SS
-     - 528.6 to 602.1 ps, spread 73.5 ps
-     - skew 82.1 ps rising, 86.3 ps falling
-   * - Late arrival at every register and SRAM, FF
-     - 307.1 to 354.0 ps, spread 47.0 ps
-     - skew 61.9 ps rising, 66.5 ps falling
-   * - Mean late arrival at the top's registers, SS and FF
-     - 579.1 ps and 336.9 ps
-     - not reported
-
-The flat timing reads the unit and the slices as one netlist with the sign-off command's
-parasitics of each level, and the SRAMs at their typical views, so these figures are
-estimates. Release 1.1 (release-4) gives the same figures, since the change of release 1.2
-leaves every clock net as it was.
+   * - Clock and corner
+     - Top's registers and slice clock pins
+     - Every register, through the slices' trees
+   * - ``core_clk``, SS
+     - 294.2 to 626.8 ps
+     - 477.6 to 626.8 ps
+   * - ``core_clk``, FF
+     - 167.9 to 363.0 ps
+     - 274.8 to 363.0 ps
+   * - ``ring_clk``, SS
+     - 370.6 to 593.3 ps
+     - 473.1 to 593.3 ps
+   * - ``ring_clk``, FF
+     - 212.9 to 348.7 ps
+     - 271.9 to 348.7 ps
 
 
 Resets
@@ -332,16 +339,21 @@ Reserved M7 tracks
 ------------------
 
 The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
-block's origin, for j from 0 to 3113, which makes 3,114 tracks of 0.032 um wire. No shape of the
+block's origin, for j from 0 to 3124, which makes 3,125 tracks of 0.032 um wire. No shape of the
 block lies on these tracks, M7 to M8 power vias included. Place the block with its origin on
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
 
 The abstract marks the tracks by leaving them open. It closes M1 to M6 with one obstruction
-over the whole outline each. On M7 it holds 3,114 obstruction strips over the full height,
-from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um, so each reserved wire and 0.032 um of
-spacing on each side of it stay free. The strips are cut around the 73 M7 pins. The rule
-report finds no shape of the routed layouts of either level on a reserved track and no shape
-of the abstract on one (hand-off of release 1.2, run release-6).
+over the whole outline each. On M7 it holds 3,124 obstruction strips over the full height,
+from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um for j from 0 to 3123, so each reserved
+wire and 0.032 um of spacing on each side of it stay free. The strips also cover the 73 M7
+pins. The rule report finds no shape of the routed layouts of either level on a reserved track
+and no shape of the abstract on one (hand-off of release 1.3, run release-8).
+
+The abstract of release-8 has no strip east of the last reserved track (j = 3124, at
+x = 599.824 um). M7 is open from there to the block's east edge at x = 599.994 um, while the
+routed block has M7 supply straps at x = 599.888 um and x = 599.952 um over slices 3 and 7.
+Keep your M7 wires out of that band until the abstract closes it.
 
 
 Power
@@ -351,17 +363,17 @@ The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 u
 a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
 supply pins, and the abstract adds the M8 straps.
 
-.. list-table:: Supply pins of the abstract (release-4)
+.. list-table:: Supply pins of the abstract (release-8)
    :header-rows: 1
 
    * - Supply
      - M8 straps
      - M9 straps
    * - VDD
-     - 56
+     - 57
      - 106
    * - VSS
-     - 57
+     - 58
      - 107
 
 Your bumps feed the M9 straps. The block needs each rail's bumps at most 40 um apart, each on
@@ -375,29 +387,29 @@ from the south-west corner (nominal), and with both first pads 47.9 um from the 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
 
-.. list-table:: Top-level static IR drop by bump array (ir-top)
+.. list-table:: Top-level static IR drop by bump array (ir-top, release 1.1, run release-4)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-4)
+   * - 40 um, nominal
      - 4.48 mV, 0.64%
      - 5.84 mV, 0.83%
-   * - 40 um, first pad 47.9 um from the south-west corner, worst (release-4)
+   * - 40 um, first pad 47.9 um from the south-west corner, worst
      - 6.51 mV, 0.93%
      - 8.41 mV, 1.20%
 
-From a 40 um array the top level stays within its 1.5% share at both alignments. The figures
-come from the project's ``ir-top`` analysis, which feeds each slice's current into its pins
-where its cells draw it, most of it under the SRAM rows, on the routed unit of 3912132. You can
-check your own bump map with ``flow/top/bump_sources.py`` and ``make ir-top
-IR_TOP_SOURCES=FILE``.
-
-The sign-off command's own analysis of the unit, with the slice abstract that states its
-supply straps in 2 um pieces, reads VDD 0.62% and VSS 0.56% from the nominal 40 um array
-(release-4).
+The table is release 1.1's, on the routed unit of 3912132, and release 1.2 had the same top
+level. It comes from the project's ``ir-top`` analysis, which feeds each slice's current into
+its pins where its cells draw it, most of it under the SRAM rows. From a 40 um array that top
+level stayed within its 1.5% share at both alignments. Release 1.3's top level has not been
+measured: run release-8 stopped in the unit's sign-off, before the unit's power run that
+``ir-top`` reads, and neither ``ir-top`` nor the sign-off command's analysis of the unit ran.
+Its M7 grid also differs from release 1.1's (straps every 27 tracks instead of 18), so the
+table is no figure of release 1.3. You can check your own bump map with
+``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -405,12 +417,15 @@ supply straps in 2 um pieces, reads VDD 0.62% and VSS 0.56% from the nominal 40 
 
    * - Figure
      - Value
-   * - Macro power used for the IR analysis, 16 macros of 256x64 and 96 of 64x64
-     - 76.8 mW
-   * - Static IR drop in the slice against its 1.0% share (release-4)
-     - VDD 0.83% (5.79 mV), VSS 0.61% (4.29 mV)
-   * - Power of the unit, workload activity at TT (release-4)
-     - 798.6 mW, of which each slice 96.67 mW
+   * - Static IR drop in the slice against its 1.0% share, sign-off (release-8)
+     - VDD 0.87% (6.09 mV), VSS 0.73% (5.13 mV)
+   * - Power of each slice, workload activity at TT, sign-off (release-8)
+     - 97.13 mW (est.)
+   * - Macro power in the slice's power run and IR analysis (release-8)
+     - 86.03 mW: 76.43 mW from the kit's Liberty energies at the workload's rates, and the
+       plan's 0.6 mW a 64x64 and 1.2 mW a 256x64 macro (9.6 mW)
+   * - Power of the unit
+     - not measured on release 1.3, because run release-8 stopped before the unit's power run
 
 
 Scan
@@ -421,7 +436,7 @@ The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`
 and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
 stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains (floorplan check, release-4)
+.. list-table:: Scan chains (floorplan check, release-8)
    :header-rows: 1
    :widths: 16 14 46 24
 
@@ -431,41 +446,43 @@ stages of each synchronizer are not on the chains. In ``func`` mode you hold ``s
      - Flops
    * - 8s + c, for s from 0 to 7 and c from 0 to 7
      - ``core_clk``
-     - Core chain c of slice s (1,138 or 1,139 flops), then 167 or 168 top core flops near
+     - Core chain c of slice s (1,261 or 1,262 flops), then 208 or 209 top core flops near
        that slice
-     - 1,305 or 1,306
+     - 1,469 or 1,470
    * - 64
      - ``ring_clk``
      - Ring chains of slices 0 to 3, slice 0 first, then 153 top ring flops
-     - 1,457
+     - 1,465
    * - 65
      - ``ring_clk``
      - Ring chains of slices 4 to 7, slice 4 first, then 154 top ring flops
-     - 1,458
+     - 1,466
 
-The chains hold 86,478 scan flops in all, and none more than 1,600. A full load takes 1,458
-shift cycles, 14.58 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
+The chains hold 96,974 scan flops in all, and none more than 1,600. A full load takes 1,470
+shift cycles, 14.70 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
 lengths.
 
 
 Spare cells
 -----------
 
-The block carries spare cells for fixes in the metal and via layers alone: 69 groups in each
-slice and 57 in the top, 10,962 cells in all. A group holds two inverters, two buffers, a
-NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two flip-flops
-without scan and a tie-low and a tie-high cell. Every input is tied, every output is open,
-and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no timed
-path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare cells,
-gives the kinds, the drive strengths, the placement and how a change uses them.
+The block carries spare cells for fixes in the metal and via layers alone: 74 groups in each
+slice and 66 in the top, 11,844 cells in all (release-8). A group holds two inverters, two
+buffers, a NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two
+flip-flops without scan and a tie-low and a tie-high cell. Every input is tied, every output is
+open, and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no
+timed path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare
+cells, gives the kinds, the drive strengths, the placement and how a change uses them.
 
 The hand-off netlist and the GDS carry the spares as ordinary cells named ``spare_GROUP_KIND``
 (``spare_g03_04_xor2_a``, for example), with the tie nets ``spare_GROUP_low`` and
-``spare_GROUP_high``. Your checks should expect unloaded outputs and tied inputs on them and
-on nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
+``spare_GROUP_high``. Your checks should expect unloaded outputs and tied inputs on them and on
+nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
 micrometres from the level's origin, its group and the unit of the nearest register, one file
-for the slice and one for the top. The finish stage of each level writes its map, and
-``make spare-maps`` copies both into ``doc/spares/``.
+for the slice and one for the top. The finish stage of each level writes its map, and ``make
+spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` of this tree are
+still those of release 1.1 (1,242 and 1,026 spares), so take release 1.3's from ``make
+spare-maps`` after the layouts are built.
 
 
 Views handed over
@@ -511,7 +528,7 @@ times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 th
 ``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
 of the slow and fast views that passes a macro is an estimate.
 
-.. list-table:: Block figures (release 1.1, run release-4 of 3912132)
+.. list-table:: Block figures (release 1.3, run release-8 of 8c97650)
    :header-rows: 1
    :widths: 60 40
 
@@ -519,61 +536,69 @@ of the slow and fast views that passes a macro is an estimate.
      - Value
    * - Standard cells of the top level and of each slice, taps and fill aside, spares
        included
-     - 61,049 and 43,841
+     - 80,989 and 46,969
    * - Spare cells of the top level and of each slice
-     - 1,026 and 1,242
+     - 1,188 and 1,332
    * - Worst setup slack at SS and hold slack at FF, top level, in the flow
-     - +35.0 ps and +17.4 ps
-   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
-     - +54.9 ps and +16.6 ps, +32.6 ps and +11.2 ps
-   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
-     - +32.4 ps and +11.8 ps
-   * - Global routing overflow and router violations
+     - +31.0 ps and +15.0 ps
+   * - Worst setup slack at SS and hold slack at FF, slice, sign-off
+     - +55.0 ps and +11.5 ps
+   * - Worst setup slack at SS and hold slack at FF, top level in sign-off and whole unit
+       read flat (flat timing)
+     - not measured, because run release-8 stopped in the unit's sign-off
+   * - Global routing overflow and router violations, both levels
      - 0 and 0
    * - Product rule violations at both levels
      - 0
 
+Release 1.3 is not signed off. The slice's sign-off of release-8 failed only its mutant draw,
+25 of 30 mutants caught against a bar of 85%. The unit's sign-off had failed its size check
+(59,815 cells, buffers and ties aside, against at most 45,000) when it stopped in its grid
+check.
 
-Release 1.2
+
+Release 1.3
 -----------
 
-Release 1.2 changes the set function of each slice's edge hash (*Hichiriki-SXU
-specification*, sections Edges and the edge hash and Release 1.2). It is a change of the
-slices' metal and via layers alone: the block keeps the outline, pins, abstract, base layers
-and routed top of release 1.1, and each slice rewires 17 of its spare ``XOR2x2`` cells in
-front of the hash's issue register. Your floorplan, pin and supply connections stay as they
-are, and only the GDS, the netlists, the slices' parasitics and the timing views change.
+Release 1.3 is a new layout of both levels from the RTL. Each slice names its vertices with a
+new index scheme, runs one pipelined interpolator lane, and answers the dispatcher's
+``blk_hold`` on a new output, ``blk_held``, and the merger keeps 24 chunk bases a slice
+instead of eight. The unit's ports are unchanged: the same names, widths, directions, clocks
+and budgets.
 
-A block can leave the mesh port with fewer vertex records than in release 1.1, because fewer
-of its edges find their hash set full. The triangles and vertex positions are the same, and a
-block of a plane across one axis now gives exactly one vertex record an edge. The indices that
-the triangles name, the block end record's vertex count and the slices' Duplicates registers
-can differ from release 1.1's. Take the chip's reference vectors from the model of release
-1.2: ``make eco-tree`` writes it to ``build/eco/src/model/sxu_model.py``, and ``python3
-build/eco/src/model/sxu_model.py cases`` writes the testbench data beside it.
+These changes reach you:
 
-``make eco`` builds release 1.2 from release 1.1's routed levels, and ``make eco-handoff``
-writes its views into ``build/eco/handoff/`` in the same form as ``make handoff``. In the
-slice's netlist 17 spare cells now have loads and their inputs on logic nets, and the spare map
-``doc/spares/sxu_slice.eco.csv`` marks them. Your checks of the spares should expect those 17
-in each slice.
+* The block grows from 597.888 x 318.330 um to 599.994 x 323.190 um (193,912 um2), because the
+  slice grows to 145.476 x 129.600 um and the spine to 237 rows (63.99 um). Every pin moves.
+  The fabric pins span y = 130.668 to 186.128 um, the mesh pins y = 146.796 to 192.272 um and
+  the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
+  x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
+  straps on M8. Take the new abstract and place the block again against your bus tracks.
+* The figures of this document are those of run release-8: pins, the flow's timing and clock
+  latency, the slice's sign-off, scan chains, spares and the block figures. Release-8 stopped
+  in the unit's sign-off, so the unit's sign-off timing, its flat timing, its IR drop and its
+  power are not yet measured for release 1.3 (sections Ports and timing budgets, Clocks and
+  modes, and Power).
+* On the mesh port every crossed edge gives one vertex record unless its hash set is full, at
+  any block size. In release 1.2 an edge could also give a second record when a new index
+  epoch started within the block. The triangles and the vertex positions of a block are
+  unchanged, but its vertex records, the indices that its triangles name, its end record's
+  vertex count and the slices' Duplicates and Epochs registers can differ from release 1.2's.
+* Each slice has 24 chunks, 16 for the vertices that its hash stores and 8 for duplicates. As
+  each slice leaves a core reset it opens its first two chunks of each kind, so the base
+  counter (unit register 0x06) reads 32 after a core reset with no block sent.
+* The drained bit of a slice (unit register 0x02) is now the ``blk_hold`` that the dispatcher
+  drives, and ``blk_hold`` and ``blk_held`` form a four-phase exchange. The bit can therefore
+  stay set for a few cycles after you set the slice's enable bit, and the slice takes no block
+  until its ring node has applied every case table write that it marked done. You load a case
+  table as before. *Hichiriki-SXU interface*, sections Unit registers and Case table writes,
+  gives the exchange and the bounds within which a ring node's view of ``blk_hold`` follows an
+  enable write, the end of a slice's last block and a core reset.
+* Take the chip's reference vectors from this tree's model, ``model/sxu_model.py``.
+  ``python3 model/sxu_model.py cases`` writes the testbench data.
 
-.. list-table:: Block figures of release 1.2 (run release-6, d0dea14)
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - Standard cells of the top level and of each slice, taps and fill aside, spares
-       included
-     - 61,049 and 43,841, as in release 1.1
-   * - Spare cells in use, each slice
-     - 17 ``XOR2x2``
-   * - Worst setup slack at SS and hold slack at FF, sign-off, top level and slice
-     - +54.9 ps and +16.6 ps, +32.5 ps and +11.1 ps
-   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
-     - +32.4 ps and +12.3 ps
-   * - Power of the bench workload at TT, sign-off, unit and slice
-     - 798.6 mW and 96.67 mW
-   * - Product rule violations at both levels
-     - 0
+Release 1.2's metal change stays in ``eco/``. Its patches, ECO stages and sign-off
+configurations run at commit 27c9b97, where ``make eco`` and ``make eco-handoff`` build release
+1.2 from release 1.1's routed levels. In this tree they are outside the build, and release 1.3
+builds the set fold of release 1.2 from the RTL (*Hichiriki-SXU specification*, section Set
+fold of the edge hash).

@@ -675,101 +675,102 @@ west-east spine that holds the top's logic.
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline is set by a 52% starting utilization, counted as cell and macro area over core
+The outline is set by a 53.5% starting utilization, counted as cell and macro area over core
 area. The floorplan script computes it from the synthesized netlist, in an even number of
 rows, and keeps room for hold buffers beside the macro pin edges.
 
 The specification's limits hold the outline to die-area goals of 19,000 um2 for the slice and
-195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where the outline gave a slice
-die of 18,509 um2 and a unit die of 189,320 um2, with room for late RTL changes that a report
-or a failing test calls for. The 10-entry cube queue (5a42001) is such a change. The
-floorplan recomputes the outline from the new netlist, which gives a slice die of 18,733 um2
-and a unit die of 190,326 um2, both within the limits. The sign-off command checks both
+195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where a 52% starting
+utilization gave a slice die of 18,509 um2 and a unit die of 189,320 um2, with room for late
+RTL changes that a report or a failing test calls for. Release 1.3's netlist holds 9,771 um2 of
+cells and macros, and at 52% the floorplan's rule would give it a slice die of 19,387 um2, over
+the goal. The floorplan therefore starts at 53.5%, which gives a slice die of 18,854 um2 and a
+unit die of 193,912 um2 (release-8), both within the limits. The sign-off command checks both
 levels against them.
 
 The requirements estimate the unit at about 215,000 placed cells, 25,000 for each slice and
-15,000 for the top. The unit places 8 x 42,520 + 58,881 = 399,041 cells (slice-route-6 and
-top-route-7), 1.86 times the estimate, and no function was cut to approach it. The table
-gives the counts of each level by kind.
+15,000 for the top. The unit of release-8 places 8 x 46,969 + 80,989 = 456,741 cells, spares
+included, 2.12 times the estimate, and no function was cut to approach it. The table gives the
+counts of each level by kind.
 
-.. list-table:: Cells at synthesis and placed (5a42001)
+.. list-table:: Cells at synthesis and placed (release-8)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Kind
      - Slice
      - Top
-   * - Synthesized netlist
-     - 33,611
-     - 43,414
-   * - Netlist after the scan swap
-     - 35,254
-     - 43,517
-   * - Setup and slew repair buffers
-     - 1,495
-     - 9,895
+   * - Synthesized netlist, macros and slices aside
+     - 35,214
+     - 60,178
+   * - Setup and slew repair and scan enable buffers, less the cells that repair removed
+     - 3,086
+     - 12,403
    * - Hold buffers
-     - 4,541
-     - 3,718
+     - 6,079
+     - 5,393
    * - Port buffers
-     - 653
+     - 656
      - 1,257
    * - Clock tree
-     - 577
-     - 492
+     - 602
+     - 570
+   * - Spare cells
+     - 1,332
+     - 1,188
    * - Placed, taps and fill aside
-     - 42,520
-     - 58,879
+     - 46,969
+     - 80,989
 
-The unit routed in top-route-7 (adb0665), which changed only the power grid, places 58,881
-cells at the top.
+The slice synthesizes to 35,214 cells against its estimate of 25,000 because of its
+registers. It has 10,431, and the 10,419 of them that become scan flops of 0.36 um2 take about
+3,800 um2 alone. The vertex job queue (2,169 registers), the edge hash with its 512 valid flops
+(1,494), the 10-entry cube queue of 147-bit records (1,482) and triangle assembly (835) are the
+largest groups. Layout adds 11,755 cells. The scan swap replaces each flop with its scan twin
+and adds no cell, and most of the 6,079 hold buffers sit on the scan chains (see Hold buffers
+below).
 
-The slice synthesizes to 33,611 cells against its estimate of 25,000 because of its
-registers. It has 9,458, about 9,100 on ``core_clk``, and as scan flops of 0.36 um2 they
-alone take about 3,300 um2. The 10-entry cube queue of 147-bit records, the vertex job queue,
-triangle assembly and the 512 hash valid flops are the largest groups. Layout adds 8,909
-cells. Scan adds an inverter beside each flop whose polarity the kit's scan flop cannot keep,
-and most of the 4,541 hold buffers sit on the scan chains (see Hold buffers below).
-
-The top synthesizes to 43,414 cells against its estimate of 15,000. It has 11,022 registers,
-7,389 of them in the merger: 16 link FIFOs of eight records, the link registers and the
-chunk table. The dispatcher with the bus registers, the output and skid registers and the
-centre register hold most of the rest. The packer's 16-to-8 select of 64-bit records adds
-its logic to that, and synthesis reports no separate count for it. Layout adds 15,465 cells,
-most of them the 9,895 setup and slew repair buffers and the 3,718 hold buffers.
+The top synthesizes to 60,178 cells against its estimate of 15,000. It has 13,638 registers,
+9,997 of them in the merger: 16 link FIFOs of eight records (5,872), the chunk table of 192
+16-bit bases with their valid bits (3,264), and the link registers. The dispatcher (1,300), the
+output and skid registers (1,224), the unit's ring node (559) and the centre register (516)
+hold most of the rest. The packer's 16-to-8 select of 64-bit records adds its logic to that,
+and synthesis reports no separate count for it. Layout adds 20,811 cells, most of them the
+repair and scan enable buffers and the 5,393 hold buffers.
 
 The table gives the slice's outline.
 
-.. list-table:: Slice outline (5a42001)
+.. list-table:: Slice outline (release-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Registers at synthesis
-     - 9,458, about 9,100 on ``core_clk``
+     - 10,431, of which 10,091 on ``core_clk`` become scan flops
    * - Macros, 12 of 234.1 um2 and 2 of 702.2 um2
      - 4,213 um2 (est.)
    * - Cells and macros at synthesis
-     - 9,435 um2
-   * - Core, 2,648 sites of 0.054 um by 470 rows of 0.27 um
-     - 142.992 x 126.900 um, 18,146 um2
+     - 9,771 um2
+   * - Core, 2,654 sites of 0.054 um by 472 rows of 0.27 um
+     - 143.316 x 127.440 um, 18,264 um2
    * - Utilization at the floorplan
-     - 52%
+     - 53.5%
    * - Utilization after the clock tree and repairs
-     - 60%
+     - 64%
    * - Die, with a margin of four rows (1.08 um) on each side
-     - 145.152 x 129.060 um, 18,733 um2
+     - 145.476 x 129.600 um, 18,854 um2
 
 The margin keeps the pins and the ends of the supply straps clear of each other. The scan
 flops, which replace the synthesized flops after the floorplan, and the hold and repair
-buffers bring the utilization from 52% to 60%.
+buffers bring the utilization from 53.5% to 64%.
 
-The slice has 660 ports, all on its south edge, which faces the spine. Its 658 signal pins
-are on M5, two tracks (0.096 um) apart, which takes 63.2 um of the 145.152 um edge. The
-broadcast pins sit in the middle, the block control pins beside them, the link pins towards
-the east end and the ring and scan pins towards the west end. The two clock pins are on M6
-at the middle of the edge.
+The slice has 661 ports, all on its south edge, which faces the spine. Its 659 signal pins
+are on M5, two tracks (0.096 um) apart, which takes 63.3 um of the 145.476 um edge. The
+broadcast pins sit in the middle, the block control pins beside them (``blk_hold`` to the west,
+``blk_credit``, ``blk_idle`` and ``blk_held`` to the east), the link pins towards the east end
+and the ring and scan pins towards the west end. The two clock pins are on M6 at the middle of
+the edge.
 
 Inside the slice the input register, link FIFOs and ring node stand beside the pins. The eight
 store macros stand in a band next to that logic, in facing pairs with one of each pair
@@ -792,42 +793,42 @@ the same tracks. The centre channel, between slices 1 and 2, carries the north p
 clock trunk and is kept within the 12 um that the requirements allow. The two side channels
 carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
-.. list-table:: Unit outline from the slice die of 145.152 x 129.060 um (5a42001)
+.. list-table:: Unit outline from the slice die of 145.476 x 129.600 um (release-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Side channels
-     - 3.456 um
+     - 3.132 um
    * - Centre channel
-     - 10.368 um
-   * - Width, four slices and three channels
-     - 597.888 um
-   * - Spine, 223 rows of 0.27 um
-     - 60.210 um
+     - 11.772 um
+   * - Width, four slices, three channels and one site east of slices 3 and 7
+     - 599.994 um
+   * - Spine, 237 rows of 0.27 um
+     - 63.990 um
    * - Height, two slices and the spine
-     - 318.330 um
+     - 323.190 um
    * - Die area
-     - 190,326 um2
+     - 193,912 um2
 
 Rows exist only in the spine, where the top's logic lives. The top's cells are placed in the
-221 rows between the slices, and the row next to each slice edge stays empty, so that the
-outer rails clear the slices. The routed unit of 5a42001 places 58,879 cells of 8,819 um2 in
-35,676 um2 of rows, 24.7% (top.phys), so the spine's height is set by the wires that run along
-it, not by its cells.
+235 rows between the slices, and the row next to each slice edge stays empty, so that the
+outer rails clear the slices. The routed unit of release-8 places 80,989 cells of 11,768 um2,
+taps aside, in 38,070 um2 of rows, 30.9%, so the spine's height is set by the wires that run
+along it, not by its cells.
 
-The centre channel has 216 M5 tracks and 162 M7 tracks, every third M7 track being reserved
+The centre channel has 245 M5 tracks and 184 M7 tracks, every third M7 track being reserved
 for the chip's buses. The north edge has 155 pins: the two clocks, 78 other inputs (both
 resets, ``ring_in_valid``, ``ring_in_data``, ``scan_en`` and 66 ``scan_in``) and 75 outputs
 (``ring_out_valid``, ``ring_out_data`` and 66 ``scan_out``). Every other M5 track gives only
-108 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
-power strap or next to one. Of the 108 unreserved M7 tracks, the nine straps of the unit's M7
-grid in the channel take nine and close the nine beside them, which leaves 90 places. The
-clock pins sit on free M7 tracks at the middle of the channel, a few tracks apart. The other
-inputs go west of them and the outputs east, nearest the middle first, each on the nearest
-free M5 or M7 place. In the routed unit (top-route-7) the pins take 82 M5 and 73 M7 places,
-and 26 M5 and 17 M7 places are left.
+122 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
+power strap or next to one. Of the 123 unreserved M7 tracks, the six straps of the unit's M7
+grid in the channel and one fill strap at the edge of slice 1 take seven and close the six
+free tracks beside them, which leaves 110 places. The clock pins sit on free M7 tracks at the
+middle of the channel, a few tracks apart. The other inputs go west of them and the outputs
+east, nearest the middle first, each on the nearest free M5 or M7 place. In the routed unit
+(release-8) the pins take 82 M5 and 73 M7 places, and 40 M5 and 37 M7 places are left.
 
 .. list-table:: Wires crossing the middle of the spine
    :header-rows: 1
@@ -839,8 +840,8 @@ and 26 M5 and 17 M7 places are left.
      - 512
    * - Valids of slices 2, 3, 6 and 7
      - 4
-   * - ``blk_credit``, ``blk_hold`` and ``blk_idle`` of slices 2, 3, 6 and 7
-     - 12
+   * - ``blk_credit``, ``blk_hold``, ``blk_held`` and ``blk_idle`` of slices 2, 3, 6 and 7
+     - 16
    * - Vertex and triangle links of slices 0, 1, 4 and 5, with credits
      - 400
    * - Ring, slice 1 to 2 and slice 6 to 5
@@ -848,12 +849,22 @@ and 26 M5 and 17 M7 places are left.
    * - Resets and scan, at most
      - 49
    * - Total, at most
-     - 995
+     - 999
 
-The spine has 1,254 M4 tracks and 940 M6 tracks, 2,194 in all, so the crossing uses 45% of
-them. A spine of 50 um (1,830 tracks) overflowed in global routing where the merger's wires
-enter the mesh port region, so the layout script sets 60 um. A two-way bus, which fed every
-slice from the centre, would have put about 1,480 wires across the west half.
+The spine has 1,333 M4 tracks and 1,000 M6 tracks, 2,333 in all, so the crossing uses 43% of
+them. The crossing does not set the spine's height. The merger's wires into the mesh port
+region do. A spine of 50 um overflowed in global routing where they enter the region, and
+release 1.2 was routed with 60 um. Release 1.3's merger keeps 24 chunk bases a slice, and at
+60 um global routing overflowed in one column of places at the region's west edge. The layout
+script sets the spine to 237 rows (63.99 um), which routes with no overflow.
+
+The mesh port region holds the output stage and the cells between it and the east pins. It is
+fenced 28 um from the east edge, so that the output registers stay within 30 um of their pins,
+and it stays 5 um clear of each slice row. The link pins of slices 3 and 7 lie under the
+region, and the clearance lets their link registers sit beside the pins instead of west of the
+fence. A band of 10 um west of the region is held to at most 40% cell density, so that the
+merger's cells do not pack against the fence where its wires cross it. A two-way bus, which fed
+every slice from the centre, would have put about 1,480 wires across the west half.
 
 Pins, layers and product rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,7 +883,7 @@ pins on the north edge over the centre channel.
      - Check
    * - Every third M7 track over the unit, at x = 0.016 + 0.192 j um from the unit origin,
        stays free of unit shapes, M7 to M8 power vias included
-     - M7 routing blockages on those 3,114 tracks (j = 0 to 3113 over the 597.888 um width)
+     - M7 routing blockages on those 3,125 tracks (j = 0 to 3124 over the 599.994 um width)
        before routing, and M7 straps and their vias only between them
      - rule report on the routed database
    * - Clock from the root to the slice pins on M6 and M7 only, and inside slices above the
@@ -893,16 +904,16 @@ Power
 ~~~~~
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its power pins.
-The top grid has M7 straps of minimum width on one free track of every 18 (1.152 um), VDD and
-VSS in turn. Over the slices it adds fill straps on five more tracks of every 18, on free
-tracks that are neither next to another strap nor over a slice clock pin, because a strap that
-ends at the slice edge beside one that runs on breaks M7's corner spacing. Each fill strap has
-a strap of the other net on the free track beside it, with the same extent, so that over the
-slices every free track carries a strap except the one beside each full-height strap and those
-near the slice clock pins. The cuts of two adjacent straps land on straps of different nets,
-which lie apart in y, so they keep the cut spacing. M8 and M9 carry straps of 1.8 um every
-5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The M9 straps
-are the unit's supply pins, and its abstract adds the M8 straps to them.
+The top grid has M7 straps of minimum width on one free track of every 27 (1.728 um, the slice
+column step), VDD and VSS in turn. Over the slices it adds fill straps on eight more tracks of
+every 27, on free tracks that are neither next to another strap nor over a slice clock pin,
+because a strap that ends at the slice edge beside one that runs on breaks M7's corner spacing.
+Each fill strap has a strap of the other net on the free track beside it, with the same extent,
+so that over the slices every free track carries a strap except the one beside each full-height
+strap and those near the slice clock pins. The cuts of two adjacent straps land on straps of
+different nets, which lie apart in y, so they keep the cut spacing. M8 and M9 carry straps of
+1.8 um every 5.6 um a rail, and one more VSS strap on M6 runs along the spine's north rows. The
+M9 straps are the unit's supply pins, and its abstract adds the M8 straps to them.
 
 The static drop limit of 2.5% a rail is shared between the levels, because their drops add.
 The slice has 1.0% and the top 1.5%. The IR analyses take the macros' power from the sign-off
@@ -915,7 +926,10 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps.
+3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps. Both
+runs are of the earlier outline, whose M7 straps stood on one track of every 18. Release 1.3's
+top level has not been measured, because run release-8 stopped in the unit's sign-off before
+the unit's power run that ``ir-top`` reads.
 
 .. list-table:: Top-level static IR drop by bump array
    :header-rows: 1
@@ -934,24 +948,24 @@ feeds each slice's current into its pins where its cells draw it, on the routed 
      - 8.79 mV, 1.26%
      - 11.00 mV, 1.57%
 
-A 40 um array meets the top's share at both alignments. Most of the drop at the worst
-alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
-columns of the south slices draw their current, and M7 carries that current beside M9: the
-pair straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of
-release-4 measures the slice's drop at 0.83% on VDD and 0.61% on VSS, and the sign-off
-command's analysis of the unit with the slice abstract in pieces reads 0.62% and 0.56% from
-the nominal array.
+On that outline a 40 um array met the top's share at both alignments. Most of the drop at the
+worst alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
+columns of the south slices draw their current, and M7 carries that current beside M9: the pair
+straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of release-8
+measures the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its
+1.0%. The sign-off command's analysis of the unit did not run on release-8.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The macros' inputs need 50 ps of hold (est.). A slice has 1,084 switching macro inputs (78 on
-each two-port macro, whose write masks are tied, and 74 on each single-port macro). About 830
-of them are fed straight from a register and were planned to need about 1,200 hold buffers
-(est.). The routed slice (slice-route-6) has 4,541. About 910 of them lead to macro inputs, as
-planned, about 640 to register data inputs, and about 2,980 to the scan inputs of flops. In
-``shift`` mode a chain steps from one flop's output to the next flop's scan input with no
-logic between them, so these steps need hold buffers at the FF corner.
+The macros' inputs need 50 ps of hold (est.). A slice has 1,008 switching macro inputs: 78 on
+each store bank (77 on one), 62 on each hash bank, 74 on the case table and 63 on the vertex
+buffer. The others, the two-port macros' write masks among them, are tied. The floorplan keeps
+room for five hold buffers on each switching input beside the macro's pin edge. The routed
+slice of release-8 has 6,079 hold buffers. About 900 of them lead to macro inputs, about 960 to
+register data inputs, and about 4,200 to the scan inputs of flops. In ``shift`` mode a chain
+steps from one flop's output to the next flop's scan input with no logic between them, so these
+steps need hold buffers at the FF corner.
 
 Clock tree
 ----------
@@ -972,12 +986,12 @@ Scan flops replace every flop but the two stages of each synchronizer (``sxu_syn
 1,600 flops. A scan shift simulation shifts a pattern through every chain in ``shift`` mode.
 
 Each slice has eight ``core_clk`` chains and one ``ring_clk`` chain, declared as ports in its
-RTL. A slice holds 9,108 ``core_clk`` scan flops, which four chains would split into 2,277
-each, so it has eight of 1,138 or 1,139 flops. Its ring node holds 326 ``ring_clk`` scan
+RTL. A slice holds 10,091 ``core_clk`` scan flops, which four chains would split into about
+2,523 each, so it has eight of 1,261 or 1,262 flops. Its ring node holds 328 ``ring_clk`` scan
 flops, which form the ring chain. The top joins these with its own flops into the 66 chains
 listed in *Hichiriki-SXU integration notes*, section Scan.
 
-.. list-table:: Scan chain lengths (floorplan check, 5a42001)
+.. list-table:: Scan chain lengths (floorplan checks, release-8)
    :header-rows: 1
    :widths: 16 26 26 16 16
 
@@ -987,24 +1001,24 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - Length
      - Room to 1,600
    * - 0 to 63, ``core_clk``
-     - one core chain, 1,138 or 1,139
-     - 167 or 168 of the top's 10,699 ``core_clk`` flops
-     - 1,305 and 1,306
-     - at least 294
+     - one core chain, 1,261 or 1,262
+     - 208 or 209 of the top's 13,315 ``core_clk`` flops
+     - 1,469 and 1,470
+     - at least 130
    * - 64 and 65, ``ring_clk``
-     - four ring chains, 1,304
+     - four ring chains, 1,312
      - 153 or 154 of the top's 307 ``ring_clk`` flops
-     - 1,457 and 1,458
-     - at least 142
+     - 1,465 and 1,466
+     - at least 134
 
-The slice parts are counted by the floorplan check on the routed slice, and the top parts and
-lengths in the routed unit, both of 5a42001. The unit has 86,478 scan flops in all, 9,434 in
-each slice and 11,006 in the top. The top shares out its flops of each clock by location and
-count. It cuts them into one region around each slice's chain ends, each region holding a
-share in proportion to the number of chains that end there, and splits each region evenly
-among its chains. Stitching sets no cap, so the floorplan check fails any chain over 1,600
-flops. With even shares, the top's ``core_clk`` flops can grow to 29,504 (461 a chain above
-the longest slice part of 1,139) and its ``ring_clk`` flops to 592 (296 a chain) before a
+The slice parts are counted by the slice's stitching stage, and the top parts and lengths by
+the unit's floorplan check, both on the layouts of release-8. The unit has 96,974 scan flops in
+all, 10,419 in each slice and 13,622 in the top. The top shares out its flops of each clock by
+location and count. It cuts them into one region around each slice's chain ends, each region
+holding a share in proportion to the number of chains that end there, and splits each region
+evenly among its chains. Stitching sets no cap, so the floorplan check fails any chain over
+1,600 flops. With even shares, the top's ``core_clk`` flops can grow to 21,632 (338 a chain
+above the longest slice part of 1,262) and its ``ring_clk`` flops to 576 (288 a chain) before a
 chain reaches the limit.
 
 Spare cells
@@ -1065,12 +1079,11 @@ other cell.
 A fold of more key bits into an index is the most likely change, so a group holds four
 two-input exclusive gates. An XNOR2 serves as an XOR2 with one input or the output inverted.
 
-Drive strengths follow the nets that a change repairs. In the routed slice of release 1.1
-(release-4), nine in ten of the back end's gate outputs have a fan-out of five or less and a half-perimeter
-of 13.7 um or less, about 6 fF with the pins, which an ``XOR2x2`` in LVT drives in about 40 ps
-at SS. In the top, nine in ten of the merger's and the dispatcher's gate outputs have a
-fan-out of six or less and a half-perimeter of 23.9 um or less, and a spare stands up to 20 um
-from its logic, so the top's gates and drivers are twice as strong.
+Drive strengths follow the nets that a change repairs. In the routed slice of release-8, nine
+in ten of the back end's gate outputs have a fan-out of six or less and a half-perimeter of
+13.3 um or less. In the top, nine in ten of the merger's and the dispatcher's gate outputs
+have a fan-out of six or less and a half-perimeter of 22.2 um or less, and a spare stands up to
+20 um from its logic, so the top's gates and drivers are twice as strong.
 
 Groups
 ~~~~~~
@@ -1084,7 +1097,7 @@ stands at the mean of the uncovered cells within reach of the first uncovered ce
 location. Grid groups are named for their column and row (``spare_g03_04``), the others by
 their order (``spare_n016``), so that a run of the same database gives the same names.
 
-.. list-table:: Spare groups (release 1.1, run release-4)
+.. list-table:: Spare groups (release-8)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1095,23 +1108,23 @@ their order (``spare_n016``), so that a run of the same database gives the same 
      - 20 um
      - 40 um, on the spine's rows
    * - Reach from a cell of the listed logic to a group's centre
-     - 10 um when placed, 13.0 um as routed
-     - 20 um when placed, 22.9 um as routed
+     - 10 um when placed, 12.2 um as routed
+     - 20 um when placed, 22.4 um as routed
    * - Groups on the grid, and near the listed logic
-     - 32 and 37
-     - 14 and 43
+     - 32 and 42
+     - 28 and 38
    * - Spare cells
-     - 1,242 (69 groups)
-     - 1,026 (57 groups)
+     - 1,332 (74 groups)
+     - 1,188 (66 groups)
    * - Share of the level's placed cells
-     - 2.83% of 43,841
-     - 1.68% of 61,049
+     - 2.84% of 46,969
+     - 1.47% of 80,989
    * - Cell area, padding aside
-     - 161 um2, 0.86% of the die
-     - 152 um2, 0.08% of the die
+     - 173 um2, 0.92% of the die
+     - 174 um2, 0.09% of the die
 
-The outlines of release 1.0.1 stand. The spares take the room that the 52% starting
-utilization left, and the unit carries 10,962 spare cells in all (eight slices and the top).
+The spares take room that the starting utilization leaves in the rows, and the unit carries
+11,844 spare cells in all (eight slices and the top).
 
 Ties, holds and flops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1122,23 +1135,22 @@ the others, so that both tie nets have loads and either constant is at hand. The
 tie cells and both tie nets are ``dont_touch``, so that no repair sizes, buffers or removes
 them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Their clock
 is a constant, so they lie on no timed path, and a repair that recovers area is free to size
-them down. In the top of release 1.1 (release-4) the setup repair that follows the clock tree
-did so. All 114 top flops stand as ``DFFHQNx1``, with half the output drive of the
-``DFFHQNx2`` that the spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at
-SS). The slice's flops are placed as ``DFFHQNx1``, the smallest drive, and no stage changed
-them. No other spare at either level was resized, and none was removed.
+them down. In the top the setup repair that follows the clock tree does so. All 132 top flops
+of release-8 stand as ``DFFHQNx1``, with half the output drive of the ``DFFHQNx2`` that the
+spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at SS). The slice's flops
+are placed as ``DFFHQNx1``, the smallest drive, and no stage changed them. No other spare at
+either level was resized, and none was removed.
 
-The next build of the top's base layers holds the spare flops (``dont_touch``) right after the
-clock tree is built and before the repairs, so that they keep ``DFFHQNx2``. The tree builder
-runs before the hold and sees them as it does now. Release 1.2 keeps the top's base layers of
-release 1.1, and with them the ``DFFHQNx1`` flops.
+To keep ``DFFHQNx2`` in the top, the spare flops must be held (``dont_touch``) right after the
+clock tree is built and before the repairs. The tree builder runs before the hold and sees
+them as it does now. The flow of release 1.3 does not hold them yet.
 
 A spare flop's ``D`` and ``CLK`` are both on the group's tie-low net. To use one, you cut
-``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. A leaf buffer
-stands within 12.9 um of every slice group's centre (2.5 um at the median) and within 27.2 um
-of every top group's centre (5.4 um at the median). The pin adds about 0.45 fF and the wire
-about as much again per few micrometres, which moves that leaf's arrival by a picosecond or
-two, so the change is timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
+``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. In release-8 a
+leaf buffer stands within 7.8 um of every slice group's centre (2.8 um at the median) and
+within 40.8 um of every top group's centre (4.1 um at the median). The pin adds about 0.45 fF
+and the wire adds more with each micrometre, which moves that leaf's arrival, so the change is
+timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
 The flop has no reset, so a state bit that needs one gets it through a spare gate on ``D``.
 
 The spares are outside the scan chains. A flop that a later change takes from the spares can
@@ -1160,17 +1172,18 @@ padding on each side, and the rule report counts them.
 Spares at the edge hash
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in
-the edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
-register. Synthesis has merged the set's exclusive-ORs into the pick's and-or gates: the
-fan-in of the 24 set bits of the issue register (``edge_set``) is 355 gates of the and-or
-kinds and not one XOR. A change of the set function is therefore best made at those 24 flops.
-You cut each ``edge_set`` flop's ``D`` from its net and put a spare XOR2 between them, whose
-other input is the key bit to fold in, taken from the ``D`` net of the same bank's
-``edge_key`` flop. A fold of one more key bit into each set bit rewires at most the 24
-``edge_set`` flops and takes at most 24 XOR2. A key bit that is constant in a bank, whose
-``edge_key`` flop synthesis has tied low, takes no gate there, so the fold of release 1.2 took
-17 in the routed slice of release 1.1 (section Set fold of the edge hash).
+The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in the
+edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
+register. Synthesis merges almost all of the set's exclusive-ORs into the pick's and-or gates.
+In the routed slice of release-8 the fan-in of the 24 set bits of the issue register
+(``edge_set``) is 393 cells, of which one is an XOR2 and one an XNOR2. A change of the set
+function is therefore best made at those 24 flops. You cut each ``edge_set`` flop's ``D`` from
+its net and put a spare XOR2 between them, whose other input is the key bit to fold in, taken
+from the ``D`` net of the same bank's ``edge_key`` flop. A fold of one more key bit into each
+set bit rewires at most the 24 ``edge_set`` flops and takes at most 24 XOR2. A key bit that is
+constant in a bank, whose ``edge_key`` flop synthesis has tied low, takes no gate there, so the
+fold of release 1.2 took 17 in the routed slice of release 1.1 (section Set fold of the edge
+hash).
 
 
 Set fold of the edge hash
