@@ -633,7 +633,7 @@ bounds below, with the ring clock at 4.0 ns and the core clock at 938 ps.
      - 4 ring cycles. A write that the node marks done in these cycles is applied once the
        reset has ended, before the slice takes a block.
    * - ``core_rst_n`` rises
-     - 9 ring cycles, for a slice that is not enabled
+     - 18 ring cycles, for a slice that is not enabled
 Leave at least 16 idle ring cycles after a case table write before the next one to the same
 slice, and the next one is not refused for this reason while ``core_clk`` runs. A write sent
 sooner may be refused. The macro's contents are not reset. The table is unknown after power-up
@@ -871,7 +871,7 @@ The ring keeps working. The iso level and enable mask are kept, and so are the c
 Reads of core values may be stale until the reset ends. A node sees ``blk_hold`` fall within
 4 ring cycles after ``core_rst_n`` falls, and refuses case table writes from then on. A write
 that it marked done before then is applied once the reset has ended, before the slice takes a
-block. A node sees ``blk_hold`` again within 9 ring cycles after ``core_rst_n`` rises, for a slice
+block. A node sees ``blk_hold`` again within 18 ring cycles after ``core_rst_n`` rises, for a slice
 that is not enabled. After the reset ``fab_tready`` stays low until the configuration's
 core copy has landed and a store half has been reserved, and each slice pulses ``blk_credit``
 twice.
