@@ -11,29 +11,37 @@ configuration and status. The unit top (`sxu_top`) and the slice are built in AS
 
 ![Routed unit: two rows of four slices along the spine](doc/images/unit_routed.png)
 
-The picture is the routed unit (commit 3912132, run `release-4` in `runs/README.rst`),
-made by `make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice, and
+The picture is the routed unit of release 1.3 (run `release-9` in `runs/README.rst`), made by
+`make doc-pictures`. `doc/images/slice_routed.png` shows the routed slice, and
 `doc/images/slice_spares.png` and `doc/images/unit_spares.png` show both levels with their
-spare groups marked. In release 1.2 the unit's layout is release 1.1's, and
-`doc/images/slice_eco.png` (run release-6's layout, by `make eco-picture`) shows the slice's
-issue register with the 17 spare gates that now feed it.
+spare groups marked.
 
-**Status: release 1.2 (design d0dea14, bench 8640498, run release-7).** Release 1.2 changes the set
-function of each slice's edge hash, so that no plane across one axis fills a hash set, and
-makes the change in the routed slice of release 1.1 in metal alone, on 17 of its spare XOR2
-gates (`doc/specification.rst`, section Release 1.2). The frozen tree builds release 1.1, and
-release 1.2's RTL, model and bench changes are patches in `eco/` that `make eco-tree`
-applies to a copy. In one unbroken `make THREADS=8 SIGNOFF_FLAGS=--record signoff` run from a
-clean clone of 8e598f4 (release-7, 206 minutes) both levels of release 1.1 were rebuilt byte
-for byte and gave SIGNOFF PASS, the ECO started from release 1.1's routed slice by digest,
-release 1.2's configurations gave SIGNOFF PASS at both levels (slice 29 passed, unit 30
-passed), and every own check passed on both builds, with every figure equal to release-6's.
-`signoff run --release` then passed the slice of release 1.2 (30 passed) and the unit of
-release 1.2 (31 passed) with the bench of 8640498, which answers the six surviving control
-mutants of the unit's draw (20 of 20 caught).
-Nothing stands in `signoff/pending`. The sign-off command's `frozen` check counts no cell
-added, removed, resized or moved at either level, with 52 nets routed again in the slice and
-none in the top.
+**Status: release 1.3 (commit 97c8e35, run release-9).** Release 1.3 is a new layout of both
+levels from the RTL, and mends three faults of release 1.2 and one throughput miss:
+
+- A case table write that its ring node marked done could be dropped when the slice's
+  `blk_hold` fell while the write crossed to `core_clk`. A four-phase exchange between
+  `blk_hold` and a new slice output, `blk_held`, now keeps a slice out of dispatch until every
+  write that its node marked done has been applied (`doc/interface.rst`, Case table writes).
+- A counter read could return a value that the counter never held, with bytes from two copies.
+  A read now takes its whole value at its first data byte, and the crossings keep their held
+  word through a source reset.
+- An edge whose hash set never filled could give several vertex records once a block passed
+  212 indices, because a new index epoch cleared the hash. Every vertex now takes a sequence
+  number for the vertex buffer and a name from an insert pool or a duplicate pool, the hash is
+  cleared only at a block start, and only a full set gives an edge a second record, in blocks
+  of every size (`doc/specification.rst`, Sequence numbers, names and chunks). The merger gives
+  chunk bases a lap at a time.
+- A block whose surface cubes are isolated (a checkerboard on one sample plane, one cube in
+  eight on the surface) took 415 to 443 cycles on a slice. The interpolator lane is now a
+  pipeline that takes a job every cycle, one a slice, with a 28-entry vertex job queue, and
+  every face of such a block keeps to 256.00 cycles (`bench_fragmented_block_cycles`).
+
+The changes of architecture were reviewed before and after their RTL was built
+(`doc/design_review.rst`, sections Release 1.3 names and lane and Chunk bases a lap at a time).
+In one unbroken `make THREADS=8 SIGNOFF_FLAGS=--record signoff` run from a clean clone of 97c8e35 (release-9, 121 minutes) both levels were built from the RTL and gave SIGNOFF PASS (slice 28 passed, unit 29 passed), and every own check passed on the same build. Nothing stands in `signoff/pending`.
+Release 1.2's metal-only ECO, its patches and its two sign-off configurations stay in `eco/`
+and run at commit 27c9b97; the tree no longer builds them, and CI does not run them.
 
 ## Releases
 
@@ -41,68 +49,77 @@ none in the top.
 |---|---|---|---|---|---|
 | 1.0 | 103cbe0 | 32d327d, b8e077a | release-1, and top-signoff-3 for the unit | slice SIGNOFF PASS, unit SIGNOFF PASS (top-signoff-3); `ir_top` and `ir_sum` listed in `signoff/pending` at the worst bump alignment; the unit's `--release` run not made | the first release |
 | 1.0.1 | 36a2536 | a66e7cc, 095de8f | release-3 | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | M7 pair straps over the slices, the unit's input-port hold margin |
-| 1.1 | 3912132 | 634c0cc, f97e750 and the commit of this table | release-4, and release-5 for the release bars and own checks in one clean run | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
-| 1.2 | d0dea14 (design), 8640498 (bench) | c0fa099, 8e598f4 and the commit of this table | release-7, and its `--release` runs on 8640498 (release-6 before) | SIGNOFF PASS at both levels of 1.2 and of 1.1, `--release` passes at both levels of 1.2, nothing listed | the edge hash's set fold as a metal-only ECO on the spares of 1.1, with its bench and sign-off configurations |
+| 1.1 | 3912132 | 634c0cc, f97e750 | release-4, and release-5 for the release bars and own checks in one clean run | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
+| 1.2 | d0dea14 (design), 8640498 (bench) | c0fa099, 8e598f4 | release-7, and its `--release` runs on 8640498 (release-6 before) | SIGNOFF PASS at both levels of 1.2 and of 1.1, `--release` passes at both levels of 1.2, nothing listed | the edge hash's set fold as a metal-only ECO on the spares of 1.1, with its bench and sign-off configurations |
+| 1.3 | 97c8e35 | the commit of this table | release-9 (release-8 before) | SIGNOFF PASS at both levels, nothing listed; `--release` not run | a new layout from the RTL: the hold exchange, whole-word counter reads, sequence numbers and two name pools with the hash cleared only at a block start, chunk bases a lap at a time, one pipelined interpolator lane and a 28-entry job queue |
 
 ## Targets and measured results
 
-Figures come from the run named in each row. `release-7` is `make THREADS=8
-SIGNOFF_FLAGS=--record signoff` from a clean clone of 8e598f4 with an empty `build/`, and its
-`--release` runs on 8640498 (runs/README.rst, section Release 1.2 in one clean run); it gave
-every figure of release-6 again. Its release 1.2 figures are those of the sign-off configurations
-`sxu_slice_eco` and `sxu_top_eco`. Sign-off figures are in `runs/signoff.csv`. Timing is at SS
-with 5% OCV for setup and at FF for hold, from the sign-off command's extraction. Figures that
-rest on the SRAMs' typical-only views are estimates. Cell counts leave out taps and fill. A
-figure that moved from release 1.1 (release-4) gives 1.1's value and the cause.
+Figures come from the run named in each row. `release-9` is `make THREADS=8
+SIGNOFF_FLAGS=--record signoff` from a clean clone of 97c8e35 with an empty `build/`
+(runs/README.rst, section Release 1.3 in one clean run). Sign-off figures are in
+`runs/signoff.csv`. Timing is at SS with 5% OCV for setup and at FF for hold, from the sign-off
+command's extraction. Figures that rest on the SRAMs' typical-only views are estimates. Cell
+counts leave out taps and fill.
 
-| Target | Specification | Measured (release 1.2) | Run |
+| Target | Specification | Measured (release 1.3) | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed), unit SIGNOFF PASS (30 passed); `--release`: slice 30 passed, unit 31 passed; release 1.1 rebuilt in the same run: slice 28 passed, unit 29 passed | release-7 |
-| Plane duplicates (release 1.2's goal) | none on axis-aligned planes | 0 (`bench_plane_duplicates`, 152 plane blocks of the workload); 1.1's RTL gives 203 | release-7, bench workload |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0 at both levels; 52 nets routed again in the slice, none in the top | release-7, frozen |
-| Slice cells | about 25,000 | 33,903 at synthesis of the patched RTL (33,611 for 1.1's, whose layout stands); 43,841 placed, of them 42,599 of the design and 1,242 spares, 17 spares now in use | release-7 |
-| Unit top cells | about 15,000 | 43,414 at synthesis; 61,049 placed, of them 60,023 of the design and 1,026 spares | release-7 |
-| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 411,777 cells, of them 400,815 of the design and 10,962 spares; 112 macros (14 a slice) | release-7 |
-| Spare groups | | 69 a slice (2.83% of its cells), 57 in the top (1.68%), 18 cells a group; 17 XOR2 of 9 slice groups in use | release-7, spare maps |
-| `LANES` | 2 (1 to 3) | 2 | see runs/README.rst, sizing |
-| Die area, slice | at most 19,000 um2 | 145.152 x 129.060 um, 18,733 um2 | release-7 |
-| Die area, unit | at most 195,000 um2 | 597.888 x 318.330 um, 190,326 um2 | release-7 |
-| Channels between slices | at most 12 um | 3.456, 10.368, 3.456 um | release-7, floorplan check |
-| Slice setup / hold | met at SS / FF | +32.5 ps / +11.1 ps, both modes, 36 of 36 items (1.1: +32.6 / +11.2; the worst paths stay in interpolator lane 1, and the changed flops keep +33.8 ps) | release-7 |
-| Unit setup / hold | met at SS / FF | +54.9 ps / +16.6 ps, both modes, 42 of 42 items | release-7 |
-| Flat timing, whole unit | met | func SS: setup +32.4 ps, hold +34.1 ps; func FF: setup +218.3 ps, hold +12.3 ps; shift SS: setup +696.0 ps, hold +34.1 ps; shift FF: setup +817.4 ps, hold +12.3 ps (1.1: +218.1 and +11.8 ps at FF, moved by the slices' rerouted nets) | release-7, flat-timing |
-| Core skew across the hierarchy | at most 100 ps | 73.5 ps at SS, 47.0 ps at FF | release-7, flat-timing |
-| SLVT share | at most 28% | slice 2.52%, top 9.12%, unit 3.50% | release-7, slvt-share |
-| Power, workload at TT | | slice 96.67 mW, unit 798.6 mW | release-7 |
-| Static IR drop, slice | 1.0% of 2.5% | VDD 0.83% (5.78 mV), VSS 0.61% (4.29 mV) | release-7 |
-| Static IR drop, unit top | 1.5% of 2.5% | the command: VDD 0.62% (4.33 mV), VSS 0.56% (3.89 mV), with the slice abstract that states its supply straps in 2 um pieces; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.64%, VSS 0.83%; worst alignment (first pads 47.9 um from the south-west corner) VDD 0.93%, VSS 1.20% | release-7, ir-top |
-| Static IR drop, summed | 2.5% | nominal VDD 1.47%, VSS 1.45%; worst alignment VDD 1.76%, VSS 1.81% | release-7, ir-sum |
-| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-7, rule-report and hand-off |
-| Router violations, DRC, LVS | zero | 0 at each level, DRC and LVS pass at each level | release-7 |
-| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,305 to 1,458 flops; the shift simulation passes every chain at both levels, with 1,218 spare flops off the chains | release-7, scan-shift |
-| `block_interval_cycles` | at most 32 | 32.00 | release-7, bench workload |
-| `slice_block_cycles` | at most 256 | 256.00 | release-7, bench workload |
-| Mesh records a beat | | 6.29 on the workload, 7.89 with the mesh port held in patterns (1.1: 6.33 and 7.91, with the duplicate vertex records that 1.2 no longer sends) | release-7, bench workload and mesh_slow |
-| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 | release-7, `--release` |
-| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 27 of 30, 20 of 20 (14 of 20 with d0dea14's bench; 1.1: 26 of 30, 15 of 20; the patched sources give a new draw, and its survivors are listed in runs/README.rst) | release-7, `--release` |
-| Coverage | 90% of lines and branches | slice 99.9% and 99.5%, unit 99.7% and 99.3% (99.67% and 99.35% with 8640498's bench) | release-7 |
-| Bench runs | all pass | 13 and 14 sign-off bench items, gate simulation 18 of 18 (slice) and 20 of 20 (unit) | release-7 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed), unit SIGNOFF PASS (29 passed); `--release` not run | release-9 |
+| One vertex record an edge | more only for a full hash set | every block held to the model's range at any size; the three-plane block of 243 edges gives 248 records, its 5 extra from its full sets (340 in 1.2) | release-9, bench repeat_block |
+| Plane duplicates | none on axis-aligned planes | 0 (`bench_plane_duplicates`, 152 plane blocks of the workload) | release-9, bench workload |
+| Counter reads | a value held in the 16 ring cycles before the read | every read in traffic within the port's own counts (workload and fragmented runs) | release-9, bench |
+| Case table writes marked done | applied before the slice takes another block | applied in every trial of 1 to 5 idle ring cycles after the enable write (ring run) | release-9, bench ring |
+| Slice cells | about 25,000 | 35,214 at synthesis; 46,969 placed, spares included | release-9 |
+| Unit top cells | about 15,000 (the limits allow 45,000 at synthesis) | 43,851 at synthesis, 43,575 without buffers and ties (release-8's merger, with a base for each chunk slot: 59,815); 62,178 placed, spares included | release-9 |
+| Whole unit as placed | about 215,000 cells, 112 SRAM macros | 437,930 cells, of them 11,862 spares (1,332 a slice and 1,206 in the top); 112 macros (14 a slice) | release-9 |
+| `LANES` | 2 (1 to 3) | 1, a pipelined lane that takes a job every cycle | doc/specification.rst, Throughput |
+| Die area, slice | at most 19,000 um2 | 145.476 x 129.600 um, 18,854 um2, at 53.5% starting utilization | release-9 |
+| Die area, unit | at most 195,000 um2 | 599.994 x 323.190 um, 193,912 um2 (spine 63.99 um) | release-9 |
+| Channels between slices | at most 12 um | 3.132, 11.772, 3.132 um | release-9, floorplan check |
+| Slice setup / hold | met at SS / FF | +55.0 ps / +11.5 ps, both modes, 36 of 36 items | release-9 |
+| Unit setup / hold | met at SS / FF | +12.0 ps / +16.7 ps, both modes, 42 of 42 items | release-9 |
+| Flat timing, whole unit | met | func SS: setup +27.9 ps, hold +31.8 ps; func FF: setup +239.1 ps, hold +13.3 ps; shift SS: setup +617.3 ps, hold +31.8 ps; shift FF: setup +786.8 ps, hold +13.3 ps | release-9, flat-timing |
+| Core skew across the hierarchy | at most 100 ps | 52.3 ps at SS, 37.6 ps at FF | release-9, flat-timing |
+| SLVT share | at most 28% | slice 7.25%, top 9.22%, unit 7.53% | release-9, slvt-share |
+| Power, workload at TT | | slice 97.12 mW, unit 802.6 mW | release-9 |
+| Static IR drop, slice | 1.0% of 2.5% | VDD 0.87% (6.09 mV) | release-9 |
+| Static IR drop, unit top | 1.5% of 2.5% | the command: 0.98% (6.87 mV) on the worse rail; own `ir-top` with the slices' current where their cells draw it, from 40 um bumps: nominal VDD 0.99%, VSS 0.88%; worst alignment VDD 1.09%, VSS 1.17% | release-9, ir-top |
+| Static IR drop, summed | 2.5% | nominal VDD 1.85%, VSS 1.61%; worst alignment VDD 1.96%, VSS 1.91% | release-9, ir-sum |
+| Product rules (reserved M7 tracks, clock layers, padding) | zero at every level | 0, 0, 0 at the slice and at the unit, and no abstract shape on a reserved track | release-9, rule-report and hand-off |
+| Router violations, DRC, LVS | zero | 0 router violations at each level, DRC and LVS pass at each level | release-9 |
+| Scan chains | top chains of about 1,600 or fewer | 66 chains of 1,431 to 1,466 flops; the shift simulation passes every chain at both levels (the slice's 9 chains of 328 to 1,262 flops) | release-9, scan-shift |
+| `block_interval_cycles` | at most 32 | 32.00 | release-9, bench workload |
+| `slice_block_cycles` | at most 256 | 256.00 | release-9, bench workload |
+| `fragmented_block_cycles` | at most 256 | 256.00, the slowest of the six faces, every face at 256.00 (1.2: 443 on face x = 0) | release-9, bench fragmented |
+| Mesh records a beat | | 6.29 on the workload, 7.91 with the mesh port held in patterns | release-9, bench workload and mesh_slow |
+| Mutants, slice | 85% of 30, and 70% of 20 in control logic | 26 of 30, 18 of 20 | release-9 |
+| Mutants, unit | 85% of 30, and 70% of 20 in control logic | 27 of 30, 18 of 20 (survivors 4, 22, 24 and 91, 98, listed in runs/README.rst) | release-9 |
+| Coverage | 90% of lines and branches | slice 99.9% and 99.4%, unit 99.6% and 99.1% | release-9 |
+| Bench runs | all pass | 11 runs in both simulators; sign-off bench items 14 (slice) and 15 (unit), gate simulation 22 of 22 (unit) | release-9 |
 
 ## What is signed off and what stays open
 
-Signed off by the command, with SIGNOFF PASS: release 1.2's slice and unit (`sxu_slice_eco`
-and `sxu_top_eco`, release-7 and its `--release` runs), with every check that the command makes at each level, among
-them `frozen` against release 1.1's routed levels, equivalence with the resynthesized patched
-RTL, setup and hold in both modes at SS, TT and FF, DRC, LVS, the power grid and its static IR
-drop, the patched bench on RTL and netlists, coverage, mutants and the goals, the plane
-duplicates among them. Release 1.1's configurations passed on the same build. The project's own checks pass on release 1.2's build: the product-rule report at both levels and on the unit's abstract, the SLVT share, the four-state simulation of the patched RTL, the scan shift simulation of every chain, `ir-top` and `ir-sum` at the nominal and the worst bump alignment, and flat timing at SS and FF in both modes; the floorplan checks pass on release 1.1's placement, which 1.2 keeps.
+Signed off by the command, with SIGNOFF PASS: release 1.3's slice and unit (run release-9),
+with every check that the command makes at each level, among them equivalence with the RTL,
+clock-domain crossings with the synchronizer of `blk_held`, setup and hold in both modes at SS,
+TT and FF, DRC, LVS, the power grid and its static IR drop, the bench on RTL and netlists,
+coverage, mutants and the goals, the fragmented block and the plane duplicates among them. The
+project's own checks pass on the same build: the product-rule report at both levels and on the
+unit's abstract, the SLVT share, the four-state simulation, the scan shift simulation of every
+chain, `ir-top` and `ir-sum` at the nominal and the worst bump alignment, flat timing at SS and
+FF in both modes, and the floorplan checks. The hand-off was written again at f0c0a1c, whose
+only change to a build input is the abstract's M7 strip at the east edge (1447e3c).
 
-Open: nothing in `signoff/pending`. The weaknesses that stay are listed where they were found:
-the mutant survivors of each draw, the kills of three of the unit's control mutants of release
-1.2 that rest partly on a run's timing or seed (runs/README.rst), and the SRAMs' typical-only
-views, which make every slack an estimate. The top's spare flops stand one size smaller than
-planned until the next build of its base layers (`doc/specification.rst`, section Spare
-cells).
+Open: nothing in `signoff/pending`. The release bars (`signoff run --release`) were not run for
+release 1.3. The weaknesses that stay are listed where they were found: the mutant survivors of
+each draw (runs/README.rst), among them the unit's control survivor 98, the probe's compare of an
+insert run's second unit, which neither a bench run nor an assertion reaches; the fragmented
+figure (256.00) and the slice's mutant draw (26 of 30) sitting exactly at their bars; no bench
+case for a write of register 0x06 meeting a core reset; the abstract's M7 strips, which run over
+the unit's M7 pins; the top's spare flops, which stand one size smaller than planned
+(`doc/specification.rst`, section Spare cells); the bench's runs, which take 49 s against the
+40 s that the design description gives them; and the SRAMs' typical-only views, which make
+every slack an estimate.
 
 The chip team should provide supply bumps at most 40 um apart a rail, with a 16 um pad, at any
 alignment, and should see the integration notes for the figures at each alignment.
@@ -112,10 +129,10 @@ alignment, and should see the integration notes for the figures at each alignmen
 The RTL was frozen at commit 5288ccf, with outlines of 18,509 um2 for the slice and 189,320
 um2 for the unit at the 52% starting utilization of the synthesized netlist. The die-area goals
 of the limits (19,000 and 195,000 um2) allow for late RTL changes that a report or a failing
-test calls for. The workload's rate miss was one. The slice's cube queue grew from eight to ten
-entries and the merger's record packer takes from all 16 link heads (5a42001), with assertions
-on the packer (8772835). The floorplan computes the outline from the new netlist at 52%,
-18,733 um2 for the slice and 190,326 um2 for the unit.
+test calls for. Release 1.1 grew the cube queue and the record packer (5a42001). Release 1.3's
+mends and its fragmented-block rate grew the slice to 35,214 cells at synthesis, whose outline
+at 52% would pass 19,000 um2, so the slice's floorplan starts at 53.5% utilization
+(18,854 um2), and the unit's spine grew to 63.99 um for the merger's wires (193,912 um2).
 
 ## Building and testing
 
@@ -127,17 +144,13 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. It also applies release 1.2's patches and runs the lock, design and bench of its slice configuration. From a clean clone of 8640498 with an empty HOME, `THREADS=3` and 4 threads beside, it passed 21 of 21 steps in 1,285 s (21 minutes), beside the release-7 `--release` run of the unit, and left 2.4 GB in `build/`; the simulator's compiles also need free space in `/tmp`. CI leaves to `make signoff` the layouts, the ECO, both releases' full sign-off with coverage and mutants of release 1.2, and the own checks on the built levels. |
-| `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks for `LANES` 1 to 3 |
+| `make ci` | The test command. `.ci/run` calls it. Lock, design, bench, coverage and mutants at both levels, synthesis, the slice through global placement, equivalence of that netlist with the RTL, the early sign-off checks, the floorplan checks, and the tests of the project's own checks. The unit's mutant draw runs beside the other steps with 8 threads, so the run takes 12 cores at once. From a clean clone of 552c58d with an empty HOME, `THREADS=3` and 4 threads beside, it passed 19 of 19 steps in 1,607 s (27 minutes), beside the release-9 run, and left 2.5 GB in `build/`; the simulator's compiles also need free space in `/tmp`. CI leaves to `make signoff` the layouts, the full sign-off and the own checks on the built levels. |
+| `make model` | The reference model's report: case table, planes and spheres against 256 cycles, dense blocks |
 | `make sim` | Every bench run in the simulator |
 | `make layout-slice gds-slice views-slice` | The slice from synthesis to its routed layout, GDS and views |
 | `make layout-top gds-top views-top` | The unit from synthesis to its routed layout and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder`; `make eco-handoff` runs it on release 1.2's build into `build/eco/handoff/`, and release-6's passed its rule report |
-| `make signoff` | Every level of release 1.1 from a clean build, release 1.2's ECO on it, the sign-off command on both releases' configurations at each level, the hand-off and the project's own checks on both builds, 206 minutes with `THREADS=8` (release-7). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars. |
-| `make eco` | Release 1.2 in `build/eco/`: the patched copy of the tree (`make eco-tree`), the patched slice's synthesis, the slice's ECO on release 1.1's routed slice (checked by digest), its GDS and views, the unit with the changed slices, and the hand-off (`make eco-handoff`) |
-| `make signoff-eco` | The sign-off command on release 1.2's configurations at both levels; `make own-checks-eco` runs the own checks on release 1.2's build |
-| `make eco-fold-search` | The search of set folds that release 1.2's fold came from, on the patched model (`FOLD_JOBS` processes, 4 by default): each start's fold and score, and the kept folds' duplicates on compared and held-out blocks (run fold-1 in runs/README.rst) |
-| `make eco-spare-map eco-picture` | The slice's spare map with the spares in use, the change list `eco/sxu_slice.changes.csv`, and `doc/images/slice_eco.png` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the product-rule report of both levels in `build/handoff/`, from the routed databases of this build or of `HANDOFF_SOURCE=folder` |
+| `make signoff` | Every level from a clean build, the sign-off command at each level, the hand-off and the project's own checks, 121 minutes with `THREADS=8` (release-9). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars. |
 | `make own-checks` | Rule report, SLVT share, the unit's IR drop, IR drop summed over the levels, four-state simulation, scan shift and flat timing |
 | `make doc-pictures` | Layout pictures, the pictures with the spare groups marked, and the small copies in `doc/images/` |
 | `make spare-maps` | The spare maps of both routed levels, copied into `doc/spares/` |
@@ -156,7 +169,7 @@ a test on bad input (`make test-own-checks`).
 - `doc/interface.rst`: ports, records, registers, resets and their outcomes
 - `doc/design_review.rst`: the plan's review findings and how each is covered
 - `doc/integration.rst`: notes for chip integration
-- `doc/spares/`: the spare maps of the slice and the top, generated by the finish stages, and the slice's map of release 1.2 with the spares in use
-- `eco/`: release 1.2's patches, ECO stages, change list and the copy's design descriptions
+- `doc/spares/`: the spare maps of the slice and the top, generated by the finish stages
+- `eco/`: release 1.2's patches, ECO stages, change list, picture, spare map and sign-off configurations, which run at commit 27c9b97
 - `runs/README.rst`: the table of runs and the records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
