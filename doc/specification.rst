@@ -685,15 +685,15 @@ utilization gave a slice die of 18,509 um2 and a unit die of 189,320 um2, with r
 RTL changes that a report or a failing test calls for. Release 1.3's netlist holds 9,771 um2 of
 cells and macros, and at 52% the floorplan's rule would give it a slice die of 19,387 um2, over
 the goal. The floorplan therefore starts at 53.5%, which gives a slice die of 18,854 um2 and a
-unit die of 193,912 um2 (release-8), both within the limits. The sign-off command checks both
+unit die of 193,912 um2 (release-9), both within the limits. The sign-off command checks both
 levels against them.
 
 The requirements estimate the unit at about 215,000 placed cells, 25,000 for each slice and
-15,000 for the top. The unit of release-8 places 8 x 46,969 + 80,989 = 456,741 cells, spares
-included, 2.12 times the estimate, and no function was cut to approach it. The table gives the
+15,000 for the top. The unit of release-9 places 8 x 46,969 + 62,178 = 437,930 cells, spares
+included, 2.04 times the estimate, and no function was cut to approach it. The table gives the
 counts of each level by kind.
 
-.. list-table:: Cells at synthesis and placed (release-8)
+.. list-table:: Cells at synthesis and placed (release-9)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -702,25 +702,25 @@ counts of each level by kind.
      - Top
    * - Synthesized netlist, macros and slices aside
      - 35,214
-     - 60,178
+     - 43,851
    * - Setup and slew repair and scan enable buffers, less the cells that repair removed
      - 3,086
-     - 12,403
+     - 11,128
    * - Hold buffers
      - 6,079
-     - 5,393
+     - 4,222
    * - Port buffers
      - 656
-     - 1,257
+     - 1,255
    * - Clock tree
      - 602
-     - 570
+     - 516
    * - Spare cells
      - 1,332
-     - 1,188
+     - 1,206
    * - Placed, taps and fill aside
      - 46,969
-     - 80,989
+     - 62,178
 
 The slice synthesizes to 35,214 cells against its estimate of 25,000 because of its
 registers. It has 10,431, and the 10,419 of them that become scan flops of 0.36 um2 take about
@@ -730,17 +730,18 @@ largest groups. Layout adds 11,755 cells. The scan swap replaces each flop with 
 and adds no cell, and most of the 6,079 hold buffers sit on the scan chains (see Hold buffers
 below).
 
-The top synthesizes to 60,178 cells against its estimate of 15,000. It has 13,638 registers,
-9,997 of them in the merger: 16 link FIFOs of eight records (5,872), the chunk table of 192
-16-bit bases with their valid bits (3,264), and the link registers. The dispatcher (1,300), the
-output and skid registers (1,224), the unit's ring node (559) and the centre register (516)
-hold most of the rest. The packer's 16-to-8 select of 64-bit records adds its logic to that,
-and synthesis reports no separate count for it. Layout adds 20,811 cells, most of them the
-repair and scan enable buffers and the 5,393 hold buffers.
+The top synthesizes to 43,851 cells against its estimate of 15,000. It has 11,244 registers,
+7,603 of them in the merger: 16 link FIFOs of eight records (5,872), the run table (848) with
+its 48 13-bit units of eight bases, their held bits and the lap bit of each of the 192 chunk
+slots, and the link registers (744). The dispatcher (1,300), the output and skid registers
+(1,224), the unit's ring node (559) and the centre register (516) hold most of the rest. The
+packer's 16-to-8 select of 64-bit records adds its logic to that, and synthesis reports no
+separate count for it. Layout adds 18,327 cells, most of them the repair and scan enable
+buffers and the 4,222 hold buffers.
 
 The table gives the slice's outline.
 
-.. list-table:: Slice outline (release-8)
+.. list-table:: Slice outline (release-9)
    :header-rows: 1
    :widths: 60 40
 
@@ -793,7 +794,7 @@ the same tracks. The centre channel, between slices 1 and 2, carries the north p
 clock trunk and is kept within the 12 um that the requirements allow. The two side channels
 carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
-.. list-table:: Unit outline from the slice die of 145.476 x 129.600 um (release-8)
+.. list-table:: Unit outline from the slice die of 145.476 x 129.600 um (release-9)
    :header-rows: 1
    :widths: 60 40
 
@@ -814,8 +815,8 @@ carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
 Rows exist only in the spine, where the top's logic lives. The top's cells are placed in the
 235 rows between the slices, and the row next to each slice edge stays empty, so that the
-outer rails clear the slices. The routed unit of release-8 places 80,989 cells of 11,768 um2,
-taps aside, in 38,070 um2 of rows, 30.9%, so the spine's height is set by the wires that run
+outer rails clear the slices. The routed unit of release-9 places 62,178 cells of 9,265 um2,
+taps aside, in 38,070 um2 of rows, 24.3%, so the spine's height is set by the wires that run
 along it, not by its cells.
 
 The centre channel has 245 M5 tracks and 184 M7 tracks, every third M7 track being reserved
@@ -828,7 +829,7 @@ grid in the channel and one fill strap at the edge of slice 1 take seven and clo
 free tracks beside them, which leaves 110 places. The clock pins sit on free M7 tracks at the
 middle of the channel, a few tracks apart. The other inputs go west of them and the outputs
 east, nearest the middle first, each on the nearest free M5 or M7 place. In the routed unit
-(release-8) the pins take 82 M5 and 73 M7 places, and 40 M5 and 37 M7 places are left.
+(release-9) the pins take 82 M5 and 73 M7 places, and 40 M5 and 37 M7 places are left.
 
 .. list-table:: Wires crossing the middle of the spine
    :header-rows: 1
@@ -852,11 +853,13 @@ east, nearest the middle first, each on the nearest free M5 or M7 place. In the 
      - 999
 
 The spine has 1,333 M4 tracks and 1,000 M6 tracks, 2,333 in all, so the crossing uses 43% of
-them. The crossing does not set the spine's height. The merger's wires into the mesh port
-region do. A spine of 50 um overflowed in global routing where they enter the region, and
-release 1.2 was routed with 60 um. Release 1.3's merger keeps 24 chunk bases a slice, and at
-60 um global routing overflowed in one column of places at the region's west edge. The layout
-script sets the spine to 237 rows (63.99 um), which routes with no overflow.
+them. In the routed unit of release-9 the wires that cross the middle of the spine
+(x = 300 um), the centre register's own wires included, take 594 M4 and 326 M6 tracks (39%),
+and 192 more cross on M2. The crossing does not set the spine's height. The merger's wires into the mesh port region do. A spine of 50 um overflowed
+in global routing where they enter the region, and release 1.2 was routed with 60 um. With the
+table of 24 chunk bases a slice that release 1.3's merger first had, global routing at 60 um
+overflowed in one column of places at the region's west edge. The layout script sets the spine
+to 237 rows (63.99 um), which routes with no overflow in release-9.
 
 The mesh port region holds the output stage and the cells between it and the east pins. It is
 fenced 28 um from the east edge, so that the output registers stay within 30 um of their pins,
