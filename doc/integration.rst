@@ -436,7 +436,7 @@ The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`
 and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
 stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains (floorplan check, release-8)
+.. list-table:: Scan chains (floorplan check, release-9)
    :header-rows: 1
    :widths: 16 14 46 24
 
@@ -446,9 +446,9 @@ stages of each synchronizer are not on the chains. In ``func`` mode you hold ``s
      - Flops
    * - 8s + c, for s from 0 to 7 and c from 0 to 7
      - ``core_clk``
-     - Core chain c of slice s (1,261 or 1,262 flops), then 208 or 209 top core flops near
+     - Core chain c of slice s (1,261 or 1,262 flops), then 170 or 171 top core flops near
        that slice
-     - 1,469 or 1,470
+     - 1,431 to 1,433
    * - 64
      - ``ring_clk``
      - Ring chains of slices 0 to 3, slice 0 first, then 153 top ring flops
@@ -458,8 +458,8 @@ stages of each synchronizer are not on the chains. In ``func`` mode you hold ``s
      - Ring chains of slices 4 to 7, slice 4 first, then 154 top ring flops
      - 1,466
 
-The chains hold 96,974 scan flops in all, and none more than 1,600. A full load takes 1,470
-shift cycles, 14.70 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
+The chains hold 94,580 scan flops in all, and none more than 1,600. A full load takes 1,466
+shift cycles, 14.66 us at 10 ns. *Hichiriki-SXU specification*, section Test, derives these
 lengths.
 
 

@@ -994,7 +994,7 @@ RTL. A slice holds 10,091 ``core_clk`` scan flops, which four chains would split
 flops, which form the ring chain. The top joins these with its own flops into the 66 chains
 listed in *Hichiriki-SXU integration notes*, section Scan.
 
-.. list-table:: Scan chain lengths (floorplan checks, release-8)
+.. list-table:: Scan chain lengths (floorplan checks, release-9)
    :header-rows: 1
    :widths: 16 26 26 16 16
 
@@ -1005,9 +1005,9 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - Room to 1,600
    * - 0 to 63, ``core_clk``
      - one core chain, 1,261 or 1,262
-     - 208 or 209 of the top's 13,315 ``core_clk`` flops
-     - 1,469 and 1,470
-     - at least 130
+     - 170 or 171 of the top's 10,921 ``core_clk`` flops
+     - 1,431 to 1,433
+     - at least 167
    * - 64 and 65, ``ring_clk``
      - four ring chains, 1,312
      - 153 or 154 of the top's 307 ``ring_clk`` flops
@@ -1015,8 +1015,8 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - at least 134
 
 The slice parts are counted by the slice's stitching stage, and the top parts and lengths by
-the unit's floorplan check, both on the layouts of release-8. The unit has 96,974 scan flops in
-all, 10,419 in each slice and 13,622 in the top. The top shares out its flops of each clock by
+the unit's floorplan check, both on the layouts of release-9. The unit has 94,580 scan flops in
+all, 10,419 in each slice and 11,228 in the top. The top shares out its flops of each clock by
 location and count. It cuts them into one region around each slice's chain ends, each region
 holding a share in proportion to the number of chains that end there, and splits each region
 evenly among its chains. Stitching sets no cap, so the floorplan check fails any chain over
