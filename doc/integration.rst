@@ -467,12 +467,13 @@ Spare cells
 -----------
 
 The block carries spare cells for fixes in the metal and via layers alone: 74 groups in each
-slice and 66 in the top, 11,844 cells in all (release-8). A group holds two inverters, two
+slice and 67 in the top, 11,862 cells in all (release-9). A group holds two inverters, two
 buffers, a NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two
-flip-flops without scan and a tie-low and a tie-high cell. Every input is tied, every output is
-open, and the flip-flops' clocks are tied low, so the spares draw only leakage and lie on no
-timed path. They are not on the scan chains. *Hichiriki-SXU specification*, section Spare
-cells, gives the kinds, the drive strengths, the placement and how a change uses them.
+flip-flops without scan and a tie-low and a tie-high cell. The flip-flops are ``DFFHQNx1`` at
+both levels. Every input is tied, every output is open, and the flip-flops' clocks are tied
+low, so the spares draw only leakage and lie on no timed path. They are not on the scan chains.
+*Hichiriki-SXU specification*, section Spare cells, gives the kinds, the drive strengths, the
+placement and how a change uses them.
 
 The hand-off netlist and the GDS carry the spares as ordinary cells named ``spare_GROUP_KIND``
 (``spare_g03_04_xor2_a``, for example), with the tie nets ``spare_GROUP_low`` and

@@ -1071,7 +1071,7 @@ other cell.
    * - Flip-flop without scan
      - 2
      - ``DFFHQNx1``
-     - ``DFFHQNx1``, placed as ``DFFHQNx2``
+     - ``DFFHQNx1``
      - a pipeline stage or a state bit
    * - Tie low, tie high
      - 1 each
@@ -1082,11 +1082,12 @@ other cell.
 A fold of more key bits into an index is the most likely change, so a group holds four
 two-input exclusive gates. An XNOR2 serves as an XOR2 with one input or the output inverted.
 
-Drive strengths follow the nets that a change repairs. In the routed slice of release-8, nine
+Drive strengths follow the nets that a change repairs. In the routed slice of release-9, nine
 in ten of the back end's gate outputs have a fan-out of six or less and a half-perimeter of
-13.3 um or less. In the top, nine in ten of the merger's and the dispatcher's gate outputs
-have a fan-out of six or less and a half-perimeter of 22.2 um or less, and a spare stands up to
-20 um from its logic, so the top's gates and drivers are twice as strong.
+13.3 um or less. In the routed top of release-9, nine in ten of the merger's and the
+dispatcher's gate outputs have a fan-out of seven or less and a half-perimeter of 26.3 um or
+less, and a spare stands up to 20 um from its logic, so the top's gates and drivers are twice as
+strong.
 
 Groups
 ~~~~~~
@@ -1100,7 +1101,7 @@ stands at the mean of the uncovered cells within reach of the first uncovered ce
 location. Grid groups are named for their column and row (``spare_g03_04``), the others by
 their order (``spare_n016``), so that a run of the same database gives the same names.
 
-.. list-table:: Spare groups (release-8)
+.. list-table:: Spare groups (release-9)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1112,22 +1113,22 @@ their order (``spare_n016``), so that a run of the same database gives the same 
      - 40 um, on the spine's rows
    * - Reach from a cell of the listed logic to a group's centre
      - 10 um when placed, 12.2 um as routed
-     - 20 um when placed, 22.4 um as routed
+     - 20 um when placed, 21.6 um as routed
    * - Groups on the grid, and near the listed logic
      - 32 and 42
-     - 28 and 38
+     - 28 and 39
    * - Spare cells
      - 1,332 (74 groups)
-     - 1,188 (66 groups)
+     - 1,206 (67 groups)
    * - Share of the level's placed cells
      - 2.84% of 46,969
-     - 1.47% of 80,989
+     - 1.94% of 62,178
    * - Cell area, padding aside
      - 173 um2, 0.92% of the die
-     - 174 um2, 0.09% of the die
+     - 177 um2, 0.09% of the die
 
 The spares take room that the starting utilization leaves in the rows, and the unit carries
-11,844 spare cells in all (eight slices and the top).
+11,862 spare cells in all (eight slices and the top).
 
 Ties, holds and flops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1138,20 +1139,19 @@ the others, so that both tie nets have loads and either constant is at hand. The
 tie cells and both tie nets are ``dont_touch``, so that no repair sizes, buffers or removes
 them. The flops are not, because the tree builder stops at a ``dont_touch`` flop. Their clock
 is a constant, so they lie on no timed path, and a repair that recovers area is free to size
-them down. In the top the setup repair that follows the clock tree does so. All 132 top flops
-of release-8 stand as ``DFFHQNx1``, with half the output drive of the ``DFFHQNx2`` that the
-spare stage places (a load limit on ``QN`` of 46 fF instead of 92 fF at SS). The slice's flops
-are placed as ``DFFHQNx1``, the smallest drive, and no stage changed them. No other spare at
-either level was resized, and none was removed.
+them down.
 
-To keep ``DFFHQNx2`` in the top, the spare flops must be held (``dont_touch``) right after the
-clock tree is built and before the repairs. The tree builder runs before the hold and sees
-them as it does now. The flow of release 1.3 does not hold them yet.
+The top's spare flops are ``DFFHQNx1`` in release 1.3, like the slice's. The top's spare stage
+places them as ``DFFHQNx2``, and the setup repair that follows the clock tree sizes every one
+of them down, because the flow does not hold them. All 134 top flops of release-9 stand as
+``DFFHQNx1``, with half the output drive of ``DFFHQNx2`` (a load limit on ``QN`` of 46 fF
+instead of 92 fF at SS). The slice's flops are placed as ``DFFHQNx1``, the smallest drive, and
+no stage changed them. No other spare at either level was resized, and none was removed.
 
 A spare flop's ``D`` and ``CLK`` are both on the group's tie-low net. To use one, you cut
-``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. In release-8 a
+``CLK`` from the tie net and join it to the nearest leaf net of the clock tree. In release-9 a
 leaf buffer stands within 7.8 um of every slice group's centre (2.8 um at the median) and
-within 40.8 um of every top group's centre (4.1 um at the median). The pin adds about 0.45 fF
+within 32.1 um of every top group's centre (6.0 um at the median). The pin adds about 0.45 fF
 and the wire adds more with each micrometre, which moves that leaf's arrival, so the change is
 timed again before it is released. ``D`` takes the new logic and ``QN`` drives the loads.
 The flop has no reset, so a state bit that needs one gets it through a spare gate on ``D``.
@@ -1178,7 +1178,7 @@ Spares at the edge hash
 The set function of *Edges and the edge hash* is computed for the twelve edges of a cube in the
 edge expander (``u_back.u_expander``), and the pick of one edge a bank loads the issue
 register. Synthesis merges almost all of the set's exclusive-ORs into the pick's and-or gates.
-In the routed slice of release-8 the fan-in of the 24 set bits of the issue register
+In the routed slice of release-9 the fan-in of the 24 set bits of the issue register
 (``edge_set``) is 393 cells, of which one is an XOR2 and one an XNOR2. A change of the set
 function is therefore best made at those 24 flops. You cut each ``edge_set`` flop's ``D`` from
 its net and put a spare XOR2 between them, whose other input is the key bit to fold in, taken
