@@ -3,7 +3,7 @@ Hichiriki-SXU integration notes
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
 inside. The block is 599.994 um wide and 323.190 um tall (193,912 um2) in the routed unit of
-run release-8, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+run release-9, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
 track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
 edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
 outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
@@ -18,10 +18,10 @@ Pins
 
 Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
 pins over the centre channel, which runs from x = 294.084 um to x = 305.856 um. The table
-counts the pins of the routed unit (release-8) by side and layer. A span gives the range of
+counts the pins of the routed unit (release-9) by side and layer. A span gives the range of
 pin centres along the edge, measured from the block's origin.
 
-.. list-table:: Signal pins by side and layer (release-8)
+.. list-table:: Signal pins by side and layer (release-9)
    :header-rows: 1
    :widths: 30 22 8 8 8 8 8
 
@@ -34,37 +34,37 @@ pin centres along the edge, measured from the block's origin.
      - Pins
    * - ``fab_tdata``
      - west
-     - 312
+     - 305
      -
-     - 200
+     - 207
      -
      - 512
    * - ``fab_tvalid``, ``fab_tlast``
      - west
-     - 1
+     - 2
      -
-     - 1
+     -
      -
      - 2
    * - ``fab_tready``
      - west
-     -
-     -
      - 1
+     -
+     -
      -
      - 1
    * - West edge
-     - y 130.668 to 186.128 um
-     - 313
+     - y 130.668 to 184.848 um
+     - 308
      -
-     - 202
+     - 207
      -
      - 515
    * - ``mesh_tdata``
      - east
-     - 255
+     - 256
      -
-     - 257
+     - 256
      -
      - 512
    * - ``mesh_tkeep``
@@ -76,23 +76,23 @@ pin centres along the edge, measured from the block's origin.
      - 64
    * - ``mesh_tuser``
      - east
-     - 8
+     - 9
      -
-     - 8
+     - 7
      -
      - 16
    * - ``mesh_tvalid``, ``mesh_tready``
      - east
-     - 2
+     - 1
      -
-     -
+     - 1
      -
      - 2
    * - East edge
-     - y 146.796 to 192.272 um
-     - 301
+     - y 131.340 to 180.780 um
+     - 302
      -
-     - 293
+     - 292
      -
      - 594
    * - ``core_clk``, ``ring_clk``
@@ -146,9 +146,9 @@ pin centres along the edge, measured from the block's origin.
      - 155
    * - All sides
      -
-     - 614
+     - 610
      - 82
-     - 495
+     - 499
      - 73
      - 1,264
 
@@ -207,9 +207,9 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
-against the budgets alone. In the flow's own timing of the routed unit (release-8) the block's
-worst setup path, +31.0 ps at SS, starts at ``mesh_tready``, and its worst hold slack is
-+15.0 ps at FF. Run release-8 stopped in the unit's sign-off, before its timing, so the
+against the budgets alone. In the flow's own timing of the routed unit (release-9) the block's
+worst setup path, +27.9 ps at SS, starts at ``fab_tvalid``, and its worst hold slack is
++14.9 ps at FF. Run release-8 stopped in the unit's sign-off, before its timing, so the
 sign-off figures of the fabric paths and of the slices' port registers are not given for
 release 1.3.
 
@@ -246,7 +246,7 @@ Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pi
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
 the block both clocks run down the centre channel on M7 and branch along the spine on M6 to the
 eight slices and the top's registers. The rule report counts no clock net of the block off
-these layers (hand-off of release 1.3, run release-8). Inside each slice the clock above the
+these layers (hand-off of release 1.3, run release-9). Inside each slice the clock above the
 final buffer level stays on M5 and M6. The specification holds the skew across the hierarchy
 within 100 ps.
 
@@ -258,24 +258,24 @@ with the late derate, so it is wider than the skew by the derates. The second co
 the slices' trees from their timing views, and the SRAMs have typical-only views, so every
 figure is an estimate.
 
-.. list-table:: Clock latency in the flow's timing (release-8)
+.. list-table:: Clock latency in the flow's timing (release-9)
    :header-rows: 1
 
    * - Clock and corner
      - Top's registers and slice clock pins
      - Every register, through the slices' trees
    * - ``core_clk``, SS
-     - 294.2 to 626.8 ps
-     - 477.6 to 626.8 ps
+     - 301.2 to 598.6 ps
+     - 484.6 to 598.6 ps
    * - ``core_clk``, FF
-     - 167.9 to 363.0 ps
-     - 274.8 to 363.0 ps
+     - 171.1 to 343.1 ps
+     - 277.9 to 343.1 ps
    * - ``ring_clk``, SS
-     - 370.6 to 593.3 ps
-     - 473.1 to 593.3 ps
+     - 296.3 to 485.3 ps
+     - 400.0 to 485.3 ps
    * - ``ring_clk``, FF
-     - 212.9 to 348.7 ps
-     - 271.9 to 348.7 ps
+     - 175.7 to 282.9 ps
+     - 238.9 to 289.7 ps
 
 
 Resets
@@ -344,16 +344,19 @@ block lies on these tracks, M7 to M8 power vias included. Place the block with i
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
 
 The abstract marks the tracks by leaving them open. It closes M1 to M6 with one obstruction
-over the whole outline each. On M7 it holds 3,124 obstruction strips over the full height,
-from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um for j from 0 to 3123, so each reserved
+over the whole outline each. On M7 it holds 3,125 obstruction strips over the full height,
+from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um for j from 0 to 3124, so each reserved
 wire and 0.032 um of spacing on each side of it stay free. The strips also cover the 73 M7
-pins. The rule report finds no shape of the routed layouts of either level on a reserved track
-and no shape of the abstract on one (hand-off of release 1.3, run release-8).
+pins and the two M7 supply straps that the routed block has east of the last reserved track, at
+x = 599.888 um and x = 599.952 um over slices 3 and 7. The 0.026 um left open at the east edge
+holds no wire.
 
-The abstract of release-8 has no strip east of the last reserved track (j = 3124, at
-x = 599.824 um). M7 is open from there to the block's east edge at x = 599.994 um, while the
-routed block has M7 supply straps at x = 599.888 um and x = 599.952 um over slices 3 and 7.
-Keep your M7 wires out of that band until the abstract closes it.
+The hand-off of run release-9 was written before the last strip was added. Its abstract holds
+3,124 strips, for j from 0 to 3123, and leaves the band from x = 599.872 um to the east edge
+open over those two straps. If you use that abstract, keep your M7 wires out of the band, or
+build the abstract again from this tree with ``make handoff``. The rule report of that hand-off
+finds no shape of the routed layouts of either level on a reserved track and no shape of its
+abstract on one.
 
 
 Power
@@ -363,7 +366,7 @@ The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 u
 a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
 supply pins, and the abstract adds the M8 straps.
 
-.. list-table:: Supply pins of the abstract (release-8)
+.. list-table:: Supply pins of the abstract (release-9)
    :header-rows: 1
 
    * - Supply
@@ -529,7 +532,7 @@ times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 th
 ``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
 of the slow and fast views that passes a macro is an estimate.
 
-.. list-table:: Block figures (release 1.3, run release-8 of 8c97650)
+.. list-table:: Block figures (release 1.3, run release-9 of 97c8e35)
    :header-rows: 1
    :widths: 60 40
 
@@ -537,11 +540,11 @@ of the slow and fast views that passes a macro is an estimate.
      - Value
    * - Standard cells of the top level and of each slice, taps and fill aside, spares
        included
-     - 80,989 and 46,969
+     - 62,178 and 46,969
    * - Spare cells of the top level and of each slice
-     - 1,188 and 1,332
+     - 1,206 and 1,332
    * - Worst setup slack at SS and hold slack at FF, top level, in the flow
-     - +31.0 ps and +15.0 ps
+     - +27.9 ps and +14.9 ps
    * - Worst setup slack at SS and hold slack at FF, slice, sign-off
      - +55.0 ps and +11.5 ps
    * - Worst setup slack at SS and hold slack at FF, top level in sign-off and whole unit
@@ -563,15 +566,15 @@ Release 1.3
 
 Release 1.3 is a new layout of both levels from the RTL. Each slice names its vertices with a
 new index scheme, runs one pipelined interpolator lane, and answers the dispatcher's
-``blk_hold`` on a new output, ``blk_held``, and the merger keeps 24 chunk bases a slice
-instead of eight. The unit's ports are unchanged: the same names, widths, directions, clocks
-and budgets.
+``blk_hold`` on a new output, ``blk_held``, and the merger gives the bases of each slice's 24
+chunks (eight in release 1.2) a lap at a time. The unit's ports are unchanged: the same names,
+widths, directions, clocks and budgets.
 
 These changes reach you:
 
 * The block grows from 597.888 x 318.330 um to 599.994 x 323.190 um (193,912 um2), because the
   slice grows to 145.476 x 129.600 um and the spine to 237 rows (63.99 um). Every pin moves.
-  The fabric pins span y = 130.668 to 186.128 um, the mesh pins y = 146.796 to 192.272 um and
+  The fabric pins span y = 130.668 to 184.848 um, the mesh pins y = 131.340 to 180.780 um and
   the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
   x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
   straps on M8. Take the new abstract and place the block again against your bus tracks.
@@ -585,9 +588,11 @@ These changes reach you:
   epoch started within the block. The triangles and the vertex positions of a block are
   unchanged, but its vertex records, the indices that its triangles name, its end record's
   vertex count and the slices' Duplicates and Epochs registers can differ from release 1.2's.
-* Each slice has 24 chunks, 16 for the vertices that its hash stores and 8 for duplicates. As
-  each slice leaves a core reset it opens its first two chunks of each kind, so the base
-  counter (unit register 0x06) reads 32 after a core reset with no block sent.
+* Each slice has 24 chunks, 16 for the vertices that its hash stores and 8 for duplicates, and
+  the merger reserves their bases as a run of 16 or 8 consecutive bases a lap. As each slice
+  leaves a core reset it opens its first two chunks of each kind, which reserves one run of
+  each, so the base counter (unit register 0x06) reads 192 after a core reset with no block
+  sent. *Hichiriki-SXU interface*, section Global vertex indices, gives the rules.
 * The drained bit of a slice (unit register 0x02) is now the ``blk_hold`` that the dispatcher
   drives, and ``blk_hold`` and ``blk_held`` form a four-phase exchange. The bit can therefore
   stay set for a few cycles after you set the slice's enable bit, and the slice takes no block
