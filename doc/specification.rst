@@ -965,7 +965,7 @@ The macros' inputs need 50 ps of hold (est.). A slice has 1,008 switching macro 
 each store bank (77 on one), 62 on each hash bank, 74 on the case table and 63 on the vertex
 buffer. The others, the two-port macros' write masks among them, are tied. The floorplan keeps
 room for five hold buffers on each switching input beside the macro's pin edge. The routed
-slice of release-8 has 6,079 hold buffers. About 900 of them lead to macro inputs, about 960 to
+slice of release-9 has 6,079 hold buffers. About 900 of them lead to macro inputs, about 960 to
 register data inputs, and about 4,200 to the scan inputs of flops. In ``shift`` mode a chain
 steps from one flop's output to the next flop's scan input with no logic between them, so these
 steps need hold buffers at the FF corner.
@@ -1451,10 +1451,10 @@ show it.
      - The bank decides in the read cycle and writes the set in the next, with a bypass from
        its two youngest writes (section Edges and the edge hash). The hash logic sits between
        its banks' pins.
-     - In the slice's sign-off timing (slice.phys, 5a42001, ``func`` at SS) the worst path
-       from a bank's read data, into bank 0's insert decision, has +200.7 ps of slack, and
-       every decision register of the four banks meets setup by at least +99.1 ps (est.,
-       typical-only macro views). SLVT cells are 7.70% of the slice's 42,520 cells, 7.28% of
+     - In the slice's sign-off timing of release-9 (``func`` at SS) the worst path from a
+       bank's read data into bank 0's insert decision has +287.0 ps of slack, and every
+       decision register of the four banks (hit, insert, duplicate, name and ways) meets
+       setup by at least +145.8 ps (est., typical-only macro views). SLVT cells are 7.70% of the slice's 42,520 cells, 7.28% of
        the top's and 7.64% of the unit's (SLVT share check, 5a42001 layouts).
    * - A fabric beat must reach its slice's input register within five cycles of the west
        edge, without contention
@@ -1469,9 +1469,10 @@ show it.
        the slice pins +142.1 ps.
    * - The fabric fan-out has only two thirds of M7, beside the restricted clock trunk and
        the padded spine cells
-     - A one-pass bus with a centre register puts at most 995 wires across the middle of the
-       spine, 45% of its 2,194 M4 and M6 tracks (section Unit and spine). The spine is 60 um.
-     - In top-route-7 global routing has no overflow and the router leaves 0 violations. The
-       rule report on the routed layouts of both levels (hand-off run handoff-1, 5a42001)
-       counts 0 shapes on a reserved track, 0 clock nets off their layers and 0 padding
-       faults at the slice and at the unit, over 29,162 padded cells in the spine.
+     - A one-pass bus with a centre register puts at most 999 wires across the middle of the
+       spine, 43% of its 2,333 M4 and M6 tracks (section Unit and spine). The spine is 237
+       rows (63.99 um).
+     - In release-9 the unit's global routing has no overflow and the router leaves 0
+       violations. The rule report of release-9's hand-off counts 0 shapes on a reserved
+       track, 0 clock nets off their layers and 0 padding faults at the slice and at the
+       unit, over 29,930 padded cells in the spine.
