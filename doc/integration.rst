@@ -420,11 +420,11 @@ table is no figure of release 1.3. You can check your own bump map with
 
    * - Figure
      - Value
-   * - Static IR drop in the slice against its 1.0% share, sign-off (release-8)
+   * - Static IR drop in the slice against its 1.0% share, sign-off (release-9)
      - VDD 0.87% (6.09 mV), VSS 0.73% (5.13 mV)
-   * - Power of each slice, workload activity at TT, sign-off (release-8)
-     - 97.13 mW (est.)
-   * - Macro power in the slice's power run and IR analysis (release-8)
+   * - Power of each slice, workload activity at TT, sign-off (release-9)
+     - 97.12 mW (est.)
+   * - Macro power in the slice's power run and IR analysis (release-9)
      - 86.03 mW: 76.43 mW from the kit's Liberty energies at the workload's rates, and the
        plan's 0.6 mW a 64x64 and 1.2 mW a 256x64 macro (9.6 mW)
    * - Power of the unit
@@ -555,10 +555,10 @@ of the slow and fast views that passes a macro is an estimate.
    * - Product rule violations at both levels
      - 0
 
-Release 1.3 is not signed off. The slice's sign-off of release-8 failed only its mutant draw,
-25 of 30 mutants caught against a bar of 85%. The unit's sign-off had failed its size check
-(59,815 cells, buffers and ties aside, against at most 45,000) when it stopped in its grid
-check.
+The slice's sign-off of release-9 passes every check, with 26 of 30 mutants caught against a
+bar of 85%. In run release-8 the unit's sign-off failed its size check (59,815 cells, buffers
+and ties aside, against at most 45,000), and the merger was changed to give chunk bases a lap
+at a time before run release-9.
 
 
 Release 1.3

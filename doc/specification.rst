@@ -954,7 +954,7 @@ the unit's power run that ``ir-top`` reads.
 On that outline a 40 um array met the top's share at both alignments. Most of the drop at the
 worst alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
 columns of the south slices draw their current, and M7 carries that current beside M9: the pair
-straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of release-8
+straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of release-9
 measures the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its
 1.0%. The sign-off command's analysis of the unit did not run on release-8.
 
