@@ -209,9 +209,10 @@ leaves a register, each mesh output leaves a registered select between two regis
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
 against the budgets alone. In the flow's own timing of the routed unit (release-9) the block's
 worst setup path, +27.9 ps at SS, starts at ``fab_tvalid``, and its worst hold slack is
-+14.9 ps at FF. Run release-8 stopped in the unit's sign-off, before its timing, so the
-sign-off figures of the fabric paths and of the slices' port registers are not given for
-release 1.3.
++14.9 ps at FF. In the unit's sign-off of release-9 the same path from ``fab_tvalid`` into the
+dispatcher is the worst, with +12.0 ps at SS, the fabric data inputs meet setup by at least
++90.1 ps, the worst hold slack is +16.7 ps at FF, and the clock skew across the port registers
+is 18.8 ps.
 
 
 Clocks and modes
@@ -250,13 +251,13 @@ these layers (hand-off of release 1.3, run release-9). Inside each slice the clo
 final buffer level stays on M5 and M6. The specification holds the skew across the hierarchy
 within 100 ps.
 
-The project's flat timing, which measures that skew on the unit and the slices read as one
-netlist, has not run on release 1.3, because run release-8 stopped before its own checks. The
-table gives instead the clock latency of the routed unit in the flow's own timing, on the
-rising edge. Each range runs from the earliest arrival with the early derate to the latest
-with the late derate, so it is wider than the skew by the derates. The second column takes
-the slices' trees from their timing views, and the SRAMs have typical-only views, so every
-figure is an estimate.
+The project's flat timing, which reads the unit and the slices as one netlist, measures that
+skew at 52.3 ps at SS and 37.6 ps at FF in release-9. At SS the late arrival of ``core_clk``
+runs from 564.0 ps at the earliest slice register to 616.3 ps at the latest top register. The
+table gives the clock latency of the routed unit in the flow's own timing, on the rising edge.
+Each range runs from the earliest arrival with the early derate to the latest with the late
+derate, so it is wider than the skew by the derates. The second column takes the slices' trees
+from their timing views, and the SRAMs have typical-only views, so every figure is an estimate.
 
 .. list-table:: Clock latency in the flow's timing (release-9)
    :header-rows: 1
@@ -390,29 +391,32 @@ from the south-west corner (nominal), and with both first pads 47.9 um from the 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
 
-.. list-table:: Top-level static IR drop by bump array (ir-top, release 1.1, run release-4)
+.. list-table:: Static IR drop by bump array (ir-top and ir-sum, run release-9)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Bumps of each rail
-     - VDD
-     - VSS
+     - Top level, VDD
+     - Top level, VSS
+     - With the slice, VDD
+     - With the slice, VSS
    * - 40 um, nominal
-     - 4.48 mV, 0.64%
-     - 5.84 mV, 0.83%
+     - 6.89 mV, 0.98%
+     - 6.16 mV, 0.88%
+     - 1.85%
+     - 1.61%
    * - 40 um, first pad 47.9 um from the south-west corner, worst
-     - 6.51 mV, 0.93%
-     - 8.41 mV, 1.20%
+     - 7.64 mV, 1.09%
+     - 8.22 mV, 1.17%
+     - 1.96%
+     - 1.91%
 
-The table is release 1.1's, on the routed unit of 3912132, and release 1.2 had the same top
-level. It comes from the project's ``ir-top`` analysis, which feeds each slice's current into
-its pins where its cells draw it, most of it under the SRAM rows. From a 40 um array that top
-level stayed within its 1.5% share at both alignments. Release 1.3's top level has not been
-measured: run release-8 stopped in the unit's sign-off, before the unit's power run that
-``ir-top`` reads, and neither ``ir-top`` nor the sign-off command's analysis of the unit ran.
-Its M7 grid also differs from release 1.1's (straps every 27 tracks instead of 18), so the
-table is no figure of release 1.3. You can check your own bump map with
-``flow/top/bump_sources.py`` and ``make ir-top IR_TOP_SOURCES=FILE``.
+The top level's drop comes from the project's ``ir-top`` analysis of the routed unit, which
+feeds each slice's current into its pins where its cells draw it, most of it under the SRAM
+rows. From a 40 um array the top level stays within its 1.5% share at both alignments. The last
+two columns add the slice's own drop from its sign-off, as the ``ir-sum`` check does, and stay
+within the 2.5% a rail. You can check your own bump map with ``flow/top/bump_sources.py`` and
+``make ir-top IR_TOP_SOURCES=FILE``.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -427,8 +431,12 @@ table is no figure of release 1.3. You can check your own bump map with
    * - Macro power in the slice's power run and IR analysis (release-9)
      - 86.03 mW: 76.43 mW from the kit's Liberty energies at the workload's rates, and the
        plan's 0.6 mW a 64x64 and 1.2 mW a 256x64 macro (9.6 mW)
-   * - Power of the unit
-     - not measured on release 1.3, because run release-8 stopped before the unit's power run
+   * - Power of the unit, workload activity at TT, sign-off (release-9)
+     - 802.65 mW (est.): 776.99 mW for the eight slices at their own 97.12 mW, and 25.66 mW
+       in the top level's cells
+   * - Static IR drop of the top level against its 1.5% share, in the sign-off command's own
+       analysis from the nominal bumps (release-9)
+     - VDD 0.98% (6.87 mV), VSS 0.76% (5.32 mV)
 
 
 Scan
@@ -547,18 +555,22 @@ of the slow and fast views that passes a macro is an estimate.
      - +27.9 ps and +14.9 ps
    * - Worst setup slack at SS and hold slack at FF, slice, sign-off
      - +55.0 ps and +11.5 ps
-   * - Worst setup slack at SS and hold slack at FF, top level in sign-off and whole unit
-       read flat (flat timing)
-     - not measured, because run release-8 stopped in the unit's sign-off
+   * - Worst setup slack at SS and hold slack at FF, top level, sign-off
+     - +12.0 ps and +16.7 ps
+   * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
+     - +27.9 ps and +13.3 ps
    * - Global routing overflow and router violations, both levels
      - 0 and 0
    * - Product rule violations at both levels
      - 0
 
-The slice's sign-off of release-9 passes every check, with 26 of 30 mutants caught against a
-bar of 85%. In run release-8 the unit's sign-off failed its size check (59,815 cells, buffers
-and ties aside, against at most 45,000), and the merger was changed to give chunk bases a lap
-at a time before run release-9.
+Release 1.3 is signed off. In run release-9 both levels pass every check of their sign-off,
+and the project's own checks pass: the rule report, the SLVT share, ``ir-top`` and ``ir-sum``,
+the four-state simulation, the scan shift through all 66 chains and flat timing. The slice's
+sign-off catches 26 of 30 mutants and the unit's 27 of 30, against a bar of 85%, and the
+unit's size check counts 43,575 cells, buffers and ties aside, against at most 45,000. In run
+release-8 the unit had failed that check with 59,815 cells, and the merger was changed to give
+chunk bases a lap at a time before run release-9.
 
 
 Release 1.3
@@ -578,11 +590,10 @@ These changes reach you:
   the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
   x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
   straps on M8. Take the new abstract and place the block again against your bus tracks.
-* The figures of this document are those of run release-8: pins, the flow's timing and clock
-  latency, the slice's sign-off, scan chains, spares and the block figures. Release-8 stopped
-  in the unit's sign-off, so the unit's sign-off timing, its flat timing, its IR drop and its
-  power are not yet measured for release 1.3 (sections Ports and timing budgets, Clocks and
-  modes, and Power).
+* The figures of this document are those of run release-9, a clean build of 97c8e35: pins,
+  the flow's timing and clock latency, both levels' sign-off, flat timing, IR drop and power,
+  scan chains, spares and the block figures. The abstract that this tree builds differs from
+  release-9's in one M7 strip at the east edge (section Reserved M7 tracks).
 * On the mesh port every crossed edge gives one vertex record unless its hash set is full, at
   any block size. In release 1.2 an edge could also give a second record when a new index
   epoch started within the block. The triangles and the vertex positions of a block are

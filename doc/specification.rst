@@ -855,11 +855,12 @@ east, nearest the middle first, each on the nearest free M5 or M7 place. In the 
 The spine has 1,333 M4 tracks and 1,000 M6 tracks, 2,333 in all, so the crossing uses 43% of
 them. In the routed unit of release-9 the wires that cross the middle of the spine
 (x = 300 um), the centre register's own wires included, take 594 M4 and 326 M6 tracks (39%),
-and 192 more cross on M2. The crossing does not set the spine's height. The merger's wires into the mesh port region do. A spine of 50 um overflowed
-in global routing where they enter the region, and release 1.2 was routed with 60 um. With the
-table of 24 chunk bases a slice that release 1.3's merger first had, global routing at 60 um
-overflowed in one column of places at the region's west edge. The layout script sets the spine
-to 237 rows (63.99 um), which routes with no overflow in release-9.
+and 192 more cross on M2. The crossing does not set the spine's height. The merger's wires
+into the mesh port region do. A spine of 50 um overflowed in global routing where they enter
+the region, and release 1.2 was routed with 60 um. With the table of 24 chunk bases a slice
+that release 1.3's merger first had, global routing at 60 um overflowed in one column of places
+at the region's west edge. The layout script sets the spine to 237 rows (63.99 um), which
+routes with no overflow in release-9.
 
 The mesh port region holds the output stage and the cells between it and the east pins. It is
 fenced 28 um from the east edge, so that the output registers stay within 30 um of their pins,
@@ -929,34 +930,31 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-3912132 (release-4), and on that of 82ba18d (release-2), whose M7 had no pair straps. Both
-runs are of the earlier outline, whose M7 straps stood on one track of every 18. Release 1.3's
-top level has not been measured, because run release-8 stopped in the unit's sign-off before
-the unit's power run that ``ir-top`` reads.
+release-9.
 
-.. list-table:: Top-level static IR drop by bump array
+.. list-table:: Top-level static IR drop by bump array (release-9)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Bumps of each rail
      - VDD
      - VSS
-   * - 40 um, nominal (release-4)
-     - 4.48 mV, 0.64%
-     - 5.84 mV, 0.83%
-   * - 40 um, worst alignment, first pad 47.9 um from the corner (release-4)
-     - 6.51 mV, 0.93%
-     - 8.41 mV, 1.20%
-   * - 40 um, worst alignment, without the M7 pair straps (release-2)
-     - 8.79 mV, 1.26%
-     - 11.00 mV, 1.57%
+   * - 40 um, nominal
+     - 6.89 mV, 0.98%
+     - 6.16 mV, 0.88%
+   * - 40 um, worst alignment, first pad 47.9 um from the corner
+     - 7.64 mV, 1.09%
+     - 8.22 mV, 1.17%
 
-On that outline a 40 um array met the top's share at both alignments. Most of the drop at the
-worst alignment lies in the run from the first pad row to the unit's south edge, where the SRAM
-columns of the south slices draw their current, and M7 carries that current beside M9: the pair
-straps took the worst VSS drop from 1.57% to 1.21% (top-grid-3). The sign-off of release-9
-measures the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its
-1.0%. The sign-off command's analysis of the unit did not run on release-8.
+A 40 um array meets the top's share at both alignments. Most of the drop at the worst alignment
+lies in the run from the first pad row to the unit's south edge, where the SRAM columns of the
+south slices draw their current, and M7 carries that current beside M9. On the earlier outline,
+whose M7 straps stood on one track of every 18, the pair straps took the worst VSS drop from
+1.57% (82ba18d, release-2) to 1.20% (3912132, release-4). The sign-off of release-9 measures
+the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its 1.0%, so
+the two levels together drop at most 1.96% on VDD and 1.91% on VSS (``ir-sum``, worst
+alignment), within the 2.5%. The sign-off command's own analysis of the unit, from the nominal
+bumps, gives 0.98% on VDD and 0.76% on VSS.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1027,12 +1025,12 @@ chain reaches the limit.
 Spare cells
 -----------
 
-Both levels carry groups of spare cells, so that a fix found late, or after the masks are
-made, can be done in the metal and via layers alone. A change of this kind rewires placed
-cells and never moves or adds one, so every gate that it needs must already stand near the
-logic that it changes. The spares are placed after global placement, in groups of 18 cells of
-the same kinds at both levels, and they take part in legalization, the supply connection and routing like every
-other cell.
+Both levels carry groups of spare cells, so that a fix found late, or after the masks are made,
+can be done in the metal and via layers alone. A change of this kind rewires placed cells and
+never moves or adds one, so every gate that it needs must already stand near the logic that it
+changes. The spares are placed after global placement, in groups of 18 cells of the same kinds
+at both levels, and they take part in legalization, the supply connection and routing like
+every other cell.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -1454,8 +1452,9 @@ show it.
      - In the slice's sign-off timing of release-9 (``func`` at SS) the worst path from a
        bank's read data into bank 0's insert decision has +287.0 ps of slack, and every
        decision register of the four banks (hit, insert, duplicate, name and ways) meets
-       setup by at least +145.8 ps (est., typical-only macro views). SLVT cells are 7.70% of the slice's 42,520 cells, 7.28% of
-       the top's and 7.64% of the unit's (SLVT share check, 5a42001 layouts).
+       setup by at least +145.8 ps (est., typical-only macro views). SLVT cells are 7.25% of
+       the slice's 46,969 cells, 9.22% of the top's 62,178 and 7.53% of the unit's 437,930
+       (SLVT share check, release-9).
    * - A fabric beat must reach its slice's input register within five cycles of the west
        edge, without contention
      - The dispatcher reserves a store half and a free tag before it takes a header, so a
@@ -1464,9 +1463,9 @@ show it.
        register.
      - An assertion in ``sxu_top`` checks in every testbench run that every beat taken at the
        west edge reaches its slice's ``bcast_valid`` within five cycles. In the unit's
-       sign-off timing (top.phys, 5a42001, ``func`` at SS) the fabric input has +53.2 ps of
-       slack, the step from the dispatcher to the centre register +195.6 ps, and the bus into
-       the slice pins +142.1 ps.
+       sign-off timing of release-9 (``func`` at SS) the fabric input has +12.0 ps of slack,
+       the step from the dispatcher to the centre register +272.5 ps, and the bus into the
+       slice pins +134.1 ps.
    * - The fabric fan-out has only two thirds of M7, beside the restricted clock trunk and
        the padded spine cells
      - A one-pass bus with a centre register puts at most 999 wires across the middle of the
