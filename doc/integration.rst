@@ -493,8 +493,7 @@ nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, 
 micrometres from the level's origin, its group and the unit of the nearest register, one file
 for the slice and one for the top. The finish stage of each level writes its map, and ``make
 spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` of this tree are
-still those of release 1.1 (1,242 and 1,026 spares), so take release 1.3's from ``make
-spare-maps`` after the layouts are built.
+those of run release-9, with 1,332 spares in the slice and 1,206 in the top.
 
 
 Views handed over
