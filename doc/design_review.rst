@@ -30,10 +30,12 @@ testbench run is named by its ``+test=`` argument. No requirement was eased.
      - With a single-port vertex buffer, every vertex cost a write and a read, so a dense
        band of 162 vertices needed 324 cycles whatever the lane count.
      - Serious
-     - A finished vertex that is next in index order goes straight to the vertex link, and
-       each lane is an iterative divider taking a vertex every four cycles. The checkerboard
-       bound of about 370 cycles at two lanes is stated.
-     - ``+test=workload`` (``slice_block_cycles``), ``+test=dense`` at ``LANES`` 2, and the reference model at ``LANES`` 1, 2 and 3
+     - A finished vertex that is next in sequence order goes straight to the vertex link,
+       and waits in the lane while the link has a credit. The lane is a pipeline that takes a
+       job every cycle (release 1.3, NL1), so the checkerboard on one sample plane keeps to
+       256 cycles.
+     - ``+test=workload`` (``slice_block_cycles``), ``+test=fragmented``
+       (``fragmented_block_cycles``), ``+test=dense``, and the reference model
    * - DR2
      - A Morton scan order put 32 surface cubes of a plane at z = 4.5 into 28 cycles, and a
        block took up to 312 cycles.
