@@ -381,11 +381,10 @@ A block's records follow these rules:
 
 Every crossed edge of a block gives one vertex record, shared by all triangles of the block
 that use it. An edge gives more than one record only when its hash set was full (up to four
-records, one for each cube that touches it). Which sets fill depends on the slice's set function, which release 1.2 changed
-(*Hichiriki-SXU specification*, section Set fold of the edge hash). The same block can therefore give fewer
-vertex records, and fewer counted duplicates, in release 1.2 than in release 1.1, and in
-release 1.2 a block of a plane across one axis gives exactly one vertex record an edge. A block
-with no surface gives a start and an end record and nothing between them.
+records, one for each cube that touches it). Which sets fill depends on the slice's set
+function (*Hichiriki-SXU specification*, section Set fold of the edge hash). A block of a plane
+across one axis gives exactly one vertex record an edge. A block with no surface gives a start
+and an end record and nothing between them.
 
 The end record's counts are the vertex and triangle records that the block sent.
 

@@ -31,8 +31,8 @@ Every crossed edge of a block yields one vertex, which all cubes of the block th
 edge share. The vertex lies at the fraction t of its edge from the lower corner, rounded half up
 to 1/256 in 1.8 fixed point, from 0 to 256 inclusive, so a vertex can sit exactly on a corner.
 A cube's triangles come from the case table in the table's order and winding. The exact
-position formula, and the two cases in which an edge yields more than one vertex record, are
-given in *Hichiriki-SXU interface*, section Mesh records.
+position formula, and the one case in which an edge yields more than one vertex record (a full
+hash set), are given in *Hichiriki-SXU interface*, section Mesh records.
 
 
 Throughput
