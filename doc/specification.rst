@@ -49,8 +49,11 @@ vertex a cycle, the rate at which the vertex link sends records. A block whose 6
 checkerboard on one sample plane) has 185 to 203 vertex records, and its edges fall in two of
 the four hash banks. The vertex job queue holds seven jobs a bank, so that admission does not
 wait on job credit for such a plane, and a slice then keeps to the scanner's 256 cycles on every
-face of the block (bench ``fragmented``, at most 256.00 cycles a block). Each added lane would
-sit idle, because the queue hands out one job a cycle.
+face of the block (bench ``fragmented``, at most 256.00 cycles a block). The slice therefore
+offers ``LANES`` = 1 alone, and elaboration stops on any other value. With more lanes, the queue
+still hands out one job a cycle and the vertex buffer takes one result a cycle, so results wait
+in their lanes and stall the queue (2 lanes keep about 300 cycles a block on such a plane, 3
+about 280).
 
 At one surface cube in eight a block has about 64 surface cubes, 60 to 120 vertices and 120 to
 130 triangles, which makes 182 to 252 mesh records with the two block records. At eight records
@@ -115,13 +118,13 @@ a full queue stalls the stages before it and no record is lost.
        insert and duplicate pools. Opens chunks ahead of use and starts epochs.
      - up to 4 a cycle
    * - Vertex job queue
-     - 24 entries of new vertices waiting for the lane (low sequence bits, pool flags, tag,
-       key, end samples, iso level), as four queues of six, one for each hash bank.
+     - 28 entries of new vertices waiting for the lane (low sequence bits, pool flags, tag,
+       key, end samples, iso level), as four queues of seven, one for each hash bank.
      - 1 job a cycle
    * - Interpolator lane
-     - ``LANES`` instances of ``sxu_interp_lane`` (1 built, accepted 1 to 3). Each is a
-       divider of four stages that accepts a job every cycle and holds its result until it
-       is taken.
+     - ``LANES`` instances of ``sxu_interp_lane``, and 1 is the only value offered.
+       The lane is a divider of four stages that accepts a job every cycle and holds its
+       result until it is taken.
      - 1 vertex a cycle
    * - Vertex buffer
      - One ``sxu_sram_1p_256x64`` at the sequence address. A finished vertex that is next in
@@ -598,6 +601,13 @@ wrapper:
 * each ring node's answer, ``blk_held``, is synchronized back to ``core_clk``,
 * a case table write, and a write of the base counter, cross to ``core_clk`` through a
   four-phase handshake with the data held stable.
+
+The two continuous copies use the same handshake, with a new word loaded in every round. Their
+destination holds the acknowledge high while it is in reset, so the source withdraws a request
+that it raised before or during that reset. The first word that the destination takes after a
+reset is therefore loaded after the reset has ended, and every age given for the copies holds
+across a reset of either side. A case table write or a base counter write still crossing when
+the core reset asserts is instead applied after the reset.
 
 Each reset port of ``sxu_top`` is asynchronous and active low. The top synchronizes each reset
 once in ``sxu_reset_sync``, which asserts at once and releases on a clock edge, and these are

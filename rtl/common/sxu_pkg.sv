@@ -2,7 +2,7 @@
 
 package sxu_pkg;
 
-  // interpolator lanes per slice
+  // interpolator lanes per slice, 1 alone offered
   localparam int LANES = 1;
 
   // slices and store

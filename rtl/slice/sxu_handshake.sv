@@ -2,7 +2,8 @@
 
 module sxu_handshake #(
   parameter int WIDTH = 8,
-  parameter bit CLEAR_DATA = 1'b0
+  parameter bit CLEAR_DATA = 1'b0,
+  parameter bit CONTINUOUS = 1'b0
 ) (
   input  logic             source_clk,
   input  logic             source_rst_n,
@@ -64,9 +65,12 @@ module sxu_handshake #(
 
   assign capture = request_seen && !acknowledge;
 
+  // A continuous source can hold a request through a destination reset, with a word loaded
+  // before the reset. Acknowledge during the reset, so that the source withdraws that request
+  // and loads a new word only once the acknowledge falls after the reset.
   always_ff @(posedge destination_clk) begin
     if (!destination_rst_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= CONTINUOUS;
       destination_valid <= 1'b0;
     end else begin
       acknowledge <= request_seen;

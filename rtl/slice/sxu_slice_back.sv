@@ -271,6 +271,12 @@ module sxu_slice_back
     .empty(queue_empty)
   );
 
+  // Refuse more than one lane. The queue and the buffer move one vertex a cycle, so results
+  // would wait in the extra lanes and stall the queue.
+  if (LANES != 1) begin : g_lanes_offered
+    $error("LANES is %0d, and only 1 is offered", LANES);
+  end
+
   // interpolator lanes
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_ready;

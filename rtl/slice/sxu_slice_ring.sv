@@ -176,7 +176,7 @@ module sxu_slice_ring
   end
 
   // copy the counters to the ring domain continuously
-  sxu_handshake #(.WIDTH(32*COUNTERS), .CLEAR_DATA(1'b1)) u_count_crossing (
+  sxu_handshake #(.WIDTH(32*COUNTERS), .CLEAR_DATA(1'b1), .CONTINUOUS(1'b1)) u_count_crossing (
     .source_clk(core_clk),
     .source_rst_n(core_rst_n),
     .source_valid(1'b1),

@@ -129,7 +129,7 @@ module sxu_unit_ring
   );
 
   // copy the configuration to the core continuously
-  sxu_handshake #(.WIDTH(16 + SLICES), .CLEAR_DATA(1'b1)) u_config_crossing (
+  sxu_handshake #(.WIDTH(16 + SLICES), .CLEAR_DATA(1'b1), .CONTINUOUS(1'b1)) u_config_crossing (
     .source_clk(ring_clk),
     .source_rst_n(ring_rst_n),
     .source_valid(1'b1),
@@ -203,7 +203,7 @@ module sxu_unit_ring
   `endif
 
   // copy the status to the ring continuously
-  sxu_handshake #(.WIDTH(SNAPSHOT), .CLEAR_DATA(1'b1)) u_status_crossing (
+  sxu_handshake #(.WIDTH(SNAPSHOT), .CLEAR_DATA(1'b1), .CONTINUOUS(1'b1)) u_status_crossing (
     .source_clk(core_clk),
     .source_rst_n(core_rst_n),
     .source_valid(1'b1),
