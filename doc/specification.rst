@@ -1402,7 +1402,11 @@ notes as slowing its netlist runs and mutants.
        counter read as zero after an idle core reset. Every slice must take blocks afterwards.
    * - ``reset_sweep``
      - A core reset in each cycle of a case table write crossing between the clocks, each
-       step rewriting its own case, so that a half-applied write shows in the mesh.
+       step rewriting its own case, so that a half-applied write shows in the mesh. Then a
+       write of the iso level, and a write of the enable mask that moves the only enabled
+       slice to another, each with a core reset of minimum length in each of the 24 core
+       cycles after its last data byte and a header offered through the reset. The block
+       taken after the reset must use the written level, or go to the newly enabled slice.
    * - ``backpressure``
      - ``mesh_tready`` held low while every slice gets runs of empty and single-sample blocks
        and then planes until every store half is full, and then random back-pressure on

@@ -2736,7 +2736,7 @@ module sxu_tb;
     int list[$];
     int core_steps;
     int ring_steps;
-    cases = cases_of_group(6) | cases_of_group(0);
+    cases = cases_of_group(6) | cases_of_group(0) | cases_of_group(4);
     start_up(cases);
     for (int c = 0; c < 256; c++) begin
       if (cases[c]) case_list.push_back(c);
@@ -2786,6 +2786,91 @@ module sxu_tb;
     wait_all_closed(20000);
     check_all_slices_work(4);
     check_counters();
+    check_config_reset_sweep();
+  endtask
+
+  // Write the iso level or move the only enabled slice, and assert a core reset of minimum
+  // length 0 to 23 core cycles after the write's last data byte, with a header offered through
+  // it. The configuration's core copy lands within 10 ring cycles of that byte, and the reset
+  // keeps it, so the header taken after the reset must see the written value.
+  task automatic check_config_reset_sweep();
+    int old_level;
+    int new_level;
+    int index;
+    int delay;
+    int first;
+    int second;
+    int old_uses;
+    int slice_misses;
+    logic [63:0] first_done;
+    logic [63:0] second_done;
+    old_level = entry_named("sphere_iso-300");
+    new_level = entry_named("sphere_iso455");
+    if (old_level < 0 || new_level < 0) begin
+      fail("no sphere_iso-300 or sphere_iso455 entry in the model's data");
+      return;
+    end
+    old_uses = 0;
+    slice_misses = 0;
+    fabric_first_access = 1;
+    for (int trial = 0; trial < 48; trial++) begin
+      delay = trial % 24;
+      first = delay % 8;
+      second = (delay + 3) % 8;
+
+      // set the value before the write and let it land
+      if (trial < 24) begin
+        enable_slices(8'(1 << first));
+        set_iso(old_level);
+      end else begin
+        set_iso(new_level);
+        enable_slices(8'(1 << first));
+      end
+      wait_ring(12);
+
+      // write the new value, with the reset counted from the ring edge that takes its last byte
+      fork
+        if (trial < 24) begin
+          set_iso(new_level);
+        end else begin
+          enable_slices(8'(1 << second));
+        end
+        begin
+          wait_ring(11);
+          wait_core(delay);
+          #0.1;
+          core_reset_assert();
+          index = add_block(new_level);
+          blocks[index].entry_b = (trial < 24) ? old_level : -1;
+          wait_core(16);
+          #0.1;
+          core_reset_release();
+        end
+      join
+      wait_all_closed(20000);
+
+      // check the level that the block saw, or the slice that took it
+      if (trial < 24) begin
+        if (blocks[index].matched != new_level) begin
+          old_uses++;
+          fail($sformatf("core reset %0d core cycles after the last data byte of an iso level write: the header taken after it matched %s (%s)",
+                         delay, entry_use(blocks[index].matched, old_level, new_level),
+                         (blocks[index].matched == old_level) ? "level -300, from before the write" : "no level"));
+        end
+      end else begin
+        wait_ring(20);
+        register_read(4'(first), 8'h01, first_done);
+        register_read(4'(second), 8'h01, second_done);
+        if (first_done[31:0] != 32'd0 || second_done[31:0] != 32'd1) begin
+          slice_misses++;
+          fail($sformatf("core reset %0d core cycles after the last data byte of an enable mask write from slice %0d to slice %0d: slice %0d finished %0d blocks and slice %0d %0d, expected 0 and 1",
+                         delay, first, second, first, first_done[31:0], second, second_done[31:0]));
+        end
+      end
+    end
+    fabric_first_access = 0;
+    $display("reset sweep: 24 iso level writes and 24 enable mask writes, each followed by a core reset 0 to 23 core cycles after its last data byte: %0d blocks saw the old level, %0d went to the old slice",
+             old_uses, slice_misses);
   endtask
 
   // Model data
