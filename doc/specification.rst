@@ -1400,6 +1400,10 @@ notes as slowing its netlist runs and mutants.
      - Each reset alone in mid-traffic, both together, an access in the first cycle after
        each ends, each at its minimum length from random points in traffic, and every
        counter read as zero after an idle core reset. Every slice must take blocks afterwards.
+       Then slice 0 works alone through six ring resets of 40 to 100 ring cycles, and the
+       first reads after each, of the mesh beat counter and of slice 0's vertex records,
+       start 8 to 10 ring cycles after ``ring_rst_n`` rises. Each must equal a value that the
+       bench's own count of the port held in the ring cycles around it.
    * - ``reset_sweep``
      - A core reset in each cycle of a case table write crossing between the clocks, each
        step rewriting its own case, so that a half-applied write shows in the mesh. Then a

@@ -2727,6 +2727,105 @@ module sxu_tb;
     check_counters();
     check_counters_clear();
     $display("resets: counters clear after an idle core reset");
+
+    check_reads_after_ring_reset();
+  endtask
+
+  // Send reads back to back with one idle ring cycle between them, the first byte of the first
+  // at the next rising edge, and judge each against the port's counts.
+  task automatic read_counters_now(logic [3:0] targets[$], logic [7:0] addresses[$]);
+    longint header_cycles[$];
+    logic [79:0] packet;
+    int waited;
+    ring_returned.delete();
+    foreach (targets[i]) begin
+      for (int k = 0; k < 10; k++) begin
+        @(negedge ring_clk);
+        if (k == 1) begin
+          header_cycles.push_back(ring_cycle);
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = (k == 0) ? {targets[i], 1'b0, 1'b0, 2'b00} : (k == 1) ? addresses[i] : 8'h00;
+        @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'd0;
+    end
+
+    // wait for every read and judge them in the order sent
+    waited = 0;
+    while (ring_returned.size() < targets.size() && waited < 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    foreach (targets[i]) begin
+      if (ring_returned.size() == 0) begin
+        fail($sformatf("read of target %0d register %h sent at ring cycle %0d never came back", targets[i], addresses[i],
+                       header_cycles[i]));
+      end else begin
+        packet = ring_returned.pop_front();
+        if (packet[7:0] != {targets[i], 1'b0, 1'b0, 2'b01} || packet[15:8] != addresses[i]) begin
+          fail($sformatf("read of target %0d register %h came back as header %h address %h", targets[i], addresses[i],
+                         packet[7:0], packet[15:8]));
+        end else begin
+          judge_counter_read(targets[i], addresses[i], header_cycles[i], packet[79:16]);
+        end
+      end
+    end
+  endtask
+
+  // Slice 0 works alone through ring resets of 40 to 100 ring cycles, and the first reads after
+  // each one start 8 to 10 ring cycles after the pin rises, the earliest that must pass. The
+  // copy that a node takes first after its reset must be as fresh as any other.
+  task automatic check_reads_after_ring_reset();
+    int length;
+    int offset;
+    longint mark;
+    logic [3:0] targets[$];
+    logic [7:0] addresses[$];
+    sole_slice = 0;
+    counter_reads = 0;
+    counter_read_faults = 0;
+    count_history.delete();
+    count_history_on = 1;
+    enable_slices(8'h01);
+    for (int round = 0; round < 6; round++) begin
+      length = random_range(40, 100);
+      offset = (round < 2) ? 8 : random_range(8, 10);
+
+      // reset the ring once slice 0 sends records
+      mark = headers_taken;
+      send_group(0, 4);
+      while (headers_taken < mark + 1) wait_core(1);
+      wait_core(random_range(60, 200));
+      #(real'(random_range(0, 3900)) / 1000.0);
+      ring_reset_assert();
+      wait_ring(length);
+      #(real'(random_range(1, 1900)) / 1000.0);
+      ring_reset_release();
+
+      // read the mesh beat counter and slice 0's vertex records, in either order
+      wait_ring(offset - 1);
+      if (round % 2 == 0) begin
+        targets = '{4'd8, 4'd0};
+        addresses = '{8'h05, 8'h02};
+      end else begin
+        targets = '{4'd0, 4'd8};
+        addresses = '{8'h02, 8'h05};
+      end
+      read_counters_now(targets, addresses);
+      $display("resets: ring reset of %0d ring cycles in traffic, first reads %0d ring cycles after it", length, offset);
+      enable_slices(8'h01);
+      wait_all_closed(20000);
+    end
+    count_history_on = 0;
+    sole_slice = -1;
+    $display("resets: %0d counter reads after long ring resets, %0d of them outside the port's counts around the read",
+             counter_reads, counter_read_faults);
+    if (counter_reads != 12) begin
+      fail($sformatf("only %0d of 12 counter reads after long ring resets were judged", counter_reads));
+    end
   endtask
 
   // resets at each cycle of a case table write's crossing into the core clock
