@@ -2727,6 +2727,105 @@ module sxu_tb;
     check_counters();
     check_counters_clear();
     $display("resets: counters clear after an idle core reset");
+
+    check_reads_after_ring_reset();
+  endtask
+
+  // Send reads back to back with one idle ring cycle between them, the first byte of the first
+  // at the next rising edge, and judge each against the port's counts.
+  task automatic read_counters_now(logic [3:0] targets[$], logic [7:0] addresses[$]);
+    longint header_cycles[$];
+    logic [79:0] packet;
+    int waited;
+    ring_returned.delete();
+    foreach (targets[i]) begin
+      for (int k = 0; k < 10; k++) begin
+        @(negedge ring_clk);
+        if (k == 1) begin
+          header_cycles.push_back(ring_cycle);
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = (k == 0) ? {targets[i], 1'b0, 1'b0, 2'b00} : (k == 1) ? addresses[i] : 8'h00;
+        @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'd0;
+    end
+
+    // wait for every read and judge them in the order sent
+    waited = 0;
+    while (ring_returned.size() < targets.size() && waited < 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    foreach (targets[i]) begin
+      if (ring_returned.size() == 0) begin
+        fail($sformatf("read of target %0d register %h sent at ring cycle %0d never came back", targets[i], addresses[i],
+                       header_cycles[i]));
+      end else begin
+        packet = ring_returned.pop_front();
+        if (packet[7:0] != {targets[i], 1'b0, 1'b0, 2'b01} || packet[15:8] != addresses[i]) begin
+          fail($sformatf("read of target %0d register %h came back as header %h address %h", targets[i], addresses[i],
+                         packet[7:0], packet[15:8]));
+        end else begin
+          judge_counter_read(targets[i], addresses[i], header_cycles[i], packet[79:16]);
+        end
+      end
+    end
+  endtask
+
+  // Slice 0 works alone through ring resets of 40 to 100 ring cycles, and the first reads after
+  // each one start 8 to 10 ring cycles after the pin rises, the earliest that must pass. The
+  // copy that a node takes first after its reset must be as fresh as any other.
+  task automatic check_reads_after_ring_reset();
+    int length;
+    int offset;
+    longint mark;
+    logic [3:0] targets[$];
+    logic [7:0] addresses[$];
+    sole_slice = 0;
+    counter_reads = 0;
+    counter_read_faults = 0;
+    count_history.delete();
+    count_history_on = 1;
+    enable_slices(8'h01);
+    for (int round = 0; round < 6; round++) begin
+      length = random_range(40, 100);
+      offset = (round < 2) ? 8 : random_range(8, 10);
+
+      // reset the ring once slice 0 sends records
+      mark = headers_taken;
+      send_group(0, 4);
+      while (headers_taken < mark + 1) wait_core(1);
+      wait_core(random_range(60, 200));
+      #(real'(random_range(0, 3900)) / 1000.0);
+      ring_reset_assert();
+      wait_ring(length);
+      #(real'(random_range(1, 1900)) / 1000.0);
+      ring_reset_release();
+
+      // read the mesh beat counter and slice 0's vertex records, in either order
+      wait_ring(offset - 1);
+      if (round % 2 == 0) begin
+        targets = '{4'd8, 4'd0};
+        addresses = '{8'h05, 8'h02};
+      end else begin
+        targets = '{4'd0, 4'd8};
+        addresses = '{8'h02, 8'h05};
+      end
+      read_counters_now(targets, addresses);
+      $display("resets: ring reset of %0d ring cycles in traffic, first reads %0d ring cycles after it", length, offset);
+      enable_slices(8'h01);
+      wait_all_closed(20000);
+    end
+    count_history_on = 0;
+    sole_slice = -1;
+    $display("resets: %0d counter reads after long ring resets, %0d of them outside the port's counts around the read",
+             counter_reads, counter_read_faults);
+    if (counter_reads != 12) begin
+      fail($sformatf("only %0d of 12 counter reads after long ring resets were judged", counter_reads));
+    end
   endtask
 
   // resets at each cycle of a case table write's crossing into the core clock
@@ -2736,7 +2835,7 @@ module sxu_tb;
     int list[$];
     int core_steps;
     int ring_steps;
-    cases = cases_of_group(6) | cases_of_group(0);
+    cases = cases_of_group(6) | cases_of_group(0) | cases_of_group(4);
     start_up(cases);
     for (int c = 0; c < 256; c++) begin
       if (cases[c]) case_list.push_back(c);
@@ -2786,6 +2885,91 @@ module sxu_tb;
     wait_all_closed(20000);
     check_all_slices_work(4);
     check_counters();
+    check_config_reset_sweep();
+  endtask
+
+  // Write the iso level or move the only enabled slice, and assert a core reset of minimum
+  // length 0 to 23 core cycles after the write's last data byte, with a header offered through
+  // it. The configuration's core copy lands within 10 ring cycles of that byte, and the reset
+  // keeps it, so the header taken after the reset must see the written value.
+  task automatic check_config_reset_sweep();
+    int old_level;
+    int new_level;
+    int index;
+    int delay;
+    int first;
+    int second;
+    int old_uses;
+    int slice_misses;
+    logic [63:0] first_done;
+    logic [63:0] second_done;
+    old_level = entry_named("sphere_iso-300");
+    new_level = entry_named("sphere_iso455");
+    if (old_level < 0 || new_level < 0) begin
+      fail("no sphere_iso-300 or sphere_iso455 entry in the model's data");
+      return;
+    end
+    old_uses = 0;
+    slice_misses = 0;
+    fabric_first_access = 1;
+    for (int trial = 0; trial < 48; trial++) begin
+      delay = trial % 24;
+      first = delay % 8;
+      second = (delay + 3) % 8;
+
+      // set the value before the write and let it land
+      if (trial < 24) begin
+        enable_slices(8'(1 << first));
+        set_iso(old_level);
+      end else begin
+        set_iso(new_level);
+        enable_slices(8'(1 << first));
+      end
+      wait_ring(12);
+
+      // write the new value, with the reset counted from the ring edge that takes its last byte
+      fork
+        if (trial < 24) begin
+          set_iso(new_level);
+        end else begin
+          enable_slices(8'(1 << second));
+        end
+        begin
+          wait_ring(11);
+          wait_core(delay);
+          #0.1;
+          core_reset_assert();
+          index = add_block(new_level);
+          blocks[index].entry_b = (trial < 24) ? old_level : -1;
+          wait_core(16);
+          #0.1;
+          core_reset_release();
+        end
+      join
+      wait_all_closed(20000);
+
+      // check the level that the block saw, or the slice that took it
+      if (trial < 24) begin
+        if (blocks[index].matched != new_level) begin
+          old_uses++;
+          fail($sformatf("core reset %0d core cycles after the last data byte of an iso level write: the header taken after it matched %s (%s)",
+                         delay, entry_use(blocks[index].matched, old_level, new_level),
+                         (blocks[index].matched == old_level) ? "level -300, from before the write" : "no level"));
+        end
+      end else begin
+        wait_ring(20);
+        register_read(4'(first), 8'h01, first_done);
+        register_read(4'(second), 8'h01, second_done);
+        if (first_done[31:0] != 32'd0 || second_done[31:0] != 32'd1) begin
+          slice_misses++;
+          fail($sformatf("core reset %0d core cycles after the last data byte of an enable mask write from slice %0d to slice %0d: slice %0d finished %0d blocks and slice %0d %0d, expected 0 and 1",
+                         delay, first, second, first, first_done[31:0], second, second_done[31:0]));
+        end
+      end
+    end
+    fabric_first_access = 0;
+    $display("reset sweep: 24 iso level writes and 24 enable mask writes, each followed by a core reset 0 to 23 core cycles after its last data byte: %0d blocks saw the old level, %0d went to the old slice",
+             old_uses, slice_misses);
   endtask
 
   // Model data
