@@ -145,7 +145,7 @@ if {$view eq "lef"} {
   # Time the routed slice with its tree and extracted wires, or a placed one with ideal
   # clocks and estimated wires.
   set spef $build_dir/final.spef
-  set routed [expr {$source_stage in {final 9_finish} && [file exists $spef]}]
+  set routed [expr {$source_stage in {final 10_finish} && [file exists $spef]}]
   if {$routed} {
     set ::clock_tree_built 1
     read_sdc $view_sdc

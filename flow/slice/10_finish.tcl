@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-read_stage 8_route
+read_stage 9_clock_layers
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -13,7 +13,7 @@ detailed_route -check_only -output_drc $report_dir/9_drc.rpt -bottom_routing_lay
 
 # Write the layout before extraction, which drops the router's patches.
 write_stage final
-write_stage 9_finish
+write_stage 10_finish
 write_verilog $build_dir/final.v
 
 # Write the spare map and the spares' reach as routed
