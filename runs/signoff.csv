@@ -5,19 +5,19 @@ sxu_slice,bench_mesh_occupancy_pct,99.9
 sxu_slice,bench_mesh_records_per_beat,6.29
 sxu_slice,bench_plane_duplicates,0
 sxu_slice,bench_slice_block_cycles,256
-sxu_slice,cell_area_um2,7278.18
-sxu_slice,core_area_um2,18264.2
-sxu_slice,die_area_um2,18853.7
+sxu_slice,cell_area_um2,7289.4
+sxu_slice,core_area_um2,18278
+sxu_slice,die_area_um2,18867.7
 sxu_slice,excepted_endpoints,977
 sxu_slice,exceptions,11
-sxu_slice,hold_slack_ns,0.011473
+sxu_slice,hold_slack_ns,0.005828
 sxu_slice,max_delays_ns,10.938
 sxu_slice,period_ns,0.938
-sxu_slice,power_mw,97.1232
-sxu_slice,setup_slack_ns,0.055042
-sxu_slice,synth_cells,35214
+sxu_slice,power_mw,96.9841
+sxu_slice,setup_slack_ns,0.030875
+sxu_slice,synth_cells,35318
 sxu_slice,timed_endpoints,44036
-sxu_slice,wire_length_um,289367
+sxu_slice,wire_length_um,291926
 sxu_slice_eco,bench_block_interval_cycles,32
 sxu_slice_eco,bench_mesh_occupancy_pct,100
 sxu_slice_eco,bench_mesh_records_per_beat,6.29
@@ -43,19 +43,19 @@ sxu_top,bench_mesh_records_per_beat,6.29
 sxu_top,bench_mesh_slow_records_per_beat,7.91
 sxu_top,bench_plane_duplicates,0
 sxu_top,bench_slice_block_cycles,256
-sxu_top,cell_area_um2,9265.27
-sxu_top,core_area_um2,38069.6
-sxu_top,die_area_um2,193912
+sxu_top,cell_area_um2,9394.99
+sxu_top,core_area_um2,38073
+sxu_top,die_area_um2,193930
 sxu_top,excepted_endpoints,746
 sxu_top,exceptions,15
-sxu_top,hold_slack_ns,0.016661
+sxu_top,hold_slack_ns,0.011181
 sxu_top,max_delays_ns,0.938
 sxu_top,period_ns,0.938
-sxu_top,power_mw,802.648
-sxu_top,setup_slack_ns,0.011988
-sxu_top,synth_cells,43851
+sxu_top,power_mw,801.565
+sxu_top,setup_slack_ns,0.038634
+sxu_top,synth_cells,44326
 sxu_top,timed_endpoints,54796
-sxu_top,wire_length_um,1.04695e+06
+sxu_top,wire_length_um,1.03407e+06
 sxu_top_eco,bench_block_interval_cycles,32
 sxu_top_eco,bench_mesh_occupancy_pct,100
 sxu_top_eco,bench_mesh_records_per_beat,6.29
