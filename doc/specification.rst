@@ -984,7 +984,9 @@ Clock tree
 ``core_clk`` enters at the north edge over the centre channel, runs down to the spine centre
 on M7, and branches along the spine on M6 to the eight slice clock pins and to the top's
 register groups. Inside a slice a tree from the pin on M5 and M6 drives the leaf buffers, and
-the macro clock pins hang on the register tree. ``ring_clk`` follows the same path and layers.
+the macro clock pins hang on the register tree. The router can still join two close buffer
+inputs of that tree on M4, so the slice's flow routes any such net again after detailed routing
+with M5 as its lowest layer, which leaves only the pin access below M5. ``ring_clk`` follows the same path and layers.
 Clock gates are the kit's ICG cells behind ``sxu_clock_gate``, with the test enable on
 ``scan_en``.
 
