@@ -692,18 +692,18 @@ rows, and keeps room for hold buffers beside the macro pin edges.
 The specification's limits hold the outline to die-area goals of 19,000 um2 for the slice and
 195,000 um2 for the unit. They were set at RTL freeze (5288ccf), where a 52% starting
 utilization gave a slice die of 18,509 um2 and a unit die of 189,320 um2, with room for late
-RTL changes that a report or a failing test calls for. Release 1.3's netlist holds 9,771 um2 of
-cells and macros, and at 52% the floorplan's rule would give it a slice die of 19,387 um2, over
-the goal. The floorplan therefore starts at 53.5%, which gives a slice die of 18,854 um2 and a
-unit die of 193,912 um2 (release-9), both within the limits. The sign-off command checks both
+RTL changes that a report or a failing test calls for. Release 1.4's netlist holds 9,779 um2 of
+cells and macros, and at 52% the floorplan's rule would give it a slice die of 19,408 um2, over
+the goal. The floorplan therefore starts at 53.5%, which gives a slice die of 18,868 um2 and a
+unit die of 193,930 um2 (release-10), both within the limits. The sign-off command checks both
 levels against them.
 
 The requirements estimate the unit at about 215,000 placed cells, 25,000 for each slice and
-15,000 for the top. The unit of release-9 places 8 x 46,969 + 62,178 = 437,930 cells, spares
-included, 2.04 times the estimate, and no function was cut to approach it. The table gives the
+15,000 for the top. The unit of release-10 places 8 x 47,204 + 63,324 = 440,956 cells, spares
+included, 2.05 times the estimate, and no function was cut to approach it. The table gives the
 counts of each level by kind.
 
-.. list-table:: Cells at synthesis and placed (release-9)
+.. list-table:: Cells at synthesis and placed (release-10)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -711,47 +711,47 @@ counts of each level by kind.
      - Slice
      - Top
    * - Synthesized netlist, macros and slices aside
-     - 35,214
-     - 43,851
+     - 35,318
+     - 44,326
    * - Setup and slew repair and scan enable buffers, less the cells that repair removed
-     - 3,086
-     - 11,128
+     - 3,600
+     - 10,802
    * - Hold buffers
-     - 6,079
-     - 4,222
+     - 5,684
+     - 5,187
    * - Port buffers
-     - 656
-     - 1,255
+     - 654
+     - 1,214
    * - Clock tree
-     - 602
-     - 516
+     - 598
+     - 625
    * - Spare cells
-     - 1,332
-     - 1,206
+     - 1,350
+     - 1,170
    * - Placed, taps and fill aside
-     - 46,969
-     - 62,178
+     - 47,204
+     - 63,324
 
-The slice synthesizes to 35,214 cells against its estimate of 25,000 because of its
+The slice synthesizes to 35,318 cells against its estimate of 25,000 because of its
 registers. It has 10,431, and the 10,419 of them that become scan flops of 0.36 um2 take about
 3,800 um2 alone. The vertex job queue (2,169 registers), the edge hash with its 512 valid flops
 (1,494), the 10-entry cube queue of 147-bit records (1,482) and triangle assembly (835) are the
-largest groups. Layout adds 11,755 cells. The scan swap replaces each flop with its scan twin
-and adds no cell, and most of the 6,079 hold buffers sit on the scan chains (see Hold buffers
+largest groups. Layout adds 11,886 cells. The scan swap replaces each flop with its scan twin
+and adds no cell, and most of the 5,684 hold buffers sit on the scan chains (see Hold buffers
 below).
 
-The top synthesizes to 43,851 cells against its estimate of 15,000. It has 11,244 registers,
+The top synthesizes to 44,326 cells against its estimate of 15,000. It has 11,244 registers,
 7,603 of them in the merger: 16 link FIFOs of eight records (5,872), the run table (848) with
 its 48 13-bit units of eight bases, their held bits and the lap bit of each of the 192 chunk
 slots, and the link registers (744). The dispatcher (1,300), the output and skid registers
 (1,224), the unit's ring node (559) and the centre register (516) hold most of the rest. The
 packer's 16-to-8 select of 64-bit records adds its logic to that, and synthesis reports no
-separate count for it. Layout adds 18,327 cells, most of them the repair and scan enable
-buffers and the 4,222 hold buffers.
+separate count for it. Layout adds 18,998 cells, most of them the repair and scan enable
+buffers and the 5,187 hold buffers.
 
 The table gives the slice's outline.
 
-.. list-table:: Slice outline (release-9)
+.. list-table:: Slice outline (release-10)
    :header-rows: 1
    :widths: 60 40
 
@@ -762,22 +762,22 @@ The table gives the slice's outline.
    * - Macros, 12 of 234.1 um2 and 2 of 702.2 um2
      - 4,213 um2 (est.)
    * - Cells and macros at synthesis
-     - 9,771 um2
-   * - Core, 2,654 sites of 0.054 um by 472 rows of 0.27 um
-     - 143.316 x 127.440 um, 18,264 um2
+     - 9,779 um2
+   * - Core, 2,656 sites of 0.054 um by 472 rows of 0.27 um
+     - 143.424 x 127.440 um, 18,278 um2
    * - Utilization at the floorplan
      - 53.5%
    * - Utilization after the clock tree and repairs
      - 64%
    * - Die, with a margin of four rows (1.08 um) on each side
-     - 145.476 x 129.600 um, 18,854 um2
+     - 145.584 x 129.600 um, 18,868 um2
 
 The margin keeps the pins and the ends of the supply straps clear of each other. The scan
 flops, which replace the synthesized flops after the floorplan, and the hold and repair
 buffers bring the utilization from 53.5% to 64%.
 
 The slice has 661 ports, all on its south edge, which faces the spine. Its 659 signal pins
-are on M5, two tracks (0.096 um) apart, which takes 63.3 um of the 145.476 um edge. The
+are on M5, two tracks (0.096 um) apart, which takes 63.3 um of the 145.584 um edge. The
 broadcast pins sit in the middle, the block control pins beside them (``blk_hold`` to the west,
 ``blk_credit``, ``blk_idle`` and ``blk_held`` to the east), the link pins towards the east end
 and the ring and scan pins towards the west end. The two clock pins are on M6 at the middle of
@@ -804,42 +804,42 @@ the same tracks. The centre channel, between slices 1 and 2, carries the north p
 clock trunk and is kept within the 12 um that the requirements allow. The two side channels
 carry no wiring below M7 and are at least 3 um, rounded up to the column step.
 
-.. list-table:: Unit outline from the slice die of 145.476 x 129.600 um (release-9)
+.. list-table:: Unit outline from the slice die of 145.584 x 129.600 um (release-10)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Side channels
-     - 3.132 um
+     - 3.024 um
    * - Centre channel
-     - 11.772 um
-   * - Width, four slices, three channels and one site east of slices 3 and 7
-     - 599.994 um
+     - 11.664 um
+   * - Width, four slices and three channels
+     - 600.048 um
    * - Spine, 237 rows of 0.27 um
      - 63.990 um
    * - Height, two slices and the spine
      - 323.190 um
    * - Die area
-     - 193,912 um2
+     - 193,930 um2
 
 Rows exist only in the spine, where the top's logic lives. The top's cells are placed in the
 235 rows between the slices, and the row next to each slice edge stays empty, so that the
-outer rails clear the slices. The routed unit of release-9 places 62,178 cells of 9,265 um2,
-taps aside, in 38,070 um2 of rows, 24.3%, so the spine's height is set by the wires that run
+outer rails clear the slices. The routed unit of release-10 places 63,324 cells of 9,395 um2,
+taps aside, in 38,073 um2 of rows, 24.7%, so the spine's height is set by the wires that run
 along it, not by its cells.
 
-The centre channel has 245 M5 tracks and 184 M7 tracks, every third M7 track being reserved
+The centre channel has 243 M5 tracks and 182 M7 tracks, every third M7 track being reserved
 for the chip's buses. The north edge has 155 pins: the two clocks, 78 other inputs (both
 resets, ``ring_in_valid``, ``ring_in_data``, ``scan_en`` and 66 ``scan_in``) and 75 outputs
 (``ring_out_valid``, ``ring_out_data`` and 66 ``scan_out``). Every other M5 track gives only
-122 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
-power strap or next to one. Of the 123 unreserved M7 tracks, the six straps of the unit's M7
-grid in the channel and one fill strap at the edge of slice 1 take seven and close the six
-free tracks beside them, which leaves 110 places. The clock pins sit on free M7 tracks at the
+121 places, so the pins also use the M7 tracks that are neither reserved nor taken by an M7
+power strap or next to one. Of the 122 unreserved M7 tracks, the six straps of the unit's M7
+grid in the channel take six and close the six free tracks beside them, which leaves 110
+places. The clock pins sit on free M7 tracks at the
 middle of the channel, a few tracks apart. The other inputs go west of them and the outputs
 east, nearest the middle first, each on the nearest free M5 or M7 place. In the routed unit
-(release-9) the pins take 82 M5 and 73 M7 places, and 40 M5 and 37 M7 places are left.
+(release-10) the pins take 82 M5 and 73 M7 places, and 39 M5 and 37 M7 places are left.
 
 .. list-table:: Wires crossing the middle of the spine
    :header-rows: 1
@@ -863,14 +863,14 @@ east, nearest the middle first, each on the nearest free M5 or M7 place. In the 
      - 999
 
 The spine has 1,333 M4 tracks and 1,000 M6 tracks, 2,333 in all, so the crossing uses 43% of
-them. In the routed unit of release-9 the wires that cross the middle of the spine
-(x = 300 um), the centre register's own wires included, take 594 M4 and 326 M6 tracks (39%),
-and 192 more cross on M2. The crossing does not set the spine's height. The merger's wires
+them. In the routed unit of release-10 the wires that cross the middle of the spine
+(x = 300 um), the centre register's own wires included, take 611 M4 and 337 M6 tracks (41%),
+and 193 more cross on M2. The crossing does not set the spine's height. The merger's wires
 into the mesh port region do. A spine of 50 um overflowed in global routing where they enter
 the region, and release 1.2 was routed with 60 um. With the table of 24 chunk bases a slice
 that release 1.3's merger first had, global routing at 60 um overflowed in one column of places
 at the region's west edge. The layout script sets the spine to 237 rows (63.99 um), which
-routes with no overflow in release-9.
+routes with no overflow in release-10.
 
 The mesh port region holds the output stage and the cells between it and the east pins. It is
 fenced 28 um from the east edge, so that the output registers stay within 30 um of their pins,
@@ -897,7 +897,7 @@ pins on the north edge over the centre channel.
      - Check
    * - Every third M7 track over the unit, at x = 0.016 + 0.192 j um from the unit origin,
        stays free of unit shapes, M7 to M8 power vias included
-     - M7 routing blockages on those 3,125 tracks (j = 0 to 3124 over the 599.994 um width)
+     - M7 routing blockages on those 3,126 tracks (j = 0 to 3125 over the 600.048 um width)
        before routing, and M7 straps and their vias only between them
      - rule report on the routed database
    * - Clock from the root to the slice pins on M6 and M7 only, and inside slices above the
@@ -973,8 +973,8 @@ The macros' inputs need 50 ps of hold (est.). A slice has 1,008 switching macro 
 each store bank (77 on one), 62 on each hash bank, 74 on the case table and 63 on the vertex
 buffer. The others, the two-port macros' write masks among them, are tied. The floorplan keeps
 room for five hold buffers on each switching input beside the macro's pin edge. The routed
-slice of release-9 has 6,079 hold buffers. About 900 of them lead to macro inputs, about 960 to
-register data inputs, and about 4,200 to the scan inputs of flops. In ``shift`` mode a chain
+slice of release-10 has 5,684 hold buffers. About 960 of them lead to macro inputs, about 970 to
+register data inputs, and about 3,700 to the scan inputs of flops. In ``shift`` mode a chain
 steps from one flop's output to the next flop's scan input with no logic between them, so these
 steps need hold buffers at the FF corner.
 
@@ -1002,7 +1002,7 @@ RTL. A slice holds 10,091 ``core_clk`` scan flops, which four chains would split
 flops, which form the ring chain. The top joins these with its own flops into the 66 chains
 listed in *Hichiriki-SXU integration notes*, section Scan.
 
-.. list-table:: Scan chain lengths (floorplan checks, release-9)
+.. list-table:: Scan chain lengths (floorplan checks, release-10)
    :header-rows: 1
    :widths: 16 26 26 16 16
 
@@ -1023,7 +1023,7 @@ listed in *Hichiriki-SXU integration notes*, section Scan.
      - at least 134
 
 The slice parts are counted by the slice's stitching stage, and the top parts and lengths by
-the unit's floorplan check, both on the layouts of release-9. The unit has 94,580 scan flops in
+the unit's floorplan check, both on the layouts of release-10. The unit has 94,580 scan flops in
 all, 10,419 in each slice and 11,228 in the top. The top shares out its flops of each clock by
 location and count. It cuts them into one region around each slice's chain ends, each region
 holding a share in proportion to the number of chains that end there, and splits each region
@@ -1109,7 +1109,7 @@ stands at the mean of the uncovered cells within reach of the first uncovered ce
 location. Grid groups are named for their column and row (``spare_g03_04``), the others by
 their order (``spare_n016``), so that a run of the same database gives the same names.
 
-.. list-table:: Spare groups (release-9)
+.. list-table:: Spare groups (release-10)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -1120,23 +1120,23 @@ their order (``spare_n016``), so that a run of the same database gives the same 
      - 20 um
      - 40 um, on the spine's rows
    * - Reach from a cell of the listed logic to a group's centre
-     - 10 um when placed, 12.2 um as routed
-     - 20 um when placed, 21.6 um as routed
+     - 10 um when placed, 12.0 um as routed
+     - 20 um when placed, 25.0 um as routed
    * - Groups on the grid, and near the listed logic
-     - 32 and 42
-     - 28 and 39
+     - 32 and 43
+     - 30 and 35
    * - Spare cells
-     - 1,332 (74 groups)
-     - 1,206 (67 groups)
+     - 1,350 (75 groups)
+     - 1,170 (65 groups)
    * - Share of the level's placed cells
-     - 2.84% of 46,969
-     - 1.94% of 62,178
+     - 2.86% of 47,204
+     - 1.85% of 63,324
    * - Cell area, padding aside
-     - 173 um2, 0.92% of the die
-     - 177 um2, 0.09% of the die
+     - 175 um2, 0.93% of the die
+     - 172 um2, 0.09% of the die
 
 The spares take room that the starting utilization leaves in the rows, and the unit carries
-11,862 spare cells in all (eight slices and the top).
+11,970 spare cells in all (eight slices and the top).
 
 Ties, holds and flops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1149,9 +1149,9 @@ them. The flops are not, because the tree builder stops at a ``dont_touch`` flop
 is a constant, so they lie on no timed path, and a repair that recovers area is free to size
 them down.
 
-The top's spare flops are ``DFFHQNx1`` in release 1.3, like the slice's. The top's spare stage
+The top's spare flops are ``DFFHQNx1`` since release 1.3, like the slice's. The top's spare stage
 places them as ``DFFHQNx2``, and the setup repair that follows the clock tree sizes every one
-of them down, because the flow does not hold them. All 134 top flops of release-9 stand as
+of them down, because the flow does not hold them. All 130 top flops of release-10 stand as
 ``DFFHQNx1``, with half the output drive of ``DFFHQNx2`` (a load limit on ``QN`` of 46 fF
 instead of 92 fF at SS). The slice's flops are placed as ``DFFHQNx1``, the smallest drive, and
 no stage changed them. No other spare at either level was resized, and none was removed.
@@ -1468,11 +1468,11 @@ show it.
        its two youngest writes (section Edges and the edge hash). The hash logic sits between
        its banks' pins.
      - In the slice's sign-off timing of release-9 (``func`` at SS) the worst path from a
-       bank's read data into bank 0's insert decision has +287.0 ps of slack, and every
-       decision register of the four banks (hit, insert, duplicate, name and ways) meets
-       setup by at least +145.8 ps (est., typical-only macro views). SLVT cells are 7.25% of
-       the slice's 46,969 cells, 9.22% of the top's 62,178 and 7.53% of the unit's 437,930
-       (SLVT share check, release-9).
+       bank's read data into bank 0's insert decision has +287.0 ps of slack. In that of
+       release-10 every decision register of the four banks (hit, insert, duplicate, name and
+       ways) meets setup by at least +145.6 ps (est., typical-only macro views). SLVT cells are
+       3.26% of the slice's 47,204 cells, 4.60% of the top's 63,324 and 3.45% of the unit's
+       440,956 (SLVT share check, release-10).
    * - A fabric beat must reach its slice's input register within five cycles of the west
        edge, without contention
      - The dispatcher reserves a store half and a free tag before it takes a header, so a
@@ -1481,15 +1481,15 @@ show it.
        register.
      - An assertion in ``sxu_top`` checks in every testbench run that every beat taken at the
        west edge reaches its slice's ``bcast_valid`` within five cycles. In the unit's
-       sign-off timing of release-9 (``func`` at SS) the fabric input has +12.0 ps of slack,
-       the step from the dispatcher to the centre register +272.5 ps, and the bus into the
-       slice pins +134.1 ps.
+       sign-off timing of release-10 (``func`` at SS) the fabric input has +66.8 ps of slack,
+       the step from the dispatcher to the centre register +220.4 ps, and the bus into the
+       slice pins +131.1 ps.
    * - The fabric fan-out has only two thirds of M7, beside the restricted clock trunk and
        the padded spine cells
      - A one-pass bus with a centre register puts at most 999 wires across the middle of the
        spine, 43% of its 2,333 M4 and M6 tracks (section Unit and spine). The spine is 237
        rows (63.99 um).
-     - In release-9 the unit's global routing has no overflow and the router leaves 0
-       violations. The rule report of release-9's hand-off counts 0 shapes on a reserved
+     - In release-10 the unit's global routing has no overflow and the router leaves 0
+       violations. The rule report of release-10's hand-off counts 0 shapes on a reserved
        track, 0 clock nets off their layers and 0 padding faults at the slice and at the
-       unit, over 29,930 padded cells in the spine.
+       unit, over 30,047 padded cells in the spine.
