@@ -940,9 +940,9 @@ of its rail under a 16 um pad, with the VDD array starting at (20, 20) um and th
 top's drop is also judged at the alignment whose first pads lie farthest from the corner,
 47.9 um from it at 40 um pitch. The table gives the top level's drop from ``ir-top``, which
 feeds each slice's current into its pins where its cells draw it, on the routed unit of
-release-9.
+release-10.
 
-.. list-table:: Top-level static IR drop by bump array (release-9)
+.. list-table:: Top-level static IR drop by bump array (release-10)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -950,21 +950,21 @@ release-9.
      - VDD
      - VSS
    * - 40 um, nominal
-     - 6.89 mV, 0.98%
-     - 6.16 mV, 0.88%
+     - 8.19 mV, 1.17%
+     - 6.26 mV, 0.89%
    * - 40 um, worst alignment, first pad 47.9 um from the corner
-     - 7.64 mV, 1.09%
-     - 8.22 mV, 1.17%
+     - 8.69 mV, 1.24%
+     - 8.14 mV, 1.16%
 
 A 40 um array meets the top's share at both alignments. Most of the drop at the worst alignment
 lies in the run from the first pad row to the unit's south edge, where the SRAM columns of the
 south slices draw their current, and M7 carries that current beside M9. On the earlier outline,
 whose M7 straps stood on one track of every 18, the pair straps took the worst VSS drop from
-1.57% (82ba18d, release-2) to 1.20% (3912132, release-4). The sign-off of release-9 measures
-the slice's drop at 0.87% on VDD (6.09 mV) and 0.73% on VSS (5.13 mV) against its 1.0%, so
-the two levels together drop at most 1.96% on VDD and 1.91% on VSS (``ir-sum``, worst
+1.57% (82ba18d, release-2) to 1.20% (3912132, release-4). The sign-off of release-10 measures
+the slice's drop at 0.63% on VDD (4.43 mV) and 0.78% on VSS (5.49 mV) against its 1.0%, so
+the two levels together drop at most 1.87% on VDD and 1.95% on VSS (``ir-sum``, worst
 alignment), within the 2.5%. The sign-off command's own analysis of the unit, from the nominal
-bumps, gives 0.98% on VDD and 0.76% on VSS.
+bumps, gives 1.16% on VDD and 0.77% on VSS.
 
 Hold buffers
 ~~~~~~~~~~~~
