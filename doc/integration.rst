@@ -2,8 +2,8 @@ Hichiriki-SXU integration notes
 ===============================
 
 You place Hichiriki-SXU on the chip as one hard block, ``sxu_top``, with its eight slices
-inside. The block is 599.994 um wide and 323.190 um tall (193,912 um2) in the routed unit of
-run release-9, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
+inside. The block is 600.048 um wide and 323.190 um tall (193,930 um2) in the routed unit of
+run release-10, uses M1 to M7 for signals and M8 and M9 for power, and leaves every third M7
 track free for the chip's buses. The fabric port is on the west edge, the mesh port on the east
 edge, and the ring, clock, reset and scan pins on the north edge over the centre channel. The
 outline follows from the slice outline in *Hichiriki-SXU specification*, section Floorplan, and
@@ -17,11 +17,11 @@ Pins
 ----
 
 Every signal pin lies on the outline, the fabric and mesh pins along the spine and the north
-pins over the centre channel, which runs from x = 294.084 um to x = 305.856 um. The table
-counts the pins of the routed unit (release-9) by side and layer. A span gives the range of
+pins over the centre channel, which runs from x = 294.192 um to x = 305.856 um. The table
+counts the pins of the routed unit (release-10) by side and layer. A span gives the range of
 pin centres along the edge, measured from the block's origin.
 
-.. list-table:: Signal pins by side and layer (release-9)
+.. list-table:: Signal pins by side and layer (release-10)
    :header-rows: 1
    :widths: 30 22 8 8 8 8 8
 
@@ -34,9 +34,9 @@ pin centres along the edge, measured from the block's origin.
      - Pins
    * - ``fab_tdata``
      - west
-     - 305
+     - 316
      -
-     - 207
+     - 196
      -
      - 512
    * - ``fab_tvalid``, ``fab_tlast``
@@ -48,37 +48,37 @@ pin centres along the edge, measured from the block's origin.
      - 2
    * - ``fab_tready``
      - west
+     -
+     -
      - 1
-     -
-     -
      -
      - 1
    * - West edge
-     - y 130.668 to 184.848 um
-     - 308
+     - y 130.668 to 185.964 um
+     - 318
      -
-     - 207
+     - 197
      -
      - 515
    * - ``mesh_tdata``
      - east
-     - 256
+     - 276
      -
-     - 256
+     - 236
      -
      - 512
    * - ``mesh_tkeep``
      - east
-     - 36
+     - 33
      -
-     - 28
+     - 31
      -
      - 64
    * - ``mesh_tuser``
      - east
-     - 9
+     - 8
      -
-     - 7
+     - 8
      -
      - 16
    * - ``mesh_tvalid``, ``mesh_tready``
@@ -89,10 +89,10 @@ pin centres along the edge, measured from the block's origin.
      -
      - 2
    * - East edge
-     - y 131.340 to 180.780 um
-     - 302
+     - y 140.176 to 190.352 um
+     - 318
      -
-     - 292
+     - 276
      -
      - 594
    * - ``core_clk``, ``ring_clk``
@@ -105,16 +105,16 @@ pin centres along the edge, measured from the block's origin.
    * - ``core_rst_n``, ``ring_rst_n``
      - north
      -
+     -
+     -
      - 2
-     -
-     -
      - 2
    * - ``ring_in_valid``, ``ring_in_data``
      - north
      -
-     - 5
+     - 6
      -
-     - 4
+     - 3
      - 9
    * - ``ring_out_valid``, ``ring_out_data``
      - north
@@ -126,9 +126,9 @@ pin centres along the edge, measured from the block's origin.
    * - ``scan_en``
      - north
      -
-     -
-     -
      - 1
+     -
+     -
      - 1
    * - ``scan_in``, ``scan_out``
      - north
@@ -138,7 +138,7 @@ pin centres along the edge, measured from the block's origin.
      - 62
      - 132
    * - North edge
-     - x 295.440 to 304.592 um
+     - x 295.500 to 304.620 um
      -
      - 82
      -
@@ -146,15 +146,15 @@ pin centres along the edge, measured from the block's origin.
      - 155
    * - All sides
      -
-     - 610
+     - 636
      - 82
-     - 499
+     - 473
      - 73
      - 1,264
 
 The west and east pins are on M4 and M6, and the north pins take every other M5 track and the
 M7 tracks of the centre channel that are neither reserved nor at or beside a power strap. The
-two clock pins are on M7 at x = 299.984 um (``core_clk``) and x = 300.240 um (``ring_clk``).
+two clock pins are on M7 at x = 300.048 um (``core_clk``) and x = 300.368 um (``ring_clk``).
 The supply pins are given in Power below.
 
 
@@ -200,19 +200,19 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
      - see Clocks
    * - ``core_rst_n``, ``ring_rst_n``
      - north
-     - M5
+     - M7
      -
      - asynchronous, see Resets
 
 In ``shift`` mode every port has 40% of the 10 ns period outside the block. ``fab_tready``
 leaves a register, each mesh output leaves a registered select between two registers, and
 ``mesh_tready`` only enables registers, so the chip's fabric and mesh logic can be timed
-against the budgets alone. In the flow's own timing of the routed unit (release-9) the block's
-worst setup path, +27.9 ps at SS, starts at ``fab_tvalid``, and its worst hold slack is
-+14.9 ps at FF. In the unit's sign-off of release-9 the same path from ``fab_tvalid`` into the
-dispatcher is the worst, with +12.0 ps at SS, the fabric data inputs meet setup by at least
-+90.1 ps, the worst hold slack is +16.7 ps at FF, and the clock skew across the port registers
-is 18.8 ps.
+against the budgets alone. In the flow's own timing of the routed unit (release-10) the block's
+worst setup path, +29.8 ps at SS, starts at ``mesh_tready``, and its worst hold slack is
++9.8 ps at FF. In the unit's sign-off of release-10 the path from ``mesh_tready`` into the
+output stage is also the worst, with +38.6 ps at SS. The path from ``fab_tvalid`` into the
+dispatcher has +66.8 ps, the fabric data inputs meet setup by at least +104.0 ps, the worst
+hold slack is +11.2 ps at FF, and the clock skew across the port registers is 14.9 ps.
 
 
 Clocks and modes
@@ -247,36 +247,36 @@ Route ``core_clk`` and ``ring_clk`` from the chip's clock root to the block's pi
 only. The product rule covers the whole path from the root to the slice clock pins, and inside
 the block both clocks run down the centre channel on M7 and branch along the spine on M6 to the
 eight slices and the top's registers. The rule report counts no clock net of the block off
-these layers (hand-off of release 1.3, run release-9). Inside each slice the clock above the
+these layers (hand-off of release 1.4, run release-10). Inside each slice the clock above the
 final buffer level stays on M5 and M6. The specification holds the skew across the hierarchy
 within 100 ps.
 
 The project's flat timing, which reads the unit and the slices as one netlist, measures that
-skew at 52.3 ps at SS and 37.6 ps at FF in release-9. At SS the late arrival of ``core_clk``
-runs from 564.0 ps at the earliest slice register to 616.3 ps at the latest top register. The
+skew at 57.0 ps at SS and 34.7 ps at FF in release-10. At SS the late arrival of ``core_clk``
+runs from 548.3 ps at the earliest slice register to 605.3 ps at the latest top register. The
 table gives the clock latency of the routed unit in the flow's own timing, on the rising edge.
 Each range runs from the earliest arrival with the early derate to the latest with the late
 derate, so it is wider than the skew by the derates. The second column takes the slices' trees
 from their timing views, and the SRAMs have typical-only views, so every figure is an estimate.
 
-.. list-table:: Clock latency in the flow's timing (release-9)
+.. list-table:: Clock latency in the flow's timing (release-10)
    :header-rows: 1
 
    * - Clock and corner
      - Top's registers and slice clock pins
      - Every register, through the slices' trees
    * - ``core_clk``, SS
-     - 301.2 to 598.6 ps
-     - 484.6 to 598.6 ps
+     - 302.8 to 596.9 ps
+     - 477.6 to 596.9 ps
    * - ``core_clk``, FF
-     - 171.1 to 343.1 ps
-     - 277.9 to 343.1 ps
+     - 169.7 to 339.6 ps
+     - 270.6 to 339.6 ps
    * - ``ring_clk``, SS
-     - 296.3 to 485.3 ps
-     - 400.0 to 485.3 ps
+     - 354.7 to 541.0 ps
+     - 457.5 to 541.0 ps
    * - ``ring_clk``, FF
-     - 175.7 to 282.9 ps
-     - 238.9 to 289.7 ps
+     - 206.1 to 316.7 ps
+     - 267.2 to 324.3 ps
 
 
 Resets
@@ -340,7 +340,7 @@ Reserved M7 tracks
 ------------------
 
 The chip's buses cross the block on every third M7 track, at x = 0.016 + 0.192 j um from the
-block's origin, for j from 0 to 3124, which makes 3,125 tracks of 0.032 um wire. No shape of the
+block's origin, for j from 0 to 3125, which makes 3,126 tracks of 0.032 um wire. No shape of the
 block lies on these tracks, M7 to M8 power vias included. Place the block with its origin on
 the 0.064 um M7 grid, at an x that puts its reserved tracks on the chip's bus tracks.
 
@@ -348,16 +348,12 @@ The abstract marks the tracks by leaving them open. It closes M1 to M6 with one 
 over the whole outline each. On M7 it holds 3,125 obstruction strips over the full height,
 from x = 0.064 + 0.192 j um to x = 0.160 + 0.192 j um for j from 0 to 3124, so each reserved
 wire and 0.032 um of spacing on each side of it stay free. The strips also cover the 73 M7
-pins and the two M7 supply straps that the routed block has east of the last reserved track, at
-x = 599.888 um and x = 599.952 um over slices 3 and 7. The 0.026 um left open at the east edge
-holds no wire.
+pins and every M7 supply strap of the block. The last reserved wire runs from x = 600.000 um to
+x = 600.032 um, and the 0.016 um between it and the east edge holds no shape of the block.
 
-The hand-off of run release-9 was written before the last strip was added. Its abstract holds
-3,124 strips, for j from 0 to 3123, and leaves the band from x = 599.872 um to the east edge
-open over those two straps. If you use that abstract, keep your M7 wires out of the band, or
-build the abstract again from this tree with ``make handoff``. The rule report of that hand-off
-finds no shape of the routed layouts of either level on a reserved track and no shape of its
-abstract on one.
+Run release-10 wrote its hand-off itself with ``make handoff``, so the abstract handed over is
+the one described here. The rule report of that hand-off finds no shape of the routed layouts
+of either level on a reserved track and no shape of its abstract on one.
 
 
 Power
@@ -367,7 +363,7 @@ The block has one supply pair, VDD and VSS, and its grid ends in straps of 1.8 u
 a rail on M8 (east to west) and M9 (north to south). The routed unit has its M9 straps as its
 supply pins, and the abstract adds the M8 straps.
 
-.. list-table:: Supply pins of the abstract (release-9)
+.. list-table:: Supply pins of the abstract (release-10)
    :header-rows: 1
 
    * - Supply
@@ -391,7 +387,7 @@ from the south-west corner (nominal), and with both first pads 47.9 um from the 
 The static drop limit of 2.5% a rail is measured from the bumps, and the block shares it out
 as 1.0% inside the slices and 1.5% at the top level.
 
-.. list-table:: Static IR drop by bump array (ir-top and ir-sum, run release-9)
+.. list-table:: Static IR drop by bump array (ir-top and ir-sum, run release-10)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -401,15 +397,15 @@ as 1.0% inside the slices and 1.5% at the top level.
      - With the slice, VDD
      - With the slice, VSS
    * - 40 um, nominal
-     - 6.89 mV, 0.98%
-     - 6.16 mV, 0.88%
-     - 1.85%
-     - 1.61%
+     - 8.19 mV, 1.17%
+     - 6.26 mV, 0.89%
+     - 1.80%
+     - 1.68%
    * - 40 um, first pad 47.9 um from the south-west corner, worst
-     - 7.64 mV, 1.09%
-     - 8.22 mV, 1.17%
-     - 1.96%
-     - 1.91%
+     - 8.69 mV, 1.24%
+     - 8.14 mV, 1.16%
+     - 1.87%
+     - 1.95%
 
 The top level's drop comes from the project's ``ir-top`` analysis of the routed unit, which
 feeds each slice's current into its pins where its cells draw it, most of it under the SRAM
@@ -424,19 +420,19 @@ within the 2.5% a rail. You can check your own bump map with ``flow/top/bump_sou
 
    * - Figure
      - Value
-   * - Static IR drop in the slice against its 1.0% share, sign-off (release-9)
-     - VDD 0.87% (6.09 mV), VSS 0.73% (5.13 mV)
-   * - Power of each slice, workload activity at TT, sign-off (release-9)
-     - 97.12 mW (est.)
-   * - Macro power in the slice's power run and IR analysis (release-9)
+   * - Static IR drop in the slice against its 1.0% share, sign-off (release-10)
+     - VDD 0.63% (4.43 mV), VSS 0.78% (5.49 mV)
+   * - Power of each slice, workload activity at TT, sign-off (release-10)
+     - 96.98 mW (est.)
+   * - Macro power in the slice's power run and IR analysis (release-10)
      - 86.03 mW: 76.43 mW from the kit's Liberty energies at the workload's rates, and the
        plan's 0.6 mW a 64x64 and 1.2 mW a 256x64 macro (9.6 mW)
-   * - Power of the unit, workload activity at TT, sign-off (release-9)
-     - 802.65 mW (est.): 776.99 mW for the eight slices at their own 97.12 mW, and 25.66 mW
+   * - Power of the unit, workload activity at TT, sign-off (release-10)
+     - 801.57 mW (est.): 775.87 mW for the eight slices at their own 96.98 mW, and 25.69 mW
        in the top level's cells
    * - Static IR drop of the top level against its 1.5% share, in the sign-off command's own
-       analysis from the nominal bumps (release-9)
-     - VDD 0.98% (6.87 mV), VSS 0.76% (5.32 mV)
+       analysis from the nominal bumps (release-10)
+     - VDD 1.16% (8.14 mV), VSS 0.77% (5.37 mV)
 
 
 Scan
@@ -447,7 +443,7 @@ The block has 66 scan chains. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`
 and run both clocks at 10 ns. Clock gates are transparent while ``scan_en`` is 1. The two
 stages of each synchronizer are not on the chains. In ``func`` mode you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains (floorplan check, release-9)
+.. list-table:: Scan chains (floorplan check, release-10)
    :header-rows: 1
    :widths: 16 14 46 24
 
@@ -477,8 +473,8 @@ lengths.
 Spare cells
 -----------
 
-The block carries spare cells for fixes in the metal and via layers alone: 74 groups in each
-slice and 67 in the top, 11,862 cells in all (release-9). A group holds two inverters, two
+The block carries spare cells for fixes in the metal and via layers alone: 75 groups in each
+slice and 65 in the top, 11,970 cells in all (release-10). A group holds two inverters, two
 buffers, a NAND2, a NOR2, two XOR2, two XNOR2, an AOI21, an OAI21, an AOI22, an OAI22, two
 flip-flops without scan and a tie-low and a tie-high cell. The flip-flops are ``DFFHQNx1`` at
 both levels. Every input is tied, every output is open, and the flip-flops' clocks are tied
@@ -493,7 +489,9 @@ nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, 
 micrometres from the level's origin, its group and the unit of the nearest register, one file
 for the slice and one for the top. The finish stage of each level writes its map, and ``make
 spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` of this tree are
-those of run release-9, with 1,332 spares in the slice and 1,206 in the top.
+still those of run release-9, with 1,332 spares in the slice and 1,206 in the top, and do not
+match the layouts of release-10, which has 1,350 and 1,170. Run ``make spare-maps`` on your
+build before you use them.
 
 
 Views handed over
@@ -539,7 +537,7 @@ times in ``func`` mode need not be closed in the chip, since ``scan_en`` is 0 th
 ``shift`` constraints time the scan ports. The SRAMs have typical-only views, so every figure
 of the slow and fast views that passes a macro is an estimate.
 
-.. list-table:: Block figures (release 1.3, run release-9 of 97c8e35)
+.. list-table:: Block figures (release 1.4, run release-10 of 21dbc17)
    :header-rows: 1
    :widths: 60 40
 
@@ -547,29 +545,59 @@ of the slow and fast views that passes a macro is an estimate.
      - Value
    * - Standard cells of the top level and of each slice, taps and fill aside, spares
        included
-     - 62,178 and 46,969
+     - 63,324 and 47,204
    * - Spare cells of the top level and of each slice
-     - 1,206 and 1,332
+     - 1,170 and 1,350
    * - Worst setup slack at SS and hold slack at FF, top level, in the flow
-     - +27.9 ps and +14.9 ps
+     - +29.8 ps and +9.8 ps
    * - Worst setup slack at SS and hold slack at FF, slice, sign-off
-     - +55.0 ps and +11.5 ps
+     - +30.9 ps and +5.8 ps
    * - Worst setup slack at SS and hold slack at FF, top level, sign-off
-     - +12.0 ps and +16.7 ps
+     - +38.6 ps and +11.2 ps
    * - Worst setup slack at SS and hold slack at FF, whole unit read flat (flat timing)
-     - +27.9 ps and +13.3 ps
+     - +30.4 ps and +11.1 ps
    * - Global routing overflow and router violations, both levels
      - 0 and 0
    * - Product rule violations at both levels
      - 0
 
-Release 1.3 is signed off. In run release-9 both levels pass every check of their sign-off,
+Release 1.4 is signed off. In run release-10 both levels pass every check of their sign-off,
 and the project's own checks pass: the rule report, the SLVT share, ``ir-top`` and ``ir-sum``,
 the four-state simulation, the scan shift through all 66 chains and flat timing. The slice's
 sign-off catches 26 of 30 mutants and the unit's 27 of 30, against a bar of 85%, and the
-unit's size check counts 43,575 cells, buffers and ties aside, against at most 45,000. In run
-release-8 the unit had failed that check with 59,815 cells, and the merger was changed to give
-chunk bases a lap at a time before run release-9.
+unit's size check counts 44,107 cells, buffers and ties aside, against at most 45,000.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of both levels from the RTL. The copies of register words between
+the two clocks start with a fresh word after a reset, the slice offers one interpolator lane
+alone, and the slice's flow routes again the clock nets that the router left below M5. The
+unit's ports are unchanged: the same names, widths, directions, clocks and budgets.
+
+These changes reach you:
+
+* The configuration copy (the iso level and the enable mask, from ``ring_clk`` to
+  ``core_clk``) and the status and counter copies (from ``core_clk`` to ``ring_clk``) take as
+  their first word after a reset of their destination a word loaded after that reset, because
+  the destination holds its acknowledge high while it is in reset. A block taken after a core
+  reset therefore uses every write of unit registers 0x00 and 0x01 whose last data byte came
+  more than 10 ring cycles before the block's header, and the first counter reads after a ring
+  reset are no older than 16 ring cycles. No port, register or documented bound changed
+  otherwise.
+* The slice accepts ``LANES`` = 1 alone, and elaboration stops on any other value. Release 1.3
+  was already built with one lane, so the function is unchanged.
+* The slice grows from 35,214 to 35,318 cells at synthesis, so at the same starting utilization
+  its outline widens from 145.476 um to 145.584 um. The block widens from 599.994 um to
+  600.048 um, and slices 3 and 7 now end at its east edge. Every pin moves (section Pins). Both
+  reset pins are now on M7, ``scan_en`` is on M5 and ``fab_tready`` on M6. The block has one
+  more reserved M7 track at its east edge, and its abstract one more M7 strip (section Reserved
+  M7 tracks). Take the new abstract and place the block again against your bus tracks.
+* In each slice, a flow stage after routing finds the clock nets above the final buffer level
+  that the router left on a layer below M5 away from their pins, and routes them again on M5 and
+  M6. In run release-10 it routed 4 nets again.
+* The figures of this document are those of run release-10, a clean build of 21dbc17.
 
 
 Release 1.3
@@ -589,10 +617,9 @@ These changes reach you:
   the north pins x = 295.440 to 304.592 um, and the clock pins stand at x = 299.984 um and
   x = 300.240 um. The block has 3,125 reserved M7 tracks, and its abstract 57 VDD and 58 VSS
   straps on M8. Take the new abstract and place the block again against your bus tracks.
-* The figures of this document are those of run release-9, a clean build of 97c8e35: pins,
-  the flow's timing and clock latency, both levels' sign-off, flat timing, IR drop and power,
-  scan chains, spares and the block figures. The abstract that this tree builds differs from
-  release-9's in one M7 strip at the east edge (section Reserved M7 tracks).
+* Release 1.3's figures came from run release-9, a clean build of 97c8e35. The abstract of its
+  hand-off had 3,124 M7 strips and left the band from x = 599.872 um to the east edge open over
+  two M7 supply straps.
 * On the mesh port every crossed edge gives one vertex record unless its hash set is full, at
   any block size. In release 1.2 an edge could also give a second record when a new index
   epoch started within the block. The triangles and the vertex positions of a block are
