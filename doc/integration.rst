@@ -488,10 +488,8 @@ The hand-off netlist and the GDS carry the spares as ordinary cells named ``spar
 nothing else. The spare maps in ``doc/spares/`` list every spare with its cell, its place in
 micrometres from the level's origin, its group and the unit of the nearest register, one file
 for the slice and one for the top. The finish stage of each level writes its map, and ``make
-spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` of this tree are
-still those of run release-9, with 1,332 spares in the slice and 1,206 in the top, and do not
-match the layouts of release-10, which has 1,350 and 1,170. Run ``make spare-maps`` on your
-build before you use them.
+spare-maps`` copies both into ``doc/spares/``. The maps in ``doc/spares/`` are those of run
+release-10, with 1,350 spares in the slice and 1,170 in the top.
 
 
 Views handed over
