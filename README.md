@@ -49,7 +49,7 @@ and run at commit 27c9b97; the tree no longer builds them, and CI does not run t
 | 1.1 | 3912132 | 634c0cc, f97e750 | release-4, and release-5 for the release bars and own checks in one clean run | SIGNOFF PASS at both levels, `--release` passes at both levels, nothing listed | spare cells at both levels with their maps, the unit's slew ECO stage, the cube queue's pointer assertion |
 | 1.2 | d0dea14 (design), 8640498 (bench) | c0fa099, 8e598f4 | release-7, and its `--release` runs on 8640498 (release-6 before) | SIGNOFF PASS at both levels of 1.2 and of 1.1, `--release` passes at both levels of 1.2, nothing listed | the edge hash's set fold as a metal-only ECO on the spares of 1.1, with its bench and sign-off configurations |
 | 1.3 | 97c8e35 | 5324319, 7c9cce3 | release-9 (release-8 before) | SIGNOFF PASS at both levels, nothing listed; `--release` not run | a new layout from the RTL: the hold exchange, whole-word counter reads, sequence numbers and two name pools with the hash cleared only at a block start, chunk bases a lap at a time, one pipelined interpolator lane and a 28-entry job queue |
-| 1.4 | 21dbc17 | e640880 and the commit of this table | release-10 (copy-1 before) | SIGNOFF PASS at both levels, nothing listed; `--release` not run | a new layout from the RTL: continuous copies between the clocks take a word loaded after their destination's reset, `LANES` = 1 alone, clock nets routed again on M5 and M6 in the slice |
+| 1.4 | 21dbc17 | e640880 and the commit of this table | release-10 (copy-1 before) | SIGNOFF PASS at both levels, nothing listed; `--release` passes at the slice, not run at the unit | a new layout from the RTL: continuous copies between the clocks take a word loaded after their destination's reset, `LANES` = 1 alone, clock nets routed again on M5 and M6 in the slice |
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ counts leave out taps and fill.
 
 | Target | Specification | Measured (release 1.4) | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed), unit SIGNOFF PASS (29 passed); `--release` not run | release-10 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 passed), unit SIGNOFF PASS (29 passed); the slice's `--release` run SIGNOFF PASS (29 passed, the record compared); the unit's `--release` not run | release-10 |
 | One vertex record an edge | more only for a full hash set | every block held to the model's range at any size; the three-plane block of 243 edges gives 248 records, its 5 extra from its full sets (340 in 1.2) | release-10, bench repeat_block |
 | Plane duplicates | none on axis-aligned planes | 0 (`bench_plane_duplicates`, 152 plane blocks of the workload) | release-10, bench workload |
 | Counter reads | a value held in the 16 ring cycles before the read | every read in traffic within the port's own counts (workload and fragmented runs), and every first read after a ring reset of 40 to 100 ring cycles (resets run; 6 of 12 from before the reset on the 1.3 RTL) | release-10, bench |
@@ -108,8 +108,8 @@ unit's abstract, the SLVT share, the four-state simulation, the scan shift simul
 chain, `ir-top` and `ir-sum` at the nominal and the worst bump alignment, flat timing at SS and
 FF in both modes, and the floorplan checks. The run wrote the hand-off from the same build.
 
-Open: nothing in `signoff/pending`. The release bars (`signoff run --release`) were not run for
-release 1.4. The weaknesses that stay are listed where they were found: the mutant survivors of
+Open: nothing in `signoff/pending`. The release bars (`signoff run --release`) passed at the
+slice on release-10's build and were not run at the unit for release 1.4. The weaknesses that stay are listed where they were found: the mutant survivors of
 each draw (runs/README.rst), among them the unit's control survivor 98, the probe's compare of an
 insert run's second unit, which neither a bench run nor an assertion reaches; the fragmented
 figure (256.00) and the slice's mutant draw (26 of 30) sitting exactly at their bars; the
